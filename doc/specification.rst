@@ -1,0 +1,761 @@
+==========================
+Riverton-VSC Specification
+==========================
+
+1 Design
+========
+
+Riverton-VSC composites view-aligned slices of a bricked volume into 16x16
+pixel screen tiles for a 3D ultrasound renderer. It is built in IHP SG13G2 for
+a core clock of 117.5 MHz (8.51 ns) as one top level, ``vsc_top``, and four
+placements of one hardened partition, ``vsc_pipe`` (``u_pipe0`` to
+``u_pipe3``).
+
+The top takes commands, walks each tile's bricks front to back, computes the
+slice polygons of each pipe's current brick, fetches bricks over AXI4 and
+drains finished tiles. Each pipe rasterizes the polygons over its own tiles,
+filters trilinearly from its own 16-brick cache, classifies through a 256-entry
+transfer table and blends front to back into a double-buffered tile. The pipes
+are not held in lockstep. The command processor sends one TILE command per
+tile naming the pipe, so a busy pipe never blocks the others except through
+its own two-tile queue.
+
+A sample belongs to the brick that contains the base voxel of its trilinear
+footprint. The footprint can therefore only reach the brick's upper
+neighbours, brick + {0,1}^3. The polygon from the top only bounds the
+traversal, and the pipe's exact containment test decides, so every sample
+along a ray is composited exactly once however the polygon vertices round.
+The walk order follows the signs of the view direction, which is a visibility
+order for every ray of an orthographic view.
+
+Ports, commands, registers and data formats are defined in the Riverton-VSC
+Interface Specification. This document gives the function, the arithmetic and
+the budgets.
+
+2 Floorplan
+===========
+
+2.1 Partition
+-------------
+
+Each pipe holds four macros, all with BIST ports. Their sizes are listed below.
+
+================================ ======================== ================ ======
+Use                              Macro                    Size (um)        Count
+================================ ======================== ================ ======
+Cache banks 0 and 1              RM_IHPSG13_1P_512x64_c2  784.48 x 191.34  2
+Transfer table                   RM_IHPSG13_1P_256x32_c2  416.64 x 118.78  1
+Tile buffers (two-port)          RM_IHPSG13_2P_512x32_c2  685.49 x 219.77  1
+================================ ======================== ================ ======
+
+All macro names carry the suffix ``_bm_bist``. The macros take
+2 x 150,102 + 49,488 + 150,650 = 500,343 um2. The standard cells are estimated
+from the planned 17,000 cells, of which about 3,000 are scan flops at 63.5 um2
+and 14,000 other cells at 10 um2, plus 15% for the clock tree and repair:
+(190,500 + 140,000) x 1.15 = 380,000 um2. At 53% utilization the core is
+(500,343 + 380,000) / 0.53 = 1.66 mm2. At 1.5:1 this is about 1,580 x 1,052 um.
+The south edge must hold cache bank 1 and the tile SRAM side by side, which
+needs 784.48 + 685.49 = 1,470 um, so 1,580 um leaves 110 um for halos and the
+corner. The exact size is set from the first synthesis at 53%.
+
+Cache bank 0 and the transfer table are placed on the north edge, cache bank 1
+and the tile SRAM on the south edge, flipped so that every pin edge faces the
+logic band between them. The two banks are x-aligned, so the same data bit of
+both banks faces across the band to the voxel select. The table and the tile
+SRAM sit at the port end. The port edge is a short side. Work enters there,
+runs along the band to the banks, returns through the filter to
+classification and blend, and leaves through the drain at the same edge. The
+band is about 1,052 - 191 - 220 = 640 um high at the tile SRAM and about
+670 um at the banks.
+
+2.2 Top
+-------
+
+The four partitions are placed in two columns with a vertical spine of top
+logic between them. Their orientations put every port edge against the spine
+and every clock pin near the die centre.
+
+========== ========== ===========
+Instance   Position   Orientation
+========== ========== ===========
+u_pipe0    north-west R0
+u_pipe1    south-west MX
+u_pipe2    north-east MY
+u_pipe3    south-east R180
+========== ========== ===========
+
+The die height is 2 x 1,052 for the partitions plus a 40 um channel between
+them plus 40 um at each edge, 2,224 um. The spine is sized for the top's
+13,000 cells, about 290,000 um2 by the same mix as the partition, which gives
+52% utilization in a spine of 260 x 2,144 um. The width is then
+2 x 1,580 + 260 + 2 x 40 = 3,500 um. The channels between partitions are plain
+and at most 40 um wide. AXI4 enters at the north end of the spine, and APB,
+JTAG, test, clock and reset at its south end. Commands cross the west channel
+and tiles the east channel.
+
+3 Clocks
+========
+
+3.1 Domains and modes
+---------------------
+
+The block has three clocks, asynchronous to each other. Each mode sets the
+periods below.
+
+====== ======== ======== ======== =========================================
+Mode   clk      pclk     tck      Use
+====== ======== ======== ======== =========================================
+func   8.51 ns  20 ns    50 ns    Normal operation
+bist   8.51 ns  20 ns    50 ns    func with the BIST controller on the macros
+shift  40 ns    40 ns    40 ns    Scan shift
+====== ======== ======== ======== =========================================
+
+3.2 Clock gating
+----------------
+
+Each pipe's clock comes from one scan-enabled clock gate at the clock root in
+the spine and reaches the partition's clock pin on a trunk routed at double
+width and double spacing. This puts the gate ahead of the whole partition
+tree, which the idle power limit (15% of full load) requires. The gate is
+enabled while any of these holds:
+
+* the top holds a tile or polygon for the pipe,
+* ``u_fetch`` has a burst outstanding for the pipe,
+* the pipe's registered ``pipe_idle`` is low,
+* fewer than four cycles have passed since a transfer across the pipe's boundary,
+* BIST is running,
+* ``test_mode`` is high.
+
+The four-cycle hold covers an item that has left the top but has not yet
+reached the pipe's input register while ``pipe_idle`` is still high. The top
+holds work for a stopped pipe until its clock has been enabled for two cycles.
+The top's own units have their own gates. The core skew across both levels
+must stay within 0.7 ns, so the top's tree is balanced against the partitions'
+insertion delay.
+
+3.3 Crossings
+-------------
+
+Every signal that changes domain does so by one of the schemes below.
+
+================================================ ===================================================
+Crossing                                         Scheme
+================================================ ===================================================
+APB request to core, response to APB             Four-phase handshake, held data
+TAP MBIST start to core, status to tck           Four-phase handshake, held status
+Core reset state to pclk and tck                 Synchronizer, asserted asynchronously
+================================================ ===================================================
+
+The core takes a request from APB or the TAP only after it has seen that
+request low once since its reset ended, so a request left high across a core
+reset starts nothing.
+
+4 Walk and setup
+================
+
+4.1 Walk
+--------
+
+``u_walk`` runs per pipe, one brick a clock, for each TILE with pixel box
+X0 = 16tx to X0 + 15 and Y0 = 16ty to Y0 + 15. The bricks are visited in nested
+loops with z outermost and x innermost. Axis i ascends when W_i >= 0 and
+descends otherwise, which is front to back for every ray.
+
+A brick is visited when its screen box meets the tile widened by one pixel
+and its slice range meets [0, K-1]. For a box of voxel coordinates
+[lo_i, hi_i], the screen x range is
+
+  A.(lo - O) + sum_i min(0, A_i (hi_i - lo_i)) to A.(lo - O) + sum_i max(0, A_i (hi_i - lo_i)),
+
+likewise y with B and k with C, in Q16.16 with every product floor-shifted
+(>>> 16). The brick box is [8B_i, 8B_i + 8]. It meets the widened tile when
+floor(xmax) >= X0 - 1 and floor(xmin) <= X0 + 16, likewise for y, and
+floor(kmax) >= 0 and floor(kmin) <= K.
+
+Each visited brick gets an 8-bit reach mask, bit d = dx + 2dy + 4dz for d in
+{0,1}^3. Bit 0 is always set. Bit d is set when brick B + d lies inside the
+volume and the sub-box S_d meets the tile by the same test, where S_d spans
+[8B_i + 7, 8B_i + 8] on an axis with d_i = 1 and the whole brick otherwise.
+With ``CONTROL.brick_only`` set, only bit 0 is sent.
+
+For each visited brick the walker sends a BRICK work item to the pipe and a
+(tile, brick) job to ``u_setup``. TILE_START precedes the first brick and
+TILE_END follows the last, also for a tile that visits no brick. The setup may
+start a brick's polygons only after the brick two places later in the same
+tile has been announced to the pipe, or after the tile's last brick has been
+announced. This gives the cache two bricks of lookahead for prefetch.
+
+4.2 Setup
+---------
+
+``u_setup`` computes, per (tile, brick), the corner values sx_p = A.(p - O),
+sy_p = B.(p - O) and k_p = C.(p - O) for the 8 corners p = 8B + 8 delta. The
+slice range is kmin = max(0, floor(min k_p)) to kmax = min(K - 1, floor(max k_p) + 1).
+
+For each slice ks in that range and each of the 12 edges (p, q = p + 8e_i)
+with min(k_p, k_q) <= ks <= max(k_p, k_q), the crossing is
+
+  x = sx_p + (((ks << 16) - k_p) RA_i >>> 16),
+  y = sy_p + (((ks << 16) - k_p) RB_i >>> 16).
+
+The polygon box is floor(min x) - 2 to floor(max x) + 2, likewise in y, clipped
+to the tile. When any abs(C_i) < 1/16 the view is degenerate for this purpose
+and every polygon of the brick uses the brick's screen box (the extremes of
+sx_p and sy_p) instead. A polygon with no crossing edge, or with an empty
+clipped box, is rejected in one clock. The descriptor carries the exact
+t0 = O + x0 U + y0 V + ks W at the clipped box origin.
+
+No vertex ordering is needed, because the pipe's containment test uses the
+brick faces, which are exactly the polygon's edge lines. The setup engine
+does the per-brick work once and pipelines the per-slice crossings, so it
+sustains one polygon per 4 clocks, shared round-robin by the four pipes. Each
+pipe has a polygon buffer of at least four descriptors in the top. Every brick
+sends at least one descriptor, and a brick whose polygons are all rejected
+sends one with ``empty`` and ``last`` set.
+
+5 Arithmetic
+============
+
+5.1 Sampling and containment
+----------------------------
+
+A sample at pixel (px, py) of slice k has the texture coordinate
+
+  t(px, py, k) = O + px U + py V + k W,
+
+computed exactly on the raw Q16.16 values and kept as 32-bit two's complement.
+The raster reaches the same value by adding U along x and V along y from the
+descriptor's t0. Nothing is rounded, so every brick sees a bit-identical t for
+a sample.
+
+The raster tests every pixel of the box and keeps those with
+floor(t_i) >> 3 = B_i on all three axes, that is
+8B_i x 65536 <= t_i < (8B_i + 8) x 65536. The base voxel is v0_i = t_i >>> 16,
+the fraction is f_i = t_i[15:8], and the far index is
+v1_i = min(v0_i + 1, NV_i - 1). On each axis the footprint is one block when
+v0_i is even or v0_i = NV_i - 1, otherwise two. The footprint class is the
+product over the axes, 1, 2, 4 or 8 blocks.
+
+5.2 Filter
+----------
+
+The filter uses seven lerps in three stages, x first, then y, then z:
+
+  lerp(a, b, f) = a + (((b - a) f + 128) >>> 8),
+
+with (b - a) signed 9-bit, f from 0 to 255 and an arithmetic shift. The result
+is always within 0 to 255. With vXYZ the voxel at the clamped index offsets:
+
+* stage 1: c00 = lerp(v000, v100, fx), c10 = lerp(v010, v110, fx),
+  c01 = lerp(v001, v101, fx), c11 = lerp(v011, v111, fx),
+* stage 2: c0 = lerp(c00, c10, fy), c1 = lerp(c01, c11, fy),
+* stage 3: value = lerp(c0, c1, fz).
+
+The filtered value indexes the transfer table, which returns a premultiplied
+RGBA8 colour s.
+
+5.3 Blend
+---------
+
+Blending is front to back and premultiplied. With d the buffer's pixel, or 0
+when its written bit is clear, every channel c of R, G, B and A is updated with
+the old d.A:
+
+  x = (255 - d.A) s.c + 128,
+  d.c' = min(255, d.c + ((x + (x >> 8)) >> 8)).
+
+5.4 Polygon box margin
+----------------------
+
+The box margin of two pixels must cover every error of the rounded view words
+and the floor-shifted products, so that no pixel whose sample lies in the
+brick falls outside its polygon box. The bound below holds for views within
+these limits, which the host must respect:
+
+* abs(A_i) <= 4 and abs(B_i) <= 4 (at most 4 pixels per voxel),
+* abs(C_i) <= 4 (at most 4 slices per voxel),
+* abs(p_i - O_i) < 256 for every brick corner p.
+
+Let A*, B*, C* and RA* be the exact values for the given U, V and W. Each
+rounded word is within 2^-17 of its exact value, and each floor shift loses
+less than 2^-16. A corner value therefore has the error
+
+  e_c <= 3 (256 x 2^-17 + 2^-16) = 0.0060
+
+in pixels for sx_p and sy_p and in slices for k_p. A computed crossing differs
+from the exact one by at most
+
+  e_c + e_c abs(RA*_i) + abs(ks - k_p) 2^-17 + 2^-16.
+
+On a non-degenerate axis abs(C_i) >= 1/16, so abs(RA*_i) <= 4 x 16 = 64, and
+abs(ks - k_p) <= 8 abs(C_i) <= 32 on a crossing edge. The crossing error is then
+at most 0.0060 + 0.384 + 0.0003 + 0.00002 = 0.39 pixel. In the degenerate case
+the brick's screen box is used, with an error of e_c. A pixel whose exact
+sample lies in the brick lies within the exact polygon, hence within 0.39 pixel
+of the range of the computed crossings, and floor(min x) - 2 <= px holds with
+1.6 pixels to spare.
+
+One case escapes this argument. When ks lies within 2 e_c of a corner's k,
+the rounded test can miss a crossing on an edge at that corner. The missed
+crossing lies within 2 e_c abs(RA*_i) <= 0.77 pixel of that corner's screen
+point, but the bound above does not show that a found crossing lies near it.
+This case is covered by test only (the ``faces`` and ``random`` cases), not by
+the proof.
+
+6 Pipe
+======
+
+6.1 Pipeline
+------------
+
+Each pipe is the pipeline below, in data-flow order. Every stage fits one
+8.51 ns cycle at the slow corner.
+
+============= ===========================================================================
+Unit          Function
+============= ===========================================================================
+u_work        Work FIFO, tile and brick sequencing, announcements to the cache
+u_cache       Brick directory, prefetch, replacement, demand fetch, fill writer
+u_raster      Box traversal clipped to the tile, containment test, t stepping
+u_texaddr     Footprint blocks and class, neighbour brick to slot, bank words, weights
+u_fetchq      Queue of sample requests, FETCH_DEPTH entries (16)
+u_banksched   One word per bank per clock
+u_voxsel      The 8 footprint voxels from the captured words
+u_filter      Seven lerps in three stages
+u_classify    Transfer table read
+u_blend       Blend loop, RAW interlock, both tile buffers, written bits
+u_tiledrain   Drain of the finished buffer, up to two pixels a clock
+============= ===========================================================================
+
+The raster sustains at least one inside pixel per clock on a convex polygon.
+``FETCH_DEPTH`` may be set from 8 to 24 once trial synthesis gives the area.
+
+6.2 Internal streams
+--------------------
+
+Three valid/ready streams with same-cycle handshake join the units. The sample
+stream runs from ``u_raster`` to ``u_texaddr``, with these tokens in
+``sample_kind[2:0]`` and ``sample_data[52:0]``.
+
+==== =========== ===========================================================
+Kind Token       Data
+==== =========== ===========================================================
+0    SAMPLE      [7:0] pixel {ly, lx}, [14:8] v0x, [22:15] fx, [29:23] v0y,
+                 [37:30] fy, [44:38] v0z, [52:45] fz
+1    TILE_START  [15:0] tile id
+2    TILE_END    None
+3    TABLE_WRITE [7:0] index, [39:8] value
+4    BRICK_END   None. Every polygon of the current brick has been rasterized.
+5    VOLUME      [3:0] NBx-1, [7:4] NBy-1, [11:8] NBz-1
+==== =========== ===========================================================
+
+The filtered stream runs from ``u_filter`` to ``u_classify`` with
+``filtered_kind[1:0]`` (0 SAMPLE, 1 TILE_START, 2 TILE_END, 3 TABLE_WRITE) and
+``filtered_data[39:0]`` (SAMPLE [7:0] pixel and [15:8] value, TILE_START [15:0]
+tile id, TABLE_WRITE [7:0] index and [39:8] value). BRICK_END and VOLUME end in
+``u_texaddr``.
+
+The announce stream runs from ``u_work`` to ``u_cache`` with
+``announce_volume`` (a VOLUME marker), ``announce_brick[11:0]`` {bz, by, bx},
+``announce_mask[7:0]`` and ``announce_dims[11:0]``. ``u_work`` forwards every
+BRICK and VOLUME item as soon as it enters the work FIFO, ahead of the raster,
+which reaches the same item later.
+
+6.3 Cache
+---------
+
+The cache has 16 slots. A brick's 64 blocks are checkerboard-interleaved: block
+(x, y, z) of a brick in slot s is in bank (x + y + z) mod 2 at word
+{s[3:0], z[1:0], y[1:0], x[1]}. Beat m of a fill holds blocks 2m and 2m + 1,
+which have opposite parity and the same word, so one beat writes both banks in
+one clock and a brick fills in 32 clocks. Bank 0 gets whichever block has even
+parity.
+
+Each slot is invalid, filling or valid, with the brick coordinates as its tag.
+A slot is protected while any of these references it:
+
+* a sample in ``u_texaddr`` or ``u_fetchq``,
+* the current brick's set,
+* an announced brick's set.
+
+The set of a brick is the bricks of brick + {0,1}^3 in its reach mask and
+inside the volume. The cache holds the current brick and at least three
+announced bricks. For each announced brick in order, it requests every member
+of the set that is neither valid nor filling, as far ahead as slots allow.
+A request takes an invalid slot, or else the least recently used valid slot
+that is not protected, and marks it filling. Requests wait while four fetches
+are outstanding. A fill marks its slot valid after its last beat.
+
+A footprint whose brick is not valid stalls ``u_texaddr``. When the brick is
+already filling, it waits for that fill. Otherwise a demand fetch is made,
+ahead of any prefetch, and counted in ``demand_count``. When no slot is free
+or unprotected, the demand fetch evicts the valid slot that is referenced only
+by announced bricks and whose first referencing brick is furthest ahead, and
+that brick is requested again later by the prefetch. A slot that is filling,
+or referenced by the current brick or a queued sample, is never taken. Queued
+samples drain without the stalled sample, and fills complete, so the demand
+fetch always finds a slot.
+
+The cache is tagged by brick coordinates only. A VOLUME item is therefore a
+barrier. The cache issues no prefetch for announced bricks behind a VOLUME
+marker. When the VOLUME token reaches ``u_texaddr``, it waits until
+``u_fetchq`` is empty and no fill is outstanding, then invalidates every slot
+and takes the new dimensions. Every slot is also invalid after reset and after
+``bist_done``.
+
+Because fetch requests carry brick coordinates only, ``u_fetch`` must not
+change the base address while a pipe can still request a brick of the old
+volume. The top holds a VOLUME command in ``u_cmd`` until every pipe is idle
+and ``u_fetch`` has no burst outstanding, then loads the new base and sends the
+VOLUME item to every pipe (section 12).
+
+6.4 Bank scheduling
+-------------------
+
+The banks give one word each per clock. 1-block and 2-block footprints take
+one clock, 4-block footprints two and 8-block footprints four. A fill beat or
+a BIST write takes both banks for its cycle, and the sample in progress
+continues one cycle later. Fill beats have no backpressure, so they always
+win. The bank read data is captured in flops at the macro's pin edge with no
+logic before them (section 7).
+
+6.5 Blend loop and tile buffers
+-------------------------------
+
+The tile SRAM holds both tile buffers at {buffer, y[3:0], x[3:0]}. A blend of
+one sample uses the cycles below, counted from its read.
+
+===== ============================================================
+Clock Step
+===== ============================================================
+T     Read issued on port A
+T+1   Data captured at the macro's pin edge
+T+2   Multiply-add (8x8 multiply and add, four channels) registered
+T+3   Write sampled by the SRAM on port B
+===== ============================================================
+
+The loop is 3 clocks from read to write-back against the limit of 5. A sample
+entering blend stalls while its pixel matches a read or write still in the
+loop, that is a sample at T, T+1 or T+2. There is no bypass. The next sample
+on the same pixel therefore reads at T+4 at the earliest, after the write has
+been sampled, so a read and a write of one address never meet in a cycle.
+
+Each buffer has a written bit per pixel, cleared by reset and when a tile
+starts in that buffer. A pixel whose bit is clear reads as transparent black
+in blend and in drain, so no clearing pass is needed and nothing left in the
+macro by power-up, reset or BIST reaches a tile. At a tile's end the buffers
+swap, but only once the other buffer has drained. The drain reads the finished
+buffer on port A in cycles without a blend read and on port B in cycles
+without a blend write, up to two pixels a clock. Transfer-table writes take
+effect in command order, after the samples ahead of them have been classified.
+
+7 Timing budgets
+================
+
+The four paths below set the architecture. All are at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty.
+
+============================ ====================================================================
+Path                         Budget
+============================ ====================================================================
+SRAM read to capture flop    8.51 - 0.25 - 6.95 - 0.15 setup = 1.16 ns of wire and skew, no logic
+Blend multiply-add           8x8 multiply and add for four channels in one cycle, beside the SRAM
+Top ports                    Registered at the port. AXI4 4.6 ns, command 3.0 ns, tile 3.8 ns,
+                             APB 8 of 20 ns, JTAG 10 of 50 ns, scan 10 of 40 ns
+Top to partition             Register to register, 1 to 2 ns of wire through the spine
+============================ ====================================================================
+
+The macros' clock-to-output at slow is 5.19 to 6.62 ns, and 6.95 ns with the
+5% derate. The macro's clock may therefore be built earlier than its capture
+flops. Placed timing with scan flops, clock gates, OCV and uncertainty must be
+within 5% of the period before routing starts.
+
+8 Throughput
+============
+
+The benchmark is a 32-voxel cube (4x4x4 bricks) rotated 30 degrees about x
+and then 40 degrees about y, projected orthographically so that its bounding
+box fills a 64x64 region, with 16 slices evenly spaced over its depth. Tile
+(tx, ty) goes to pipe 2(ty mod 2) + (tx mod 2). The memory returns the first
+beat of a burst 40 clocks after its address and then one beat a clock. The
+target is 1.6 samples per clock across the four pipes, measured from the first
+command to the last tile beat.
+
+A geometric estimate gives about 14,300 samples. The budget below takes the
+losses in turn, each row including those above it.
+
+======================================================================== ===============
+Step                                                                     Samples / clock
+======================================================================== ===============
+Footprint mix 15/40/35/10% for 1/2/4/8 blocks, 1.66 clocks a sample,     2.35
+busiest pipe 6,078 clocks
+Fills of the reach-mask bricks, about 53 a pipe at 32 clocks,            1.84
+7,774 clocks
+Drain of the last tiles, up to 4 x 128 clocks on the shared stream,      1.73
+8,286 clocks
+Setup gaps, interlock stalls and fill latency, 7%, 8,866 clocks          1.61
+======================================================================== ===============
+
+About 4 x 53 x 32 = 6,784 fill beats cross the read channel in the run, 77% of
+its cycles. With four bursts outstanding per pipe and bricks announced two
+ahead, the 40-clock latency is mostly hidden. The margin is small, so the
+cycle estimate of the reference model is the first check of every change to
+the texture path.
+
+9 Resets
+========
+
+9.1 Reset domains
+-----------------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. The pipes take the top's synchronized core
+reset. In ``test_mode`` the raw reset ports bypass the synchronizers. No port
+accepts a transfer while the logic behind it is in reset. The lengths below
+are the minimum low time of each reset port with its clocks running.
+
+======== ========= =============================================================
+Reset    Minimum   Derivation
+======== ========= =============================================================
+rst_n    17.02 ns  2 clk cycles
+presetn  40 ns     2 pclk cycles
+trst_n   100 ns    2 tck cycles
+======== ========= =============================================================
+
+Every control flop has an asynchronous reset, so no clock edge is needed to
+clear the logic, and the gated pipe clocks need not run. The handshake
+synchronizers reset to their idle levels on both sides, so no handshake has
+to drain during a reset. The core reset state reaches pclk and tck through
+synchronizers that are asserted asynchronously, so the APB bridge and the TAP
+see a core reset of any length for at least one of their edges. Each length is
+therefore set by two edges of the domain's own clock with the reset low, so
+that the first synchronizer stage sees a clean low level.
+
+The release is seen at the ports as follows:
+
+* ``rst_n``: the synchronized core reset rises on the second clk edge after
+  ``rst_n`` rises, ``cmd_ready`` can rise one clk later and ``m_axi_rready``
+  rises on the third edge. APB accesses complete with PSLVERR until the pclk
+  copy of the core state rises two pclk edges later, and TAP starts are
+  reported aborted until the tck copy rises two tck edges later.
+* ``presetn``: the bridge takes an access from the third pclk edge after
+  release. An access started earlier, even in the first cycle, is held with
+  ``apb_pready`` low until then.
+* ``trst_n``: the TAP stays in Test-Logic-Reset for two tck edges after
+  release, so TMS must be high for those edges.
+
+The resets may be asserted and released in any order and at any time
+relative to each other.
+
+9.2 Core reset alone
+--------------------
+
+``rst_n`` clears the command decoder, walker, setup engine, fetch master,
+drain arbiter, register file, BIST controller, every pipe and every boundary
+register. Every cache slot becomes invalid and every written bit clear. The
+macros keep whatever they hold, which is harmless for the cache and the tile
+buffers, but the transfer table must be loaded again. While the synchronized
+core reset is active, ``cmd_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and
+``tile_tvalid`` are low. The AXI4 slave, the command source and the tile sink
+share ``rst_n``, so a burst or a tile cut short is dropped on both sides. The
+core reset state reaches pclk and tck asserted asynchronously. The APB bridge
+then completes accesses with PSLVERR, and the TAP drops a start request in
+flight and reports it aborted. A request still high when the core reset ends
+is never taken, and the core sets status code 4 for it. The pclk and tck logic
+otherwise keeps its state.
+
+9.3 APB reset alone
+-------------------
+
+``presetn`` clears the APB bridge's control, including its request. The held
+address, data and direction flops are neither reset nor loaded while
+``presetn`` is low, so the core completes an access it has already taken with
+that access's own values. A write in flight may or may not take effect, and a
+BIST_CONTROL write in flight starts at most one run. The core and the TAP are
+not affected.
+
+9.4 JTAG reset alone
+--------------------
+
+``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE selected and drops its
+start request. A BIST run that the core has already accepted continues. The
+core and the APB bridge are not affected.
+
+10 Test
+=======
+
+10.1 Scan
+---------
+
+Every flop is scan-replaced. Chains do not mix clock domains, and none ends on
+a synchronizer's first stage. Each pipe has four chains passed straight to top
+ports, and the top adds two clk chains, one pclk chain and one tck chain, 20 in
+all. The longest chain is about 1,200 flops, 48 us of shift at 25 MHz. Clock
+gates take ``scan_en`` as their test enable, and ``test_mode`` holds the root
+gates on. The scan ports are declared in the RTL with the outputs tied low
+until insertion.
+
+10.2 Memory BIST
+----------------
+
+The controller runs March C- as given in the reference document on SRAM
+transparent testing by dynamic supply current, section 2.2.2, figure 4(a):
+up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), with solid
+backgrounds. All 16 macros run in parallel over 512 addresses. The 256-word
+tables are disabled for addresses 256 to 511. The two-port tile SRAM runs the
+algorithm on port A and then again on port B. ``*_BIST_EN`` changes only with
+every memory enable low for one cycle before and after, as the macro
+datasheet requires. Each pipe compares read data at its capture flops against
+the background and keeps a sticky fail flag per macro, cleared at start.
+
+Start requests from APB and the TAP go through one arbiter. The start check,
+the status codes and the run length are given in the Riverton-VSC Interface
+Specification, sections 6.2, 7.2 and 8.2. ``cmd_ready`` stays low for the whole
+run. At the end every pipe invalidates its cache directory and each transfer
+table holds zeros, because the last March element leaves zeros. Every
+transition write draws a supply pulse, so this run is a candidate peak
+workload (section 11).
+
+11 Power
+========
+
+The static IR drop must be at most 2% per rail at 1.25 times peak power.
+Drop scales with current, so this is 2 / 1.25 = 1.6% at the measured peak,
+19.2 mV of the 1.2 V supply. The drops of the two levels add. The budget
+gives 1.0% (12.0 mV) to the partition and 0.6% (7.2 mV) to the top. Peak is
+whichever of the benchmark render with fills and the all-macro BIST run draws
+more. Sign-off runs at that workload, and the other is also reported.
+
+The partition's grid is Metal1 rails, Metal5 horizontal straps that also cross
+the SRAMs' Metal4 supply pins, and TopMetal1 vertical straps that are its
+supply pins. The top's grid is TopMetal1 in the spine and channels and
+TopMetal2 straps running east to west across the die, which drop onto the
+partitions' TopMetal1 pins. Each rail has six taps on TopMetal2, three evenly
+spaced on each of the north and south edges.
+
+Because the taps are on the north and south edges and TopMetal2 runs east to
+west, most current reaches the middle of the die along the partitions'
+TopMetal1 straps. At the kit's stock strap density that run alone drops 0.85%,
+more than the top's share. The partition's TopMetal1 straps therefore cover at
+least 15% of its area per rail, and the top's analysis includes that run in
+its 0.6%. Current density is held to 50% of the technology LEF's DC limits at
+1.25 times peak, for ten years at 105 C junction. The clock trunks from each
+root gate to each partition's clock pin are routed at double width and double
+spacing for the same lifetime.
+
+12 Protocol models
+==================
+
+The brick cache with its fills and the blend read-after-write rule are the
+ordering protocols of this block. Both are checked with Murphi models in
+``model/murphi/``, run by ``make model`` with Rumur.
+
+12.1 Cache protocol model
+-------------------------
+
+``cache_protocol.m`` models the messages between the announcements of
+``u_work``, the cache directory, the ``u_fetch`` arbiter shared by two pipes
+and the fill writer. The host sends BRICK items with or without the neighbour
+in the reach mask, and VOLUME commands, two commands between idle points. A
+footprint may reach the next brick whatever its mask says, which covers a
+short mask and ``brick_only``. The memory returns the bursts of one ID in order
+and interleaves IDs freely. The victim of a fetch is any slot that the rules
+allow, which covers least-recently-used and furthest-ahead choices.
+
+The model reports an error for a fill beat with no fetch outstanding, for a
+slot that is not filling or out of request order, and for a sample that reads
+a slot that is not valid, another brick, or a brick of another volume. It
+holds four invariants: one slot per brick, every queued sample owns a valid
+slot, every filling slot has a fetch outstanding, and the fetch credits add
+up. A state with no enabled rule is a deadlock.
+
+The model is cut down to the sizes below, and leaves out tiles, polygons and
+the setup's lookahead (a brick may start as soon as it is announced), counters,
+``bist_done`` (which acts as a VOLUME without new dimensions) and the other two
+axes of the volume.
+
+======================= ========= ========
+Size                    Design    Model
+======================= ========= ========
+Pipes                   4         2
+Slots per pipe          16        2
+Volume                  up to 16  3x1x1
+                        per axis
+Announced items         3         2
+Fetches outstanding     4         2
+Beats per fill          32        2
+Queued samples          16        1
+Samples per brick       any       2
+======================= ========= ========
+
+Writing the model required these decisions, which the design follows:
+
+* The cache issues no prefetch for announced bricks behind a VOLUME marker,
+  because the fetch would use the old base address or be lost to the
+  invalidation.
+* A sample held in ``u_texaddr`` protects its brick's slot.
+* A demand fetch is issued ahead of any prefetch, and may take any slot that
+  is not filling and not referenced by the current brick or a queued sample.
+  The furthest-ahead choice only saves refetches. It is not needed for
+  correctness.
+* ``u_cmd`` holds a VOLUME command until every pipe is idle and ``u_fetch``
+  has no burst outstanding (M1 below).
+
+12.2 Blend pipeline model
+-------------------------
+
+``blend_pipeline.m`` models one pipe from the classify output register to the
+tile stream, one rule per clock edge, with the inputs chosen freely each
+cycle: a sample on either pixel, a tile end, nothing, and the sink's ready. It
+contains the blend loop of section 6.5, both ports of the tile SRAM, both
+buffers with their written bits and the drain. A pixel holds the count of
+samples blended into it, so a lost or repeated update changes the value. The
+macro starts with a value that no tile can produce.
+
+The model reports an error when a blend read does not return the result of
+every earlier sample on its pixel in the tile, when a read and a write meet on
+one address in a cycle, when blend writes a draining buffer, and when a drain
+beat differs from the counts of its tile. It holds that at most one buffer is
+draining and that the current buffer never is. A state whose every successor
+is itself is a deadlock.
+
+The model has two pixels per tile (one drain beat) and at most two samples per
+pixel and tile. It leaves out the colour arithmetic, table writes, the order of
+the 128 beats and reset.
+
+Writing the model required these decisions, which the design follows:
+
+* A tile end marks its buffer finished only once the blend loop is empty, at
+  most 3 clocks per tile, so the drain never reads a pixel with a write still
+  in the loop.
+* Blend has priority on both ports, and the drain takes each port in cycles
+  that blend leaves free.
+
+12.3 Results
+------------
+
+``model/murphi/run.sh`` checks each model and then a copy with one of the
+plan's rules removed or restored, which must fail. The runs, with Rumur
+2025.02.02 on two threads, gave the results below.
+
+================================================ ========== =========== ======== ============================
+Run                                              States     Rules fired Time (s) Result
+================================================ ========== =========== ======== ============================
+cache_protocol                                   3,484,346  15,149,650  114      No error
+blend_pipeline                                   90,600     724,800     1        No error
+cache_protocol, u_fetch takes VOLUME at decode   60,517     180,371     1        M1, sample reads a brick of
+                                                                                 another volume
+cache_protocol, demand fetch without eviction    454,354    1,530,653   10       M2, deadlock
+blend_pipeline, no RAW interlock                 20         40          0        M3, stale blend read
+blend_pipeline, swap before drain                48         121         0        M4, both buffers draining
+================================================ ========== =========== ======== ============================
+
+The state counts of the failing runs vary from run to run, because the two
+threads reach the counterexample at different points. The whole script takes
+about 3 minutes. M1 shows a fault of the plan. ``u_fetch`` took the new base address when
+VOLUME was decoded, while a pipe still had a brick of the old volume
+announced, and that brick's fill returned the new volume's data. M2 is the
+second review's case R2 and shows that the plan's replacement rule deadlocks.
+M3 and M4 confirm that the RAW interlock and the swap rule of the plan are
+needed. The counterexamples and their tests are listed in the Riverton-VSC
+Design Review, section 5.
