@@ -3,6 +3,7 @@
 # gen_cases.py : writes the test cases into tests/cases
 # ============================================================================
 
+import argparse
 import math
 import os
 import random
@@ -317,8 +318,10 @@ def volume_swap_case():
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
-def main():
-    folder = os.path.normpath(CASE_FOLDER)
+def main(arguments):
+    parser = argparse.ArgumentParser(description="writes the test cases")
+    parser.add_argument("--out", default=CASE_FOLDER)
+    folder = os.path.normpath(parser.parse_args(arguments).out)
     os.makedirs(folder, exist_ok=True)
     cases = [benchmark_case()]
     cases += [random_case(f"random{n}", 1000 + n) for n in range(4)]
@@ -331,7 +334,7 @@ def main():
 
 if __name__ == "__main__":
     try:
-        sys.exit(main())
+        sys.exit(main(sys.argv[1:]))
     except model.ModelError as error:
         print(f"gen_cases: {error}", file=sys.stderr)
         sys.exit(1)

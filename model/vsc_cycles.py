@@ -83,7 +83,8 @@ def build_tile(view, volume, tx, ty, pipe, masks="walk"):
                 _, _, _, px, py, _, footprint = samples.popleft()
                 pixel = model.TILE_SIZE * (py - model.TILE_SIZE * ty) + (px - model.TILE_SIZE * tx)
                 written.add(pixel)
-                items.append((pixel, footprint.block_class, tuple(footprint.bricks())))
+                bank = footprint.blocks()[0][1]
+                items.append((pixel, footprint.block_class, tuple(footprint.bricks()), bank))
             descriptors.append(Descriptor(rejected, polygon.empty, items))
             if polygon.last:
                 break
@@ -99,8 +100,9 @@ def build_tile(view, volume, tx, ty, pipe, masks="walk"):
 # Pipe state
 # ----------------------------------------------------------------------------
 class Pipe:
-    def __init__(self, number, fetch_depth, poly_depth, outstanding_limit, announce_depth):
+    def __init__(self, number, fetch_depth, poly_depth, outstanding_limit, announce_depth, fill_buffer):
         self.number = number
+        self.fill_buffer = fill_buffer
         self.fetch_depth = fetch_depth
         self.poly_depth = poly_depth
         self.outstanding_limit = outstanding_limit
@@ -139,6 +141,12 @@ class Pipe:
         self.outstanding = 0
         self.requests = deque()
         self.fill_clocks = set()
+        self.fill_arrivals = deque()
+        self.fill_order = deque()
+        self.fill_arrived = 0
+        self.fill_written = [0, 0]
+        self.fill_retired = 0
+        self.banks_used = 0
 
         self.tiles_started = 0
         self.tile_last_write = 0
@@ -218,8 +226,9 @@ class Pipe:
 # ----------------------------------------------------------------------------
 class Simulation:
     def __init__(self, tiles, fetch_depth=16, poly_depth=4, outstanding=4, announce_depth=3,
-                 axi_latency=AXI_LATENCY):
-        self.pipes = [Pipe(p, fetch_depth, poly_depth, outstanding, announce_depth) for p in range(PIPES)]
+                 axi_latency=AXI_LATENCY, fill_buffer=0):
+        self.pipes = [Pipe(p, fetch_depth, poly_depth, outstanding, announce_depth, fill_buffer)
+                      for p in range(PIPES)]
         self.commands = deque(tiles)
         for tile in tiles:
             self.pipes[tile.pipe].tiles_total += 1
@@ -246,9 +255,13 @@ class Simulation:
                 self.read_free = start + BURST_BEATS
                 self.read_busy += BURST_BEATS
                 arrive = start + BOUNDARY_DELAY
-                for beat in range(BURST_BEATS):
-                    pipe.fill_clocks.add(arrive + beat)
-                self.beats.append((arrive + BURST_BEATS - 1, pipe, brick))
+                if pipe.fill_buffer:
+                    pipe.fill_arrivals.extend(range(arrive, arrive + BURST_BEATS))
+                    pipe.fill_order.append(brick)
+                else:
+                    for beat in range(BURST_BEATS):
+                        pipe.fill_clocks.add(arrive + beat)
+                    self.beats.append((arrive + BURST_BEATS - 1, pipe, brick))
                 self.ar_pointer = (pipe.number + 1) % PIPES
                 return
 
@@ -340,8 +353,8 @@ class Simulation:
             if pipe.raster_samples:
                 if pipe.texaddr is not None:
                     return None
-                pixel, block_class, needed = pipe.raster_samples.popleft()
-                pipe.texaddr = ("sample", pixel, block_class, needed)
+                pixel, block_class, needed, bank = pipe.raster_samples.popleft()
+                pipe.texaddr = ("sample", pixel, block_class, needed, bank)
                 return None
             pipe.raster_state = "brick"
 
@@ -406,9 +419,32 @@ class Simulation:
         return None
 
     def scheduler(self, pipe, clock):
-        if clock in pipe.fill_clocks:
-            pipe.fill_clocks.discard(clock)
-            return "fill_write"
+        if not pipe.fill_buffer:
+            if clock in pipe.fill_clocks:
+                pipe.fill_clocks.discard(clock)
+                return "fill_write"
+            return self.issue(pipe, clock)
+
+        # Buffered fill beats are written one bank at a time in cycles that
+        # leave that bank idle, and take both banks only when the buffer is full.
+        while pipe.fill_arrivals and pipe.fill_arrivals[0] <= clock:
+            pipe.fill_arrivals.popleft()
+            pipe.fill_arrived += 1
+        pending = [pipe.fill_arrived - pipe.fill_written[bank] for bank in (0, 1)]
+        pipe.banks_used = 0
+        if max(pending) >= pipe.fill_buffer:
+            cause = "fill_write"
+        else:
+            cause = self.issue(pipe, clock)
+        for bank in (0, 1):
+            if pending[bank] and not pipe.banks_used & (1 << bank):
+                pipe.fill_written[bank] += 1
+        while pipe.fill_order and min(pipe.fill_written) >= BURST_BEATS * (pipe.fill_retired + 1):
+            pipe.fill_complete(pipe.fill_order.popleft())
+            pipe.fill_retired += 1
+        return cause
+
+    def issue(self, pipe, clock):
         if pipe.scheduler_blocked_until > clock:
             return "interlock"
         if pipe.scheduler_item is None:
@@ -435,6 +471,8 @@ class Simulation:
             pipe.scheduler_item = pipe.fetchq.popleft()
             pipe.scheduler_remaining = BANK_CLOCKS[item[2]]
             pipe.classes[item[2]] += 1
+        item = pipe.scheduler_item
+        pipe.banks_used = 1 << item[4] if item[2] == 1 else 3
         pipe.scheduler_remaining -= 1
         if pipe.scheduler_remaining:
             return "sample"
@@ -557,6 +595,8 @@ def main(arguments):
     parser.add_argument("--outstanding", type=int, default=4)
     parser.add_argument("--announce", type=int, default=3)
     parser.add_argument("--latency", type=int, default=AXI_LATENCY)
+    parser.add_argument("--fill-buffer", type=int, default=0,
+                        help="beats of fill buffer written one bank a cycle; 0 writes both banks on arrival")
     parser.add_argument("--mapping", choices=["interleaved", "quadrant"], default="interleaved")
     parser.add_argument("--masks", choices=["walk", "used"], default="walk",
                         help="used: prefetch only the bricks that the footprints use, a bound for any walk test")
@@ -564,7 +604,7 @@ def main(arguments):
 
     view, tiles = benchmark_jobs(options.mapping, options.masks)
     simulation = Simulation(tiles, options.fetch_depth, options.poly_depth, options.outstanding,
-                            options.announce, options.latency)
+                            options.announce, options.latency, options.fill_buffer)
     clocks = simulation.run()
     report(view, simulation, clocks, sys.stdout)
     return 0

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import math
+import random
 import sys
 from fractions import Fraction
 
@@ -20,6 +21,15 @@ DEGENERATE_C = ONE // 16
 # corner k values carry the rounding of C, so an edge that ends exactly on a
 # slice plane can read as just short of it; count crossings within 1/16 slice
 CROSSING_TOLERANCE = ONE // 16
+
+# The edge-axis forms use floored products of the rounded A and B, which can
+# fall short of the exact projection by at most 1 + 3(|A_i| + |B_i|) + 256 LSB
+# inside a 128-voxel volume. The margin covers that while |A_i|, |B_i| stay
+# below EDGE_LIMIT, and an axis beyond the limit is not tested.
+EDGE_MARGIN = 512
+EDGE_LIMIT  = 32 * ONE
+
+TILE_WIDENING = ONE
 
 OPCODE_VIEW      = 1
 OPCODE_VOLUME    = 2
@@ -83,6 +93,7 @@ class View:
         matrix = [[Fraction(self.U[i], ONE), Fraction(self.V[i], ONE), Fraction(self.W[i], ONE)]
                   for i in range(3)]
         inverse = invert3(matrix)
+        self.exact_rows = inverse
         self.A = [check_fixed(to_fixed(inverse[0][i]), "A") for i in range(3)]
         self.B = [check_fixed(to_fixed(inverse[1][i]), "B") for i in range(3)]
         self.C = [check_fixed(to_fixed(inverse[2][i]), "C") for i in range(3)]
@@ -226,15 +237,63 @@ def box_range(view, row, low, high):
     return base + sum(min(0, s) for s in spans), base + sum(max(0, s) for s in spans)
 
 
+class EdgeAxes:
+    """Hexagon edge normals n_i = (-B_i, A_i) as linear forms in voxel coordinates."""
+
+    def __init__(self, view):
+        origin_x = sum((view.A[j] * -view.O[j]) >> 16 for j in range(3))
+        origin_y = sum((view.B[j] * -view.O[j]) >> 16 for j in range(3))
+        self.axes = []
+        for i in range(3):
+            if abs(view.A[i]) >= EDGE_LIMIT or abs(view.B[i]) >= EDGE_LIMIT:
+                continue
+            row = [(view.A[i] * view.B[j] - view.B[i] * view.A[j]) >> 16 for j in range(3)]
+            base = (view.A[i] * origin_y - view.B[i] * origin_x) >> 16
+            self.axes.append((i, row, base))
+
+
+def edge_axes(view):
+    if getattr(view, "edge_axes", None) is None:
+        view.edge_axes = EdgeAxes(view)
+    return view.edge_axes.axes
+
+
+def edge_range(row, base, low, high):
+    """Range of the box [low, high] on one edge axis (Q16.16, exact given row and base)."""
+    start = base + sum(row[j] * (low[j] >> 16) for j in range(3))
+    spans = [row[j] * ((high[j] - low[j]) >> 16) for j in range(3)]
+    return start + sum(min(0, s) for s in spans), start + sum(max(0, s) for s in spans)
+
+
+def tile_bounds(tx, ty):
+    """Tile widened by TILE_WIDENING on every side, Q16.16 pixels (x low, x high, y low, y high)."""
+    x0 = (TILE_SIZE * tx) << 16
+    y0 = (TILE_SIZE * ty) << 16
+    span = (TILE_SIZE - 1) << 16
+    return x0 - TILE_WIDENING, x0 + span + TILE_WIDENING, y0 - TILE_WIDENING, y0 + span + TILE_WIDENING
+
+
+def tile_edge_range(view, axis, bounds):
+    x_terms = [(-view.B[axis] * x) >> 16 for x in bounds[0:2]]
+    y_terms = [(view.A[axis] * y) >> 16 for y in bounds[2:4]]
+    return min(x_terms) + min(y_terms), max(x_terms) + max(y_terms)
+
+
 def box_meets_tile(view, low, high, tx, ty):
-    x0 = TILE_SIZE * tx
-    y0 = TILE_SIZE * ty
+    x_low, x_high, y_low, y_high = bounds = tile_bounds(tx, ty)
     x_min, x_max = box_range(view, view.A, low, high)
     y_min, y_max = box_range(view, view.B, low, high)
     k_min, k_max = box_range(view, view.C, low, high)
-    return (floor_fixed(x_max) >= x0 - 1 and floor_fixed(x_min) <= x0 + TILE_SIZE and
-            floor_fixed(y_max) >= y0 - 1 and floor_fixed(y_min) <= y0 + TILE_SIZE and
-            floor_fixed(k_max) >= 0 and floor_fixed(k_min) <= view.K)
+    if not (x_max >= x_low and x_min <= x_high and y_max >= y_low and y_min <= y_high and
+            floor_fixed(k_max) >= 0 and floor_fixed(k_min) <= view.K):
+        return False
+
+    for axis, row, base in edge_axes(view):
+        box_min, box_max = edge_range(row, base, low, high)
+        tile_min, tile_max = tile_edge_range(view, axis, bounds)
+        if box_max + EDGE_MARGIN < tile_min or box_min - EDGE_MARGIN > tile_max:
+            return False
+    return True
 
 
 def brick_order(view, bricks):
@@ -712,6 +771,50 @@ def check_frame(view, volume, tiles, brick_only=False):
     return expected
 
 
+def hexagon_meets_tile(view, low, high, tx, ty):
+    """Exact test of the projected box against the unwidened tile, with the exact inverse view."""
+    rows = view.exact_rows
+    corners = [[Fraction((high[i] if (n >> i) & 1 else low[i]) - view.O[i], ONE) for i in range(3)]
+               for n in range(8)]
+    points = [[sum(rows[r][i] * c[i] for i in range(3)) for r in range(2)] for c in corners]
+    x0 = TILE_SIZE * tx
+    y0 = TILE_SIZE * ty
+    rectangle = [(x, y) for x in (x0, x0 + TILE_SIZE - 1) for y in (y0, y0 + TILE_SIZE - 1)]
+    axes = [(1, 0), (0, 1)] + [(-rows[1][i], rows[0][i]) for i in range(3)]
+    for a in axes:
+        box = [a[0] * p[0] + a[1] * p[1] for p in points]
+        tile = [a[0] * p[0] + a[1] * p[1] for p in rectangle]
+        if max(box) < min(tile) or max(tile) < min(box):
+            return False
+    return True
+
+
+def check_walk_margin(view_count=4, seed=2):
+    """Every box whose exact projection meets a tile must pass the fixed-point walk test."""
+    rng = random.Random(seed)
+    checked = 0
+    for _ in range(view_count):
+        rotation = matrix_product(rotation_x(rng.uniform(0, 360)),
+                                  matrix_product(rotation_y(rng.uniform(0, 360)), rotation_x(rng.uniform(0, 360))))
+        view = make_view(rotation, rng.uniform(0.5, 2.5), (31.5 + rng.uniform(-8, 8), 31.5 + rng.uniform(-8, 8)),
+                         (16.0, 16.0, 16.0), (-28.0, 28.0), 16)
+        for ty in (1, 2):
+            for tx in (1, 2):
+                for brick in brick_order(view, (4, 4, 4)):
+                    for d in range(8):
+                        offset = (d & 1, (d >> 1) & 1, (d >> 2) & 1)
+                        low = [(8 * brick[i] + 7 * offset[i]) << 16 for i in range(3)]
+                        high = [(8 * brick[i] + 8) << 16 for i in range(3)]
+                        k_min, k_max = box_range(view, view.C, low, high)
+                        if floor_fixed(k_max) < 0 or floor_fixed(k_min) > view.K:
+                            continue
+                        if hexagon_meets_tile(view, low, high, tx, ty):
+                            checked += 1
+                            if not box_meets_tile(view, low, high, tx, ty):
+                                raise ModelError(f"walk test misses box {low}..{high} on tile {(tx, ty)}")
+    return checked
+
+
 def check_blend_and_lerp():
     for a in range(0, 256, 5):
         for b in range(0, 256, 3):
@@ -736,6 +839,8 @@ def self_test():
     tiles = [(tx, ty) for ty in range(4) for tx in range(4)]
     samples = check_frame(view, volume, tiles)
     print(f"benchmark: {samples} samples, each composited once, every footprint inside its reach mask")
+    boxes = check_walk_margin()
+    print(f"walk margin: {boxes} boxes meeting a tile exactly, each passed by the walk test")
     print("self-test passed")
 
 
