@@ -63,6 +63,7 @@ package vsc_pkg;
   localparam logic [11:0] REG_BIST_FAIL    = 12'h00C;
   localparam logic [11:0] REG_FRAME_COUNT  = 12'h010;
   localparam logic [11:0] REG_ERROR_COUNT  = 12'h014;
+  localparam logic [11:0] REG_CONTROL      = 12'h018;
   localparam logic [11:0] REG_DEMAND_BASE  = 12'h020;
   localparam logic [11:0] REG_FILL_BASE    = 12'h030;
 
