@@ -1,0 +1,1084 @@
+// ============================================================================
+// vsc_setup.sv : slice polygon setup shared by the four pipes
+// ============================================================================
+
+module vsc_setup
+  import vsc_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic [27:0][31:0]      view_words,
+  input  logic                   view_update,
+  output logic [2:0][31:0]       view_base,
+  output logic                   view_ready,
+
+  input  logic [3:0]             job_valid,
+  output logic [3:0]             job_ready,
+  input  logic [3:0][28:0]       job_data,
+
+  output logic [3:0]             poly_valid,
+  input  logic [3:0]             poly_ready,
+  output logic [3:0][133:0]      poly_data,
+
+  output logic                   setup_idle,
+  output logic [3:0]             setup_busy
+);
+
+  // ----------------------------------------------------------------------------
+  // View fields
+  // ----------------------------------------------------------------------------
+  logic [31:0] origin [3];
+  logic [31:0] step_x [3];
+  logic [31:0] step_y [3];
+  logic [31:0] step_slice [3];
+  logic [31:0] matrix [3][3];
+  logic [31:0] ratio [2][3];
+  logic [7:0]  slice_last;
+  logic        degenerate;
+
+  for (genvar i = 0; i < 3; i++) begin : g_view
+    assign origin[i]     = view_words[i];
+    assign step_x[i]     = view_words[3 + i];
+    assign step_y[i]     = view_words[6 + i];
+    assign step_slice[i] = view_words[9 + i];
+    assign matrix[0][i]  = view_words[12 + i];
+    assign matrix[1][i]  = view_words[15 + i];
+    assign matrix[2][i]  = view_words[18 + i];
+    assign ratio[0][i]   = view_words[21 + i];
+    assign ratio[1][i]   = view_words[24 + i];
+  end
+
+  // K is 1..256, so K - 1 always fits eight bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0] slice_count_minus_one;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign slice_count_minus_one = view_words[27][8:0] - 9'd1;
+  assign slice_last            = slice_count_minus_one[7:0];
+
+  // |C_i| < 1/16
+  always_comb begin
+    degenerate = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      if (($signed(matrix[2][i]) > -32'sd4096) && ($signed(matrix[2][i]) < 32'sd4096)) begin
+        degenerate = 1'b1;
+      end
+    end
+  end
+
+  // other axes of an edge along axis i, ascending
+  function automatic logic [1:0] other_axis(input logic [1:0] axis, input logic second);
+    case (axis)
+      2'd0:    other_axis = second ? 2'd2 : 2'd1;
+      2'd1:    other_axis = second ? 2'd2 : 2'd0;
+      default: other_axis = second ? 2'd1 : 2'd0;
+    endcase
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Shared multiplier, 17 x 32 bits, three clocks
+  // ----------------------------------------------------------------------------
+  logic               issue_valid;
+  logic signed [16:0] issue_a;
+  logic signed [31:0] issue_b;
+  logic [7:0]         issue_tag;
+
+  logic               stage1_valid;
+  logic signed [16:0] stage1_a;
+  logic signed [31:0] stage1_b;
+  logic [7:0]         stage1_tag;
+  logic               stage2_valid;
+  logic signed [40:0] stage2_low;
+  logic signed [39:0] stage2_high;
+  logic [7:0]         stage2_tag;
+  logic               result_valid;
+  logic [47:0]        result;
+  logic [7:0]         result_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      stage1_valid <= issue_valid;
+      stage2_valid <= stage1_valid;
+      result_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_a    <= issue_a;
+    stage1_b    <= issue_b;
+    stage1_tag  <= issue_tag;
+    stage2_low  <= stage1_b * $signed({1'b0, stage1_a[8:0]});
+    stage2_high <= stage1_b * $signed(stage1_a[16:9]);
+    stage2_tag  <= stage1_tag;
+    result      <= 48'(stage2_low) + (48'(stage2_high) << 9);
+    result_tag  <= stage2_tag;
+  end
+
+  // Tags: [7:6] kind, [5:0] index. View products are taken in two passes of
+  // 16 bits of the left operand, low half first.
+  localparam logic [1:0] TAG_BASE   = 2'd0;
+  localparam logic [1:0] TAG_CROSS  = 2'd1;
+  localparam logic [1:0] TAG_OFFSET = 2'd2;
+  localparam logic [1:0] TAG_EDGE   = 2'd3;
+
+  // ----------------------------------------------------------------------------
+  // View program
+  // ----------------------------------------------------------------------------
+  // Sums 0..12 take three clocks each on one adder: 0 Dmin, 1 Dmax, 2..5 the
+  // brick's screen box offsets Nx Px Ny Py, 6..12 the corner offsets D1..D7.
+  // Products follow: 9 base terms, 12 cross terms E, 6 offset terms Dmin*R.
+  logic        view_pending;
+  logic        view_running;
+  logic [6:0]  view_step;
+  logic [31:0] sum_total;
+  logic [31:0] sum_term;
+  logic [3:0]  sum_index;
+  logic [1:0]  sum_part;
+  logic        view_summing;
+  logic        view_issuing;
+  logic [5:0]  product_index;
+  logic        product_high;
+
+  logic [31:0] slice_low_offset;
+  logic [31:0] slice_high_offset;
+  logic [31:0] box_offset [4];
+  logic [31:0] corner_offset [8];
+  logic [31:0] base_sum [3];
+  logic [31:0] cross_step [2][3][2];
+  logic [15:0] cross_fraction [2][3][2];
+  logic [31:0] cross_pair [2][3];
+  logic [47:0] offset_product [2][3];
+  logic [47:0] pass_low;
+
+  assign view_summing  = view_running && (view_step < 7'd39);
+  assign view_issuing  = view_running && (view_step >= 7'd39) && (view_step < 7'd93);
+  assign sum_index     = 4'(view_step / 7'd3);
+  assign sum_part      = 2'(view_step % 7'd3);
+  assign product_index = 6'((view_step - 7'd39) >> 1);
+  assign product_high  = !view_step[0];
+
+  // term sum_part of sum sum_index
+  always_comb begin
+    logic [31:0] eight;
+    logic [2:0]  corner;
+    sum_term = '0;
+    eight    = '0;
+    corner   = 3'(sum_index - 4'd5);
+    if (sum_index < 4'd2) begin
+      eight = matrix[2][sum_part] << 3;
+      if (sum_index == 4'd0) begin
+        sum_term = eight[31] ? eight : '0;
+      end else begin
+        sum_term = eight[31] ? '0 : eight;
+      end
+    end else if (sum_index < 4'd6) begin
+      eight = matrix[(sum_index >= 4'd4) ? 2'd1 : 2'd0][sum_part] << 3;
+      if (!sum_index[0]) begin
+        sum_term = eight[31] ? eight : '0;
+      end else begin
+        sum_term = eight[31] ? '0 : eight;
+      end
+    end else begin
+      sum_term = corner[sum_part] ? (matrix[2][sum_part] << 3) : '0;
+    end
+  end
+
+  // product operands
+  logic [31:0] view_left;
+  logic [31:0] view_right;
+  logic [1:0]  view_kind;
+  logic [5:0]  view_index;
+
+  always_comb begin
+    logic       coordinate;
+    logic [1:0] axis;
+    logic [1:0] other;
+    logic [4:0] entry;
+    view_left  = '0;
+    view_right = '0;
+    view_kind  = TAG_BASE;
+    view_index = product_index;
+    coordinate = 1'b0;
+    axis       = '0;
+    other      = '0;
+    entry      = '0;
+    if (product_index < 6'd9) begin
+      // O_j times row r of [A B C]
+      view_left  = origin[product_index % 3];
+      view_right = matrix[product_index / 3][product_index % 3];
+    end else if (product_index < 6'd21) begin
+      // C_j times RA_i or RB_i, j the first or second other axis
+      entry      = 5'(product_index - 6'd9);
+      coordinate = (entry >= 5'd6);
+      axis       = 2'((entry % 5'd6) / 5'd2);
+      other      = other_axis(axis, entry[0]);
+      view_left  = matrix[2][other];
+      view_right = ratio[coordinate][axis];
+      view_kind  = TAG_CROSS;
+      view_index = 6'(entry);
+    end else begin
+      entry      = 5'(product_index - 6'd21);
+      coordinate = (entry >= 5'd3);
+      axis       = 2'(entry % 5'd3);
+      view_left  = slice_low_offset;
+      view_right = ratio[coordinate][axis];
+      view_kind  = TAG_OFFSET;
+      view_index = 6'(entry);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      view_pending <= 1'b1;
+      view_running <= 1'b0;
+      view_step    <= '0;
+    end else if (view_update) begin
+      view_pending <= 1'b1;
+      view_running <= 1'b0;
+    end else if (view_pending) begin
+      view_pending <= 1'b0;
+      view_running <= 1'b1;
+      view_step    <= '0;
+    end else if (view_running) begin
+      view_step <= view_step + 7'd1;
+      if (view_step == 7'd105) begin
+        view_running <= 1'b0;
+      end
+    end
+  end
+
+  assign view_ready = !view_pending && !view_running && !view_update;
+
+  // sums
+  always_ff @(posedge clk) begin
+    corner_offset[0] <= '0;
+    if (view_summing) begin
+      sum_total <= ((sum_part == 2'd0) ? 32'd0 : sum_total) + sum_term;
+    end
+    if (view_running && (view_step >= 7'd1) && (view_step <= 7'd39) && (sum_part == 2'd0)) begin
+      case (4'((view_step - 7'd1) / 7'd3))
+        4'd0:    slice_low_offset  <= sum_total;
+        4'd1:    slice_high_offset <= sum_total;
+        4'd2:    box_offset[0]     <= sum_total;
+        4'd3:    box_offset[1]     <= sum_total;
+        4'd4:    box_offset[2]     <= sum_total;
+        4'd5:    box_offset[3]     <= sum_total;
+        default: corner_offset[3'(4'((view_step - 7'd1) / 7'd3) - 4'd5)] <= sum_total;
+      endcase
+    end
+  end
+
+
+  // pair sums M1 + M2 after the products
+  always_ff @(posedge clk) begin
+    if (view_running && (view_step >= 7'd99) && (view_step < 7'd105)) begin
+      cross_pair[3'(view_step - 7'd99) / 3][3'(view_step - 7'd99) % 3] <=
+        cross_step[3'(view_step - 7'd99) / 3][3'(view_step - 7'd99) % 3][0] +
+        cross_step[3'(view_step - 7'd99) / 3][3'(view_step - 7'd99) % 3][1];
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Job registers
+  // ----------------------------------------------------------------------------
+  logic [3:0]  job_held;
+  logic [27:0] job_entry [4];
+  logic [3:0]  job_take;
+
+  assign job_ready = ~job_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_held <= '0;
+    end else begin
+      job_held <= (job_held | (job_valid & ~job_held)) & ~job_take;
+    end
+  end
+
+  for (genvar p = 0; p < PIPE_COUNT; p++) begin : g_job
+    always_ff @(posedge clk) begin
+      if (job_valid[p] && !job_held[p]) begin
+        job_entry[p] <= job_data[p][27:0];
+      end
+    end
+  end
+
+  // Bit 28 marks the last job of a tile and needs no action here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] job_last;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar p = 0; p < PIPE_COUNT; p++) begin : g_job_last
+    assign job_last[p] = job_data[p][28];
+  end
+
+  // ----------------------------------------------------------------------------
+  // Brick preparation
+  // ----------------------------------------------------------------------------
+  typedef enum logic [2:0] {
+    PREPARE_IDLE,
+    PREPARE_CORNER,
+    PREPARE_RANGE,
+    PREPARE_ORIGIN,
+    PREPARE_PRODUCT,
+    PREPARE_DONE
+  } prepare_state_t;
+
+  prepare_state_t prepare_state;
+  logic [1:0]     select_pointer;
+  logic [1:0]     select_index;
+  logic [1:0]     prepare_pipe;
+  logic [15:0]    prepare_tile;
+  logic [3:0]     prepare_brick [3];
+  logic [3:0]     prepare_step;
+
+  // round-robin pick of a held job
+  always_comb begin
+    select_index = select_pointer;
+    for (int n = 3; n >= 0; n--) begin
+      if (job_held[2'(select_pointer + 2'(n))]) begin
+        select_index = 2'(select_pointer + 2'(n));
+      end
+    end
+  end
+
+  // Linear unit: three rows of Horner steps over the bits of three digits,
+  // used for the brick corner (x, y, k) and for t at the first slice.
+  logic [31:0] linear_row [3];
+  logic [31:0] linear_next [3];
+  logic [9:0]  linear_digit [3];
+  logic [31:0] linear_weight [3][3];
+  logic [31:0] linear_final [3];
+  logic [3:0]  linear_bit;
+  logic        linear_sign_bit;
+  logic        linear_add_final;
+
+  logic [31:0] corner_x;
+  logic [31:0] corner_y;
+  logic [31:0] corner_slice;
+  logic signed [9:0]  first_slice;
+  logic [7:0]  final_slice;
+  logic        range_empty;
+  logic [31:0] slice_low;
+  logic [31:0] slice_high;
+  logic signed [16:0] slice_distance;
+  logic [31:0] plane_start;
+  logic [15:0] brick_box [4];
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      logic [31:0] total;
+      total = linear_add_final ? linear_row[r] + linear_final[r] : (linear_row[r] << 1);
+      if (!linear_add_final) begin
+        for (int k = 0; k < 3; k++) begin
+          if (linear_digit[k][linear_bit]) begin
+            total = (linear_sign_bit && (k == 2)) ? total - linear_weight[k][r] : total + linear_weight[k][r];
+          end
+        end
+      end
+      linear_next[r] = total;
+    end
+  end
+
+  // digits and weights per phase
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      for (int r = 0; r < 3; r++) begin
+        if (prepare_state == PREPARE_CORNER) begin
+          linear_weight[k][r] = matrix[r][k] << 3;
+        end else begin
+          case (k)
+            0:       linear_weight[k][r] = step_x[r] << 4;
+            1:       linear_weight[k][r] = step_y[r] << 4;
+            default: linear_weight[k][r] = step_slice[r];
+          endcase
+        end
+      end
+    end
+    if (prepare_state == PREPARE_CORNER) begin
+      for (int k = 0; k < 3; k++) begin
+        linear_digit[k] = {6'd0, prepare_brick[k]};
+        linear_final[k] = base_sum[k];
+      end
+      linear_bit      = 4'(3'd3 - 3'(prepare_step));
+      linear_sign_bit = 1'b0;
+    end else begin
+      linear_digit[0] = {2'd0, prepare_tile[7:0]};
+      linear_digit[1] = {2'd0, prepare_tile[15:8]};
+      linear_digit[2] = first_slice;
+      for (int k = 0; k < 3; k++) begin
+        linear_final[k] = origin[k];
+      end
+      linear_bit      = 4'(4'd9 - prepare_step);
+      linear_sign_bit = (prepare_step == 4'd0);
+    end
+    linear_add_final = (prepare_state == PREPARE_CORNER) ? (prepare_step == 4'd4) : (prepare_step == 4'd10);
+  end
+
+  // multiplier issue for the six edge products of a brick
+  logic [2:0] edge_issue;
+
+  always_comb begin
+    issue_valid = 1'b0;
+    issue_a     = '0;
+    issue_b     = '0;
+    issue_tag   = '0;
+    if (view_issuing) begin
+      issue_valid = 1'b1;
+      issue_a     = product_high ? $signed({view_left[31], view_left[31:16]}) : $signed({1'b0, view_left[15:0]});
+      issue_b   = view_right;
+      issue_tag = {view_kind, view_index};
+    end else if ((prepare_state == PREPARE_PRODUCT) && (edge_issue < 3'd6)) begin
+      issue_valid = 1'b1;
+      issue_a     = slice_distance;
+      issue_b     = ratio[edge_issue >= 3'd3][2'(edge_issue % 3)];
+      issue_tag   = {TAG_EDGE, 3'd0, edge_issue};
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Next-brick registers, filled by the preparation and taken by the engine
+  // ----------------------------------------------------------------------------
+  logic        next_valid;
+  logic [1:0]  next_pipe;
+  logic [15:0] next_tile;
+  logic [11:0] next_brick;
+  logic [31:0] next_row [2][3];
+  logic [3:0]  next_borrow [2][3];
+  logic [31:0] next_plane;
+  logic signed [9:0] next_first;
+  logic [7:0]  next_final;
+  logic        next_empty;
+  logic [31:0] next_texture [3];
+  logic [15:0] next_box [4];
+  logic        engine_take;
+
+  // result write-back
+  logic        pass_done_high;
+  logic [47:0] view_product;
+  logic [47:0] edge_product;
+  logic [31:0] base_negated;
+
+  assign view_product = pass_low + (result << 16);
+  assign base_negated = 32'(48'd0 - view_product >> 16);
+  assign edge_product = result + offset_product[result_tag[2:0] >= 3'd3][2'(result_tag[2:0] % 3)];
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      case (result_tag[7:6])
+        TAG_BASE, TAG_CROSS, TAG_OFFSET: begin
+          if (!pass_done_high) begin
+            pass_low <= result;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // The second pass of a view product is the one that arrives with the
+  // toggle set, because passes are issued in pairs back to back.
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_done_high <= 1'b0;
+    end else if (!view_running) begin
+      pass_done_high <= 1'b0;
+    end else if (result_valid && (result_tag[7:6] != TAG_EDGE)) begin
+      pass_done_high <= !pass_done_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid && pass_done_high) begin
+      case (result_tag[7:6])
+        TAG_BASE: begin
+          base_sum[2'(result_tag[5:0] / 6'd3)] <= ((result_tag[5:0] % 6'd3 == 6'd0) ? 32'd0 : base_sum[2'(result_tag[5:0] / 6'd3)])
+                                                 + base_negated;
+        end
+        TAG_CROSS: begin
+          // E = 8 * C_j * R_i; M = 8 * W_j - E >> 16 with W the screen row of R
+          cross_step[result_tag[5:0] >= 6'd6][2'((result_tag[5:0] % 6'd6) / 6'd2)][result_tag[0]] <=
+            (matrix[(result_tag[5:0] >= 6'd6) ? 2'd1 : 2'd0][other_axis(2'((result_tag[5:0] % 6'd6) / 6'd2), result_tag[0])] << 3)
+            - view_product[44:13];
+          cross_fraction[result_tag[5:0] >= 6'd6][2'((result_tag[5:0] % 6'd6) / 6'd2)][result_tag[0]] <= {view_product[12:0], 3'd0};
+        end
+        TAG_OFFSET: begin
+          offset_product[result_tag[5:0] >= 6'd3][2'(result_tag[5:0] % 6'd3)] <= view_product;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign view_base[0] = base_sum[0];
+  assign view_base[1] = base_sum[1];
+  assign view_base[2] = base_sum[2];
+
+  // edge products into the next-brick rows
+  always_ff @(posedge clk) begin
+    if (result_valid && (result_tag[7:6] == TAG_EDGE)) begin
+      logic        coordinate;
+      logic [1:0]  axis;
+      logic [15:0] fraction;
+      logic [16:0] pair_sum;
+      coordinate = (result_tag[2:0] >= 3'd3);
+      axis       = 2'(result_tag[2:0] % 3'd3);
+      fraction   = edge_product[15:0];
+      pair_sum   = {1'b0, cross_fraction[coordinate][axis][0]} + {1'b0, cross_fraction[coordinate][axis][1]};
+      next_row[coordinate][axis] <= (coordinate ? corner_y : corner_x) + edge_product[47:16];
+      next_borrow[coordinate][axis] <= {(pair_sum > ({1'b0, fraction} + 17'd65536)) ? 2'd2 : ((pair_sum > {1'b0, fraction}) ? 2'd1 : 2'd0),
+                                        fraction < cross_fraction[coordinate][axis][1],
+                                        fraction < cross_fraction[coordinate][axis][0]};
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Preparation sequencer
+  // ----------------------------------------------------------------------------
+  logic [31:0] slice_low_distance;
+
+  assign slice_low_distance = slice_low - 32'd4097;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prepare_state  <= PREPARE_IDLE;
+      prepare_step   <= '0;
+      select_pointer <= '0;
+      prepare_pipe   <= '0;
+      edge_issue     <= '0;
+      next_valid     <= 1'b0;
+      job_take       <= '0;
+    end else begin
+      job_take <= '0;
+      if (engine_take) begin
+        next_valid <= 1'b0;
+      end
+
+      case (prepare_state)
+        PREPARE_IDLE: begin
+          if (view_ready && (|(job_held & ~job_take))) begin
+            prepare_pipe   <= select_index;
+            select_pointer <= select_index + 2'd1;
+            job_take       <= 4'(1) << select_index;
+            prepare_step   <= '0;
+            prepare_state  <= PREPARE_CORNER;
+          end
+        end
+
+        PREPARE_CORNER: begin
+          prepare_step <= prepare_step + 4'd1;
+          if (prepare_step == 4'd4) begin
+            prepare_step  <= '0;
+            prepare_state <= PREPARE_RANGE;
+          end
+        end
+
+        PREPARE_RANGE: begin
+          if (prepare_step == 4'd0) begin
+            prepare_step <= 4'd1;
+          end else if (!next_valid || engine_take) begin
+            prepare_step  <= '0;
+            edge_issue    <= '0;
+            prepare_state <= PREPARE_PRODUCT;
+          end
+        end
+
+        PREPARE_PRODUCT: begin
+          prepare_step <= prepare_step + 4'd1;
+          if (edge_issue < 3'd6) begin
+            edge_issue <= edge_issue + 3'd1;
+          end
+          if (prepare_step == 4'd10) begin
+            next_valid    <= 1'b1;
+            prepare_state <= PREPARE_IDLE;
+          end
+        end
+
+        default: begin
+          prepare_state <= PREPARE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // preparation datapath
+  always_ff @(posedge clk) begin
+    if ((prepare_state == PREPARE_IDLE) && view_ready && (|(job_held & ~job_take))) begin
+      prepare_tile     <= job_entry[select_index][27:12];
+      prepare_brick[0] <= job_entry[select_index][3:0];
+      prepare_brick[1] <= job_entry[select_index][7:4];
+      prepare_brick[2] <= job_entry[select_index][11:8];
+      for (int r = 0; r < 3; r++) begin
+        linear_row[r] <= '0;
+      end
+    end
+
+    if (prepare_state == PREPARE_CORNER) begin
+      for (int r = 0; r < 3; r++) begin
+        linear_row[r] <= linear_next[r];
+      end
+      if (prepare_step == 4'd4) begin
+        corner_x     <= linear_next[0];
+        corner_y     <= linear_next[1];
+        corner_slice <= linear_next[2];
+        for (int r = 0; r < 3; r++) begin
+          linear_row[r] <= '0;
+        end
+      end
+    end
+
+    // slice range, tightened to the planes within 1/16 slice of the brick
+    if ((prepare_state == PREPARE_RANGE) && (prepare_step == 4'd0)) begin
+      slice_low  <= corner_slice + slice_low_offset;
+      slice_high <= corner_slice + slice_high_offset;
+      brick_box[0] <= 16'((corner_x + box_offset[0]) >> 16);
+      brick_box[1] <= 16'((corner_x + box_offset[1]) >> 16);
+      brick_box[2] <= 16'((corner_y + box_offset[2]) >> 16);
+      brick_box[3] <= 16'((corner_y + box_offset[3]) >> 16);
+    end
+
+    if ((prepare_state == PREPARE_RANGE) && (prepare_step == 4'd1)) begin
+      logic signed [15:0] low_slice;
+      logic signed [15:0] high_slice;
+      low_slice      = $signed(slice_low_distance[31:16]) + 16'sd1;
+      high_slice     = $signed(16'((slice_high + 32'd4096) >> 16));
+      first_slice    <= 10'(low_slice);
+      slice_distance <= 17'sd61439 - $signed({1'b0, slice_low_distance[15:0]});
+      if (high_slice > $signed({8'd0, slice_last})) begin
+        high_slice = $signed({8'd0, slice_last});
+      end
+      final_slice    <= 8'(high_slice);
+      range_empty    <= (high_slice < 16'sd0) || (low_slice > high_slice);
+    end
+
+    if (prepare_state == PREPARE_PRODUCT) begin
+      for (int r = 0; r < 3; r++) begin
+        linear_row[r] <= linear_next[r];
+      end
+      if (prepare_step == 4'd0) begin
+        next_pipe  <= prepare_pipe;
+        next_tile  <= prepare_tile;
+        next_brick <= {prepare_brick[2], prepare_brick[1], prepare_brick[0]};
+        next_plane <= 32'($signed(slice_distance)) + slice_low_offset;
+        next_first <= first_slice;
+        next_final <= final_slice;
+        next_empty <= range_empty;
+        for (int n = 0; n < 4; n++) begin
+          next_box[n] <= brick_box[n];
+        end
+      end
+      if (prepare_step == 4'd10) begin
+        for (int r = 0; r < 3; r++) begin
+          next_texture[r] <= linear_next[r];
+        end
+      end
+    end
+  end
+
+  assign plane_start = next_plane;
+
+  // ----------------------------------------------------------------------------
+  // Slice engine
+  // ----------------------------------------------------------------------------
+  // Stage A forms the twelve vertex values of one coordinate a clock, x then
+  // y, stage B takes their range, and the clip stage follows.
+  typedef enum logic [1:0] {
+    ENGINE_IDLE,
+    ENGINE_RUN,
+    ENGINE_END
+  } engine_state_t;
+
+  engine_state_t engine_state;
+  logic          engine_phase;
+  logic [1:0]    work_pipe;
+  logic [15:0]   work_tile;
+  logic [11:0]   work_brick;
+  logic [31:0]   work_row [2][3];
+  logic [3:0]    work_borrow [2][3];
+  logic [31:0]   work_plane;
+  logic signed [9:0] work_slice;
+  logic [7:0]    work_final;
+  logic [31:0]   work_texture [3];
+  logic [15:0]   work_box [4];
+  logic          engine_hold;
+
+  // edge crossing within 1/16 slice of either end
+  logic [31:0] plane_low;
+  logic [31:0] plane_high;
+  logic [7:0]  corner_below;
+  logic [7:0]  corner_above;
+  logic [11:0] edge_cross;
+
+  assign plane_low  = work_plane - 32'd4096;
+  assign plane_high = work_plane + 32'd4096;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      corner_below[p] = $signed(corner_offset[p]) < $signed(plane_low);
+      corner_above[p] = $signed(corner_offset[p]) > $signed(plane_high);
+    end
+    for (int i = 0; i < 3; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        logic [2:0] near;
+        logic [2:0] far;
+        near = '0;
+        near[other_axis(2'(i), 1'b0)] = s[0];
+        near[other_axis(2'(i), 1'b1)] = s[1];
+        far    = near;
+        far[i] = 1'b1;
+        edge_cross[4 * i + s] = !(corner_below[near] && corner_below[far]) && !(corner_above[near] && corner_above[far]);
+      end
+    end
+  end
+
+  // vertex values, integer part
+  logic [15:0] vertex [12];
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      logic [31:0] row;
+      row            = work_row[engine_phase][i];
+      vertex[4 * i]  = row[31:16];
+      for (int s = 1; s < 4; s++) begin
+        logic [31:0] total;
+        logic [1:0]  borrow;
+        case (s)
+          1:       begin total = row + cross_step[engine_phase][i][0]; borrow = {1'b0, work_borrow[engine_phase][i][0]}; end
+          2:       begin total = row + cross_step[engine_phase][i][1]; borrow = {1'b0, work_borrow[engine_phase][i][1]}; end
+          default: begin total = row + cross_pair[engine_phase][i];    borrow = work_borrow[engine_phase][i][3:2]; end
+        endcase
+        vertex[4 * i + s] = total[31:16] - 16'({15'd0, (total[15:0] < 16'(borrow))});
+      end
+    end
+  end
+
+  // stage B
+  logic               stage_b_valid;
+  logic               stage_b_phase;
+  logic [11:0]        stage_b_cross;
+  logic [15:0]        stage_b_vertex [12];
+  logic signed [9:0]  stage_b_slice;
+  logic [31:0]        stage_b_texture [3];
+
+  logic signed [15:0] range_low;
+  logic signed [15:0] range_high;
+
+  function automatic logic signed [15:0] pick(input logic signed [15:0] left, input logic signed [15:0] right,
+                                              input logic high);
+    if (high) begin
+      pick = (left > right) ? left : right;
+    end else begin
+      pick = (left < right) ? left : right;
+    end
+  endfunction
+
+  always_comb begin
+    logic signed [15:0] low_value [12];
+    logic signed [15:0] high_value [12];
+    logic signed [15:0] low_axis [3];
+    logic signed [15:0] high_axis [3];
+    for (int e = 0; e < 12; e++) begin
+      low_value[e]  = stage_b_cross[e] ? $signed(stage_b_vertex[e]) : 16'sh7FFF;
+      high_value[e] = stage_b_cross[e] ? $signed(stage_b_vertex[e]) : -16'sh8000;
+    end
+    for (int i = 0; i < 3; i++) begin
+      low_axis[i]  = pick(pick(low_value[4 * i], low_value[4 * i + 1], 1'b0),
+                          pick(low_value[4 * i + 2], low_value[4 * i + 3], 1'b0), 1'b0);
+      high_axis[i] = pick(pick(high_value[4 * i], high_value[4 * i + 1], 1'b1),
+                          pick(high_value[4 * i + 2], high_value[4 * i + 3], 1'b1), 1'b1);
+    end
+    range_low  = pick(pick(low_axis[0], low_axis[1], 1'b0), low_axis[2], 1'b0);
+    range_high = pick(pick(high_axis[0], high_axis[1], 1'b1), high_axis[2], 1'b1);
+  end
+
+  // stage C: both ranges of one slice
+  logic               stage_c_valid;
+  logic signed [15:0] stage_c_x_low;
+  logic signed [15:0] stage_c_x_high;
+  logic signed [15:0] stage_c_y_low;
+  logic signed [15:0] stage_c_y_high;
+  logic               stage_c_cross;
+  logic signed [9:0]  stage_c_slice;
+  logic [31:0]        stage_c_texture [3];
+  logic signed [15:0] held_x_low;
+  logic signed [15:0] held_x_high;
+
+  logic               last_slice;
+  logic               drained;
+  logic               brick_closed;
+  logic               origin_accept;
+
+  assign last_slice = (work_slice == $signed({2'b00, work_final}));
+  assign engine_take = (engine_state == ENGINE_IDLE) && next_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_state  <= ENGINE_IDLE;
+      engine_phase  <= 1'b0;
+      stage_b_valid <= 1'b0;
+      stage_c_valid <= 1'b0;
+    end else if (!engine_hold) begin
+      stage_b_valid <= (engine_state == ENGINE_RUN);
+      stage_c_valid <= stage_b_valid && stage_b_phase;
+      case (engine_state)
+        ENGINE_IDLE: begin
+          engine_phase <= 1'b0;
+          if (next_valid && next_empty) begin
+            engine_state <= ENGINE_END;
+          end else if (next_valid) begin
+            engine_state <= ENGINE_RUN;
+          end
+        end
+
+        ENGINE_RUN: begin
+          engine_phase <= !engine_phase;
+          if (engine_phase && last_slice) begin
+            engine_state <= ENGINE_END;
+          end
+        end
+
+        default: begin
+          if (drained && brick_closed) begin
+            engine_state <= ENGINE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_take) begin
+      work_pipe  <= next_pipe;
+      work_tile  <= next_tile;
+      work_brick <= next_brick;
+      work_plane <= plane_start;
+      work_slice <= next_first;
+      work_final <= next_final;
+      for (int c = 0; c < 2; c++) begin
+        for (int i = 0; i < 3; i++) begin
+          work_row[c][i]    <= next_row[c][i];
+          work_borrow[c][i] <= next_borrow[c][i];
+        end
+      end
+      for (int i = 0; i < 3; i++) begin
+        work_texture[i] <= next_texture[i];
+      end
+      for (int n = 0; n < 4; n++) begin
+        work_box[n] <= next_box[n];
+      end
+    end else if (!engine_hold && (engine_state == ENGINE_RUN) && engine_phase) begin
+      for (int c = 0; c < 2; c++) begin
+        for (int i = 0; i < 3; i++) begin
+          work_row[c][i] <= work_row[c][i] + ratio[c][i];
+        end
+      end
+      for (int i = 0; i < 3; i++) begin
+        work_texture[i] <= work_texture[i] + step_slice[i];
+      end
+      work_plane <= work_plane + 32'd65536;
+      work_slice <= work_slice + 10'sd1;
+    end
+
+    if (!engine_hold) begin
+      stage_b_phase <= engine_phase;
+      stage_b_cross <= edge_cross;
+      stage_b_slice <= work_slice;
+      for (int e = 0; e < 12; e++) begin
+        stage_b_vertex[e] <= vertex[e];
+      end
+      for (int i = 0; i < 3; i++) begin
+        stage_b_texture[i] <= work_texture[i];
+      end
+
+      if (stage_b_valid && !stage_b_phase) begin
+        held_x_low  <= range_low;
+        held_x_high <= range_high;
+      end
+      if (stage_b_valid && stage_b_phase) begin
+        stage_c_x_low   <= held_x_low;
+        stage_c_x_high  <= held_x_high;
+        stage_c_y_low   <= range_low;
+        stage_c_y_high  <= range_high;
+        stage_c_cross   <= |stage_b_cross;
+        stage_c_slice   <= stage_b_slice;
+        for (int i = 0; i < 3; i++) begin
+          stage_c_texture[i] <= stage_b_texture[i];
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Clip and texture origin
+  // ----------------------------------------------------------------------------
+  logic signed [17:0] tile_left;
+  logic signed [17:0] tile_top;
+  logic signed [17:0] clip_x0;
+  logic signed [17:0] clip_x1;
+  logic signed [17:0] clip_y0;
+  logic signed [17:0] clip_y1;
+  logic               clip_pass;
+  logic signed [15:0] box_x_low;
+  logic signed [15:0] box_x_high;
+  logic signed [15:0] box_y_low;
+  logic signed [15:0] box_y_high;
+
+  assign tile_left  = $signed({6'd0, work_tile[7:0], 4'd0});
+  assign tile_top   = $signed({6'd0, work_tile[15:8], 4'd0});
+  assign box_x_low  = degenerate ? $signed(work_box[0]) : stage_c_x_low;
+  assign box_x_high = degenerate ? $signed(work_box[1]) : stage_c_x_high;
+  assign box_y_low  = degenerate ? $signed(work_box[2]) : stage_c_y_low;
+  assign box_y_high = degenerate ? $signed(work_box[3]) : stage_c_y_high;
+
+  always_comb begin
+    logic signed [17:0] margin_x0;
+    logic signed [17:0] margin_x1;
+    logic signed [17:0] margin_y0;
+    logic signed [17:0] margin_y1;
+    margin_x0 = 18'(box_x_low) - 18'sd2;
+    margin_x1 = 18'(box_x_high) + 18'sd2;
+    margin_y0 = 18'(box_y_low) - 18'sd2;
+    margin_y1 = 18'(box_y_high) + 18'sd2;
+    clip_x0   = (margin_x0 > tile_left) ? margin_x0 : tile_left;
+    clip_x1   = (margin_x1 < tile_left + 18'sd15) ? margin_x1 : tile_left + 18'sd15;
+    clip_y0   = (margin_y0 > tile_top) ? margin_y0 : tile_top;
+    clip_y1   = (margin_y1 < tile_top + 18'sd15) ? margin_y1 : tile_top + 18'sd15;
+    clip_pass = stage_c_cross && (stage_c_slice[9:8] == 2'b00) && (clip_x0 <= clip_x1) && (clip_y0 <= clip_y1);
+  end
+
+  // value times a 4-bit pixel offset
+  function automatic logic [31:0] small_product(input logic [31:0] value, input logic [3:0] factor);
+    small_product = (factor[0] ? value : 32'd0) + (factor[1] ? value << 1 : 32'd0) +
+                    (factor[2] ? value << 2 : 32'd0) + (factor[3] ? value << 3 : 32'd0);
+  endfunction
+
+  // origin stage: t0 += x0 * U, then t0 += y0 * V
+  logic        origin_valid;
+  logic        origin_second;
+  logic [7:0]  origin_slice;
+  logic [3:0]  origin_box [4];
+  logic [31:0] origin_texture [3];
+  logic        origin_done;
+  logic        output_free;
+  logic        held_valid;
+  logic [133:0] held_descriptor;
+  logic        output_valid;
+  logic [1:0]  output_pipe;
+  logic [133:0] output_descriptor;
+
+  assign origin_done   = origin_valid && origin_second && (!held_valid || output_free);
+  assign origin_accept = stage_c_valid && (!origin_valid || origin_done);
+  assign engine_hold   = stage_c_valid && !origin_accept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      origin_valid  <= 1'b0;
+      origin_second <= 1'b0;
+    end else begin
+      if (origin_done) begin
+        origin_valid <= 1'b0;
+      end
+      if (origin_valid && !origin_second) begin
+        origin_second <= 1'b1;
+      end
+      if (origin_accept && clip_pass) begin
+        origin_valid  <= 1'b1;
+        origin_second <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (origin_accept && clip_pass) begin
+      origin_slice  <= 8'(stage_c_slice);
+      origin_box[0] <= 4'(clip_x0);
+      origin_box[1] <= 4'(clip_y0);
+      origin_box[2] <= 4'(clip_x1);
+      origin_box[3] <= 4'(clip_y1);
+      for (int i = 0; i < 3; i++) begin
+        origin_texture[i] <= stage_c_texture[i] + small_product(step_x[i], clip_x0[3:0]);
+      end
+    end else if (origin_valid && !origin_second) begin
+      for (int i = 0; i < 3; i++) begin
+        origin_texture[i] <= origin_texture[i] + small_product(step_y[i], origin_box[1]);
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Held descriptor and output register
+  // ----------------------------------------------------------------------------
+  // A polygon waits in the held register until the next polygon or the end of
+  // its brick shows whether it is the brick's last.
+  logic         close_brick;
+  logic [133:0] origin_descriptor;
+  logic [133:0] empty_descriptor;
+  logic         output_fire;
+
+  assign drained     = !stage_b_valid && !stage_c_valid && !origin_valid && !engine_hold;
+  assign close_brick = (engine_state == ENGINE_END) && drained && output_free;
+  assign brick_closed = close_brick;
+
+  assign origin_descriptor = {origin_texture[2], origin_texture[1], origin_texture[0], work_brick, 1'b0, 1'b0,
+                              origin_box[3], origin_box[2], origin_box[1], origin_box[0], origin_slice};
+  assign empty_descriptor  = {96'd0, work_brick, 1'b1, 1'b1, 24'd0};
+
+  assign output_fire = output_valid && poly_ready[output_pipe];
+  assign output_free = !output_valid || output_fire;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid   <= 1'b0;
+      output_valid <= 1'b0;
+      output_pipe  <= '0;
+    end else begin
+      if (output_fire) begin
+        output_valid <= 1'b0;
+      end
+      if (origin_done) begin
+        held_valid <= 1'b1;
+        if (held_valid) begin
+          output_valid <= 1'b1;
+          output_pipe  <= work_pipe;
+        end
+      end else if (close_brick) begin
+        held_valid   <= 1'b0;
+        output_valid <= 1'b1;
+        output_pipe  <= work_pipe;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (origin_done) begin
+      held_descriptor <= origin_descriptor;
+      if (held_valid) begin
+        output_descriptor <= held_descriptor;
+      end
+    end else if (close_brick) begin
+      output_descriptor <= held_valid ? (held_descriptor | (134'd1 << 24)) : empty_descriptor;
+    end
+  end
+
+  for (genvar p = 0; p < PIPE_COUNT; p++) begin : g_output
+    assign poly_valid[p] = output_valid && (output_pipe == 2'(p));
+    assign poly_data[p]  = output_descriptor;
+
+    assign setup_busy[p] = job_held[p] ||
+                           ((prepare_state != PREPARE_IDLE) && (prepare_pipe == 2'(p))) ||
+                           (next_valid && (next_pipe == 2'(p))) ||
+                           ((engine_state != ENGINE_IDLE) && (work_pipe == 2'(p))) ||
+                           (output_valid && (output_pipe == 2'(p)));
+  end
+
+  assign setup_idle = !(|job_held) && (prepare_state == PREPARE_IDLE) && !next_valid && (engine_state == ENGINE_IDLE);
+
+endmodule
