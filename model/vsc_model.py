@@ -22,15 +22,6 @@ DEGENERATE_C = ONE // 16
 # slice plane can read as just short of it; count crossings within 1/16 slice
 CROSSING_TOLERANCE = ONE // 16
 
-# The edge-axis forms use floored products of the rounded A and B, which can
-# fall short of the exact projection by at most 1 + 3(|A_i| + |B_i|) + 256 LSB
-# inside a 128-voxel volume. The margin covers that while |A_i|, |B_i| stay
-# below EDGE_LIMIT, and an axis beyond the limit is not tested.
-EDGE_MARGIN = 512
-EDGE_LIMIT  = 32 * ONE
-
-TILE_WIDENING = ONE
-
 OPCODE_VIEW      = 1
 OPCODE_VOLUME    = 2
 OPCODE_TABLE     = 3
@@ -237,63 +228,16 @@ def box_range(view, row, low, high):
     return base + sum(min(0, s) for s in spans), base + sum(max(0, s) for s in spans)
 
 
-class EdgeAxes:
-    """Hexagon edge normals n_i = (-B_i, A_i) as linear forms in voxel coordinates."""
-
-    def __init__(self, view):
-        origin_x = sum((view.A[j] * -view.O[j]) >> 16 for j in range(3))
-        origin_y = sum((view.B[j] * -view.O[j]) >> 16 for j in range(3))
-        self.axes = []
-        for i in range(3):
-            if abs(view.A[i]) >= EDGE_LIMIT or abs(view.B[i]) >= EDGE_LIMIT:
-                continue
-            row = [(view.A[i] * view.B[j] - view.B[i] * view.A[j]) >> 16 for j in range(3)]
-            base = (view.A[i] * origin_y - view.B[i] * origin_x) >> 16
-            self.axes.append((i, row, base))
-
-
-def edge_axes(view):
-    if getattr(view, "edge_axes", None) is None:
-        view.edge_axes = EdgeAxes(view)
-    return view.edge_axes.axes
-
-
-def edge_range(row, base, low, high):
-    """Range of the box [low, high] on one edge axis (Q16.16, exact given row and base)."""
-    start = base + sum(row[j] * (low[j] >> 16) for j in range(3))
-    spans = [row[j] * ((high[j] - low[j]) >> 16) for j in range(3)]
-    return start + sum(min(0, s) for s in spans), start + sum(max(0, s) for s in spans)
-
-
-def tile_bounds(tx, ty):
-    """Tile widened by TILE_WIDENING on every side, Q16.16 pixels (x low, x high, y low, y high)."""
-    x0 = (TILE_SIZE * tx) << 16
-    y0 = (TILE_SIZE * ty) << 16
-    span = (TILE_SIZE - 1) << 16
-    return x0 - TILE_WIDENING, x0 + span + TILE_WIDENING, y0 - TILE_WIDENING, y0 + span + TILE_WIDENING
-
-
-def tile_edge_range(view, axis, bounds):
-    x_terms = [(-view.B[axis] * x) >> 16 for x in bounds[0:2]]
-    y_terms = [(view.A[axis] * y) >> 16 for y in bounds[2:4]]
-    return min(x_terms) + min(y_terms), max(x_terms) + max(y_terms)
-
-
 def box_meets_tile(view, low, high, tx, ty):
-    x_low, x_high, y_low, y_high = bounds = tile_bounds(tx, ty)
+    """Screen box widened by one pixel against the tile, and the slice range against 0..K."""
+    x0 = TILE_SIZE * tx
+    y0 = TILE_SIZE * ty
     x_min, x_max = box_range(view, view.A, low, high)
     y_min, y_max = box_range(view, view.B, low, high)
     k_min, k_max = box_range(view, view.C, low, high)
-    if not (x_max >= x_low and x_min <= x_high and y_max >= y_low and y_min <= y_high and
-            floor_fixed(k_max) >= 0 and floor_fixed(k_min) <= view.K):
-        return False
-
-    for axis, row, base in edge_axes(view):
-        box_min, box_max = edge_range(row, base, low, high)
-        tile_min, tile_max = tile_edge_range(view, axis, bounds)
-        if box_max + EDGE_MARGIN < tile_min or box_min - EDGE_MARGIN > tile_max:
-            return False
-    return True
+    return (floor_fixed(x_max) >= x0 - 1 and floor_fixed(x_min) <= x0 + TILE_SIZE and
+            floor_fixed(y_max) >= y0 - 1 and floor_fixed(y_min) <= y0 + TILE_SIZE and
+            floor_fixed(k_max) >= 0 and floor_fixed(k_min) <= view.K)
 
 
 def brick_order(view, bricks):

@@ -76,25 +76,39 @@ module vsc_setup
     endcase
   endfunction
 
+  // Screen values from the brick corner on are relative to the tile. The
+  // clip only tells apart -3..18, so they are saturated to six bits, which
+  // keeps every min, max and clip result.
+  function automatic logic [5:0] saturate(input logic [15:0] value);
+    if (value[15:5] == {11{value[15]}}) begin
+      saturate = value[5:0];
+    end else begin
+      saturate = value[15] ? 6'h20 : 6'h1F;
+    end
+  endfunction
+
   // ----------------------------------------------------------------------------
   // Shared multiplier, 17 x 32 bits, three clocks
   // ----------------------------------------------------------------------------
   logic               issue_valid;
+  logic               issue_high;
   logic signed [16:0] issue_a;
   logic signed [31:0] issue_b;
-  logic [7:0]         issue_tag;
+  logic [6:0]         issue_tag;
 
   logic               stage1_valid;
   logic signed [16:0] stage1_a;
   logic signed [31:0] stage1_b;
-  logic [7:0]         stage1_tag;
+  logic [6:0]         stage1_tag;
+  logic               stage1_high;
   logic               stage2_valid;
+  logic               stage2_high_pass;
   logic signed [40:0] stage2_low;
   logic signed [39:0] stage2_high;
-  logic [7:0]         stage2_tag;
+  logic [6:0]         stage2_tag;
   logic               result_valid;
   logic [47:0]        result;
-  logic [7:0]         result_tag;
+  logic [6:0]         result_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,16 +125,19 @@ module vsc_setup
   always_ff @(posedge clk) begin
     stage1_a    <= issue_a;
     stage1_b    <= issue_b;
-    stage1_tag  <= issue_tag;
-    stage2_low  <= stage1_b * $signed({1'b0, stage1_a[8:0]});
-    stage2_high <= stage1_b * $signed(stage1_a[16:9]);
-    stage2_tag  <= stage1_tag;
-    result      <= 48'(stage2_low) + (48'(stage2_high) << 9);
+    stage1_tag       <= issue_tag;
+    stage1_high      <= issue_high;
+    stage2_low       <= stage1_b * $signed({1'b0, stage1_a[8:0]});
+    stage2_high      <= stage1_b * $signed(stage1_a[16:9]);
+    stage2_tag       <= stage1_tag;
+    stage2_high_pass <= stage1_high;
     result_tag  <= stage2_tag;
   end
 
-  // Tags: [7:6] kind, [5:0] index. View products are taken in two passes of
-  // 16 bits of the left operand, low half first.
+  // Tags: [6:5] kind, [4:3] row or coordinate, [2:1] axis, [0] second other
+  // axis. View products are taken in two passes of 16 bits of the left
+  // operand, low half first, back to back, so the low half is in result
+  // when the high half leaves stage 2 and is added there.
   localparam logic [1:0] TAG_BASE   = 2'd0;
   localparam logic [1:0] TAG_CROSS  = 2'd1;
   localparam logic [1:0] TAG_OFFSET = 2'd2;
@@ -151,14 +168,11 @@ module vsc_setup
   logic [31:0] base_sum [3];
   logic [31:0] cross_step [2][3][2];
   logic [15:0] cross_fraction [2][3][2];
-  logic [31:0] cross_pair [2][3];
   logic [47:0] offset_product [2][3];
-  logic [47:0] pass_low;
+  logic [15:0] pass_low;
 
   assign view_summing  = view_running && (view_step < 7'd39);
   assign view_issuing  = view_running && (view_step >= 7'd39) && (view_step < 7'd93);
-  assign sum_index     = 4'(view_step / 7'd3);
-  assign sum_part      = 2'(view_step % 7'd3);
   assign product_index = 6'((view_step - 7'd39) >> 1);
   assign product_high  = !view_step[0];
 
@@ -192,51 +206,50 @@ module vsc_setup
   logic [31:0] view_left;
   logic [31:0] view_right;
   logic [1:0]  view_kind;
-  logic [5:0]  view_index;
+  logic [4:0]  view_index;
 
   always_comb begin
-    logic       coordinate;
+    logic [1:0] row;
     logic [1:0] axis;
-    logic [1:0] other;
-    logic [4:0] entry;
+    logic [2:0] entry;
     view_left  = '0;
     view_right = '0;
     view_kind  = TAG_BASE;
-    view_index = product_index;
-    coordinate = 1'b0;
+    row        = '0;
     axis       = '0;
-    other      = '0;
     entry      = '0;
     if (product_index < 6'd9) begin
       // O_j times row r of [A B C]
-      view_left  = origin[product_index % 3];
-      view_right = matrix[product_index / 3][product_index % 3];
+      row        = (product_index >= 6'd6) ? 2'd2 : ((product_index >= 6'd3) ? 2'd1 : 2'd0);
+      axis       = 2'(product_index - 6'(3 * row));
+      view_left  = origin[axis];
+      view_right = matrix[row][axis];
     end else if (product_index < 6'd21) begin
       // C_j times RA_i or RB_i, j the first or second other axis
-      entry      = 5'(product_index - 6'd9);
-      coordinate = (entry >= 5'd6);
-      axis       = 2'((entry % 5'd6) / 5'd2);
-      other      = other_axis(axis, entry[0]);
-      view_left  = matrix[2][other];
-      view_right = ratio[coordinate][axis];
+      row        = (product_index >= 6'd15) ? 2'd1 : 2'd0;
+      entry      = 3'(product_index - (row[0] ? 6'd15 : 6'd9));
+      axis       = entry[2:1];
+      view_left  = matrix[2][other_axis(axis, entry[0])];
+      view_right = ratio[row[0]][axis];
       view_kind  = TAG_CROSS;
-      view_index = 6'(entry);
     end else begin
-      entry      = 5'(product_index - 6'd21);
-      coordinate = (entry >= 5'd3);
-      axis       = 2'(entry % 5'd3);
+      row        = (product_index >= 6'd24) ? 2'd1 : 2'd0;
+      axis       = 2'(product_index - (row[0] ? 6'd24 : 6'd21));
       view_left  = slice_low_offset;
-      view_right = ratio[coordinate][axis];
+      view_right = ratio[row[0]][axis];
       view_kind  = TAG_OFFSET;
-      view_index = 6'(entry);
     end
+    view_index = {row, axis, entry[0]};
   end
 
+  // sum_index and sum_part count view_step in thirds
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       view_pending <= 1'b1;
       view_running <= 1'b0;
       view_step    <= '0;
+      sum_index    <= '0;
+      sum_part     <= '0;
     end else if (view_update) begin
       view_pending <= 1'b1;
       view_running <= 1'b0;
@@ -244,8 +257,16 @@ module vsc_setup
       view_pending <= 1'b0;
       view_running <= 1'b1;
       view_step    <= '0;
+      sum_index    <= '0;
+      sum_part     <= '0;
     end else if (view_running) begin
       view_step <= view_step + 7'd1;
+      if (sum_part == 2'd2) begin
+        sum_part  <= '0;
+        sum_index <= sum_index + 4'd1;
+      end else begin
+        sum_part <= sum_part + 2'd1;
+      end
       if (view_step == 7'd105) begin
         view_running <= 1'b0;
       end
@@ -256,32 +277,33 @@ module vsc_setup
 
   // sums
   always_ff @(posedge clk) begin
-    corner_offset[0] <= '0;
     if (view_summing) begin
       sum_total <= ((sum_part == 2'd0) ? 32'd0 : sum_total) + sum_term;
     end
     if (view_running && (view_step >= 7'd1) && (view_step <= 7'd39) && (sum_part == 2'd0)) begin
-      case (4'((view_step - 7'd1) / 7'd3))
+      case (4'(sum_index - 4'd1))
         4'd0:    slice_low_offset  <= sum_total;
         4'd1:    slice_high_offset <= sum_total;
         4'd2:    box_offset[0]     <= sum_total;
         4'd3:    box_offset[1]     <= sum_total;
         4'd4:    box_offset[2]     <= sum_total;
         4'd5:    box_offset[3]     <= sum_total;
-        default: corner_offset[3'(4'((view_step - 7'd1) / 7'd3) - 4'd5)] <= sum_total;
+        default: corner_offset[3'(sum_index - 4'd6)] <= sum_total;
       endcase
     end
   end
 
 
-  // pair sums M1 + M2 after the products
-  always_ff @(posedge clk) begin
-    if (view_running && (view_step >= 7'd99) && (view_step < 7'd105)) begin
-      cross_pair[3'(view_step - 7'd99) / 3][3'(view_step - 7'd99) % 3] <=
-        cross_step[3'(view_step - 7'd99) / 3][3'(view_step - 7'd99) % 3][0] +
-        cross_step[3'(view_step - 7'd99) / 3][3'(view_step - 7'd99) % 3][1];
-    end
-  end
+  // corner k relative to corner 0, single axes taken from C directly
+  function automatic logic [31:0] corner_k(input int corner);
+    case (corner)
+      0:       corner_k = '0;
+      1:       corner_k = matrix[2][0] << 3;
+      2:       corner_k = matrix[2][1] << 3;
+      4:       corner_k = matrix[2][2] << 3;
+      default: corner_k = corner_offset[corner];
+    endcase
+  endfunction
 
   // ----------------------------------------------------------------------------
   // Job registers
@@ -368,20 +390,28 @@ module vsc_setup
   logic [31:0] slice_high;
   logic signed [16:0] slice_distance;
   logic [31:0] plane_start;
-  logic [15:0] brick_box [4];
+  logic [5:0]  brick_box [4];
 
+  // one multi-operand sum a row, sign digit inverted with a carry in
   always_comb begin
     for (int r = 0; r < 3; r++) begin
-      logic [31:0] total;
-      total = linear_add_final ? linear_row[r] + linear_final[r] : (linear_row[r] << 1);
-      if (!linear_add_final) begin
-        for (int k = 0; k < 3; k++) begin
-          if (linear_digit[k][linear_bit]) begin
-            total = (linear_sign_bit && (k == 2)) ? total - linear_weight[k][r] : total + linear_weight[k][r];
-          end
-        end
+      logic [31:0] term [3];
+      logic        carry;
+      for (int k = 0; k < 3; k++) begin
+        term[k] = linear_digit[k][linear_bit] ? linear_weight[k][r] : 32'd0;
       end
-      linear_next[r] = total;
+      carry = 1'b0;
+      if (linear_sign_bit && linear_digit[2][linear_bit]) begin
+        term[2] = ~linear_weight[2][r];
+        carry   = 1'b1;
+      end
+      if (linear_add_final) begin
+        term[0] = linear_final[r];
+        term[1] = '0;
+        term[2] = '0;
+        carry   = 1'b0;
+      end
+      linear_next[r] = (linear_add_final ? linear_row[r] : (linear_row[r] << 1)) + term[0] + term[1] + term[2] + 32'(carry);
     end
   end
 
@@ -422,22 +452,29 @@ module vsc_setup
 
   // multiplier issue for the six edge products of a brick
   logic [2:0] edge_issue;
+  logic       edge_coordinate;
+  logic [1:0] edge_axis;
+
+  assign edge_coordinate = (edge_issue >= 3'd3);
+  assign edge_axis       = 2'(edge_coordinate ? edge_issue - 3'd3 : edge_issue);
 
   always_comb begin
     issue_valid = 1'b0;
+    issue_high  = 1'b0;
     issue_a     = '0;
     issue_b     = '0;
     issue_tag   = '0;
     if (view_issuing) begin
       issue_valid = 1'b1;
+      issue_high  = product_high;
       issue_a     = product_high ? $signed({view_left[31], view_left[31:16]}) : $signed({1'b0, view_left[15:0]});
       issue_b   = view_right;
       issue_tag = {view_kind, view_index};
     end else if ((prepare_state == PREPARE_PRODUCT) && (edge_issue < 3'd6)) begin
       issue_valid = 1'b1;
       issue_a     = slice_distance;
-      issue_b     = ratio[edge_issue >= 3'd3][2'(edge_issue % 3)];
-      issue_tag   = {TAG_EDGE, 3'd0, edge_issue};
+      issue_b     = ratio[edge_coordinate][edge_axis];
+      issue_tag   = {TAG_EDGE, 1'b0, edge_coordinate, edge_axis, 1'b0};
     end
   end
 
@@ -446,7 +483,6 @@ module vsc_setup
   // ----------------------------------------------------------------------------
   logic        next_valid;
   logic [1:0]  next_pipe;
-  logic [15:0] next_tile;
   logic [11:0] next_brick;
   logic [31:0] next_row [2][3];
   logic [3:0]  next_borrow [2][3];
@@ -455,7 +491,7 @@ module vsc_setup
   logic [7:0]  next_final;
   logic        next_empty;
   logic [31:0] next_texture [3];
-  logic [15:0] next_box [4];
+  logic [5:0]  next_box [4];
   logic        engine_take;
 
   // result write-back
@@ -463,17 +499,43 @@ module vsc_setup
   logic [47:0] view_product;
   logic [47:0] edge_product;
   logic [31:0] base_negated;
+  logic [1:0]  result_row;
+  logic [1:0]  result_axis;
+  logic        result_other;
 
-  assign view_product = pass_low + (result << 16);
-  assign base_negated = 32'(48'd0 - view_product >> 16);
-  assign edge_product = result + offset_product[result_tag[2:0] >= 3'd3][2'(result_tag[2:0] % 3)];
+  // -(view_product) >>> 16 is the inverted high part plus one when the low
+  // part is zero.
+  assign view_product = {result[31:0], pass_low[15:0]};
+  assign base_negated = ~view_product[47:16];
+  assign result_row   = result_tag[4:3];
+  assign result_axis  = result_tag[2:1];
+  assign result_other = result_tag[0];
+  assign edge_product = result;
+
+  // Edge products leave the multiplier with their per-view offset already
+  // added, so the write-back into the next-brick rows takes one adder.
+  logic [47:0] result_addend;
+
+  always_comb begin
+    if (stage2_high_pass) begin
+      result_addend = 48'($signed(result[47:16]));
+    end else if (stage2_tag[6:5] == TAG_EDGE) begin
+      result_addend = offset_product[stage2_tag[3]][stage2_tag[2:1]];
+    end else begin
+      result_addend = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result <= 48'(stage2_low) + (48'(stage2_high) << 9) + result_addend;
+  end
 
   always_ff @(posedge clk) begin
     if (result_valid) begin
-      case (result_tag[7:6])
+      case (result_tag[6:5])
         TAG_BASE, TAG_CROSS, TAG_OFFSET: begin
           if (!pass_done_high) begin
-            pass_low <= result;
+            pass_low <= result[15:0];
           end
         end
         default: begin
@@ -490,27 +552,26 @@ module vsc_setup
       pass_done_high <= 1'b0;
     end else if (!view_running) begin
       pass_done_high <= 1'b0;
-    end else if (result_valid && (result_tag[7:6] != TAG_EDGE)) begin
+    end else if (result_valid && (result_tag[6:5] != TAG_EDGE)) begin
       pass_done_high <= !pass_done_high;
     end
   end
 
   always_ff @(posedge clk) begin
     if (result_valid && pass_done_high) begin
-      case (result_tag[7:6])
+      case (result_tag[6:5])
         TAG_BASE: begin
-          base_sum[2'(result_tag[5:0] / 6'd3)] <= ((result_tag[5:0] % 6'd3 == 6'd0) ? 32'd0 : base_sum[2'(result_tag[5:0] / 6'd3)])
-                                                 + base_negated;
+          base_sum[result_row] <= ((result_axis == 2'd0) ? 32'd0 : base_sum[result_row]) + base_negated +
+                                  32'(view_product[15:0] == 16'd0);
         end
         TAG_CROSS: begin
           // E = 8 * C_j * R_i; M = 8 * W_j - E >> 16 with W the screen row of R
-          cross_step[result_tag[5:0] >= 6'd6][2'((result_tag[5:0] % 6'd6) / 6'd2)][result_tag[0]] <=
-            (matrix[(result_tag[5:0] >= 6'd6) ? 2'd1 : 2'd0][other_axis(2'((result_tag[5:0] % 6'd6) / 6'd2), result_tag[0])] << 3)
-            - view_product[44:13];
-          cross_fraction[result_tag[5:0] >= 6'd6][2'((result_tag[5:0] % 6'd6) / 6'd2)][result_tag[0]] <= {view_product[12:0], 3'd0};
+          cross_step[result_row[0]][result_axis][result_other] <=
+            (matrix[result_row][other_axis(result_axis, result_other)] << 3) - view_product[44:13];
+          cross_fraction[result_row[0]][result_axis][result_other] <= {view_product[12:0], 3'd0};
         end
         TAG_OFFSET: begin
-          offset_product[result_tag[5:0] >= 6'd3][2'(result_tag[5:0] % 6'd3)] <= view_product;
+          offset_product[result_row[0]][result_axis] <= view_product;
         end
         default: begin
         end
@@ -524,13 +585,13 @@ module vsc_setup
 
   // edge products into the next-brick rows
   always_ff @(posedge clk) begin
-    if (result_valid && (result_tag[7:6] == TAG_EDGE)) begin
+    if (result_valid && (result_tag[6:5] == TAG_EDGE)) begin
       logic        coordinate;
       logic [1:0]  axis;
       logic [15:0] fraction;
       logic [16:0] pair_sum;
-      coordinate = (result_tag[2:0] >= 3'd3);
-      axis       = 2'(result_tag[2:0] % 3'd3);
+      coordinate = result_row[0];
+      axis       = result_axis;
       fraction   = edge_product[15:0];
       pair_sum   = {1'b0, cross_fraction[coordinate][axis][0]} + {1'b0, cross_fraction[coordinate][axis][1]};
       next_row[coordinate][axis] <= (coordinate ? corner_y : corner_x) + edge_product[47:16];
@@ -626,8 +687,8 @@ module vsc_setup
         linear_row[r] <= linear_next[r];
       end
       if (prepare_step == 4'd4) begin
-        corner_x     <= linear_next[0];
-        corner_y     <= linear_next[1];
+        corner_x     <= linear_next[0] - {4'd0, prepare_tile[7:0], 20'd0};
+        corner_y     <= linear_next[1] - {4'd0, prepare_tile[15:8], 20'd0};
         corner_slice <= linear_next[2];
         for (int r = 0; r < 3; r++) begin
           linear_row[r] <= '0;
@@ -639,10 +700,10 @@ module vsc_setup
     if ((prepare_state == PREPARE_RANGE) && (prepare_step == 4'd0)) begin
       slice_low  <= corner_slice + slice_low_offset;
       slice_high <= corner_slice + slice_high_offset;
-      brick_box[0] <= 16'((corner_x + box_offset[0]) >> 16);
-      brick_box[1] <= 16'((corner_x + box_offset[1]) >> 16);
-      brick_box[2] <= 16'((corner_y + box_offset[2]) >> 16);
-      brick_box[3] <= 16'((corner_y + box_offset[3]) >> 16);
+      brick_box[0] <= saturate(16'((corner_x + box_offset[0]) >> 16));
+      brick_box[1] <= saturate(16'((corner_x + box_offset[1]) >> 16));
+      brick_box[2] <= saturate(16'((corner_y + box_offset[2]) >> 16));
+      brick_box[3] <= saturate(16'((corner_y + box_offset[3]) >> 16));
     end
 
     if ((prepare_state == PREPARE_RANGE) && (prepare_step == 4'd1)) begin
@@ -665,7 +726,6 @@ module vsc_setup
       end
       if (prepare_step == 4'd0) begin
         next_pipe  <= prepare_pipe;
-        next_tile  <= prepare_tile;
         next_brick <= {prepare_brick[2], prepare_brick[1], prepare_brick[0]};
         next_plane <= 32'($signed(slice_distance)) + slice_low_offset;
         next_first <= first_slice;
@@ -699,31 +759,26 @@ module vsc_setup
   engine_state_t engine_state;
   logic          engine_phase;
   logic [1:0]    work_pipe;
-  logic [15:0]   work_tile;
   logic [11:0]   work_brick;
   logic [31:0]   work_row [2][3];
   logic [3:0]    work_borrow [2][3];
   logic [31:0]   work_plane;
   logic signed [9:0] work_slice;
   logic [7:0]    work_final;
-  logic [31:0]   work_texture [3];
-  logic [15:0]   work_box [4];
+  logic [5:0]    work_box [4];
   logic          engine_hold;
 
   // edge crossing within 1/16 slice of either end
-  logic [31:0] plane_low;
-  logic [31:0] plane_high;
   logic [7:0]  corner_below;
   logic [7:0]  corner_above;
   logic [11:0] edge_cross;
 
-  assign plane_low  = work_plane - 32'd4096;
-  assign plane_high = work_plane + 32'd4096;
-
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      corner_below[p] = $signed(corner_offset[p]) < $signed(plane_low);
-      corner_above[p] = $signed(corner_offset[p]) > $signed(plane_high);
+      logic [31:0] distance;
+      distance        = corner_k(p) - work_plane;
+      corner_below[p] = $signed(distance) < -32'sd4096;
+      corner_above[p] = $signed(distance) > 32'sd4096;
     end
     for (int i = 0; i < 3; i++) begin
       for (int s = 0; s < 4; s++) begin
@@ -740,22 +795,32 @@ module vsc_setup
   end
 
   // vertex values, integer part
-  logic [15:0] vertex [12];
+  logic [5:0]  vertex [12];
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       logic [31:0] row;
       row            = work_row[engine_phase][i];
-      vertex[4 * i]  = row[31:16];
+      vertex[4 * i]  = saturate(row[31:16]);
       for (int s = 1; s < 4; s++) begin
         logic [31:0] total;
         logic [1:0]  borrow;
         case (s)
-          1:       begin total = row + cross_step[engine_phase][i][0]; borrow = {1'b0, work_borrow[engine_phase][i][0]}; end
-          2:       begin total = row + cross_step[engine_phase][i][1]; borrow = {1'b0, work_borrow[engine_phase][i][1]}; end
-          default: begin total = row + cross_pair[engine_phase][i];    borrow = work_borrow[engine_phase][i][3:2]; end
+          1: begin
+            total  = row + cross_step[engine_phase][i][0];
+            borrow = {1'b0, work_borrow[engine_phase][i][0]};
+          end
+          2: begin
+            total  = row + cross_step[engine_phase][i][1];
+            borrow = {1'b0, work_borrow[engine_phase][i][1]};
+          end
+          default: begin
+            total  = row + cross_step[engine_phase][i][0] + cross_step[engine_phase][i][1];
+            borrow = work_borrow[engine_phase][i][3:2];
+          end
         endcase
-        vertex[4 * i + s] = total[31:16] - 16'({15'd0, (total[15:0] < 16'(borrow))});
+        total             = total - 32'(borrow);
+        vertex[4 * i + s] = saturate(total[31:16]);
       end
     end
   end
@@ -764,15 +829,14 @@ module vsc_setup
   logic               stage_b_valid;
   logic               stage_b_phase;
   logic [11:0]        stage_b_cross;
-  logic [15:0]        stage_b_vertex [12];
+  logic [5:0]         stage_b_vertex [12];
   logic signed [9:0]  stage_b_slice;
-  logic [31:0]        stage_b_texture [3];
 
-  logic signed [15:0] range_low;
-  logic signed [15:0] range_high;
+  logic signed [5:0]  range_low;
+  logic signed [5:0]  range_high;
 
-  function automatic logic signed [15:0] pick(input logic signed [15:0] left, input logic signed [15:0] right,
-                                              input logic high);
+  function automatic logic signed [5:0] pick(input logic signed [5:0] left, input logic signed [5:0] right,
+                                             input logic high);
     if (high) begin
       pick = (left > right) ? left : right;
     end else begin
@@ -781,13 +845,13 @@ module vsc_setup
   endfunction
 
   always_comb begin
-    logic signed [15:0] low_value [12];
-    logic signed [15:0] high_value [12];
-    logic signed [15:0] low_axis [3];
-    logic signed [15:0] high_axis [3];
+    logic signed [5:0] low_value [12];
+    logic signed [5:0] high_value [12];
+    logic signed [5:0] low_axis [3];
+    logic signed [5:0] high_axis [3];
     for (int e = 0; e < 12; e++) begin
-      low_value[e]  = stage_b_cross[e] ? $signed(stage_b_vertex[e]) : 16'sh7FFF;
-      high_value[e] = stage_b_cross[e] ? $signed(stage_b_vertex[e]) : -16'sh8000;
+      low_value[e]  = stage_b_cross[e] ? $signed(stage_b_vertex[e]) : 6'sd31;
+      high_value[e] = stage_b_cross[e] ? $signed(stage_b_vertex[e]) : -6'sd32;
     end
     for (int i = 0; i < 3; i++) begin
       low_axis[i]  = pick(pick(low_value[4 * i], low_value[4 * i + 1], 1'b0),
@@ -801,15 +865,16 @@ module vsc_setup
 
   // stage C: both ranges of one slice
   logic               stage_c_valid;
-  logic signed [15:0] stage_c_x_low;
-  logic signed [15:0] stage_c_x_high;
-  logic signed [15:0] stage_c_y_low;
-  logic signed [15:0] stage_c_y_high;
+  logic signed [5:0]  stage_c_x_low;
+  logic signed [5:0]  stage_c_x_high;
+  logic signed [5:0]  stage_c_y_low;
+  logic signed [5:0]  stage_c_y_high;
   logic               stage_c_cross;
   logic signed [9:0]  stage_c_slice;
-  logic [31:0]        stage_c_texture [3];
-  logic signed [15:0] held_x_low;
-  logic signed [15:0] held_x_high;
+  logic [31:0]        slice_texture [3];
+  logic               texture_fresh;
+  logic signed [5:0]  held_x_low;
+  logic signed [5:0]  held_x_high;
 
   logic               last_slice;
   logic               drained;
@@ -857,7 +922,6 @@ module vsc_setup
   always_ff @(posedge clk) begin
     if (engine_take) begin
       work_pipe  <= next_pipe;
-      work_tile  <= next_tile;
       work_brick <= next_brick;
       work_plane <= plane_start;
       work_slice <= next_first;
@@ -868,23 +932,18 @@ module vsc_setup
           work_borrow[c][i] <= next_borrow[c][i];
         end
       end
-      for (int i = 0; i < 3; i++) begin
-        work_texture[i] <= next_texture[i];
-      end
       for (int n = 0; n < 4; n++) begin
         work_box[n] <= next_box[n];
       end
-    end else if (!engine_hold && (engine_state == ENGINE_RUN) && engine_phase) begin
-      for (int c = 0; c < 2; c++) begin
-        for (int i = 0; i < 3; i++) begin
-          work_row[c][i] <= work_row[c][i] + ratio[c][i];
-        end
-      end
+    end else if (!engine_hold && (engine_state == ENGINE_RUN)) begin
+      // each coordinate's rows step once its phase has used them
       for (int i = 0; i < 3; i++) begin
-        work_texture[i] <= work_texture[i] + step_slice[i];
+        work_row[engine_phase][i] <= work_row[engine_phase][i] + ratio[engine_phase][i];
       end
-      work_plane <= work_plane + 32'd65536;
-      work_slice <= work_slice + 10'sd1;
+      if (engine_phase) begin
+        work_plane <= work_plane + 32'd65536;
+        work_slice <= work_slice + 10'sd1;
+      end
     end
 
     if (!engine_hold) begin
@@ -893,9 +952,6 @@ module vsc_setup
       stage_b_slice <= work_slice;
       for (int e = 0; e < 12; e++) begin
         stage_b_vertex[e] <= vertex[e];
-      end
-      for (int i = 0; i < 3; i++) begin
-        stage_b_texture[i] <= work_texture[i];
       end
 
       if (stage_b_valid && !stage_b_phase) begin
@@ -909,8 +965,23 @@ module vsc_setup
         stage_c_y_high  <= range_high;
         stage_c_cross   <= |stage_b_cross;
         stage_c_slice   <= stage_b_slice;
+      end
+    end
+  end
+
+  // Every slice of a brick passes stage C in order and the engine takes a
+  // brick only when drained, so t steps by W as each slice enters stage C.
+  always_ff @(posedge clk) begin
+    if (engine_take) begin
+      texture_fresh <= 1'b1;
+      for (int i = 0; i < 3; i++) begin
+        slice_texture[i] <= next_texture[i];
+      end
+    end else if (!engine_hold && stage_b_valid && stage_b_phase) begin
+      texture_fresh <= 1'b0;
+      if (!texture_fresh) begin
         for (int i = 0; i < 3; i++) begin
-          stage_c_texture[i] <= stage_b_texture[i];
+          slice_texture[i] <= slice_texture[i] + step_slice[i];
         end
       end
     end
@@ -919,38 +990,34 @@ module vsc_setup
   // ----------------------------------------------------------------------------
   // Clip and texture origin
   // ----------------------------------------------------------------------------
-  logic signed [17:0] tile_left;
-  logic signed [17:0] tile_top;
-  logic signed [17:0] clip_x0;
-  logic signed [17:0] clip_x1;
-  logic signed [17:0] clip_y0;
-  logic signed [17:0] clip_y1;
+  logic signed [7:0]  clip_x0;
+  logic signed [7:0]  clip_x1;
+  logic signed [7:0]  clip_y0;
+  logic signed [7:0]  clip_y1;
   logic               clip_pass;
-  logic signed [15:0] box_x_low;
-  logic signed [15:0] box_x_high;
-  logic signed [15:0] box_y_low;
-  logic signed [15:0] box_y_high;
+  logic signed [5:0]  box_x_low;
+  logic signed [5:0]  box_x_high;
+  logic signed [5:0]  box_y_low;
+  logic signed [5:0]  box_y_high;
 
-  assign tile_left  = $signed({6'd0, work_tile[7:0], 4'd0});
-  assign tile_top   = $signed({6'd0, work_tile[15:8], 4'd0});
   assign box_x_low  = degenerate ? $signed(work_box[0]) : stage_c_x_low;
   assign box_x_high = degenerate ? $signed(work_box[1]) : stage_c_x_high;
   assign box_y_low  = degenerate ? $signed(work_box[2]) : stage_c_y_low;
   assign box_y_high = degenerate ? $signed(work_box[3]) : stage_c_y_high;
 
   always_comb begin
-    logic signed [17:0] margin_x0;
-    logic signed [17:0] margin_x1;
-    logic signed [17:0] margin_y0;
-    logic signed [17:0] margin_y1;
-    margin_x0 = 18'(box_x_low) - 18'sd2;
-    margin_x1 = 18'(box_x_high) + 18'sd2;
-    margin_y0 = 18'(box_y_low) - 18'sd2;
-    margin_y1 = 18'(box_y_high) + 18'sd2;
-    clip_x0   = (margin_x0 > tile_left) ? margin_x0 : tile_left;
-    clip_x1   = (margin_x1 < tile_left + 18'sd15) ? margin_x1 : tile_left + 18'sd15;
-    clip_y0   = (margin_y0 > tile_top) ? margin_y0 : tile_top;
-    clip_y1   = (margin_y1 < tile_top + 18'sd15) ? margin_y1 : tile_top + 18'sd15;
+    logic signed [7:0] margin_x0;
+    logic signed [7:0] margin_x1;
+    logic signed [7:0] margin_y0;
+    logic signed [7:0] margin_y1;
+    margin_x0 = 8'(box_x_low) - 8'sd2;
+    margin_x1 = 8'(box_x_high) + 8'sd2;
+    margin_y0 = 8'(box_y_low) - 8'sd2;
+    margin_y1 = 8'(box_y_high) + 8'sd2;
+    clip_x0   = (margin_x0 > 8'sd0) ? margin_x0 : 8'sd0;
+    clip_x1   = (margin_x1 < 8'sd15) ? margin_x1 : 8'sd15;
+    clip_y0   = (margin_y0 > 8'sd0) ? margin_y0 : 8'sd0;
+    clip_y1   = (margin_y1 < 8'sd15) ? margin_y1 : 8'sd15;
     clip_pass = stage_c_cross && (stage_c_slice[9:8] == 2'b00) && (clip_x0 <= clip_x1) && (clip_y0 <= clip_y1);
   end
 
@@ -961,29 +1028,38 @@ module vsc_setup
   endfunction
 
   // origin stage: t0 += x0 * U, then t0 += y0 * V
-  logic        origin_valid;
-  logic        origin_second;
-  logic [7:0]  origin_slice;
-  logic [3:0]  origin_box [4];
-  logic [31:0] origin_texture [3];
-  logic        origin_done;
-  logic        output_free;
-  logic        held_valid;
-  logic [133:0] held_descriptor;
-  logic        output_valid;
-  logic [1:0]  output_pipe;
-  logic [133:0] output_descriptor;
+  logic         origin_valid;
+  logic         origin_second;
+  logic [7:0]   origin_slice;
+  logic [3:0]   origin_box [4];
+  logic [31:0]  origin_texture [3];
+  logic         origin_waiting;
+  logic         brick_ending;
+  logic         send_polygon;
+  logic         send_empty;
+  logic         send_fire;
+  logic         close_brick;
 
-  assign origin_done   = origin_valid && origin_second && (!held_valid || output_free);
-  assign origin_accept = stage_c_valid && (!origin_valid || origin_done);
-  assign engine_hold   = stage_c_valid && !origin_accept;
+  // A finished polygon stays here until the next polygon of its brick or the
+  // brick's end shows whether it is the last, and leaves straight to the
+  // top's link register. Rejected slices pass by. brick_ending leaves out
+  // engine_hold, which depends on poly_ready, to avoid a combinational loop.
+  assign origin_waiting = origin_valid && origin_second;
+  assign brick_ending   = (engine_state == ENGINE_END) && !stage_b_valid && !stage_c_valid &&
+                          !(origin_valid && !origin_second);
+  assign send_polygon   = origin_waiting && ((stage_c_valid && clip_pass) || brick_ending);
+  assign send_empty     = brick_ending && !origin_valid;
+  assign send_fire      = (send_polygon || send_empty) && poly_ready[work_pipe];
+  assign close_brick    = brick_ending && send_fire;
+  assign origin_accept  = stage_c_valid && (!clip_pass || !origin_valid || (origin_waiting && send_fire));
+  assign engine_hold    = stage_c_valid && !origin_accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       origin_valid  <= 1'b0;
       origin_second <= 1'b0;
     end else begin
-      if (origin_done) begin
+      if (close_brick) begin
         origin_valid <= 1'b0;
       end
       if (origin_valid && !origin_second) begin
@@ -996,6 +1072,19 @@ module vsc_setup
     end
   end
 
+  // x0 * U on the first clock, y0 * V on the second, through one unit
+  logic [31:0] origin_sum [3];
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      if (origin_valid && !origin_second) begin
+        origin_sum[i] = origin_texture[i] + small_product(step_y[i], origin_box[1]);
+      end else begin
+        origin_sum[i] = slice_texture[i] + small_product(step_x[i], clip_x0[3:0]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (origin_accept && clip_pass) begin
       origin_slice  <= 8'(stage_c_slice);
@@ -1003,80 +1092,39 @@ module vsc_setup
       origin_box[1] <= 4'(clip_y0);
       origin_box[2] <= 4'(clip_x1);
       origin_box[3] <= 4'(clip_y1);
+    end
+    if ((origin_accept && clip_pass) || (origin_valid && !origin_second)) begin
       for (int i = 0; i < 3; i++) begin
-        origin_texture[i] <= stage_c_texture[i] + small_product(step_x[i], clip_x0[3:0]);
-      end
-    end else if (origin_valid && !origin_second) begin
-      for (int i = 0; i < 3; i++) begin
-        origin_texture[i] <= origin_texture[i] + small_product(step_y[i], origin_box[1]);
+        origin_texture[i] <= origin_sum[i];
       end
     end
   end
 
   // ----------------------------------------------------------------------------
-  // Held descriptor and output register
+  // Descriptor output
   // ----------------------------------------------------------------------------
-  // A polygon waits in the held register until the next polygon or the end of
-  // its brick shows whether it is the brick's last.
-  logic         close_brick;
-  logic [133:0] origin_descriptor;
-  logic [133:0] empty_descriptor;
-  logic         output_fire;
+  logic [133:0] descriptor;
 
-  assign drained     = !stage_b_valid && !stage_c_valid && !origin_valid && !engine_hold;
-  assign close_brick = (engine_state == ENGINE_END) && drained && output_free;
+  assign drained      = !stage_b_valid && !stage_c_valid && !(origin_valid && !origin_second) && !engine_hold;
   assign brick_closed = close_brick;
 
-  assign origin_descriptor = {origin_texture[2], origin_texture[1], origin_texture[0], work_brick, 1'b0, 1'b0,
-                              origin_box[3], origin_box[2], origin_box[1], origin_box[0], origin_slice};
-  assign empty_descriptor  = {96'd0, work_brick, 1'b1, 1'b1, 24'd0};
-
-  assign output_fire = output_valid && poly_ready[output_pipe];
-  assign output_free = !output_valid || output_fire;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_valid   <= 1'b0;
-      output_valid <= 1'b0;
-      output_pipe  <= '0;
+  always_comb begin
+    if (origin_valid) begin
+      descriptor = {origin_texture[2], origin_texture[1], origin_texture[0], work_brick, 1'b0, brick_ending,
+                    origin_box[3], origin_box[2], origin_box[1], origin_box[0], origin_slice};
     end else begin
-      if (output_fire) begin
-        output_valid <= 1'b0;
-      end
-      if (origin_done) begin
-        held_valid <= 1'b1;
-        if (held_valid) begin
-          output_valid <= 1'b1;
-          output_pipe  <= work_pipe;
-        end
-      end else if (close_brick) begin
-        held_valid   <= 1'b0;
-        output_valid <= 1'b1;
-        output_pipe  <= work_pipe;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (origin_done) begin
-      held_descriptor <= origin_descriptor;
-      if (held_valid) begin
-        output_descriptor <= held_descriptor;
-      end
-    end else if (close_brick) begin
-      output_descriptor <= held_valid ? (held_descriptor | (134'd1 << 24)) : empty_descriptor;
+      descriptor = {96'd0, work_brick, 1'b1, 1'b1, 24'd0};
     end
   end
 
   for (genvar p = 0; p < PIPE_COUNT; p++) begin : g_output
-    assign poly_valid[p] = output_valid && (output_pipe == 2'(p));
-    assign poly_data[p]  = output_descriptor;
+    assign poly_valid[p] = (send_polygon || send_empty) && (work_pipe == 2'(p));
+    assign poly_data[p]  = descriptor;
 
     assign setup_busy[p] = job_held[p] ||
                            ((prepare_state != PREPARE_IDLE) && (prepare_pipe == 2'(p))) ||
                            (next_valid && (next_pipe == 2'(p))) ||
-                           ((engine_state != ENGINE_IDLE) && (work_pipe == 2'(p))) ||
-                           (output_valid && (output_pipe == 2'(p)));
+                           ((engine_state != ENGINE_IDLE) && (work_pipe == 2'(p)));
   end
 
   assign setup_idle = !(|job_held) && (prepare_state == PREPARE_IDLE) && !next_valid && (engine_state == ENGINE_IDLE);

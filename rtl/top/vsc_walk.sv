@@ -35,13 +35,13 @@ module vsc_walk
   output logic [3:0]             walk_busy
 );
 
-  // Rows 0..5 are screen x, screen y, slice k and the three hexagon edge
-  // axes. Every row holds the low end of the brick's range, relative to the
-  // tile, in raw Q16.16 (edge rows in Q24.16).
-  localparam int ROWS  = 6;
+  // Rows 0..2 are screen x, screen y and slice k, raw Q16.16. Forty bits
+  // hold every row value exactly while each coefficient stays below 2^30 raw
+  // (16,384 pixels or slices per voxel) with 16 bricks an axis.
   localparam int WIDTH = 40;
 
-  typedef logic signed [WIDTH-1:0] row_t;
+  typedef logic signed [WIDTH-1:0]  row_t;
+  typedef logic signed [WIDTH-17:0] floor_t;
 
   // ----------------------------------------------------------------------------
   // View fields
@@ -50,22 +50,21 @@ module vsc_walk
   logic [3:0]  last_index [3];
   logic [3:0]  first_index [3];
   logic [8:0]  slice_count;
-  row_t        screen_x [3];
-  row_t        screen_y [3];
-  row_t        slice_row [3];
-  logic [2:0]  edge_enable;
+  row_t        eighth [3][3];
+  logic        negative [3][3];
 
-  for (genvar j = 0; j < 3; j++) begin : g_view
+  for (genvar j = 0; j < 3; j++) begin : g_axis
     assign descending[j]  = view_words[9 + j][31];
     assign last_index[j]  = volume_dims[4 * j +: 4];
     assign first_index[j] = descending[j] ? last_index[j] : 4'd0;
-    assign screen_x[j]    = WIDTH'($signed(view_words[12 + j]));
-    assign screen_y[j]    = WIDTH'($signed(view_words[15 + j]));
-    assign slice_row[j]   = WIDTH'($signed(view_words[18 + j]));
+  end
 
-    // |A_j| and |B_j| below 32 pixels per voxel
-    assign edge_enable[j] = ($signed(view_words[12 + j]) > -32'sd2097152) && ($signed(view_words[12 + j]) < 32'sd2097152) &&
-                            ($signed(view_words[15 + j]) > -32'sd2097152) && ($signed(view_words[15 + j]) < 32'sd2097152);
+  // eight times the coefficient of row r on axis j
+  for (genvar r = 0; r < 3; r++) begin : g_row
+    for (genvar j = 0; j < 3; j++) begin : g_coefficient
+      assign eighth[r][j]   = WIDTH'($signed(view_words[12 + 3 * r + j])) <<< 3;
+      assign negative[r][j] = view_words[12 + 3 * r + j][31];
+    end
   end
 
   assign slice_count = view_words[27][8:0];
@@ -73,322 +72,92 @@ module vsc_walk
   // ----------------------------------------------------------------------------
   // Per-view constants
   // ----------------------------------------------------------------------------
-  row_t edge_coefficient [3][3];
-  row_t edge_base [3];
-  row_t walk_start [ROWS];
-  row_t wrap_x [ROWS];
-  row_t wrap_y [ROWS];
-  row_t low_limit [ROWS];
-  row_t high_limit [ROWS];
+  // Row values hold the brick's minimum, the low corner plus 8 times the sum
+  // of the negative coefficients. Constants: 0 the first brick's minimum,
+  // 1 the x wrap with a y step, 2 the x and y wrap with a z step, 3 the
+  // brick's span (8 * sum of |a_j|). Five phases of repeated addition build
+  // them, and phase 0 leaves its sum in place for phase 1.
+  localparam int CONSTANTS = 4;
 
-  // coefficient of row r on axis j
-  function automatic row_t coefficient(input int r, input logic [1:0] j);
-    case (r)
-      0:       coefficient = screen_x[j];
-      1:       coefficient = screen_y[j];
-      2:       coefficient = slice_row[j];
-      default: coefficient = edge_coefficient[r - 3][j];
-    endcase
-  endfunction
-
-  // ----------------------------------------------------------------------------
-  // Edge axis products
-  // ----------------------------------------------------------------------------
-  // The six edge products A_i*B_j - B_i*A_j and A_i*Yorg - B_i*Xorg are taken
-  // one bit a clock, 64 clocks each, while the view is prepared.
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     PREPARE_IDLE,
-    PREPARE_PRODUCT,
     PREPARE_SUM,
     PREPARE_DONE
   } prepare_state_t;
 
   prepare_state_t prepare_state;
-  logic [2:0]     product_index;
-  logic [6:0]     product_bit;
-  logic [55:0]    product_sum;
-  logic [55:0]    product_shifted;
-  logic [31:0]    product_multiplier;
+  logic [2:0]     sum_phase;
+  logic [1:0]     sum_axis;
+  logic [3:0]     sum_step;
+  logic [3:0]     sum_count;
+  logic           sum_subtract;
   logic [11:0]    prepared_dims;
+  row_t           sum_row [3];
+  row_t           constant_row [CONSTANTS][3];
+  row_t           scan_next [3];
+  logic           prepared;
+  logic           prepared_flag;
 
-  logic [31:0]    first_a;
-  logic [31:0]    first_b;
-  logic [31:0]    second_a;
-  logic [31:0]    second_b;
-
-  // first pair minus second pair
   always_comb begin
-    case (product_index)
+    sum_count    = 4'd0;
+    sum_subtract = 1'b0;
+    case (sum_phase)
       3'd0: begin
-        first_a  = view_words[12];
-        first_b  = view_words[16];
-        second_a = view_words[15];
-        second_b = view_words[13];
-      end
-      3'd1: begin
-        first_a  = view_words[12];
-        first_b  = view_words[17];
-        second_a = view_words[15];
-        second_b = view_words[14];
+        sum_count = descending[sum_axis] ? last_index[sum_axis] : 4'd0;
       end
       3'd2: begin
-        first_a  = view_words[13];
-        first_b  = view_words[17];
-        second_a = view_words[16];
-        second_b = view_words[14];
+        if (sum_axis == 2'd1) begin
+          sum_count    = 4'd1;
+          sum_subtract = descending[1];
+        end else if (sum_axis == 2'd0) begin
+          sum_count    = last_index[0];
+          sum_subtract = !descending[0];
+        end
       end
       3'd3: begin
-        first_a  = view_words[12];
-        first_b  = view_base[1];
-        second_a = view_words[15];
-        second_b = view_base[0];
-      end
-      3'd4: begin
-        first_a  = view_words[13];
-        first_b  = view_base[1];
-        second_a = view_words[16];
-        second_b = view_base[0];
-      end
-      default: begin
-        first_a  = view_words[14];
-        first_b  = view_base[1];
-        second_a = view_words[17];
-        second_b = view_base[0];
-      end
-    endcase
-  end
-
-  logic        product_second;
-  logic        product_negate;
-  logic [55:0] product_term;
-  logic [55:0] product_next;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [55:0] product_negated;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  // bit 31 of the multiplier has negative weight
-  assign product_second  = product_bit[5];
-  assign product_negate  = product_second ^ (product_bit[4:0] == 5'd31);
-  assign product_term    = product_multiplier[0] ? product_shifted : 56'd0;
-  assign product_next    = product_negate ? product_sum - product_term : product_sum + product_term;
-  assign product_negated = 56'd0 - product_next;
-
-  // ----------------------------------------------------------------------------
-  // Shared row adders
-  // ----------------------------------------------------------------------------
-  row_t adder_left [ROWS];
-  row_t adder_right [ROWS];
-  row_t adder_sum [ROWS];
-
-  for (genvar r = 0; r < ROWS; r++) begin : g_adder
-    assign adder_sum[r] = adder_left[r] + adder_right[r];
-  end
-
-  // ----------------------------------------------------------------------------
-  // Constant sums
-  // ----------------------------------------------------------------------------
-  // Constants 0..4 are the walk start, the x wrap, the y wrap, the low limit
-  // and the high limit. Each is built by repeated addition over slots 0..5.
-  logic [2:0]  sum_constant;
-  logic [2:0]  sum_slot;
-  logic [3:0]  sum_step;
-  logic [3:0]  sum_count;
-  row_t        sum_value [ROWS];
-
-  always_comb begin
-    sum_count = 4'd0;
-    case (sum_constant)
-      3'd0: begin
-        sum_count = (sum_slot < 3'd3) ? 4'd1 : first_index[2'(sum_slot - 3'd3)];
-      end
-      3'd1: begin
-        if (sum_slot == 3'd0) begin
-          sum_count = 4'd1;
-        end else if (sum_slot == 3'd1) begin
-          sum_count = last_index[0];
-        end
-      end
-      3'd2: begin
-        if (sum_slot == 3'd0) begin
-          sum_count = 4'd1;
-        end else if (sum_slot < 3'd3) begin
-          sum_count = last_index[2'(3'd2 - sum_slot)];
+        if (sum_axis == 2'd2) begin
+          sum_count    = 4'd1;
+          sum_subtract = descending[2];
+        end else begin
+          sum_count    = last_index[sum_axis];
+          sum_subtract = !descending[sum_axis];
         end
       end
       default: begin
-        sum_count = (sum_slot < 3'd5) ? 4'd1 : 4'd0;
+        sum_count = 4'd1;
       end
     endcase
   end
-
-  // tile corner terms of the edge axes: min and max of -B_i*x and A_i*y
-  function automatic row_t tile_term(input logic [1:0] i, input logic y_part, input logic high);
-    row_t value;
-    row_t scaled;
-    value  = y_part ? -screen_x[i] : screen_y[i];
-    scaled = -(value <<< 4);
-    if (high) begin
-      tile_term = ($signed(value) > $signed(scaled)) ? value : scaled;
-    end else begin
-      tile_term = ($signed(value) < $signed(scaled)) ? value : scaled;
-    end
-  endfunction
-
-  always_comb begin
-    for (int r = 0; r < ROWS; r++) begin
-      row_t eight;
-      eight        = '0;
-      sum_value[r] = '0;
-      case (sum_constant)
-        3'd0: begin
-          if (sum_slot < 3'd3) begin
-            eight = coefficient(r, sum_slot[1:0]) <<< 3;
-            sum_value[r] = eight[WIDTH-1] ? eight : '0;
-          end else begin
-            sum_value[r] = coefficient(r, 2'(sum_slot - 3'd3)) <<< 3;
-          end
-        end
-        3'd1: begin
-          if (sum_slot == 3'd0) begin
-            eight = coefficient(r, 1) <<< 3;
-            sum_value[r] = descending[1] ? -eight : eight;
-          end else begin
-            eight = coefficient(r, 0) <<< 3;
-            sum_value[r] = descending[0] ? eight : -eight;
-          end
-        end
-        3'd2: begin
-          if (sum_slot == 3'd0) begin
-            eight = coefficient(r, 2) <<< 3;
-            sum_value[r] = descending[2] ? -eight : eight;
-          end else if (sum_slot == 3'd1) begin
-            eight = coefficient(r, 1) <<< 3;
-            sum_value[r] = descending[1] ? eight : -eight;
-          end else begin
-            eight = coefficient(r, 0) <<< 3;
-            sum_value[r] = descending[0] ? eight : -eight;
-          end
-        end
-        3'd3: begin
-          if (sum_slot < 3'd3) begin
-            eight = coefficient(r, sum_slot[1:0]) <<< 3;
-            sum_value[r] = eight[WIDTH-1] ? eight : -eight;
-          end else if (r >= 3) begin
-            sum_value[r] = tile_term(2'(r - 3), sum_slot[0], 1'b0);
-          end
-        end
-        default: begin
-          if ((sum_slot >= 3'd3) && (r >= 3)) begin
-            sum_value[r] = tile_term(2'(r - 3), sum_slot[0], 1'b1);
-          end
-        end
-      endcase
-    end
-  end
-
-  // initial value of each constant
-  function automatic row_t sum_initial(input logic [2:0] constant, input int r);
-    sum_initial = '0;
-    case (constant)
-      3'd0: begin
-        case (r)
-          0:       sum_initial = WIDTH'($signed(view_base[0]));
-          1:       sum_initial = WIDTH'($signed(view_base[1]));
-          2:       sum_initial = WIDTH'($signed(view_base[2]));
-          default: sum_initial = edge_base[r - 3];
-        endcase
-      end
-      3'd3: begin
-        if (r < 2) begin
-          sum_initial = -WIDTH'(65536);
-        end else if (r >= 3) begin
-          sum_initial = -WIDTH'(512);
-        end
-      end
-      3'd4: begin
-        sum_initial = WIDTH'(512);
-      end
-      default: begin
-      end
-    endcase
-  endfunction
-
-  // ----------------------------------------------------------------------------
-  // Prepare sequencer
-  // ----------------------------------------------------------------------------
-  row_t prepare_row [ROWS];
-  logic sum_last_slot;
-  logic sum_slot_done;
-
-  assign sum_slot_done = (sum_step >= sum_count);
-  assign sum_last_slot = (sum_slot == 3'd5);
-
-  logic sum_loaded;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prepare_state      <= PREPARE_IDLE;
-      product_index      <= '0;
-      product_bit        <= '0;
-      product_sum        <= '0;
-      product_shifted    <= '0;
-      product_multiplier <= '0;
-      prepared_dims      <= '0;
-      sum_constant       <= '0;
-      sum_slot           <= '0;
-      sum_step           <= '0;
-      sum_loaded         <= 1'b0;
+      prepare_state <= PREPARE_IDLE;
+      sum_phase  <= '0;
+      sum_axis      <= '0;
+      sum_step      <= '0;
+      prepared_dims <= '0;
     end else if (!view_ready) begin
       prepare_state <= PREPARE_IDLE;
     end else begin
       case (prepare_state)
         PREPARE_IDLE: begin
-          prepare_state <= PREPARE_PRODUCT;
+          prepare_state <= PREPARE_SUM;
           prepared_dims <= volume_dims;
-          product_index <= '0;
-          product_bit   <= 7'd64;
-        end
-
-        PREPARE_PRODUCT: begin
-          product_bit <= product_bit + 7'd1;
-          if (product_bit == 7'd64) begin
-            product_bit        <= '0;
-            product_sum        <= '0;
-            product_shifted    <= 56'($signed(first_a));
-            product_multiplier <= first_b;
-          end else if (product_bit == 7'd31) begin
-            product_sum        <= product_next;
-            product_shifted    <= 56'($signed(second_a));
-            product_multiplier <= second_b;
-          end else if (product_bit == 7'd63) begin
-            product_index <= product_index + 3'd1;
-            if (product_index == 3'd5) begin
-              prepare_state <= PREPARE_SUM;
-              sum_constant  <= '0;
-              sum_slot      <= '0;
-              sum_step      <= '0;
-              sum_loaded    <= 1'b0;
-            end
-          end else begin
-            product_sum        <= product_next;
-            product_shifted    <= product_shifted << 1;
-            product_multiplier <= product_multiplier >> 1;
-          end
+          sum_phase  <= '0;
+          sum_axis      <= '0;
+          sum_step      <= '0;
         end
 
         PREPARE_SUM: begin
-          if (!sum_loaded) begin
-            sum_loaded <= 1'b1;
-          end else if (!sum_slot_done) begin
+          if (sum_step < sum_count) begin
             sum_step <= sum_step + 4'd1;
           end else begin
             sum_step <= '0;
-            sum_slot <= sum_slot + 3'd1;
-            if (sum_last_slot) begin
-              sum_slot     <= '0;
-              sum_loaded   <= 1'b0;
-              sum_constant <= sum_constant + 3'd1;
-              if (sum_constant == 3'd4) begin
+            sum_axis <= sum_axis + 2'd1;
+            if (sum_axis == 2'd2) begin
+              sum_axis     <= '0;
+              sum_phase <= sum_phase + 3'd1;
+              if (sum_phase == 3'(CONSTANTS)) begin
                 prepare_state <= PREPARE_DONE;
               end
             end
@@ -404,31 +173,49 @@ module vsc_walk
     end
   end
 
-  // product results
-  always_ff @(posedge clk) begin
-    if ((prepare_state == PREPARE_PRODUCT) && (product_bit == 7'd63)) begin
-      case (product_index)
-        3'd0: begin
-          edge_coefficient[0][1] <= WIDTH'($signed(product_next[47:16]));
-          edge_coefficient[1][0] <= WIDTH'($signed(product_negated[47:16]));
-        end
-        3'd1: begin
-          edge_coefficient[0][2] <= WIDTH'($signed(product_next[47:16]));
-          edge_coefficient[2][0] <= WIDTH'($signed(product_negated[47:16]));
-        end
-        3'd2: begin
-          edge_coefficient[1][2] <= WIDTH'($signed(product_next[47:16]));
-          edge_coefficient[2][1] <= WIDTH'($signed(product_negated[47:16]));
-        end
-        default: begin
-          edge_base[2'(product_index - 3'd3)] <= product_next[55:16];
-        end
-      endcase
+  // The flag is registered to keep the dimension compare off the scan path.
+  // A VOLUME reaches the walker's queue at least one clock after the new
+  // dimensions, and a VIEW drops view_ready at once, so no tile starts on
+  // stale constants.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prepared_flag <= 1'b0;
+    end else begin
+      prepared_flag <= (prepare_state == PREPARE_DONE) && (prepared_dims == volume_dims) && view_ready;
     end
   end
 
-  for (genvar i = 0; i < 3; i++) begin : g_diagonal
-    assign edge_coefficient[i][i] = '0;
+  assign prepared = prepared_flag && view_ready;
+
+  // sums on the scan unit's step adder
+  row_t sum_addend [3];
+  logic sum_carry [3];
+  logic sum_adding;
+
+  assign sum_adding = (prepare_state == PREPARE_SUM) && (sum_step < sum_count);
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      logic skip;
+      logic subtract;
+      skip     = (sum_phase == 3'd1) && !negative[r][sum_axis];
+      subtract = (sum_phase == 3'd4) ? negative[r][sum_axis] : sum_subtract;
+      sum_addend[r] = skip ? '0 : (subtract ? ~eighth[r][sum_axis] : eighth[r][sum_axis]);
+      sum_carry[r]  = subtract && !skip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 3; r++) begin
+      if (prepare_state == PREPARE_IDLE) begin
+        sum_row[r] <= WIDTH'($signed(view_base[r]));
+      end else if (sum_adding) begin
+        sum_row[r] <= scan_next[r];
+      end else if ((prepare_state == PREPARE_SUM) && (sum_axis == 2'd2) && (sum_phase != 3'd0)) begin
+        sum_row[r]                            <= '0;
+        constant_row[2'(sum_phase - 3'd1)][r] <= sum_row[r];
+      end
+    end
   end
 
   // ----------------------------------------------------------------------------
@@ -436,342 +223,293 @@ module vsc_walk
   // ----------------------------------------------------------------------------
   typedef enum logic [2:0] {
     WALK_IDLE,
-    WALK_SETUP,
+    WALK_LOAD,
     WALK_START,
     WALK_SCAN,
     WALK_MASK,
     WALK_EMIT,
-    WALK_ADVANCE,
     WALK_END
   } walk_state_t;
 
   walk_state_t state [4];
   logic [15:0] tile [4];
   logic [3:0]  brick [4][3];
-  row_t        context_row [4][ROWS];
+  logic [2:0]  brick_last [4];
+  logic [11:0] visit [4];
+  logic        final_visit [4];
   logic [7:0]  mask [4];
   logic [11:0] pending_brick [4][2];
   logic [1:0]  pending_count [4];
+  row_t        position [4][3];
 
-  logic        prepared;
-
-  assign prepared = (prepare_state == PREPARE_DONE) && (prepared_dims == volume_dims);
-
-  // ----------------------------------------------------------------------------
-  // Datapath ownership
-  // ----------------------------------------------------------------------------
-  // Tile setup and the reach mask hold the datapath for a run of clocks;
-  // scan and advance take it for one clock, round-robin.
-  logic [3:0] request;
-  logic [1:0] grant_index;
-  logic [1:0] priority_pointer;
-  logic       owned;
-  logic [1:0] owner;
-  logic [4:0] run_step;
-  logic       granted;
-  logic [1:0] active;
-
-  for (genvar p = 0; p < PIPE_COUNT; p++) begin : g_request
-    assign request[p] = (state[p] == WALK_SETUP) || (state[p] == WALK_SCAN) ||
-                        (state[p] == WALK_MASK) || (state[p] == WALK_ADVANCE);
-  end
-
-  always_comb begin
-    grant_index = priority_pointer;
-    for (int n = 3; n >= 0; n--) begin
-      if (request[2'(priority_pointer + 2'(n))]) begin
-        grant_index = 2'(priority_pointer + 2'(n));
-      end
-    end
-  end
-
-  assign granted = owned || (|request);
-  assign active  = owned ? owner : grant_index;
+  // last-brick flags per axis, kept with the brick to shorten the scan path
+  function automatic logic [2:0] last_flags(input logic [3:0] x, input logic [3:0] y, input logic [3:0] z);
+    last_flags[0] = (x == (descending[0] ? 4'd0 : last_index[0]));
+    last_flags[1] = (y == (descending[1] ? 4'd0 : last_index[1]));
+    last_flags[2] = (z == (descending[2] ? 4'd0 : last_index[2]));
+  endfunction
 
   // ----------------------------------------------------------------------------
-  // Box tests
+  // Box test
   // ----------------------------------------------------------------------------
-  row_t       test_low [ROWS];
-  row_t       test_high [ROWS];
-  row_t       spread_low [ROWS];
-  row_t       spread_high [ROWS];
-  logic [5:0] row_pass;
-  logic       box_pass;
-  row_t       slice_limit;
-
-  // floor(kmin) <= K
-  assign slice_limit = (WIDTH'(slice_count) <<< 16) + WIDTH'(65535);
-
-  always_comb begin
-    for (int r = 0; r < ROWS; r++) begin
-      row_t high;
-      case (r)
-        0, 1:    high = WIDTH'(1048576);
-        2:       high = slice_limit;
-        default: high = high_limit[r];
-      endcase
-      row_pass[r] = ($signed(test_high[r]) >= $signed(low_limit[r])) && ($signed(test_low[r]) <= $signed(high));
-      if ((r >= 3) && !edge_enable[r - 3]) begin
-        row_pass[r] = 1'b1;
-      end
-    end
-  end
-
-  assign box_pass = &row_pass;
+  // A box passes when floor(max) >= low and floor(min) <= high on every row,
+  // with the tile widened by one pixel and the slice range 0..K.
+  function automatic logic box_pass(input floor_t x_maximum, input floor_t x_minimum, input floor_t y_maximum,
+                                    input floor_t y_minimum, input floor_t k_maximum, input floor_t k_minimum,
+                                    input logic [15:0] tile_id);
+    floor_t x_low;
+    floor_t y_low;
+    floor_t x_high;
+    floor_t y_high;
+    x_low    = $signed({12'd0, tile_id[7:0], 4'd0}) - 24'sd1;
+    y_low    = $signed({12'd0, tile_id[15:8], 4'd0}) - 24'sd1;
+    x_high   = $signed({12'd0, tile_id[7:0], 4'd0}) + 24'sd16;
+    y_high   = $signed({12'd0, tile_id[15:8], 4'd0}) + 24'sd16;
+    box_pass = (x_maximum >= x_low) && (x_minimum <= x_high) && (y_maximum >= y_low) && (y_minimum <= y_high) &&
+               (k_maximum >= 24'sd0) && (k_minimum <= $signed({15'd0, slice_count}));
+  endfunction
 
   // ----------------------------------------------------------------------------
-  // Reach mask sequence
+  // Scan unit
   // ----------------------------------------------------------------------------
-  // Sub-boxes are visited in Gray order 1 3 2 6 7 5 4. Each flip of axis j
-  // moves the low or the high side by 7 * M_j, applied as 8 * M_j on an odd
-  // step and -M_j on the even step after it.
-  logic [1:0] flip_axis;
-  logic       flip_set;
-  logic [2:0] gray_offset;
-  logic [2:0] flip_index;
-  logic [5:0] flip_negative;
-
-  always_comb begin
-    for (int r = 0; r < ROWS; r++) begin
-      row_t value;
-      value            = coefficient(r, flip_axis);
-      flip_negative[r] = value[WIDTH-1];
-    end
-  end
-
-  assign flip_index = 3'((run_step - 5'd1) >> 1);
-
-  always_comb begin
-    case (flip_index)
-      3'd0:    begin flip_axis = 2'd0; flip_set = 1'b1; end
-      3'd1:    begin flip_axis = 2'd1; flip_set = 1'b1; end
-      3'd2:    begin flip_axis = 2'd0; flip_set = 1'b0; end
-      3'd3:    begin flip_axis = 2'd2; flip_set = 1'b1; end
-      3'd4:    begin flip_axis = 2'd0; flip_set = 1'b1; end
-      3'd5:    begin flip_axis = 2'd1; flip_set = 1'b0; end
-      default: begin flip_axis = 2'd0; flip_set = 1'b0; end
-    endcase
-  end
-
-  // offset tested on odd steps 3..15
-  always_comb begin
-    case (run_step[4:1])
-      4'd1:    gray_offset = 3'd1;
-      4'd2:    gray_offset = 3'd3;
-      4'd3:    gray_offset = 3'd2;
-      4'd4:    gray_offset = 3'd6;
-      4'd5:    gray_offset = 3'd7;
-      4'd6:    gray_offset = 3'd5;
-      default: gray_offset = 3'd4;
-    endcase
-  end
-
-  // ----------------------------------------------------------------------------
-  // Brick advance
-  // ----------------------------------------------------------------------------
+  // One pipe a clock, round-robin: test the brick and step to the next one,
+  // or load the first brick's row values for a new tile.
+  logic [3:0] scan_request;
+  logic [1:0] scan_pointer;
+  logic [1:0] grant_pick;
+  logic       grant_valid;
+  logic [1:0] scan_pipe;
+  logic       scan_valid;
+  row_t       scan_maximum [3];
+  row_t       scan_minimum [3];
+  logic       scan_pass;
+  logic       scan_load;
   logic [2:0] at_last;
-  logic [3:0] next_brick [3];
   logic       walk_done;
+  logic [3:0] next_brick [3];
   logic [1:0] advance_kind;
+  logic       mask_busy;
+  logic       mask_free;
+  logic       mask_load;
+  logic       scan_emit;
 
-  always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      at_last[j]    = (brick[active][j] == (descending[j] ? 4'd0 : last_index[j]));
-      next_brick[j] = brick[active][j];
-    end
-    walk_done    = &at_last;
-    advance_kind = 2'd0;
-    if (!at_last[0]) begin
-      next_brick[0] = descending[0] ? brick[active][0] - 4'd1 : brick[active][0] + 4'd1;
-    end else if (!at_last[1]) begin
-      advance_kind  = 2'd1;
-      next_brick[0] = first_index[0];
-      next_brick[1] = descending[1] ? brick[active][1] - 4'd1 : brick[active][1] + 4'd1;
-    end else begin
-      advance_kind  = 2'd2;
-      next_brick[0] = first_index[0];
-      next_brick[1] = first_index[1];
-      next_brick[2] = descending[2] ? brick[active][2] - 4'd1 : brick[active][2] + 4'd1;
-    end
+  for (genvar p = 0; p < PIPE_COUNT; p++) begin : g_scan_request
+    assign scan_request[p] = prepared && ((state[p] == WALK_SCAN) || (state[p] == WALK_LOAD));
   end
 
-  // ----------------------------------------------------------------------------
-  // Adder operands
-  // ----------------------------------------------------------------------------
-  logic [2:0] setup_bit;
-  logic       setup_x_half;
-
-  // Tile setup takes A_i*ty - B_i*tx by Horner's rule from the top bit, ty on
-  // odd steps 1..15 and tx on even steps 2..16, and writes the rows on step 17.
-  assign setup_bit    = 3'd7 - 3'((run_step - 5'd1) >> 1);
-  assign setup_x_half = !run_step[0];
-
+  // The pipe is picked a clock ahead so that the row operands come straight
+  // from registers. A pick whose pipe has meanwhile left the scan is dropped.
   always_comb begin
-    for (int r = 0; r < ROWS; r++) begin
-      row_t eight;
-      row_t step;
-      adder_left[r]  = context_row[active][r];
-      adder_right[r] = '0;
-      eight          = coefficient(r, 0) <<< 3;
-      step           = descending[0] ? -eight : eight;
-
-      if (prepare_state == PREPARE_SUM) begin
-        adder_left[r]  = prepare_row[r];
-        adder_right[r] = sum_value[r];
-      end else if (owned && (state[owner] == WALK_SETUP)) begin
-        if (run_step == 5'd17) begin
-          adder_left[r] = walk_start[r];
-          case (r)
-            0:       adder_right[r] = -(WIDTH'(tile[owner][7:0]) <<< 20);
-            1:       adder_right[r] = -(WIDTH'(tile[owner][15:8]) <<< 20);
-            2:       adder_right[r] = '0;
-            default: adder_right[r] = -(spread_low[r] <<< 4);
-          endcase
-        end else begin
-          adder_left[r] = setup_x_half ? spread_low[r] : (spread_low[r] <<< 1);
-          if (r >= 3) begin
-            if (setup_x_half) begin
-              adder_right[r] = tile[owner][{1'b0, setup_bit}] ? -screen_y[r - 3] : '0;
-            end else begin
-              adder_right[r] = tile[owner][{1'b1, setup_bit}] ? screen_x[r - 3] : '0;
-            end
-          end
-        end
-      end else if (owned && (state[owner] == WALK_MASK)) begin
-        row_t coefficient_value;
-        logic toward_high;
-        coefficient_value = coefficient(r, flip_axis);
-        toward_high       = !coefficient_value[WIDTH-1];
-        adder_left[r]     = toward_high ? spread_low[r] : spread_high[r];
-        if (run_step[0]) begin
-          adder_right[r] = flip_set ? (coefficient_value <<< 3) : -(coefficient_value <<< 3);
-        end else begin
-          adder_right[r] = flip_set ? -coefficient_value : coefficient_value;
-        end
-      end else begin
-        case (advance_kind)
-          2'd0:    adder_right[r] = step;
-          2'd1:    adder_right[r] = wrap_x[r];
-          default: adder_right[r] = wrap_y[r];
-        endcase
-      end
-    end
-  end
-
-  // test operands: the brick itself on scan, the running sub-box on mask steps
-  always_comb begin
-    for (int r = 0; r < ROWS; r++) begin
-      if (owned && (state[owner] == WALK_MASK)) begin
-        test_low[r]  = spread_low[r];
-        test_high[r] = spread_high[r];
-      end else begin
-        test_low[r]  = context_row[active][r];
-        test_high[r] = context_row[active][r];
-      end
-    end
-  end
-
-  // ----------------------------------------------------------------------------
-  // Constant and spread registers
-  // ----------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (prepare_state == PREPARE_SUM) begin
-      for (int r = 0; r < ROWS; r++) begin
-        if (!sum_loaded) begin
-          prepare_row[r] <= sum_initial(sum_constant, r);
-        end else if (!sum_slot_done) begin
-          prepare_row[r] <= adder_sum[r];
-        end
-      end
-      if (sum_loaded && sum_last_slot && sum_slot_done) begin
-        for (int r = 0; r < ROWS; r++) begin
-          case (sum_constant)
-            3'd0:    walk_start[r] <= prepare_row[r];
-            3'd1:    wrap_x[r]     <= prepare_row[r];
-            3'd2:    wrap_y[r]     <= prepare_row[r];
-            3'd3:    low_limit[r]  <= prepare_row[r];
-            default: high_limit[r] <= prepare_row[r];
-          endcase
-        end
-      end
-    end
-
-    if (owned && (state[owner] == WALK_SETUP)) begin
-      for (int r = 0; r < ROWS; r++) begin
-        if (run_step == 5'd0) begin
-          spread_low[r] <= '0;
-        end else if (run_step != 5'd17) begin
-          spread_low[r] <= adder_sum[r];
-        end
-      end
-    end
-
-    if (owned && (state[owner] == WALK_MASK)) begin
-      for (int r = 0; r < ROWS; r++) begin
-        if (run_step == 5'd0) begin
-          spread_low[r]  <= context_row[owner][r];
-          spread_high[r] <= context_row[owner][r];
-        end else if (run_step < 5'd15) begin
-          if (!flip_negative[r]) begin
-            spread_low[r] <= adder_sum[r];
-          end else begin
-            spread_high[r] <= adder_sum[r];
-          end
-        end
-      end
-    end
-  end
-
-  // ----------------------------------------------------------------------------
-  // Ownership and context state
-  // ----------------------------------------------------------------------------
-  logic [3:0] work_fire;
-  logic [3:0] job_fire;
-  logic       active_inside;
-
-  // brick B + offset lies inside the volume
-  always_comb begin
-    active_inside = 1'b1;
-    for (int j = 0; j < 3; j++) begin
-      if (gray_offset[j] && (brick[owner][j] == last_index[j])) begin
-        active_inside = 1'b0;
+    grant_pick = scan_pointer;
+    for (int n = 3; n >= 0; n--) begin
+      if (scan_request[2'(scan_pointer + 2'(n))]) begin
+        grant_pick = 2'(scan_pointer + 2'(n));
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      owned            <= 1'b0;
-      owner            <= '0;
-      run_step         <= '0;
-      priority_pointer <= '0;
-    end else if (owned) begin
-      run_step <= run_step + 5'd1;
-      if (((state[owner] == WALK_SETUP) && (run_step == 5'd17)) ||
-          ((state[owner] == WALK_MASK) && (run_step == 5'd15))) begin
-        owned <= 1'b0;
-      end
-    end else if (|request && (prepare_state != PREPARE_SUM)) begin
-      priority_pointer <= grant_index + 2'd1;
-      if ((state[grant_index] == WALK_SETUP) || (state[grant_index] == WALK_MASK)) begin
-        owned    <= 1'b1;
-        owner    <= grant_index;
-        run_step <= '0;
+      grant_valid  <= 1'b0;
+      scan_pipe    <= '0;
+      scan_pointer <= '0;
+    end else begin
+      grant_valid <= |scan_request;
+      if (|scan_request) begin
+        scan_pipe    <= grant_pick;
+        scan_pointer <= grant_pick + 2'd1;
       end
     end
   end
 
-  logic scan_clock;
-  logic advance_clock;
+  assign scan_valid = grant_valid && scan_request[scan_pipe];
+  assign scan_load  = (state[scan_pipe] == WALK_LOAD);
 
-  assign scan_clock    = granted && !owned && (prepare_state != PREPARE_SUM) && (state[grant_index] == WALK_SCAN);
-  assign advance_clock = granted && !owned && (prepare_state != PREPARE_SUM) && (state[grant_index] == WALK_ADVANCE);
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      at_last[j]    = brick_last[scan_pipe][j];
+      next_brick[j] = brick[scan_pipe][j];
+    end
+    walk_done    = &at_last;
+    advance_kind = 2'd0;
+    if (!at_last[0]) begin
+      next_brick[0] = descending[0] ? brick[scan_pipe][0] - 4'd1 : brick[scan_pipe][0] + 4'd1;
+    end else if (!at_last[1]) begin
+      advance_kind  = 2'd1;
+      next_brick[0] = first_index[0];
+      next_brick[1] = descending[1] ? brick[scan_pipe][1] - 4'd1 : brick[scan_pipe][1] + 4'd1;
+    end else begin
+      advance_kind  = 2'd2;
+      next_brick[0] = first_index[0];
+      next_brick[1] = first_index[1];
+      next_brick[2] = descending[2] ? brick[scan_pipe][2] - 4'd1 : brick[scan_pipe][2] + 4'd1;
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      row_t current;
+      row_t step;
+      logic carry;
+      current = position[scan_pipe][r];
+      carry   = 1'b0;
+      if (prepare_state == PREPARE_SUM) begin
+        current = sum_row[r];
+        step    = sum_addend[r];
+        carry   = sum_carry[r];
+      end else if (scan_load) begin
+        current = '0;
+        step    = constant_row[0][r];
+      end else begin
+        case (advance_kind)
+          2'd0: begin
+            step  = descending[0] ? ~eighth[r][0] : eighth[r][0];
+            carry = descending[0];
+          end
+          2'd1:    step = constant_row[1][r];
+          default: step = constant_row[2][r];
+        endcase
+      end
+      scan_maximum[r] = position[scan_pipe][r] + constant_row[3][r];
+      scan_minimum[r] = position[scan_pipe][r];
+      scan_next[r]    = current + step + WIDTH'(carry);
+    end
+  end
+
+  assign scan_pass = box_pass(scan_maximum[0][WIDTH-1:16], scan_minimum[0][WIDTH-1:16],
+                              scan_maximum[1][WIDTH-1:16], scan_minimum[1][WIDTH-1:16],
+                              scan_maximum[2][WIDTH-1:16], scan_minimum[2][WIDTH-1:16], tile[scan_pipe]);
+
+  // A passing brick needs the mask unit unless only bit 0 is sent. When the
+  // unit is busy the scan result is dropped and the brick is tested again.
+  assign mask_load = scan_valid && !scan_load && scan_pass && !brick_only && mask_free;
+  assign scan_emit = scan_valid && !scan_load && scan_pass && brick_only;
+
+  // ----------------------------------------------------------------------------
+  // Mask unit
+  // ----------------------------------------------------------------------------
+  // Setting d_j raises the box minimum by 7 * a_j when a_j >= 0 and lowers
+  // the maximum by 7 * |a_j| otherwise, so a flip of one axis moves one side
+  // of each row. Lane 0 walks the held box through sub-boxes 1 5 7 6, and
+  // lane 1 tests a second neighbour of the held box (2, 4, 3), so the seven
+  // tests take four clocks.
+  logic [1:0] mask_owner;
+  logic [1:0] mask_step;
+  logic       mask_last;
+  row_t       mask_maximum [3];
+  row_t       mask_minimum [3];
+  row_t       lane_next_maximum [2][3];
+  row_t       lane_next_minimum [2][3];
+  logic [1:0] flip_axis [2];
+  logic       flip_set [2];
+  logic [2:0] flip_offset [2];
+  logic [1:0] flip_test;
+  logic [1:0] lane_pass;
+
+  always_comb begin
+    flip_test = 2'b11;
+    case (mask_step)
+      2'd0: begin
+        flip_axis[0] = 2'd0; flip_set[0] = 1'b1; flip_offset[0] = 3'd1;
+        flip_axis[1] = 2'd1; flip_set[1] = 1'b1; flip_offset[1] = 3'd2;
+      end
+      2'd1: begin
+        flip_axis[0] = 2'd2; flip_set[0] = 1'b1; flip_offset[0] = 3'd5;
+        flip_axis[1] = 2'd2; flip_set[1] = 1'b1; flip_offset[1] = 3'd5;
+        flip_test[1] = 1'b0;
+      end
+      2'd2: begin
+        flip_axis[0] = 2'd1; flip_set[0] = 1'b1; flip_offset[0] = 3'd7;
+        flip_axis[1] = 2'd0; flip_set[1] = 1'b0; flip_offset[1] = 3'd4;
+      end
+      default: begin
+        flip_axis[0] = 2'd0; flip_set[0] = 1'b0; flip_offset[0] = 3'd6;
+        flip_axis[1] = 2'd2; flip_set[1] = 1'b0; flip_offset[1] = 3'd3;
+      end
+    endcase
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic within_volume;
+
+    // 7 * a as 8 * a - a, folded into one three-input sum
+    always_comb begin
+      for (int r = 0; r < 3; r++) begin
+        row_t eight;
+        row_t side;
+        row_t moved;
+        logic toward_low;
+        eight      = eighth[r][flip_axis[lane]];
+        toward_low = negative[r][flip_axis[lane]];
+        side       = toward_low ? mask_maximum[r] : mask_minimum[r];
+        moved      = side + (flip_set[lane] ? eight : ~eight) + (flip_set[lane] ? ~(eight >>> 3) : (eight >>> 3)) + WIDTH'(1);
+        lane_next_maximum[lane][r] = toward_low ? moved : mask_maximum[r];
+        lane_next_minimum[lane][r] = toward_low ? mask_minimum[r] : moved;
+      end
+    end
+
+    // brick B + d inside the volume
+    always_comb begin
+      within_volume = 1'b1;
+      for (int j = 0; j < 3; j++) begin
+        if (flip_offset[lane][j] && (visit[mask_owner][4 * j +: 4] == last_index[j])) begin
+          within_volume = 1'b0;
+        end
+      end
+    end
+
+    assign lane_pass[lane] = flip_test[lane] && within_volume &&
+                             box_pass(lane_next_maximum[lane][0][WIDTH-1:16], lane_next_minimum[lane][0][WIDTH-1:16],
+                                      lane_next_maximum[lane][1][WIDTH-1:16], lane_next_minimum[lane][1][WIDTH-1:16],
+                                      lane_next_maximum[lane][2][WIDTH-1:16], lane_next_minimum[lane][2][WIDTH-1:16],
+                                      tile[mask_owner]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 3; r++) begin
+      if (mask_load) begin
+        mask_maximum[r] <= scan_maximum[r];
+        mask_minimum[r] <= scan_minimum[r];
+      end else if (mask_busy) begin
+        mask_maximum[r] <= lane_next_maximum[0][r];
+        mask_minimum[r] <= lane_next_minimum[0][r];
+      end
+    end
+  end
+
+  assign mask_last = (mask_step == 2'd3);
+  assign mask_free = !mask_busy || mask_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_busy  <= 1'b0;
+      mask_owner <= '0;
+      mask_step  <= '0;
+    end else if (mask_load) begin
+      mask_busy  <= 1'b1;
+      mask_owner <= scan_pipe;
+      mask_step  <= '0;
+    end else if (mask_busy) begin
+      mask_step <= mask_step + 2'd1;
+      if (mask_last) begin
+        mask_busy <= 1'b0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Per-pipe state
+  // ----------------------------------------------------------------------------
+  logic [3:0] work_fire;
+  logic [3:0] job_fire;
 
   for (genvar p = 0; p < PIPE_COUNT; p++) begin : g_context
     logic tile_request;
     logic release_job;
+    logic scanned;
 
     assign tile_request = queue_valid[p] && (queue_kind[p] == WORK_TILE_START);
+    assign scanned      = scan_valid && (scan_pipe == 2'(p));
 
     // A brick's job goes to the setup once the brick two places later is
     // announced, or once the tile has no more bricks.
@@ -803,7 +541,7 @@ module vsc_walk
         WALK_EMIT: begin
           work_valid[p] = !release_job || job_ready[p];
           work_kind[p]  = WORK_BRICK;
-          work_data[p]  = {20'd0, mask[p], brick[p][2], brick[p][1], brick[p][0]};
+          work_data[p]  = {20'd0, mask[p], visit[p]};
           job_valid[p]  = release_job && work_fire[p];
         end
         WALK_END: begin
@@ -826,29 +564,33 @@ module vsc_walk
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        state[p]         <= WALK_IDLE;
-        tile[p]          <= '0;
-        mask[p]          <= '0;
-        pending_count[p] <= '0;
+        state[p]            <= WALK_IDLE;
+        tile[p]             <= '0;
+        visit[p]            <= '0;
+        final_visit[p]      <= 1'b0;
+        mask[p]             <= '0;
+        pending_count[p]    <= '0;
+        pending_brick[p][0] <= '0;
+        pending_brick[p][1] <= '0;
+        brick_last[p]       <= '0;
         for (int j = 0; j < 3; j++) begin
           brick[p][j] <= '0;
         end
-        pending_brick[p][0] <= '0;
-        pending_brick[p][1] <= '0;
       end else begin
         case (state[p])
           WALK_IDLE: begin
             if (tile_request && prepared) begin
-              tile[p]  <= queue_data[p][15:0];
-              state[p] <= WALK_SETUP;
-            end
-          end
-
-          WALK_SETUP: begin
-            if (owned && (owner == 2'(p)) && (run_step == 5'd17)) begin
+              tile[p]       <= queue_data[p][15:0];
+              state[p]      <= WALK_LOAD;
+              brick_last[p] <= last_flags(first_index[0], first_index[1], first_index[2]);
               for (int j = 0; j < 3; j++) begin
                 brick[p][j] <= first_index[j];
               end
+            end
+          end
+
+          WALK_LOAD: begin
+            if (scanned) begin
               state[p] <= WALK_START;
             end
           end
@@ -860,28 +602,34 @@ module vsc_walk
           end
 
           WALK_SCAN: begin
-            if (scan_clock && (grant_index == 2'(p))) begin
-              mask[p] <= 8'd1;
-              if (box_pass && brick_only) begin
-                state[p] <= WALK_EMIT;
-              end else if (box_pass) begin
-                state[p] <= WALK_MASK;
+            if (scanned && (!scan_pass || mask_load || scan_emit)) begin
+              if (scan_pass) begin
+                visit[p]       <= {brick[p][2], brick[p][1], brick[p][0]};
+                final_visit[p] <= walk_done;
+                mask[p]        <= 8'd1;
+                if (brick_only) begin
+                  state[p] <= WALK_EMIT;
+                end else begin
+                  state[p] <= WALK_MASK;
+                end
               end else if (walk_done) begin
                 state[p] <= WALK_END;
-              end else begin
-                for (int j = 0; j < 3; j++) begin
-                  brick[p][j] <= next_brick[j];
-                end
+              end
+              brick_last[p] <= last_flags(next_brick[0], next_brick[1], next_brick[2]);
+              for (int j = 0; j < 3; j++) begin
+                brick[p][j] <= next_brick[j];
               end
             end
           end
 
           WALK_MASK: begin
-            if (owned && (owner == 2'(p))) begin
-              if (run_step[0] && (run_step >= 5'd3) && box_pass && active_inside) begin
-                mask[p][gray_offset] <= 1'b1;
+            if (mask_busy && (mask_owner == 2'(p))) begin
+              for (int lane = 0; lane < 2; lane++) begin
+                if (lane_pass[lane]) begin
+                  mask[p][flip_offset[lane]] <= 1'b1;
+                end
               end
-              if (run_step == 5'd15) begin
+              if (mask_last) begin
                 state[p] <= WALK_EMIT;
               end
             end
@@ -889,29 +637,20 @@ module vsc_walk
 
           WALK_EMIT: begin
             if (work_fire[p]) begin
-              state[p] <= WALK_ADVANCE;
-              if (release_job) begin
-                pending_brick[p][0] <= pending_brick[p][1];
-                pending_brick[p][1] <= {brick[p][2], brick[p][1], brick[p][0]};
-              end else if (pending_count[p] == 2'd0) begin
-                pending_brick[p][0] <= {brick[p][2], brick[p][1], brick[p][0]};
-                pending_count[p]    <= 2'd1;
-              end else begin
-                pending_brick[p][1] <= {brick[p][2], brick[p][1], brick[p][0]};
-                pending_count[p]    <= 2'd2;
-              end
-            end
-          end
-
-          WALK_ADVANCE: begin
-            if (advance_clock && (grant_index == 2'(p))) begin
-              if (walk_done) begin
+              if (final_visit[p]) begin
                 state[p] <= WALK_END;
               end else begin
-                for (int j = 0; j < 3; j++) begin
-                  brick[p][j] <= next_brick[j];
-                end
                 state[p] <= WALK_SCAN;
+              end
+              if (release_job) begin
+                pending_brick[p][0] <= pending_brick[p][1];
+                pending_brick[p][1] <= visit[p];
+              end else if (pending_count[p] == 2'd0) begin
+                pending_brick[p][0] <= visit[p];
+                pending_count[p]    <= 2'd1;
+              end else begin
+                pending_brick[p][1] <= visit[p];
+                pending_count[p]    <= 2'd2;
               end
             end
           end
@@ -932,18 +671,11 @@ module vsc_walk
       end
     end
 
-    // rows follow the brick
+    // row values follow the brick under test
     always_ff @(posedge clk) begin
-      if (owned && (owner == 2'(p)) && (state[p] == WALK_SETUP) && (run_step == 5'd17)) begin
-        for (int r = 0; r < ROWS; r++) begin
-          context_row[p][r] <= adder_sum[r];
-        end
-      end
-      if ((scan_clock && !box_pass && !walk_done) || advance_clock) begin
-        if (grant_index == 2'(p)) begin
-          for (int r = 0; r < ROWS; r++) begin
-            context_row[p][r] <= adder_sum[r];
-          end
+      for (int r = 0; r < 3; r++) begin
+        if (scanned && (scan_load || !scan_pass || mask_load || scan_emit)) begin
+          position[p][r] <= scan_next[r];
         end
       end
     end
