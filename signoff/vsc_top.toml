@@ -1,0 +1,54 @@
+# ============================================================================
+# vsc_top.toml : sign-off configuration of the top level
+# ============================================================================
+
+include  = "signoff/vsc_top.limits.toml"
+design   = "design.json"
+patience = 6
+
+# ----------------------------------------------------------------------------
+# Views from the flow
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/flow/vsc_top/results/ihp-sg13g2/vsc_top/base/1_synth.v"
+odb   = "build/flow/vsc_top/results/ihp-sg13g2/vsc_top/base/6_final.odb"
+gds   = "build/flow/vsc_top/results/ihp-sg13g2/vsc_top/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/vsc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/vsc_top.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["flow/sdc/vsc_top.bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/vsc_tb_sram_pkg.sv", "tb/models/vsc_tb_bist_enable_check.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/vsc_tb_sram_pkg.sv", "tb/models/vsc_tb_bist_enable_check.sv", "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/vsc_tb_sram_pkg.sv", "tb/models/vsc_tb_bist_enable_check.sv", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+
+# ----------------------------------------------------------------------------
+# Test structures added after synthesis
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement"
