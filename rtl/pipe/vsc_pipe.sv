@@ -5,7 +5,10 @@
 module vsc_pipe
   import vsc_pkg::*;
 #(
-  parameter int FETCH_DEPTH = 16
+  // Lowest value of the 8 to 24 range, because the first synthesis already
+  // put the design far above its planned cell count; the benchmark's cycle
+  // estimate does not change between 8 and 24.
+  parameter int FETCH_DEPTH = 8
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
