@@ -52,3 +52,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets of the partition, derived in its SDC from the top's timing
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 2.9]
+output_ns = [0.0, 2.6]
+driver    = "sg13g2_buf_4"
+load_ff   = 20.0
