@@ -10,7 +10,7 @@ patience = 6
 # Views from the flow
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/flow/vsc_top/results/ihp-sg13g2/vsc_top/base/1_synth.v"
+synth = "build/flow/vsc_top/results/ihp-sg13g2/vsc_top/base/1_2_yosys.v"
 odb   = "build/flow/vsc_top/results/ihp-sg13g2/vsc_top/base/6_final.odb"
 gds   = "build/flow/vsc_top/results/ihp-sg13g2/vsc_top/base/6_final.gds"
 
@@ -43,6 +43,12 @@ model = ["tb/models/vsc_tb_sram_pkg.sv", "tb/models/vsc_tb_bist_enable_check.sv"
 [[macro]]
 name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/models/vsc_tb_sram_pkg.sv", "tb/models/vsc_tb_bist_enable_check.sv", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "vsc_pipe"
+lef  = "build/flow/vsc_pipe/results/ihp-sg13g2/vsc_pipe/base/vsc_pipe.lef"
+gds  = "build/flow/vsc_pipe/results/ihp-sg13g2/vsc_pipe/base/6_final.gds"
+lib  = { slow = "build/flow/vsc_pipe/results/ihp-sg13g2/vsc_pipe/base/vsc_pipe_slow.lib", fast = "build/flow/vsc_pipe/results/ihp-sg13g2/vsc_pipe/base/vsc_pipe_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Test structures added after synthesis

@@ -46,10 +46,13 @@ module vsc_work
   // ----------------------------------------------------------------------------
   // A boundary queue raises ready while it has room for IN_FLIGHT more beats,
   // the most that the sender can launch before it sees ready fall.
+  // POLY_DEPTH keeps eight descriptors beyond those four. The setup engine
+  // serves all pipes and holds while the current pipe's ready is low, so a
+  // shallow polygon queue in one pipe starves the other three.
   localparam int IN_FLIGHT    = 4;
   localparam int INPUT_DEPTH  = 6;
   localparam int RASTER_DEPTH = 4;
-  localparam int POLY_DEPTH   = 5;
+  localparam int POLY_DEPTH   = 12;
 
   localparam int WORK_WIDTH   = 3 + WORK_DATA_WIDTH;
   localparam int INPUT_COUNT  = $clog2(INPUT_DEPTH + 1);
