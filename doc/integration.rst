@@ -6,8 +6,10 @@ Riverton-VSC Integration Notes
 =======
 
 Riverton-VSC is delivered as the hard macro ``vsc_top``, which contains four
-placements of the hardened partition ``vsc_pipe``. The die is about
-3,500 x 2,220 um in IHP SG13G2. AXI4 is on the north edge, commands on the west
+placements of the hardened partition ``vsc_pipe``, in IHP SG13G2. The trial
+placement of the top has a die of 4,769.28 x 2,706.48 um, larger than the
+planned 3,500 x 2,220 um, and the die will be sized again once the top logic
+has been reduced. AXI4 is on the north edge, commands on the west
 edge, the tile stream on the east edge, and APB, JTAG, test, clock and reset on
 the south edge. Port definitions and behaviour are given in the Riverton-VSC
 Interface Specification. Sizes, budgets and reset lengths are derived in the
@@ -131,9 +133,12 @@ The block relies on the host for the following.
 7 Test
 ======
 
-The block has 20 scan chains at the ``scan_in`` and ``scan_out`` ports, about
-1,200 flops in the longest, shifted at 25 MHz with ``test_mode`` and
-``scan_en`` high. Chains 0 to 15 are the pipes' chains, 16 and 17 the top's
-clk chains, 18 the pclk chain and 19 the tck chain. Memory BIST is started
+The block has 20 scan chains at the ``scan_in`` and ``scan_out`` ports,
+shifted at 25 MHz with ``test_mode`` and ``scan_en`` high. Chains 0 to 15 are
+the pipes' chains, 16 and 17 the top's clk chains, 18 the pclk chain and 19
+the tck chain. The pipes' chains hold about 1,760 flops each after the first
+synthesis, and the top's clk chains about 5,500 each in its trial placement.
+The plan's 1,200 is not met, and the test time must be planned from these
+lengths until the cell count falls. Memory BIST is started
 through the chip TAP with the MBIST_START instruction or through APB, as
 described in the Riverton-VSC Interface Specification, section 7.

@@ -26,7 +26,7 @@ tck      50 ns    trst_n   JTAG
 
 Every reset is active low, asserted asynchronously and released through a
 two-stage synchronizer in its own domain. The minimum lengths are given in the
-Riverton-VSC Specification, section 9.
+Riverton-VSC Specification, section 9.1.
 
 2 Ports of vsc_top
 ==================
@@ -199,7 +199,8 @@ and the data. The receiver registers both at its input and must accept every
 beat presented to it. ``*_ready`` is a registered level from the receiver that
 means at least four more beats can be taken. A sender whose registered copy of
 ready is low starts no new beat, so the receiver's input buffer must hold four
-beats beyond the point where it lowers ready.
+beats beyond the point where it lowers ready. The pipe's polygon queue holds
+12 descriptors, so ``poly_ready`` is high while it holds at most eight.
 
 The fill channel has no ready. A beat with ``fill_valid`` set is written into
 both cache banks in the cycle after it reaches the pipe's input register.
@@ -493,6 +494,9 @@ Table write and samples before it        Samples ahead of the TABLE command are 
                                          old value, samples after it with the new one.
 VOLUME and earlier work                  Earlier tiles render with the old volume. Later tiles never
                                          see a brick cached before the VOLUME command.
+Polygon jobs of the pipes, setup engine  One (pipe, brick) job at a time, taken round-robin. The engine
+                                         waits while the current pipe's poly_ready is low, and the other
+                                         pipes wait with it. Only the rate is affected.
 ======================================== ===============================================================
 
 8.2 BIST start check

@@ -17,8 +17,8 @@ drains finished tiles. Each pipe rasterizes the polygons over its own tiles,
 filters trilinearly from its own 16-brick cache, classifies through a 256-entry
 transfer table and blends front to back into a double-buffered tile. The pipes
 are not held in lockstep. The command processor sends one TILE command per
-tile naming the pipe, so a busy pipe never blocks the others except through
-its own two-tile queue.
+tile naming the pipe, so a busy pipe holds up the others only through its
+own two-tile queue and the shared setup engine (section 4.2).
 
 A sample belongs to the brick that contains the base voxel of its trilinear
 footprint. The footprint can therefore only reach the brick's upper
@@ -49,14 +49,37 @@ Tile buffers (two-port)          RM_IHPSG13_2P_512x32_c2  685.49 x 219.77  1
 ================================ ======================== ================ ======
 
 All macro names carry the suffix ``_bm_bist``. The macros take
-2 x 150,102 + 49,488 + 150,650 = 500,343 um2. The standard cells are estimated
-from the planned 17,000 cells, of which about 3,000 are scan flops at 63.5 um2
-and 14,000 other cells at 10 um2, plus 15% for the clock tree and repair:
-(190,500 + 140,000) x 1.15 = 380,000 um2. At 53% utilization the core is
-(500,343 + 380,000) / 0.53 = 1.66 mm2. At 1.5:1 this is about 1,580 x 1,052 um.
-The south edge must hold cache bank 1 and the tile SRAM side by side, which
-needs 784.48 + 685.49 = 1,470 um, so 1,580 um leaves 110 um for halos and the
-corner. The exact size is set from the first synthesis at 53%.
+2 x 150,102 + 49,488 + 150,650 = 500,343 um2.
+
+The plan estimated the standard cells from 17,000 cells, of which about 3,000
+are scan flops at 63.5 um2 and 14,000 other cells at 10 um2, plus 15% for the
+clock tree and repair: (190,500 + 140,000) x 1.15 = 380,000 um2. At 53%
+utilization that gave a core of (500,343 + 380,000) / 0.53 = 1.66 mm2, about
+1,580 x 1,052 um at 1.5:1. The first synthesis (OpenROAD-flow-scripts, ABC
+area script) came out well above this, as the table below shows. The plan's
+column is an estimate, and the other column comes from a trial placement
+before clock tree synthesis and routing.
+
+===================== ========================= ==================================
+Figure                Plan (estimate)           First synthesis and placement
+===================== ========================= ==================================
+Cells                 17,000                    41,715 (38,720 without ABC buffers)
+Flops                 about 3,000               7,034
+Cell area             380,000 um2               657,052 um2 synthesized,
+                                                824,540 um2 placed
+Die                   about 1,580 x 1,052 um    1,958.40 x 1,315.44 um
+Utilization           53%                       52.9%
+===================== ========================= ==================================
+
+The core is sized from the placed cell area, not from synthesis, because
+placement adds tie cells, port buffers and repair buffers. The first
+placement, in a smaller die, held 826,982 um2 of cells, so 53% gives a core of
+(826,982 + 500,343) / 0.53 = 2,504,400 um2, which is 1,938.24 x 1,292.76 um at
+1.5:1. A 10 um margin for the ports gives the die. The south edge must hold
+cache bank 1 and the tile SRAM side by side, which needs
+784.48 + 685.49 = 1,470 um and leaves 468 um for halos and the corner. The
+trial placement predates ``FETCH_DEPTH`` at 8 and the 12-descriptor polygon
+queue (section 4.2), so the die will be sized again from the next placement.
 
 Cache bank 0 and the transfer table are placed on the north edge, cache bank 1
 and the tile SRAM on the south edge, flipped so that every pin edge faces the
@@ -65,8 +88,8 @@ both banks faces across the band to the voxel select. The table and the tile
 SRAM sit at the port end. The port edge is a short side. Work enters there,
 runs along the band to the banks, returns through the filter to
 classification and blend, and leaves through the drain at the same edge. The
-band is about 1,052 - 191 - 220 = 640 um high at the tile SRAM and about
-670 um at the banks.
+band is about 1,293 - 191 - 220 = 880 um high at the tile SRAM and about
+910 um at the banks.
 
 2.2 Top
 -------
@@ -84,12 +107,31 @@ u_pipe2    north-east MY
 u_pipe3    south-east R180
 ========== ========== ===========
 
-The die height is 2 x 1,052 for the partitions plus a 40 um channel between
-them plus 40 um at each edge, 2,224 um. The spine is sized for the top's
-13,000 cells, about 290,000 um2 by the same mix as the partition, which gives
-52% utilization in a spine of 260 x 2,144 um. The width is then
-2 x 1,580 + 260 + 2 x 40 = 3,500 um. The channels between partitions are plain
-and at most 40 um wide. AXI4 enters at the north end of the spine, and APB,
+The plan sized the die from the planned partition and a spine for the top's
+13,000 cells, about 290,000 um2 at 52%, which gave 3,500 x 2,224 um with a
+spine 260 um wide. The first top synthesis, with the partitions read as hard
+blocks, gave 70,755 cells (59,073 and 988,293 um2 without ABC buffers) and
+11,183 flops. Scan and placement repair take this to about 1,300,000 um2, so
+the spine needs about 2,170,000 um2 at 60%. The core height is two partitions
+and one channel, 2 x 1,315.44 + 37.80 = 2,668.68 um, so the spine is
+812.16 um wide. A margin of about 20 um on every side holds the ports and the
+supply taps. The table below compares the result with the plan.
+
+===================== ========================= ==================================
+Figure                Plan (estimate)           First synthesis and placement
+===================== ========================= ==================================
+Cells                 13,000                    70,755 (59,073 without ABC buffers)
+Flops                 not estimated             11,183
+Die                   about 3,500 x 2,224 um    4,769.28 x 2,706.48 um
+Spine width           260 um                    812.16 um
+Channel width         at most 40 um             37.80 um
+===================== ========================= ==================================
+
+The command decoder, walker and setup engine of that synthesis have since
+been reduced from 67,397 to 46,043 cells in a Yosys mapping with the slow
+library, which has not yet been taken through the flow. The top's die is
+therefore an upper figure and will be sized again. The channels between
+partitions are plain. AXI4 enters at the north end of the spine, and APB,
 JTAG, test, clock and reset at its south end. Commands cross the west channel
 and tiles the east channel.
 
@@ -193,7 +235,7 @@ sy_p = B.(p - O) and k_p = C.(p - O) for the 8 corners p = 8B + 8 delta. The
 slice range is kmin = max(0, floor(min k_p)) to kmax = min(K - 1, floor(max k_p) + 1).
 
 For each slice ks in that range and each of the 12 edges (p, q = p + 8e_i)
-with min(k_p, k_q) <= ks <= max(k_p, k_q), the crossing is
+with min(k_p, k_q) - 1/16 <= ks <= max(k_p, k_q) + 1/16, the crossing is
 
   x = sx_p + (((ks << 16) - k_p) RA_i >>> 16),
   y = sy_p + (((ks << 16) - k_p) RB_i >>> 16).
@@ -205,13 +247,30 @@ sx_p and sy_p) instead. A polygon with no crossing edge, or with an empty
 clipped box, is rejected in one clock. The descriptor carries the exact
 t0 = O + x0 U + y0 V + ks W at the clipped box origin.
 
+The crossing test is widened by 1/16 slice (4096 in raw Q16.16) because the
+corner values carry the rounding of C, and an edge that ends exactly on a
+slice plane can read as just short of it. Without the tolerance the model
+loses a sample in the view U = (17/32, 0, 0), V = (0, 17/32, 0),
+W = (0, 0, 7.5), K = 3 with O.z raw 0x7FFFF - 491520. Sample (81, 48) of
+slice 1 has t.z = 0x7FFFF in brick (0, 1, 0), but the brick's corner k values
+round to 65535, just below the plane at 65536, so no edge crosses and the
+polygon is rejected. An edge accepted only by the tolerance gives a point
+slightly beyond its end, which can only enlarge the box.
+
 No vertex ordering is needed, because the pipe's containment test uses the
 brick faces, which are exactly the polygon's edge lines. The setup engine
-does the per-brick work once and pipelines the per-slice crossings, so it
-sustains one polygon per 4 clocks, shared round-robin by the four pipes. Each
-pipe has a polygon buffer of at least four descriptors in the top. Every brick
-sends at least one descriptor, and a brick whose polygons are all rejected
-sends one with ``empty`` and ``last`` set.
+does the per-brick work once and pipelines the per-slice crossings. It works
+on one (pipe, brick) job at a time and takes the pipes' jobs round-robin.
+Every brick sends at least one descriptor, and a brick whose polygons are all
+rejected sends one with ``empty`` and ``last`` set.
+
+The top keeps no polygon buffer per pipe. The engine holds while the current
+pipe's ``poly_ready`` is low, so one pipe that cannot take a descriptor stalls
+the engine for all four. The pipe's polygon queue (``POLY_DEPTH`` in
+``vsc_work.sv``) therefore holds 12 descriptors, the four that can be in
+flight on the boundary and eight waiting beyond them. With the queue at 5
+entries the benchmark took 15,684 clocks, and at 12 entries it takes 12,382
+(section 8).
 
 5 Arithmetic
 ============
@@ -295,12 +354,11 @@ sample lies in the brick lies within the exact polygon, hence within 0.39 pixel
 of the range of the computed crossings, and floor(min x) - 2 <= px holds with
 1.6 pixels to spare.
 
-One case escapes this argument. When ks lies within 2 e_c of a corner's k,
-the rounded test can miss a crossing on an edge at that corner. The missed
-crossing lies within 2 e_c abs(RA*_i) <= 0.77 pixel of that corner's screen
-point, but the bound above does not show that a found crossing lies near it.
-This case is covered by test only (the ``faces`` and ``random`` cases), not by
-the proof.
+The tolerance of section 4.2 makes the argument complete at slice corners.
+A computed corner k is within e_c = 0.006 slice of the exact value, well
+inside 1/16 slice, so every edge that the exact plane crosses passes the
+test and its crossing obeys the bound above. A slice that passes exactly
+through a corner is therefore never rejected for want of a crossing.
 
 6 Pipe
 ======
@@ -318,7 +376,7 @@ u_work        Work FIFO, tile and brick sequencing, announcements to the cache
 u_cache       Brick directory, prefetch, replacement, demand fetch, fill writer
 u_raster      Box traversal clipped to the tile, containment test, t stepping
 u_texaddr     Footprint blocks and class, neighbour brick to slot, bank words, weights
-u_fetchq      Queue of sample requests, FETCH_DEPTH entries (16)
+u_fetchq      Queue of sample requests, FETCH_DEPTH entries (8)
 u_banksched   One word per bank per clock
 u_voxsel      The 8 footprint voxels from the captured words
 u_filter      Seven lerps in three stages
@@ -328,7 +386,11 @@ u_tiledrain   Drain of the finished buffer, up to two pixels a clock
 ============= ===========================================================================
 
 The raster sustains at least one inside pixel per clock on a convex polygon.
-``FETCH_DEPTH`` may be set from 8 to 24 once trial synthesis gives the area.
+
+``FETCH_DEPTH`` (``vsc_pipe.sv``) accepts 8 to 24 and is set to 8, the lowest
+value, because the first synthesis put the design far over its planned cell
+count (section 2.1). The model's cycle estimate of the benchmark moves little
+with the depth (1.275 samples per clock at 8, 1.279 at 16 and 1.299 at 24).
 
 6.2 Internal streams
 --------------------
@@ -481,8 +543,8 @@ beat of a burst 40 clocks after its address and then one beat a clock. The
 target is 1.6 samples per clock across the four pipes, measured from the first
 command to the last tile beat.
 
-A geometric estimate gives about 14,300 samples. The budget below takes the
-losses in turn, each row including those above it.
+The plan's budget below came from a geometric estimate of about 14,300
+samples. It takes the losses in turn, each row including those above it.
 
 ======================================================================== ===============
 Step                                                                     Samples / clock
@@ -496,11 +558,37 @@ Drain of the last tiles, up to 4 x 128 clocks on the shared stream,      1.73
 Setup gaps, interlock stalls and fill latency, 7%, 8,866 clocks          1.61
 ======================================================================== ===============
 
-About 4 x 53 x 32 = 6,784 fill beats cross the read channel in the run, 77% of
-its cycles. With four bursts outstanding per pipe and bricks announced two
-ahead, the 40-clock latency is mostly hidden. The margin is small, so the
-cycle estimate of the reference model is the first check of every change to
-the texture path.
+The design falls short of this budget. The table below gives what the cycle
+estimate of the reference model (``python3 model/vsc_cycles.py``) and the
+testbench (``FIGURE samples_per_clock`` of ``+test=workload``) found on the
+benchmark of 14,327 samples. Both are below the target of 1.6, which stays
+open.
+
+=============================================== ================= ================
+Source                                          Clocks            Samples / clock
+=============================================== ================= ================
+Plan budget (estimate)                          8,866             1.61
+Cycle estimate of the model                     11,203            1.279
+Testbench, RTL with a 12-descriptor pipe queue  12,382            1.157
+=============================================== ================= ================
+
+The model puts the loss in the fills. Each pipe fetches 70 to 80 bricks
+against the plan's 53, because the interleaved tile-to-pipe mapping lets each
+pipe's four tiles reach all 64 bricks, and the walk's bounding-box test visits
+bricks that hold no sample, each of which costs a fill. The AXI4 read channel
+is then 84% busy, and fill writes take both banks for 32 sample clocks a
+fill. Queue depths, polygon buffering and outstanding bursts leave the
+estimate at about 1.28 to 1.30. Fetching only the bricks that footprints use
+gives 1.44, and with fill writes that cost no sample cycle as well, 1.63. A
+separating-axis test of the brick's projected hexagon visits fewer bricks
+than the box test, but its walker did not fit the area budget.
+
+The testbench figure is lower than the model's. In the RTL the setup engine
+still holds for 4,999 clocks of the run while one pipe cannot take its
+descriptor (section 4.2), where the model moves on to another pipe's job.
+The 12-descriptor queue reduced the benchmark from 15,684
+clocks (0.913 samples per clock) to 12,382 clocks. The cycle estimate remains
+the first check of every change to the texture path.
 
 9 Resets
 ========
@@ -511,25 +599,27 @@ the texture path.
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. The pipes take the top's synchronized core
 reset. In ``test_mode`` the raw reset ports bypass the synchronizers. No port
-accepts a transfer while the logic behind it is in reset. The lengths below
-are the minimum low time of each reset port with its clocks running.
+accepts a transfer while the logic behind it is in reset. Each reset port
+must be held low for at least the length below, with its clock running.
 
-======== ========= =============================================================
-Reset    Minimum   Derivation
-======== ========= =============================================================
-rst_n    17.02 ns  2 clk cycles
-presetn  40 ns     2 pclk cycles
-trst_n   100 ns    2 tck cycles
-======== ========= =============================================================
+======== ========= ===================
+Reset    Minimum   Clock cycles
+======== ========= ===================
+rst_n    34.04 ns  4 clk
+presetn  100 ns    5 pclk
+trst_n   200 ns    4 tck
+======== ========= ===================
 
 Every control flop has an asynchronous reset, so no clock edge is needed to
 clear the logic, and the gated pipe clocks need not run. The handshake
 synchronizers reset to their idle levels on both sides, so no handshake has
 to drain during a reset. The core reset state reaches pclk and tck through
 synchronizers that are asserted asynchronously, so the APB bridge and the TAP
-see a core reset of any length for at least one of their edges. Each length is
-therefore set by two edges of the domain's own clock with the reset low, so
-that the first synchronizer stage sees a clean low level.
+see a core reset of any length for at least one of their edges. The logic
+therefore needs only two edges of the domain's own clock with the reset low,
+so that the first synchronizer stage sees a clean low level. The minimum
+lengths above leave margin over that, and the resets are tested at exactly
+those lengths.
 
 The release is seen at the ports as follows:
 
@@ -590,10 +680,16 @@ core and the APB bridge are not affected.
 Every flop is scan-replaced. Chains do not mix clock domains, and none ends on
 a synchronizer's first stage. Each pipe has four chains passed straight to top
 ports, and the top adds two clk chains, one pclk chain and one tck chain, 20 in
-all. The longest chain is about 1,200 flops, 48 us of shift at 25 MHz. Clock
-gates take ``scan_en`` as their test enable, and ``test_mode`` holds the root
-gates on. The scan ports are declared in the RTL with the outputs tied low
-until insertion.
+all. Clock gates take ``scan_en`` as their test enable, and ``test_mode``
+holds the root gates on. The scan ports are declared in the RTL with the
+outputs tied low until insertion.
+
+The plan expected about 1,200 flops in the longest chain. The first
+synthesis gives the pipe 7,034 flops, about 1,760 a chain over its four
+chains (the trial placement stitched 1,729 a chain), which is 70 us of shift
+at 25 MHz. The top's two clk chains held about 5,500 flops each in its trial
+placement. The four chains per pipe of the architecture are kept, and the
+chain length stays open with the cell count.
 
 10.2 Memory BIST
 ----------------

@@ -1,0 +1,5 @@
+run,date,level,rtl,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,gp_overflow,drc_count,cell_area_um2,die_um,record
+P1,2026-12-22,vsc_pipe,9527bcd,detailed placement,-0.09,-0.09,-0.58,0.147,not run,826982,1886.88 x 1266.30,p1_p2_vsc_pipe_trial.rst
+P2,2026-12-22,vsc_pipe,9527bcd,detailed placement,0.11,0.00,-0.57,0.0997,not run,824540,1958.40 x 1315.44,p1_p2_vsc_pipe_trial.rst
+T1,2026-12-22,vsc_top,c6c010a,global placement (stopped),,,,,not run,,4769.28 x 2706.48,t1_t2_vsc_top_trial.rst
+T2,2026-12-22,vsc_top,c6c010a,detailed placement,-19.85,-43926.12,0.09,,not run,1305533,4769.28 x 2706.48,t1_t2_vsc_top_trial.rst
