@@ -262,9 +262,13 @@ module vsc_cache #(
         end
       end
 
-      if (match[0][s] && slot_filled[s]) begin
-        resident_next[offset[0][s]] = 1'b1;
-        neighbour_slot_next[4*offset[0][s] +: 4] = 4'(s);
+      // Decode the neighbour to a constant part-select. Yosys writes a
+      // variable-base part-select as a signed shift that Verilator misreads.
+      for (int d = 0; d < 8; d++) begin
+        if (match[0][s] && slot_filled[s] && (offset[0][s] == 3'(d))) begin
+          resident_next[d]              = 1'b1;
+          neighbour_slot_next[4*d +: 4] = 4'(s);
+        end
       end
     end
   end
