@@ -48,7 +48,7 @@ model = ["tb/models/vsc_tb_sram_pkg.sv", "tb/models/vsc_tb_bist_enable_check.sv"
 name = "vsc_pipe"
 lef  = "build/flow/vsc_pipe/results/ihp-sg13g2/vsc_pipe/base/vsc_pipe.lef"
 gds  = "build/flow/vsc_pipe/results/ihp-sg13g2/vsc_pipe/base/6_final.gds"
-lib  = { slow = "build/flow/vsc_pipe/results/ihp-sg13g2/vsc_pipe/base/vsc_pipe_slow.lib", fast = "build/flow/vsc_pipe/results/ihp-sg13g2/vsc_pipe/base/vsc_pipe_fast.lib" }
+lib  = { slow = "build/flow/vsc_pipe/results/ihp-sg13g2/vsc_pipe/base/vsc_pipe_slow.lib", typical = "build/flow/vsc_pipe/results/ihp-sg13g2/vsc_pipe/base/vsc_pipe_typ.lib", fast = "build/flow/vsc_pipe/results/ihp-sg13g2/vsc_pipe/base/vsc_pipe_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Test structures added after synthesis

@@ -1,0 +1,70 @@
+# ============================================================================
+# Makefile : build, test and sign-off entry points
+# ============================================================================
+
+SHELL       := /bin/bash
+PYTHON      ?= python3
+SIGNOFF     ?= signoff
+THREADS     ?= 8
+BUILD       := build
+
+.PHONY: all ci cases check-cases model-check bench bench-pipe early early-pipe early-top model signoff views clean
+
+all: ci
+
+# ----------------------------------------------------------------------------
+# Reference model and generated cases
+# ----------------------------------------------------------------------------
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+check-cases:
+	rm -rf $(BUILD)/cases_check
+	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases_check
+	diff -r tests/cases $(BUILD)/cases_check
+
+model-check:
+	$(PYTHON) model/vsc_model.py --self-test
+
+# ----------------------------------------------------------------------------
+# Protocol models (outside CI)
+# ----------------------------------------------------------------------------
+model:
+	dpkg -s rumur >/dev/null 2>&1 || (apt-get update && apt-get install -y rumur)
+	bash model/murphi/run.sh $(BUILD)/murphi
+
+# ----------------------------------------------------------------------------
+# Function checks
+# ----------------------------------------------------------------------------
+bench:
+	$(SIGNOFF) run signoff/vsc_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/vsc_top.function
+
+bench-pipe:
+	$(SIGNOFF) run signoff/vsc_pipe.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/vsc_pipe.function
+
+# ----------------------------------------------------------------------------
+# Physical flow
+# ----------------------------------------------------------------------------
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Constraints and taps before routing
+# ----------------------------------------------------------------------------
+PIPE_PLACED = $(call flow_results,vsc_pipe)/3_place.odb
+TOP_SYNTH   = $(call flow_results,vsc_top)/1_2_yosys.v
+
+early-pipe: flow-place-vsc_pipe
+	$(SIGNOFF) run signoff/vsc_pipe.toml -j $(THREADS) --early $(PIPE_PLACED) --out $(BUILD)/signoff/vsc_pipe.early
+
+early-top: flow-synth-vsc_top
+	$(SIGNOFF) run signoff/vsc_top.toml -j $(THREADS) --early $(TOP_SYNTH) --out $(BUILD)/signoff/vsc_top.early
+
+early: early-pipe early-top
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: model-check check-cases bench bench-pipe flow-ci early
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,119 @@
+# ==============================================================================
+# flow.mk : synthesis, floorplan and placement of both levels
+# ==============================================================================
+
+FLOW_BUILD ?= build/flow
+FLOW_CPUS  ?= 0-3
+FLOW_CORES ?= 4
+
+flow_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+
+# One OpenROAD-flow-scripts call for a level, pinned to FLOW_CPUS.
+flow_orfs = QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) \
+            $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+            DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+            WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) \
+            PIPE_VIEWS=$(CURDIR)/$(call flow_results,vsc_pipe) \
+            NUM_CORES=$(FLOW_CORES)
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+FLOW_SYNTH_vsc_pipe     = $(sort $(wildcard rtl/common/*.sv rtl/pipe/*.sv)) \
+                          flow/vsc_pipe/config.mk flow/sdc/vsc_pipe.sdc flow/scripts/synth.tcl
+FLOW_FLOORPLAN_vsc_pipe = flow/scripts/tracks.tcl flow/scripts/routing_layers.tcl \
+                          flow/scripts/scan_replace.tcl flow/scripts/pins_pipe.tcl \
+                          flow/scripts/macros_pipe.tcl flow/scripts/rows.tcl flow/scripts/pdn_pipe.tcl
+FLOW_PLACE_vsc_pipe     = flow/scripts/place_settings.tcl flow/scripts/scan_stitch.tcl \
+                          flow/scripts/capture_flops.tcl flow/scripts/place_checks.tcl
+
+FLOW_SYNTH_vsc_top      = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) \
+                          flow/vsc_top/config.mk flow/sdc/vsc_top.sdc flow/scripts/synth.tcl \
+                          $(addprefix $(call flow_results,vsc_pipe)/,vsc_pipe.lef vsc_pipe_slow.lib vsc_pipe_fast.lib)
+FLOW_FLOORPLAN_vsc_top  = flow/scripts/tracks.tcl flow/scripts/routing_layers.tcl \
+                          flow/scripts/scan_replace.tcl flow/scripts/pins_top.tcl \
+                          flow/scripts/macros_top.tcl flow/scripts/rows.tcl flow/scripts/pdn_top.tcl \
+                          flow/scripts/taps_top.tcl
+FLOW_PLACE_vsc_top      = flow/scripts/place_settings.tcl flow/scripts/scan_stitch.tcl \
+                          flow/scripts/capture_flops.tcl flow/scripts/place_checks.tcl
+
+# ------------------------------------------------------------------------------
+# Stages of one level
+# ------------------------------------------------------------------------------
+# A stage key holds the hash of its inputs and is rewritten only when that
+# hash changes. Stages depend on keys and on the stage before, never on the
+# dates of the sources, so a touched but unchanged file reruns nothing.
+
+define flow_level
+
+$(FLOW_BUILD)/$(1)/synth.key: FORCE
+	@mkdir -p $$(@D)
+	@{ yosys -V; openroad -version; sha256sum $$(FLOW_SYNTH_$(1)); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_BUILD)/$(1)/floorplan.key: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(FLOW_FLOORPLAN_$(1)) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_BUILD)/$(1)/place.key: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(FLOW_PLACE_$(1)) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_BUILD)/$(1)/synth.done: $(FLOW_BUILD)/$(1)/synth.key
+	$$(call flow_orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/floorplan.done: $(FLOW_BUILD)/$(1)/floorplan.key $(FLOW_BUILD)/$(1)/synth.done
+	$$(call flow_orfs,$(1)) do-floorplan
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/place.done: $(FLOW_BUILD)/$(1)/place.key $(FLOW_BUILD)/$(1)/floorplan.done
+	$$(call flow_orfs,$(1)) do-place
+	touch $$@
+
+.PHONY: flow-synth-$(1) flow-floorplan-$(1) flow-place-$(1) flow-check-$(1)
+flow-synth-$(1): $(FLOW_BUILD)/$(1)/synth.done
+flow-floorplan-$(1): $(FLOW_BUILD)/$(1)/floorplan.done
+flow-place-$(1): $(FLOW_BUILD)/$(1)/place.done
+
+flow-check-$(1): $(FLOW_BUILD)/$(1)/place.done
+	LEVEL=$(1) CONFIG=flow/$(1)/config.mk DATABASE=$(call flow_results,$(1))/3_place.odb \
+	    openroad -no_init -exit flow/check_floorplan.tcl
+
+endef
+
+$(eval $(call flow_level,vsc_pipe))
+$(eval $(call flow_level,vsc_top))
+
+# The top reads the partition through its abstract views.
+$(FLOW_BUILD)/vsc_top/synth.key: $(FLOW_BUILD)/vsc_pipe/abstract.done
+
+# ------------------------------------------------------------------------------
+# Partition views for the top
+# ------------------------------------------------------------------------------
+# The views come from a copy of the placed database whose SDC has no driver
+# on clk, because write_timing_model would count that driver into every arc.
+# Each corner is written in a session of its own. With both corners loaded,
+# the fast view takes the slow clock-to-output and hides hold misses at the top.
+
+PIPE_RESULTS = $(call flow_results,vsc_pipe)
+
+$(FLOW_BUILD)/vsc_pipe/abstract.done: $(FLOW_BUILD)/vsc_pipe/place.done
+	cp $(PIPE_RESULTS)/3_place.odb $(PIPE_RESULTS)/3_views.odb
+	grep -v '^set_driving_cell .*\[get_ports {clk}\]$$' $(PIPE_RESULTS)/3_place.sdc > $(PIPE_RESULTS)/3_views.sdc
+	$(call flow_orfs,vsc_pipe) ABSTRACT_SOURCE=3_views CORNERS=fast do-generate_abstract
+	$(call flow_orfs,vsc_pipe) ABSTRACT_SOURCE=3_views CORNERS=slow do-generate_abstract
+	$(call flow_orfs,vsc_pipe) ABSTRACT_SOURCE=3_views CORNERS=typ do-generate_abstract
+	touch $@
+
+.PHONY: flow-abstract-vsc_pipe flow-ci
+flow-abstract-vsc_pipe: $(FLOW_BUILD)/vsc_pipe/abstract.done
+
+# CI takes the partition through placement and holds it to its floorplan.
+flow-ci: flow-check-vsc_pipe
+
+.PHONY: FORCE
+FORCE:

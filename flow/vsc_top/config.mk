@@ -1,0 +1,102 @@
+# ==============================================================================
+# config.mk : vsc_top settings for OpenROAD-flow-scripts
+# ==============================================================================
+
+LEVEL_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT   := $(abspath $(LEVEL_DIR)/../..)
+LIB_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export PLATFORM           = ihp-sg13g2
+export DESIGN_NAME        = vsc_top
+export DESIGN_NICKNAME    = vsc_top
+export VERILOG_FILES     ?= $(PROJECT)/rtl/common/vsc_pkg.sv \
+                             $(filter-out %/vsc_pkg.sv,$(sort $(wildcard $(PROJECT)/rtl/common/*.sv))) \
+                             $(sort $(wildcard $(PROJECT)/rtl/top/*.sv))
+export SDC_FILE           = $(PROJECT)/flow/sdc/vsc_top.sdc
+export LEVEL_SDC          = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+
+# ------------------------------------------------------------------------------
+# Partition views and corners
+# ------------------------------------------------------------------------------
+# vsc_pipe comes in as a hard block through the abstract of its placed
+# database, one timing view per corner.
+
+PIPE_VIEWS ?= $(PROJECT)/build/flow/vsc_pipe/results/ihp-sg13g2/vsc_pipe/base
+
+export ADDITIONAL_LEFS = $(PIPE_VIEWS)/vsc_pipe.lef
+export ADDITIONAL_LIBS = $(PIPE_VIEWS)/vsc_pipe_slow.lib
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(PIPE_VIEWS)/vsc_pipe_slow.lib
+export FAST_LIB_FILES = $(LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(PIPE_VIEWS)/vsc_pipe_fast.lib
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_SCRIPT            = $(PROJECT)/flow/scripts/synth.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+export SYNTH_BLACKBOXES        = vsc_pipe
+export ABC_AREA                = 1
+export ABC_CLOCK_PERIOD_IN_PS  = 8510
+export CLOCK_GATE_MIN_FLOPS    = 8
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# Two columns of two partitions (1,958.40 x 1,315.44 um each) meet a
+# vertical spine of top logic. The first top synthesis gives 59,073 cells of
+# 988,293 um2 without the ABC buffers and 11,183 flops, which scan and
+# placement repair take to about 1,300,000 um2. At 60% in the spine that is
+# 2,170,000 um2 over the core height of 2,668.68 um (two partitions and one
+# 37.80 um channel, 706 rows), so the spine is 812.16 um wide. A margin of
+# about 20 um on every side holds the ports and the supply taps.
+export DIE_AREA           = 0 0 4769.28 2706.48
+export CORE_AREA          = 20.16 18.90 4749.12 2687.58
+export MAKE_TRACKS        = $(PROJECT)/flow/scripts/tracks.tcl
+export FASTROUTE_TCL      = $(PROJECT)/flow/scripts/routing_layers.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scripts/scan_replace.tcl
+export IO_CONSTRAINTS     = $(PROJECT)/flow/scripts/pins_top.tcl
+
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/scripts/macros_top.tcl
+export MACRO_KEEPOUT       = 2
+export MACRO_PLACE_HALO    = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
+export MACRO_CHANNEL       = 40
+export TAPCELL_TCL         = $(PROJECT)/flow/scripts/rows.tcl
+export PDN_TCL             = $(PROJECT)/flow/scripts/pdn_top.tcl
+export POST_PDN_TCL        = $(PROJECT)/flow/scripts/taps_top.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export IO_PLACER_H                   = Metal3 Metal5
+export IO_PLACER_V                   = Metal2 Metal4
+export PLACE_DENSITY                 = 0.60
+
+# The first timing-driven iteration of global placement did not finish its
+# repair_design pass over 71,771 nets in eight minutes, so the top places
+# for wirelength and routability and leaves repair to the resize step.
+export GPL_TIMING_DRIVEN             = 0
+export GPL_ROUTABILITY_DRIVEN        = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT)/flow/scripts/place_settings.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS                   = 16:clk 17:clk 18:pclk 19:tck
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT)/flow/scripts/capture_flops.tcl
+export POST_DETAIL_PLACE_TCL         = $(PROJECT)/flow/scripts/place_checks.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export HOLD_SLACK_MARGIN = 0.05
