@@ -99,7 +99,8 @@
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "vsc_pipe"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
