@@ -315,6 +315,83 @@ def volume_swap_case():
     return case
 
 
+def planes_case():
+    # axis aligned, slices exactly on the brick faces z = 0 and z = 8, and a
+    # third brick layer that starts exactly one slice spacing behind the last slice
+    rng = random.Random(7300)
+    case = Case("planes")
+    bricks = (2, 2, 3)
+    volume = random_field(rng, bricks)
+    table = model.ramp_table(threshold=10, slope=0.45)
+    tile_x0, tile_y0 = 2, 3
+    step = model.to_fixed(0.5)
+    origin = [-16 * tile_x0 * step, -16 * tile_y0 * step, 0]
+    view = model.View(origin, [step, 0, 0], [0, step, 0], [0, 0, model.to_fixed(4.0)], 4)
+    tiles = [(tile_x0, tile_y0, 2), (tile_x0 + 1, tile_y0, 3), (tile_x0, tile_y0 + 1, 0),
+             (tile_x0 + 1, tile_y0 + 1, 1)]
+    case.add_image(volume)
+    case.volume(volume)
+    case.view(view)
+    case.table(table)
+    case.frame(view, volume, table, tiles)
+    return case
+
+
+def front_corner_view(rng, sign, tile_x, tile_y):
+    # Search for a view whose plane normal has the given signs and whose slice
+    # 2 holds a sample inside brick (1, 1, 1) next to its front corner, while
+    # the corner's k, from the rounded C, reads 0 to 1/16 slice beyond that plane.
+    pixel_x, pixel_y, slice_k = 16 * tile_x + 7, 16 * tile_y + 8, 2
+    corner = [(16 if sign[i] < 0 else 8) * model.ONE for i in range(3)]
+    t = [corner[i] - (1 if sign[i] < 0 else 0) for i in range(3)]
+    while True:
+        u = [rng.randint(-48, 48) * model.ONE // 64 for _ in range(3)]
+        v = [rng.randint(-48, 48) * model.ONE // 64 for _ in range(3)]
+        w = [rng.randint(-160, 160) * model.ONE // 64 for _ in range(3)]
+        origin = [t[i] - pixel_x * u[i] - pixel_y * v[i] - slice_k * w[i] for i in range(3)]
+        try:
+            view = model.View(origin, u, v, w, 6)
+        except model.ModelError:
+            continue
+        if view.degenerate or any((c < 0) != (s < 0) for c, s in zip(view.C, sign)):
+            continue
+        k_corner = sum((view.C[i] * (corner[i] - origin[i])) >> 16 for i in range(3))
+        if 0 <= k_corner - slice_k * model.ONE <= 4096:
+            return view
+
+
+def corners_case():
+    # For each sign pattern of the plane normal, one view as above and one in
+    # which a plane passes exactly through the front corner at a whole pixel.
+    rng = random.Random(7400)
+    case = Case("corners")
+    field = random_field(rng, (2, 2, 2))
+    volume = model.Volume((2, 2, 2), bytes(min(255, x + 48) for x in field.data), base=0x400)
+    table = model.ramp_table(threshold=0, slope=0.6)
+    half = model.to_fixed(0.5)
+    tile_x, tile_y = 3, 2
+    pixel_x, pixel_y, slice_k = 16 * tile_x + 5, 16 * tile_y + 6, 1
+    case.add_image(volume)
+    case.volume(volume)
+    case.table(table)
+    views = []
+    for n in range(8):
+        sign = [-1 if (n >> i) & 1 else 1 for i in range(3)]
+        u = [sign[0] * half, -sign[1] * half, 0]
+        v = [0, sign[1] * half, -sign[2] * half]
+        w = [sign[0] * 4 * model.ONE, 0, 0]
+        corner = [8 * model.ONE if sign[i] < 0 else 0 for i in range(3)]
+        origin = [corner[i] - pixel_x * u[i] - pixel_y * v[i] - slice_k * w[i] for i in range(3)]
+        views.append(model.View(origin, u, v, w, 8))
+        views.append(front_corner_view(rng, sign, tile_x, tile_y))
+    for n, view in enumerate(views):
+        if n:
+            case.commands.append(model.directive_wait_tiles())
+        case.view(view)
+        case.frame(view, volume, table, [(tile_x, tile_y, n % 4)])
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -325,7 +402,8 @@ def main(arguments):
     os.makedirs(folder, exist_ok=True)
     cases = [benchmark_case()]
     cases += [random_case(f"random{n}", 1000 + n) for n in range(4)]
-    cases += [faces_case(), faces_case("brick_only", brick_only=True), volume_swap_case()]
+    cases += [faces_case(), faces_case("brick_only", brick_only=True), volume_swap_case(),
+              planes_case(), corners_case()]
     for case in cases:
         case.write(folder)
         print(case.summary())

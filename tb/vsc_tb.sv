@@ -27,6 +27,13 @@ module vsc_tb;
   localparam int BIST_MIN_CYCLES   = 2 * 10 * 512;
   localparam int BIST_MAX_CYCLES   = 40000;
 
+  // prefetch timing moves a pipe's fill count a little off the model's
+  localparam int FILL_SLACK         = 2;
+  localparam int FILL_SLACK_PERCENT = 10;
+
+  // benchmark measured at 12,382 clocks, plus 5%
+  localparam int WORKLOAD_CLOCK_LIMIT = 13000;
+
   localparam logic [11:0] REG_ID           = 12'h000;
   localparam logic [11:0] REG_STATUS       = 12'h004;
   localparam logic [11:0] REG_BIST_CONTROL = 12'h008;
@@ -515,6 +522,7 @@ module vsc_tb;
   logic [63:0] tile_held_data;
   logic        tile_held_last;
   logic [15:0] tile_held_user;
+  int          received_pipes [$];
 
   function automatic void sink_clear();
     foreach (pipe_queue[p])
@@ -573,6 +581,7 @@ module vsc_tb;
                        sink_pipe, sink_wrong_beats, sink_first_wrong));
       sink_wrong_beats = 0;
       void'(pipe_queue[sink_pipe].pop_front());
+      received_pipes.push_back(sink_pipe);
       tiles_received++;
       last_beat_cycle = cycle + 1;
       sink_beat = 0;
@@ -1083,6 +1092,32 @@ module vsc_tb;
   endtask
 
   // ==========================================================================
+  // Fill counts against the reference model
+  // ==========================================================================
+  // Every fill is one burst on its pipe's ID, and the count stays within the
+  // slack of the model's figure for the case.
+  task automatic check_fills(input string what, output int demand_total);
+    demand_total = 0;
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] demand;
+      logic [31:0] fills;
+      int   slack;
+      apb_read(REG_DEMAND_COUNT + 12'(4 * p), demand);
+      apb_read(REG_FILL_COUNT + 12'(4 * p), fills);
+      $display("pipe %0d: %0d demand fetches, %0d fills, %0d bursts (reference model %0d fills)",
+               p, demand[15:0], fills[15:0], bursts_by_id[p], info[2 + p]);
+      if (int'(fills[15:0]) != bursts_by_id[p])
+        fail($sformatf("%s: pipe %0d FILL_COUNT %0d against %0d bursts on its ID", what, p,
+                       fills[15:0], bursts_by_id[p]));
+      slack = FILL_SLACK + int'(info[2 + p]) * FILL_SLACK_PERCENT / 100;
+      if (int'(fills[15:0]) > int'(info[2 + p]) + slack || int'(fills[15:0]) < int'(info[2 + p]) - slack)
+        fail($sformatf("%s: pipe %0d made %0d fills, the model %0d (slack %0d)", what, p,
+                       fills[15:0], info[2 + p], slack));
+      demand_total += int'(demand[15:0]);
+    end
+  endtask
+
+  // ==========================================================================
   // Test: scene renders
   // ==========================================================================
   task automatic test_scene(input string name);
@@ -1109,20 +1144,20 @@ module vsc_tb;
         $display("ERROR_COUNT %h matches", data);
     end
 
-    demand_total = 0;
-    for (int p = 0; p < 4; p++) begin
-      logic [31:0] demand;
-      logic [31:0] fills;
-      apb_read(REG_DEMAND_COUNT + 12'(4 * p), demand);
-      apb_read(REG_FILL_COUNT + 12'(4 * p), fills);
-      $display("pipe %0d: %0d demand fetches, %0d fills, %0d bursts (reference model %0d fills)",
-               p, demand[15:0], fills[15:0], bursts_by_id[p], info[2 + p]);
-      if (name == "faces" && demand[15:0] != 0)
-        fail($sformatf("pipe %0d counted %0d demand fetches on the faces case", p, demand[15:0]));
-      demand_total += int'(demand[15:0]);
-    end
+    check_fills(name, demand_total);
+    if (name == "faces" && demand_total != 0)
+      fail($sformatf("%0d demand fetches on the faces case", demand_total));
     if (name == "brick_only" && demand_total == 0)
       fail("brick_only rendered without a single demand fetch");
+
+    // slices exactly on brick faces and corners, and a brick layer just behind
+    // the last slice
+    if (name == "faces") begin
+      load_case("planes");
+      render_checked("planes");
+      load_case("corners");
+      render_checked("corners");
+    end
 
     // both volumes in memory, the second VOLUME right after the first frame
     if (name == "volume_swap") begin
@@ -1142,6 +1177,7 @@ module vsc_tb;
   task automatic test_workload();
     bit   completed;
     int   clocks;
+    int   demand_total;
     real  rate;
     logic [31:0] data;
     load_case("bench");
@@ -1158,6 +1194,8 @@ module vsc_tb;
     $display("workload: %0d read beats in %0d bursts", beats_sent, bursts_accepted);
     $display("FIGURE cycles %0d", clocks);
     $display("FIGURE samples_per_clock %0.3f", rate);
+    if (clocks > WORKLOAD_CLOCK_LIMIT)
+      fail($sformatf("workload took %0d clocks, limit %0d", clocks, WORKLOAD_CLOCK_LIMIT));
 
     // idle window: clock running, nothing pending, no APB traffic
     command_idle(0);
@@ -1167,13 +1205,10 @@ module vsc_tb;
     $display("FIGURE idle_end_ns %0.0f", $realtime);
 
     for (int p = 0; p < 4; p++) begin
-      logic [31:0] fills;
       apb_read(REG_DEMAND_COUNT + 12'(4 * p), data);
-      apb_read(REG_FILL_COUNT + 12'(4 * p), fills);
       $display("FIGURE demand_count_%0d %0d", p, data[15:0]);
-      $display("pipe %0d: %0d fills, %0d bursts (reference model %0d fills)", p, fills[15:0],
-               bursts_by_id[p], info[2 + p]);
     end
+    check_fills("workload", demand_total);
   endtask
 
   // ==========================================================================
@@ -1463,6 +1498,34 @@ module vsc_tb;
       $display("TAP reset %0d tck into a start: %0d run", offset, runs);
     end
 
+    // Core reset at each beat of the second half of an empty pipe 0 tile,
+    // which sweeps it across the end of that pipe's drain. Pipe 0 must then
+    // drain a new tile.
+    sink_ready_percent = 100;
+    for (int beat = BEATS / 2; beat < BEATS; beat++) begin
+      bit taken;
+      bit done;
+      int waited;
+      send_empty_tile(0, 8'(beat), 8'd252, taken);
+      command_idle(0);
+      waited = 0;
+      while (sink_beat != beat && waited < 4000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 4000)
+        fail($sformatf("pipe 0 tile never reached beat %0d", beat));
+      core_reset_pulse();
+      wait_core_ready();
+      send_empty_tile(0, 8'(beat), 8'd253, taken);
+      command_idle(0);
+      wait_tiles(3000, done);
+      if (!done)
+        fail($sformatf("pipe 0 drained nothing after a core reset at beat %0d of its tile", beat));
+    end
+    sink_ready_percent = 50;
+    $display("core reset at each beat of a pipe 0 tile end: done");
+
     // render after everything
     core_reset_pulse();
     wait_core_ready();
@@ -1534,6 +1597,7 @@ module vsc_tb;
     fault_value  = 1'b1;
     fault_claims = 0;
     fault_active = 1'b1;
+    fault_epoch++;
     tap_start();
     start_cycle = cycle;
     saw_running = 1'b0;
@@ -1548,6 +1612,7 @@ module vsc_tb;
       end
     end
     fault_active = 1'b0;
+    fault_epoch++;
     if (fault_claims != 1)
       fail($sformatf("fault selector %s matched %0d macros", selector, fault_claims));
     fault_index = fault_claimed_index;
@@ -1556,6 +1621,26 @@ module vsc_tb;
     apb_expect(REG_BIST_FAIL, 32'h0000_FFFF, 32'(1 << fault_index), "BIST_FAIL with a stuck bit");
     apb_expect(REG_STATUS, 32'h0000_00FA, 32'h0000_0030, "STATUS after a failing run");
     $display("TAP start with a stuck bit: BIST_FAIL %h", tap_word[15:0]);
+
+    // A write that also lands on the word at addr ^ 1, in bank 0 of every
+    // pipe. Only a run that writes in its write operations finds it.
+    fault_macro   = "u_bank0";
+    fault_bit     = 21;
+    fault_coupled = 1'b1;
+    fault_claims  = 0;
+    fault_active  = 1'b1;
+    fault_epoch++;
+    apb_write(REG_BIST_CONTROL, 32'h1);
+    bist_wait_run("APB start with coupled writes", data);
+    bist_wait_done("APB start with coupled writes", data);
+    fault_active  = 1'b0;
+    fault_epoch++;
+    if (fault_claims != 4)
+      fail($sformatf("coupled fault matched %0d macros", fault_claims));
+    apb_expect(REG_BIST_FAIL, 32'h0000_FFFF, 32'h0000_1111, "BIST_FAIL with coupled writes");
+    apb_expect(REG_STATUS, 32'h0000_00FA, 32'h0000_0030, "STATUS after coupled writes");
+    fault_coupled = 1'b0;
+    $display("APB start with coupled writes: failed as expected");
 
     // start refused while commands are queued
     begin
@@ -1669,6 +1754,57 @@ module vsc_tb;
       end
     join
     load_case(review_case);
+
+    // With a finished tile waiting in every pipe, the stream must take them
+    // in pipe order from wherever the arbiter stood.
+    sink_hold = 1'b1;
+    for (int p = 0; p < 4; p++)
+      send_empty_tile(p, 8'(200 + p), 8'd250, taken);
+    command_idle(0);
+    repeat (600)
+      @(negedge clk);
+    received_pipes.delete();
+    sink_hold = 1'b0;
+    wait_tiles(4000, done);
+    if (received_pipes.size() != 4)
+      fail($sformatf("%0d of 4 waiting tiles drained", received_pipes.size()));
+    else begin
+      bit in_order;
+      in_order = 1'b1;
+      for (int i = 1; i < 4; i++)
+        if (received_pipes[i] != (received_pipes[i - 1] + 1) % 4)
+          in_order = 1'b0;
+      if (!in_order)
+        fail($sformatf("waiting tiles drained in pipe order %0d %0d %0d %0d", received_pipes[0],
+                       received_pipes[1], received_pipes[2], received_pipes[3]));
+      else
+        $display("waiting tiles drained in pipe order %0d %0d %0d %0d", received_pipes[0],
+                 received_pipes[1], received_pipes[2], received_pipes[3]);
+    end
+
+    // Every pipe is the same logic, so an empty tile sent to an idle pipe
+    // must reach the stream after the same number of clocks on each of them.
+    begin
+      int latency [4];
+      for (int p = 0; p < 4; p++) begin
+        int start;
+        repeat (100 + 13 * p)
+          @(negedge clk);
+        send_empty_tile(p, 8'(204 + p), 8'd250, taken);
+        start = cycle;
+        command_idle(0);
+        #0.1;
+        while (!tile_tvalid && cycle - start < 2000)
+          @(negedge clk) #0.1;
+        latency[p] = cycle - start;
+        wait_tiles(2000, done);
+      end
+      if (latency[1] != latency[0] || latency[2] != latency[0] || latency[3] != latency[0])
+        fail($sformatf("empty tile latency by pipe differs: %0d %0d %0d %0d", latency[0],
+                       latency[1], latency[2], latency[3]));
+      else
+        $display("empty tile latency %0d clocks on every pipe", latency[0]);
+    end
 
     // A BIST start around a TABLE command and the empty TILE after it. The
     // APB crossing is longer than the start check's window, so the write

@@ -34,7 +34,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   string           path;
   int              index;
   bit              faulty;
-  bit              fault_seen;
+  int              epoch_seen;
 
   assign A_DOUT = read_data;
 
@@ -57,12 +57,17 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   task automatic access(input logic enable, input logic write, input logic read,
                         input logic [8:0] addr, input logic [BITS-1:0] data,
                         input logic [BITS-1:0] mask, input bit bist);
-    if (enable && write)
+    follow_fault();
+    if (enable && write) begin
       memory[addr] = (memory[addr] & ~mask) | (data & mask);
+      // a coupled fault also writes the same bit of the word at addr ^ 1
+      if (faulty && fault_coupled && mask[fault_bit])
+        memory[addr ^ 1][fault_bit] = data[fault_bit];
+    end
     if (enable && read) begin
       logic [BITS-1:0] word;
       word = memory[addr];
-      if (faulty)
+      if (faulty && !fault_coupled)
         word[fault_bit] = fault_value;
       // Nonblocking, so that capture flops on this edge still see the old word.
       read_data <= word;
@@ -74,16 +79,20 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   // ----------------------------------------------------------------------------
   // Fault selection follows the testbench
   // ----------------------------------------------------------------------------
-  always @(posedge A_CLK) begin
-    if (fault_active != fault_seen) begin
-      fault_seen = fault_active;
+  // Also called at every access, because a gated clock can miss a change.
+  task automatic follow_fault();
+    if (fault_epoch != epoch_seen) begin
+      epoch_seen = fault_epoch;
       faulty     = fault_active && fault_selects(path, index) && fault_bit < BITS;
       if (faulty) begin
         fault_claims++;
         fault_claimed_index = index;
       end
     end
-  end
+  endtask
+
+  always @(posedge A_CLK)
+    follow_fault();
 
   // ----------------------------------------------------------------------------
   // Functional and BIST ports

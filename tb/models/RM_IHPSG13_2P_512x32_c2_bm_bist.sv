@@ -51,7 +51,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   string           path;
   int              index;
   bit              faulty;
-  bit              fault_seen;
+  int              epoch_seen;
 
   // last access of each port, for the same-address check
   realtime         access_time  [2];
@@ -92,6 +92,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     int  other;
     bit  clash;
     logic [BITS-1:0] word;
+    follow_fault();
     other = 1 - port;
     if (!enable || !(write || read))
       return;
@@ -102,8 +103,12 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     access_write[port] = write;
     access_read[port]  = read;
 
-    if (write)
+    if (write) begin
       memory[addr] = (memory[addr] & ~mask) | (data & mask);
+      // a coupled fault also writes the same bit of the word at addr ^ 1
+      if (faulty && fault_coupled && mask[fault_bit])
+        memory[addr ^ 1][fault_bit] = data[fault_bit];
+    end
     if (clash) begin
       collisions++;
       if (write && access_write[other])
@@ -114,7 +119,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
 
     if (read) begin
       word = memory[addr];
-      if (faulty)
+      if (faulty && !fault_coupled)
         word[fault_bit] = fault_value;
       if (clash)
         word = ~word;
@@ -128,16 +133,20 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   // ----------------------------------------------------------------------------
   // Fault selection follows the testbench
   // ----------------------------------------------------------------------------
-  always @(posedge A_CLK) begin
-    if (fault_active != fault_seen) begin
-      fault_seen = fault_active;
+  // Also called at every access, because a gated clock can miss a change.
+  task automatic follow_fault();
+    if (fault_epoch != epoch_seen) begin
+      epoch_seen = fault_epoch;
       faulty     = fault_active && fault_selects(path, index) && fault_bit < BITS;
       if (faulty) begin
         fault_claims++;
         fault_claimed_index = index;
       end
     end
-  end
+  endtask
+
+  always @(posedge A_CLK)
+    follow_fault();
 
   // ----------------------------------------------------------------------------
   // Port A

@@ -13,6 +13,8 @@ package vsc_tb_sram_pkg;
   string fault_macro         = "";
   int    fault_bit           = 0;
   bit    fault_value         = 1'b0;
+  bit    fault_coupled       = 1'b0;
+  int    fault_epoch         = 0;
   int    fault_claims        = 0;
   int    fault_claimed_index = -1;
 
