@@ -10,7 +10,7 @@ patience = 4
 # Views from the flow
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/flow/vsc_pipe/results/ihp-sg13g2/vsc_pipe/base/1_synth.v"
+synth = "build/flow/vsc_pipe/results/ihp-sg13g2/vsc_pipe/base/1_2_yosys.v"
 odb   = "build/flow/vsc_pipe/results/ihp-sg13g2/vsc_pipe/base/6_final.odb"
 gds   = "build/flow/vsc_pipe/results/ihp-sg13g2/vsc_pipe/base/6_final.gds"
 

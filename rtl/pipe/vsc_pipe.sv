@@ -7,7 +7,7 @@ module vsc_pipe
 #(
   // Lowest value of the 8 to 24 range, because the first synthesis already
   // put the design far above its planned cell count; the benchmark's cycle
-  // estimate does not change between 8 and 24.
+  // estimate moves by under 2% between 8 and 24.
   parameter int FETCH_DEPTH = 8
 ) (
   input  logic                        clk,
