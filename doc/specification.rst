@@ -590,6 +590,10 @@ The 12-descriptor queue reduced the benchmark from 15,684
 clocks (0.913 samples per clock) to 12,382 clocks. The cycle estimate remains
 the first check of every change to the texture path.
 
+The testbench holds the benchmark to at most 13,000 clocks, the measured
+12,382 plus 5%, so that a change that slows the design fails a run. The bound
+is lowered as the design speeds up.
+
 9 Resets
 ========
 
