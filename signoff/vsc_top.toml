@@ -58,3 +58,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Scan ports outside shift mode
+# ----------------------------------------------------------------------------
+# In func and bist the scan ports are timed only through the idle scan muxes;
+# the SDC gives them half the core period, which this entry holds.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
