@@ -36,12 +36,11 @@ model:
 # ----------------------------------------------------------------------------
 # Function checks
 # ----------------------------------------------------------------------------
-# The top's mutants are drawn over every module, the pipe's included.
 bench:
 	$(SIGNOFF) run signoff/vsc_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/vsc_top.function
 
 bench-pipe:
-	$(SIGNOFF) run signoff/vsc_pipe.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/vsc_pipe.function
+	$(SIGNOFF) run signoff/vsc_pipe.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/vsc_pipe.function
 
 # ----------------------------------------------------------------------------
 # Physical flow
