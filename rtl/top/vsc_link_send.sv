@@ -12,6 +12,7 @@ module vsc_link_send #(
   input  logic             source_valid,
   input  logic [WIDTH-1:0] source_data,
   output logic             source_ready,
+  output logic             source_room,
 
   output logic             link_valid,
   output logic [WIDTH-1:0] link_data,
@@ -20,7 +21,8 @@ module vsc_link_send #(
 
   logic ready_copy;
 
-  assign source_ready = source_valid && ready_copy && clock_ready;
+  assign source_room  = ready_copy && clock_ready;
+  assign source_ready = source_valid && source_room;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

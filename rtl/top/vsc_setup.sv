@@ -19,6 +19,7 @@ module vsc_setup
 
   output logic [3:0]             poly_valid,
   input  logic [3:0]             poly_ready,
+  input  logic [3:0]             poly_room,
   output logic [3:0][133:0]      poly_data,
 
   output logic                   setup_idle,
@@ -57,12 +58,17 @@ module vsc_setup
   assign slice_count_minus_one = view_words[27][8:0] - 9'd1;
   assign slice_last            = slice_count_minus_one[7:0];
 
-  // |C_i| < 1/16
-  always_comb begin
-    degenerate = 1'b0;
-    for (int i = 0; i < 3; i++) begin
-      if (($signed(matrix[2][i]) > -32'sd4096) && ($signed(matrix[2][i]) < 32'sd4096)) begin
-        degenerate = 1'b1;
+  // |C_i| < 1/16, registered because the clip stage reads it. A VIEW write
+  // starts the view program, which runs far longer than the one clock lag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      degenerate <= 1'b0;
+    end else begin
+      degenerate <= 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        if (($signed(matrix[2][i]) > -32'sd4096) && ($signed(matrix[2][i]) < 32'sd4096)) begin
+          degenerate <= 1'b1;
+        end
       end
     end
   end
@@ -168,6 +174,7 @@ module vsc_setup
   logic [31:0] base_sum [3];
   logic [31:0] cross_step [2][3][2];
   logic [15:0] cross_fraction [2][3][2];
+  logic [31:0] cross_pair [2][3];
   logic [47:0] offset_product [2][3];
   logic [15:0] pass_low;
 
@@ -358,25 +365,34 @@ module vsc_setup
   logic [15:0]    prepare_tile;
   logic [3:0]     prepare_brick [3];
   logic [3:0]     prepare_step;
+  logic [3:0]     job_open;
+  logic           job_start;
 
-  // round-robin pick of a held job
+  // A job starts only for a pipe whose link can take a descriptor now, so
+  // that the engine does not hold every pipe while one pipe is full.
+  assign job_open  = job_held & ~job_take & poly_room;
+  assign job_start = (prepare_state == PREPARE_IDLE) && view_ready && (|job_open);
+
+  // round-robin pick of an open job
   always_comb begin
     select_index = select_pointer;
     for (int n = 3; n >= 0; n--) begin
-      if (job_held[2'(select_pointer + 2'(n))]) begin
+      if (job_open[2'(select_pointer + 2'(n))]) begin
         select_index = 2'(select_pointer + 2'(n));
       end
     end
   end
 
   // Linear unit: three rows of Horner steps over the bits of three digits,
-  // used for the brick corner (x, y, k) and for t at the first slice.
+  // used for the brick corner (x, y, k) and for t at the first slice. The
+  // digits sit in shift registers, most significant bit first, and the step
+  // flags are registered, so that no step count decode reaches the adders.
   logic [31:0] linear_row [3];
   logic [31:0] linear_next [3];
-  logic [9:0]  linear_digit [3];
+  logic [9:0]  linear_shift [3];
   logic [31:0] linear_weight [3][3];
   logic [31:0] linear_final [3];
-  logic [3:0]  linear_bit;
+  logic        linear_corner;
   logic        linear_sign_bit;
   logic        linear_add_final;
 
@@ -392,16 +408,18 @@ module vsc_setup
   logic [31:0] plane_start;
   logic [5:0]  brick_box [4];
 
-  // one multi-operand sum a row, sign digit inverted with a carry in
+  // One multi-operand sum a row, sign digit inverted with a carry in. The
+  // corner's last step also takes off the tile origin, so that corner_x and
+  // corner_y load straight from the sum.
   always_comb begin
     for (int r = 0; r < 3; r++) begin
       logic [31:0] term [3];
       logic        carry;
       for (int k = 0; k < 3; k++) begin
-        term[k] = linear_digit[k][linear_bit] ? linear_weight[k][r] : 32'd0;
+        term[k] = linear_shift[k][9] ? linear_weight[k][r] : 32'd0;
       end
       carry = 1'b0;
-      if (linear_sign_bit && linear_digit[2][linear_bit]) begin
+      if (linear_sign_bit && linear_shift[2][9]) begin
         term[2] = ~linear_weight[2][r];
         carry   = 1'b1;
       end
@@ -410,6 +428,10 @@ module vsc_setup
         term[1] = '0;
         term[2] = '0;
         carry   = 1'b0;
+        if (linear_corner && (r < 2)) begin
+          term[1] = ~{4'd0, prepare_tile[8 * r +: 8], 20'd0};
+          carry   = 1'b1;
+        end
       end
       linear_next[r] = (linear_add_final ? linear_row[r] : (linear_row[r] << 1)) + term[0] + term[1] + term[2] + 32'(carry);
     end
@@ -419,7 +441,7 @@ module vsc_setup
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       for (int r = 0; r < 3; r++) begin
-        if (prepare_state == PREPARE_CORNER) begin
+        if (linear_corner) begin
           linear_weight[k][r] = matrix[r][k] << 3;
         end else begin
           case (k)
@@ -430,24 +452,9 @@ module vsc_setup
         end
       end
     end
-    if (prepare_state == PREPARE_CORNER) begin
-      for (int k = 0; k < 3; k++) begin
-        linear_digit[k] = {6'd0, prepare_brick[k]};
-        linear_final[k] = base_sum[k];
-      end
-      linear_bit      = 4'(3'd3 - 3'(prepare_step));
-      linear_sign_bit = 1'b0;
-    end else begin
-      linear_digit[0] = {2'd0, prepare_tile[7:0]};
-      linear_digit[1] = {2'd0, prepare_tile[15:8]};
-      linear_digit[2] = first_slice;
-      for (int k = 0; k < 3; k++) begin
-        linear_final[k] = origin[k];
-      end
-      linear_bit      = 4'(4'd9 - prepare_step);
-      linear_sign_bit = (prepare_step == 4'd0);
+    for (int k = 0; k < 3; k++) begin
+      linear_final[k] = linear_corner ? base_sum[k] : origin[k];
     end
-    linear_add_final = (prepare_state == PREPARE_CORNER) ? (prepare_step == 4'd4) : (prepare_step == 4'd10);
   end
 
   // multiplier issue for the six edge products of a brick
@@ -579,6 +586,15 @@ module vsc_setup
     end
   end
 
+  // both cross steps of an edge pair, for the far edge of each axis
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      for (int i = 0; i < 3; i++) begin
+        cross_pair[c][i] <= cross_step[c][i][0] + cross_step[c][i][1];
+      end
+    end
+  end
+
   assign view_base[0] = base_sum[0];
   assign view_base[1] = base_sum[1];
   assign view_base[2] = base_sum[2];
@@ -617,6 +633,9 @@ module vsc_setup
       edge_issue     <= '0;
       next_valid     <= 1'b0;
       job_take       <= '0;
+      linear_corner  <= 1'b0;
+      linear_sign_bit  <= 1'b0;
+      linear_add_final <= 1'b0;
     end else begin
       job_take <= '0;
       if (engine_take) begin
@@ -625,24 +644,28 @@ module vsc_setup
 
       case (prepare_state)
         PREPARE_IDLE: begin
-          if (view_ready && (|(job_held & ~job_take))) begin
+          if (job_start) begin
             prepare_pipe   <= select_index;
             select_pointer <= select_index + 2'd1;
             job_take       <= 4'(1) << select_index;
             prepare_step   <= '0;
             prepare_state  <= PREPARE_CORNER;
+            linear_corner  <= 1'b1;
           end
         end
 
         PREPARE_CORNER: begin
-          prepare_step <= prepare_step + 4'd1;
+          prepare_step     <= prepare_step + 4'd1;
+          linear_add_final <= (prepare_step == 4'd3);
           if (prepare_step == 4'd4) begin
             prepare_step  <= '0;
             prepare_state <= PREPARE_RANGE;
+            linear_corner <= 1'b0;
           end
         end
 
         PREPARE_RANGE: begin
+          linear_sign_bit <= 1'b1;
           if (prepare_step == 4'd0) begin
             prepare_step <= 4'd1;
           end else if (!next_valid || engine_take) begin
@@ -653,7 +676,9 @@ module vsc_setup
         end
 
         PREPARE_PRODUCT: begin
-          prepare_step <= prepare_step + 4'd1;
+          prepare_step     <= prepare_step + 4'd1;
+          linear_sign_bit  <= 1'b0;
+          linear_add_final <= (prepare_step == 4'd9);
           if (edge_issue < 3'd6) begin
             edge_issue <= edge_issue + 3'd1;
           end
@@ -672,7 +697,10 @@ module vsc_setup
 
   // preparation datapath
   always_ff @(posedge clk) begin
-    if ((prepare_state == PREPARE_IDLE) && view_ready && (|(job_held & ~job_take))) begin
+    if (job_start) begin
+      for (int k = 0; k < 3; k++) begin
+        linear_shift[k] <= {job_entry[select_index][4 * k +: 4], 6'd0};
+      end
       prepare_tile     <= job_entry[select_index][27:12];
       prepare_brick[0] <= job_entry[select_index][3:0];
       prepare_brick[1] <= job_entry[select_index][7:4];
@@ -684,11 +712,12 @@ module vsc_setup
 
     if (prepare_state == PREPARE_CORNER) begin
       for (int r = 0; r < 3; r++) begin
-        linear_row[r] <= linear_next[r];
+        linear_row[r]   <= linear_next[r];
+        linear_shift[r] <= linear_shift[r] << 1;
       end
       if (prepare_step == 4'd4) begin
-        corner_x     <= linear_next[0] - {4'd0, prepare_tile[7:0], 20'd0};
-        corner_y     <= linear_next[1] - {4'd0, prepare_tile[15:8], 20'd0};
+        corner_x     <= linear_next[0];
+        corner_y     <= linear_next[1];
         corner_slice <= linear_next[2];
         for (int r = 0; r < 3; r++) begin
           linear_row[r] <= '0;
@@ -712,6 +741,9 @@ module vsc_setup
       low_slice      = $signed(slice_low_distance[31:16]) + 16'sd1;
       high_slice     = $signed(16'((slice_high + 32'd4096) >> 16));
       first_slice    <= 10'(low_slice);
+      linear_shift[0] <= {2'd0, prepare_tile[7:0]};
+      linear_shift[1] <= {2'd0, prepare_tile[15:8]};
+      linear_shift[2] <= 10'(low_slice);
       slice_distance <= 17'sd61439 - $signed({1'b0, slice_low_distance[15:0]});
       if (high_slice > $signed({8'd0, slice_last})) begin
         high_slice = $signed({8'd0, slice_last});
@@ -722,7 +754,8 @@ module vsc_setup
 
     if (prepare_state == PREPARE_PRODUCT) begin
       for (int r = 0; r < 3; r++) begin
-        linear_row[r] <= linear_next[r];
+        linear_row[r]   <= linear_next[r];
+        linear_shift[r] <= linear_shift[r] << 1;
       end
       if (prepare_step == 4'd0) begin
         next_pipe  <= prepare_pipe;
@@ -815,7 +848,7 @@ module vsc_setup
             borrow = {1'b0, work_borrow[engine_phase][i][1]};
           end
           default: begin
-            total  = row + cross_step[engine_phase][i][0] + cross_step[engine_phase][i][1];
+            total  = row + cross_pair[engine_phase][i];
             borrow = work_borrow[engine_phase][i][3:2];
           end
         endcase
@@ -865,12 +898,12 @@ module vsc_setup
 
   // stage C: both ranges of one slice
   logic               stage_c_valid;
-  logic signed [5:0]  stage_c_x_low;
-  logic signed [5:0]  stage_c_x_high;
-  logic signed [5:0]  stage_c_y_low;
-  logic signed [5:0]  stage_c_y_high;
-  logic               stage_c_cross;
-  logic signed [9:0]  stage_c_slice;
+  logic [3:0]         stage_c_x0;
+  logic [3:0]         stage_c_x1;
+  logic [3:0]         stage_c_y0;
+  logic [3:0]         stage_c_y1;
+  logic               stage_c_pass;
+  logic [7:0]         stage_c_slice;
   logic [31:0]        slice_texture [3];
   logic               texture_fresh;
   logic signed [5:0]  held_x_low;
@@ -880,6 +913,39 @@ module vsc_setup
   logic               drained;
   logic               brick_closed;
   logic               origin_accept;
+
+  // The clip is taken as a slice enters stage C, so that the origin stage
+  // starts from registered box corners.
+  logic signed [7:0]  clip_x0;
+  logic signed [7:0]  clip_x1;
+  logic signed [7:0]  clip_y0;
+  logic signed [7:0]  clip_y1;
+  logic               clip_pass;
+  logic signed [5:0]  box_x_low;
+  logic signed [5:0]  box_x_high;
+  logic signed [5:0]  box_y_low;
+  logic signed [5:0]  box_y_high;
+
+  assign box_x_low  = degenerate ? $signed(work_box[0]) : held_x_low;
+  assign box_x_high = degenerate ? $signed(work_box[1]) : held_x_high;
+  assign box_y_low  = degenerate ? $signed(work_box[2]) : range_low;
+  assign box_y_high = degenerate ? $signed(work_box[3]) : range_high;
+
+  always_comb begin
+    logic signed [7:0] margin_x0;
+    logic signed [7:0] margin_x1;
+    logic signed [7:0] margin_y0;
+    logic signed [7:0] margin_y1;
+    margin_x0 = 8'(box_x_low) - 8'sd2;
+    margin_x1 = 8'(box_x_high) + 8'sd2;
+    margin_y0 = 8'(box_y_low) - 8'sd2;
+    margin_y1 = 8'(box_y_high) + 8'sd2;
+    clip_x0   = (margin_x0 > 8'sd0) ? margin_x0 : 8'sd0;
+    clip_x1   = (margin_x1 < 8'sd15) ? margin_x1 : 8'sd15;
+    clip_y0   = (margin_y0 > 8'sd0) ? margin_y0 : 8'sd0;
+    clip_y1   = (margin_y1 < 8'sd15) ? margin_y1 : 8'sd15;
+    clip_pass = (|stage_b_cross) && (stage_b_slice[9:8] == 2'b00) && (clip_x0 <= clip_x1) && (clip_y0 <= clip_y1);
+  end
 
   assign last_slice = (work_slice == $signed({2'b00, work_final}));
   assign engine_take = (engine_state == ENGINE_IDLE) && next_valid;
@@ -959,12 +1025,12 @@ module vsc_setup
         held_x_high <= range_high;
       end
       if (stage_b_valid && stage_b_phase) begin
-        stage_c_x_low   <= held_x_low;
-        stage_c_x_high  <= held_x_high;
-        stage_c_y_low   <= range_low;
-        stage_c_y_high  <= range_high;
-        stage_c_cross   <= |stage_b_cross;
-        stage_c_slice   <= stage_b_slice;
+        stage_c_x0      <= 4'(clip_x0);
+        stage_c_x1      <= 4'(clip_x1);
+        stage_c_y0      <= 4'(clip_y0);
+        stage_c_y1      <= 4'(clip_y1);
+        stage_c_pass    <= clip_pass;
+        stage_c_slice   <= 8'(stage_b_slice);
       end
     end
   end
@@ -988,39 +1054,8 @@ module vsc_setup
   end
 
   // ----------------------------------------------------------------------------
-  // Clip and texture origin
+  // Texture origin
   // ----------------------------------------------------------------------------
-  logic signed [7:0]  clip_x0;
-  logic signed [7:0]  clip_x1;
-  logic signed [7:0]  clip_y0;
-  logic signed [7:0]  clip_y1;
-  logic               clip_pass;
-  logic signed [5:0]  box_x_low;
-  logic signed [5:0]  box_x_high;
-  logic signed [5:0]  box_y_low;
-  logic signed [5:0]  box_y_high;
-
-  assign box_x_low  = degenerate ? $signed(work_box[0]) : stage_c_x_low;
-  assign box_x_high = degenerate ? $signed(work_box[1]) : stage_c_x_high;
-  assign box_y_low  = degenerate ? $signed(work_box[2]) : stage_c_y_low;
-  assign box_y_high = degenerate ? $signed(work_box[3]) : stage_c_y_high;
-
-  always_comb begin
-    logic signed [7:0] margin_x0;
-    logic signed [7:0] margin_x1;
-    logic signed [7:0] margin_y0;
-    logic signed [7:0] margin_y1;
-    margin_x0 = 8'(box_x_low) - 8'sd2;
-    margin_x1 = 8'(box_x_high) + 8'sd2;
-    margin_y0 = 8'(box_y_low) - 8'sd2;
-    margin_y1 = 8'(box_y_high) + 8'sd2;
-    clip_x0   = (margin_x0 > 8'sd0) ? margin_x0 : 8'sd0;
-    clip_x1   = (margin_x1 < 8'sd15) ? margin_x1 : 8'sd15;
-    clip_y0   = (margin_y0 > 8'sd0) ? margin_y0 : 8'sd0;
-    clip_y1   = (margin_y1 < 8'sd15) ? margin_y1 : 8'sd15;
-    clip_pass = stage_c_cross && (stage_c_slice[9:8] == 2'b00) && (clip_x0 <= clip_x1) && (clip_y0 <= clip_y1);
-  end
-
   // value times a 4-bit pixel offset
   function automatic logic [31:0] small_product(input logic [31:0] value, input logic [3:0] factor);
     small_product = (factor[0] ? value : 32'd0) + (factor[1] ? value << 1 : 32'd0) +
@@ -1047,11 +1082,11 @@ module vsc_setup
   assign origin_waiting = origin_valid && origin_second;
   assign brick_ending   = (engine_state == ENGINE_END) && !stage_b_valid && !stage_c_valid &&
                           !(origin_valid && !origin_second);
-  assign send_polygon   = origin_waiting && ((stage_c_valid && clip_pass) || brick_ending);
+  assign send_polygon   = origin_waiting && ((stage_c_valid && stage_c_pass) || brick_ending);
   assign send_empty     = brick_ending && !origin_valid;
   assign send_fire      = (send_polygon || send_empty) && poly_ready[work_pipe];
   assign close_brick    = brick_ending && send_fire;
-  assign origin_accept  = stage_c_valid && (!clip_pass || !origin_valid || (origin_waiting && send_fire));
+  assign origin_accept  = stage_c_valid && (!stage_c_pass || !origin_valid || (origin_waiting && send_fire));
   assign engine_hold    = stage_c_valid && !origin_accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1065,7 +1100,7 @@ module vsc_setup
       if (origin_valid && !origin_second) begin
         origin_second <= 1'b1;
       end
-      if (origin_accept && clip_pass) begin
+      if (origin_accept && stage_c_pass) begin
         origin_valid  <= 1'b1;
         origin_second <= 1'b0;
       end
@@ -1080,20 +1115,20 @@ module vsc_setup
       if (origin_valid && !origin_second) begin
         origin_sum[i] = origin_texture[i] + small_product(step_y[i], origin_box[1]);
       end else begin
-        origin_sum[i] = slice_texture[i] + small_product(step_x[i], clip_x0[3:0]);
+        origin_sum[i] = slice_texture[i] + small_product(step_x[i], stage_c_x0);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (origin_accept && clip_pass) begin
-      origin_slice  <= 8'(stage_c_slice);
-      origin_box[0] <= 4'(clip_x0);
-      origin_box[1] <= 4'(clip_y0);
-      origin_box[2] <= 4'(clip_x1);
-      origin_box[3] <= 4'(clip_y1);
+    if (origin_accept && stage_c_pass) begin
+      origin_slice  <= stage_c_slice;
+      origin_box[0] <= stage_c_x0;
+      origin_box[1] <= stage_c_y0;
+      origin_box[2] <= stage_c_x1;
+      origin_box[3] <= stage_c_y1;
     end
-    if ((origin_accept && clip_pass) || (origin_valid && !origin_second)) begin
+    if ((origin_accept && stage_c_pass) || (origin_valid && !origin_second)) begin
       for (int i = 0; i < 3; i++) begin
         origin_texture[i] <= origin_sum[i];
       end

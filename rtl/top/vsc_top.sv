@@ -155,6 +155,7 @@ module vsc_top
   logic [3:0]            walk_busy;
   logic [3:0]            setup_poly_valid;
   logic [3:0]            setup_poly_ready;
+  logic [3:0]            setup_poly_room;
   logic [3:0][133:0]     setup_poly_data;
   logic [3:0]            setup_busy;
 
@@ -219,6 +220,7 @@ module vsc_top
     .job_data    (job_data),
     .poly_valid  (setup_poly_valid),
     .poly_ready  (setup_poly_ready),
+    .poly_room   (setup_poly_room),
     .poly_data   (setup_poly_data),
     .setup_idle  (setup_idle),
     .setup_busy  (setup_busy)
@@ -455,6 +457,9 @@ module vsc_top
       .source_valid (walk_work_valid[p]),
       .source_data  ({walk_work_kind[p], walk_work_data[p]}),
       .source_ready (walk_work_ready[p]),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .source_room  (),
+      /* verilator lint_on PINCONNECTEMPTY */
       .link_valid   (work_valid[p]),
       .link_data    ({work_kind[p], work_data[p]}),
       .link_ready   (work_ready[p])
@@ -467,6 +472,7 @@ module vsc_top
       .source_valid (setup_poly_valid[p]),
       .source_data  (setup_poly_data[p]),
       .source_ready (setup_poly_ready[p]),
+      .source_room  (setup_poly_room[p]),
       .link_valid   (poly_valid[p]),
       .link_data    (poly_data[p]),
       .link_ready   (poly_ready[p])

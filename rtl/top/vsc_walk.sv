@@ -69,6 +69,15 @@ module vsc_walk
 
   assign slice_count = view_words[27][8:0];
 
+  // signed x step of the walk direction, constant for a view
+  row_t x_step [3];
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 3; r++) begin
+      x_step[r] <= descending[0] ? -eighth[r][0] : eighth[r][0];
+    end
+  end
+
   // ----------------------------------------------------------------------------
   // Per-view constants
   // ----------------------------------------------------------------------------
@@ -97,6 +106,7 @@ module vsc_walk
   row_t           scan_next [3];
   logic           prepared;
   logic           prepared_flag;
+  logic           sum_wait;
 
   always_comb begin
     sum_count    = 4'd0;
@@ -132,12 +142,14 @@ module vsc_walk
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prepare_state <= PREPARE_IDLE;
-      sum_phase  <= '0;
+      sum_phase     <= '0;
       sum_axis      <= '0;
       sum_step      <= '0;
+      sum_wait      <= 1'b0;
       prepared_dims <= '0;
     end else if (!view_ready) begin
       prepare_state <= PREPARE_IDLE;
+      sum_wait      <= 1'b0;
     end else begin
       case (prepare_state)
         PREPARE_IDLE: begin
@@ -148,14 +160,16 @@ module vsc_walk
           sum_step      <= '0;
         end
 
+        // each step waits a clock for its registered addend
         PREPARE_SUM: begin
-          if (sum_step < sum_count) begin
+          sum_wait <= !sum_wait;
+          if (sum_wait && (sum_step < sum_count)) begin
             sum_step <= sum_step + 4'd1;
-          end else begin
+          end else if (sum_wait) begin
             sum_step <= '0;
             sum_axis <= sum_axis + 2'd1;
             if (sum_axis == 2'd2) begin
-              sum_axis     <= '0;
+              sum_axis  <= '0;
               sum_phase <= sum_phase + 3'd1;
               if (sum_phase == 3'(CONSTANTS)) begin
                 prepare_state <= PREPARE_DONE;
@@ -187,21 +201,19 @@ module vsc_walk
 
   assign prepared = prepared_flag && view_ready;
 
-  // sums on the scan unit's step adder
+  // sums on an adder of their own, to keep the scan path short
   row_t sum_addend [3];
-  logic sum_carry [3];
   logic sum_adding;
 
-  assign sum_adding = (prepare_state == PREPARE_SUM) && (sum_step < sum_count);
+  assign sum_adding = (prepare_state == PREPARE_SUM) && sum_wait && (sum_step < sum_count);
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int r = 0; r < 3; r++) begin
       logic skip;
       logic subtract;
       skip     = (sum_phase == 3'd1) && !negative[r][sum_axis];
       subtract = (sum_phase == 3'd4) ? negative[r][sum_axis] : sum_subtract;
-      sum_addend[r] = skip ? '0 : (subtract ? ~eighth[r][sum_axis] : eighth[r][sum_axis]);
-      sum_carry[r]  = subtract && !skip;
+      sum_addend[r] <= skip ? '0 : (subtract ? -eighth[r][sum_axis] : eighth[r][sum_axis]);
     end
   end
 
@@ -210,8 +222,8 @@ module vsc_walk
       if (prepare_state == PREPARE_IDLE) begin
         sum_row[r] <= WIDTH'($signed(view_base[r]));
       end else if (sum_adding) begin
-        sum_row[r] <= scan_next[r];
-      end else if ((prepare_state == PREPARE_SUM) && (sum_axis == 2'd2) && (sum_phase != 3'd0)) begin
+        sum_row[r] <= sum_row[r] + sum_addend[r];
+      end else if ((prepare_state == PREPARE_SUM) && sum_wait && (sum_axis == 2'd2) && (sum_phase != 3'd0)) begin
         sum_row[r]                            <= '0;
         constant_row[2'(sum_phase - 3'd1)][r] <= sum_row[r];
       end
@@ -241,6 +253,7 @@ module vsc_walk
   logic [11:0] pending_brick [4][2];
   logic [1:0]  pending_count [4];
   row_t        position [4][3];
+  row_t        position_maximum [4][3];
 
   // last-brick flags per axis, kept with the brick to shorten the scan path
   function automatic logic [2:0] last_flags(input logic [3:0] x, input logic [3:0] y, input logic [3:0] z);
@@ -282,6 +295,7 @@ module vsc_walk
   logic       scan_valid;
   row_t       scan_maximum [3];
   row_t       scan_minimum [3];
+  row_t       scan_maximum_next [3];
   logic       scan_pass;
   logic       scan_load;
   logic [2:0] at_last;
@@ -346,33 +360,30 @@ module vsc_walk
     end
   end
 
+  // Each pipe keeps its box maximum beside the minimum, stepped by the same
+  // addend, so that the box test needs no adder.
   always_comb begin
     for (int r = 0; r < 3; r++) begin
       row_t current;
+      row_t current_maximum;
       row_t step;
-      logic carry;
-      current = position[scan_pipe][r];
-      carry   = 1'b0;
-      if (prepare_state == PREPARE_SUM) begin
-        current = sum_row[r];
-        step    = sum_addend[r];
-        carry   = sum_carry[r];
-      end else if (scan_load) begin
-        current = '0;
-        step    = constant_row[0][r];
+      current         = position[scan_pipe][r];
+      current_maximum = position_maximum[scan_pipe][r];
+      if (scan_load) begin
+        current         = '0;
+        current_maximum = constant_row[3][r];
+        step            = constant_row[0][r];
       end else begin
         case (advance_kind)
-          2'd0: begin
-            step  = descending[0] ? ~eighth[r][0] : eighth[r][0];
-            carry = descending[0];
-          end
+          2'd0:    step = x_step[r];
           2'd1:    step = constant_row[1][r];
           default: step = constant_row[2][r];
         endcase
       end
-      scan_maximum[r] = position[scan_pipe][r] + constant_row[3][r];
-      scan_minimum[r] = position[scan_pipe][r];
-      scan_next[r]    = current + step + WIDTH'(carry);
+      scan_maximum[r]      = position_maximum[scan_pipe][r];
+      scan_minimum[r]      = position[scan_pipe][r];
+      scan_next[r]         = current + step;
+      scan_maximum_next[r] = current_maximum + step;
     end
   end
 
@@ -392,10 +403,15 @@ module vsc_walk
   // the maximum by 7 * |a_j| otherwise, so a flip of one axis moves one side
   // of each row. Lane 0 walks the held box through sub-boxes 1 5 7 6, and
   // lane 1 tests a second neighbour of the held box (2, 4, 3), so the seven
-  // tests take four clocks.
+  // tests take four clocks. The step of 7 * a_j for each lane is registered
+  // a clock ahead, and the moved boxes are registered and tested on the
+  // next clock, so the add and the compare sit in separate stages.
   logic [1:0] mask_owner;
   logic [1:0] mask_step;
+  logic [1:0] mask_step_ahead;
   logic       mask_last;
+  row_t       mask_delta [2][3];
+  logic       mask_toward [2][3];
   row_t       mask_maximum [3];
   row_t       mask_minimum [3];
   row_t       lane_next_maximum [2][3];
@@ -404,27 +420,61 @@ module vsc_walk
   logic       flip_set [2];
   logic [2:0] flip_offset [2];
   logic [1:0] flip_test;
+  logic [1:0] lane_enable;
   logic [1:0] lane_pass;
 
+  logic       test_valid;
+  logic       test_last;
+  logic [1:0] test_owner;
+  logic [1:0] test_enable;
+  logic [2:0] test_offset [2];
+  floor_t     test_maximum [2][3];
+  floor_t     test_minimum [2][3];
+
+  // sub-box offsets of the current step
   always_comb begin
     flip_test = 2'b11;
     case (mask_step)
       2'd0: begin
-        flip_axis[0] = 2'd0; flip_set[0] = 1'b1; flip_offset[0] = 3'd1;
-        flip_axis[1] = 2'd1; flip_set[1] = 1'b1; flip_offset[1] = 3'd2;
+        flip_offset[0] = 3'd1;
+        flip_offset[1] = 3'd2;
       end
       2'd1: begin
-        flip_axis[0] = 2'd2; flip_set[0] = 1'b1; flip_offset[0] = 3'd5;
-        flip_axis[1] = 2'd2; flip_set[1] = 1'b1; flip_offset[1] = 3'd5;
-        flip_test[1] = 1'b0;
+        flip_offset[0] = 3'd5;
+        flip_offset[1] = 3'd5;
+        flip_test[1]   = 1'b0;
       end
       2'd2: begin
-        flip_axis[0] = 2'd1; flip_set[0] = 1'b1; flip_offset[0] = 3'd7;
-        flip_axis[1] = 2'd0; flip_set[1] = 1'b0; flip_offset[1] = 3'd4;
+        flip_offset[0] = 3'd7;
+        flip_offset[1] = 3'd4;
       end
       default: begin
-        flip_axis[0] = 2'd0; flip_set[0] = 1'b0; flip_offset[0] = 3'd6;
-        flip_axis[1] = 2'd2; flip_set[1] = 1'b0; flip_offset[1] = 3'd3;
+        flip_offset[0] = 3'd6;
+        flip_offset[1] = 3'd3;
+      end
+    endcase
+  end
+
+  // axis flips of the next step
+  assign mask_step_ahead = (mask_busy && !mask_last) ? mask_step + 2'd1 : 2'd0;
+
+  always_comb begin
+    case (mask_step_ahead)
+      2'd0: begin
+        flip_axis[0] = 2'd0; flip_set[0] = 1'b1;
+        flip_axis[1] = 2'd1; flip_set[1] = 1'b1;
+      end
+      2'd1: begin
+        flip_axis[0] = 2'd2; flip_set[0] = 1'b1;
+        flip_axis[1] = 2'd2; flip_set[1] = 1'b1;
+      end
+      2'd2: begin
+        flip_axis[0] = 2'd1; flip_set[0] = 1'b1;
+        flip_axis[1] = 2'd0; flip_set[1] = 1'b0;
+      end
+      default: begin
+        flip_axis[0] = 2'd0; flip_set[0] = 1'b0;
+        flip_axis[1] = 2'd2; flip_set[1] = 1'b0;
       end
     endcase
   end
@@ -432,19 +482,24 @@ module vsc_walk
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic within_volume;
 
-    // 7 * a as 8 * a - a, folded into one three-input sum
-    always_comb begin
+    // 7 * a as 8 * a - a
+    always_ff @(posedge clk) begin
       for (int r = 0; r < 3; r++) begin
         row_t eight;
+        eight = eighth[r][flip_axis[lane]];
+        mask_delta[lane][r]  <= flip_set[lane] ? eight - (eight >>> 3) : (eight >>> 3) - eight;
+        mask_toward[lane][r] <= negative[r][flip_axis[lane]];
+      end
+    end
+
+    always_comb begin
+      for (int r = 0; r < 3; r++) begin
         row_t side;
         row_t moved;
-        logic toward_low;
-        eight      = eighth[r][flip_axis[lane]];
-        toward_low = negative[r][flip_axis[lane]];
-        side       = toward_low ? mask_maximum[r] : mask_minimum[r];
-        moved      = side + (flip_set[lane] ? eight : ~eight) + (flip_set[lane] ? ~(eight >>> 3) : (eight >>> 3)) + WIDTH'(1);
-        lane_next_maximum[lane][r] = toward_low ? moved : mask_maximum[r];
-        lane_next_minimum[lane][r] = toward_low ? mask_minimum[r] : moved;
+        side  = mask_toward[lane][r] ? mask_maximum[r] : mask_minimum[r];
+        moved = side + mask_delta[lane][r];
+        lane_next_maximum[lane][r] = mask_toward[lane][r] ? moved : mask_maximum[r];
+        lane_next_minimum[lane][r] = mask_toward[lane][r] ? mask_minimum[r] : moved;
       end
     end
 
@@ -458,11 +513,39 @@ module vsc_walk
       end
     end
 
-    assign lane_pass[lane] = flip_test[lane] && within_volume &&
-                             box_pass(lane_next_maximum[lane][0][WIDTH-1:16], lane_next_minimum[lane][0][WIDTH-1:16],
-                                      lane_next_maximum[lane][1][WIDTH-1:16], lane_next_minimum[lane][1][WIDTH-1:16],
-                                      lane_next_maximum[lane][2][WIDTH-1:16], lane_next_minimum[lane][2][WIDTH-1:16],
-                                      tile[mask_owner]);
+    assign lane_enable[lane] = flip_test[lane] && within_volume;
+
+    always_ff @(posedge clk) begin
+      if (mask_busy) begin
+        test_offset[lane] <= flip_offset[lane];
+        for (int r = 0; r < 3; r++) begin
+          test_maximum[lane][r] <= lane_next_maximum[lane][r][WIDTH-1:16];
+          test_minimum[lane][r] <= lane_next_minimum[lane][r][WIDTH-1:16];
+        end
+      end
+    end
+
+    assign lane_pass[lane] = test_enable[lane] &&
+                             box_pass(test_maximum[lane][0], test_minimum[lane][0],
+                                      test_maximum[lane][1], test_minimum[lane][1],
+                                      test_maximum[lane][2], test_minimum[lane][2], tile[test_owner]);
+  end
+
+  // box test stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_valid  <= 1'b0;
+      test_last   <= 1'b0;
+      test_owner  <= '0;
+      test_enable <= '0;
+    end else begin
+      test_valid <= mask_busy;
+      if (mask_busy) begin
+        test_last   <= mask_last;
+        test_owner  <= mask_owner;
+        test_enable <= lane_enable;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -623,13 +706,13 @@ module vsc_walk
           end
 
           WALK_MASK: begin
-            if (mask_busy && (mask_owner == 2'(p))) begin
+            if (test_valid && (test_owner == 2'(p))) begin
               for (int lane = 0; lane < 2; lane++) begin
                 if (lane_pass[lane]) begin
-                  mask[p][flip_offset[lane]] <= 1'b1;
+                  mask[p][test_offset[lane]] <= 1'b1;
                 end
               end
-              if (mask_last) begin
+              if (test_last) begin
                 state[p] <= WALK_EMIT;
               end
             end
@@ -675,7 +758,8 @@ module vsc_walk
     always_ff @(posedge clk) begin
       for (int r = 0; r < 3; r++) begin
         if (scanned && (scan_load || !scan_pass || mask_load || scan_emit)) begin
-          position[p][r] <= scan_next[r];
+          position[p][r]         <= scan_next[r];
+          position_maximum[p][r] <= scan_maximum_next[r];
         end
       end
     end
