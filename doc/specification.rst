@@ -260,13 +260,14 @@ slightly beyond its end, which can only enlarge the box.
 No vertex ordering is needed, because the pipe's containment test uses the
 brick faces, which are exactly the polygon's edge lines. The setup engine
 does the per-brick work once and pipelines the per-slice crossings. It works
-on one (pipe, brick) job at a time and takes the pipes' jobs round-robin.
+on one (pipe, brick) job at a time and takes the pipes' jobs round-robin,
+starting a job only for a pipe whose polygon link has room.
 Every brick sends at least one descriptor, and a brick whose polygons are all
 rejected sends one with ``empty`` and ``last`` set.
 
-The top keeps no polygon buffer per pipe. The engine holds while the current
-pipe's ``poly_ready`` is low, so one pipe that cannot take a descriptor stalls
-the engine for all four. The pipe's polygon queue (``POLY_DEPTH`` in
+The top keeps no polygon buffer per pipe. Once a job has started, the engine
+holds while that pipe's ``poly_ready`` is low, so one pipe that cannot take a
+descriptor stalls the engine for all four until it can. The pipe's polygon queue (``POLY_DEPTH`` in
 ``vsc_work.sv``) therefore holds 12 descriptors, the four that can be in
 flight on the boundary and eight waiting beyond them. With the queue at 5
 entries the benchmark took 15,684 clocks, and at 12 entries it takes 12,382
@@ -584,10 +585,11 @@ separating-axis test of the brick's projected hexagon visits fewer bricks
 than the box test, but its walker did not fit the area budget.
 
 The testbench figure is lower than the model's. In the RTL the setup engine
-still holds for 4,999 clocks of the run while one pipe cannot take its
+held for 4,999 clocks of the run while one pipe could not take its
 descriptor (section 4.2), where the model moves on to another pipe's job.
 The 12-descriptor queue reduced the benchmark from 15,684
-clocks (0.913 samples per clock) to 12,382 clocks. The cycle estimate remains
+clocks (0.913 samples per clock) to 12,382 clocks, and starting jobs only for
+pipes with room to 12,362 clocks (1.159 samples per clock). The cycle estimate remains
 the first check of every change to the texture path.
 
 The testbench holds the benchmark to at most 13,000 clocks, the measured

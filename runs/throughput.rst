@@ -38,13 +38,16 @@ RTL                                              Clocks    Samples per clock
 first complete design (commit 1bed419)           15,325    0.935
 fetch queue 8 deep, cache part-select rewritten  15,684    0.913
 pipe polygon queue 12 deep (commit 8839cf9)      12,382    1.157
+setup starts jobs only for pipes with room        12,362    1.159
 ===============================================  ========  ==================
 
 Probes bound into a debug copy of the design showed the setup engine holding
 all four pipes while one pipe could not take its descriptor, because the pipe
 queue only covered the four descriptors in flight. Depths of 8, 10, 12 and 16
 gave 13,485, 13,037, 12,382 and 11,714 clocks, at about 134 flops a pipe for
-each entry; 12 was kept. The engine still holds for 4,999 clocks, so the next
-fix is to let the setup skip a pipe whose queue is full.
+each entry; 12 was kept. The engine still held for 4,999 clocks, and letting
+the setup start jobs only for pipes whose polygon link has room (commit
+51305ad) gained only 20 clocks, because the deeper queue had already removed
+most of those stalls.
 
-The target stays open: 1.157 measured and 1.279 estimated against 1.6.
+The target stays open: 1.159 measured and 1.279 estimated against 1.6.
