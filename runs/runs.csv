@@ -4,3 +4,4 @@ P2,2026-12-22,vsc_pipe,9527bcd,detailed placement,0.11,0.00,-0.57,0.0997,not run
 T1,2026-12-22,vsc_top,c6c010a,global placement (stopped),,,,,not run,,4769.28 x 2706.48,t1_t2_vsc_top_trial.rst
 T2,2026-12-22,vsc_top,c6c010a,detailed placement,-19.85,-43926.12,0.09,,not run,1305533,4769.28 x 2706.48,t1_t2_vsc_top_trial.rst
 R3,2026-12-23,vsc_pipe,aa8a6dc,detailed placement,0.07,0.00,-0.60,,not run,,1958.40 x 1315.44,r3_vsc_pipe.rst
+T3,2026-12-23,vsc_top,51305ad,detailed placement,-10.91,-30737.67,0.03,,not run,1367105,4769.28 x 2706.48,t3_vsc_top.rst
