@@ -10,16 +10,24 @@ flow_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
 # The top reads the partition through abstract views: those of its final
 # database, or with PIPE_VIEWS_FROM=placed those of its placed database
-# (ideal clock, placement parasitics), or those in a folder that
-# PIPE_VIEWS_FROM names, for trials. CI uses the placed ones, so that it
-# holds the top's constraints without routing the partition.
+# (ideal clock, placement parasitics), or with PIPE_VIEWS_FROM=cts those of
+# its database after the clock tree (propagated clock, placement
+# parasitics), or those in a folder that PIPE_VIEWS_FROM names, for trials.
+# CI uses the placed ones, so that it holds the top's constraints without
+# routing the partition. The tree's views let the top start its own layout
+# while the partition is routed: they carry the partition's clock latency,
+# which the top's tree balances against. The top's GDS always takes the
+# partition's final GDS.
 PIPE_VIEWS_FROM ?= final
 ifeq ($(PIPE_VIEWS_FROM),final)
 PIPE_VIEWS_DIR  = $(call flow_results,vsc_pipe)
 PIPE_VIEWS_DONE = $(FLOW_BUILD)/vsc_pipe/abstract.done
 else ifeq ($(PIPE_VIEWS_FROM),placed)
-PIPE_VIEWS_DIR  = $(FLOW_BUILD)/vsc_pipe_placed/results/ihp-sg13g2/vsc_pipe/base
-PIPE_VIEWS_DONE = $(FLOW_BUILD)/vsc_pipe_placed/abstract.done
+PIPE_VIEWS_DIR  = $(FLOW_BUILD)/vsc_pipe_place/results/ihp-sg13g2/vsc_pipe/base
+PIPE_VIEWS_DONE = $(FLOW_BUILD)/vsc_pipe_place/abstract.done
+else ifeq ($(PIPE_VIEWS_FROM),cts)
+PIPE_VIEWS_DIR  = $(FLOW_BUILD)/vsc_pipe_cts/results/ihp-sg13g2/vsc_pipe/base
+PIPE_VIEWS_DONE = $(FLOW_BUILD)/vsc_pipe_cts/abstract.done
 else ifneq ($(wildcard $(PIPE_VIEWS_FROM)/vsc_pipe.lef),)
 PIPE_VIEWS_DIR  = $(PIPE_VIEWS_FROM)
 PIPE_VIEWS_DONE =
@@ -35,6 +43,7 @@ flow_orfs = QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) \
             DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
             WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) \
             PIPE_VIEWS=$(abspath $(PIPE_VIEWS_DIR)) \
+            PIPE_GDS=$(abspath $(call flow_results,vsc_pipe))/6_final.gds \
             NUM_CORES=$(FLOW_CORES)
 
 # ------------------------------------------------------------------------------
@@ -59,7 +68,7 @@ FLOW_FLOORPLAN_vsc_top  = flow/scripts/tracks.tcl flow/scripts/routing_layers_to
                           flow/scripts/scan_replace.tcl flow/scripts/pins_top.tcl \
                           flow/scripts/macros_top.tcl flow/scripts/rows.tcl flow/scripts/pdn_top.tcl \
                           flow/scripts/taps_top.tcl
-FLOW_PLACE_vsc_top      = flow/scripts/place_settings.tcl flow/scripts/scan_stitch.tcl \
+FLOW_PLACE_vsc_top      = flow/scripts/place_settings.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair_top.tcl \
                           flow/scripts/capture_flops.tcl flow/scripts/place_checks.tcl
 FLOW_BACKEND_vsc_top    = flow/scripts/post_cts.tcl flow/scripts/routing_layers_top.tcl \
                           $(wildcard flow/scripts/clock_top.tcl flow/scripts/antenna_top.tcl)
@@ -163,8 +172,10 @@ endef
 $(eval $(call flow_level,vsc_pipe))
 $(eval $(call flow_level,vsc_top))
 
-# The top reads the partition through its abstract views.
+# The top reads the partition through its abstract views, and its GDS
+# takes the partition's final GDS.
 $(FLOW_BUILD)/vsc_top/synth.key: $(PIPE_VIEWS_DONE)
+$(FLOW_BUILD)/vsc_top/final.done: $(FLOW_BUILD)/vsc_pipe/final.done
 
 # ------------------------------------------------------------------------------
 # Partition views for the top
@@ -208,19 +219,26 @@ endef
 $(eval $(call flow_views,vsc_pipe))
 $(eval $(call flow_views,vsc_top))
 
-# Views of the placed partition, fast and slow, each in a session of its own.
-$(FLOW_BUILD)/vsc_pipe_placed/abstract.done: $(FLOW_BUILD)/vsc_pipe/place.done
-	rm -rf $(FLOW_BUILD)/vsc_pipe_placed
-	mkdir -p $(FLOW_BUILD)/vsc_pipe_placed/results/ihp-sg13g2/vsc_pipe/base
-	cp $(call flow_results,vsc_pipe)/3_place.odb $(FLOW_BUILD)/vsc_pipe_placed/results/ihp-sg13g2/vsc_pipe/base/3_views.odb
-	grep -v '^set_driving_cell .*\[get_ports {clk}\]$$' $(call flow_results,vsc_pipe)/3_place.sdc \
-	    > $(FLOW_BUILD)/vsc_pipe_placed/results/ihp-sg13g2/vsc_pipe/base/3_views.sdc
-	for corner in fast slow; do \
+# Views of the partition at an earlier stage, each corner in a session of
+# its own: the placed database (fast and slow, for CI) and the database
+# after the clock tree (fast, slow and typical).
+define flow_early_views
+$(FLOW_BUILD)/vsc_pipe_$(1)/abstract.done: $(FLOW_BUILD)/vsc_pipe/$(1).done
+	rm -rf $(FLOW_BUILD)/vsc_pipe_$(1)
+	mkdir -p $(FLOW_BUILD)/vsc_pipe_$(1)/results/ihp-sg13g2/vsc_pipe/base
+	cp $(call flow_results,vsc_pipe)/$(2).odb $(FLOW_BUILD)/vsc_pipe_$(1)/results/ihp-sg13g2/vsc_pipe/base/$(3).odb
+	grep -v '^set_driving_cell .*\[get_ports {clk}\]$$$$' $(call flow_results,vsc_pipe)/$(2).sdc \
+	    > $(FLOW_BUILD)/vsc_pipe_$(1)/results/ihp-sg13g2/vsc_pipe/base/$(3).sdc
+	for corner in $(4); do \
 	    QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
-	        DESIGN_CONFIG=$(CURDIR)/flow/vsc_pipe/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/vsc_pipe_placed \
-	        NUM_CORES=$(FLOW_CORES) ABSTRACT_SOURCE=3_views CORNERS=$$corner do-generate_abstract || exit 1; \
+	        DESIGN_CONFIG=$(CURDIR)/flow/vsc_pipe/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/vsc_pipe_$(1) \
+	        NUM_CORES=$(FLOW_CORES) ABSTRACT_SOURCE=$(3) CORNERS=$$$$corner do-generate_abstract || exit 1; \
 	done
-	touch $@
+	touch $$@
+endef
+
+$(eval $(call flow_early_views,place,3_place,3_views,fast slow))
+$(eval $(call flow_early_views,cts,4_cts,4_views,fast slow typ))
 
 .PHONY: flow-ci
 

@@ -14,6 +14,13 @@ proc eco_slack {label} {
     return [list $setup $hold]
 }
 
+# Every net is first estimated from its placement, so that a net which the
+# repair changes is timed with the estimate of its new shape. Without an
+# estimate the repair timed such nets with no wire at all (EST-0027): in
+# run R5 this stage read +0.111 ns of setup where sign-off read -0.110 ns,
+# and missed five slew pins on nets of the second round. The SPEF read next
+# replaces the estimate on every net that it holds.
+estimate_parasitics -placement
 read_spef -corner slow $::env(RESULTS_DIR)/5_4_routed_max.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_4_routed_min.spef
 

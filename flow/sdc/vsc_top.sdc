@@ -102,9 +102,13 @@ set_output_delay {*}$jtag -min  0.0 [get_ports jtag_tdo]
 
 # test controls and scan, south
 # scan_en is static outside scan. It is timed here at the core clock so that
-# it gets a buffer tree and the shift paths get hold repair, with half the
-# period left for that tree.
-set_input_delay  {*}$core -max 4.0 [get_ports {test_mode scan_en}]
+# it gets a buffer tree and the shift paths get hold repair. The partitions
+# take it with an input budget of 2.90 ns (their own constraints), so a
+# budget of 4.0 ns here left the top's tree 1.1 ns less than nothing and
+# repair stalled on the partition pins (runs T7, F1 to F4). At 1.0 ns the
+# top's tree has 1.9 ns to each partition pin. In scan the port is timed by
+# the shift mode, at 40 ns with its 10 ns budget; this figure is the flow's.
+set_input_delay  {*}$core -max 1.0 [get_ports {test_mode scan_en}]
 set_input_delay  {*}$core -min 0.0 [get_ports {test_mode scan_en}]
 # The pclk and tck chains (25 and 26) take scan_en too. Its budget above is
 # the core clock's, and after the tree the input counts the core clock's

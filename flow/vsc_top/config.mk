@@ -23,12 +23,15 @@ export SYNTH_HDL_FRONTEND = slang
 # ------------------------------------------------------------------------------
 # Partition views and corners
 # ------------------------------------------------------------------------------
-# vsc_pipe comes in as a hard block through the abstract of its placed
-# database, one timing view per corner.
+# vsc_pipe comes in as a hard block through its abstract views (see
+# flow.mk for the stage they come from), one timing view per corner.
 
 PIPE_VIEWS ?= $(PROJECT)/build/flow/vsc_pipe/results/ihp-sg13g2/vsc_pipe/base
 
 export ADDITIONAL_LEFS = $(PIPE_VIEWS)/vsc_pipe.lef
+# The GDS is always the routed partition's, whichever stage gave the views.
+PIPE_GDS ?= $(PROJECT)/build/flow/vsc_pipe/results/ihp-sg13g2/vsc_pipe/base/6_final.gds
+export ADDITIONAL_GDS  = $(PIPE_GDS)
 export ADDITIONAL_LIBS = $(PIPE_VIEWS)/vsc_pipe_slow.lib
 
 export CORNERS        = slow fast
@@ -93,7 +96,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS                   = 16:clk 17:clk 18:clk 19:clk 20:clk 21:clk 22:clk 23:clk 24:clk \
                                        25:pclk 26:tck
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT)/flow/scripts/capture_flops.tcl
-export POST_DETAIL_PLACE_TCL         = $(PROJECT)/flow/scripts/place_checks.tcl
+export POST_DETAIL_PLACE_TCL         = $(PROJECT)/flow/scripts/place_repair_top.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree
