@@ -134,10 +134,14 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 	touch $$@
 
 # The last violations are repaired on the routed database from extracted
-# parasitics, in two rounds, and the repaired database becomes 5_route.odb.
+# parasitics, and the repaired database becomes 5_route.odb. The partition
+# takes two rounds; the top one, since each of its detailed routes takes
+# far longer.
+ECO_ROUNDS_vsc_pipe = 1 2
+ECO_ROUNDS_vsc_top  = 1
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/eco.key
 	rm -f $(call flow_results,$(1))/5_route.odb
-	for round in 1 2; do \
+	for round in $$(ECO_ROUNDS_$(1)); do \
 	    ECO_ROUND=$$$$round $$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
 	        RUN_LOG_NAME_STEM=5_4_eco_extract_$$$$round || exit 1; \
 	    ECO_ROUND=$$$$round $$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \

@@ -96,6 +96,10 @@ module vsc_setup
   // ----------------------------------------------------------------------------
   // Shared multiplier, 17 x 32 bits, three clocks
   // ----------------------------------------------------------------------------
+  // Stage 2 keeps the product as a sum and a carry word. The result stage
+  // adds the addends and resolves the low 20 bits, and the write-back
+  // register resolves the high 28, so that no carry runs through more than
+  // 28 bits in one clock.
   logic               issue_valid;
   logic               issue_high;
   logic signed [16:0] issue_a;
@@ -109,13 +113,59 @@ module vsc_setup
   logic               stage1_high;
   logic               stage2_valid;
   logic               stage2_high_pass;
-  logic signed [40:0] stage2_low;
-  logic signed [39:0] stage2_high;
+  logic [47:0]        stage2_sum;
+  logic [47:0]        stage2_carry;
   logic [6:0]         stage2_tag;
+  logic [5:0]         stage2_offset;
   logic               result_valid;
-  logic [47:0]        result;
+  logic [19:0]        result_low;
+  logic               result_low_carry;
+  logic [27:0]        result_sum_high;
+  logic [27:0]        result_carry_high;
   logic [6:0]         result_tag;
   logic               result_high;
+
+  // Partial products with the sign extension folded into one constant row:
+  // each row of b carries its inverted sign bit, the row of the sign digit
+  // of a is inverted, and 0x000080010000 restores the difference mod 2^48.
+  localparam int PARTIAL_ROWS [7] = '{18, 12, 8, 6, 4, 3, 2};
+
+  logic [47:0] partial [7][18];
+
+  always_comb begin
+    logic [31:0] row;
+    for (int i = 0; i < 18; i++) begin
+      for (int level = 0; level < 7; level++) begin
+        partial[level][i] = '0;
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      row              = stage1_b & {32{stage1_a[i]}};
+      row[31]          = !row[31];
+      partial[0][i]    = 48'(row) << i;
+    end
+    row          = ~(stage1_b & {32{stage1_a[16]}});
+    row[31]      = !row[31];
+    partial[0][16] = 48'(row) << 16;
+    partial[0][17] = 48'h0000_8001_0000;
+
+    // carry-save tree, three rows to two at each level
+    for (int level = 0; level < 6; level++) begin
+      for (int group = 0; group < PARTIAL_ROWS[level] / 3; group++) begin
+        logic [47:0] x;
+        logic [47:0] y;
+        logic [47:0] z;
+        x = partial[level][3 * group];
+        y = partial[level][3 * group + 1];
+        z = partial[level][3 * group + 2];
+        partial[level + 1][2 * group]     = x ^ y ^ z;
+        partial[level + 1][2 * group + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+      end
+      for (int i = 3 * (PARTIAL_ROWS[level] / 3); i < PARTIAL_ROWS[level]; i++) begin
+        partial[level + 1][i - PARTIAL_ROWS[level] / 3] = partial[level][i];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,8 +184,8 @@ module vsc_setup
     stage1_b         <= issue_b;
     stage1_tag       <= issue_tag;
     stage1_high      <= issue_high;
-    stage2_low       <= stage1_b * $signed({1'b0, stage1_a[8:0]});
-    stage2_high      <= stage1_b * $signed(stage1_a[16:9]);
+    stage2_sum       <= partial[6][0];
+    stage2_carry     <= partial[6][1];
     stage2_tag       <= stage1_tag;
     stage2_high_pass <= stage1_high;
     result_tag       <= stage2_tag;
@@ -144,8 +194,10 @@ module vsc_setup
 
   // Tags: [6:5] kind, [4:3] row or coordinate, [2:1] axis, [0] second other
   // axis. View products are taken in two passes of 16 bits of the left
-  // operand, low half first, back to back, so the low half is in result
-  // when the high half leaves stage 2 and is added there.
+  // operand, low half first, back to back, so the low half is in the result
+  // registers when the high half leaves stage 2 and is added there. Only
+  // bits 31..0 of a high half are used, so its addend is taken mod 2^32 from
+  // the unresolved low half.
   localparam logic [1:0] TAG_BASE   = 2'd0;
   localparam logic [1:0] TAG_CROSS  = 2'd1;
   localparam logic [1:0] TAG_OFFSET = 2'd2;
@@ -211,13 +263,19 @@ module vsc_setup
   end
 
   // Product operands take two registered steps. The program step is decoded
-  // into a kind, row, axis and other axis, and those select the operands.
+  // into a kind, row, axis and other axis, and into one select bit per
+  // operand word (left: O_j, C_j, Dmin; right: the rows of [A B C], RA, RB),
+  // and those select the operands.
   logic [1:0]  view_kind;
   logic [4:0]  view_index;
+  logic [6:0]  view_left_select;
+  logic [14:0] view_right_select;
   logic        decode_valid;
   logic        decode_high;
   logic [1:0]  decode_kind;
   logic [4:0]  decode_index;
+  logic [6:0]  left_select;
+  logic [14:0] right_select;
   logic [31:0] view_left;
   logic [31:0] view_right;
 
@@ -245,6 +303,23 @@ module vsc_setup
       view_kind = TAG_OFFSET;
     end
     view_index = {row, axis, entry[0]};
+
+    view_left_select  = '0;
+    view_right_select = '0;
+    case (view_kind)
+      TAG_BASE: begin
+        view_left_select[3'(axis)]         = 1'b1;
+        view_right_select[4'(3 * row + axis)] = 1'b1;
+      end
+      TAG_CROSS: begin
+        view_left_select[3'(3 + other_axis(axis, entry[0]))] = 1'b1;
+        view_right_select[4'(9 + 3 * row[0] + axis)]         = 1'b1;
+      end
+      default: begin
+        view_left_select[6]                          = 1'b1;
+        view_right_select[4'(9 + 3 * row[0] + axis)] = 1'b1;
+      end
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -259,27 +334,22 @@ module vsc_setup
     decode_high  <= product_high;
     decode_kind  <= view_kind;
     decode_index <= view_index;
+    left_select  <= view_left_select;
+    right_select <= view_right_select;
   end
 
   always_comb begin
-    logic [1:0] row;
-    logic [1:0] axis;
-    row  = decode_index[4:3];
-    axis = decode_index[2:1];
-    case (decode_kind)
-      TAG_BASE: begin
-        view_left  = origin[axis];
-        view_right = matrix[row][axis];
+    view_left  = slice_low_offset & {32{left_select[6]}};
+    view_right = '0;
+    for (int j = 0; j < 3; j++) begin
+      view_left = view_left | (origin[j] & {32{left_select[j]}}) | (matrix[2][j] & {32{left_select[3 + j]}});
+      for (int r = 0; r < 3; r++) begin
+        view_right = view_right | (matrix[r][j] & {32{right_select[3 * r + j]}});
       end
-      TAG_CROSS: begin
-        view_left  = matrix[2][other_axis(axis, decode_index[0])];
-        view_right = ratio[row[0]][axis];
+      for (int c = 0; c < 2; c++) begin
+        view_right = view_right | (ratio[c][j] & {32{right_select[9 + 3 * c + j]}});
       end
-      default: begin
-        view_left  = slice_low_offset;
-        view_right = ratio[row[0]][axis];
-      end
-    endcase
+    end
   end
 
   // sum_index and sum_part count view_step in thirds
@@ -315,20 +385,40 @@ module vsc_setup
 
   assign view_ready = !view_pending && !view_running && !view_update;
 
-  // sums
-  always_ff @(posedge clk) begin
-    if (view_summing) begin
-      sum_total <= ((sum_part == 2'd0) ? 32'd0 : sum_total) + sum_term;
+  // Sums. The term is registered, so the sums and their stores run one
+  // clock behind the step counters.
+  logic [31:0] sum_addend;
+  logic        sum_adding;
+  logic        sum_first;
+  logic        sum_store;
+  logic [3:0]  sum_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_adding <= 1'b0;
+      sum_store  <= 1'b0;
+    end else begin
+      sum_adding <= view_summing;
+      sum_store  <= view_running && (view_step >= 7'd1) && (view_step <= 7'd39) && (sum_part == 2'd0);
     end
-    if (view_running && (view_step >= 7'd1) && (view_step <= 7'd39) && (sum_part == 2'd0)) begin
-      case (4'(sum_index - 4'd1))
+  end
+
+  always_ff @(posedge clk) begin
+    sum_addend <= sum_term;
+    sum_first  <= (sum_part == 2'd0);
+    sum_slot   <= sum_index - 4'd1;
+    if (sum_adding) begin
+      sum_total <= (sum_first ? 32'd0 : sum_total) + sum_addend;
+    end
+    if (sum_store) begin
+      case (sum_slot)
         4'd0:    slice_low_offset  <= sum_total;
         4'd1:    slice_high_offset <= sum_total;
         4'd2:    box_offset[0]     <= sum_total;
         4'd3:    box_offset[1]     <= sum_total;
         4'd4:    box_offset[2]     <= sum_total;
         4'd5:    box_offset[3]     <= sum_total;
-        default: corner_offset[3'(sum_index - 4'd6)] <= sum_total;
+        default: corner_offset[3'(sum_slot - 4'd5)] <= sum_total;
       endcase
     end
   end
@@ -425,16 +515,38 @@ module vsc_setup
 
   // Linear unit: three rows of Horner steps over the bits of three digits,
   // used for the brick corner (x, y, k) and for t at the first slice. The
-  // digits sit in shift registers, most significant bit first, and the step
-  // flags are registered, so that no step count decode reaches the adders.
-  logic [31:0] linear_row [3];
-  logic [31:0] linear_next [3];
+  // digits sit in shift registers, most significant bit first. A row is kept
+  // as a sum and a carry word, so a digit step is a carry-save sum with no
+  // carry chain. The final addend joins the last digit step, and the step
+  // after it only adds the two words. Each term of a step is gated by its
+  // own flag, registered from the next state of the digits and step flags,
+  // so that no step decode and no wide select reaches the adders.
+  logic [31:0] linear_sum [3];
+  logic [31:0] linear_carry [3];
+  logic [31:0] linear_sum_next [3];
+  logic [31:0] linear_carry_next [3];
+  logic [31:0] linear_total [3];
   logic [9:0]  linear_shift [3];
-  logic [31:0] linear_weight [3][3];
-  logic [31:0] linear_final [3];
+  logic [9:0]  linear_shift_next [3];
   logic        linear_corner;
   logic        linear_sign_bit;
   logic        linear_add_final;
+  logic        linear_corner_next;
+  logic        linear_sign_bit_next;
+  logic        linear_add_final_next;
+  logic        linear_final_term_next;
+
+  // Term gates: matrix or step weight per digit, the final addend with the
+  // tile origin, and the inverted sign digit. The first corner step takes
+  // its matrix gates straight from the digits loaded with the job, so that
+  // the job choice does not reach the gate registers.
+  logic        corner_start;
+  logic [2:0]  corner_digit;
+  logic [2:0]  gate_matrix;
+  logic [2:0]  gate_step;
+  logic        gate_base;
+  logic        gate_origin;
+  logic        gate_invert;
 
   logic [31:0] corner_x;
   logic [31:0] corner_y;
@@ -442,59 +554,143 @@ module vsc_setup
   logic signed [9:0]  first_slice;
   logic [7:0]  final_slice;
   logic        range_empty;
-  logic [31:0] slice_low;
-  logic [31:0] slice_high;
+  logic [31:0] slice_low_distance;
+  logic [15:0] slice_high_reach;
+  logic [9:0]  range_first_slice;
+  logic signed [15:0] range_high_slice;
+  logic [31:0] tile_offset [3];
   logic signed [16:0] slice_distance;
-  logic [31:0] plane_start;
   logic [5:0]  brick_box [4];
 
-  // One multi-operand sum a row, sign digit inverted with a carry in. The
-  // corner's last step also takes off the tile origin, so that corner_x and
-  // corner_y load straight from the sum.
+  // One carry-save sum a row: the doubled words, three digit terms (the
+  // sign digit inverted), and on the last digit the final addend. The
+  // corner's tile origin is taken off in the first step, as an eighth,
+  // because the three doublings after it make up the rest. The words are
+  // still zero then, so the tile term and its carry share them, and the
+  // sign digit's carry sits in the free low bit of the doubled sum. corner_x
+  // and corner_y then load straight from the total.
+  assign tile_offset[0] = ~{7'd0, prepare_tile[7:0], 17'd0};
+  assign tile_offset[1] = ~{7'd0, prepare_tile[15:8], 17'd0};
+  assign tile_offset[2] = '0;
+
+  localparam int LINEAR_ROWS [4] = '{6, 4, 3, 2};
+
   always_comb begin
     for (int r = 0; r < 3; r++) begin
-      logic [31:0] term [3];
-      logic        carry;
-      for (int k = 0; k < 3; k++) begin
-        term[k] = linear_shift[k][9] ? linear_weight[k][r] : 32'd0;
-      end
-      carry = 1'b0;
-      if (linear_sign_bit && linear_shift[2][9]) begin
-        term[2] = ~linear_weight[2][r];
-        carry   = 1'b1;
-      end
-      if (linear_add_final) begin
-        term[0] = linear_final[r];
-        term[1] = '0;
-        term[2] = '0;
-        carry   = 1'b0;
-        if (linear_corner && (r < 2)) begin
-          term[1] = ~{4'd0, prepare_tile[8 * r +: 8], 20'd0};
-          carry   = 1'b1;
+      logic [31:0] linear_partial [4][6];
+      logic        tile_term;
+      for (int level = 0; level < 4; level++) begin
+        for (int i = 0; i < 6; i++) begin
+          linear_partial[level][i] = '0;
         end
       end
-      linear_next[r] = (linear_add_final ? linear_row[r] : (linear_row[r] << 1)) + term[0] + term[1] + term[2] + 32'(carry);
+      tile_term            = corner_start && (r < 2);
+      linear_partial[0][0] = {linear_sum[r][30:0], gate_invert} | (tile_offset[r] & {32{tile_term}});
+      linear_partial[0][1] = {linear_carry[r][30:0], tile_term};
+      linear_partial[0][2] = ((matrix[r][0] << 3) & {32{corner_digit[0]}}) | ((step_x[r] << 4) & {32{gate_step[0]}});
+      linear_partial[0][3] = ((matrix[r][1] << 3) & {32{corner_digit[1]}}) | ((step_y[r] << 4) & {32{gate_step[1]}});
+      linear_partial[0][4] = (((matrix[r][2] << 3) & {32{corner_digit[2]}}) | (step_slice[r] & {32{gate_step[2]}})) ^
+                             {32{gate_invert}};
+      linear_partial[0][5] = (base_sum[r] & {32{gate_base}}) | (origin[r] & {32{gate_origin}});
+      for (int level = 0; level < 3; level++) begin
+        for (int group = 0; group < LINEAR_ROWS[level] / 3; group++) begin
+          logic [31:0] x;
+          logic [31:0] y;
+          logic [31:0] z;
+          x = linear_partial[level][3 * group];
+          y = linear_partial[level][3 * group + 1];
+          z = linear_partial[level][3 * group + 2];
+          linear_partial[level + 1][2 * group]     = x ^ y ^ z;
+          linear_partial[level + 1][2 * group + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+        end
+        for (int i = 3 * (LINEAR_ROWS[level] / 3); i < LINEAR_ROWS[level]; i++) begin
+          linear_partial[level + 1][i - LINEAR_ROWS[level] / 3] = linear_partial[level][i];
+        end
+      end
+      linear_sum_next[r]   = linear_partial[3][0];
+      linear_carry_next[r] = linear_partial[3][1];
+      linear_total[r]      = linear_sum[r] + linear_carry[r];
     end
   end
 
-  // digits and weights per phase
+  // next digits and step flags, as the sequencer and datapath below load them
   always_comb begin
+    linear_corner_next     = linear_corner;
+    linear_sign_bit_next   = linear_sign_bit;
+    linear_add_final_next  = linear_add_final;
+    linear_final_term_next = 1'b0;
     for (int k = 0; k < 3; k++) begin
-      for (int r = 0; r < 3; r++) begin
-        if (linear_corner) begin
-          linear_weight[k][r] = matrix[r][k] << 3;
-        end else begin
-          case (k)
-            0:       linear_weight[k][r] = step_x[r] << 4;
-            1:       linear_weight[k][r] = step_y[r] << 4;
-            default: linear_weight[k][r] = step_slice[r];
-          endcase
+      linear_shift_next[k] = linear_shift[k];
+    end
+    case (prepare_state)
+      PREPARE_IDLE: begin
+        if (job_start) begin
+          linear_corner_next = 1'b1;
+          for (int k = 0; k < 3; k++) begin
+            linear_shift_next[k] = {job_entry[select_index][4 * k +: 4], 6'd0};
+          end
         end
       end
+      PREPARE_CORNER: begin
+        linear_add_final_next  = (prepare_step == 4'd3);
+        linear_final_term_next = (prepare_step == 4'd2);
+        if (prepare_step == 4'd4) begin
+          linear_corner_next = 1'b0;
+        end
+        for (int k = 0; k < 3; k++) begin
+          linear_shift_next[k] = linear_shift[k] << 1;
+        end
+      end
+      PREPARE_RANGE: begin
+        linear_sign_bit_next = 1'b1;
+        if (prepare_step == 4'd1) begin
+          linear_shift_next[0] = {2'd0, prepare_tile[7:0]};
+          linear_shift_next[1] = {2'd0, prepare_tile[15:8]};
+          linear_shift_next[2] = range_first_slice;
+        end
+      end
+      PREPARE_PRODUCT: begin
+        linear_sign_bit_next   = 1'b0;
+        linear_add_final_next  = (prepare_step == 4'd9);
+        linear_final_term_next = (prepare_step == 4'd8);
+        for (int k = 0; k < 3; k++) begin
+          linear_shift_next[k] = linear_shift[k] << 1;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corner_start <= 1'b0;
+      gate_matrix  <= '0;
+      gate_step    <= '0;
+      gate_base    <= 1'b0;
+      gate_origin  <= 1'b0;
+      gate_invert  <= 1'b0;
+    end else if (prepare_state == PREPARE_IDLE) begin
+      corner_start <= job_start;
+      gate_matrix  <= '0;
+      gate_step    <= '0;
+      gate_base    <= 1'b0;
+      gate_origin  <= 1'b0;
+      gate_invert  <= 1'b0;
+    end else begin
+      corner_start <= 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        gate_matrix[k] <= !linear_add_final_next && linear_corner_next && linear_shift_next[k][9];
+        gate_step[k]   <= !linear_add_final_next && !linear_corner_next && linear_shift_next[k][9];
+      end
+      gate_base   <= linear_final_term_next && linear_corner_next;
+      gate_origin <= linear_final_term_next && !linear_corner_next;
+      gate_invert <= !linear_add_final_next && linear_sign_bit_next && linear_shift_next[2][9];
     end
-    for (int k = 0; k < 3; k++) begin
-      linear_final[k] = linear_corner ? base_sum[k] : origin[k];
-    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_corner_digit
+    assign corner_digit[k] = gate_matrix[k] || (corner_start && linear_shift[k][9]);
   end
 
   // multiplier issue for the six edge products of a brick
@@ -504,6 +700,20 @@ module vsc_setup
 
   assign edge_coordinate = (edge_issue >= 3'd3);
   assign edge_axis       = 2'(edge_coordinate ? edge_issue - 3'd3 : edge_issue);
+
+  // edge_select marks the edge product issued this clock, one bit per
+  // coordinate and axis, registered from the sequencer's next step
+  logic [5:0]  edge_select;
+  logic [31:0] edge_ratio;
+
+  always_comb begin
+    edge_ratio = '0;
+    for (int c = 0; c < 2; c++) begin
+      for (int i = 0; i < 3; i++) begin
+        edge_ratio = edge_ratio | (ratio[c][i] & {32{edge_select[3 * c + i]}});
+      end
+    end
+  end
 
   // View products reach the multiplier two clocks after their program step,
   // because their operands come from a decode of the step. The program ends
@@ -541,10 +751,10 @@ module vsc_setup
       issue_a     = view_issue_a;
       issue_b     = view_issue_b;
       issue_tag   = view_issue_tag;
-    end else if ((prepare_state == PREPARE_PRODUCT) && (edge_issue < 3'd6)) begin
+    end else if (|edge_select) begin
       issue_valid = 1'b1;
       issue_a     = slice_distance;
-      issue_b     = ratio[edge_coordinate][edge_axis];
+      issue_b     = edge_ratio;
       issue_tag   = {TAG_EDGE, 1'b0, edge_coordinate, edge_axis, 1'b0};
     end
   end
@@ -563,7 +773,22 @@ module vsc_setup
   logic        next_empty;
   logic [31:0] next_texture [3];
   logic [5:0]  next_box [4];
+  logic [2:0]  next_corner_low [8];
+  logic [15:0] corner_value;
   logic        engine_take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_select <= '0;
+    end else begin
+      edge_select <= '0;
+      if ((prepare_state == PREPARE_RANGE) && (prepare_step != 4'd0) && (!next_valid || engine_take)) begin
+        edge_select[0] <= 1'b1;
+      end else if ((prepare_state == PREPARE_PRODUCT) && (prepare_step != 4'd10) && (edge_issue < 3'd5)) begin
+        edge_select[edge_issue + 3'd1] <= 1'b1;
+      end
+    end
+  end
 
   // ----------------------------------------------------------------------------
   // Result write-back
@@ -578,25 +803,71 @@ module vsc_setup
 
   // Edge products leave the multiplier with their per-view offset already
   // added, so the write-back into the next-brick rows takes one adder.
-  logic [47:0] result_addend;
-
-  always_comb begin
-    if (stage2_high_pass) begin
-      result_addend = 48'($signed(result[47:16]));
-    end else if (stage2_tag[6:5] == TAG_EDGE) begin
-      result_addend = offset_product[stage2_tag[3]][stage2_tag[2:1]];
-    end else begin
-      result_addend = '0;
+  // stage2_offset selects that offset, one bit per coordinate and axis.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      for (int i = 0; i < 3; i++) begin
+        stage2_offset[3 * c + i] <= (stage1_tag[6:5] == TAG_EDGE) && (stage1_tag[3] == 1'(c)) &&
+                                    (stage1_tag[2:1] == 2'(i));
+      end
     end
   end
 
+  // addends and the low 20 bits
+  logic [47:0] addend [3];
+  logic [47:0] addend_partial [4][5];
+  logic [20:0] low_total;
+
+  always_comb begin
+    addend[0] = '0;
+    addend[1] = '0;
+    addend[2] = '0;
+    for (int c = 0; c < 2; c++) begin
+      for (int i = 0; i < 3; i++) begin
+        addend[0] = addend[0] | (offset_product[c][i] & {48{stage2_offset[3 * c + i]}});
+      end
+    end
+    if (stage2_high_pass) begin
+      addend[0] = 48'({result_sum_high, 4'd0});
+      addend[1] = 48'({result_carry_high, 4'd0});
+      addend[2] = 48'({result_low_carry, result_low[19:16]});
+    end
+
+    for (int level = 0; level < 4; level++) begin
+      for (int i = 0; i < 5; i++) begin
+        addend_partial[level][i] = '0;
+      end
+    end
+    addend_partial[0][0] = stage2_sum;
+    addend_partial[0][1] = stage2_carry;
+    addend_partial[0][2] = addend[0];
+    addend_partial[0][3] = addend[1];
+    addend_partial[0][4] = addend[2];
+    for (int level = 0; level < 3; level++) begin
+      logic [47:0] x;
+      logic [47:0] y;
+      logic [47:0] z;
+      x = addend_partial[level][0];
+      y = addend_partial[level][1];
+      z = addend_partial[level][2];
+      addend_partial[level + 1][0] = x ^ y ^ z;
+      addend_partial[level + 1][1] = ((x & y) | (x & z) | (y & z)) << 1;
+      addend_partial[level + 1][2] = addend_partial[level][3];
+      addend_partial[level + 1][3] = addend_partial[level][4];
+    end
+    low_total = {1'b0, addend_partial[3][0][19:0]} + {1'b0, addend_partial[3][1][19:0]};
+  end
+
   always_ff @(posedge clk) begin
-    result <= 48'(stage2_low) + (48'(stage2_high) << 9) + result_addend;
+    result_low        <= low_total[19:0];
+    result_low_carry  <= low_total[20];
+    result_sum_high   <= addend_partial[3][0][47:20];
+    result_carry_high <= addend_partial[3][1][47:20];
   end
 
   always_ff @(posedge clk) begin
     if (result_valid && !result_high && (result_tag[6:5] != TAG_EDGE)) begin
-      pass_low <= result[15:0];
+      pass_low <= result_low[15:0];
     end
   end
 
@@ -604,28 +875,43 @@ module vsc_setup
   // matrix term are registered a clock ahead of the write, because a decode
   // of result_tag into several hundred enables and the cross step subtract
   // did not fit one clock once placed. The last view product is then written
-  // seven clocks before view_ready rises, and the last edge product one
-  // clock before next_valid.
+  // seven clocks before view_ready rises. Edge rows are written a clock
+  // after their sum (edge_commit), because they reach six registers beside
+  // the engine, and the last one is written with next_valid.
   logic        base_write [3];
+  logic        base_commit [3];
   logic        cross_write [2][3][2];
   logic        offset_write [2][3];
   logic        edge_write [2][3];
+  logic        edge_commit [2][3];
   logic [47:0] writeback_result;
   logic [15:0] writeback_low;
   logic [31:0] writeback_matrix;
-  logic [1:0]  writeback_row;
-  logic [1:0]  writeback_axis;
+  logic [2:0]  writeback_base;
+  logic [1:0]  writeback_coordinate;
+  logic [5:0]  writeback_edge;
   logic [2:0]  view_result;
   logic        result_select [2][3];
+
+  // The cross step is summed over two clocks, 16 bits each, and written
+  // after the second, because the sum reaches twelve registers.
+  logic        cross_commit [2][3][2];
+  logic [15:0] cross_low_held;
+  logic        cross_carry_held;
+  logic [15:0] cross_matrix_held;
+  logic [15:0] cross_product_held;
+  logic [12:0] cross_fraction_held;
 
   // any view write this clock
   logic view_writing;
 
   always_comb begin
-    view_writing = base_write[0] || base_write[1] || base_write[2];
+    view_writing = base_write[0] || base_write[1] || base_write[2] || base_commit[0] || base_commit[1] ||
+                   base_commit[2];
     for (int c = 0; c < 2; c++) begin
       for (int i = 0; i < 3; i++) begin
-        view_writing = view_writing || cross_write[c][i][0] || cross_write[c][i][1] || offset_write[c][i];
+        view_writing = view_writing || cross_write[c][i][0] || cross_write[c][i][1] || offset_write[c][i] ||
+                       cross_commit[c][i][0] || cross_commit[c][i][1];
       end
     end
   end
@@ -644,40 +930,62 @@ module vsc_setup
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int r = 0; r < 3; r++) begin
-        base_write[r] <= 1'b0;
+        base_write[r]  <= 1'b0;
+        base_commit[r] <= 1'b0;
       end
       for (int c = 0; c < 2; c++) begin
         for (int i = 0; i < 3; i++) begin
-          cross_write[c][i][0] <= 1'b0;
-          cross_write[c][i][1] <= 1'b0;
-          offset_write[c][i]   <= 1'b0;
+          cross_write[c][i][0]  <= 1'b0;
+          cross_write[c][i][1]  <= 1'b0;
+          cross_commit[c][i][0] <= 1'b0;
+          cross_commit[c][i][1] <= 1'b0;
+          offset_write[c][i]    <= 1'b0;
           edge_write[c][i]     <= 1'b0;
+          edge_commit[c][i]    <= 1'b0;
         end
       end
     end else begin
       for (int r = 0; r < 3; r++) begin
-        base_write[r] <= view_result[TAG_BASE] && (result_row == 2'(r));
+        base_write[r]  <= view_result[TAG_BASE] && (result_row == 2'(r));
+        base_commit[r] <= base_write[r];
       end
       for (int c = 0; c < 2; c++) begin
         for (int i = 0; i < 3; i++) begin
-          cross_write[c][i][0] <= view_result[TAG_CROSS] && result_select[c][i] && !result_other;
-          cross_write[c][i][1] <= view_result[TAG_CROSS] && result_select[c][i] && result_other;
+          cross_write[c][i][0]  <= view_result[TAG_CROSS] && result_select[c][i] && !result_other;
+          cross_write[c][i][1]  <= view_result[TAG_CROSS] && result_select[c][i] && result_other;
+          cross_commit[c][i][0] <= cross_write[c][i][0];
+          cross_commit[c][i][1] <= cross_write[c][i][1];
           offset_write[c][i]   <= view_result[TAG_OFFSET] && result_select[c][i];
           edge_write[c][i]     <= result_valid && (result_tag[6:5] == TAG_EDGE) && result_select[c][i];
+          edge_commit[c][i]    <= edge_write[c][i];
         end
       end
 
       // a view write-back after view_ready would reach a job already started
       view_write_order : assert (!(view_writing && view_ready));
+
+      // an edge row written after next_valid would change a brick the engine may take
+      for (int c = 0; c < 2; c++) begin
+        for (int i = 0; i < 3; i++) begin
+          edge_write_order : assert (!(edge_commit[c][i] && next_valid));
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    writeback_result <= result;
+    writeback_result <= {result_sum_high + result_carry_high + 28'(result_low_carry), result_low};
     writeback_low    <= pass_low;
     writeback_matrix <= matrix[result_row][other_axis(result_axis, result_other)] << 3;
-    writeback_row    <= result_row;
-    writeback_axis   <= result_axis;
+    for (int r = 0; r < 3; r++) begin
+      writeback_base[r] <= (result_row == 2'(r)) && (result_axis != 2'd0);
+    end
+    for (int c = 0; c < 2; c++) begin
+      writeback_coordinate[c] <= (result_row[0] == 1'(c));
+      for (int i = 0; i < 3; i++) begin
+        writeback_edge[3 * c + i] <= result_select[c][i];
+      end
+    end
   end
 
   // view products
@@ -687,26 +995,50 @@ module vsc_setup
 
   // -(view_product) >>> 16 is the inverted high part plus one when the low
   // part is zero.
+  // The base row's running sum starts from zero on axis 0. Its operands are
+  // registered and added on the next clock, which is still a clock before
+  // the next product of the row reads the sum.
+  logic [31:0] base_running;
+  logic [31:0] base_operand;
+  logic [31:0] base_product;
+  logic        base_round;
+
+  always_comb begin
+    base_running = '0;
+    for (int r = 0; r < 3; r++) begin
+      base_running = base_running | (base_sum[r] & {32{writeback_base[r]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    base_operand <= base_running;
+    base_product <= ~view_product[47:16];
+    base_round   <= (view_product[15:0] == 16'd0);
+  end
+
   assign view_product = {writeback_result[31:0], writeback_low};
-  assign base_total   = ((writeback_axis == 2'd0) ? 32'd0 : base_sum[writeback_row]) + ~view_product[47:16] +
-                        32'(view_product[15:0] == 16'd0);
+  assign base_total   = base_operand + base_product + 32'(base_round);
 
   // E = 8 * C_j * R_i and M = 8 * W_j - (E >> 16) - 1, with W the screen
   // row of R. M is kept less one so the borrows become carries.
-  assign cross_total = writeback_matrix + ~view_product[44:13];
+  assign cross_total = {cross_matrix_held + cross_product_held + 16'(cross_carry_held), cross_low_held};
 
   always_ff @(posedge clk) begin
+    {cross_carry_held, cross_low_held} <= {1'b0, writeback_matrix[15:0]} + {1'b0, ~view_product[28:13]};
+    cross_matrix_held   <= writeback_matrix[31:16];
+    cross_product_held  <= ~view_product[44:29];
+    cross_fraction_held <= view_product[12:0];
     for (int r = 0; r < 3; r++) begin
-      if (base_write[r]) begin
+      if (base_commit[r]) begin
         base_sum[r] <= base_total;
       end
     end
     for (int c = 0; c < 2; c++) begin
       for (int i = 0; i < 3; i++) begin
         for (int s = 0; s < 2; s++) begin
-          if (cross_write[c][i][s]) begin
+          if (cross_commit[c][i][s]) begin
             cross_step[c][i][s]     <= cross_total;
-            cross_fraction[c][i][s] <= {view_product[12:0], 3'd0};
+            cross_fraction[c][i][s] <= {cross_fraction_held, 3'd0};
           end
         end
         if (offset_write[c][i]) begin
@@ -723,30 +1055,41 @@ module vsc_setup
   // edge products into the next-brick rows
   logic [31:0] edge_row;
   logic [3:0]  edge_borrow;
+  logic [31:0] edge_row_held;
+  logic [3:0]  edge_borrow_held;
 
+  // The pair borrow compares first + second - fraction with 0 and 65536.
   always_comb begin
-    logic        coordinate;
-    logic [15:0] fraction;
-    logic [15:0] first;
-    logic [15:0] second;
-    logic [16:0] pair_sum;
-    coordinate  = writeback_row[0];
-    fraction    = writeback_result[15:0];
-    first       = cross_fraction[coordinate][writeback_axis][0];
-    second      = cross_fraction[coordinate][writeback_axis][1];
-    pair_sum    = {1'b0, first} + {1'b0, second};
-    edge_row    = (coordinate ? corner_y : corner_x) + writeback_result[47:16];
-    edge_borrow = {(pair_sum > ({1'b0, fraction} + 17'd65536)) ? 2'd2 : ((pair_sum > {1'b0, fraction}) ? 2'd1 : 2'd0),
+    logic [15:0]        fraction;
+    logic [15:0]        first;
+    logic [15:0]        second;
+    logic [31:0]        corner;
+    logic signed [17:0] pair_excess;
+    fraction = writeback_result[15:0];
+    first    = '0;
+    second   = '0;
+    for (int c = 0; c < 2; c++) begin
+      for (int i = 0; i < 3; i++) begin
+        first  = first | (cross_fraction[c][i][0] & {16{writeback_edge[3 * c + i]}});
+        second = second | (cross_fraction[c][i][1] & {16{writeback_edge[3 * c + i]}});
+      end
+    end
+    corner      = (corner_x & {32{writeback_coordinate[0]}}) | (corner_y & {32{writeback_coordinate[1]}});
+    pair_excess = $signed(18'(first) + 18'(second) - 18'(fraction));
+    edge_row    = corner + writeback_result[47:16];
+    edge_borrow = {(pair_excess > 18'sd65536) ? 2'd2 : ((pair_excess > 18'sd0) ? 2'd1 : 2'd0),
                    fraction < second,
                    fraction < first};
   end
 
   always_ff @(posedge clk) begin
+    edge_row_held    <= edge_row;
+    edge_borrow_held <= edge_borrow;
     for (int c = 0; c < 2; c++) begin
       for (int i = 0; i < 3; i++) begin
-        if (edge_write[c][i]) begin
-          next_row[c][i]    <= edge_row;
-          next_borrow[c][i] <= edge_borrow;
+        if (edge_commit[c][i]) begin
+          next_row[c][i]    <= edge_row_held;
+          next_borrow[c][i] <= edge_borrow_held;
         end
       end
     end
@@ -755,9 +1098,16 @@ module vsc_setup
   // ----------------------------------------------------------------------------
   // Preparation sequencer
   // ----------------------------------------------------------------------------
-  logic [31:0] slice_low_distance;
+  // Slice range, tightened to the planes within 1/16 slice of the brick:
+  // 4097 below and 4096 above are folded into the registered sums. The
+  // first slice is the low distance's integer part plus one, kept in 16 bits
+  // as the range test reads it, so that test compares the distance itself
+  // and treats 0x7FFF, whose increment wraps, as above every slice.
+  logic range_low_top;
 
-  assign slice_low_distance = slice_low - 32'd4097;
+  assign range_first_slice = slice_low_distance[25:16] + 10'd1;
+  assign range_high_slice  = $signed(slice_high_reach);
+  assign range_low_top     = (slice_low_distance[31:16] == 16'h7FFF);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -768,11 +1118,14 @@ module vsc_setup
       edge_issue     <= '0;
       next_valid     <= 1'b0;
       job_take       <= '0;
-      linear_corner  <= 1'b0;
+      linear_corner    <= 1'b0;
       linear_sign_bit  <= 1'b0;
       linear_add_final <= 1'b0;
     end else begin
-      job_take <= '0;
+      linear_corner    <= linear_corner_next;
+      linear_sign_bit  <= linear_sign_bit_next;
+      linear_add_final <= linear_add_final_next;
+      job_take         <= '0;
       if (engine_take) begin
         next_valid <= 1'b0;
       end
@@ -785,22 +1138,18 @@ module vsc_setup
             job_take       <= 4'(1) << select_index;
             prepare_step   <= '0;
             prepare_state  <= PREPARE_CORNER;
-            linear_corner  <= 1'b1;
           end
         end
 
         PREPARE_CORNER: begin
-          prepare_step     <= prepare_step + 4'd1;
-          linear_add_final <= (prepare_step == 4'd3);
+          prepare_step <= prepare_step + 4'd1;
           if (prepare_step == 4'd4) begin
             prepare_step  <= '0;
             prepare_state <= PREPARE_RANGE;
-            linear_corner <= 1'b0;
           end
         end
 
         PREPARE_RANGE: begin
-          linear_sign_bit <= 1'b1;
           if (prepare_step == 4'd0) begin
             prepare_step <= 4'd1;
           end else if (!next_valid || engine_take) begin
@@ -811,9 +1160,7 @@ module vsc_setup
         end
 
         PREPARE_PRODUCT: begin
-          prepare_step     <= prepare_step + 4'd1;
-          linear_sign_bit  <= 1'b0;
-          linear_add_final <= (prepare_step == 4'd9);
+          prepare_step <= prepare_step + 4'd1;
           if (edge_issue < 3'd6) begin
             edge_issue <= edge_issue + 3'd1;
           end
@@ -832,38 +1179,40 @@ module vsc_setup
 
   // preparation datapath
   always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      linear_shift[k] <= linear_shift_next[k];
+    end
+
     if (job_start) begin
-      for (int k = 0; k < 3; k++) begin
-        linear_shift[k] <= {job_entry[select_index][4 * k +: 4], 6'd0};
-      end
       prepare_tile     <= job_entry[select_index][27:12];
       prepare_brick[0] <= job_entry[select_index][3:0];
       prepare_brick[1] <= job_entry[select_index][7:4];
       prepare_brick[2] <= job_entry[select_index][11:8];
       for (int r = 0; r < 3; r++) begin
-        linear_row[r] <= '0;
+        linear_sum[r]   <= '0;
+        linear_carry[r] <= '0;
       end
     end
 
     if (prepare_state == PREPARE_CORNER) begin
       for (int r = 0; r < 3; r++) begin
-        linear_row[r]   <= linear_next[r];
-        linear_shift[r] <= linear_shift[r] << 1;
+        linear_sum[r]   <= linear_sum_next[r];
+        linear_carry[r] <= linear_carry_next[r];
       end
       if (prepare_step == 4'd4) begin
-        corner_x     <= linear_next[0];
-        corner_y     <= linear_next[1];
-        corner_slice <= linear_next[2];
+        corner_x     <= linear_total[0];
+        corner_y     <= linear_total[1];
+        corner_slice <= linear_total[2];
         for (int r = 0; r < 3; r++) begin
-          linear_row[r] <= '0;
+          linear_sum[r]   <= '0;
+          linear_carry[r] <= '0;
         end
       end
     end
 
-    // slice range, tightened to the planes within 1/16 slice of the brick
     if ((prepare_state == PREPARE_RANGE) && (prepare_step == 4'd0)) begin
-      slice_low  <= corner_slice + slice_low_offset;
-      slice_high <= corner_slice + slice_high_offset;
+      slice_low_distance <= corner_slice + slice_low_offset - 32'd4097;
+      slice_high_reach   <= 16'((corner_slice + slice_high_offset + 32'd4096) >> 16);
       brick_box[0] <= saturate(16'((corner_x + box_offset[0]) >> 16));
       brick_box[1] <= saturate(16'((corner_x + box_offset[1]) >> 16));
       brick_box[2] <= saturate(16'((corner_y + box_offset[2]) >> 16));
@@ -871,26 +1220,21 @@ module vsc_setup
     end
 
     if ((prepare_state == PREPARE_RANGE) && (prepare_step == 4'd1)) begin
-      logic signed [15:0] low_slice;
-      logic signed [15:0] high_slice;
-      low_slice      = $signed(slice_low_distance[31:16]) + 16'sd1;
-      high_slice     = $signed(16'((slice_high + 32'd4096) >> 16));
-      first_slice    <= 10'(low_slice);
-      linear_shift[0] <= {2'd0, prepare_tile[7:0]};
-      linear_shift[1] <= {2'd0, prepare_tile[15:8]};
-      linear_shift[2] <= 10'(low_slice);
+      logic signed [15:0] low_distance;
+      logic signed [15:0] last;
+      low_distance   = $signed(slice_low_distance[31:16]);
+      last           = $signed({8'd0, slice_last});
+      first_slice    <= range_first_slice;
       slice_distance <= 17'sd61439 - $signed({1'b0, slice_low_distance[15:0]});
-      if (high_slice > $signed({8'd0, slice_last})) begin
-        high_slice = $signed({8'd0, slice_last});
-      end
-      final_slice    <= 8'(high_slice);
-      range_empty    <= (high_slice < 16'sd0) || (low_slice > high_slice);
+      final_slice    <= (range_high_slice > last) ? slice_last : 8'(range_high_slice);
+      range_empty    <= (range_high_slice < 16'sd0) || (!range_low_top && (low_distance >= range_high_slice)) ||
+                        (!range_low_top && (low_distance >= last));
     end
 
     if (prepare_state == PREPARE_PRODUCT) begin
       for (int r = 0; r < 3; r++) begin
-        linear_row[r]   <= linear_next[r];
-        linear_shift[r] <= linear_shift[r] << 1;
+        linear_sum[r]   <= linear_sum_next[r];
+        linear_carry[r] <= linear_carry_next[r];
       end
       if (prepare_step == 4'd0) begin
         next_pipe  <= prepare_pipe;
@@ -905,13 +1249,24 @@ module vsc_setup
       end
       if (prepare_step == 4'd10) begin
         for (int r = 0; r < 3; r++) begin
-          next_texture[r] <= linear_next[r];
+          next_texture[r] <= linear_total[r];
         end
       end
     end
-  end
 
-  assign plane_start = next_plane;
+    // low half of corner p's distance to the first plane, at steps 1 to 8,
+    // from the corner's low half registered on the step before
+    if ((prepare_state == PREPARE_PRODUCT) && (prepare_step <= 4'd7)) begin
+      corner_value <= 16'(corner_k(int'(prepare_step[2:0])));
+    end
+    if ((prepare_state == PREPARE_PRODUCT) && (prepare_step >= 4'd1) && (prepare_step <= 4'd8)) begin
+      logic [2:0]  corner;
+      logic [15:0] low;
+      corner = 3'(prepare_step - 4'd1);
+      low    = corner_value - next_plane[15:0];
+      next_corner_low[corner] <= {corner_value < next_plane[15:0], low > 16'd4096, low < 16'd61440};
+    end
+  end
 
   // ----------------------------------------------------------------------------
   // Slice engine
@@ -927,28 +1282,36 @@ module vsc_setup
 
   engine_state_t engine_state;
   logic          engine_phase;
-  logic [5:0]    phase_copy;
+  logic [8:0]    phase_copy;
   logic [1:0]    work_pipe;
   logic [11:0]   work_brick;
-  logic [31:0]   work_row [2][3];
-  logic [3:0]    work_borrow [2][3];
-  logic [31:0]   work_plane;
+  logic [31:0]   row_current [3];
+  logic [31:0]   row_other [3];
+  logic [2:0]    row_carry;
+  logic          row_stepped;
+  logic [3:0]    borrow_current [3];
+  logic [3:0]    borrow_other [3];
+  logic [15:0]   plane_high;
+  logic [2:0]    corner_low [8];
   logic signed [9:0] work_slice;
   logic [7:0]    work_final;
   logic [5:0]    work_box [4];
   logic          engine_hold;
 
-  // edge crossing within 1/16 slice of either end
+  // Edge crossing within 1/16 slice of either end. The plane's low half is
+  // fixed for a brick, so the low half of each corner distance is tested
+  // once a brick (corner_low: borrow, above, below) and each slice takes a
+  // 16-bit difference of the high halves.
   logic [7:0]  corner_below;
   logic [7:0]  corner_above;
   logic [11:0] edge_cross;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      logic [31:0] distance;
-      distance        = corner_k(p) - work_plane;
-      corner_below[p] = $signed(distance) < -32'sd4096;
-      corner_above[p] = $signed(distance) > 32'sd4096;
+      logic [15:0] distance;
+      distance        = 16'(corner_k(p) >> 16) - plane_high - 16'(corner_low[p][2]);
+      corner_below[p] = ($signed(distance) < -16'sd1) || ((distance == 16'hFFFF) && corner_low[p][0]);
+      corner_above[p] = ($signed(distance) > 16'sd0) || ((distance == 16'h0000) && corner_low[p][1]);
     end
     for (int i = 0; i < 3; i++) begin
       for (int s = 0; s < 4; s++) begin
@@ -966,16 +1329,17 @@ module vsc_setup
 
   // Vertex values, integer part. The cross steps are stored less one, so
   // each fraction borrow becomes a carry in, 1 - borrow on the single steps
-  // and 2 - borrow on their sum.
+  // and 2 - borrow on their sum. The operand stage adds the low halves and
+  // keeps their carries, and stage A adds the high halves.
   logic [5:0]  vertex [12];
 
   // phase operands
   logic               operand_valid;
   logic               operand_phase;
-  logic [31:0]        operand_row [3];
-  logic [31:0]        operand_first [3];
-  logic [31:0]        operand_second [3];
-  logic [3:0]         operand_borrow [3];
+  logic [15:0]        operand_row [3];
+  logic [15:0]        operand_first [3];
+  logic [15:0]        operand_second [3];
+  logic [3:0]         operand_carry [3];
   logic [11:0]        operand_cross;
   logic signed [9:0]  operand_slice;
 
@@ -985,31 +1349,36 @@ module vsc_setup
       operand_cross <= edge_cross;
       operand_slice <= work_slice;
       for (int i = 0; i < 3; i++) begin
-        operand_row[i]    <= work_row[phase_copy[i]][i];
-        operand_first[i]  <= cross_step[phase_copy[3 + i]][i][0];
-        operand_second[i] <= cross_step[phase_copy[3 + i]][i][1];
-        operand_borrow[i] <= work_borrow[phase_copy[3 + i]][i];
+        logic [31:0] first;
+        logic [31:0] second;
+        logic [3:0]  borrow;
+        logic        first_carry;
+        logic        second_carry;
+        logic [1:0]  pair_carry;
+        first         = cross_step[phase_copy[3 + i]][i][0];
+        second        = cross_step[phase_copy[3 + i]][i][1];
+        borrow        = borrow_current[i];
+        first_carry   = 1'((17'(row_current[i][15:0]) + 17'(first[15:0]) + 17'(!borrow[0])) >> 16);
+        second_carry  = 1'((17'(row_current[i][15:0]) + 17'(second[15:0]) + 17'(!borrow[1])) >> 16);
+        pair_carry    = 2'((18'(row_current[i][15:0]) + 18'(first[15:0]) + 18'(second[15:0]) +
+                            18'(2'd2 - borrow[3:2])) >> 16);
+        operand_row[i]    <= row_current[i][31:16];
+        operand_first[i]  <= first[31:16];
+        operand_second[i] <= second[31:16];
+        operand_carry[i]  <= {pair_carry, second_carry, first_carry};
       end
     end
   end
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      logic [31:0] row;
-      logic [31:0] first;
-      logic [31:0] second;
-      logic [3:0]  borrow;
-      logic [31:0] total [4];
-      row      = operand_row[i];
-      first    = operand_first[i];
-      second   = operand_second[i];
-      borrow   = operand_borrow[i];
-      total[0] = row;
-      total[1] = row + first + 32'(!borrow[0]);
-      total[2] = row + second + 32'(!borrow[1]);
-      total[3] = row + first + second + 32'(2'd2 - borrow[3:2]);
+      logic [15:0] total [4];
+      total[0] = operand_row[i];
+      total[1] = operand_row[i] + operand_first[i] + 16'(operand_carry[i][0]);
+      total[2] = operand_row[i] + operand_second[i] + 16'(operand_carry[i][1]);
+      total[3] = operand_row[i] + operand_first[i] + operand_second[i] + 16'(operand_carry[i][3:2]);
       for (int s = 0; s < 4; s++) begin
-        vertex[4 * i + s] = saturate(total[s][31:16]);
+        vertex[4 * i + s] = saturate(total[s]);
       end
     end
   end
@@ -1062,8 +1431,9 @@ module vsc_setup
   logic [7:0]         stage_c_slice;
   logic [31:0]        slice_texture [3];
   logic               texture_fresh;
-  logic signed [5:0]  held_x_low;
-  logic signed [5:0]  held_x_high;
+  logic [3:0]         held_x0;
+  logic [3:0]         held_x1;
+  logic               held_x_pass;
 
   logic               last_slice;
   logic               drained;
@@ -1071,36 +1441,43 @@ module vsc_setup
   logic               origin_accept;
 
   // The clip is taken as a slice enters stage C, so that the origin stage
-  // starts from registered box corners.
-  logic signed [7:0]  clip_x0;
-  logic signed [7:0]  clip_x1;
-  logic signed [7:0]  clip_y0;
-  logic signed [7:0]  clip_y1;
+  // starts from registered box corners, x on the clock before y. The box
+  // widened by two and clipped to 0..15 is not empty when its low end is at
+  // most 17, its high end at least -2, and low at most high + 4. For the
+  // crossings the last holds whenever an edge crosses, so the test needs
+  // only one vertex on each side of those bounds and no minimum or maximum.
+  // Clipped corners of a slice that fails the test are never used.
+  logic signed [5:0]  box_low;
+  logic signed [5:0]  box_high;
+  logic               box_pass;
+  logic               vertex_pass;
   logic               clip_pass;
-  logic signed [5:0]  box_x_low;
-  logic signed [5:0]  box_x_high;
-  logic signed [5:0]  box_y_low;
-  logic signed [5:0]  box_y_high;
 
-  assign box_x_low  = degenerate ? $signed(work_box[0]) : held_x_low;
-  assign box_x_high = degenerate ? $signed(work_box[1]) : held_x_high;
-  assign box_y_low  = degenerate ? $signed(work_box[2]) : range_low;
-  assign box_y_high = degenerate ? $signed(work_box[3]) : range_high;
+  function automatic logic [3:0] clip_low(input logic signed [5:0] value);
+    clip_low = (value <= 6'sd2) ? 4'd0 : 4'(value - 6'sd2);
+  endfunction
+
+  function automatic logic [3:0] clip_high(input logic signed [5:0] value);
+    clip_high = (value >= 6'sd13) ? 4'd15 : 4'(value + 6'sd2);
+  endfunction
+
+  // box of the degenerate view, x or y by phase
+  assign box_low  = $signed(stage_b_phase ? work_box[2] : work_box[0]);
+  assign box_high = $signed(stage_b_phase ? work_box[3] : work_box[1]);
+  assign box_pass = ((8'(box_low) - 8'(box_high)) <= 8'sd4) && (box_low <= 6'sd17) && (box_high >= -6'sd2);
 
   always_comb begin
-    logic signed [7:0] margin_x0;
-    logic signed [7:0] margin_x1;
-    logic signed [7:0] margin_y0;
-    logic signed [7:0] margin_y1;
-    margin_x0 = 8'(box_x_low) - 8'sd2;
-    margin_x1 = 8'(box_x_high) + 8'sd2;
-    margin_y0 = 8'(box_y_low) - 8'sd2;
-    margin_y1 = 8'(box_y_high) + 8'sd2;
-    clip_x0   = (margin_x0 > 8'sd0) ? margin_x0 : 8'sd0;
-    clip_x1   = (margin_x1 < 8'sd15) ? margin_x1 : 8'sd15;
-    clip_y0   = (margin_y0 > 8'sd0) ? margin_y0 : 8'sd0;
-    clip_y1   = (margin_y1 < 8'sd15) ? margin_y1 : 8'sd15;
-    clip_pass = (|stage_b_cross) && (stage_b_slice[9:8] == 2'b00) && (clip_x0 <= clip_x1) && (clip_y0 <= clip_y1);
+    logic below_bound;
+    logic above_bound;
+    below_bound = 1'b0;
+    above_bound = 1'b0;
+    for (int e = 0; e < 12; e++) begin
+      below_bound = below_bound || (stage_b_cross[e] && ($signed(stage_b_vertex[e]) <= 6'sd17));
+      above_bound = above_bound || (stage_b_cross[e] && ($signed(stage_b_vertex[e]) >= -6'sd2));
+    end
+    vertex_pass = below_bound && above_bound;
+    clip_pass   = (|stage_b_cross) && (stage_b_slice[9:8] == 2'b00) && held_x_pass &&
+                  (degenerate ? box_pass : vertex_pass);
   end
 
   assign last_slice = (work_slice == $signed({2'b00, work_final}));
@@ -1113,7 +1490,7 @@ module vsc_setup
     if (!rst_n) begin
       phase_copy <= '0;
     end else if (!engine_hold) begin
-      for (int n = 0; n < 6; n++) begin
+      for (int n = 0; n < 9; n++) begin
         phase_copy[n] <= (engine_state == ENGINE_RUN) && !phase_copy[n];
       end
     end
@@ -1160,25 +1537,43 @@ module vsc_setup
     if (engine_take) begin
       work_pipe  <= next_pipe;
       work_brick <= next_brick;
-      work_plane <= plane_start;
+      plane_high <= next_plane[31:16];
       work_slice <= next_first;
       work_final <= next_final;
-      for (int c = 0; c < 2; c++) begin
-        for (int i = 0; i < 3; i++) begin
-          work_row[c][i]    <= next_row[c][i];
-          work_borrow[c][i] <= next_borrow[c][i];
-        end
+      row_stepped <= 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        row_current[i]    <= next_row[0][i];
+        row_other[i]      <= next_row[1][i];
+        borrow_current[i] <= next_borrow[0][i];
+        borrow_other[i]   <= next_borrow[1][i];
+      end
+      for (int p = 0; p < 8; p++) begin
+        corner_low[p] <= next_corner_low[p];
       end
       for (int n = 0; n < 4; n++) begin
         work_box[n] <= next_box[n];
       end
     end else if (!engine_hold && (engine_state == ENGINE_RUN)) begin
-      // each coordinate's rows step once its phase has used them
+      // The x and y rows swap every clock. Each leaves the current place
+      // stepped once its phase has used it: the low half on the way out, and
+      // the high half with the registered carry on the way back, a clock
+      // before the operand stage reads it. Right after a take the rows in
+      // the other place are not stepped yet.
+      row_stepped <= 1'b1;
       for (int i = 0; i < 3; i++) begin
-        work_row[phase_copy[i]][i] <= work_row[phase_copy[i]][i] + ratio[phase_copy[i]][i];
+        logic [16:0] low;
+        logic [15:0] other_ratio;
+        low               = 17'(row_current[i][15:0]) + 17'(ratio[phase_copy[i]][i][15:0]);
+        other_ratio       = ratio[!phase_copy[6 + i]][i][31:16] & {16{row_stepped}};
+        row_other[i]      <= {row_current[i][31:16], low[15:0]};
+        row_carry[i]      <= low[16];
+        row_current[i]    <= {row_other[i][31:16] + other_ratio + 16'(row_carry[i] && row_stepped),
+                              row_other[i][15:0]};
+        borrow_current[i] <= borrow_other[i];
+        borrow_other[i]   <= borrow_current[i];
       end
       if (engine_phase) begin
-        work_plane <= work_plane + 32'd65536;
+        plane_high <= plane_high + 16'd1;
         work_slice <= work_slice + 10'sd1;
       end
     end
@@ -1192,14 +1587,15 @@ module vsc_setup
       end
 
       if (stage_b_valid && !stage_b_phase) begin
-        held_x_low  <= range_low;
-        held_x_high <= range_high;
+        held_x0     <= clip_low(degenerate ? box_low : range_low);
+        held_x1     <= clip_high(degenerate ? box_high : range_high);
+        held_x_pass <= degenerate ? box_pass : vertex_pass;
       end
       if (stage_b_valid && stage_b_phase) begin
-        stage_c_x0      <= 4'(clip_x0);
-        stage_c_x1      <= 4'(clip_x1);
-        stage_c_y0      <= 4'(clip_y0);
-        stage_c_y1      <= 4'(clip_y1);
+        stage_c_x0      <= held_x0;
+        stage_c_x1      <= held_x1;
+        stage_c_y0      <= clip_low(degenerate ? box_low : range_low);
+        stage_c_y1      <= clip_high(degenerate ? box_high : range_high);
         stage_c_pass    <= clip_pass;
         stage_c_slice   <= 8'(stage_b_slice);
       end
@@ -1246,6 +1642,9 @@ module vsc_setup
   // brick's end shows whether it is the last, and leaves straight to the
   // top's link register. Rejected slices pass by. brick_ending leaves out
   // engine_hold, which depends on poly_ready, to avoid a combinational loop.
+  // A passing slice that meets a waiting polygon always sends it, so the
+  // hold reduces to the link's room and needs neither the send decode nor
+  // the brick state, which keeps its cone short ahead of its wide fanout.
   assign origin_waiting = origin_valid && !origin_busy;
   assign brick_ending   = (engine_state == ENGINE_END) && !operand_valid && !stage_b_valid && !stage_c_valid &&
                           !origin_busy;
@@ -1253,8 +1652,8 @@ module vsc_setup
   assign send_empty     = brick_ending && !origin_valid;
   assign send_fire      = (send_polygon || send_empty) && poly_ready[work_pipe];
   assign close_brick    = brick_ending && send_fire;
-  assign origin_accept  = stage_c_valid && (!stage_c_pass || !origin_valid || (origin_waiting && send_fire));
-  assign engine_hold    = stage_c_valid && !origin_accept;
+  assign engine_hold    = stage_c_valid && stage_c_pass && origin_valid && (origin_busy || !poly_room[work_pipe]);
+  assign origin_accept  = stage_c_valid && !engine_hold;
 
   // origin_step holds one copy of origin_busy for the operand selects of
   // each axis. A copy takes its own value into its next state, which never
@@ -1294,8 +1693,8 @@ module vsc_setup
       base          = origin_step[i] ? origin_texture[i] : slice_texture[i];
       x_step        = origin_step[i] ? step_x[i] << 2 : step_x[i];
       y_step        = origin_step[i] ? step_y[i] << 2 : step_y[i];
-      origin_sum[i] = base + (x_bits[0] ? x_step : 32'd0) + (x_bits[1] ? x_step << 1 : 32'd0) +
-                      (y_bits[0] ? y_step : 32'd0) + (y_bits[1] ? y_step << 1 : 32'd0);
+      origin_sum[i] = base + (x_step & {32{x_bits[0]}}) + ((x_step << 1) & {32{x_bits[1]}}) +
+                      (y_step & {32{y_bits[0]}}) + ((y_step << 1) & {32{y_bits[1]}});
     end
   end
 

@@ -94,6 +94,7 @@ module vsc_walk
   logic           prepared;
   logic           prepared_flag;
   logic           sum_wait;
+  logic           sum_more;
   logic [15:0]    slice_fold;
 
   // K + 1, the high bound of the slice range plus one
@@ -154,7 +155,7 @@ module vsc_walk
         // each step waits a clock for its registered addend
         PREPARE_SUM: begin
           sum_wait <= !sum_wait;
-          if (sum_wait && (sum_step < sum_count)) begin
+          if (sum_wait && sum_more) begin
             sum_step <= sum_step + 4'd1;
           end else if (sum_wait) begin
             sum_step <= '0;
@@ -178,10 +179,18 @@ module vsc_walk
     end
   end
 
-  // The flag is registered to keep the dimension compare off the scan path.
-  // A VOLUME reaches the walker's queue at least one clock after the new
-  // dimensions, and a VIEW drops view_ready at once, so no tile starts on
-  // stale constants.
+  // Each step compares its count on its first clock, while its addend is
+  // loaded, and acts on the compare in its second.
+  always_ff @(posedge clk) begin
+    sum_more <= (sum_step < sum_count);
+  end
+
+  // The flag is registered to keep the dimension compare and the setup
+  // engine's view_ready off the scan and queue paths. A VOLUME reaches the
+  // walker's queue at least one clock after the new dimensions. A VIEW is
+  // written only while every pipe is idle and no tile is queued, and the
+  // flag falls two clocks after the write, before a TILE behind the VIEW
+  // can reach the queue head, so no tile starts on stale constants.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prepared_flag <= 1'b0;
@@ -190,14 +199,14 @@ module vsc_walk
     end
   end
 
-  assign prepared = prepared_flag && view_ready;
+  assign prepared = prepared_flag;
 
   // The sums run in the scan test stage, which is idle while the walker is
   // not prepared. test_minimum holds the running sum and test_step its addend.
   logic sum_adding;
   logic sum_store;
 
-  assign sum_adding = (prepare_state == PREPARE_SUM) && sum_wait && (sum_step < sum_count);
+  assign sum_adding = (prepare_state == PREPARE_SUM) && sum_wait && sum_more;
   assign sum_store  = (prepare_state == PREPARE_SUM) && sum_wait && !sum_adding && (sum_axis == 2'd2) &&
                       (sum_phase != 3'd0);
 
@@ -244,15 +253,18 @@ module vsc_walk
   // ----------------------------------------------------------------------------
   // One pipe a clock, round-robin, picked a clock ahead of its operand
   // stage. A pipe in the operand or test stage is not picked again, so its
-  // state and brick are settled when it is picked and are registered with
-  // the pick. No pick is made while the mask steps hold the test stage.
+  // state, brick and row values are settled when it is picked and are
+  // registered with the pick. No pick is made while the mask steps hold the
+  // test stage. The start of a mask only cancels the pick, so that the test
+  // result does not reach the pick selects.
   logic [3:0] scan_request;
   logic [3:0] pick_request;
+  logic       pick_made;
   logic [1:0] scan_pointer;
   logic [1:0] grant_pick;
   logic       grant_valid;
   logic [1:0] scan_pipe;
-  logic [1:0] row_pipe [3];
+  row_t       pick_position [3];
   logic       pick_load;
   logic [2:0] pick_last;
   logic [3:0] pick_brick [3];
@@ -264,10 +276,14 @@ module vsc_walk
   logic [2:0] mask_flip;
   logic       mask_hold;
 
-  assign mask_hold = mask_load || (mask_apply && (mask_flip != 3'd6));
+  assign mask_hold = mask_apply && (mask_flip != 3'd6);
+  assign pick_made = (|pick_request) && !mask_load;
 
+  // A pipe enters the scan only while prepared, and the view and volume
+  // change only while every pipe is idle, so the request leaves out the
+  // prepared flag and its path from the setup engine.
   for (genvar p = 0; p < PIPE_COUNT; p++) begin : g_scan_request
-    assign scan_request[p] = prepared && ((state[p] == WALK_SCAN) || (state[p] == WALK_LOAD));
+    assign scan_request[p] = (state[p] == WALK_SCAN) || (state[p] == WALK_LOAD);
     assign pick_request[p] = scan_request[p] && !(grant_valid && (scan_pipe == 2'(p))) &&
                              !(test_valid && (test_pipe == 2'(p))) && !mask_hold;
   end
@@ -287,17 +303,20 @@ module vsc_walk
       scan_pipe    <= '0;
       scan_pointer <= '0;
     end else begin
-      grant_valid <= |pick_request;
-      if (|pick_request) begin
+      grant_valid <= pick_made;
+      if (pick_made) begin
         scan_pipe    <= grant_pick;
         scan_pointer <= grant_pick + 2'd1;
       end
+
+      // the scan request and the operand stage rely on these
+      scan_prepared : assert (!(|scan_request) || prepared);
+      pick_settled  : assert (!grant_valid || scan_request[scan_pipe]);
     end
   end
 
-  // row_pipe[r] selects the row values of row r. Each copy holds the pipe
-  // number inverted in a different pattern, so that synthesis keeps three
-  // registers and no one select drives every row.
+  // The row values are selected here, so that the operand stage adds from
+  // registers. A load takes the first brick's minimum.
   always_ff @(posedge clk) begin
     if (|pick_request) begin
       pick_load <= (state[grant_pick] == WALK_LOAD);
@@ -307,7 +326,7 @@ module vsc_walk
         pick_brick[j] <= brick[grant_pick][j];
       end
       for (int r = 0; r < 3; r++) begin
-        row_pipe[r] <= grant_pick ^ 2'(r);
+        pick_position[r] <= (state[grant_pick] == WALK_LOAD) ? constant_row[0][r] : position[grant_pick][r];
       end
     end
   end
@@ -315,9 +334,7 @@ module vsc_walk
   // ----------------------------------------------------------------------------
   // Scan operand stage
   // ----------------------------------------------------------------------------
-  // A pick whose pipe has meanwhile left the scan is dropped here, and so is
-  // one that meets the start of a mask. A load takes the first brick's
-  // minimum and the tile fold as its operands.
+  // A load takes the tile fold as its step.
   logic       operand_valid;
   logic       operand_load;
   logic [2:0] operand_last;
@@ -325,7 +342,7 @@ module vsc_walk
   logic [1:0] operand_kind;
   row_t       operand_fold [3];
 
-  assign operand_valid = grant_valid && scan_request[scan_pipe] && !mask_load;
+  assign operand_valid = grant_valid && !mask_load;
   assign operand_load  = pick_load;
   assign operand_last  = pick_last;
 
@@ -365,10 +382,8 @@ module vsc_walk
   // with a carry in.
   logic [2:0] delta_flip;
   logic       delta_clear;
-  logic [1:0] coefficient_axis;
   row_t       shared_value [3];
   logic       shared_carry [3];
-  logic       shared_toward [3];
 
   function automatic logic [1:0] flip_axis(input logic [2:0] flip);
     case (flip)
@@ -394,9 +409,61 @@ module vsc_walk
     endcase
   endfunction
 
-  assign delta_flip       = mask_apply ? mask_flip + 3'd1 : 3'd0;
-  assign delta_clear      = !flip_set(delta_flip);
-  assign coefficient_axis = (prepare_state == PREPARE_SUM) ? sum_axis : flip_axis(delta_flip);
+  assign delta_flip  = mask_apply ? mask_flip + 3'd1 : 3'd0;
+  assign delta_clear = !flip_set(delta_flip);
+
+  // The coefficient is selected a clock ahead, for the next mask step or
+  // sum, so that the subtraction starts from a register.
+  logic       mask_apply_next;
+  logic       sum_next;
+  logic [1:0] sum_axis_next;
+  logic [1:0] coefficient_axis_next;
+  row_t       coefficient_selected [3];
+  logic [2:0] step_maximum;
+
+  assign mask_apply_next = mask_load || (mask_apply && (mask_flip != 3'd6));
+
+  always_comb begin
+    sum_next      = 1'b0;
+    sum_axis_next = sum_axis;
+    if (view_ready && (prepare_state == PREPARE_IDLE)) begin
+      sum_next      = 1'b1;
+      sum_axis_next = '0;
+    end else if (view_ready && (prepare_state == PREPARE_SUM)) begin
+      sum_next = 1'b1;
+      if (sum_wait && !sum_more) begin
+        sum_axis_next = (sum_axis == 2'd2) ? 2'd0 : sum_axis + 2'd1;
+        sum_next      = !((sum_axis == 2'd2) && (sum_phase == 3'(CONSTANTS)));
+      end
+    end
+
+    if (mask_apply) begin
+      coefficient_axis_next = flip_axis(mask_flip + 3'd2);
+    end else if (sum_next) begin
+      coefficient_axis_next = sum_axis_next;
+    end else begin
+      coefficient_axis_next = 2'd0;
+    end
+  end
+
+  // A mask that starts this clock takes axis 1 next. That case is selected
+  // last, so that the test result drives only the final select.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 3; r++) begin
+      coefficient_selected[r] <= mask_load ? coefficient[r][1] : coefficient[r][coefficient_axis_next];
+    end
+  end
+
+  // set while a mask step moves the maximum of row r
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_maximum <= '0;
+    end else begin
+      for (int r = 0; r < 3; r++) begin
+        step_maximum[r] <= mask_apply_next && coefficient_selected[r][31];
+      end
+    end
+  end
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
@@ -404,7 +471,7 @@ module vsc_walk
       row_t multiple;
       logic skip;
       logic invert;
-      single = coefficient[r][coefficient_axis];
+      single = coefficient_selected[r];
       if (prepare_state == PREPARE_SUM) begin
         multiple = single <<< 3;
         skip     = (sum_phase == 3'd1) && !negative[r][sum_axis];
@@ -414,9 +481,8 @@ module vsc_walk
         skip     = 1'b0;
         invert   = delta_clear;
       end
-      shared_value[r]  = skip ? '0 : (invert ? ~multiple : multiple);
-      shared_carry[r]  = !skip && invert;
-      shared_toward[r] = single[31];
+      shared_value[r] = skip ? '0 : (invert ? ~multiple : multiple);
+      shared_carry[r] = !skip && invert;
     end
   end
 
@@ -432,7 +498,6 @@ module vsc_walk
   row_t       test_maximum [3];
   row_t       test_step [3];
   logic       test_carry [3];
-  logic       test_toward [3];
   row_t       test_sum [3];
   logic       test_pass;
   logic       scan_advance;
@@ -450,8 +515,7 @@ module vsc_walk
   // one adder a row for the scan step, a mask step on either side, or a sum
   always_comb begin
     for (int r = 0; r < 3; r++) begin
-      test_sum[r] = ((mask_apply && test_toward[r]) ? test_maximum[r] : test_minimum[r]) + test_step[r] +
-                    32'(test_carry[r]);
+      test_sum[r] = (step_maximum[r] ? test_maximum[r] : test_minimum[r]) + test_step[r] + 32'(test_carry[r]);
     end
   end
 
@@ -469,10 +533,10 @@ module vsc_walk
 
     for (int r = 0; r < 3; r++) begin
       if (operand_valid) begin
-        test_minimum[r] <= operand_load ? constant_row[0][r] : position[row_pipe[r] ^ 2'(r)][r];
-        test_maximum[r] <= position[row_pipe[r] ^ 2'(r)][r] + constant_row[3][r];
+        test_minimum[r] <= pick_position[r];
+        test_maximum[r] <= pick_position[r] + constant_row[3][r];
       end else if (mask_apply) begin
-        if (test_toward[r]) begin
+        if (step_maximum[r]) begin
           test_maximum[r] <= test_sum[r];
         end else begin
           test_minimum[r] <= test_sum[r];
@@ -511,9 +575,8 @@ module vsc_walk
           endcase
         end
       end else if (mask_load || mask_apply || (prepare_state == PREPARE_SUM)) begin
-        test_step[r]   <= shared_value[r];
-        test_carry[r]  <= shared_carry[r];
-        test_toward[r] <= shared_toward[r];
+        test_step[r]  <= shared_value[r];
+        test_carry[r] <= shared_carry[r];
       end
     end
   end
