@@ -431,6 +431,44 @@ def face_rows_case():
     return case
 
 
+def dense_slices_view(axis, tile_x, tile_y):
+    # Depth about 32 degrees off one texture axis and slices 0.26 voxel
+    # apart, so C reaches 3.2 of the 4 slices a voxel allowed and about 26
+    # slices cross every edge of that axis. Each polygon is then bounded by
+    # crossings that the setup has stepped over a long run of slices. The
+    # columns are turned so that each view puts a different axis in depth.
+    rotation = model.matrix_product(model.rotation_y(20.0), model.rotation_x(25.0))
+    rotation = [[row[(n + 2 - axis) % 3] for n in range(3)] for row in rotation]
+    extent = model.projected_extent(rotation, (8.0, 8.0, 8.0))
+    slices = int(extent[2] / 0.26)
+    return model.make_view(rotation, 1.0, (16 * tile_x - 0.5, 16 * tile_y - 0.5), (4.0, 4.0, 4.0),
+                           (-extent[2] / 2, extent[2] / 2), slices)
+
+
+def dense_slices_case():
+    # One brick on the corner of four tiles, with a faint table so that the
+    # back slices still show through some 40 samples a pixel
+    rng = random.Random(7500)
+    case = Case("dense_slices")
+    field = random_field(rng, (1, 1, 1))
+    volume = model.Volume((1, 1, 1), bytes(64 + x * 3 // 4 for x in field.data), base=0x600)
+    table = model.ramp_table(threshold=0, slope=0.04)
+    tile_x, tile_y = 3, 3
+    tiles = [(tile_x - 1, tile_y - 1, 0), (tile_x, tile_y - 1, 1), (tile_x - 1, tile_y, 2),
+             (tile_x, tile_y, 3)]
+    case.add_image(volume)
+    case.volume(volume)
+    case.table(table)
+    for axis in range(3):
+        if axis:
+            case.commands.append(model.directive_wait_tiles())
+        view = dense_slices_view(axis, tile_x, tile_y)
+        case.view(view)
+        rotated = [(tx, ty, (pipe + axis) % 4) for tx, ty, pipe in tiles]
+        case.frame(view, volume, table, rotated)
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -442,7 +480,7 @@ def main(arguments):
     cases = [benchmark_case()]
     cases += [random_case(f"random{n}", 1000 + n) for n in range(4)]
     cases += [faces_case(), faces_case("brick_only", brick_only=True), volume_swap_case(),
-              planes_case(), corners_case(), face_rows_case()]
+              planes_case(), corners_case(), face_rows_case(), dense_slices_case()]
     for case in cases:
         case.write(folder)
         print(case.summary())

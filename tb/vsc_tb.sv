@@ -36,6 +36,11 @@ module vsc_tb;
   // benchmark measured at 12,382 clocks, plus 5%
   localparam int WORKLOAD_CLOCK_LIMIT = 13000;
 
+  // The root gates close a few clocks after the last transfer, so a quiet
+  // pipe is given this long before its clock is watched
+  localparam int GATE_SETTLE_CYCLES = 100;
+  localparam int GATE_WATCH_CYCLES  = 200;
+
   localparam logic [11:0] REG_ID           = 12'h000;
   localparam logic [11:0] REG_STATUS       = 12'h004;
   localparam logic [11:0] REG_BIST_CONTROL = 12'h008;
@@ -1236,6 +1241,35 @@ module vsc_tb;
   endtask
 
   // ==========================================================================
+  // Root clock gates of the pipes
+  // ==========================================================================
+  // With nothing pending, no enable condition of a pipe's root gate holds, so
+  // the gate must be closed. Every macro of a pipe is clocked from that gate,
+  // and its edge count must not move while the bench watches. A count that
+  // never left zero would make the check empty, so it fails as well.
+  task automatic check_clocks_stopped(input string what, input int cycles);
+    int start_edges [16];
+    repeat (GATE_SETTLE_CYCLES)
+      @(negedge clk);
+    start_edges = clock_edges;
+    repeat (cycles)
+      @(negedge clk);
+    for (int p = 0; p < 4; p++) begin
+      int running;
+      running = 0;
+      for (int m = 0; m < 4; m++) begin
+        if (clock_edges[4 * p + m] == 0)
+          fail($sformatf("%s: macro %0d of pipe %0d has seen no clock edge", what, m, p));
+        if (clock_edges[4 * p + m] - start_edges[4 * p + m] > running)
+          running = clock_edges[4 * p + m] - start_edges[4 * p + m];
+      end
+      if (running != 0)
+        fail($sformatf("%s: pipe %0d clock ran for %0d of %0d idle cycles", what, p, running,
+                       cycles));
+    end
+  endtask
+
+  // ==========================================================================
   // Test: scene renders
   // ==========================================================================
   task automatic test_scene(input string name);
@@ -1268,8 +1302,8 @@ module vsc_tb;
     if (name == "brick_only" && demand_total == 0)
       fail("brick_only rendered without a single demand fetch");
 
-    // slices exactly on brick faces and corners, and a brick layer just behind
-    // the last slice
+    // slices exactly on brick faces and corners, a brick layer just behind
+    // the last slice, and slices at the densest spacing the view limits allow
     if (name == "faces") begin
       load_case("planes");
       render_checked("planes");
@@ -1280,6 +1314,9 @@ module vsc_tb;
       load_case("face_rows");
       render_checked("face_rows");
       check_fills("face_rows", demand_total);
+      load_case("dense_slices");
+      render_checked("dense_slices");
+      check_fills("dense_slices", demand_total);
     end
 
     // both volumes in memory, the second VOLUME right after the first frame
@@ -1294,6 +1331,8 @@ module vsc_tb;
       check_fills("second volume, latency 200", demand_total);
       second_volume_base = '0;
     end
+
+    check_clocks_stopped(name, GATE_WATCH_CYCLES);
   endtask
 
   // ==========================================================================
@@ -1327,8 +1366,7 @@ module vsc_tb;
     // idle window: clock running, nothing pending, no APB traffic
     command_idle(0);
     $display("FIGURE idle_start_ns %0.0f", $realtime);
-    repeat (2100)
-      @(negedge clk);
+    check_clocks_stopped("idle window", 2100 - GATE_SETTLE_CYCLES);
     $display("FIGURE idle_end_ns %0.0f", $realtime);
 
     for (int p = 0; p < 4; p++) begin

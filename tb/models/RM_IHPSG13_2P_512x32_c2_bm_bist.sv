@@ -145,8 +145,11 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     end
   endtask
 
-  always @(posedge A_CLK)
+  // every edge of the pipe's gated clock is counted for the root gate check
+  always @(posedge A_CLK) begin
     follow_fault();
+    count_clock_edge(index);
+  end
 
   // ----------------------------------------------------------------------------
   // Port A

@@ -31,6 +31,11 @@ package vsc_tb_sram_pkg;
   int    bist_reads          = 0;
 
   // ----------------------------------------------------------------------------
+  // Clock edges at each macro, by BIST_FAIL index
+  // ----------------------------------------------------------------------------
+  int    clock_edges [16];
+
+  // ----------------------------------------------------------------------------
   // Macro index as BIST_FAIL numbers it
   // ----------------------------------------------------------------------------
   // The index is 4*pipe + macro (0 bank 0, 1 bank 1, 2 table, 3 tile). The pipe
@@ -82,6 +87,11 @@ package vsc_tb_sram_pkg;
       if (path.substr(i, i + fault_macro.len() - 1) == fault_macro)
         return 1'b1;
     return 1'b0;
+  endfunction
+
+  function automatic void count_clock_edge(int index);
+    if (index >= 0)
+      clock_edges[index]++;
   endfunction
 
   function automatic void rule_error(string path, string message);
