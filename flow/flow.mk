@@ -135,9 +135,10 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 
 # The last violations are repaired on the routed database from extracted
 # parasitics, and the repaired database becomes 5_route.odb. The partition
-# takes two rounds; the top one, since each of its detailed routes takes
-# far longer.
-ECO_ROUNDS_vsc_pipe = 1 2
+# takes three rounds, since each round times the nets that it changes
+# without wire and only the next extraction sees them; the top one, since
+# each of its detailed routes takes far longer.
+ECO_ROUNDS_vsc_pipe = 1 2 3
 ECO_ROUNDS_vsc_top  = 1
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/eco.key
 	rm -f $(call flow_results,$(1))/5_route.odb

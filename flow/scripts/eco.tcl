@@ -14,13 +14,6 @@ proc eco_slack {label} {
     return [list $setup $hold]
 }
 
-# Every net is first estimated from its placement, so that a net which the
-# repair changes is timed with the estimate of its new shape. Without an
-# estimate the repair timed such nets with no wire at all (EST-0027): in
-# run R5 this stage read +0.111 ns of setup where sign-off read -0.110 ns,
-# and missed five slew pins on nets of the second round. The SPEF read next
-# replaces the estimate on every net that it holds.
-estimate_parasitics -placement
 read_spef -corner slow $::env(RESULTS_DIR)/5_4_routed_max.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_4_routed_min.spef
 
@@ -32,8 +25,11 @@ set ::env(SLEW_MARGIN) 5
 set ::env(CAP_MARGIN) 5
 
 # Rerouting the first round's nets cost up to 0.17 ns of setup and left
-# 4 slew, 1 capacitance and 1 hold pin at sign-off (run R5), so the second
-# round repairs to wider margins.
+# 4 slew, 1 capacitance and 1 hold pin at sign-off (run R5), so later
+# rounds repair to wider margins. The repair times the nets that it changes
+# with no wire (EST-0027), and an estimate from placement beside the SPEF
+# stops it (EST-0104, run R6), so each later round starts from a new
+# extraction of the rerouted nets.
 if {$eco_round > 1} {
     set ::env(SETUP_SLACK_MARGIN) 0.20
     set ::env(HOLD_SLACK_MARGIN) 0.10
