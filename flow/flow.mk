@@ -136,12 +136,14 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 # The last violations are repaired on the routed database from extracted
 # parasitics, and the repaired database becomes 5_route.odb. The partition
 # takes three rounds, since each round times the nets that it changes
-# without wire and only the next extraction sees them; the top one, since
-# each of its detailed routes takes far longer.
+# without wire and only the next extraction sees them. The top takes none
+# for now: its detailed route alone took about two hours on seven threads
+# (run T8), and its final database goes to sign-off as routed.
 ECO_ROUNDS_vsc_pipe = 1 2 3
-ECO_ROUNDS_vsc_top  = 1
+ECO_ROUNDS_vsc_top  =
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/eco.key
 	rm -f $(call flow_results,$(1))/5_route.odb
+	$$(if $$(strip $$(ECO_ROUNDS_$(1))),,cp $(call flow_results,$(1))/5_3_fillcell.odb $(call flow_results,$(1))/5_route.odb)
 	for round in $$(ECO_ROUNDS_$(1)); do \
 	    ECO_ROUND=$$$$round $$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
 	        RUN_LOG_NAME_STEM=5_4_eco_extract_$$$$round || exit 1; \
