@@ -74,9 +74,13 @@ module vsc_tb;
   logic clk       = 1'b0;
   logic pclk      = 1'b0;
   logic tck       = 1'b0;
-  logic rst_n     = 1'b0;
-  logic presetn   = 1'b0;
-  logic trst_n    = 1'b0;
+  // The resets start released so that power_on gives every asynchronous
+  // reset a falling edge. From a random start state the core synchronizer
+  // otherwise held its random output until the first clock edge, and the
+  // walker's assertions fired on random state at that edge.
+  logic rst_n     = 1'b1;
+  logic presetn   = 1'b1;
+  logic trst_n    = 1'b1;
 
   // The three clocks start at unrelated offsets to avoid coincident edges.
   // The clk process notes each falling edge before any process it wakes runs.
