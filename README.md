@@ -16,34 +16,36 @@ all 16 SRAM macros complete it. The target is IHP SG13G2 at 117.5 MHz
 *The routed partition (run R5): cache banks on the north and south edges,
 transfer table and tile SRAM at the port end (east), logic between them.*
 
-**Status: not signed off.** Both levels are complete in RTL, pass their
-testbench, coverage and mutant checks, and the partition is routed to GDS
-and through a whole sign-off run that fails only on 4 setup endpoints
-(-0.110 ns) and 5 slew pins (run R5). The top is placed, its tree is built
-and its global route converges (run T7), but it is over its size and short
-of timing, its detailed route had not finished, and it has not been signed
-off. Figures below are from commit `1098571`; each names the run in
+**Status: not signed off.** Both levels are complete in RTL and pass their
+testbench, coverage and mutant checks. The partition was rebuilt from the
+committed files to GDS (run R6) and run through a whole sign-off run: 25
+checks pass, setup misses by 0.135 ns on 4 endpoints, 5 slew pins are over,
+and gate-level simulation failed on a testbench start-up fault that is now
+fixed but not yet run again. The top (run T8) is placed at -0.839 ns,
+through its tree and global route with no overflow, and was in detailed
+route at this commit; it has no GDS or sign-off run yet, and is over its
+size. Figures below are from commit `FIGCOMMIT`; each names the run in
 `runs/runs.csv` that made it.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, OCV | 8.51 ns | pipe routed, sign-off: setup -0.110 ns (4 endpoints) at slow with maximum RC, hold met at every corner | run R5 |
-| | | top placed and repaired: WNS -1.53 ns | run T5 |
-| Placed WNS before routing | at least -0.43 ns | pipe met (R3, R4); top missed | runs R4, T5 |
+| Core clock, slow corner, OCV | 8.51 ns | pipe routed, sign-off: setup -0.135 ns (4 endpoints) at slow with maximum RC, hold met at every corner (+0.100 ns) | run R6 |
+| | | top after global route: WNS -1.051 ns (30 endpoints), flow figure | run T8 |
+| Placed WNS before routing | at least -0.43 ns | pipe met (R3, R4, R6); top -0.839 ns (4 endpoints) | runs R6, T8 |
 | Throughput, benchmark | at least 1.6 samples per clock | 1.184 measured (12,097 clocks); 1.279 model estimate of the earlier RTL | `+test=workload`, runs/throughput.rst |
 | Partition utilization | 53% | 53% placed, 58% routed with tree and repair buffers | runs R4, R5 |
 | Cells, partition | 17,000 planned, 34,000 locked | 42,337 at synthesis | run R4 |
-| Cells, top | 13,000 planned, 26,000 locked | 49,563 logic cells at synthesis | run A1 |
+| Cells, top | 13,000 planned, 26,000 locked | 49,019 logic cells at synthesis | run T8 |
 | Scan chains | about 1,200 flops | top 1,185; pipe 1,756 | runs T4, R4 |
-| Coverage | 90% of lines and branches | pipe 99.27% / 98.77%; top 99.53% / 99.34% | `make bench`, `make bench-pipe` |
-| Mutants | 26 of 30, 14 of 20 | pipe 26 / 19; top 26 / 19 | `make bench`, `make bench-pipe` |
+| Coverage | 90% of lines and branches | pipe 99.27% / 98.77% (sign-off run of R6); top 99.57% / 99.35% (function run on the RTL of fef0bdb) | `make bench-pipe`, `make bench` |
+| Mutants | 26 of 30, 14 of 20 | pipe 26 / 19 (sign-off run of R6); top 28 / 19 | `make bench-pipe`, `make bench` |
 | Channels between partitions | at most 40 um | 37.8 um | run T4 |
 | Blend loop | at most 5 clocks | 3 clocks, RTL assertion in every run and the netlist monitor on the placed partition | `rtl/pipe/vsc_blend.sv`, doc/integration.rst section 9 |
 | Power, IR drop | peak at the larger of render and BIST; IR at most 1.0% | pipe: render 39.3 mW, BIST 49.8 mW (the peak), idle 0.015 mW; IR drop 0.159% at the BIST peak | sign-off runs of R5 |
 | Skew, idle power, EM, trunks | see specification | own scripts not yet run on final databases | |
-| DRC, LVS | clean | pipe clean | sign-off run R5 |
+| DRC, LVS | clean | pipe clean | sign-off run of R6 |
 
 ## What is closed and what is open
 
@@ -60,9 +62,16 @@ Closed:
 - Constraints for the modes `func`, `shift` and `bist`, and the flow from
   synthesis to GDS with stage keys, a two-round repair stage on the routed
   database at sign-off's RC corners, and hand-off views (`make views`).
-- The partition routed to GDS (run R5) and run through `signoff` whole in
-  every mode at slow, typical and fast: DRC, LVS, equivalence, gate-level
-  simulation, power, IR drop, antenna, hold and capacitance pass.
+- The partition rebuilt from the committed files to GDS (run R6, which
+  repeats R5's figures through its second repair round) and run through
+  `signoff` whole in every mode at slow, typical and fast: DRC, LVS,
+  equivalence, power, IR drop, antenna, hold and capacitance pass.
+- The top's long paths in the walker and setup engine cut in the RTL (runs
+  F1 to F4), the top's placement repaired in the flow, and the flow's
+  `scan_en` budget set below the partitions' own: placed WNS -1.53 ns (T5)
+  became -0.839 ns (T8), and 1,224 endpoints below -0.43 ns became 4.
+- The top's mutant check at 28 of 30, with a dense-slice case and a check
+  that every macro clock stops in quiet windows (`tb/mutants.rst`).
 - Scan chains stitched by location, nine core-clock chains at the top of
   1,185 flops at most (run T4).
 - The project's own sign-off scripts (`make signoff-own`, `make signoff-sim`,
@@ -70,18 +79,25 @@ Closed:
 
 Open (every measured miss stands in `signoff/pending` with its figure):
 
-- The partition's sign-off misses setup by 0.110 ns on 4 endpoints of the
-  cache's far-victim search and slew on 5 pins (run R5). The repair stage
-  times the nets that it changes without parasitics, so it read +0.111 ns
-  where sign-off reads -0.110 ns; that is the next fix.
+- The partition's sign-off misses setup by 0.135 ns on 4 endpoints of the
+  cache's far-victim search and slew on 5 pins (run R6). The repair stage
+  times the nets that it changes without wire (EST-0027), so each round
+  reads its own fix as met; a placement estimate beside the SPEF stops
+  OpenROAD (EST-0104). Next: a last round that only resizes, and isolating
+  weak drivers before `repair_design` (`runs/r6_vsc_pipe.rst`).
+- The partition's gate-level simulation failed in R6's sign-off run on a
+  testbench start-up fault (resets held low from time 0, so no reset
+  edge); the testbench is fixed and passes RTL runs from random and
+  all-ones starts, but the gatesim check has not run again.
 - Benchmark throughput below 1.6 samples per clock (runs/throughput.rst).
-- The top's size, 49,563 logic cells against 39,000 (run A1), and its placed
-  timing, -1.53 ns after repair (run T5). The walker's box test and the
-  setup engine's multiplier and linear unit are the worst paths.
+- The top's size, 49,019 logic cells against 39,000, and its placed timing,
+  -0.839 ns on 4 endpoints (run T8). The worst is a setup-engine register
+  placed 900 um from its adder, beside its many loads.
 - The pipe's scan chains hold 1,756 flops each against the plan's 1,200.
-- The top is not routed. Its tree and global route were run on the T5
-  database (run T7): the tree's repair and the routing layers the top now
-  has are recorded there, and its detailed route had not finished.
+- The top was in detailed route at this commit (run T8: 44,881 violations
+  in the first pass, 50 after the thirteenth, ten to twenty-five minutes a
+  pass on seven threads). It has no final database, GDS or sign-off
+  run yet, and runs no routed-database repair (`ECO_ROUNDS_vsc_top`).
 - Not run: the top's whole `signoff run`, flat timing and skew across the
   levels, and the own scripts on final databases.
 - CI takes 26 to 37 minutes here (its benches and the partition's flow run
@@ -90,21 +106,22 @@ Open (every measured miss stands in `signoff/pending` with its figure):
 
 ## Sign-off runs
 
-The partition's whole `signoff run` on run R5's database
-(`runs/signoff_vsc_pipe_r5.rst`) ended SIGNOFF FAIL with 26 checks passed
-and two failed, both listed in `signoff/pending`. The top has not been run
-whole: it is not routed.
+The partition's whole `signoff run` on run R6's database
+(`runs/signoff_vsc_pipe_r6.rst`) ended SIGNOFF FAIL with 25 checks passed,
+slack and electrical open (listed in `signoff/pending`) and gatesim
+failed. The top has not been run whole: it is not routed.
 
 | Check | Verdict | Figure |
 |---|---|---|
 | lock, design, size, structure, placement, routing, parasitics, corners, grid, macros | pass | |
-| bench, coverage, gatesim, mutants, rtl | pass | coverage 99.27% / 98.77%; mutants 26 of 30, 19 of 20 |
+| bench, coverage, mutants, rtl | pass | mutants 26 of 30, 19 of 20 |
+| gatesim | fail | every item at 4 ns from seed 3 and all ones, on the walker's assertions: a testbench start-up fault, fixed in the testbench and not yet run again |
 | equiv, crossings, sdc, constrained, exceptions, clocks | pass | equivalence with scan_en and test_mode at 0 |
-| power, ir | pass | render 39.3 mW, IR 0.158%; second runs at the BIST workload 49.8 mW, IR 0.159%, and over the idle window 0.015 mW |
+| power, ir | pass | render 39.3 mW; second runs (on R5) at the BIST workload 49.8 mW, IR 0.159%, and over the idle window 0.015 mW |
 | drc, lvs, antenna | pass | SRAMs as the kit's black boxes in LVS |
 | record | written | runs/signoff.csv |
-| slack | fail | setup -0.110 ns at slow in func and bist, 4 endpoints in `u_cache`; hold +0.099 ns |
-| electrical | fail | slew on 5 pins at slow in every mode, worst 2.634 ns against 2.507 ns |
+| slack | open | setup -0.135 ns at slow in func and bist, 4 endpoints in `u_cache`; hold +0.100 ns |
+| electrical | open | slew on 5 pins at slow in every mode, worst 2.634 ns against 2.507 ns |
 
 The own scripts (`make signoff-own`, `make signoff-sim`) have run on trial
 and placed databases only, and each was seen to fail on a bad input
@@ -117,7 +134,8 @@ The RTL is frozen from commit `cdacbb9`, after the last changes that the
 runs called for: the setup engine's registered write-back (run T4) and the
 TAP's typed next state (the four-state reset check). A later RTL change
 needs a reason from a report, a review or a failing test, recorded in its
-commit. The outlines below came from 53% utilization at the partition's
+commit. The walker and setup engine were changed after the freeze for the
+placement timing of run T5 (`runs/timing_top_rtl.rst`, commit `fef0bdb`). The outlines below came from 53% utilization at the partition's
 placement and join the locked limits.
 
 | Level | Die (um) | Core (um) | Die area (um2) | Core area (um2) |
@@ -138,7 +156,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make bench` | `signoff run signoff/vsc_top.toml --only lock,design,bench,coverage,mutants` |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
-| `make flow-place-LEVEL`, `flow-cts-LEVEL`, `flow-grt-LEVEL`, `flow-route-LEVEL`, `flow-eco-LEVEL`, `flow-final-LEVEL` | a level (`vsc_pipe` or `vsc_top`) through that stage into `build/flow/`; a stage reruns only when the content of its inputs changes |
+| `make flow-place-LEVEL`, `flow-cts-LEVEL`, `flow-grt-LEVEL`, `flow-route-LEVEL`, `flow-eco-LEVEL`, `flow-final-LEVEL` | a level (`vsc_pipe` or `vsc_top`) through that stage into `build/flow/`; a stage reruns only when the content of its inputs changes. The top reads the partition's final views, or with `PIPE_VIEWS_FROM=cts` those after its clock tree (run T8), or with `placed` those of its placement (CI) |
 | `make views` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF and SDC of both levels, in `build/flow/views/` |
 | `make signoff` | `signoff run` of both levels whole, the power and IR runs at the BIST workload and over the idle window, then the own scripts and netlist simulations |
 
