@@ -42,7 +42,15 @@ evaluated its assertions on random state. An RTL build of the bench with
 The testbench now starts the resets released and drops them at power-on
 (commit 9e8ce35). That build then passed ``brick_only`` from seeds 1 to 3,
 and ``brick_only``, ``resets`` and ``workload`` from all ones. The gatesim
-check itself has not been run again; it stands in ``signoff/pending``.
+check was then run again alone on the same R6 database
+(``--only gatesim``, eight threads, 11 minutes) and passed all 22 items on
+the synthesized and the final netlist, from three random starts and all
+ones::
+
+    FAIL  gatesim      22 of 23 items passed, 647 s
+            fail pending/*: nothing fails under the pending row vsc_pipe:gatesim: remove the row
+
+The one failing item was the pending row itself, which has been removed.
 
 3 Not run
 =========

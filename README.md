@@ -19,9 +19,9 @@ transfer table and tile SRAM at the port end (east), logic between them.*
 **Status: not signed off.** Both levels are complete in RTL and pass their
 testbench, coverage and mutant checks. The partition was rebuilt from the
 committed files to GDS (run R6) and run through a whole sign-off run: 25
-checks pass, setup misses by 0.135 ns on 4 endpoints, 5 slew pins are over,
-and gate-level simulation failed on a testbench start-up fault that is now
-fixed but not yet run again. The top (run T8) is placed at -0.839 ns,
+checks pass, setup misses by 0.135 ns on 4 endpoints and 5 slew pins are
+over. Gate-level simulation failed there on a testbench start-up fault, and
+passed all 22 items when run again after the fix. The top (run T8) is placed at -0.839 ns,
 through its tree and global route with no overflow, and was in detailed
 route at this commit; it has no GDS or sign-off run yet, and is over its
 size. Figures below are from commit `e47146d`; each names the run in
@@ -85,10 +85,6 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   reads its own fix as met; a placement estimate beside the SPEF stops
   OpenROAD (EST-0104). Next: a last round that only resizes, and isolating
   weak drivers before `repair_design` (`runs/r6_vsc_pipe.rst`).
-- The partition's gate-level simulation failed in R6's sign-off run on a
-  testbench start-up fault (resets held low from time 0, so no reset
-  edge); the testbench is fixed and passes RTL runs from random and
-  all-ones starts, but the gatesim check has not run again.
 - Benchmark throughput below 1.6 samples per clock (runs/throughput.rst).
 - The top's size, 49,019 logic cells against 39,000, and its placed timing,
   -0.839 ns on 4 endpoints (run T8). The worst is a setup-engine register
@@ -111,13 +107,14 @@ Open (every measured miss stands in `signoff/pending` with its figure):
 The partition's whole `signoff run` on run R6's database
 (`runs/signoff_vsc_pipe_r6.rst`) ended SIGNOFF FAIL with 25 checks passed,
 slack and electrical open (listed in `signoff/pending`) and gatesim
-failed. The top has not been run whole: it is not routed.
+failed; gatesim alone then passed on the same database after a testbench
+fix. The top has not been run whole: it is not routed.
 
 | Check | Verdict | Figure |
 |---|---|---|
 | lock, design, size, structure, placement, routing, parasitics, corners, grid, macros | pass | |
 | bench, coverage, mutants, rtl | pass | mutants 26 of 30, 19 of 20 |
-| gatesim | fail | every item at 4 ns from seed 3 and all ones, on the walker's assertions: a testbench start-up fault, fixed in the testbench and not yet run again |
+| gatesim | fail, then pass | every item failed at 4 ns from seed 3 and all ones, on the walker's assertions (resets held low from time 0 in the testbench); after the fix, `--only gatesim` passed all 22 items |
 | equiv, crossings, sdc, constrained, exceptions, clocks | pass | equivalence with scan_en and test_mode at 0 |
 | power, ir | pass | render 39.3 mW; second runs (on R5) at the BIST workload 49.8 mW, IR 0.159%, and over the idle window 0.015 mW |
 | drc, lvs, antenna | pass | SRAMs as the kit's black boxes in LVS |
