@@ -135,8 +135,9 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 
 # The last violations are repaired on the routed database from extracted
 # parasitics, and the repaired database becomes 5_route.odb. The partition
-# takes three rounds, since each round times the nets that it changes
-# without wire and only the next extraction sees them. The top takes none
+# takes three rounds: two repair the data paths, and the third gives the
+# registers left short of setup a later clock and isolates weak drivers of
+# long nets (run R7). The top takes none
 # for now: its detailed route alone took about two hours on seven threads
 # (run T8), and its final database goes to sign-off as routed.
 ECO_ROUNDS_vsc_pipe = 1 2 3

@@ -78,8 +78,11 @@ Detailed route ran on seven threads::
     remaining at 50: Metal2 spacing 35, Metal3 spacing 2, Metal2 short 13
 
 The first pass took about 33 minutes and the later ones 10 to 25 minutes
-each. At the time of this record the router was still working on the last
-50 violations, so the run has no routed database, final report or GDS yet.
+each. The router reached 0 violations after about four and a half hours
+(17, 10, 2 in the last passes). The stage's antenna check then found 243
+violations; after the first repair and reroute 24 were left, and the
+second reroute was running at the time of this record. The run therefore
+has no routed database, final report or GDS yet.
 
 The routed-database repair stage was not run at the top
 (``ECO_ROUNDS_vsc_top`` is empty): the top's detailed route alone took

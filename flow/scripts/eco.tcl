@@ -124,25 +124,33 @@ proc split_clock_fanout {limit} {
     return $nets
 }
 
-remove_fillers
-global_route -start_incremental
-set split_nets [split_clock_fanout $clock_fanout_limit]
-repair_design_helper
-
 # repair_design gave up on some long nets of weak gates in run R5
-# (RSZ-0075, makeBufferedNet failed). A buffer is put beside such a driver,
-# or a buffer driver is made stronger.
+# (RSZ-0075, makeBufferedNet failed), and after it the stage's own view no
+# longer showed them (run R6). Such a driver is isolated first, while every
+# net still has its extracted parasitics: a buffer is put beside it, or a
+# buffer driver is made stronger.
 proc isolate_drivers {} {
     set pins {}
+    set listing [file join $::env(REPORTS_DIR) eco_violators.rpt]
     foreach check {-max_slew -max_capacitance} {
-        with_output_to_variable report {
-            report_check_types $check -violators
-        }
+        report_check_types $check -violators > $listing
+        set stream [open $listing]
+        set report [read $stream]
+        close $stream
         foreach line [split $report "\n"] {
-            if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-                lappend pins $pin
+            if {![string match *VIOLATED* $line]} continue
+            if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+                error "eco.tcl: cannot read the violator line '$line'"
             }
+            lappend pins $pin
         }
+    }
+    # with_output_to_variable captured nothing inside this procedure (run
+    # R7), so the report goes through a file and its count is held to
+    # OpenSTA's own.
+    set expected [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$expected > 0 && [llength $pins] == 0} {
+        error "eco.tcl: OpenSTA counts $expected slew and capacitance violations, and none was read"
     }
     set done {}
     set count 0
@@ -162,7 +170,7 @@ proc isolate_drivers {} {
             replace_cell $inst $stronger
         } else {
             set loads [get_pins -of_objects $net -filter "direction == input"]
-            set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+            set db_inst [sta::sta_to_db_inst $inst]
             lassign [$db_inst getLocation] x y
             set dbu [[ord::get_db_block] getDbUnitsPerMicron]
             insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
@@ -173,10 +181,64 @@ proc isolate_drivers {} {
     }
     puts "eco.tcl: $count drivers isolated or made stronger"
 }
-if {$eco_round > 1} {
-    isolate_drivers
+# Registers that miss setup by a little and launch with ample slack get
+# their clock a delay cell later (useful skew). The far-victim search of
+# u_cache missed by up to 0.134 ns at sign-off in run R7 while the same
+# registers launched with 4.6 ns to spare.
+proc skew_capture {launch_margin} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    # A later find_timing_paths frees the path ends of an earlier one, so
+    # the endpoints are taken out first.
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    set groups [dict create]
+    foreach name $endpoints {
+        set pin [get_pins $name]
+        if {[get_property $pin lib_pin_name] ne "D"} continue
+        set inst [get_cells -of_objects $pin]
+        if {![string match sg13g2_sdfrbpq_* [get_property $inst ref_name]]} continue
+        set launch [find_timing_paths -from [get_pins -of_objects $inst -filter "direction == output"] -path_delay max]
+        if {[llength $launch] == 0 || [get_property [lindex $launch 0] slack] < $launch_margin} continue
+        set clock_pin [get_pins [get_full_name $inst]/CLK]
+        dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+    set count 0
+    dict for {net pins} $groups {
+        set x 0
+        set y 0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+            set x [expr {$x + $px}]
+            set y [expr {$y + $py}]
+        }
+        set location [list [expr {$x / double([llength $pins]) / $dbu}] [expr {$y / double([llength $pins]) / $dbu}]]
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets $net] -load_pins $pins -location $location \
+            -buffer_name eco_skew_$count -net_name eco_skew_net_$count
+        puts "eco.tcl: clock of [llength $pins] registers on $net delayed"
+        incr count
+    }
+    puts "eco.tcl: $count clock nets given useful skew"
 }
-repair_timing_helper
+
+remove_fillers
+global_route -start_incremental
+set split_nets [split_clock_fanout $clock_fanout_limit]
+if {$eco_round >= 3} {
+    skew_capture 1.0
+}
+isolate_drivers
+
+# From the third round on, the data paths are left alone. The nets that a
+# repair changes, resized cells' nets too, are timed without wire
+# (EST-0027), so later repairs read themselves as met and did not hold once
+# routed (runs R5 to R7).
+if {$eco_round < 3} {
+    repair_design_helper
+    repair_timing_helper
+}
+
 detailed_placement
 check_placement -verbose
 

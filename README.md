@@ -32,6 +32,7 @@ size. Figures below are from commit `e47146d`; each names the run in
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner, OCV | 8.51 ns | pipe routed, sign-off: setup -0.135 ns (4 endpoints) at slow with maximum RC, hold met at every corner (+0.100 ns) | run R6 |
+| | | pipe trial with useful skew: setup +0.014 ns, hold +0.100 ns, slew met (slack and electrical checks only) | run R7 |
 | | | top after global route: WNS -1.051 ns (30 endpoints), flow figure | run T8 |
 | Placed WNS before routing | at least -0.43 ns | pipe met (R3, R4, R6); top -0.839 ns (4 endpoints) | runs R6, T8 |
 | Throughput, benchmark | at least 1.6 samples per clock | 1.184 measured (12,097 clocks); 1.279 model estimate of the earlier RTL | `+test=workload`, runs/throughput.rst |
@@ -79,21 +80,24 @@ Closed:
 
 Open (every measured miss stands in `signoff/pending` with its figure):
 
-- The partition's sign-off misses setup by 0.135 ns on 4 endpoints of the
-  cache's far-victim search and slew on 5 pins (run R6). The repair stage
-  times the nets that it changes without wire (EST-0027), so each round
-  reads its own fix as met; a placement estimate beside the SPEF stops
-  OpenROAD (EST-0104). Next: a last round that only resizes, and isolating
-  weak drivers before `repair_design` (`runs/r6_vsc_pipe.rst`).
+- The partition's canonical database misses setup by 0.135 ns on 4
+  endpoints of the cache's far-victim search and slew on 5 pins (run R6).
+  The trial R7 on that database gave the four registers a later clock
+  (they launch with 4.6 ns to spare) and isolated the weak drivers, and
+  then passed sign-off's slack (+0.014 ns), electrical, antenna and routing
+  checks (`runs/r7_vsc_pipe_trial.rst`). That step is now the flow's third
+  repair round; the flow has not been run from the start with it, nor the
+  whole sign-off on R7.
 - Benchmark throughput below 1.6 samples per clock (runs/throughput.rst).
 - The top's size, 49,019 logic cells against 39,000, and its placed timing,
   -0.839 ns on 4 endpoints (run T8). The worst is a setup-engine register
   placed 900 um from its adder, beside its many loads.
 - The pipe's scan chains hold 1,756 flops each against the plan's 1,200.
-- The top was in detailed route at this commit (run T8: 44,881 violations
-  in the first pass, 50 after the thirteenth, ten to twenty-five minutes a
-  pass on seven threads). It has no final database, GDS or sign-off
-  run yet, and runs no routed-database repair (`ECO_ROUNDS_vsc_top`).
+- The top's detailed route reached 0 violations (run T8, about 4.5 hours
+  on seven threads) and was in the router's antenna repair at this commit
+  (243 antenna violations, then 24 after the first repair). It has no
+  final database, GDS or sign-off run yet, and runs no routed-database
+  repair (`ECO_ROUNDS_vsc_top`).
 - Not run: the top's whole `signoff run`, flat timing and skew across the
   levels, and the own scripts on final databases.
 - CI takes 26 to 37 minutes here, against the aimed 20. Its benches and the
