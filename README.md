@@ -24,7 +24,7 @@ over. Gate-level simulation failed there on a testbench start-up fault, and
 passed all 22 items when run again after the fix. The top (run T8) is placed at -0.839 ns,
 through its tree and global route with no overflow, and was in detailed
 route at this commit; it has no GDS or sign-off run yet, and is over its
-size. Figures below are from commit `e47146d`; each names the run in
+size. Figures below are from commit `17e97f0`; each names the run in
 `runs/runs.csv` that made it.
 
 ## Targets and results
