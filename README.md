@@ -21,10 +21,12 @@ testbench, coverage and mutant checks. The partition was rebuilt from the
 committed files to GDS (run R6) and run through a whole sign-off run: 25
 checks pass, setup misses by 0.135 ns on 4 endpoints and 5 slew pins are
 over. Gate-level simulation failed there on a testbench start-up fault, and
-passed all 22 items when run again after the fix. The top (run T8) is placed at -0.839 ns,
-through its tree and global route with no overflow, and was in detailed
-route at this commit; it has no GDS or sign-off run yet, and is over its
-size. Figures below are from commit `17e97f0`; each names the run in
+passed all 22 items when run again after the fix. A repair trial on that
+database (run R7) met setup (+0.014 ns) and slew at sign-off's slack and
+electrical checks, and its step is now in the flow. The top (run T8) is
+placed at -0.839 ns, through its tree and global route with no overflow,
+and its detailed route reached 0 violations; it was in antenna repair at
+this commit, has no GDS or sign-off run yet, and is over its size. Figures below are from commit `17e97f0`; each names the run in
 `runs/runs.csv` that made it.
 
 ## Targets and results
