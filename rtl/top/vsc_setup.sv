@@ -1053,8 +1053,16 @@ module vsc_setup
   assign view_base[2] = base_sum[2];
 
   // edge products into the next-brick rows
-  logic [31:0] edge_row;
+  //
+  // The corner and the product are registered apart and summed after the
+  // register, in front of the six next-brick rows. Summed before it, the
+  // adder sat beside the multiplier and its sum crossed about 900 um of the
+  // spine to the register beside the rows, 0.84 ns short at placement
+  // (run T8). The rows take the same sum in the same clock as before.
+  logic [31:0] edge_corner;
   logic [3:0]  edge_borrow;
+  logic [31:0] edge_corner_held;
+  logic [31:0] edge_product_held;
   logic [31:0] edge_row_held;
   logic [3:0]  edge_borrow_held;
 
@@ -1076,15 +1084,18 @@ module vsc_setup
     end
     corner      = (corner_x & {32{writeback_coordinate[0]}}) | (corner_y & {32{writeback_coordinate[1]}});
     pair_excess = $signed(18'(first) + 18'(second) - 18'(fraction));
-    edge_row    = corner + writeback_result[47:16];
+    edge_corner = corner;
     edge_borrow = {(pair_excess > 18'sd65536) ? 2'd2 : ((pair_excess > 18'sd0) ? 2'd1 : 2'd0),
                    fraction < second,
                    fraction < first};
   end
 
+  assign edge_row_held = edge_corner_held + edge_product_held;
+
   always_ff @(posedge clk) begin
-    edge_row_held    <= edge_row;
-    edge_borrow_held <= edge_borrow;
+    edge_corner_held  <= edge_corner;
+    edge_product_held <= writeback_result[47:16];
+    edge_borrow_held  <= edge_borrow;
     for (int c = 0; c < 2; c++) begin
       for (int i = 0; i < 3; i++) begin
         if (edge_commit[c][i]) begin
