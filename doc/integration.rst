@@ -148,8 +148,8 @@ described in the Riverton-VSC Interface Specification, section 7.
 
 The targets that ``signoff`` does not measure are checked by the scripts in
 ``scripts/signoff/``. ``make signoff-own`` runs them in the order below after
-the sign-off runs of both levels. It stops at the first script that fails and
-then prints a summary of all six. Each script writes its log to
+the sign-off runs of both levels. It runs every script, whatever the ones
+before it gave, prints a summary of all seven and fails if any failed. Each script writes its log to
 ``build/signoff-own/`` and prints one ``pass`` or ``FAIL`` line per limit. A
 missing input, a missing report section or a line that cannot be read is a
 failure.
@@ -175,6 +175,9 @@ supply_maps.py      the same as current_density.py, with           None. Writes 
                     ``ir/NET.voltage.csv``                         current-density maps
 clock_trunks.py     the top's ``6_final.odb``                      Width and spacing at least twice the
                                                                    layer minimum on every trunk segment
+antenna_strict.sh   the top's ``6_final.gds``, partitions inside   No violation of the kit's antenna ratios,
+                                                                   diffusion counted only where it is joined
+                                                                   at the layer judged
 =================== ============================================== ===========================================
 
 The flat timing reads the top netlist with each ``u_pipeN`` bound to the
@@ -203,6 +206,18 @@ mA per cut. The resistors that the solver places inside standard-cell pins
 are not supply wires and are left out. The maps are drawn at the same scaled
 power and written to ``build/signoff-own/maps/`` as
 ``NAME.WORKLOAD.ir.png`` and ``NAME.WORKLOAD.density.png``.
+
+The partition abstracts carry no antenna values, so the router's antenna
+check at the top cannot see the gate area behind a partition input, nor the
+missing diffusion behind a partition output. The kit's antenna deck reads the
+whole GDS, but counts a net as protected once any diffusion joins it, even
+where only a higher metal joins that diffusion. ``antenna_strict.sh`` makes
+a copy of the kit's deck at run time in which a layer's area counts unless
+diffusion is already joined at that layer, and fails on any violation. Its
+own test, ``make signoff-own-antenna_strict-test``, writes three small
+layouts: a gate under a 10 x 10 um Metal1 plate and the same plate with a
+diode that only Metal2 joins must fail, and a 1 x 1 um plate must pass. The
+kit's own deck passes the second of those.
 
 A trunk is every net from a root clock gate in ``u_clkrst`` through repeaters
 to the ``clk`` pin of a partition. Spacing is measured to other nets' wires,
