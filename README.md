@@ -140,8 +140,11 @@ runs called for: the setup engine's registered write-back (run T4) and the
 TAP's typed next state (the four-state reset check). A later RTL change
 needs a reason from a report, a review or a failing test, recorded in its
 commit. The walker and setup engine were changed after the freeze for the
-placement timing of run T5 (`runs/timing_top_rtl.rst`, commit `fef0bdb`). The outlines below came from 53% utilization at the partition's
-placement and join the locked limits.
+placement timing of run T5 (`runs/timing_top_rtl.rst`, commit `fef0bdb`),
+and the setup engine's edge rows once more for the placement timing of run
+T8 (`runs/t10_vsc_top_place.rst`, commit `02940db`). The outlines below came
+from 53% utilization at the partition's placement and join the locked
+limits.
 
 | Level | Die (um) | Core (um) | Die area (um2) | Core area (um2) |
 |---|---|---|---|---|
