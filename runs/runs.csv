@@ -17,3 +17,4 @@ R6,2026-12-23,vsc_pipe,3b997be,GDS (rebuilt on a new machine; third routed-datab
 T8,2026-12-23,vsc_top,fef0bdb,detailed route (0 violations; antenna repair in progress at the record),-0.839 (placed),-4.2 (placed),,0,not run,,4769.28 x 2706.48,t8_vsc_top.rst
 R7,2026-12-24,vsc_pipe,3b997be,GDS (trial on R6: resize-only round then useful-skew and driver-isolation round),+0.014 (sign-off),0.000 (sign-off),0.100 (sign-off),0,0 router,,1958.40 x 1315.44,r7_vsc_pipe_trial.rst
 T10,2026-12-24,vsc_top,02940db,detailed placement (trial folder; edge-row fix),-0.164 (placed),-1.16 (placed),,0,not run,,4769.28 x 2706.48,t10_vsc_top_place.rst
+R8,2026-12-24,vsc_pipe,3b997be,GDS (flow of 17e97f0 with three repair rounds; build lost during sign-off),+0.002 (repair stage),,0.086 (repair stage),0,0 router,,1958.40 x 1315.44,r8_vsc_pipe.rst
