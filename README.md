@@ -36,11 +36,11 @@ this commit, has no GDS or sign-off run yet, and is over its size. Figures below
 | Core clock, slow corner, OCV | 8.51 ns | pipe routed, sign-off: setup -0.135 ns (4 endpoints) at slow with maximum RC, hold met at every corner (+0.100 ns) | run R6 |
 | | | pipe trial with useful skew: setup +0.014 ns, hold +0.100 ns, slew met (slack and electrical checks only) | run R7 |
 | | | top after global route: WNS -1.051 ns (30 endpoints), flow figure | run T8 |
-| Placed WNS before routing | at least -0.43 ns | pipe met (R3, R4, R6); top -0.839 ns (4 endpoints) | runs R6, T8 |
+| Placed WNS before routing | at least -0.43 ns | pipe met (R3, R4, R6); top -0.164 ns (22 endpoints, none below -0.43 ns) | runs R6, T10 |
 | Throughput, benchmark | at least 1.6 samples per clock | 1.184 measured (12,097 clocks); 1.279 model estimate of the earlier RTL | `+test=workload`, runs/throughput.rst |
 | Partition utilization | 53% | 53% placed, 58% routed with tree and repair buffers | runs R4, R5 |
 | Cells, partition | 17,000 planned, 34,000 locked | 42,337 at synthesis | run R4 |
-| Cells, top | 13,000 planned, 26,000 locked | 49,019 logic cells at synthesis | run T8 |
+| Cells, top | 13,000 planned, 26,000 locked | 48,732 logic cells at synthesis | run T10 |
 | Scan chains | about 1,200 flops | top 1,185; pipe 1,756 | runs T4, R4 |
 | Coverage | 90% of lines and branches | pipe 99.27% / 98.77% (sign-off run of R6); top 99.57% / 99.35% (function run on the RTL of fef0bdb) | `make bench-pipe`, `make bench` |
 | Mutants | 26 of 30, 14 of 20 | pipe 26 / 19 (sign-off run of R6); top 28 / 19 | `make bench-pipe`, `make bench` |
