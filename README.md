@@ -102,11 +102,10 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   repair (`ECO_ROUNDS_vsc_top`).
 - Not run: the top's whole `signoff run`, flat timing and skew across the
   levels, and the own scripts on final databases.
-- CI takes 26 to 37 minutes here, against the aimed 20. Its benches and the
-  partition's flow run side by side. The last full run, from a fresh clone
-  of commit 9e8ce35 on eight CPUs with the top's detailed route on the
-  other seven, passed in 32 minutes; the mutant checks are its longest
-  parts (27 and 32 minutes).
+- CI time: `make ci` from a fresh clone of commit 2baa2cd passed in 18
+  minutes on this machine (ten CPUs, with the partition's flow on the other
+  five), within the aimed 20; earlier machines took 26 to 37 minutes. The
+  mutant checks are its longest parts.
 
 ## Sign-off runs
 
@@ -160,7 +159,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (26 to 37 minutes here, by the load beside it; four parts side by side; 32 minutes at commit 9e8ce35): model self-test, generated cases up to date, `signoff` design, bench, coverage and mutants at both levels, the partition through placement with the floorplan check, and `signoff --early` on both levels |
+| `make ci` | the test command (four parts side by side; 18 minutes from a fresh clone of commit 2baa2cd on ten CPUs, 26 to 37 minutes on earlier machines): model self-test, generated cases up to date, `signoff` design, bench, coverage and mutants at both levels, the partition through placement with the floorplan check, and `signoff --early` on both levels |
 | `make bench` | `signoff run signoff/vsc_top.toml --only lock,design,bench,coverage,mutants` |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
