@@ -70,7 +70,8 @@ FLOW_FLOORPLAN_vsc_top  = flow/scripts/tracks.tcl flow/scripts/routing_layers_to
                           flow/scripts/taps_top.tcl
 FLOW_PLACE_vsc_top      = flow/scripts/place_settings.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair_top.tcl \
                           flow/scripts/capture_flops.tcl flow/scripts/place_checks.tcl
-FLOW_BACKEND_vsc_top    = flow/scripts/post_cts.tcl flow/scripts/routing_layers_top.tcl \
+FLOW_BACKEND_vsc_top    = flow/scripts/post_cts_top.tcl flow/scripts/post_cts.tcl flow/scripts/clock_split.tcl \
+                          flow/scripts/routing_layers_top.tcl \
                           $(wildcard flow/scripts/clock_top.tcl flow/scripts/antenna_top.tcl)
 
 # ------------------------------------------------------------------------------
@@ -104,7 +105,8 @@ $(FLOW_BUILD)/$(1)/backend.key: FORCE
 
 $(FLOW_BUILD)/$(1)/eco.key: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum flow/scripts/eco.tcl flow/scripts/eco_extract.tcl | sha256sum > $$@.new
+	@{ sha256sum flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/clock_split.tcl; \
+	   echo "rounds $$(ECO_ROUNDS_$(1))"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(FLOW_BUILD)/$(1)/synth.done: $(FLOW_BUILD)/$(1)/synth.key
@@ -135,12 +137,15 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 
 # The last violations are repaired on the routed database from extracted
 # parasitics, and the repaired database becomes 5_route.odb. The partition
-# takes three rounds: two repair the data paths, and the third gives the
+# takes four rounds: two repair the data paths, and the third gives the
 # registers left short of setup a later clock and isolates weak drivers of
-# long nets (run R7). The top takes none
+# long nets (run R7). The fourth does the same for registers within 0.02 ns
+# of setup, since the third's reading of +0.002 ns was -0.000343 ns at
+# sign-off (run R9; trial R10 met it). The rounds are part of the stage's
+# key. The top takes none
 # for now: its detailed route alone took about two hours on seven threads
 # (run T8), and its final database goes to sign-off as routed.
-ECO_ROUNDS_vsc_pipe = 1 2 3
+ECO_ROUNDS_vsc_pipe = 1 2 3 4
 ECO_ROUNDS_vsc_top  =
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/eco.key
 	rm -f $(call flow_results,$(1))/5_route.odb

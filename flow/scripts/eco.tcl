@@ -37,6 +37,7 @@ if {$eco_round > 1} {
     set ::env(CAP_MARGIN) 10
 }
 set clock_fanout_limit 8
+source [file join [file dirname [info script]] clock_split.tcl]
 
 lassign [eco_slack "routed"] setup hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -57,72 +58,6 @@ foreach inst [$block getInsts] {
 # The router's guides are rebuilt first so that the repair estimates new
 # nets from global routes, while the others keep their extracted values.
 # The final report extracts the repaired database afresh.
-
-# A clock buffer drives at most clock_fanout_limit sinks (the Liberty
-# fanout limit). CTS left one root buffer of a gated clock with 16 sinks in
-# run R4, so such a buffer is copied and its sinks shared out by position.
-proc split_clock_fanout {limit} {
-    set block [ord::get_db_block]
-    set nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver ""
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[$iterm isInputSignal]} {
-                lappend sinks $iterm
-            }
-        }
-        if {$driver eq "" || [llength $sinks] <= $limit} continue
-        set inst [$driver getInst]
-        set master [$inst getMaster]
-        if {![string match sg13g2_buf_* [$master getName]]} {
-            puts "eco.tcl: clock net [$net getName] has [llength $sinks] sinks behind [$master getName], not split"
-            continue
-        }
-        set input ""
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} { set input $iterm }
-        }
-        set source [$input getNet]
-        set ordered [lsort -command {apply {{a b} {
-            expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
-        }}} $sinks]
-        set groups [expr {([llength $ordered] + $limit - 1) / $limit}]
-        set size [expr {([llength $ordered] + $groups - 1) / $groups}]
-        for {set group 1} {$group < $groups} {incr group} {
-            set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-            set name "[$inst getName]_split$group"
-            set copy [odb::dbInst_create $block $master $name]
-            set copy_net [odb::dbNet_create $block "[$net getName]_split$group"]
-            $copy_net setSigType CLOCK
-            foreach iterm [$copy getITerms] {
-                if {[$iterm isInputSignal]} {
-                    $iterm connect $source
-                } elseif {[$iterm isOutputSignal]} {
-                    $iterm connect $copy_net
-                }
-            }
-            set sum_x 0
-            set sum_y 0
-            foreach iterm $members {
-                lassign [[$iterm getInst] getLocation] x y
-                incr sum_x $x
-                incr sum_y $y
-                $iterm disconnect
-                $iterm connect $copy_net
-            }
-            $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-            $copy setPlacementStatus PLACED
-            lappend nets $source $copy_net
-        }
-        lappend nets $net
-        puts "eco.tcl: clock net [$net getName] of [llength $sinks] sinks split into $groups"
-    }
-    return $nets
-}
 
 # repair_design gave up on some long nets of weak gates in run R5
 # (RSZ-0075, makeBufferedNet failed), and after it the stage's own view no
@@ -185,12 +120,12 @@ proc isolate_drivers {} {
 # their clock a delay cell later (useful skew). The far-victim search of
 # u_cache missed by up to 0.134 ns at sign-off in run R7 while the same
 # registers launched with 4.6 ns to spare.
-proc skew_capture {launch_margin} {
+proc skew_capture {launch_margin capture_margin} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     # A later find_timing_paths frees the path ends of an earlier one, so
     # the endpoints are taken out first.
     set endpoints {}
-    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay max -slack_max $capture_margin -group_path_count 1000 -endpoint_path_count 1] {
         lappend endpoints [get_full_name [get_property $path endpoint]]
     }
     set groups [dict create]
@@ -225,8 +160,12 @@ proc skew_capture {launch_margin} {
 remove_fillers
 global_route -start_incremental
 set split_nets [split_clock_fanout $clock_fanout_limit]
+# The third round read its result as +0.002 ns where sign-off read
+# -0.000343 ns on one endpoint (run R9), so the fourth also takes the
+# endpoints that it reads within 0.02 ns of setup (trial R10: +0.041 ns at
+# sign-off's slack check).
 if {$eco_round >= 3} {
-    skew_capture 1.0
+    skew_capture 1.0 [expr {$eco_round >= 4 ? 0.02 : 0.0}]
 }
 isolate_drivers
 

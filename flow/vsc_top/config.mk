@@ -112,7 +112,7 @@ export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 export PRE_CTS_TCL            = $(PROJECT)/flow/scripts/clock_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT)/flow/scripts/post_cts.tcl
+export POST_CTS_TCL           = $(PROJECT)/flow/scripts/post_cts_top.tcl
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -124,6 +124,13 @@ export POST_CTS_TCL           = $(PROJECT)/flow/scripts/post_cts.tcl
 export MIN_ROUTING_LAYER            = Metal2
 export MAX_ROUTING_LAYER            = Metal5
 export HOLD_SLACK_MARGIN            = 0.05
+# Run T11 repaired slew and capacitance to the limits themselves, and
+# sign-off's extraction of the routed top then found 345 slew and 168
+# capacitance pins over (worst 882.6 fF against 600 on an output buffer,
+# and 4.17 ns of slew behind a diode-laden net), against 45 in the flow's
+# own final report. Every repair_design of the top holds 20% inside them.
+export SLEW_MARGIN                  = 20
+export CAP_MARGIN                   = 20
 export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT)/flow/scripts/antenna_top.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
