@@ -1,6 +1,12 @@
 // ============================================================================
 // vsc_setup.sv : slice polygon setup shared by the four pipes
 // ============================================================================
+// Note on register arrays: an unpacked array becomes a memory in synthesis,
+// whose words the memory passes may widen in one reading of the RTL and not
+// in another. The sign-off comparison of run T11's netlist with the RTL
+// then paired corner_low, linear_sum and seven more arrays with the wrong
+// words (288 registers read as different). Those arrays are packed, so that
+// each register keeps one name in every reading.
 
 module vsc_setup
   import vsc_pkg::*;
@@ -224,10 +230,10 @@ module vsc_setup
   logic [31:0] slice_low_offset;
   logic [31:0] slice_high_offset;
   logic [31:0] box_offset [4];
-  logic [31:0] corner_offset [8];
+  logic [7:0][31:0] corner_offset;  // packed: see the note on register arrays
   logic [31:0] base_sum [3];
   logic [31:0] cross_step [2][3][2];
-  logic [15:0] cross_fraction [2][3][2];
+  logic [1:0][2:0][1:0][15:0] cross_fraction;  // packed: see the note on register arrays
   logic [47:0] offset_product [2][3];
   logic [15:0] pass_low;
 
@@ -521,8 +527,8 @@ module vsc_setup
   // after it only adds the two words. Each term of a step is gated by its
   // own flag, registered from the next state of the digits and step flags,
   // so that no step decode and no wide select reaches the adders.
-  logic [31:0] linear_sum [3];
-  logic [31:0] linear_carry [3];
+  logic [2:0][31:0] linear_sum;  // packed: see the note on register arrays
+  logic [2:0][31:0] linear_carry;  // packed: see the note on register arrays
   logic [31:0] linear_sum_next [3];
   logic [31:0] linear_carry_next [3];
   logic [31:0] linear_total [3];
@@ -771,7 +777,7 @@ module vsc_setup
   logic signed [9:0] next_first;
   logic [7:0]  next_final;
   logic        next_empty;
-  logic [31:0] next_texture [3];
+  logic [2:0][31:0] next_texture;  // packed: see the note on register arrays
   logic [5:0]  next_box [4];
   logic [2:0]  next_corner_low [8];
   logic [15:0] corner_value;
@@ -1303,7 +1309,7 @@ module vsc_setup
   logic [3:0]    borrow_current [3];
   logic [3:0]    borrow_other [3];
   logic [15:0]   plane_high;
-  logic [2:0]    corner_low [8];
+  logic [7:0][2:0] corner_low;  // packed: see the note on register arrays
   logic signed [9:0] work_slice;
   logic [7:0]    work_final;
   logic [5:0]    work_box [4];
@@ -1350,7 +1356,7 @@ module vsc_setup
   logic [15:0]        operand_row [3];
   logic [15:0]        operand_first [3];
   logic [15:0]        operand_second [3];
-  logic [3:0]         operand_carry [3];
+  logic [2:0][3:0]    operand_carry;  // packed: see the note on register arrays
   logic [11:0]        operand_cross;
   logic signed [9:0]  operand_slice;
 
@@ -1398,7 +1404,7 @@ module vsc_setup
   logic               stage_b_valid;
   logic               stage_b_phase;
   logic [11:0]        stage_b_cross;
-  logic [5:0]         stage_b_vertex [12];
+  logic [11:0][5:0]   stage_b_vertex;  // packed: see the note on register arrays
   logic signed [9:0]  stage_b_slice;
 
   logic signed [5:0]  range_low;
@@ -1641,7 +1647,7 @@ module vsc_setup
   logic [2:0]   origin_step;
   logic [7:0]   origin_slice;
   logic [3:0]   origin_box [4];
-  logic [31:0]  origin_texture [3];
+  logic [2:0][31:0] origin_texture;  // packed: see the note on register arrays
   logic         origin_waiting;
   logic         brick_ending;
   logic         send_polygon;
