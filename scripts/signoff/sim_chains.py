@@ -452,6 +452,14 @@ def main():
             modules.update(read_netlist(path))
         if arguments.top not in modules:
             raise TraceError(f"no module {arguments.top} in {', '.join(arguments.netlist)}")
+        # The chain count is held to the netlist's own scan ports, so that a
+        # level whose chains were added or removed fails here rather than
+        # leaving registers unexplained.
+        top = modules[arguments.top]
+        for port in ("scan_in", "scan_out"):
+            bits = len(bits_of(top, port)) if port in top.width else (1 if port in top.ports else 0)
+            if bits != arguments.chains:
+                raise TraceError(f"{arguments.top} has {bits} {port} bits, and --chains says {arguments.chains}")
         tracer = Tracer(cells, modules, arguments.allow)
         lines = []
         on_chains = set()

@@ -13,7 +13,7 @@ started=$SECONDS
 
 case $level in
   vsc_pipe) chains=4;  netlists=("$SIM_PIPE_NETLIST");                     define=() ;;
-  vsc_top)  chains=20; netlists=("$SIM_TOP_NETLIST" "$SIM_PIPE_NETLIST");  define=(-DSCAN_TOP) ;;
+  vsc_top)  chains=27; netlists=("$SIM_TOP_NETLIST" "$SIM_PIPE_NETLIST");  define=(-DSCAN_TOP) ;;
   *)        echo "sim_scan.sh: no level $level" >&2; exit 1 ;;
 esac
 
