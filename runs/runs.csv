@@ -18,3 +18,7 @@ T8,2026-12-23,vsc_top,fef0bdb,detailed route (0 violations; antenna repair in pr
 R7,2026-12-24,vsc_pipe,3b997be,GDS (trial on R6: resize-only round then useful-skew and driver-isolation round),+0.014 (sign-off),0.000 (sign-off),0.100 (sign-off),0,0 router,,1958.40 x 1315.44,r7_vsc_pipe_trial.rst
 T10,2026-12-24,vsc_top,02940db,detailed placement (trial folder; edge-row fix),-0.164 (placed),-1.16 (placed),,0,not run,,4769.28 x 2706.48,t10_vsc_top_place.rst
 R8,2026-12-24,vsc_pipe,3b997be,GDS (flow of 17e97f0 with three repair rounds; build lost during sign-off),+0.002 (repair stage),,0.086 (repair stage),0,0 router,,1958.40 x 1315.44,r8_vsc_pipe.rst
+R9,2026-12-24,vsc_pipe,3b997be,GDS and whole sign-off (R8's inputs rebuilt; repeats R8 exactly),-0.000343 (sign-off),,0.080 (sign-off),0,0 router,962020,1958.40 x 1315.44,r9_vsc_pipe.rst
+R10,2026-12-24,vsc_pipe,3b997be,GDS (trial on R9: fourth repair round with a 0.02 ns useful-skew window),+0.041 (sign-off slack check),0.000 (sign-off slack check),0.095 (sign-off slack check),0,0 router,,1958.40 x 1315.44,r10_vsc_pipe_trial.rst
+T11,2026-12-24,vsc_top,02940db,GDS and whole sign-off (partition's tree-stage views),-3.077 (sign-off),-459.4 (sign-off),-0.285 (sign-off),0,0 router,1506840,4769.28 x 2706.48,t11_vsc_top.rst
+T12,2026-12-24,vsc_top,02940db,repair round on T11's routed top (trial; reroute not finished),-0.364 (repair stage),,0.050 (repair stage),0,not run,,4769.28 x 2706.48,t12_vsc_top_trial.rst
