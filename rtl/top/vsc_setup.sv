@@ -134,7 +134,10 @@ module vsc_setup
   // Partial products with the sign extension folded into one constant row:
   // each row of b carries its inverted sign bit, the row of the sign digit
   // of a is inverted, and 0x000080010000 restores the difference mod 2^48.
-  localparam int PARTIAL_ROWS [7] = '{18, 12, 8, 6, 4, 3, 2};
+  // Rows at each level of the reduction, five bits a level, level 0
+  // rightmost. A plain vector rather than an array parameter, which Icarus
+  // cannot read (the four-state reset check builds this RTL).
+  localparam logic [34:0] PARTIAL_ROWS = {5'd2, 5'd3, 5'd4, 5'd6, 5'd8, 5'd12, 5'd18};
 
   logic [47:0] partial [7][18];
 
@@ -157,7 +160,7 @@ module vsc_setup
 
     // carry-save tree, three rows to two at each level
     for (int level = 0; level < 6; level++) begin
-      for (int group = 0; group < PARTIAL_ROWS[level] / 3; group++) begin
+      for (int group = 0; group < int'(PARTIAL_ROWS[5 * level +: 5]) / 3; group++) begin
         logic [47:0] x;
         logic [47:0] y;
         logic [47:0] z;
@@ -167,8 +170,8 @@ module vsc_setup
         partial[level + 1][2 * group]     = x ^ y ^ z;
         partial[level + 1][2 * group + 1] = ((x & y) | (x & z) | (y & z)) << 1;
       end
-      for (int i = 3 * (PARTIAL_ROWS[level] / 3); i < PARTIAL_ROWS[level]; i++) begin
-        partial[level + 1][i - PARTIAL_ROWS[level] / 3] = partial[level][i];
+      for (int i = 3 * (int'(PARTIAL_ROWS[5 * level +: 5]) / 3); i < int'(PARTIAL_ROWS[5 * level +: 5]); i++) begin
+        partial[level + 1][i - int'(PARTIAL_ROWS[5 * level +: 5]) / 3] = partial[level][i];
       end
     end
   end
@@ -233,7 +236,7 @@ module vsc_setup
   logic [7:0][31:0] corner_offset;  // packed: see the note on register arrays
   logic [31:0] base_sum [3];
   logic [31:0] cross_step [2][3][2];
-  logic [1:0][2:0][1:0][15:0] cross_fraction;  // packed: see the note on register arrays
+  logic [11:0][15:0] cross_fraction;  // packed: see the note on register arrays; [6c + 2i + s]
   logic [47:0] offset_product [2][3];
   logic [15:0] pass_low;
 
@@ -579,27 +582,32 @@ module vsc_setup
   assign tile_offset[1] = ~{7'd0, prepare_tile[15:8], 17'd0};
   assign tile_offset[2] = '0;
 
-  localparam int LINEAR_ROWS [4] = '{6, 4, 3, 2};
+  // Rows at each level of the reduction, three bits a level, as PARTIAL_ROWS.
+  localparam logic [11:0] LINEAR_ROWS = {3'd2, 3'd3, 3'd4, 3'd6};
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
       logic [31:0] linear_partial [4][6];
       logic        tile_term;
+      logic [30:0] sum_word;
+      logic [30:0] carry_word;
       for (int level = 0; level < 4; level++) begin
         for (int i = 0; i < 6; i++) begin
           linear_partial[level][i] = '0;
         end
       end
       tile_term            = corner_start && (r < 2);
-      linear_partial[0][0] = {linear_sum[r][30:0], gate_invert} | (tile_offset[r] & {32{tile_term}});
-      linear_partial[0][1] = {linear_carry[r][30:0], tile_term};
+      sum_word             = 31'(linear_sum[r]);
+      carry_word           = 31'(linear_carry[r]);
+      linear_partial[0][0] = {sum_word, gate_invert} | (tile_offset[r] & {32{tile_term}});
+      linear_partial[0][1] = {carry_word, tile_term};
       linear_partial[0][2] = ((matrix[r][0] << 3) & {32{corner_digit[0]}}) | ((step_x[r] << 4) & {32{gate_step[0]}});
       linear_partial[0][3] = ((matrix[r][1] << 3) & {32{corner_digit[1]}}) | ((step_y[r] << 4) & {32{gate_step[1]}});
       linear_partial[0][4] = (((matrix[r][2] << 3) & {32{corner_digit[2]}}) | (step_slice[r] & {32{gate_step[2]}})) ^
                              {32{gate_invert}};
       linear_partial[0][5] = (base_sum[r] & {32{gate_base}}) | (origin[r] & {32{gate_origin}});
       for (int level = 0; level < 3; level++) begin
-        for (int group = 0; group < LINEAR_ROWS[level] / 3; group++) begin
+        for (int group = 0; group < int'(LINEAR_ROWS[3 * level +: 3]) / 3; group++) begin
           logic [31:0] x;
           logic [31:0] y;
           logic [31:0] z;
@@ -609,8 +617,8 @@ module vsc_setup
           linear_partial[level + 1][2 * group]     = x ^ y ^ z;
           linear_partial[level + 1][2 * group + 1] = ((x & y) | (x & z) | (y & z)) << 1;
         end
-        for (int i = 3 * (LINEAR_ROWS[level] / 3); i < LINEAR_ROWS[level]; i++) begin
-          linear_partial[level + 1][i - LINEAR_ROWS[level] / 3] = linear_partial[level][i];
+        for (int i = 3 * (int'(LINEAR_ROWS[3 * level +: 3]) / 3); i < int'(LINEAR_ROWS[3 * level +: 3]); i++) begin
+          linear_partial[level + 1][i - int'(LINEAR_ROWS[3 * level +: 3]) / 3] = linear_partial[level][i];
         end
       end
       linear_sum_next[r]   = linear_partial[3][0];
@@ -1044,7 +1052,7 @@ module vsc_setup
         for (int s = 0; s < 2; s++) begin
           if (cross_commit[c][i][s]) begin
             cross_step[c][i][s]     <= cross_total;
-            cross_fraction[c][i][s] <= {cross_fraction_held, 3'd0};
+            cross_fraction[6 * c + 2 * i + s] <= {cross_fraction_held, 3'd0};
           end
         end
         if (offset_write[c][i]) begin
@@ -1084,8 +1092,8 @@ module vsc_setup
     second   = '0;
     for (int c = 0; c < 2; c++) begin
       for (int i = 0; i < 3; i++) begin
-        first  = first | (cross_fraction[c][i][0] & {16{writeback_edge[3 * c + i]}});
-        second = second | (cross_fraction[c][i][1] & {16{writeback_edge[3 * c + i]}});
+        first  = first | (cross_fraction[6 * c + 2 * i] & {16{writeback_edge[3 * c + i]}});
+        second = second | (cross_fraction[6 * c + 2 * i + 1] & {16{writeback_edge[3 * c + i]}});
       end
     end
     corner      = (corner_x & {32{writeback_coordinate[0]}}) | (corner_y & {32{writeback_coordinate[1]}});
@@ -1326,9 +1334,11 @@ module vsc_setup
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       logic [15:0] distance;
-      distance        = 16'(corner_k(p) >> 16) - plane_high - 16'(corner_low[p][2]);
-      corner_below[p] = ($signed(distance) < -16'sd1) || ((distance == 16'hFFFF) && corner_low[p][0]);
-      corner_above[p] = ($signed(distance) > 16'sd0) || ((distance == 16'h0000) && corner_low[p][1]);
+      logic [2:0]  low_flags;
+      low_flags       = corner_low[p];
+      distance        = 16'(corner_k(p) >> 16) - plane_high - 16'(low_flags[2]);
+      corner_below[p] = ($signed(distance) < -16'sd1) || ((distance == 16'hFFFF) && low_flags[0]);
+      corner_above[p] = ($signed(distance) > 16'sd0) || ((distance == 16'h0000) && low_flags[1]);
     end
     for (int i = 0; i < 3; i++) begin
       for (int s = 0; s < 4; s++) begin
@@ -1390,10 +1400,12 @@ module vsc_setup
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       logic [15:0] total [4];
+      logic [3:0]  carry_bits;
+      carry_bits = operand_carry[i];
       total[0] = operand_row[i];
-      total[1] = operand_row[i] + operand_first[i] + 16'(operand_carry[i][0]);
-      total[2] = operand_row[i] + operand_second[i] + 16'(operand_carry[i][1]);
-      total[3] = operand_row[i] + operand_first[i] + operand_second[i] + 16'(operand_carry[i][3:2]);
+      total[1] = operand_row[i] + operand_first[i] + 16'(carry_bits[0]);
+      total[2] = operand_row[i] + operand_second[i] + 16'(carry_bits[1]);
+      total[3] = operand_row[i] + operand_first[i] + operand_second[i] + 16'(carry_bits[3:2]);
       for (int s = 0; s < 4; s++) begin
         vertex[4 * i + s] = saturate(total[s]);
       end
