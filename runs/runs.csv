@@ -22,3 +22,4 @@ R9,2026-12-24,vsc_pipe,3b997be,GDS and whole sign-off (R8's inputs rebuilt; repe
 R10,2026-12-24,vsc_pipe,3b997be,GDS (trial on R9: fourth repair round with a 0.02 ns useful-skew window),+0.041 (sign-off slack check),0.000 (sign-off slack check),0.095 (sign-off slack check),0,0 router,,1958.40 x 1315.44,r10_vsc_pipe_trial.rst
 T11,2026-12-24,vsc_top,02940db,GDS and whole sign-off (partition's tree-stage views),-3.077 (sign-off),-459.4 (sign-off),-0.285 (sign-off),0,0 router,1506840,4769.28 x 2706.48,t11_vsc_top.rst
 T12,2026-12-24,vsc_top,02940db,repair round on T11's routed top (trial; reroute not finished),-0.364 (repair stage),,0.050 (repair stage),0,not run,,4769.28 x 2706.48,t12_vsc_top_trial.rst
+R11,2026-12-24,vsc_pipe,3b997be,GDS and whole sign-off (four repair rounds from the committed flow),+0.041 (sign-off),0.000 (sign-off),0.095 (sign-off),0,0 router,962035,1958.40 x 1315.44,r11_vsc_pipe.rst
