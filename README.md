@@ -11,44 +11,60 @@ bricks front to back, sets up the slice polygons and fetches bricks over a
 all 16 SRAM macros complete it. The target is IHP SG13G2 at 117.5 MHz
 (8.51 ns).
 
-<img src="runs/r5_vsc_pipe_route.png" width="360" alt="vsc_pipe routed, run R5">
+<img src="runs/r11_vsc_pipe_route.png" width="360" alt="vsc_pipe routed, run R11">
 
-*The routed partition (run R5): cache banks on the north and south edges,
+*The routed partition (run R11): cache banks on the north and south edges,
 transfer table and tile SRAM at the port end (east), logic between them.*
 
-**Status: not signed off.** Both levels are complete in RTL and pass their
-testbench, coverage and mutant checks. The partition was rebuilt from the
-committed files to GDS (run R6) and run through a whole sign-off run: 25
-checks pass, setup misses by 0.135 ns on 4 endpoints and 5 slew pins are
-over. Gate-level simulation failed there on a testbench start-up fault, and
-passed all 22 items when run again after the fix. A repair trial on that
-database (run R7) met setup (+0.014 ns) and slew at sign-off's slack and
-electrical checks, and its step is now in the flow. The top (run T8) is
-placed at -0.839 ns, through its tree and global route with no overflow,
-and its detailed route reached 0 violations; it was in antenna repair at
-this commit, has no GDS or sign-off run yet, and is over its size. Figures below are from commit `17e97f0`; each names the run in
+**Status: not signed off.** Both levels are complete in RTL, pass their
+testbench, coverage and mutant checks, and have been taken from synthesis
+to GDS and through `signoff run` whole in every mode.
+
+- The partition (run R11, built from the committed flow with four repair
+  rounds on the routed database) meets setup (+0.041 ns at slow with
+  maximum RC) and hold (+0.095 ns at fast) and passes 27 checks. Its whole
+  run failed only on two pending rows of the earlier setup miss under
+  which nothing failed; they are removed and the whole run is being
+  repeated on the same database at this commit.
+- The top's last whole sign-off (run T11) failed on slack (setup
+  -3.077 ns), clock slew, slew, capacitance and fanout, the partition's
+  LEF and one LVS fault at its edge, and the RTL comparison. The causes
+  are read in `runs/t11_vsc_top.rst`, and run T13 (the partition's final
+  views, the tree's wide clock buffers split, slew and capacitance repaired
+  20% inside their limits, register arrays that every reading names alike)
+  is in detailed route at this commit: placed WNS -0.066 ns, -0.365 ns
+  after the tree, -0.030 ns after global route with no overflow.
+- The own scripts ran on T11 and R9 (`runs/own_signoff_t11.rst`): flat
+  timing, idle power, clock trunks and the stricter antenna deck fail; the
+  netlist simulations, current density and supply maps pass.
+
+Figures below are from commit `9297489`; each names the run in
 `runs/runs.csv` that made it.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, OCV | 8.51 ns | pipe routed, sign-off: setup -0.135 ns (4 endpoints) at slow with maximum RC, hold met at every corner (+0.100 ns) | run R6 |
-| | | pipe trial with useful skew: setup +0.014 ns, hold +0.100 ns, slew met (slack and electrical checks only) | run R7 |
-| | | top after global route: WNS -1.051 ns (30 endpoints), flow figure | run T8 |
-| Placed WNS before routing | at least -0.43 ns | pipe met (R3, R4, R6); top -0.164 ns (22 endpoints, none below -0.43 ns) | runs R6, T10 |
+| Core clock, slow corner, OCV | 8.51 ns | pipe: setup +0.041 ns at slow with maximum RC, hold +0.095 ns at fast (sign-off) | run R11 |
+| | | top: setup -3.077 ns (1,013 endpoints), hold -0.285 ns at slow, -0.118 ns at fast (sign-off) | run T11 |
+| | | top and pipes flat (own script): setup -3.258 ns, hold -0.332 ns at slow, -0.236 ns at fast | T11 with R9 |
+| Placed WNS before routing | at least -0.43 ns | pipe met (R3 on); top -0.164 ns (T11), -0.066 ns (T13) | runs R11, T11, T13 |
+| Core-domain skew across levels | at most 0.7 ns | 1.000 ns at slow, 0.504 ns at fast (own flat timing) | T11 with R9 |
 | Throughput, benchmark | at least 1.6 samples per clock | 1.184 measured (12,097 clocks); 1.279 model estimate of the earlier RTL | `+test=workload`, runs/throughput.rst |
-| Partition utilization | 53% | 53% placed, 58% routed with tree and repair buffers | runs R4, R5 |
-| Cells, partition | 17,000 planned, 34,000 locked | 42,337 at synthesis | run R4 |
+| Partition utilization | 53% | 53% placed, 58.4% routed with tree and repair buffers | run R11 |
+| Cells, partition | 17,000 planned, 34,000 locked | 42,333 at synthesis (39,315 logic cells) | run R11 |
 | Cells, top | 13,000 planned, 26,000 locked | 48,732 logic cells at synthesis | run T10 |
-| Scan chains | about 1,200 flops | top 1,185; pipe 1,756 | runs T4, R4 |
-| Coverage | 90% of lines and branches | pipe 99.27% / 98.77% (sign-off run of R6); top 99.57% / 99.35% (function run on the RTL of fef0bdb) | `make bench-pipe`, `make bench` |
-| Mutants | 26 of 30, 14 of 20 | pipe 26 / 19 (sign-off run of R6); top 28 / 19 | `make bench-pipe`, `make bench` |
-| Channels between partitions | at most 40 um | 37.8 um | run T4 |
-| Blend loop | at most 5 clocks | 3 clocks, RTL assertion in every run and the netlist monitor on the placed partition | `rtl/pipe/vsc_blend.sv`, doc/integration.rst section 9 |
-| Power, IR drop | peak at the larger of render and BIST; IR at most 1.0% | pipe: render 39.3 mW, BIST 49.8 mW (the peak), idle 0.015 mW; IR drop 0.159% at the BIST peak | sign-off runs of R5 |
-| Skew, idle power, EM, trunks | see specification | own scripts not yet run on final databases | |
-| DRC, LVS | clean | pipe clean | sign-off run of R6 |
+| Scan chains | about 1,200 flops | top 1,250 to 1,251 (clk), 60 (pclk), 90 (tck); pipe 1,756; all 27 flushed on the final netlists | own scan simulation, T11 with R9 |
+| Coverage | 90% of lines and branches | pipe 99.27% / 98.77% (R11); top 99.57% / 99.35% | sign-off runs |
+| Mutants | 26 of 30, 14 of 20 | pipe 26 / 19 (R11); top 28 / 19 (T11) | sign-off runs |
+| Channels between partitions | at most 40 um | 37.8 um | own script, T11 |
+| Blend loop | at most 5 clocks | 3 clocks on the final netlists, 4 pipes; RTL assertion in every bench run | own netlist monitor, T11 with R9 |
+| Power, peak | larger of render and BIST | pipe: render 39.3 mW (R11), BIST 49.8 mW (R9), idle 0.014 mW; top: render 212.9 mW with the four pipes (T11) | sign-off runs |
+| IR drop | at most 1.0% pipe, 0.6% top | pipe 0.158% (R11); top 0.386% (T11) | sign-off runs |
+| Idle power | at most 15% of the benchmark's standard-cell power | 21.5% (39.2 mW of the top's 55.6 mW are idle) | own script, T11 with R9 |
+| Current density | at most 50% of the DC limit at 1.25 x peak | 24.0% worst (pipe Metal1) | own script, T11 with R9 |
+| Clock trunks | double width and spacing | met along the trunks, not in the last micrometres at the partition's minimum-width clock pin | own script, T11 |
+| DRC, LVS | clean | pipe clean (R11); top DRC clean, one LVS fault at a partition edge (T11) | sign-off runs |
 
 ## What is closed and what is open
 
@@ -63,45 +79,38 @@ Closed:
   eleven runs pass under `signoff run --only lock,design,bench,coverage,mutants`
   at both levels, and CI runs all five checks.
 - Constraints for the modes `func`, `shift` and `bist`, and the flow from
-  synthesis to GDS with stage keys, a two-round repair stage on the routed
-  database at sign-off's RC corners, and hand-off views (`make views`).
-- The partition rebuilt from the committed files to GDS (run R6, which
-  repeats R5's figures through its second repair round) and run through
-  `signoff` whole in every mode at slow, typical and fast: DRC, LVS,
-  equivalence, power, IR drop, antenna, hold and capacitance pass.
-- The top's long paths in the walker and setup engine cut in the RTL (runs
-  F1 to F4), the top's placement repaired in the flow, and the flow's
-  `scan_en` budget set below the partitions' own: placed WNS -1.53 ns (T5)
-  became -0.839 ns (T8), and 1,224 endpoints below -0.43 ns became 4.
-- The top's mutant check at 28 of 30, with a dense-slice case and a check
-  that every macro clock stops in quiet windows (`tb/mutants.rst`).
-- Scan chains stitched by location, nine core-clock chains at the top of
-  1,185 flops at most (run T4).
-- The project's own sign-off scripts (`make signoff-own`, `make signoff-sim`,
-  doc/integration.rst sections 8 and 9), each seen to fail on a bad input.
+  synthesis to GDS with stage keys, repair rounds on the routed database
+  at sign-off's RC corners, and hand-off views (`make views`).
+- The partition from the committed flow to GDS (run R11) and through
+  `signoff` whole in every mode at slow, typical and fast: setup, hold,
+  slew, capacitance, DRC, LVS, equivalence, the RTL comparison, power, IR
+  drop and antenna pass.
+- Both levels routed to GDS and run through `signoff` whole (R11 and
+  T11), with the BIST and idle-window power runs, and the own scripts and
+  netlist simulations on their final databases (T11 with R9).
+- Scan chains stitched by location and flushed on the final netlists: 27
+  chains through the top and the four partitions.
 
 Open (every measured miss stands in `signoff/pending` with its figure):
 
-- The partition's canonical database misses setup by 0.135 ns on 4
-  endpoints of the cache's far-victim search and slew on 5 pins (run R6).
-  The trial R7 on that database gave the four registers a later clock
-  (they launch with 4.6 ns to spare) and isolated the weak drivers, and
-  then passed sign-off's slack (+0.014 ns), electrical, antenna and routing
-  checks (`runs/r7_vsc_pipe_trial.rst`). That step is now the flow's third
-  repair round; the flow has not been run from the start with it, nor the
-  whole sign-off on R7.
+- The partition's second whole run on R11's database, without the stale
+  rows, was running at this commit; its first passed everything else.
+- The top's timing and electrical misses of T11 (setup -3.077 ns, hold
+  -0.285 ns, clock slew, slew, capacitance, fanout), its LEF and LVS
+  mismatch at the partition's edge and its RTL comparison; run T13 takes
+  a fix for each (see above) and was in detailed route at this commit.
+- Flat timing and core-domain skew across the levels (1.000 ns against
+  0.7 ns at slow), idle power (21.5% against 15%: the top's clock tree runs
+  while idle, and its latency-balancing chains of `sg13g2_buf_16`), the
+  clock trunks' last micrometres at the partition's clock pin, and 84
+  markers of the stricter antenna deck on 18 gates in the spine.
 - Benchmark throughput below 1.6 samples per clock (runs/throughput.rst).
-- The top's size, 49,019 logic cells against 39,000, and its placed timing,
-  -0.839 ns on 4 endpoints (run T8). The worst is a setup-engine register
-  placed 900 um from its adder, beside its many loads.
-- The pipe's scan chains hold 1,756 flops each against the plan's 1,200.
-- The top's detailed route reached 0 violations (run T8, about 4.5 hours
-  on seven threads) and was in the router's antenna repair at this commit
-  (243 antenna violations, then 24 after the first repair). It has no
-  final database, GDS or sign-off run yet, and runs no routed-database
-  repair (`ECO_ROUNDS_vsc_top`).
-- Not run: the top's whole `signoff run`, flat timing and skew across the
-  levels, and the own scripts on final databases.
+- The top's size, 48,732 logic cells against 39,000; the partition's
+  chains of 1,756 flops against the plan's 1,200; its routed utilization
+  of 58.4% against 53%.
+- The top runs no repair round on its routed database: trial T12 reached
+  -0.364 ns by resizing, but rerouting its 6,941 changed nets did not end
+  in three hours (`runs/t12_vsc_top_trial.rst`).
 - CI time: `make ci` from a fresh clone of commit 2baa2cd passed in 18
   minutes on this machine (ten CPUs, with the partition's flow on the other
   five), within the aimed 20; earlier machines took 26 to 37 minutes. The
@@ -109,28 +118,32 @@ Open (every measured miss stands in `signoff/pending` with its figure):
 
 ## Sign-off runs
 
-The partition's whole `signoff run` on run R6's database
-(`runs/signoff_vsc_pipe_r6.rst`) ended SIGNOFF FAIL with 25 checks passed,
-slack and electrical open (listed in `signoff/pending`) and gatesim
-failed; gatesim alone then passed on the same database after a testbench
-fix. The top has not been run whole: it is not routed.
+The partition's whole `signoff run` on run R11 (`runs/r11_vsc_pipe.rst`)
+passed 27 checks and failed only on two pending rows under which nothing
+failed any more; the rows are removed and the run is being repeated. The
+top's whole run on run T11 (`runs/t11_vsc_top.rst`) passed 19 checks.
 
-| Check | Verdict | Figure |
+| Check | Partition (R11) | Top (T11) |
 |---|---|---|
-| lock, design, size, structure, placement, routing, parasitics, corners, grid, macros | pass | |
-| bench, coverage, mutants, rtl | pass | mutants 26 of 30, 19 of 20 |
-| gatesim | fail, then pass | every item failed at 4 ns from seed 3 and all ones, on the walker's assertions (resets held low from time 0 in the testbench); after the fix, `--only gatesim` passed all 22 items |
-| equiv, crossings, sdc, constrained, exceptions, clocks | pass | equivalence with scan_en and test_mode at 0 |
-| power, ir | pass | render 39.3 mW; second runs (on R5) at the BIST workload 49.8 mW, IR 0.159%, and over the idle window 0.015 mW |
-| drc, lvs, antenna | pass | SRAMs as the kit's black boxes in LVS |
-| record | written | runs/signoff.csv |
-| slack | open | setup -0.135 ns at slow in func and bist, 4 endpoints in `u_cache`; hold +0.100 ns |
-| electrical | open | slew on 5 pins at slow in every mode, worst 2.634 ns against 2.507 ns |
+| lock, design, placement, routing, parasitics, corners, grid, antenna, drc | pass | pass |
+| bench, coverage, mutants, gatesim, equiv | pass | pass |
+| structure, crossings | pass | fail for want of `[[allow]]` and `[[crossing]]` entries, added since; pass on T11 with them (`--only`) |
+| rtl | pass | fail: 288 registers of `u_setup` paired with the wrong memory words; arrays packed since |
+| macros, lvs | pass | fail: laid out with the partition's tree-stage LEF (6 obstruction differences, 1 LVS fault at its edge) |
+| slack | pass (setup +0.041 ns, hold +0.095 ns); failed on the two stale pending rows | fail: setup -3.077 ns, hold -0.285 ns |
+| clocks | pass | fail: clock slew 404.8 ps against 150 ps at typical (44 pins) |
+| electrical | pass | fail: slew 345 pins, capacitance 168 pins, fanout 12 pins |
+| power, ir | render 39.3 mW, IR 0.158% | render 212.9 mW (with the pipes), IR 0.386% |
+| size, goals | pass | open: 48,732 logic cells; 1.184 samples per clock |
+| levels | | fail: the partition's report of that day (R9) said FAIL |
 
-The own scripts (`make signoff-own`, `make signoff-sim`) have run on trial
-and placed databases only, and each was seen to fail on a bad input
-(doc/integration.rst sections 8 and 9). The four-state reset check passes on
-the RTL.
+The BIST-workload and idle-window runs of R9 gave the partition 49.8 mW
+and 0.015 mW; those of T11 are in `build/signoff/vsc_top.bist` and
+`.idle` and fed the own idle-power script.
+
+The own scripts (`make signoff-own`, `make signoff-sim`) ran on the final
+databases of T11 and R9 (`runs/own_signoff_t11.rst`); each was seen to fail
+on a bad input (doc/integration.rst sections 8 and 9).
 
 ## RTL freeze
 
@@ -141,7 +154,12 @@ needs a reason from a report, a review or a failing test, recorded in its
 commit. The walker and setup engine were changed after the freeze for the
 placement timing of run T5 (`runs/timing_top_rtl.rst`, commit `fef0bdb`),
 and the setup engine's edge rows once more for the placement timing of run
-T8 (`runs/t10_vsc_top_place.rst`, commit `02940db`). The outlines below came
+T8 (`runs/t10_vsc_top_place.rst`, commit `02940db`). Nine register arrays
+of the setup engine were packed for the RTL comparison of run T11's
+sign-off (commit `de0ffba`), and the engine's parameter arrays and nested
+selects rewritten so that the four-state reset check's simulator can
+build it (commit `68dda10`); neither changes a function, and the bench's
+12,097 clocks are unchanged. The outlines below came
 from 53% utilization at the partition's placement and join the locked
 limits.
 
