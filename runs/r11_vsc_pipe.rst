@@ -51,3 +51,15 @@ coverage                           99.27% of lines, 98.77% of branches
 mutants                            26 of 30, 19 of 20
 DRC, LVS, antenna, equiv, rtl      pass
 =================================  ==============================================
+
+3 Sign-off again
+================
+
+The same command, started again on the same database once the two rows
+were removed, took 43 minutes (17:09 to 17:52) and ended::
+
+    SIGNOFF PASS vsc_pipe: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The BIST-workload run of the Makefile's ``signoff-pipe`` on R11 gave
+49.83 mW at typical, the partition's peak, and an IR drop of 0.159% (VDD)
+and 0.154% (VSS) against 1%.

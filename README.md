@@ -16,16 +16,14 @@ all 16 SRAM macros complete it. The target is IHP SG13G2 at 117.5 MHz
 *The routed partition (run R11): cache banks on the north and south edges,
 transfer table and tile SRAM at the port end (east), logic between them.*
 
-**Status: not signed off.** Both levels are complete in RTL, pass their
-testbench, coverage and mutant checks, and have been taken from synthesis
-to GDS and through `signoff run` whole in every mode.
+**Status: the partition is signed off; the top is not.** Both levels are
+complete in RTL, pass their testbench, coverage and mutant checks, and have
+been taken from synthesis to GDS and through `signoff run` whole in every
+mode.
 
 - The partition (run R11, built from the committed flow with four repair
-  rounds on the routed database) meets setup (+0.041 ns at slow with
-  maximum RC) and hold (+0.095 ns at fast) and passes 27 checks. Its whole
-  run failed only on two pending rows of the earlier setup miss under
-  which nothing failed; they are removed and the whole run is being
-  repeated on the same database at this commit.
+  rounds on the routed database) is signed off: `SIGNOFF PASS vsc_pipe: 28
+  passed`, setup +0.041 ns at slow with maximum RC, hold +0.095 ns at fast.
 - The top's last whole sign-off (run T11) failed on slack (setup
   -3.077 ns), clock slew, slew, capacitance and fanout, the partition's
   LEF and one LVS fault at its edge, and the RTL comparison. The causes
@@ -59,11 +57,12 @@ Figures below are from commit `9297489`; each names the run in
 | Mutants | 26 of 30, 14 of 20 | pipe 26 / 19 (R11); top 28 / 19 (T11) | sign-off runs |
 | Channels between partitions | at most 40 um | 37.8 um | own script, T11 |
 | Blend loop | at most 5 clocks | 3 clocks on the final netlists, 4 pipes; RTL assertion in every bench run | own netlist monitor, T11 with R9 |
-| Power, peak | larger of render and BIST | pipe: render 39.3 mW (R11), BIST 49.8 mW (R9), idle 0.014 mW; top: render 212.9 mW with the four pipes (T11) | sign-off runs |
-| IR drop | at most 1.0% pipe, 0.6% top | pipe 0.158% (R11); top 0.386% (T11) | sign-off runs |
+| Power, peak | larger of render and BIST | pipe: render 39.3 mW, BIST 49.8 mW (R11), idle 0.014 mW (R9); top: render 212.9 mW with the four pipes (T11) | sign-off runs |
+| IR drop | at most 1.0% pipe, 0.6% top | pipe 0.158% render, 0.159% BIST (R11); top 0.386% (T11) | sign-off runs |
 | Idle power | at most 15% of the benchmark's standard-cell power | 21.5% (39.2 mW of the top's 55.6 mW are idle) | own script, T11 with R9 |
 | Current density | at most 50% of the DC limit at 1.25 x peak | 24.0% worst (pipe Metal1) | own script, T11 with R9 |
 | Clock trunks | double width and spacing | met along the trunks, not in the last micrometres at the partition's minimum-width clock pin | own script, T11 |
+| Sign-off | SIGNOFF PASS | pipe: SIGNOFF PASS, 28 checks (R11); top: not signed off (T11) | sign-off runs |
 | DRC, LVS | clean | pipe clean (R11); top DRC clean, one LVS fault at a partition edge (T11) | sign-off runs |
 
 ## What is closed and what is open
@@ -81,10 +80,10 @@ Closed:
 - Constraints for the modes `func`, `shift` and `bist`, and the flow from
   synthesis to GDS with stage keys, repair rounds on the routed database
   at sign-off's RC corners, and hand-off views (`make views`).
-- The partition from the committed flow to GDS (run R11) and through
-  `signoff` whole in every mode at slow, typical and fast: setup, hold,
-  slew, capacitance, DRC, LVS, equivalence, the RTL comparison, power, IR
-  drop and antenna pass.
+- The partition signed off: run R11 from the committed flow to GDS and
+  through `signoff` whole in every mode at slow, typical and fast,
+  `SIGNOFF PASS vsc_pipe: 28 passed` (the BIST-workload run: 49.8 mW, IR
+  drop 0.159%).
 - Both levels routed to GDS and run through `signoff` whole (R11 and
   T11), with the BIST and idle-window power runs, and the own scripts and
   netlist simulations on their final databases (T11 with R9).
@@ -93,8 +92,6 @@ Closed:
 
 Open (every measured miss stands in `signoff/pending` with its figure):
 
-- The partition's second whole run on R11's database, without the stale
-  rows, was running at this commit; its first passed everything else.
 - The top's timing and electrical misses of T11 (setup -3.077 ns, hold
   -0.285 ns, clock slew, slew, capacitance, fanout), its LEF and LVS
   mismatch at the partition's edge and its RTL comparison; run T13 takes
@@ -119,8 +116,8 @@ Open (every measured miss stands in `signoff/pending` with its figure):
 ## Sign-off runs
 
 The partition's whole `signoff run` on run R11 (`runs/r11_vsc_pipe.rst`)
-passed 27 checks and failed only on two pending rows under which nothing
-failed any more; the rows are removed and the run is being repeated. The
+ended `SIGNOFF PASS vsc_pipe: 28 passed` at its second run; the first
+failed only on two pending rows under which nothing failed any more. The
 top's whole run on run T11 (`runs/t11_vsc_top.rst`) passed 19 checks.
 
 | Check | Partition (R11) | Top (T11) |
@@ -130,15 +127,15 @@ top's whole run on run T11 (`runs/t11_vsc_top.rst`) passed 19 checks.
 | structure, crossings | pass | fail for want of `[[allow]]` and `[[crossing]]` entries, added since; pass on T11 with them (`--only`) |
 | rtl | pass | fail: 288 registers of `u_setup` paired with the wrong memory words; arrays packed since |
 | macros, lvs | pass | fail: laid out with the partition's tree-stage LEF (6 obstruction differences, 1 LVS fault at its edge) |
-| slack | pass (setup +0.041 ns, hold +0.095 ns); failed on the two stale pending rows | fail: setup -3.077 ns, hold -0.285 ns |
+| slack | pass (setup +0.041 ns, hold +0.095 ns) | fail: setup -3.077 ns, hold -0.285 ns |
 | clocks | pass | fail: clock slew 404.8 ps against 150 ps at typical (44 pins) |
 | electrical | pass | fail: slew 345 pins, capacitance 168 pins, fanout 12 pins |
-| power, ir | render 39.3 mW, IR 0.158% | render 212.9 mW (with the pipes), IR 0.386% |
+| power, ir | render 39.3 mW, IR 0.158%; BIST 49.8 mW, IR 0.159% | render 212.9 mW (with the pipes), IR 0.386% |
 | size, goals | pass | open: 48,732 logic cells; 1.184 samples per clock |
 | levels | | fail: the partition's report of that day (R9) said FAIL |
 
-The BIST-workload and idle-window runs of R9 gave the partition 49.8 mW
-and 0.015 mW; those of T11 are in `build/signoff/vsc_top.bist` and
+The BIST-workload run of R11 gave the partition 49.8 mW and an IR drop of
+0.159%, the idle-window run of R9 0.015 mW; those of T11 are in `build/signoff/vsc_top.bist` and
 `.idle` and fed the own idle-power script.
 
 The own scripts (`make signoff-own`, `make signoff-sim`) ran on the final
