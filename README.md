@@ -132,7 +132,7 @@ top's whole run on run T11 (`runs/t11_vsc_top.rst`) passed 19 checks.
 | electrical | pass | fail: slew 345 pins, capacitance 168 pins, fanout 12 pins |
 | power, ir | render 39.3 mW, IR 0.158%; BIST 49.8 mW, IR 0.159% | render 212.9 mW (with the pipes), IR 0.386% |
 | size, goals | pass | open: 48,732 logic cells; 1.184 samples per clock |
-| levels | | fail: the partition's report of that day (R9) said FAIL |
+| levels | | fail at T11: the partition's report of that day (R9) said FAIL; R11 passes since |
 
 The BIST-workload run of R11 gave the partition 49.8 mW and an IR drop of
 0.159%, the idle-window run of R9 0.015 mW; those of T11 are in `build/signoff/vsc_top.bist` and
