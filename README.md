@@ -108,10 +108,11 @@ Open (every measured miss stands in `signoff/pending` with its figure):
 - The top runs no repair round on its routed database: trial T12 reached
   -0.364 ns by resizing, but rerouting its 6,941 changed nets did not end
   in three hours (`runs/t12_vsc_top_trial.rst`).
-- CI time: `make ci` from a fresh clone of commit 2baa2cd passed in 18
-  minutes on this machine (ten CPUs, with the partition's flow on the other
-  five), within the aimed 20; earlier machines took 26 to 37 minutes. The
-  mutant checks are its longest parts.
+- CI time: `.ci/run` (which calls `make ci`) from a fresh clone of commit
+  09795e6 with an empty HOME passed in 24 minutes (1,438 s) pinned to five
+  CPUs while the top's flow held the other ten; from commit 2baa2cd it
+  took 18 minutes on ten CPUs. The aim is 20 minutes; the mutant checks
+  are its longest parts.
 
 ## Sign-off runs
 
@@ -174,7 +175,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (four parts side by side; 18 minutes from a fresh clone of commit 2baa2cd on ten CPUs, 26 to 37 minutes on earlier machines): model self-test, generated cases up to date, `signoff` design, bench, coverage and mutants at both levels, the partition through placement with the floorplan check, and `signoff --early` on both levels |
+| `make ci` | the test command (four parts side by side; 24 minutes from a fresh clone of commit 09795e6 on five CPUs, 18 minutes from commit 2baa2cd on ten): model self-test, generated cases up to date, `signoff` design, bench, coverage and mutants at both levels, the partition through placement with the floorplan check, and `signoff --early` on both levels |
 | `make bench` | `signoff run signoff/vsc_top.toml --only lock,design,bench,coverage,mutants` |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
