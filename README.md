@@ -30,8 +30,11 @@ mode.
   are read in `runs/t11_vsc_top.rst`, and run T13 (the partition's final
   views, the tree's wide clock buffers split, slew and capacitance repaired
   20% inside their limits, register arrays that every reading names alike)
-  is in detailed route at this commit: placed WNS -0.066 ns, -0.365 ns
-  after the tree, -0.030 ns after global route with no overflow.
+  is routed to GDS from the committed files: placed WNS -0.066 ns, -0.365
+  ns after the tree, -0.030 ns after global route with no overflow, and
+  in its final report at nominal RC -1.03 ns (TNS -21.2 ns, against
+  T11's -2.20 and -106), 15 slew pins (45 in T11). Its whole sign-off was
+  running at this commit (`runs/t13_vsc_top.rst`).
 - The own scripts ran on T11 and R9 (`runs/own_signoff_t11.rst`): flat
   timing, idle power, clock trunks and the stricter antenna deck fail; the
   netlist simulations, current density and supply maps pass.
@@ -47,6 +50,7 @@ Figures below are from commit `9297489`; each names the run in
 | | | top: setup -3.077 ns (1,013 endpoints), hold -0.285 ns at slow, -0.118 ns at fast (sign-off) | run T11 |
 | | | top and pipes flat (own script): setup -3.258 ns, hold -0.332 ns at slow, -0.236 ns at fast | T11 with R9 |
 | Placed WNS before routing | at least -0.43 ns | pipe met (R3 on); top -0.164 ns (T11), -0.066 ns (T13) | runs R11, T11, T13 |
+| | | top routed, final report at nominal RC (flow figure): -1.03 ns, TNS -21.2 ns | run T13 |
 | Core-domain skew across levels | at most 0.7 ns | 1.000 ns at slow, 0.504 ns at fast (own flat timing) | T11 with R9 |
 | Throughput, benchmark | at least 1.6 samples per clock | 1.184 measured (12,097 clocks); 1.279 model estimate of the earlier RTL | `+test=workload`, runs/throughput.rst |
 | Partition utilization | 53% | 53% placed, 58.4% routed with tree and repair buffers | run R11 |
@@ -95,7 +99,8 @@ Open (every measured miss stands in `signoff/pending` with its figure):
 - The top's timing and electrical misses of T11 (setup -3.077 ns, hold
   -0.285 ns, clock slew, slew, capacitance, fanout), its LEF and LVS
   mismatch at the partition's edge and its RTL comparison; run T13 takes
-  a fix for each (see above) and was in detailed route at this commit.
+  a fix for each (see above), is routed to GDS with -1.03 ns at the flow's
+  nominal RC, and was in its whole sign-off at this commit.
 - Flat timing and core-domain skew across the levels (1.000 ns against
   0.7 ns at slow), idle power (21.5% against 15%: the top's clock tree runs
   while idle, and its latency-balancing chains of `sg13g2_buf_16`), the
