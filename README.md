@@ -39,7 +39,7 @@ mode.
   timing, idle power, clock trunks and the stricter antenna deck fail; the
   netlist simulations, current density and supply maps pass.
 
-Figures below are from commit `9297489`; each names the run in
+Figures below are from commit `484bec5`; each names the run in
 `runs/runs.csv` that made it.
 
 ## Targets and results
