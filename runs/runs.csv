@@ -23,4 +23,4 @@ R10,2026-12-24,vsc_pipe,3b997be,GDS (trial on R9: fourth repair round with a 0.0
 T11,2026-12-24,vsc_top,02940db,GDS and whole sign-off (partition's tree-stage views),-3.077 (sign-off),-459.4 (sign-off),-0.285 (sign-off),0,0 router,1506840,4769.28 x 2706.48,t11_vsc_top.rst
 T12,2026-12-24,vsc_top,02940db,repair round on T11's routed top (trial; reroute not finished),-0.364 (repair stage),,0.050 (repair stage),0,not run,,4769.28 x 2706.48,t12_vsc_top_trial.rst
 R11,2026-12-24,vsc_pipe,3b997be,GDS and whole sign-off (four repair rounds from the committed flow),+0.041 (sign-off),0.000 (sign-off),0.095 (sign-off),0,0 router,962035,1958.40 x 1315.44,r11_vsc_pipe.rst
-T13,2026-12-24,vsc_top,68dda10,GDS (partition's final views of R11; post-tree clock split; 20% slew and capacitance margins),-1.03 (final report; nominal RC),-21.2 (final report),19 endpoints (final report),0,0 router,,4769.28 x 2706.48,t13_vsc_top.rst
+T13,2026-12-24,vsc_top,68dda10,GDS and whole sign-off (partition's final views of R11; post-tree clock split; 20% slew and capacitance margins),-1.803 (sign-off),-187.9 (sign-off),-0.043 (sign-off),0,0 router,1488383,4769.28 x 2706.48,t13_vsc_top.rst

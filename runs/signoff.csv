@@ -35,16 +35,16 @@ vsc_top,bench_idle_start_ns,110483
 vsc_top,bench_render_end_ns,110483
 vsc_top,bench_render_start_ns,7223
 vsc_top,bench_samples_per_clock,1.184
-vsc_top,cell_area_um2,1.50684e+06
+vsc_top,cell_area_um2,1.48838e+06
 vsc_top,core_area_um2,1.26201e+07
 vsc_top,die_area_um2,1.2908e+07
-vsc_top,excepted_endpoints,5104
+vsc_top,excepted_endpoints,5122
 vsc_top,exceptions,24
-vsc_top,hold_slack_ns,-0.284873
+vsc_top,hold_slack_ns,-0.043453
 vsc_top,max_delays_ns,48.51
 vsc_top,period_ns,8.51
-vsc_top,power_mw,212.862
-vsc_top,setup_slack_ns,-3.07724
-vsc_top,synth_cells,58241
-vsc_top,timed_endpoints,80112
-vsc_top,wire_length_um,6.87948e+06
+vsc_top,power_mw,210.414
+vsc_top,setup_slack_ns,-1.80335
+vsc_top,synth_cells,58350
+vsc_top,timed_endpoints,80127
+vsc_top,wire_length_um,6.67003e+06

@@ -24,22 +24,22 @@ mode.
 - The partition (run R11, built from the committed flow with four repair
   rounds on the routed database) is signed off: `SIGNOFF PASS vsc_pipe: 28
   passed`, setup +0.041 ns at slow with maximum RC, hold +0.095 ns at fast.
-- The top's last whole sign-off (run T11) failed on slack (setup
-  -3.077 ns), clock slew, slew, capacitance and fanout, the partition's
-  LEF and one LVS fault at its edge, and the RTL comparison. The causes
-  are read in `runs/t11_vsc_top.rst`, and run T13 (the partition's final
-  views, the tree's wide clock buffers split, slew and capacitance repaired
-  20% inside their limits, register arrays that every reading names alike)
-  is routed to GDS from the committed files: placed WNS -0.066 ns, -0.365
-  ns after the tree, -0.030 ns after global route with no overflow, and
-  in its final report at nominal RC -1.03 ns (TNS -21.2 ns, against
-  T11's -2.20 and -106), 15 slew pins (45 in T11). Its whole sign-off was
-  running at this commit (`runs/t13_vsc_top.rst`).
+- The top (run T13: the partition's final views, the tree's wide clock
+  buffers split, slew and capacitance repaired 20% inside their limits,
+  register arrays that every reading names alike) is routed to GDS from
+  the committed files and run through `signoff` whole: 22 checks pass,
+  among them DRC, LVS, the RTL comparison, equivalence, gate-level
+  simulation, power and IR drop. Open: setup -1.803 ns at slow (584
+  endpoints; -3.077 ns in run T11), hold -0.043 ns at fast (16 scan
+  inputs), 26 slew and 31 capacitance pins, clock slew on 7 pins, size and
+  throughput. Its verdict was FAIL only on four pending rows of T11 that no
+  longer fail; they are removed and the run was repeated
+  (`runs/t13_vsc_top.rst`).
 - The own scripts ran on T11 and R9 (`runs/own_signoff_t11.rst`): flat
   timing, idle power, clock trunks and the stricter antenna deck fail; the
   netlist simulations, current density and supply maps pass.
 
-Figures below are from commit `484bec5`; each names the run in
+Figures below are from commit `FIGS`; each names the run in
 `runs/runs.csv` that made it.
 
 ## Targets and results
@@ -47,27 +47,26 @@ Figures below are from commit `484bec5`; each names the run in
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner, OCV | 8.51 ns | pipe: setup +0.041 ns at slow with maximum RC, hold +0.095 ns at fast (sign-off) | run R11 |
-| | | top: setup -3.077 ns (1,013 endpoints), hold -0.285 ns at slow, -0.118 ns at fast (sign-off) | run T11 |
+| | | top: setup -1.803 ns (584 endpoints), hold met at slow, -0.043 ns at fast (sign-off) | run T13 |
 | | | top and pipes flat (own script): setup -3.258 ns, hold -0.332 ns at slow, -0.236 ns at fast | T11 with R9 |
 | Placed WNS before routing | at least -0.43 ns | pipe met (R3 on); top -0.164 ns (T11), -0.066 ns (T13) | runs R11, T11, T13 |
-| | | top routed, final report at nominal RC (flow figure): -1.03 ns, TNS -21.2 ns | run T13 |
 | Core-domain skew across levels | at most 0.7 ns | 1.000 ns at slow, 0.504 ns at fast (own flat timing) | T11 with R9 |
 | Throughput, benchmark | at least 1.6 samples per clock | 1.184 measured (12,097 clocks); 1.279 model estimate of the earlier RTL | `+test=workload`, runs/throughput.rst |
 | Partition utilization | 53% | 53% placed, 58.4% routed with tree and repair buffers | run R11 |
 | Cells, partition | 17,000 planned, 34,000 locked | 42,333 at synthesis (39,315 logic cells) | run R11 |
-| Cells, top | 13,000 planned, 26,000 locked | 48,732 logic cells at synthesis | run T10 |
+| Cells, top | 13,000 planned, 26,000 locked | 48,694 logic cells at synthesis | run T13 |
 | Scan chains | about 1,200 flops | top 1,250 to 1,251 (clk), 60 (pclk), 90 (tck); pipe 1,756; all 27 flushed on the final netlists | own scan simulation, T11 with R9 |
 | Coverage | 90% of lines and branches | pipe 99.27% / 98.77% (R11); top 99.57% / 99.35% | sign-off runs |
-| Mutants | 26 of 30, 14 of 20 | pipe 26 / 19 (R11); top 28 / 19 (T11) | sign-off runs |
+| Mutants | 26 of 30, 14 of 20 | pipe 26 / 19 (R11); top 28 / 19 (T13) | sign-off runs |
 | Channels between partitions | at most 40 um | 37.8 um | own script, T11 |
 | Blend loop | at most 5 clocks | 3 clocks on the final netlists, 4 pipes; RTL assertion in every bench run | own netlist monitor, T11 with R9 |
-| Power, peak | larger of render and BIST | pipe: render 39.3 mW, BIST 49.8 mW (R11), idle 0.014 mW (R9); top: render 212.9 mW with the four pipes (T11) | sign-off runs |
-| IR drop | at most 1.0% pipe, 0.6% top | pipe 0.158% render, 0.159% BIST (R11); top 0.386% (T11) | sign-off runs |
+| Power, peak | larger of render and BIST | pipe: render 39.3 mW, BIST 49.8 mW (R11), idle 0.014 mW (R9); top: render 210.4 mW with the four pipes (T13) | sign-off runs |
+| IR drop | at most 1.0% pipe, 0.6% top | pipe 0.158% render, 0.159% BIST (R11); top 0.383% (T13) | sign-off runs |
 | Idle power | at most 15% of the benchmark's standard-cell power | 21.5% (39.2 mW of the top's 55.6 mW are idle) | own script, T11 with R9 |
 | Current density | at most 50% of the DC limit at 1.25 x peak | 24.0% worst (pipe Metal1) | own script, T11 with R9 |
 | Clock trunks | double width and spacing | met along the trunks, not in the last micrometres at the partition's minimum-width clock pin | own script, T11 |
-| Sign-off | SIGNOFF PASS | pipe: SIGNOFF PASS, 28 checks (R11); top: not signed off (T11) | sign-off runs |
-| DRC, LVS | clean | pipe clean (R11); top DRC clean, one LVS fault at a partition edge (T11) | sign-off runs |
+| Sign-off | SIGNOFF PASS | pipe: SIGNOFF PASS, 28 checks (R11); top: not signed off, 22 checks pass (T13) | sign-off runs |
+| DRC, LVS | clean | pipe clean (R11); top clean (T13) | sign-off runs |
 
 ## What is closed and what is open
 
@@ -88,19 +87,18 @@ Closed:
   through `signoff` whole in every mode at slow, typical and fast,
   `SIGNOFF PASS vsc_pipe: 28 passed` (the BIST-workload run: 49.8 mW, IR
   drop 0.159%).
-- Both levels routed to GDS and run through `signoff` whole (R11 and
-  T11), with the BIST and idle-window power runs, and the own scripts and
-  netlist simulations on their final databases (T11 with R9).
+- Both levels routed to GDS and run through `signoff` whole (R11, and
+  T11 and T13 at the top), with the BIST and idle-window power runs; the
+  own scripts and netlist simulations on the final databases of T11 and
+  R9.
 - Scan chains stitched by location and flushed on the final netlists: 27
   chains through the top and the four partitions.
 
 Open (every measured miss stands in `signoff/pending` with its figure):
 
-- The top's timing and electrical misses of T11 (setup -3.077 ns, hold
-  -0.285 ns, clock slew, slew, capacitance, fanout), its LEF and LVS
-  mismatch at the partition's edge and its RTL comparison; run T13 takes
-  a fix for each (see above), is routed to GDS with -1.03 ns at the flow's
-  nominal RC, and was in its whole sign-off at this commit.
+- The top's setup (-1.803 ns), hold at typical and fast (-0.043 ns), slew
+  (26 pins), capacitance (31 pins) and clock slew (7 pins) in run T13,
+  with their causes in `runs/t13_vsc_top.rst`.
 - Flat timing and core-domain skew across the levels (1.000 ns against
   0.7 ns at slow), idle power (21.5% against 15%: the top's clock tree runs
   while idle, and its latency-balancing chains of `sg13g2_buf_16`), the
@@ -124,25 +122,27 @@ Open (every measured miss stands in `signoff/pending` with its figure):
 The partition's whole `signoff run` on run R11 (`runs/r11_vsc_pipe.rst`)
 ended `SIGNOFF PASS vsc_pipe: 28 passed` at its second run; the first
 failed only on two pending rows under which nothing failed any more. The
-top's whole run on run T11 (`runs/t11_vsc_top.rst`) passed 19 checks.
+top's whole run on run T13 (`runs/t13_vsc_top.rst`) passed 22 checks; T11's
+column shows what T13 mended.
 
-| Check | Partition (R11) | Top (T11) |
-|---|---|---|
-| lock, design, placement, routing, parasitics, corners, grid, antenna, drc | pass | pass |
-| bench, coverage, mutants, gatesim, equiv | pass | pass |
-| structure, crossings | pass | fail for want of `[[allow]]` and `[[crossing]]` entries, added since; pass on T11 with them (`--only`) |
-| rtl | pass | fail: 288 registers of `u_setup` paired with the wrong memory words; arrays packed since |
-| macros, lvs | pass | fail: laid out with the partition's tree-stage LEF (6 obstruction differences, 1 LVS fault at its edge) |
-| slack | pass (setup +0.041 ns, hold +0.095 ns) | fail: setup -3.077 ns, hold -0.285 ns |
-| clocks | pass | fail: clock slew 404.8 ps against 150 ps at typical (44 pins) |
-| electrical | pass | fail: slew 345 pins, capacitance 168 pins, fanout 12 pins |
-| power, ir | render 39.3 mW, IR 0.158%; BIST 49.8 mW, IR 0.159% | render 212.9 mW (with the pipes), IR 0.386% |
-| size, goals | pass | open: 48,732 logic cells; 1.184 samples per clock |
-| levels | | fail at T11: the partition's report of that day (R9) said FAIL; R11 passes since |
+| Check | Partition (R11) | Top (T13) | Top (T11) |
+|---|---|---|---|
+| lock, design, placement, routing, parasitics, corners, grid, antenna, drc | pass | pass | pass |
+| bench, coverage, mutants, gatesim, equiv | pass | pass | pass |
+| structure, crossings | pass | pass | fail for want of `[[allow]]` and `[[crossing]]` entries |
+| rtl | pass | pass | fail: registers paired with the wrong memory words |
+| macros, lvs | pass | pass | fail: laid out with the partition's tree-stage LEF |
+| levels | | pass | fail: the partition's report then said FAIL |
+| slack | pass (setup +0.041 ns, hold +0.095 ns) | open: setup -1.803 ns, hold -0.043 ns at fast | setup -3.077 ns, hold -0.285 ns |
+| clocks | pass | open: clock slew 343.0 ps against 150, 7 pins | 404.8 ps, 44 pins |
+| electrical | pass | open: slew 26 pins, capacitance 31 pins; fanout met | slew 345, capacitance 168, fanout 12 pins |
+| power, ir | render 39.3 mW, IR 0.158%; BIST 49.8 mW, IR 0.159% | render 210.4 mW with the pipes, IR 0.383% | 212.9 mW, 0.386% |
+| size, goals | pass | open: 48,694 logic cells; 1.184 samples per clock | the same |
 
 The BIST-workload run of R11 gave the partition 49.8 mW and an IR drop of
-0.159%, the idle-window run of R9 0.015 mW; those of T11 are in `build/signoff/vsc_top.bist` and
-`.idle` and fed the own idle-power script.
+0.159%, the idle-window run of R9 0.015 mW; the top's BIST and idle runs of T13
+are in `build/signoff/vsc_top.bist` and `.idle`, for the own idle-power
+script.
 
 The own scripts (`make signoff-own`, `make signoff-sim`) ran on the final
 databases of T11 and R9 (`runs/own_signoff_t11.rst`); each was seen to fail
