@@ -39,7 +39,7 @@ mode.
   timing, idle power, clock trunks and the stricter antenna deck fail; the
   netlist simulations, current density and supply maps pass.
 
-Figures below are from commit `FIGS`; each names the run in
+Figures below are from commit `b184b69`; each names the run in
 `runs/runs.csv` that made it.
 
 ## Targets and results
