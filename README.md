@@ -105,7 +105,7 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   clock trunks' last micrometres at the partition's clock pin, and 84
   markers of the stricter antenna deck on 18 gates in the spine.
 - Benchmark throughput below 1.6 samples per clock (runs/throughput.rst).
-- The top's size, 48,732 logic cells against 39,000; the partition's
+- The top's size, 48,694 logic cells (T13) against 39,000; the partition's
   chains of 1,756 flops against the plan's 1,200; its routed utilization
   of 58.4% against 53%.
 - The top runs no repair round on its routed database: trial T12 reached
