@@ -75,7 +75,12 @@ rtl, macros, lvs and electrical failed only on pending rows of T11 under
 which nothing failed any more: the RTL comparison, the partition's LEF and
 LVS at its edge and the fanout limit are met. Those rows are removed, the
 others take T13's figures, and the run was started again on the same
-database. The levels check passes (the partition's report says PASS).
+database. It took 46 minutes (20:23 to 21:09) and ended::
+
+    SIGNOFF OPEN vsc_top (not signed off): 25 passed; open: size, slack, clocks, electrical, goals
+
+Every failing item is on the pending list with its figure. The levels
+check passes (the partition's report says PASS).
 
 ==============================  ===========================================  ======================
 figure                          T13                                          T11

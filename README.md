@@ -27,13 +27,12 @@ mode.
 - The top (run T13: the partition's final views, the tree's wide clock
   buffers split, slew and capacitance repaired 20% inside their limits,
   register arrays that every reading names alike) is routed to GDS from
-  the committed files and run through `signoff` whole: 22 checks pass,
+  the committed files and run through `signoff` whole: 25 checks pass,
   among them DRC, LVS, the RTL comparison, equivalence, gate-level
   simulation, power and IR drop. Open: setup -1.803 ns at slow (584
   endpoints; -3.077 ns in run T11), hold -0.043 ns at fast (16 scan
   inputs), 26 slew and 31 capacitance pins, clock slew on 7 pins, size and
-  throughput. Its verdict was FAIL only on four pending rows of T11 that no
-  longer fail; they are removed and the run was repeated
+  throughput, each on the pending list: `SIGNOFF OPEN vsc_top: 25 passed`
   (`runs/t13_vsc_top.rst`).
 - The own scripts ran on T11 and R9 (`runs/own_signoff_t11.rst`): flat
   timing, idle power, clock trunks and the stricter antenna deck fail; the
@@ -65,7 +64,7 @@ Figures below are from commit `b184b69`; each names the run in
 | Idle power | at most 15% of the benchmark's standard-cell power | 21.5% (39.2 mW of the top's 55.6 mW are idle) | own script, T11 with R9 |
 | Current density | at most 50% of the DC limit at 1.25 x peak | 24.0% worst (pipe Metal1) | own script, T11 with R9 |
 | Clock trunks | double width and spacing | met along the trunks, not in the last micrometres at the partition's minimum-width clock pin | own script, T11 |
-| Sign-off | SIGNOFF PASS | pipe: SIGNOFF PASS, 28 checks (R11); top: not signed off, 22 checks pass (T13) | sign-off runs |
+| Sign-off | SIGNOFF PASS | pipe: SIGNOFF PASS, 28 checks (R11); top: SIGNOFF OPEN, 25 checks pass, the rest pending (T13) | sign-off runs |
 | DRC, LVS | clean | pipe clean (R11); top clean (T13) | sign-off runs |
 
 ## What is closed and what is open
@@ -122,8 +121,9 @@ Open (every measured miss stands in `signoff/pending` with its figure):
 The partition's whole `signoff run` on run R11 (`runs/r11_vsc_pipe.rst`)
 ended `SIGNOFF PASS vsc_pipe: 28 passed` at its second run; the first
 failed only on two pending rows under which nothing failed any more. The
-top's whole run on run T13 (`runs/t13_vsc_top.rst`) passed 22 checks; T11's
-column shows what T13 mended.
+top's whole run on run T13 (`runs/t13_vsc_top.rst`), repeated once the
+four rows of T11 that no longer failed were removed, ended `SIGNOFF OPEN
+vsc_top: 25 passed`; T11's column shows what T13 mended.
 
 | Check | Partition (R11) | Top (T13) | Top (T11) |
 |---|---|---|---|
