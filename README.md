@@ -34,9 +34,12 @@ mode.
   inputs), 26 slew and 31 capacitance pins, clock slew on 7 pins, size and
   throughput, each on the pending list: `SIGNOFF OPEN vsc_top: 25 passed`
   (`runs/t13_vsc_top.rst`).
-- The own scripts ran on T11 and R9 (`runs/own_signoff_t11.rst`): flat
-  timing, idle power, clock trunks and the stricter antenna deck fail; the
-  netlist simulations, current density and supply maps pass.
+- The own scripts ran on T13 and R11 (`runs/own_signoff_t13.rst`; on T11
+  and R9 in `runs/own_signoff_t11.rst`): flat timing, core-domain skew
+  (0.734 ns against 0.7), idle power (20.4%) and clock trunks fail; the
+  netlist simulations, current density and supply maps pass. The stricter
+  antenna deck failed on T11's GDS (84 markers) and was running on T13's
+  at this commit.
 
 Figures below are from commit `b184b69`; each names the run in
 `runs/runs.csv` that made it.
@@ -47,23 +50,23 @@ Figures below are from commit `b184b69`; each names the run in
 |---|---|---|---|
 | Core clock, slow corner, OCV | 8.51 ns | pipe: setup +0.041 ns at slow with maximum RC, hold +0.095 ns at fast (sign-off) | run R11 |
 | | | top: setup -1.803 ns (584 endpoints), hold met at slow, -0.043 ns at fast (sign-off) | run T13 |
-| | | top and pipes flat (own script): setup -3.258 ns, hold -0.332 ns at slow, -0.236 ns at fast | T11 with R9 |
+| | | top and pipes flat (own script): setup -1.925 ns, hold -0.092 ns at slow, -0.107 ns at fast | T13 with R11 |
 | Placed WNS before routing | at least -0.43 ns | pipe met (R3 on); top -0.164 ns (T11), -0.066 ns (T13) | runs R11, T11, T13 |
-| Core-domain skew across levels | at most 0.7 ns | 1.000 ns at slow, 0.504 ns at fast (own flat timing) | T11 with R9 |
+| Core-domain skew across levels | at most 0.7 ns | 0.734 ns at slow, 0.340 ns at fast (own flat timing; 1.000 ns in T11) | T13 with R11 |
 | Throughput, benchmark | at least 1.6 samples per clock | 1.184 measured (12,097 clocks); 1.279 model estimate of the earlier RTL | `+test=workload`, runs/throughput.rst |
 | Partition utilization | 53% | 53% placed, 58.4% routed with tree and repair buffers | run R11 |
 | Cells, partition | 17,000 planned, 34,000 locked | 42,333 at synthesis (39,315 logic cells) | run R11 |
 | Cells, top | 13,000 planned, 26,000 locked | 48,694 logic cells at synthesis | run T13 |
-| Scan chains | about 1,200 flops | top 1,250 to 1,251 (clk), 60 (pclk), 90 (tck); pipe 1,756; all 27 flushed on the final netlists | own scan simulation, T11 with R9 |
+| Scan chains | about 1,200 flops | top 1,250 to 1,251 (clk), 60 (pclk), 90 (tck); pipe 1,756; all 27 flushed on the final netlists | own scan simulation, T13 with R11 |
 | Coverage | 90% of lines and branches | pipe 99.27% / 98.77% (R11); top 99.57% / 99.35% | sign-off runs |
 | Mutants | 26 of 30, 14 of 20 | pipe 26 / 19 (R11); top 28 / 19 (T13) | sign-off runs |
-| Channels between partitions | at most 40 um | 37.8 um | own script, T11 |
-| Blend loop | at most 5 clocks | 3 clocks on the final netlists, 4 pipes; RTL assertion in every bench run | own netlist monitor, T11 with R9 |
+| Channels between partitions | at most 40 um | 37.8 um | own script, T13 |
+| Blend loop | at most 5 clocks | 3 clocks on the final netlists, 4 pipes; RTL assertion in every bench run | own netlist monitor, T13 with R11 |
 | Power, peak | larger of render and BIST | pipe: render 39.3 mW, BIST 49.8 mW (R11), idle 0.014 mW (R9); top: render 210.4 mW with the four pipes (T13) | sign-off runs |
 | IR drop | at most 1.0% pipe, 0.6% top | pipe 0.158% render, 0.159% BIST (R11); top 0.383% (T13) | sign-off runs |
-| Idle power | at most 15% of the benchmark's standard-cell power | 21.5% (39.2 mW of the top's 55.6 mW are idle) | own script, T11 with R9 |
-| Current density | at most 50% of the DC limit at 1.25 x peak | 24.0% worst (pipe Metal1) | own script, T11 with R9 |
-| Clock trunks | double width and spacing | met along the trunks, not in the last micrometres at the partition's minimum-width clock pin | own script, T11 |
+| Idle power | at most 15% of the benchmark's standard-cell power | 20.4% (36.6 mW of the top's 53.1 mW are idle; 21.5% in T11) | own script, T13 with R11 |
+| Current density | at most 50% of the DC limit at 1.25 x peak | 24.0% worst (pipe Metal1); top 5.4% | own script, T13 with R11 |
+| Clock trunks | double width and spacing | met along the trunks, not in the last micrometres at the partition's minimum-width clock pin | own script, T13 |
 | Sign-off | SIGNOFF PASS | pipe: SIGNOFF PASS, 28 checks (R11); top: SIGNOFF OPEN, 25 checks pass, the rest pending (T13) | sign-off runs |
 | DRC, LVS | clean | pipe clean (R11); top clean (T13) | sign-off runs |
 
@@ -98,8 +101,8 @@ Open (every measured miss stands in `signoff/pending` with its figure):
 - The top's setup (-1.803 ns), hold at typical and fast (-0.043 ns), slew
   (26 pins), capacitance (31 pins) and clock slew (7 pins) in run T13,
   with their causes in `runs/t13_vsc_top.rst`.
-- Flat timing and core-domain skew across the levels (1.000 ns against
-  0.7 ns at slow), idle power (21.5% against 15%: the top's clock tree runs
+- Flat timing and core-domain skew across the levels (0.734 ns against
+  0.7 ns at slow), idle power (20.4% against 15%: the top's clock tree runs
   while idle, and its latency-balancing chains of `sg13g2_buf_16`), the
   clock trunks' last micrometres at the partition's clock pin, and 84
   markers of the stricter antenna deck on 18 gates in the spine.
@@ -145,7 +148,8 @@ are in `build/signoff/vsc_top.bist` and `.idle`, for the own idle-power
 script.
 
 The own scripts (`make signoff-own`, `make signoff-sim`) ran on the final
-databases of T11 and R9 (`runs/own_signoff_t11.rst`); each was seen to fail
+databases of T13 and R11 (`runs/own_signoff_t13.rst`) and of T11 and R9
+(`runs/own_signoff_t11.rst`); each was seen to fail
 on a bad input (doc/integration.rst sections 8 and 9).
 
 ## RTL freeze
