@@ -41,7 +41,7 @@ mode.
   antenna deck failed on T11's GDS (84 markers) and was running on T13's
   at this commit.
 
-Figures below are from commit `b184b69`; each names the run in
+Figures below are from commit `0ed4251`; each names the run in
 `runs/runs.csv` that made it.
 
 ## Targets and results
