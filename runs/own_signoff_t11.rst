@@ -36,7 +36,8 @@ supply_maps     pass    IR and current-density maps of both levels at both workl
                         largest drop 5.8 mV at 1.25 x the benchmark's power
 clock_trunks    fail    each trunk has 3 or 4 minimum-width segments, and the second one a minimum
                         spacing, in the last micrometres at the partition's minimum-width clock pin
-antenna_strict  fail    84 markers of Ant.b (Metal3 to TopMetal2) on 18 gates in the spine
+antenna_strict  fail    84 markers of Ant.b (Metal3 to TopMetal2) at 18 places (pairs of shapes,
+                        about nine gates; seven in the spine, two inside the west partitions)
 ==============  ======  =====================================================================
 
 The top's idle power, from the idle run's instance powers: 4,018 clock

@@ -6,7 +6,7 @@ Own sign-off scripts on runs T13 (top) and R11 (partition)
 (``own_signoff_t11.rst``), on copies of the final databases and whole
 sign-off outputs of runs T13 and R11 (the render, BIST and idle runs of
 both levels), pinned to CPUs 0 to 4 while the top's sign-off ran again on
-the others (from 20:23).
+the others (20:23 to 21:33; the antenna deck took 40 minutes of it).
 
 Own checks
 ==========
@@ -27,7 +27,9 @@ supply_maps     pass    8 maps; the top's largest drop 5.74 mV at 1.25 x the ben
                         5.62 mV at the BIST run
 clock_trunks    fail    each trunk has 2 to 4 minimum-width segments, and some spacings under
                         2 x minimum, in the last micrometres at the partition's clock pin
-antenna_strict  running  on T13's GDS at the commit of this record (T11's: 84 markers)
+antenna_strict  fail    100 markers of Ant.b (Metal2 to TopMetal2) at 18 places, pairs of shapes
+                        on about nine gates: seven in the spine, two inside the west partitions
+                        at (1739, 1200) and (1921, 220), found in T11's GDS too
 ==============  ======  =====================================================================
 
 Netlist and four-state simulations

@@ -36,10 +36,9 @@ mode.
   (`runs/t13_vsc_top.rst`).
 - The own scripts ran on T13 and R11 (`runs/own_signoff_t13.rst`; on T11
   and R9 in `runs/own_signoff_t11.rst`): flat timing, core-domain skew
-  (0.734 ns against 0.7), idle power (20.4%) and clock trunks fail; the
-  netlist simulations, current density and supply maps pass. The stricter
-  antenna deck failed on T11's GDS (84 markers) and was running on T13's
-  at this commit.
+  (0.734 ns against 0.7), idle power (20.4%), clock trunks and the stricter
+  antenna deck (100 markers on about nine gates) fail; the netlist
+  simulations, current density and supply maps pass.
 
 Figures below are from commit `0ed4251`; each names the run in
 `runs/runs.csv` that made it.
@@ -104,8 +103,9 @@ Open (every measured miss stands in `signoff/pending` with its figure):
 - Flat timing and core-domain skew across the levels (0.734 ns against
   0.7 ns at slow), idle power (20.4% against 15%: the top's clock tree runs
   while idle, and its latency-balancing chains of `sg13g2_buf_16`), the
-  clock trunks' last micrometres at the partition's clock pin, and 84
-  markers of the stricter antenna deck on 18 gates in the spine.
+  clock trunks' last micrometres at the partition's clock pin, and 100
+  markers of the stricter antenna deck on about nine gates, seven in the
+  spine and two inside the west partitions.
 - Benchmark throughput below 1.6 samples per clock (runs/throughput.rst).
 - The top's size, 48,694 logic cells (T13) against 39,000; the partition's
   chains of 1,756 flops against the plan's 1,200; its routed utilization
