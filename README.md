@@ -40,7 +40,7 @@ mode.
   antenna deck (100 markers on about nine gates) fail; the netlist
   simulations, current density and supply maps pass.
 
-Figures below are from commit `0ed4251`; each names the run in
+Figures below are from commit `e8f5f5d`; each names the run in
 `runs/runs.csv` that made it.
 
 ## Targets and results
