@@ -16,7 +16,7 @@ as in T11. Its lines::
     eco.tcl: 6941 nets to reroute
 
 The incremental global route of the 6,941 nets then ran for about three
-hours without a further line, and the session that ran it ended before it
+hours without a further line, and the run was stopped before it
 finished. Nothing of T12 was signed off.
 
 Findings kept:
