@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 26000                       # twice the planned 13,000
+cells = 100000                      # twice the corrected estimate of 50,000 (first full pass)
 
 [limits]
 ir_drop_pct = 0.6                   # the top's share of 1.6% at peak (2% at 1.25 x peak)
@@ -85,3 +85,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_samples_per_clock"
 min = 1.6
+
+# outline at RTL freeze: partitions at 53% utilization, channels, spine
+
+[[goal]]
+figure = "die_area_um2"
+max = 12907961                      # 4,769.28 x 2,706.48 um
