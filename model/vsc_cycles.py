@@ -21,6 +21,7 @@ BURST_BEATS     = 32
 
 # R channel to the bank write, through u_fetch's two registers and the pipe's input
 FILL_DELAY      = 3
+
 COMMAND_DEPTH   = 2
 CMD_QUEUE       = 2
 TILES_QUEUED    = 2
@@ -43,16 +44,24 @@ BLEND_LOOP      = 3
 # from the last bank read of an item to the filter's output and to blend
 TAKEN_DELAY     = 6
 BLEND_DELAY     = 11
+
 DRAIN_OUTPUT    = 4
 DRAIN_QUEUE     = 6
 TILE_BEATS      = 128
 BANK_CYCLES     = {1: 1, 2: 1, 4: 2, 8: 4}
 PREPARE_CORNER  = 5
 PREPARE_PRODUCT = 11
+
+# idle and range clocks of a preparation, 19 clocks a job in all
+PREPARE_OTHER   = 3
+
 MASK_STEPS      = 7
 
 # u_fetch takes a clock for each of pick, row, index, address and issue
 FETCH_STAGES    = 5
+
+# setup's first passing slice to the pipe's cache, registered on both sides
+FOUND_DELAY     = 2
 
 # crossing tolerance of the setup's slice range, raw Q16.16
 RANGE_BELOW     = 4097
@@ -170,6 +179,7 @@ class Tile:
         self.pipe = pipe
         self.visited = []
         self.jobs = []
+        self.bricks = frozenset()
         self.samples = 0
 
 
@@ -263,6 +273,7 @@ def build_tile(view, volume, tx, ty, pipe):
         if sum(passes) != len(polygons):
             raise model.ModelError(f"brick {brick} has {len(polygons)} polygons outside the engine's range")
         tile.jobs.append(Job(tile, len(tile.jobs), brick, mask, reach, passes, polygons))
+    tile.bricks = frozenset(b for job in tile.jobs for b in job.reach.values())
     return tile
 
 
@@ -312,8 +323,9 @@ class Commands:
         if not self.fifo.empty():
             command = self.fifo.head()
             room = not any(q.full() for q in self.queues)
+            forwarded = command.kind != "view" or 3 <= command.tile <= 8
             if command.kind in ("view", "volume"):
-                fire = self.quiet() and room
+                fire = self.quiet() and (room or not forwarded)
             elif command.kind == "table":
                 fire = room
             elif command.kind == "tile":
@@ -325,7 +337,7 @@ class Commands:
                 if command.kind == "tile":
                     self.queues[command.pipe].push(command)
                     self.tiles_queued[command.pipe].set(self.tiles_queued[command.pipe].q + 1)
-                elif command.kind != "frame":
+                elif command.kind != "frame" and forwarded:
                     for queue in self.queues:
                         queue.push(command)
         self.ready.set(len(self.fifo) + int(push) - int(fire) < COMMAND_DEPTH)
@@ -459,6 +471,7 @@ class Walker:
                         counter.set(counter.d - 1)
                         context.state = "load"
                         context.tile = command.tile
+                        sim.pipes[p].next_tile = command.tile.bricks
                         context.candidate = 0
                         context.job = 0
                         context.pending = []
@@ -536,8 +549,13 @@ class Walker:
 # u_setup
 # ----------------------------------------------------------------------------
 class Setup:
-    def __init__(self, sim):
+    def __init__(self, sim, prepare):
         self.sim = sim
+        self.corner_steps = PREPARE_CORNER
+        self.product_steps = PREPARE_PRODUCT
+        if prepare is not None:
+            self.corner_steps = 1
+            self.product_steps = max(1, prepare - PREPARE_OTHER - 1)
         self.held = [sim.reg(False) for _ in range(PIPES)]
         self.entry = [None] * PIPES
         self.offers = {}
@@ -658,6 +676,8 @@ class Setup:
             self.origin_valid = True
             self.origin_polygon = self.polygon
             self.polygon += 1
+            if self.polygon == 1 and sim.variant.first_use == "found":
+                sim.pipes[self.work_pipe].found.append((clock + FOUND_DELAY, self.work_job))
 
         # brick preparation, one job at a time
         take = 0
@@ -679,7 +699,7 @@ class Setup:
                 self.prepare_state = "corner"
         elif self.prepare_state == "corner":
             self.prepare_step += 1
-            if self.prepare_step == PREPARE_CORNER:
+            if self.prepare_step == self.corner_steps:
                 self.prepare_step = 0
                 self.prepare_state = "range"
         elif self.prepare_state == "range":
@@ -692,7 +712,7 @@ class Setup:
             if self.prepare_step == 0:
                 self.next_pipe, self.next_job = self.prepare_pipe, self.prepare_job
             self.prepare_step += 1
-            if self.prepare_step == PREPARE_PRODUCT:
+            if self.prepare_step == self.product_steps:
                 next_valid = True
                 self.prepare_state = "idle"
         self.take = take
@@ -731,6 +751,7 @@ class Fetch:
 
     def find(self, brick, pipe):
         """A request for the same brick that may still take another pipe."""
+        # queue: still queued or being addressed; beat: also issued, first beat not yet back
         candidates = [r for q in self.queues for r in list(q.items) + q.pushed]
         if self.current is not None:
             candidates.append(self.current)
@@ -775,6 +796,7 @@ class Fetch:
             self.channel_free = request.burst_start + BURST_BEATS
             self.read_busy += BURST_BEATS
             self.bursts += 1
+            sim.pipes[request.targets[0][0]].bursts += 1
             self.issued.append(request)
             self.current = None
             self.stage = 0
@@ -822,17 +844,18 @@ CAUSES = ("sample", "token", "fill_write", "interlock", "fill_wait", "neighbour"
 
 
 class Pipe:
-    def __init__(self, sim, number, levers):
+    def __init__(self, sim, number, variant):
         self.sim = sim
         self.number = number
-        self.levers = levers
+        self.variant = variant
         self.work_valid = sim.reg(None)
         self.poly_valid = sim.reg(None)
         self.work_ready = sim.reg(False)
         self.poly_ready = sim.reg(False)
+        self.poly_depth = variant.poly_depth or POLY_DEPTH
         self.work_input = sim.fifo(WORK_INPUT)
         self.raster_queue = sim.fifo(RASTER_QUEUE)
-        self.poly_queue = sim.fifo(POLY_DEPTH)
+        self.poly_queue = sim.fifo(self.poly_depth)
 
         # raster
         self.raster_state = "item"
@@ -898,6 +921,7 @@ class Pipe:
         self.idle_output = sim.reg(True)
         self.idle_registered = sim.reg(True)
         self.used_jobs = set()
+        self.found = deque()
         self.next_tile = frozenset()
 
         # figures
@@ -906,8 +930,11 @@ class Pipe:
         self.samples = 0
         self.fills = 0
         self.requests = 0
+        self.bursts = 0
         self.demand = 0
         self.bank_fill_clocks = 0
+        self.first_sample = None
+        self.bank_busy = 0
         self.causes = {cause: 0 for cause in CAUSES}
 
     # ------------------------------------------------------------------------
@@ -936,7 +963,8 @@ class Pipe:
         return table
 
     def prefetch_wanted(self, entry):
-        return not self.levers.first_use or entry.job in self.used_jobs
+        # with first use, a brick's set waits until the setup has found a polygon of it
+        return not self.variant.first_use or entry.job in self.used_jobs
 
     # ------------------------------------------------------------------------
     # One clock
@@ -957,8 +985,10 @@ class Pipe:
         poly = self.poly_valid.q
         if poly is not None:
             self.poly_queue.push(poly)
-            if poly[1] is not None:
+            if poly[1] is not None and self.variant.first_use == "descriptor":
                 self.used_jobs.add(poly[0])
+        while self.found and self.found[0][0] <= clock:
+            self.used_jobs.add(self.found.popleft()[1])
         link = sim.poly_links[self.number]
         self.poly_valid.set(link.item.q if link.valid.q else None)
 
@@ -1020,7 +1050,7 @@ class Pipe:
                 self.windows.push(("token", ("brick_end", None, None)))
                 self.raster_state = "item"
         poly_next = len(self.poly_queue) + int(poly is not None) - int(polygon_pop)
-        self.poly_ready.set(POLY_DEPTH - poly_next >= LINK_ROOM)
+        self.poly_ready.set(self.poly_depth - poly_next >= LINK_ROOM)
 
         # u_raster emitter, one inside pixel a clock
         taken = self.emit is not None and not self.texaddr_input.full()
@@ -1075,7 +1105,8 @@ class Pipe:
 
         # u_banksched, fill beats take both banks
         item = self.current
-        issue = item is not None and fill is None and self.in_flight != FILTER_OUTPUT
+        issue = (item is not None and (fill is None or self.variant.free_fill_writes)
+                 and self.in_flight != FILTER_OUTPUT)
         finish = False
         release = None
         if issue:
@@ -1104,7 +1135,11 @@ class Pipe:
                 self.current = None
         if cause is None:
             cause = "sample" if item[0] == "sample" else "token"
+            if item[0] == "sample" and self.first_sample is None:
+                self.first_sample = clock - sim.commands.first
         self.causes[cause] += 1
+        if self.first_sample is not None and cause in ("sample", "token", "fill_write"):
+            self.bank_busy += 1
 
         # u_blend
         port_a = False
@@ -1154,7 +1189,7 @@ class Pipe:
 
     def cause(self, fill):
         """What the banks do this clock, or why they wait, from the state at its start."""
-        if fill is not None:
+        if fill is not None and not self.variant.free_fill_writes:
             return "fill_write"
         if self.current is not None:
             if self.in_flight != FILTER_OUTPUT:
@@ -1302,7 +1337,8 @@ class Pipe:
         lru_victim = None
         candidates = [s for s in range(SLOTS) if slots[s].filled and s not in self.protect]
         if candidates:
-            if self.levers.reuse:
+            # bricks of the next tile go last, a priority and never a protection
+            if self.variant.reuse:
                 later = [s for s in candidates if slots[s].brick not in self.next_tile]
                 if later:
                     candidates = later
@@ -1413,46 +1449,52 @@ class Stream:
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
-class Levers:
-    def __init__(self, first_use=False, merge=None, reuse=False):
+class Variant:
+    def __init__(self, first_use=None, merge=None, reuse=False, prepare=None, free_fill_writes=False,
+                 poly_depth=None):
         self.first_use = first_use
         self.merge = merge
         self.reuse = reuse
+        self.prepare = prepare
+        self.free_fill_writes = free_fill_writes
+        self.poly_depth = poly_depth
 
     def name(self):
         parts = []
         if self.first_use:
-            parts.append("first use")
+            parts.append("first use" + (" at the descriptor" if self.first_use == "descriptor" else ""))
         if self.merge:
             parts.append("merged fills" + (" to first beat" if self.merge == "beat" else ""))
         if self.reuse:
             parts.append("reuse")
+        if self.prepare is not None:
+            parts.append(f"bound: setup preparation {self.prepare} clocks")
+        if self.free_fill_writes:
+            parts.append("bound: fill writes take no bank clock")
+        if self.poly_depth is not None:
+            parts.append(f"bound: polygon queue {self.poly_depth}")
         return ", ".join(parts) if parts else "as built"
 
 
 class Simulation(Clocked):
-    def __init__(self, tiles, levers, trace=None):
+    def __init__(self, tiles, variant, trace=None):
         super().__init__()
         self.trace = trace
-        self.levers = levers
+        self.variant = variant
         self.tiles = tiles
         commands = [Command("volume")]
         commands += [Command("view", tile=i) for i in range(model.VIEW_WORDS)]
         commands += [Command("table") for _ in range(256)]
         commands += [Command("tile", tile.pipe, tile) for tile in tiles]
         commands.append(Command("frame"))
-        # only view words 3 to 8 reach the pipes
-        for command in commands:
-            if command.kind == "view" and not 3 <= command.tile <= 8:
-                command.kind = "frame"
         self.commands = Commands(self, commands)
         self.gates = [ClockGate(self) for _ in range(PIPES)]
         self.work_links = [Link(self, self.gates[p]) for p in range(PIPES)]
         self.poly_links = [Link(self, self.gates[p]) for p in range(PIPES)]
         self.walker = Walker(self)
-        self.setup = Setup(self)
-        self.fetch = Fetch(self, levers.merge)
-        self.pipes = [Pipe(self, p, levers) for p in range(PIPES)]
+        self.setup = Setup(self, variant.prepare)
+        self.fetch = Fetch(self, variant.merge)
+        self.pipes = [Pipe(self, p, variant) for p in range(PIPES)]
         self.stream = Stream(self)
         for tile in tiles:
             self.pipes[tile.pipe].tiles_total += 1
@@ -1499,23 +1541,30 @@ def benchmark_tiles():
 def report(simulation, clocks, out):
     pipes = simulation.pipes
     total = sum(p.samples for p in pipes)
-    out.write(f"levers: {simulation.levers.name()}\n\n")
+    out.write(f"variant: {simulation.variant.name()}\n\n")
     out.write(f"{'figure':24s}" + "".join(f"{'pipe ' + str(p.number):>9s}" for p in pipes) + "\n")
     rows = [("samples", lambda p: p.samples),
             ("fills", lambda p: p.fills),
             ("fetch requests", lambda p: p.requests),
+            ("bursts issued", lambda p: p.bursts),
             ("demand fetches", lambda p: p.demand),
             ("fill bank clocks", lambda p: p.bank_fill_clocks),
             ("fill wait clocks", lambda p: p.causes["fill_wait"])]
     rows += [(f"clocks {cause}", lambda p, c=cause: p.causes[c]) for cause in CAUSES]
     for name, value in rows:
         out.write(f"{name:24s}" + "".join(f"{value(p):9d}" for p in pipes) + "\n")
+    out.write(f"{'read channel use':24s}" + "".join(f"{p.bursts * BURST_BEATS / clocks:9.3f}" for p in pipes) + "\n")
+    out.write(f"{'first sample clock':24s}" + "".join(f"{p.first_sample:9d}" for p in pipes) + "\n")
+    out.write(f"{'bank busy after it':24s}" + "".join(f"{p.bank_busy:9d}" for p in pipes) + "\n")
+    bounds = [p.first_sample + p.bank_busy + TILE_BEATS for p in pipes]
+    out.write(f"{'bank bound clocks':24s}" + "".join(f"{b:9d}" for b in bounds) + "\n")
     out.write("\n")
     out.write(f"{'total samples':36s}{total:9d}\n")
     out.write(f"{'clocks, first command to last beat':36s}{clocks:9d}\n")
     out.write(f"{'samples per clock':36s}{total / clocks:9.3f}\n")
+    out.write(f"{'bank bound, samples per clock':36s}{total / max(bounds):9.3f}\n")
     out.write(f"{'read channel busy clocks':36s}{simulation.fetch.read_busy:9d}\n")
-    out.write(f"{'read channel use':36s}{simulation.fetch.read_busy / clocks:9.3f}\n")
+    out.write(f"{'read channel use, all pipes':36s}{simulation.fetch.read_busy / clocks:9.3f}\n")
     out.write(f"{'bursts':36s}{simulation.fetch.bursts:9d}\n")
     out.write(f"{'requests merged into a burst':36s}{simulation.fetch.merged:9d}\n")
     out.write(f"{'setup engine held clocks':36s}{simulation.setup.hold_clocks:9d}\n")
@@ -1525,15 +1574,20 @@ def report(simulation, clocks, out):
 
 def main(arguments):
     parser = argparse.ArgumentParser(description="cycle model of the benchmark render")
-    parser.add_argument("--first-use", action="store_true", help="fetch a brick's set once its first polygon arrives")
+    parser.add_argument("--first-use", choices=["found", "descriptor"],
+                        help="fetch a brick's set once the setup finds its first polygon, or once that descriptor arrives")
     parser.add_argument("--merge", choices=["queue", "beat"], help="merge requests for one brick in u_fetch")
     parser.add_argument("--reuse", action="store_true", help="replace bricks of the next tile last")
+    parser.add_argument("--prepare", type=int, help="bound: setup preparation clocks a job, 19 in the RTL")
+    parser.add_argument("--free-fill-writes", action="store_true", help="bound: fill beats take no bank clock")
+    parser.add_argument("--poly-depth", type=int, help="bound: pipe polygon queue entries, 12 in the RTL")
     parser.add_argument("--trace", help="write events to this file")
     options = parser.parse_args(arguments)
 
-    levers = Levers(options.first_use, options.merge, options.reuse)
+    variant = Variant(options.first_use, options.merge, options.reuse, options.prepare, options.free_fill_writes,
+                      options.poly_depth)
     trace = open(options.trace, "w") if options.trace else None
-    simulation = Simulation(benchmark_tiles(), levers, trace)
+    simulation = Simulation(benchmark_tiles(), variant, trace)
     clocks = simulation.run()
     if trace is not None:
         trace.close()
