@@ -23,22 +23,45 @@ done
 mkdir -p "$build_dir"
 
 # ----------------------------------------------------------------------------
+# Copy of a model with constants set, NAME=VALUE each
+# ----------------------------------------------------------------------------
+configure() {
+  local source=$1
+  local target=$2
+  shift 2
+
+  if [ ! -f "$source" ]; then
+    echo "FAIL: $source missing" >&2
+    exit 1
+  fi
+  cp "$source" "$target"
+  for setting in "$@"; do
+    local constant=${setting%%=*}
+    local value=${setting#*=}
+    sed -i "s/^\( *$constant *:\) *[a-z0-9]*;/\1 $value;/" "$target"
+    if ! grep -q "^ *$constant *: *$value;" "$target"; then
+      echo "FAIL: constant $constant not found in $source" >&2
+      exit 1
+    fi
+  done
+}
+
+# ----------------------------------------------------------------------------
 # Build and run one model, print its outcome, return 0 on no error
 # ----------------------------------------------------------------------------
 check() {
   local name=$1
   local source=$2
   local deadlock=$3
+  shift 3
+  local model=$build_dir/$name.m
   local log=$build_dir/$name.log
 
-  if [ ! -f "$source" ]; then
-    echo "FAIL: $source missing" >&2
-    exit 1
-  fi
+  configure "$source" "$model" "$@"
   if ! rumur --threads "$threads" --deadlock-detection "$deadlock" \
       --symmetry-reduction heuristic --counterexample-trace diff \
-      --output "$build_dir/$name.c" "$source"; then
-    echo "FAIL: rumur rejected $source" >&2
+      --output "$build_dir/$name.c" "$model"; then
+    echo "FAIL: rumur rejected $model" >&2
     exit 1
   fi
   if ! cc -std=c11 -O2 -mcx16 -o "$build_dir/$name" "$build_dir/$name.c" -lpthread; then
@@ -70,46 +93,45 @@ check() {
 }
 
 # ----------------------------------------------------------------------------
-# Copy of a model with one constant set to false
+# Configurations
 # ----------------------------------------------------------------------------
-variant() {
-  local source=$1
-  local constant=$2
-  local target=$build_dir/$(basename "$source" .m)_no_${constant,,}.m
+# The cache model runs twice, because both halves together exceed the time
+# limit: two pipes' fills with three commands a frame, BIST starts and a core
+# reset but no samples, and one pipe's samples, demand fetches and next-tile
+# list with larger queues.
+cache=$model_dir/cache_protocol.m
+fills="PIPES=2 BUDGET=3 WINDOW=1 SAMPLES=1 WITH_SAMPLES=false TEST_EVENTS=true"
+samples="PIPES=1 BUDGET=3 WINDOW=2 SAMPLES=2 WITH_SAMPLES=true TEST_EVENTS=false"
 
-  sed "s/^\( *$constant *:\) *true;/\1 false;/" "$source" > "$target"
-  if ! grep -q "^ *$constant *: *false;" "$target"; then
-    echo "FAIL: constant $constant not found in $source" >&2
-    exit 1
-  fi
-  echo "$target"
-}
-
-# ----------------------------------------------------------------------------
-# Models
-# ----------------------------------------------------------------------------
 failures=0
-check cache_protocol "$model_dir/cache_protocol.m" stuck || failures=$((failures + 1))
+check cache_fills "$cache" stuck $fills || failures=$((failures + 1))
+check cache_samples "$cache" stuck $samples || failures=$((failures + 1))
 check blend_pipeline "$model_dir/blend_pipeline.m" stuttering || failures=$((failures + 1))
 
 # ----------------------------------------------------------------------------
 # Variants that must fail
 # ----------------------------------------------------------------------------
-# Each variant drops one rule of the design, so a model that stops finding
-# the counterexample has lost coverage.
-for constant in VOLUME_BARRIER DEMAND_TAKES_ANNOUNCED; do
-  source=$(variant "$model_dir/cache_protocol.m" "$constant")
-  if check "cache_protocol_no_${constant,,}" "$source" stuck; then
-    echo "FAIL: no counterexample without $constant" >&2
+# Each variant drops one rule of the design, in the configuration where its
+# fault can happen, so a model that stops finding the counterexample has
+# lost coverage.
+must_fail() {
+  local name=$1
+  shift
+  if check "$name" "$@"; then
+    echo "FAIL: no counterexample in $name" >&2
     failures=$((failures + 1))
   fi
+}
+
+for constant in VOLUME_BARRIER MERGE_BEFORE_FIRST_BEAT FILL_BY_SLOT FILLING_SLOT_KEPT \
+                BIST_WAITS_FOR_FETCH RESET_CLEARS_FETCH; do
+  must_fail "cache_fills_no_${constant,,}" "$cache" stuck $fills "$constant=false"
+done
+for constant in DEMAND_TAKES_ANNOUNCED NEXT_TILE_PRIORITY; do
+  must_fail "cache_samples_no_${constant,,}" "$cache" stuck $samples "$constant=false"
 done
 for constant in INTERLOCK SWAP_AFTER_DRAIN; do
-  source=$(variant "$model_dir/blend_pipeline.m" "$constant")
-  if check "blend_pipeline_no_${constant,,}" "$source" stuttering; then
-    echo "FAIL: no counterexample without $constant" >&2
-    failures=$((failures + 1))
-  fi
+  must_fail "blend_pipeline_no_${constant,,}" "$model_dir/blend_pipeline.m" stuttering "$constant=false"
 done
 
 if [ "$failures" -ne 0 ]; then
