@@ -32,8 +32,8 @@ module vsc_cache #(
   output logic [15:0] fetch_data,
   input  logic        fetch_ready,
   input  logic        fill_valid,
-  input  logic        fill_last,
-  output logic [8:0]  fill_address,
+  input  logic [3:0]  fill_slot,
+  input  logic [4:0]  fill_beat,
 
   input  logic        bist_done,
   output logic [15:0] demand_count,
@@ -148,7 +148,6 @@ module vsc_cache #(
   logic [3:0]  allocate_slot;
   logic [11:0] allocate_brick;
   logic        fill_done;
-  logic [3:0]  fill_slot;
   logic        invalidate_all;
 
   assign invalidate_all = volume_accept || bist_done;
@@ -439,6 +438,9 @@ module vsc_cache #(
   logic       outstanding_full;
   logic       can_fetch;
 
+  assign outstanding_empty = (outstanding == '0);
+  assign outstanding_full  = (outstanding == 3'(MAX_OUTSTANDING));
+
   assign can_fetch = (settle == '0) && fetch_ready && !outstanding_full && !invalidate_all;
 
   // demand fetch
@@ -516,34 +518,17 @@ module vsc_cache #(
   // ==========================================================================
   // Fill writer
   // ==========================================================================
-  // oldest outstanding slot takes every beat
-  logic [4:0] fill_beat;
-
-  vsc_fifo #(
-    .WIDTH (4),
-    .DEPTH (MAX_OUTSTANDING)
-  ) u_outstanding (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (allocate),
-    .push_data (allocate_slot),
-    .pop       (fill_done),
-    .head_data (fill_slot),
-    .empty     (outstanding_empty),
-    .full      (outstanding_full),
-    .count     (outstanding)
-  );
-
-  assign fill_done    = fill_valid && fill_last;
-  assign fill_address = {fill_slot, fill_beat};
+  // Beats of one brick arrive in order, so beat 31 completes its slot. Beats
+  // of different bricks may interleave, each carrying its own slot.
+  assign fill_done = fill_valid && (fill_beat == 5'd31);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_beat <= '0;
-    end else if (fill_done) begin
-      fill_beat <= '0;
-    end else if (fill_valid) begin
-      fill_beat <= fill_beat + 5'd1;
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding + 3'(allocate) - 3'(fill_done);
+
+      fill_target : assert (!fill_valid || (slot_allocated[fill_slot] && !slot_filled[fill_slot]));
     end
   end
 
@@ -568,8 +553,5 @@ module vsc_cache #(
   // and every fill has landed, so that no old brick is written after the flush.
   assign volume_ready = entry_valid[0] && entry_volume[0] && no_references && outstanding_empty;
   assign idle         = (entry_count == '0) && outstanding_empty;
-
-  logic unused_outstanding;
-  assign unused_outstanding = ^outstanding;
 
 endmodule

@@ -40,7 +40,8 @@ module vsc_pipe
   // fill beats
   input  logic                        fill_valid,
   input  logic [127:0]                fill_data,
-  input  logic                        fill_last,
+  input  logic [3:0]                  fill_slot,
+  input  logic [4:0]                  fill_beat,
 
   // finished tile beats
   output logic                        drain_valid,
@@ -81,7 +82,8 @@ module vsc_pipe
   logic                        fetch_ready_q;
   logic                        fill_valid_q;
   logic [127:0]                fill_data_q;
-  logic                        fill_last_q;
+  logic [3:0]                  fill_slot_q;
+  logic [4:0]                  fill_beat_q;
   logic                        drain_ready_q;
   logic                        bist_en_q;
   logic                        bist_men_q;
@@ -100,7 +102,6 @@ module vsc_pipe
       poly_valid_q   <= 1'b0;
       fetch_ready_q  <= 1'b0;
       fill_valid_q   <= 1'b0;
-      fill_last_q    <= 1'b0;
       drain_ready_q  <= 1'b0;
       bist_en_q      <= 1'b0;
       bist_men_q     <= 1'b0;
@@ -117,7 +118,6 @@ module vsc_pipe
       poly_valid_q   <= poly_valid;
       fetch_ready_q  <= fetch_ready;
       fill_valid_q   <= fill_valid;
-      fill_last_q    <= fill_last;
       drain_ready_q  <= drain_ready;
       bist_en_q      <= bist_en;
       bist_men_q     <= bist_men;
@@ -137,6 +137,8 @@ module vsc_pipe
     work_data_q <= work_data;
     poly_data_q <= poly_data;
     fill_data_q <= fill_data;
+    fill_slot_q <= fill_slot;
+    fill_beat_q <= fill_beat;
   end
 
   // ============================================================================
@@ -225,7 +227,6 @@ module vsc_pipe
   logic        volume_ready;
   logic        cache_fetch_valid;
   logic [15:0] cache_fetch_data;
-  logic [8:0]  fill_address;
   logic [15:0] cache_demand_count;
   logic [15:0] cache_fill_count;
   logic        cache_idle;
@@ -256,8 +257,8 @@ module vsc_pipe
     .fetch_data         (cache_fetch_data),
     .fetch_ready        (fetch_ready_q),
     .fill_valid         (fill_valid_q),
-    .fill_last          (fill_last_q),
-    .fill_address       (fill_address),
+    .fill_slot          (fill_slot_q),
+    .fill_beat          (fill_beat_q),
     .bist_done          (bist_done_q),
     .demand_count       (cache_demand_count),
     .fill_count         (cache_fill_count),
@@ -337,7 +338,7 @@ module vsc_pipe
     .reference_release (reference_release),
     .fill_valid        (fill_valid_q),
     .fill_data         (fill_data_q),
-    .fill_address      (fill_address),
+    .fill_address      ({fill_slot_q, fill_beat_q}),
     .bist_en           (bist_en_q),
     .bist_men          (bist_men_q),
     .bist_wen          (bist_wen_q),

@@ -16,7 +16,8 @@ module vsc_fetch (
 
   output logic [3:0]         fill_valid,
   output logic [3:0][127:0]  fill_data,
-  output logic [3:0]         fill_last,
+  output logic [3:0][3:0]    fill_slot,
+  output logic [3:0][4:0]    fill_beat,
 
   output logic               m_axi_arvalid,
   input  logic               m_axi_arready,
@@ -36,6 +37,8 @@ module vsc_fetch (
   output logic               fetch_idle,
   output logic [15:0]        error_count
 );
+
+  localparam int QUEUE_DEPTH = 4;
 
   assign m_axi_arlen   = 8'd31;
   assign m_axi_arsize  = 3'd4;
@@ -64,19 +67,15 @@ module vsc_fetch (
   end
 
   // --------------------------------------------------------------------------
-  // Request input registers and queues
+  // Request input registers
   // --------------------------------------------------------------------------
 
   // Ready stays high outside reset because a pipe never has more than four
   // fetches outstanding and every queued request is one of them.
   logic [3:0]  request_valid;
   logic [15:0] request_data [4];
-  logic [3:0]  queue_empty;
-  logic [15:0] queue_head [4];
-  logic [3:0]  queue_pop;
-  logic [2:0]  outstanding [4];
 
-  for (genvar p = 0; p < 4; p++) begin : g_queue
+  for (genvar p = 0; p < 4; p++) begin : g_request
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -94,19 +93,59 @@ module vsc_fetch (
       end
     end
 
-    /* verilator lint_off PINCONNECTEMPTY */
-    vsc_fifo #(.WIDTH(16), .DEPTH(4)) u_queue (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .push      (request_valid[p]),
-      .push_data (request_data[p]),
-      .pop       (queue_pop[p]),
-      .head_data (queue_head[p]),
-      .empty     (queue_empty[p]),
-      .full      (),
-      .count     ()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  // --------------------------------------------------------------------------
+  // Request queues
+  // --------------------------------------------------------------------------
+
+  // Queue q keeps each request of pipe q from its arrival to its last beat.
+  // Its bursts leave on ARID q in queue order and return in that order, so
+  // the head entry takes every beat of RID q. The issue pointer runs between
+  // the head and the tail.
+  logic [11:0] entry_brick   [4][QUEUE_DEPTH];
+  logic [3:0]  entry_slot    [4][QUEUE_DEPTH];
+  logic        entry_waiting [4][QUEUE_DEPTH];
+  logic [1:0]  queue_tail    [4];
+  logic [1:0]  queue_issue   [4];
+  logic [1:0]  queue_head    [4];
+  logic [3:0]  queue_ready;
+  logic [3:0]  issue_done;
+  logic [3:0]  burst_done;
+
+  for (genvar q = 0; q < 4; q++) begin : g_queue
+
+    assign queue_ready[q] = entry_waiting[q][queue_issue[q]];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_tail[q]  <= '0;
+        queue_issue[q] <= '0;
+        queue_head[q]  <= '0;
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+          entry_waiting[q][i] <= 1'b0;
+        end
+      end else begin
+        if (request_valid[q]) begin
+          queue_tail[q]                    <= queue_tail[q] + 2'd1;
+          entry_waiting[q][queue_tail[q]]  <= 1'b1;
+        end
+        if (issue_done[q]) begin
+          queue_issue[q]                   <= queue_issue[q] + 2'd1;
+          entry_waiting[q][queue_issue[q]] <= 1'b0;
+        end
+        if (burst_done[q]) begin
+          queue_head[q] <= queue_head[q] + 2'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (request_valid[q]) begin
+        entry_brick[q][queue_tail[q]] <= request_data[q][11:0];
+        entry_slot[q][queue_tail[q]]  <= request_data[q][15:12];
+      end
+    end
 
   end
 
@@ -132,20 +171,23 @@ module vsc_fetch (
   logic [3:0]  brick_z;
   logic [7:0]  row_index;
   logic [11:0] brick_index;
+  logic [11:0] chosen_brick;
 
   always_comb begin
     any_request = 1'b0;
     chosen_pipe = last_pipe;
     for (int step = 1; step <= 4; step++) begin
-      if (!any_request && !queue_empty[2'(last_pipe + 2'(step))]) begin
+      if (!any_request && queue_ready[2'(last_pipe + 2'(step))]) begin
         any_request = 1'b1;
         chosen_pipe = 2'(last_pipe + 2'(step));
       end
     end
   end
 
-  for (genvar p = 0; p < 4; p++) begin : g_pop
-    assign queue_pop[p] = (stage == PICK) && any_request && (chosen_pipe == 2'(p));
+  assign chosen_brick = entry_brick[chosen_pipe][queue_issue[chosen_pipe]];
+
+  for (genvar q = 0; q < 4; q++) begin : g_issue
+    assign issue_done[q] = (stage == ISSUE) && m_axi_arready && (current_pipe == 2'(q));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -189,9 +231,9 @@ module vsc_fetch (
   // address = base + 512 * (bx + NBx * (by + NBy * bz)), one product a cycle
   always_ff @(posedge clk) begin
     if (stage == PICK) begin
-      brick_x <= queue_head[chosen_pipe][3:0];
-      brick_y <= queue_head[chosen_pipe][7:4];
-      brick_z <= queue_head[chosen_pipe][11:8];
+      brick_x <= chosen_brick[3:0];
+      brick_y <= chosen_brick[7:4];
+      brick_z <= chosen_brick[11:8];
     end
     if (stage == ROW) begin
       row_index <= 8'({4'd0, brick_y} + bricks_y * {4'd0, brick_z});
@@ -235,8 +277,32 @@ module vsc_fetch (
   end
 
   // --------------------------------------------------------------------------
+  // Beat count per read ID
+  // --------------------------------------------------------------------------
+
+  logic [4:0] beat_count [4];
+
+  for (genvar q = 0; q < 4; q++) begin : g_beat
+
+    assign burst_done[q] = read_valid && read_last && (read_id == 2'(q));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        beat_count[q] <= '0;
+      end else if (burst_done[q]) begin
+        beat_count[q] <= '0;
+      end else if (read_valid && (read_id == 2'(q))) begin
+        beat_count[q] <= beat_count[q] + 5'd1;
+      end
+    end
+
+  end
+
+  // --------------------------------------------------------------------------
   // Fill routing by RID
   // --------------------------------------------------------------------------
+
+  logic [2:0] pending [4];
 
   for (genvar p = 0; p < 4; p++) begin : g_fill
 
@@ -246,17 +312,15 @@ module vsc_fetch (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        fill_valid[p]  <= 1'b0;
-        fill_last[p]   <= 1'b0;
-        outstanding[p] <= 3'd0;
+        fill_valid[p] <= 1'b0;
+        pending[p]    <= 3'd0;
       end else begin
         fill_valid[p] <= beat_for_pipe;
-        fill_last[p]  <= beat_for_pipe && read_last;
 
-        if (queue_pop[p] && !(beat_for_pipe && read_last)) begin
-          outstanding[p] <= outstanding[p] + 3'd1;
-        end else if (!queue_pop[p] && beat_for_pipe && read_last) begin
-          outstanding[p] <= outstanding[p] - 3'd1;
+        if (request_valid[p] && !burst_done[p]) begin
+          pending[p] <= pending[p] + 3'd1;
+        end else if (!request_valid[p] && burst_done[p]) begin
+          pending[p] <= pending[p] - 3'd1;
         end
       end
     end
@@ -264,10 +328,12 @@ module vsc_fetch (
     always_ff @(posedge clk) begin
       if (beat_for_pipe) begin
         fill_data[p] <= read_data;
+        fill_slot[p] <= entry_slot[p][queue_head[p]];
+        fill_beat[p] <= beat_count[p];
       end
     end
 
-    assign pipe_busy[p] = request_valid[p] || !queue_empty[p] || (outstanding[p] != 3'd0);
+    assign pipe_busy[p] = request_valid[p] || (pending[p] != 3'd0);
 
   end
 

@@ -235,7 +235,8 @@ module vsc_top
   logic [3:0]         pipe_fetch_ready;
   logic [3:0]         fill_valid;
   logic [3:0][127:0]  fill_data;
-  logic [3:0]         fill_last;
+  logic [3:0][3:0]    fill_slot;
+  logic [3:0][4:0]    fill_beat;
   logic               fetch_idle;
   logic [15:0]        axi_error_count;
 
@@ -250,7 +251,8 @@ module vsc_top
     .fetch_ready   (pipe_fetch_ready),
     .fill_valid    (fill_valid),
     .fill_data     (fill_data),
-    .fill_last     (fill_last),
+    .fill_slot     (fill_slot),
+    .fill_beat     (fill_beat),
     .m_axi_arvalid (m_axi_arvalid),
     .m_axi_arready (m_axi_arready),
     .m_axi_araddr  (m_axi_araddr),
@@ -549,7 +551,8 @@ module vsc_top
     .fetch_data   (pipe_fetch_data[0]),
     .fill_valid   (fill_valid[0]),
     .fill_data    (fill_data[0]),
-    .fill_last    (fill_last[0]),
+    .fill_slot    (fill_slot[0]),
+    .fill_beat    (fill_beat[0]),
     .drain_valid  (pipe_drain_valid[0]),
     .drain_ready  (pipe_drain_ready[0]),
     .drain_data   (pipe_drain_data[0]),
@@ -590,7 +593,8 @@ module vsc_top
     .fetch_data   (pipe_fetch_data[1]),
     .fill_valid   (fill_valid[1]),
     .fill_data    (fill_data[1]),
-    .fill_last    (fill_last[1]),
+    .fill_slot    (fill_slot[1]),
+    .fill_beat    (fill_beat[1]),
     .drain_valid  (pipe_drain_valid[1]),
     .drain_ready  (pipe_drain_ready[1]),
     .drain_data   (pipe_drain_data[1]),
@@ -631,7 +635,8 @@ module vsc_top
     .fetch_data   (pipe_fetch_data[2]),
     .fill_valid   (fill_valid[2]),
     .fill_data    (fill_data[2]),
-    .fill_last    (fill_last[2]),
+    .fill_slot    (fill_slot[2]),
+    .fill_beat    (fill_beat[2]),
     .drain_valid  (pipe_drain_valid[2]),
     .drain_ready  (pipe_drain_ready[2]),
     .drain_data   (pipe_drain_data[2]),
@@ -672,7 +677,8 @@ module vsc_top
     .fetch_data   (pipe_fetch_data[3]),
     .fill_valid   (fill_valid[3]),
     .fill_data    (fill_data[3]),
-    .fill_last    (fill_last[3]),
+    .fill_slot    (fill_slot[3]),
+    .fill_beat    (fill_beat[3]),
     .drain_valid  (pipe_drain_valid[3]),
     .drain_ready  (pipe_drain_ready[3]),
     .drain_data   (pipe_drain_data[3]),
