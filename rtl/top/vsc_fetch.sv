@@ -40,6 +40,10 @@ module vsc_fetch (
 
   localparam int QUEUE_DEPTH = 4;
 
+  // Three bursts keep the read channel busy at the benchmark's latency of 40
+  // clocks. Requests beyond them wait here, where later requests can merge.
+  localparam int ISSUE_LIMIT = 3;
+
   assign m_axi_arlen   = 8'd31;
   assign m_axi_arsize  = 3'd4;
   assign m_axi_arburst = 2'd1;
@@ -99,19 +103,91 @@ module vsc_fetch (
   // Request queues
   // --------------------------------------------------------------------------
 
-  // Queue q keeps each request of pipe q from its arrival to its last beat.
-  // Its bursts leave on ARID q in queue order and return in that order, so
-  // the head entry takes every beat of RID q. The issue pointer runs between
-  // the head and the tail.
-  logic [11:0] entry_brick   [4][QUEUE_DEPTH];
-  logic [3:0]  entry_slot    [4][QUEUE_DEPTH];
-  logic        entry_waiting [4][QUEUE_DEPTH];
-  logic [1:0]  queue_tail    [4];
-  logic [1:0]  queue_issue   [4];
-  logic [1:0]  queue_head    [4];
-  logic [3:0]  queue_ready;
-  logic [3:0]  issue_done;
-  logic [3:0]  burst_done;
+  // Queue q keeps each burst that a request of pipe q opened, from the
+  // request's arrival to the burst's last beat, with every pipe merged into
+  // it and that pipe's slot. Its bursts leave on ARID q in queue order and
+  // return in that order, so the head entry takes every beat of RID q. The
+  // issue pointer runs between the head and the tail.
+  logic [11:0]     entry_brick   [4][QUEUE_DEPTH];
+  logic [3:0][3:0] entry_slot    [4][QUEUE_DEPTH];
+  logic [3:0]      entry_member  [4][QUEUE_DEPTH];
+  logic            entry_waiting [4][QUEUE_DEPTH];
+  logic [1:0]      queue_tail    [4];
+  logic [1:0]      queue_issue   [4];
+  logic [1:0]      queue_head    [4];
+  logic [3:0]      queue_ready;
+  logic [3:0]      issue_done;
+  logic [3:0]      burst_done;
+
+  // --------------------------------------------------------------------------
+  // Merge with queued requests
+  // --------------------------------------------------------------------------
+
+  // A request is compared in its input register with every other pipe's
+  // entries whose address has not been issued, and the match is registered.
+  // A clock later it joins the matching entry if that entry is still
+  // waiting, and otherwise opens an entry of its own. Requests less than
+  // two clocks apart therefore do not merge.
+  logic            stage_valid [4];
+  logic [15:0]     stage_data  [4];
+  logic [3:0][3:0] stage_match [4];
+  logic [3:0]      merge_go;
+  logic [1:0]      merge_queue [4];
+  logic [1:0]      merge_entry [4];
+  logic [3:0]      push_go;
+
+  for (genvar p = 0; p < 4; p++) begin : g_merge
+
+    logic [3:0][3:0] match_next;
+
+    always_comb begin
+      for (int q = 0; q < 4; q++) begin
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+          match_next[q][i] = (q != p) && entry_waiting[q][i] &&
+                             (entry_brick[q][i] == request_data[p][11:0]);
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_valid[p] <= 1'b0;
+        stage_match[p] <= '0;
+      end else begin
+        stage_valid[p] <= request_valid[p];
+        stage_match[p] <= request_valid[p] ? match_next : '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (request_valid[p]) begin
+        stage_data[p] <= request_data[p];
+      end
+    end
+
+    // lowest waiting match
+    always_comb begin
+      merge_go[p]    = 1'b0;
+      merge_queue[p] = '0;
+      merge_entry[p] = '0;
+      for (int q = 3; q >= 0; q--) begin
+        for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+          if (stage_valid[p] && stage_match[p][q][i] && entry_waiting[q][i]) begin
+            merge_go[p]    = 1'b1;
+            merge_queue[p] = 2'(q);
+            merge_entry[p] = 2'(i);
+          end
+        end
+      end
+    end
+
+    assign push_go[p] = stage_valid[p] && !merge_go[p];
+
+  end
+
+  // --------------------------------------------------------------------------
+  // Queue entries
+  // --------------------------------------------------------------------------
 
   for (genvar q = 0; q < 4; q++) begin : g_queue
 
@@ -122,29 +198,65 @@ module vsc_fetch (
         queue_tail[q]  <= '0;
         queue_issue[q] <= '0;
         queue_head[q]  <= '0;
-        for (int i = 0; i < QUEUE_DEPTH; i++) begin
-          entry_waiting[q][i] <= 1'b0;
-        end
       end else begin
-        if (request_valid[q]) begin
-          queue_tail[q]                    <= queue_tail[q] + 2'd1;
-          entry_waiting[q][queue_tail[q]]  <= 1'b1;
+        if (push_go[q]) begin
+          queue_tail[q] <= queue_tail[q] + 2'd1;
         end
         if (issue_done[q]) begin
-          queue_issue[q]                   <= queue_issue[q] + 2'd1;
-          entry_waiting[q][queue_issue[q]] <= 1'b0;
+          queue_issue[q] <= queue_issue[q] + 2'd1;
         end
         if (burst_done[q]) begin
           queue_head[q] <= queue_head[q] + 2'd1;
         end
+
+        // a request opens an entry only when its pipe has one free
+        queue_overflow : assert (!push_go[q] || (entry_member[q][queue_tail[q]] == '0));
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (request_valid[q]) begin
-        entry_brick[q][queue_tail[q]] <= request_data[q][11:0];
-        entry_slot[q][queue_tail[q]]  <= request_data[q][15:12];
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+
+      logic push_here;
+      logic issue_here;
+      logic done_here;
+      logic [3:0] merge_here;
+
+      assign push_here  = push_go[q] && (queue_tail[q] == 2'(i));
+      assign issue_here = issue_done[q] && (queue_issue[q] == 2'(i));
+      assign done_here  = burst_done[q] && (queue_head[q] == 2'(i));
+
+      for (genvar p = 0; p < 4; p++) begin : g_joiner
+        assign merge_here[p] = merge_go[p] && (merge_queue[p] == 2'(q)) && (merge_entry[p] == 2'(i));
       end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry_waiting[q][i] <= 1'b0;
+          entry_member[q][i]  <= '0;
+        end else if (push_here) begin
+          entry_waiting[q][i] <= 1'b1;
+          entry_member[q][i]  <= 4'(1 << q);
+        end else if (done_here) begin
+          entry_member[q][i]  <= '0;
+        end else begin
+          if (issue_here) begin
+            entry_waiting[q][i] <= 1'b0;
+          end
+          entry_member[q][i] <= entry_member[q][i] | merge_here;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (push_here) begin
+          entry_brick[q][i] <= stage_data[q][11:0];
+        end
+        for (int p = 0; p < 4; p++) begin
+          if ((push_here && (p == q)) || merge_here[p]) begin
+            entry_slot[q][i][p] <= stage_data[p][15:12];
+          end
+        end
+      end
+
     end
 
   end
@@ -172,12 +284,17 @@ module vsc_fetch (
   logic [7:0]  row_index;
   logic [11:0] brick_index;
   logic [11:0] chosen_brick;
+  logic [2:0]  issued;
+  logic        issue_room;
+  logic        final_beat;
+
+  assign issue_room = (issued < 3'(ISSUE_LIMIT));
 
   always_comb begin
     any_request = 1'b0;
     chosen_pipe = last_pipe;
     for (int step = 1; step <= 4; step++) begin
-      if (!any_request && queue_ready[2'(last_pipe + 2'(step))]) begin
+      if (!any_request && issue_room && queue_ready[2'(last_pipe + 2'(step))]) begin
         any_request = 1'b1;
         chosen_pipe = 2'(last_pipe + 2'(step));
       end
@@ -188,6 +305,15 @@ module vsc_fetch (
 
   for (genvar q = 0; q < 4; q++) begin : g_issue
     assign issue_done[q] = (stage == ISSUE) && m_axi_arready && (current_pipe == 2'(q));
+  end
+
+  // bursts whose address has been issued and whose last beat has not arrived
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued <= '0;
+    end else begin
+      issued <= issued + 3'(m_axi_arvalid && m_axi_arready) - 3'(final_beat);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -282,9 +408,11 @@ module vsc_fetch (
 
   logic [4:0] beat_count [4];
 
+  assign final_beat = read_valid && read_last;
+
   for (genvar q = 0; q < 4; q++) begin : g_beat
 
-    assign burst_done[q] = read_valid && read_last && (read_id == 2'(q));
+    assign burst_done[q] = final_beat && (read_id == 2'(q));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -302,34 +430,41 @@ module vsc_fetch (
   // Fill routing by RID
   // --------------------------------------------------------------------------
 
-  logic [2:0] pending [4];
+  // Each beat goes to every pipe of the head entry of its ID, at that pipe's
+  // own slot.
+  logic [3:0]      head_member;
+  logic [3:0][3:0] head_slot;
+  logic [4:0]      head_beat;
+  logic [2:0]      pending [4];
+
+  assign head_member = entry_member[read_id][queue_head[read_id]];
+  assign head_slot   = entry_slot[read_id][queue_head[read_id]];
+  assign head_beat   = beat_count[read_id];
 
   for (genvar p = 0; p < 4; p++) begin : g_fill
 
     logic beat_for_pipe;
+    logic last_for_pipe;
 
-    assign beat_for_pipe = read_valid && (read_id == 2'(p));
+    assign beat_for_pipe = read_valid && head_member[p];
+    assign last_for_pipe = final_beat && head_member[p];
 
+    // requests from arrival to the last beat of their burst
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         fill_valid[p] <= 1'b0;
         pending[p]    <= 3'd0;
       end else begin
         fill_valid[p] <= beat_for_pipe;
-
-        if (request_valid[p] && !burst_done[p]) begin
-          pending[p] <= pending[p] + 3'd1;
-        end else if (!request_valid[p] && burst_done[p]) begin
-          pending[p] <= pending[p] - 3'd1;
-        end
+        pending[p]    <= pending[p] + 3'(request_valid[p]) - 3'(last_for_pipe);
       end
     end
 
     always_ff @(posedge clk) begin
       if (beat_for_pipe) begin
         fill_data[p] <= read_data;
-        fill_slot[p] <= entry_slot[p][queue_head[p]];
-        fill_beat[p] <= beat_count[p];
+        fill_slot[p] <= head_slot[p];
+        fill_beat[p] <= head_beat;
       end
     end
 
