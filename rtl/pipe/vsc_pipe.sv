@@ -553,6 +553,10 @@ module vsc_pipe
       end
 
       fetch_depth_range : assert (FETCH_DEPTH >= 8 && FETCH_DEPTH <= 24);
+
+      // A BIST start is refused while any fetch is queued or outstanding, so
+      // no fill beat can meet the macros in BIST mode.
+      fill_in_bist : assert (!(fill_valid_q && bist_en_q));
     end
   end
 
