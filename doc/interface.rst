@@ -45,14 +45,14 @@ rst_n                 in    1           Core reset
 m_axi_arvalid         out   1     clk   Read address valid
 m_axi_arready         in    1     clk   Read address ready
 m_axi_araddr          out   32    clk   Byte address of a brick, 512-byte aligned
-m_axi_arid            out   2     clk   Pipe number
+m_axi_arid            out   2     clk   Pipe whose request opened the burst
 m_axi_arlen           out   8     clk   Always 31 (32 beats)
 m_axi_arsize          out   3     clk   Always 4 (16 bytes)
 m_axi_arburst         out   2     clk   Always 1 (INCR)
 m_axi_rvalid          in    1     clk   Read data valid
 m_axi_rready          out   1     clk   Always 1 outside reset
 m_axi_rdata           in    128   clk   Read data
-m_axi_rid             in    2     clk   Pipe number of the beat
+m_axi_rid             in    2     clk   ID of the burst that the beat belongs to
 m_axi_rresp           in    2     clk   Read response
 m_axi_rlast           in    1     clk   Last beat of a burst
 cmd_valid             in    1     clk   Command valid
@@ -100,8 +100,12 @@ Index           Chain
 --------------------
 
 Each brick fetch is one burst of 32 beats of 16 bytes (512 bytes) at the
-brick's address (section 6.1), with ``m_axi_arid`` set to the number of the pipe
-that asked for it. Each pipe has at most four bursts outstanding. The slave
+brick's address (section 6.1). Requests of several pipes for the same brick
+share one burst when they meet before its address is issued (section 8.1).
+``m_axi_arid`` is the number of the pipe whose request opened the burst, so an
+ID carries at most four bursts, and at most three bursts are outstanding in
+all. One burst can therefore fill the same brick into several pipes, and
+``FILL_COUNT`` of a pipe can exceed the number of bursts on its ID. The slave
 must return the bursts of one ID in the order of their addresses, and it may
 interleave beats of different IDs. ``m_axi_rready`` is 1 in every cycle outside
 reset, so the master never stalls the read channel. ``m_axi_arvalid`` is held
@@ -168,7 +172,8 @@ fetch_ready       in    1     Room for four more requests
 fetch_data        out   16    [3:0] bx, [7:4] by, [11:8] bz, [15:12] slot
 fill_valid        in    1     Fill beat valid
 fill_data         in    128   Fill beat
-fill_last         in    1     Last beat of the brick
+fill_slot         in    4     Cache slot that the beat fills
+fill_beat         in    5     Beat index within the brick, 0 to 31
 drain_valid       out   1     Tile beat valid
 drain_ready       in    1     Room for four more beats
 drain_data        out   64    Two pixels, as on tile_tdata
@@ -203,11 +208,13 @@ beats beyond the point where it lowers ready. The pipe's polygon queue holds
 12 descriptors, so ``poly_ready`` is high while it holds at most eight.
 
 The fill channel has no ready. A beat with ``fill_valid`` set is written into
-both cache banks in the cycle after it reaches the pipe's input register.
-Fills return in the order of the fetch requests, and the pipe keeps at most
-four requests outstanding (sent, with the last fill beat not yet received). The
-top routes each R beat with RID p to pipe p's fill port in the cycle after it
-arrives.
+both cache banks at word {``fill_slot``, ``fill_beat``} in the cycle after it
+reaches the pipe's input register. The beats of one brick arrive in order, so
+beat 31 is the last and marks the slot valid. Beats of different bricks may
+interleave, and bricks may complete in any order, whatever the order of the
+requests. The pipe keeps at most four requests outstanding (sent, with beat 31
+not yet received). The top sends each R beat, in the cycle after it arrives,
+to every pipe whose request shares its burst, each with its own slot.
 
 ``pipe_idle`` is high when the work FIFO, the polygon FIFO and every unit are
 empty, no fetch is outstanding and no tile is waiting to drain.
@@ -471,6 +478,14 @@ Fill beat and sample read, cache banks   The fill takes both banks for its cycle
                                          one cycle later. A slot under fill is not valid, so no sample
                                          reads it. The first sample of a filled slot is read in a later
                                          cycle than its last beat is written. The image is unaffected.
+Fills of two bricks, one pipe            Each beat is written at its own slot and beat index, and the
+                                         bricks may complete in either order. The image is unaffected.
+Fetches of one brick from several pipes  A request joins the queued burst of another pipe for the same
+                                         brick while that burst's address has not been issued. A
+                                         request that arrives after the address, or within two clocks
+                                         of the other request, gets a burst of its own. Every pipe
+                                         receives all 32 beats at its own slot. Only the read traffic
+                                         is affected.
 Drain and blend, tile SRAM port A        A blend read has priority. Drain reads port A only in cycles
                                          without one. They address different buffers, so the order
                                          is free and neither sees the other's data.
@@ -503,11 +518,15 @@ Polygon jobs of the pipes, setup engine  One (pipe, brick) job at a time, taken 
 8.2 BIST start check
 --------------------
 
-When a start request reaches the arbiter, ``cmd_ready`` is held low for 16
-clocks, the round trip across the boundary. The start is accepted only if,
-during all 16 clocks, the command decoder, walker, setup engine, fetch master
-and boundary registers are empty and every ``pipe_idle`` stays high. Otherwise
-it is refused with code 2 and ``cmd_ready`` is released.
+When a start request from APB or the TAP reaches the arbiter, ``cmd_ready`` is
+held low for 16 clocks, the round trip across the boundary. The start is
+accepted only if, during all 16 clocks, the command decoder, walker, setup
+engine and boundary registers are empty, the fetch master has no request
+queued and no burst outstanding for any pipe, and every ``pipe_idle`` stays
+high. Otherwise it is refused with code 2 and ``cmd_ready`` is released. A
+start while a run is in progress is refused with code 3. Because every fetch
+has ended before a run starts and no command is taken during it, no fill beat
+reaches a pipe while ``bist_en`` is high.
 
 8.3 Reset of one domain during a transfer
 -----------------------------------------

@@ -162,7 +162,7 @@ tree, which the idle power limit (15% of full load) requires. The gate is
 enabled while any of these holds:
 
 * the top holds a tile or polygon for the pipe,
-* ``u_fetch`` has a burst outstanding for the pipe,
+* ``u_fetch`` holds a request of the pipe, queued or in any burst,
 * the pipe's registered ``pipe_idle`` is low,
 * fewer than four cycles have passed since a transfer across the pipe's boundary,
 * BIST is running,
@@ -192,8 +192,8 @@ The core takes a request from APB or the TAP only after it has seen that
 request low once since its reset ended, so a request left high across a core
 reset starts nothing.
 
-4 Walk and setup
-================
+4 Walk, setup and fetch
+=======================
 
 4.1 Walk
 --------
@@ -238,7 +238,9 @@ For each visited brick the walker sends a BRICK work item to the pipe and a
 TILE_END follows the last, also for a tile that visits no brick. The setup may
 start a brick's polygons only after the brick two places later in the same
 tile has been announced to the pipe, or after the tile's last brick has been
-announced. This gives the cache two bricks of lookahead for prefetch.
+announced. The cache requests a brick's set only when the brick's first
+descriptor shows that a polygon meets the tile (section 6.3), so fills lead
+the raster by as much as the polygons do.
 
 4.2 Setup
 ---------
@@ -288,6 +290,40 @@ descriptor stalls the engine for all four until it can. The pipe's polygon queue
 flight on the boundary and eight waiting beyond them. With the queue at 5
 entries the benchmark took 15,684 clocks, and at 12 entries 12,382
 (section 8).
+
+4.3 Brick fetch
+---------------
+
+``u_fetch`` is the AXI4 read master for the fills of all four pipes. Each
+pipe's requests are registered at the boundary and kept in a queue of four
+entries for that pipe, from arrival until the last beat of their burst. An
+entry holds the brick, the pipes that share its burst and the slot of each.
+The bursts of queue p leave on ARID p in queue order and return in that order,
+so the head entry of queue p takes every beat with RID p.
+
+Requests for the same brick from several pipes are merged. A request is
+compared in its input register with the entries of the other three queues
+whose address has not been issued, twelve 12-bit compares, and the match is
+registered. A clock later the request joins the first matching entry that is
+still waiting, or else opens an entry in its own queue. A request that comes
+after the address has been issued, or less than two clocks after the other
+request, therefore gets a burst of its own. Each R beat is registered and sent
+to every pipe of its entry, with that pipe's slot and the beat's index in the
+burst, counted per ID. Merging saves read traffic and waiting but no bank
+clocks, because every pipe of a merged burst still writes all 32 beats.
+
+The queues are served round-robin, one address at a time. The address
+base + 512 (bx + NBx (by + NBy bz)) takes one product a clock. At most three
+bursts are outstanding. A burst holds the read channel for 32 clocks, and the
+benchmark's memory returns the first beat 40 clocks after the address, so the
+two bursts still ahead of a new address (64 clocks) cover its latency, where
+one (32 clocks) would not. Requests beyond the three wait in the queues, where
+later requests of other pipes can join them.
+
+A pipe counts as busy in ``u_fetch`` from the arrival of each of its requests
+until the last beat of the burst that serves it, whichever queue that burst is
+in. This term holds the pipe's root clock gate on (section 3.2) and keeps the
+BIST start check and the VOLUME barrier waiting (sections 6.3 and 10.2).
 
 5 Arithmetic
 ============
@@ -440,6 +476,15 @@ The announce stream runs from ``u_work`` to ``u_cache`` with
 BRICK and VOLUME item as soon as it enters the work FIFO, ahead of the raster,
 which reaches the same item later.
 
+``u_work`` also sends ``u_cache`` one use flag per brick, in brick order, from
+the brick's first polygon descriptor as it enters the polygon FIFO. The flag
+is set unless that descriptor is empty. A brick with a polygon that meets the
+tile sends only non-empty descriptors, and a brick with none sends exactly one
+empty descriptor, so the first one decides. The flags wait in an 8-entry FIFO
+until their brick reaches ``u_cache``. A flag can only wait for a brick that
+is still in the 6-entry work FIFO or is being announced, so the flag FIFO
+never overflows.
+
 6.3 Cache
 ---------
 
@@ -458,12 +503,22 @@ A slot is protected while any of these references it:
 * an announced brick's set.
 
 The set of a brick is the bricks of brick + {0,1}^3 in its reach mask and
-inside the volume. The cache holds the current brick and at least three
-announced bricks. For each announced brick in order, it requests every member
-of the set that is neither valid nor filling, as far ahead as slots allow.
-A request takes an invalid slot, or else the least recently used valid slot
+inside the volume. The cache holds the current brick and three announced
+bricks. Each brick takes its use flag from ``u_work`` (section 6.2), and a
+brick retires only after it has its flag. A brick is fetched on first use.
+For each announced brick in order whose flag is set, the cache requests every
+member of the set that is neither valid nor filling, as far ahead as slots
+allow. A brick whose flag is clear requests nothing and protects no slot, and
+a brick still without its flag protects its set but requests nothing. A
+request takes an invalid slot, or else the least recently used valid slot
 that is not protected, and marks it filling. Requests wait while four fetches
-are outstanding. A fill marks its slot valid after its last beat.
+are outstanding.
+
+The fill port carries each beat's slot and beat index, and the beat is
+written at {slot, beat} in the cycle after the pipe's input register. The
+beats of one brick arrive in order, so beat 31 marks the slot valid. Bricks
+may complete in any order, because a request that shares another pipe's
+burst (section 4.3) returns with that burst.
 
 A footprint whose brick is not valid stalls ``u_texaddr``. When the brick is
 already filling, it waits for that fill. Otherwise a demand fetch is made,
@@ -485,8 +540,10 @@ and takes the new dimensions. Every slot is also invalid after reset and after
 Because fetch requests carry brick coordinates only, ``u_fetch`` must not
 change the base address while a pipe can still request a brick of the old
 volume. The top holds a VOLUME command in ``u_cmd`` until every pipe is idle
-and ``u_fetch`` has no burst outstanding, then loads the new base and sends the
-VOLUME item to every pipe (section 12).
+and ``u_fetch`` holds no request, queued or outstanding, then loads the new
+base and sends the VOLUME item to every pipe (section 12). Requests of two
+volumes therefore never meet in ``u_fetch``, and a merged burst never carries
+a brick of one volume into a pipe that works on the other.
 
 6.4 Bank scheduling
 -------------------
@@ -607,6 +664,34 @@ The 12-descriptor queue reduced the benchmark from 15,684
 clocks (0.913 samples per clock) to 12,382 clocks, and starting jobs only for
 pipes with room to 12,362 clocks (1.159 samples per clock). The cycle estimate remains
 the first check of every change to the texture path.
+
+The fill port with slot and beat index, merged fills and fetch on first use
+were then added one at a time, and each was measured by the workload run of
+the testbench (``FIGURE samples_per_clock`` of ``+test=workload``). The table
+below gives each result, including the changes above it.
+
+===================================== ======= ================ ====== ==============
+Change                                Clocks  Samples / clock  Bursts Fills by pipe
+===================================== ======= ================ ====== ==============
+None                                  12,097  1.184            298    70, 82, 73, 73
+Fill port with slot and beat index    12,097  1.184            298    70, 82, 73, 73
+Merged fills, three bursts issued     11,628  1.232            268    71, 82, 74, 74
+BIST start refusal with fills         11,628  1.232            268    71, 82, 74, 74
+Fetch on first use                    12,113  1.183            268    70, 73, 70, 71
+===================================== ======= ================ ====== ==============
+
+With merged fills the same run gave 1.195 with at most two bursts issued,
+1.225 with four, 1.245 with five, 1.213 with six, and 1.148 with no limit,
+where addresses leave as soon as they are requested and only two requests
+merged. Three is kept because it is the smallest limit that covers the
+memory latency (section 4.3).
+
+Fetch on first use cut the fills by 4% but lowered the rate. It requests a
+brick's set when the brick's first descriptor arrives instead of when the
+brick is announced, and on this benchmark the descriptors reach the pipe
+shortly before the raster needs them, so the pipes wait longer for fills than
+the fewer fills save. Most visited bricks have a polygon that meets the tile,
+so the reach sets of the used bricks are nearly those of all visited bricks.
 
 The testbench holds the benchmark to at most 13,000 clocks, the measured
 12,382 plus 5%, so that a change that slows the design fails a run. The bound
