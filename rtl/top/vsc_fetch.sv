@@ -431,14 +431,39 @@ module vsc_fetch (
   // --------------------------------------------------------------------------
 
   // Each beat goes to every pipe of the head entry of its ID, at that pipe's
-  // own slot.
+  // own slot. The head entries are copied into registers a clock ahead, which
+  // keeps the entry select off the path to the wide fill registers. A head
+  // entry was issued at least 40 clocks before its first beat and no longer
+  // changes, and the copy follows the head pointer as the last beat leaves.
+  logic [3:0]      queue_member [4];
+  logic [3:0][3:0] queue_slot   [4];
   logic [3:0]      head_member;
   logic [3:0][3:0] head_slot;
   logic [4:0]      head_beat;
   logic [2:0]      pending [4];
 
-  assign head_member = entry_member[read_id][queue_head[read_id]];
-  assign head_slot   = entry_slot[read_id][queue_head[read_id]];
+  for (genvar q = 0; q < 4; q++) begin : g_head
+
+    logic [1:0] head_next;
+
+    assign head_next = queue_head[q] + 2'(burst_done[q]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_member[q] <= '0;
+      end else begin
+        queue_member[q] <= entry_member[q][head_next];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      queue_slot[q] <= entry_slot[q][head_next];
+    end
+
+  end
+
+  assign head_member = queue_member[read_id];
+  assign head_slot   = queue_slot[read_id];
   assign head_beat   = beat_count[read_id];
 
   for (genvar p = 0; p < 4; p++) begin : g_fill
