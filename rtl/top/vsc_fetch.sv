@@ -16,7 +16,8 @@ module vsc_fetch (
 
   output logic [3:0]         fill_valid,
   output logic [3:0][127:0]  fill_data,
-  output logic [3:0]         fill_last,
+  output logic [3:0][3:0]    fill_slot,
+  output logic [3:0][4:0]    fill_beat,
 
   output logic               m_axi_arvalid,
   input  logic               m_axi_arready,
@@ -36,6 +37,12 @@ module vsc_fetch (
   output logic               fetch_idle,
   output logic [15:0]        error_count
 );
+
+  localparam int QUEUE_DEPTH = 4;
+
+  // Three bursts keep the read channel busy at the benchmark's latency of 40
+  // clocks. Requests beyond them wait here, where later requests can merge.
+  localparam int ISSUE_LIMIT = 3;
 
   assign m_axi_arlen   = 8'd31;
   assign m_axi_arsize  = 3'd4;
@@ -64,19 +71,15 @@ module vsc_fetch (
   end
 
   // --------------------------------------------------------------------------
-  // Request input registers and queues
+  // Request input registers
   // --------------------------------------------------------------------------
 
   // Ready stays high outside reset because a pipe never has more than four
   // fetches outstanding and every queued request is one of them.
   logic [3:0]  request_valid;
   logic [15:0] request_data [4];
-  logic [3:0]  queue_empty;
-  logic [15:0] queue_head [4];
-  logic [3:0]  queue_pop;
-  logic [2:0]  outstanding [4];
 
-  for (genvar p = 0; p < 4; p++) begin : g_queue
+  for (genvar p = 0; p < 4; p++) begin : g_request
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -94,19 +97,167 @@ module vsc_fetch (
       end
     end
 
-    /* verilator lint_off PINCONNECTEMPTY */
-    vsc_fifo #(.WIDTH(16), .DEPTH(4)) u_queue (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .push      (request_valid[p]),
-      .push_data (request_data[p]),
-      .pop       (queue_pop[p]),
-      .head_data (queue_head[p]),
-      .empty     (queue_empty[p]),
-      .full      (),
-      .count     ()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  // --------------------------------------------------------------------------
+  // Request queues
+  // --------------------------------------------------------------------------
+
+  // Queue q keeps each burst that a request of pipe q opened, from the
+  // request's arrival to the burst's last beat, with every pipe merged into
+  // it and that pipe's slot. Its bursts leave on ARID q in queue order and
+  // return in that order, so the head entry takes every beat of RID q. The
+  // issue pointer runs between the head and the tail.
+  logic [11:0]     entry_brick   [4][QUEUE_DEPTH];
+  logic [3:0][3:0] entry_slot    [4][QUEUE_DEPTH];
+  logic [3:0]      entry_member  [4][QUEUE_DEPTH];
+  logic            entry_waiting [4][QUEUE_DEPTH];
+  logic [1:0]      queue_tail    [4];
+  logic [1:0]      queue_issue   [4];
+  logic [1:0]      queue_head    [4];
+  logic [3:0]      queue_ready;
+  logic [3:0]      issue_done;
+  logic [3:0]      burst_done;
+
+  // --------------------------------------------------------------------------
+  // Merge with queued requests
+  // --------------------------------------------------------------------------
+
+  // A request is compared in its input register with every other pipe's
+  // entries whose address has not been issued, and the match is registered.
+  // A clock later it joins the matching entry if that entry is still
+  // waiting, and otherwise opens an entry of its own. Requests less than
+  // two clocks apart therefore do not merge.
+  logic            stage_valid [4];
+  logic [15:0]     stage_data  [4];
+  logic [3:0][3:0] stage_match [4];
+  logic [3:0]      merge_go;
+  logic [1:0]      merge_queue [4];
+  logic [1:0]      merge_entry [4];
+  logic [3:0]      push_go;
+
+  for (genvar p = 0; p < 4; p++) begin : g_merge
+
+    logic [3:0][3:0] match_next;
+
+    always_comb begin
+      for (int q = 0; q < 4; q++) begin
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+          match_next[q][i] = (q != p) && entry_waiting[q][i] &&
+                             (entry_brick[q][i] == request_data[p][11:0]);
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_valid[p] <= 1'b0;
+        stage_match[p] <= '0;
+      end else begin
+        stage_valid[p] <= request_valid[p];
+        stage_match[p] <= request_valid[p] ? match_next : '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (request_valid[p]) begin
+        stage_data[p] <= request_data[p];
+      end
+    end
+
+    // lowest waiting match
+    always_comb begin
+      merge_go[p]    = 1'b0;
+      merge_queue[p] = '0;
+      merge_entry[p] = '0;
+      for (int q = 3; q >= 0; q--) begin
+        for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+          if (stage_valid[p] && stage_match[p][q][i] && entry_waiting[q][i]) begin
+            merge_go[p]    = 1'b1;
+            merge_queue[p] = 2'(q);
+            merge_entry[p] = 2'(i);
+          end
+        end
+      end
+    end
+
+    assign push_go[p] = stage_valid[p] && !merge_go[p];
+
+  end
+
+  // --------------------------------------------------------------------------
+  // Queue entries
+  // --------------------------------------------------------------------------
+
+  for (genvar q = 0; q < 4; q++) begin : g_queue
+
+    assign queue_ready[q] = entry_waiting[q][queue_issue[q]];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_tail[q]  <= '0;
+        queue_issue[q] <= '0;
+        queue_head[q]  <= '0;
+      end else begin
+        if (push_go[q]) begin
+          queue_tail[q] <= queue_tail[q] + 2'd1;
+        end
+        if (issue_done[q]) begin
+          queue_issue[q] <= queue_issue[q] + 2'd1;
+        end
+        if (burst_done[q]) begin
+          queue_head[q] <= queue_head[q] + 2'd1;
+        end
+
+        // a request opens an entry only when its pipe has one free
+        queue_overflow : assert (!push_go[q] || (entry_member[q][queue_tail[q]] == '0));
+      end
+    end
+
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+
+      logic push_here;
+      logic issue_here;
+      logic done_here;
+      logic [3:0] merge_here;
+
+      assign push_here  = push_go[q] && (queue_tail[q] == 2'(i));
+      assign issue_here = issue_done[q] && (queue_issue[q] == 2'(i));
+      assign done_here  = burst_done[q] && (queue_head[q] == 2'(i));
+
+      for (genvar p = 0; p < 4; p++) begin : g_joiner
+        assign merge_here[p] = merge_go[p] && (merge_queue[p] == 2'(q)) && (merge_entry[p] == 2'(i));
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry_waiting[q][i] <= 1'b0;
+          entry_member[q][i]  <= '0;
+        end else if (push_here) begin
+          entry_waiting[q][i] <= 1'b1;
+          entry_member[q][i]  <= 4'(1 << q);
+        end else if (done_here) begin
+          entry_member[q][i]  <= '0;
+        end else begin
+          if (issue_here) begin
+            entry_waiting[q][i] <= 1'b0;
+          end
+          entry_member[q][i] <= entry_member[q][i] | merge_here;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (push_here) begin
+          entry_brick[q][i] <= stage_data[q][11:0];
+        end
+        for (int p = 0; p < 4; p++) begin
+          if ((push_here && (p == q)) || merge_here[p]) begin
+            entry_slot[q][i][p] <= stage_data[p][15:12];
+          end
+        end
+      end
+
+    end
 
   end
 
@@ -132,20 +283,37 @@ module vsc_fetch (
   logic [3:0]  brick_z;
   logic [7:0]  row_index;
   logic [11:0] brick_index;
+  logic [11:0] chosen_brick;
+  logic [2:0]  issued;
+  logic        issue_room;
+  logic        final_beat;
+
+  assign issue_room = (issued < 3'(ISSUE_LIMIT));
 
   always_comb begin
     any_request = 1'b0;
     chosen_pipe = last_pipe;
     for (int step = 1; step <= 4; step++) begin
-      if (!any_request && !queue_empty[2'(last_pipe + 2'(step))]) begin
+      if (!any_request && issue_room && queue_ready[2'(last_pipe + 2'(step))]) begin
         any_request = 1'b1;
         chosen_pipe = 2'(last_pipe + 2'(step));
       end
     end
   end
 
-  for (genvar p = 0; p < 4; p++) begin : g_pop
-    assign queue_pop[p] = (stage == PICK) && any_request && (chosen_pipe == 2'(p));
+  assign chosen_brick = entry_brick[chosen_pipe][queue_issue[chosen_pipe]];
+
+  for (genvar q = 0; q < 4; q++) begin : g_issue
+    assign issue_done[q] = (stage == ISSUE) && m_axi_arready && (current_pipe == 2'(q));
+  end
+
+  // bursts whose address has been issued and whose last beat has not arrived
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued <= '0;
+    end else begin
+      issued <= issued + 3'(m_axi_arvalid && m_axi_arready) - 3'(final_beat);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -189,9 +357,9 @@ module vsc_fetch (
   // address = base + 512 * (bx + NBx * (by + NBy * bz)), one product a cycle
   always_ff @(posedge clk) begin
     if (stage == PICK) begin
-      brick_x <= queue_head[chosen_pipe][3:0];
-      brick_y <= queue_head[chosen_pipe][7:4];
-      brick_z <= queue_head[chosen_pipe][11:8];
+      brick_x <= chosen_brick[3:0];
+      brick_y <= chosen_brick[7:4];
+      brick_z <= chosen_brick[11:8];
     end
     if (stage == ROW) begin
       row_index <= 8'({4'd0, brick_y} + bricks_y * {4'd0, brick_z});
@@ -235,39 +403,97 @@ module vsc_fetch (
   end
 
   // --------------------------------------------------------------------------
+  // Beat count per read ID
+  // --------------------------------------------------------------------------
+
+  logic [4:0] beat_count [4];
+
+  assign final_beat = read_valid && read_last;
+
+  for (genvar q = 0; q < 4; q++) begin : g_beat
+
+    assign burst_done[q] = final_beat && (read_id == 2'(q));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        beat_count[q] <= '0;
+      end else if (burst_done[q]) begin
+        beat_count[q] <= '0;
+      end else if (read_valid && (read_id == 2'(q))) begin
+        beat_count[q] <= beat_count[q] + 5'd1;
+      end
+    end
+
+  end
+
+  // --------------------------------------------------------------------------
   // Fill routing by RID
   // --------------------------------------------------------------------------
+
+  // Each beat goes to every pipe of the head entry of its ID, at that pipe's
+  // own slot. The head entries are copied into registers a clock ahead, which
+  // keeps the entry select off the path to the wide fill registers. A head
+  // entry was issued at least 40 clocks before its first beat and no longer
+  // changes, and the copy follows the head pointer as the last beat leaves.
+  logic [3:0]      queue_member [4];
+  logic [3:0][3:0] queue_slot   [4];
+  logic [3:0]      head_member;
+  logic [3:0][3:0] head_slot;
+  logic [4:0]      head_beat;
+  logic [2:0]      pending [4];
+
+  for (genvar q = 0; q < 4; q++) begin : g_head
+
+    logic [1:0] head_next;
+
+    assign head_next = queue_head[q] + 2'(burst_done[q]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_member[q] <= '0;
+      end else begin
+        queue_member[q] <= entry_member[q][head_next];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      queue_slot[q] <= entry_slot[q][head_next];
+    end
+
+  end
+
+  assign head_member = queue_member[read_id];
+  assign head_slot   = queue_slot[read_id];
+  assign head_beat   = beat_count[read_id];
 
   for (genvar p = 0; p < 4; p++) begin : g_fill
 
     logic beat_for_pipe;
+    logic last_for_pipe;
 
-    assign beat_for_pipe = read_valid && (read_id == 2'(p));
+    assign beat_for_pipe = read_valid && head_member[p];
+    assign last_for_pipe = final_beat && head_member[p];
 
+    // requests from arrival to the last beat of their burst
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        fill_valid[p]  <= 1'b0;
-        fill_last[p]   <= 1'b0;
-        outstanding[p] <= 3'd0;
+        fill_valid[p] <= 1'b0;
+        pending[p]    <= 3'd0;
       end else begin
         fill_valid[p] <= beat_for_pipe;
-        fill_last[p]  <= beat_for_pipe && read_last;
-
-        if (queue_pop[p] && !(beat_for_pipe && read_last)) begin
-          outstanding[p] <= outstanding[p] + 3'd1;
-        end else if (!queue_pop[p] && beat_for_pipe && read_last) begin
-          outstanding[p] <= outstanding[p] - 3'd1;
-        end
+        pending[p]    <= pending[p] + 3'(request_valid[p]) - 3'(last_for_pipe);
       end
     end
 
     always_ff @(posedge clk) begin
       if (beat_for_pipe) begin
         fill_data[p] <= read_data;
+        fill_slot[p] <= head_slot[p];
+        fill_beat[p] <= head_beat;
       end
     end
 
-    assign pipe_busy[p] = request_valid[p] || !queue_empty[p] || (outstanding[p] != 3'd0);
+    assign pipe_busy[p] = request_valid[p] || (pending[p] != 3'd0);
 
   end
 
