@@ -14,9 +14,6 @@ module vsc_cache #(
   input  logic [11:0] announce_brick,
   input  logic [7:0]  announce_mask,
   input  logic [11:0] announce_dims,
-  input  logic        use_valid,
-  input  logic        use_used,
-  output logic        use_pop,
 
   output logic        neighbour_valid,
   output logic [7:0]  neighbour_resident,
@@ -58,79 +55,47 @@ module vsc_cache #(
   logic [11:0] entry_brick  [ANNOUNCED];
   logic [7:0]  entry_mask   [ANNOUNCED];
   logic [11:0] entry_dims   [ANNOUNCED];
-  logic        entry_decided [ANNOUNCED];
-  logic        entry_used    [ANNOUNCED];
   logic [2:0]  entry_count;
   logic [11:0] volume_dims;
 
   logic       announce_push;
   logic       head_pop;
   logic [1:0] write_index;
-  logic       use_found;
-  logic [1:0] use_index;
-  logic [1:0] use_write;
 
   assign announce_ready  = (entry_count < 3'(ANNOUNCED));
   assign announce_push   = announce_valid && announce_ready;
-  assign brick_end_ready = entry_valid[0] && !entry_volume[0] && entry_decided[0];
+  assign brick_end_ready = entry_valid[0] && !entry_volume[0];
   assign head_pop        = (brick_end && brick_end_ready) || volume_accept;
   assign write_index     = 2'(entry_count - 3'(head_pop));
-
-  // Use flags come in brick order and go to the oldest brick without one.
-  // That brick is never the one retiring, which needs its flag.
-  always_comb begin
-    use_found = 1'b0;
-    use_index = '0;
-    for (int e = ANNOUNCED - 1; e >= 0; e--) begin
-      if (entry_valid[e] && !entry_volume[e] && !entry_decided[e]) begin
-        use_found = 1'b1;
-        use_index = 2'(e);
-      end
-    end
-  end
-
-  assign use_pop   = use_valid && use_found;
-  assign use_write = use_index - 2'(head_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_count <= '0;
       for (int e = 0; e < ANNOUNCED; e++) begin
-        entry_valid[e]   <= 1'b0;
-        entry_volume[e]  <= 1'b0;
-        entry_brick[e]   <= '0;
-        entry_mask[e]    <= '0;
-        entry_dims[e]    <= '0;
-        entry_decided[e] <= 1'b0;
-        entry_used[e]    <= 1'b0;
+        entry_valid[e]  <= 1'b0;
+        entry_volume[e] <= 1'b0;
+        entry_brick[e]  <= '0;
+        entry_mask[e]   <= '0;
+        entry_dims[e]   <= '0;
       end
     end else begin
       if (head_pop) begin
         for (int e = 0; e < ANNOUNCED - 1; e++) begin
-          entry_valid[e]   <= entry_valid[e+1];
-          entry_volume[e]  <= entry_volume[e+1];
-          entry_brick[e]   <= entry_brick[e+1];
-          entry_mask[e]    <= entry_mask[e+1];
-          entry_dims[e]    <= entry_dims[e+1];
-          entry_decided[e] <= entry_decided[e+1];
-          entry_used[e]    <= entry_used[e+1];
+          entry_valid[e]  <= entry_valid[e+1];
+          entry_volume[e] <= entry_volume[e+1];
+          entry_brick[e]  <= entry_brick[e+1];
+          entry_mask[e]   <= entry_mask[e+1];
+          entry_dims[e]   <= entry_dims[e+1];
         end
         entry_valid[ANNOUNCED-1] <= 1'b0;
       end
 
       if (announce_push) begin
-        entry_valid[write_index]   <= 1'b1;
-        entry_volume[write_index]  <= announce_volume;
-        entry_brick[write_index]   <= announce_brick;
-        entry_mask[write_index]    <= announce_mask;
-        entry_dims[write_index]    <= announce_dims;
-        entry_decided[write_index] <= 1'b0;
-        entry_used[write_index]    <= 1'b0;
-      end
-
-      if (use_pop) begin
-        entry_decided[use_write] <= 1'b1;
-        entry_used[use_write]    <= use_used;
+        entry_valid[write_index]  <= 1'b1;
+        entry_volume[write_index] <= announce_volume;
+        entry_brick[write_index]  <= announce_brick;
+        entry_mask[write_index]   <= announce_mask;
+        entry_dims[write_index]   <= announce_dims;
       end
 
       entry_count <= entry_count + 3'(announce_push) - 3'(head_pop);
@@ -147,12 +112,8 @@ module vsc_cache #(
   end
 
   // Entries behind a VOLUME marker belong to the next volume, so they neither
-  // prefetch nor protect anything until the marker has been retired. A brick
-  // prefetches its set only once a polygon of it has met the tile, and a
-  // brick without one holds nothing.
+  // prefetch nor protect anything until the marker has been retired.
   logic       entry_active [ANNOUNCED];
-  logic       entry_wanted [ANNOUNCED];
-  logic       entry_holds  [ANNOUNCED];
   logic [7:0] entry_reach  [ANNOUNCED];
 
   always_comb begin
@@ -163,8 +124,6 @@ module vsc_cache #(
       logic [2:0] room;
 
       entry_active[e] = ahead_active && entry_valid[e] && !entry_volume[e];
-      entry_wanted[e] = entry_active[e] && entry_decided[e] && entry_used[e];
-      entry_holds[e]  = entry_decided[e] ? entry_used[e] : 1'b1;
       ahead_active    = entry_active[e];
 
       for (int axis = 0; axis < 3; axis++) begin
@@ -296,7 +255,7 @@ module vsc_cache #(
         protect_next[s] = 1'b1;
       end
       for (int e = ANNOUNCED - 1; e >= 1; e--) begin
-        if (match[e][s] && entry_holds[e] && entry_reach[e][offset[e][s]]) begin
+        if (match[e][s] && entry_reach[e][offset[e][s]]) begin
           protect_next[s]         = 1'b1;
           first_reference_next[s] = 2'(e);
         end
@@ -459,7 +418,7 @@ module vsc_cache #(
   logic       directory_change;
   logic [1:0] settle;
 
-  assign directory_change = allocate || fill_done || head_pop || announce_push || use_pop || invalidate_all;
+  assign directory_change = allocate || fill_done || head_pop || announce_push || invalidate_all;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -500,7 +459,7 @@ module vsc_cache #(
     prefetch_offset = '0;
     for (int e = ANNOUNCED - 1; e >= 0; e--) begin
       for (int d = 7; d >= 0; d--) begin
-        if (entry_wanted[e] && entry_reach[e][d] && !present[e][d]) begin
+        if (entry_active[e] && entry_reach[e][d] && !present[e][d]) begin
           prefetch_needed = 1'b1;
           prefetch_entry  = 2'(e);
           prefetch_offset = 3'(d);

@@ -157,9 +157,6 @@ module vsc_pipe
   logic                       polygon_valid;
   logic [POLY_DATA_WIDTH-1:0] polygon_data;
   logic                       polygon_pop;
-  logic                       use_valid;
-  logic                       use_used;
-  logic                       use_pop;
   logic                       work_idle;
 
   vsc_work u_work (
@@ -185,9 +182,6 @@ module vsc_pipe
     .polygon_valid   (polygon_valid),
     .polygon_data    (polygon_data),
     .polygon_pop     (polygon_pop),
-    .use_valid       (use_valid),
-    .use_used        (use_used),
-    .use_pop         (use_pop),
     .idle            (work_idle)
   );
 
@@ -248,9 +242,6 @@ module vsc_pipe
     .announce_brick     (announce_brick),
     .announce_mask      (announce_mask),
     .announce_dims      (announce_dims),
-    .use_valid          (use_valid),
-    .use_used           (use_used),
-    .use_pop            (use_pop),
     .neighbour_valid    (neighbour_valid),
     .neighbour_resident (neighbour_resident),
     .neighbour_slot     (neighbour_slot),

@@ -38,11 +38,6 @@ module vsc_work
   output logic [POLY_DATA_WIDTH-1:0] polygon_data,
   input  logic                       polygon_pop,
 
-  // brick use flags to u_cache, one a brick in brick order
-  output logic                       use_valid,
-  output logic                       use_used,
-  input  logic                       use_pop,
-
   output logic                       idle
 );
 
@@ -58,7 +53,6 @@ module vsc_work
   localparam int INPUT_DEPTH  = 6;
   localparam int RASTER_DEPTH = 4;
   localparam int POLY_DEPTH   = 12;
-  localparam int USE_DEPTH    = 8;
 
   localparam int WORK_WIDTH   = 3 + WORK_DATA_WIDTH;
   localparam int INPUT_COUNT  = $clog2(INPUT_DEPTH + 1);
@@ -160,48 +154,7 @@ module vsc_work
 
   assign polygon_valid = !poly_empty;
 
-  // ----------------------------------------------------------------------------
-  // Brick use
-  // ----------------------------------------------------------------------------
-  // A brick with a polygon that meets the tile sends only such descriptors,
-  // and one with none sends a single empty one, so its first descriptor
-  // decides. Bricks not yet announced to u_cache are all still in the input
-  // queue, so at most INPUT_DEPTH flags wait here.
-  logic brick_open;
-  logic use_push;
-  logic use_empty;
-  logic use_full;
-
-  assign use_push = poly_valid && !brick_open;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      brick_open <= 1'b0;
-    end else if (poly_valid) begin
-      brick_open <= !poly_data[24];
-    end
-  end
-
-  vsc_fifo #(
-    .WIDTH (1),
-    .DEPTH (USE_DEPTH)
-  ) u_use_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (use_push),
-    .push_data (!poly_data[25]),
-    .pop       (use_pop),
-    .head_data (use_used),
-    .empty     (use_empty),
-    .full      (use_full),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .count     ()
-    /* verilator lint_on PINCONNECTEMPTY */
-  );
-
-  assign use_valid = !use_empty;
-
-  assign idle = input_empty && raster_empty && poly_empty && use_empty;
+  assign idle = input_empty && raster_empty && poly_empty;
 
   // ----------------------------------------------------------------------------
   // Ready levels
@@ -225,7 +178,6 @@ module vsc_work
       // a beat presented to a full queue is lost
       work_overflow : assert (!(work_valid && input_full));
       poly_overflow : assert (!(poly_valid && poly_full));
-      use_overflow  : assert (!(use_push && use_full));
     end
   end
 
