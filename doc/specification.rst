@@ -476,15 +476,6 @@ The announce stream runs from ``u_work`` to ``u_cache`` with
 BRICK and VOLUME item as soon as it enters the work FIFO, ahead of the raster,
 which reaches the same item later.
 
-``u_work`` also sends ``u_cache`` one use flag per brick, in brick order, from
-the brick's first polygon descriptor as it enters the polygon FIFO. The flag
-is set unless that descriptor is empty. A brick with a polygon that meets the
-tile sends only non-empty descriptors, and a brick with none sends exactly one
-empty descriptor, so the first one decides. The flags wait in an 8-entry FIFO
-until their brick reaches ``u_cache``. A flag can only wait for a brick that
-is still in the 6-entry work FIFO or is being announced, so the flag FIFO
-never overflows.
-
 6.3 Cache
 ---------
 
@@ -504,15 +495,11 @@ A slot is protected while any of these references it:
 
 The set of a brick is the bricks of brick + {0,1}^3 in its reach mask and
 inside the volume. The cache holds the current brick and three announced
-bricks. Each brick takes its use flag from ``u_work`` (section 6.2), and a
-brick retires only after it has its flag. A brick is fetched on first use.
-For each announced brick in order whose flag is set, the cache requests every
-member of the set that is neither valid nor filling, as far ahead as slots
-allow. A brick whose flag is clear requests nothing and protects no slot, and
-a brick still without its flag protects its set but requests nothing. A
-request takes an invalid slot, or else the least recently used valid slot
-that is not protected, and marks it filling. Requests wait while four fetches
-are outstanding.
+bricks. For each announced brick in order, it requests every member of the
+set that is neither valid nor filling, as far ahead as slots allow. A request
+takes an invalid slot, or else the least recently used valid slot that is not
+protected, and marks it filling. Requests wait while four fetches are
+outstanding.
 
 The fill port carries each beat's slot and beat index, and the beat is
 written at {slot, beat} in the cycle after the pipe's input register. The
@@ -686,9 +673,10 @@ where addresses leave as soon as they are requested and only two requests
 merged. Three is kept because it is the smallest limit that covers the
 memory latency (section 4.3).
 
-Fetch on first use cut the fills by 4% but lowered the rate. It requests a
-brick's set when the brick's first descriptor arrives instead of when the
-brick is announced, and on this benchmark the descriptors reach the pipe
+Fetch on first use cut the fills by 4% but lowered the rate, so it was taken
+out again, and the design requests each announced brick's set. It requested a
+brick's set when the brick's first descriptor arrived instead of when the
+brick was announced, and on this benchmark the descriptors reach the pipe
 shortly before the raster needs them, so the pipes wait longer for fills than
 the fewer fills save. Most visited bricks have a polygon that meets the tile,
 so the reach sets of the used bricks are nearly those of all visited bricks.
