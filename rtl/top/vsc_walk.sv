@@ -32,7 +32,8 @@ module vsc_walk
   output logic [3:0][28:0]       job_data,
 
   output logic                   walk_idle,
-  output logic [3:0]             walk_busy
+  output logic [3:0]             walk_busy,
+  output logic                   prepare_busy
 );
 
   // Rows 0..2 are screen x, screen y and slice k, raw Q16.16. A row value is
@@ -200,6 +201,9 @@ module vsc_walk
   end
 
   assign prepared = prepared_flag;
+
+  // keeps the walker's root clock gate open until the constants are ready
+  assign prepare_busy = view_ready && !prepared_flag;
 
   // The sums run in the scan test stage, which is idle while the walker is
   // not prepared. test_minimum holds the running sum and test_step its addend.
