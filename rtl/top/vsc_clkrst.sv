@@ -1,5 +1,5 @@
 // ============================================================================
-// vsc_clkrst.sv : reset synchronizers and pipe root clock gates
+// vsc_clkrst.sv : reset synchronizers and root clock gates
 // ============================================================================
 
 module vsc_clkrst (
@@ -24,8 +24,29 @@ module vsc_clkrst (
   input  logic [3:0] pipe_transfer,
   input  logic       bist_running,
 
+  input  logic       command_pending,
+  input  logic       view_busy,
+  input  logic       walk_active,
+  input  logic       setup_active,
+  input  logic       fetch_active,
+  input  logic       drain_active,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0] pipe_input,
+  input  logic [3:0] link_transfer,
+  input  logic       walk_transfer,
+  input  logic       setup_transfer,
+  input  logic       fetch_transfer,
+  input  logic       drain_transfer,
+  /* verilator lint_on UNUSEDSIGNAL */
+
   output logic [3:0] pipe_clk,
-  output logic [3:0] pipe_clock_ready
+  output logic [3:0] pipe_clock_ready,
+  output logic [3:0] link_clk,
+  output logic       walk_clk,
+  output logic       setup_clk,
+  output logic       fetch_clk,
+  output logic       drain_clk
 );
 
   // --------------------------------------------------------------------------
@@ -80,19 +101,21 @@ module vsc_clkrst (
   localparam logic [2:0] LINGER_CYCLES = 3'd4;
 
   logic [3:0] enable;
+  logic [3:0] working;
+  logic [3:0] wanted;
+  logic [3:0] link_enable;
   logic [2:0] linger   [4];
   logic [1:0] on_count [4];
 
   for (genvar p = 0; p < 4; p++) begin : g_gate
 
-    logic wanted;
+    assign working[p] = pipe_work_held[p]
+                      | pipe_fetch_busy[p]
+                      | !pipe_idle_registered[p]
+                      | pipe_transfer[p]
+                      | (linger[p] != 3'd0);
 
-    assign wanted = pipe_work_held[p]
-                  | pipe_fetch_busy[p]
-                  | !pipe_idle_registered[p]
-                  | pipe_transfer[p]
-                  | (linger[p] != 3'd0)
-                  | bist_running;
+    assign wanted[p] = working[p] | bist_running;
 
     // Enables come up set after reset so that every pipe runs long enough
     // to settle its registered ready and idle outputs.
@@ -102,7 +125,7 @@ module vsc_clkrst (
         linger[p]   <= LINGER_CYCLES;
         on_count[p] <= 2'd0;
       end else begin
-        enable[p] <= wanted;
+        enable[p] <= wanted[p];
 
         if (pipe_transfer[p]) begin
           linger[p] <= LINGER_CYCLES;
@@ -127,6 +150,130 @@ module vsc_clkrst (
       .gated_clk (pipe_clk[p])
     );
 
+    // The link registers open with the pipe and close one clock after it,
+    // so they take the pipe's last output change.
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        link_enable[p] <= 1'b1;
+      end else begin
+        link_enable[p] <= wanted[p] | enable[p];
+      end
+    end
+
+    vsc_clock_gate u_link_gate (
+      .clk       (clk),
+      .enable    (link_enable[p] | test_mode),
+      .scan_en   (scan_en),
+      .gated_clk (link_clk[p])
+    );
+
+  end
+
+  // --------------------------------------------------------------------------
+  // Top unit clock enables
+  // --------------------------------------------------------------------------
+
+  // A command in the port register or FIFO opens walk, setup and fetch at
+  // least one clock before it can reach a work queue, view_update or
+  // volume_update. Fetch and drain open with any pipe gate that has work to
+  // do, since a pipe output changes only on a pipe clock edge. A BIST run
+  // alone leaves them closed, because it starts only with every pipe idle
+  // and nothing queued or outstanding in u_fetch.
+  logic pipes_working;
+  logic walk_busy;
+  logic setup_busy;
+  logic fetch_busy;
+  logic drain_busy;
+
+  assign pipes_working = |working;
+  assign walk_busy     = command_pending | view_busy | walk_active;
+  assign setup_busy    = command_pending | view_busy | walk_active | setup_active;
+  assign fetch_busy    = command_pending | pipes_working | fetch_active;
+  assign drain_busy    = pipes_working | drain_active;
+
+  function automatic logic [2:0] linger_next(input logic busy, input logic [2:0] count);
+    if (busy) begin
+      return LINGER_CYCLES;
+    end else if (count != 3'd0) begin
+      return count - 3'd1;
+    end
+    return count;
+  endfunction
+
+  logic       walk_enable;
+  logic       setup_enable;
+  logic       fetch_enable;
+  logic       drain_enable;
+  logic [2:0] walk_linger;
+  logic [2:0] setup_linger;
+  logic [2:0] fetch_linger;
+  logic [2:0] drain_linger;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      walk_enable  <= 1'b1;
+      setup_enable <= 1'b1;
+      fetch_enable <= 1'b1;
+      drain_enable <= 1'b1;
+      walk_linger  <= LINGER_CYCLES;
+      setup_linger <= LINGER_CYCLES;
+      fetch_linger <= LINGER_CYCLES;
+      drain_linger <= LINGER_CYCLES;
+    end else begin
+      walk_enable  <= walk_busy || (walk_linger != 3'd0);
+      setup_enable <= setup_busy || (setup_linger != 3'd0);
+      fetch_enable <= fetch_busy || (fetch_linger != 3'd0);
+      drain_enable <= drain_busy || (drain_linger != 3'd0);
+      walk_linger  <= linger_next(walk_busy, walk_linger);
+      setup_linger <= linger_next(setup_busy, setup_linger);
+      fetch_linger <= linger_next(fetch_busy, fetch_linger);
+      drain_linger <= linger_next(drain_busy, drain_linger);
+    end
+  end
+
+  vsc_clock_gate u_walk_gate (
+    .clk       (clk),
+    .enable    (walk_enable | test_mode),
+    .scan_en   (scan_en),
+    .gated_clk (walk_clk)
+  );
+
+  vsc_clock_gate u_setup_gate (
+    .clk       (clk),
+    .enable    (setup_enable | test_mode),
+    .scan_en   (scan_en),
+    .gated_clk (setup_clk)
+  );
+
+  vsc_clock_gate u_fetch_gate (
+    .clk       (clk),
+    .enable    (fetch_enable | test_mode),
+    .scan_en   (scan_en),
+    .gated_clk (fetch_clk)
+  );
+
+  vsc_clock_gate u_drain_gate (
+    .clk       (clk),
+    .enable    (drain_enable | test_mode),
+    .scan_en   (scan_en),
+    .gated_clk (drain_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Transfers against closed gates
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n && !test_mode) begin
+      walk_gate_open  : assert (!walk_transfer || walk_enable);
+      setup_gate_open : assert (!setup_transfer || setup_enable);
+      fetch_gate_open : assert (!fetch_transfer || fetch_enable);
+      drain_gate_open : assert (!drain_transfer || drain_enable);
+      for (int p = 0; p < 4; p++) begin
+        link_gate_open : assert (!link_transfer[p] || link_enable[p]);
+        pipe_gate_open : assert (!pipe_input[p] || enable[p]);
+      end
+    end
   end
 
 endmodule

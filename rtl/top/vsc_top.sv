@@ -73,6 +73,23 @@ module vsc_top
   logic [3:0] pipe_idle_registered;
   logic [3:0] pipe_transfer;
   logic       bist_running;
+  logic [3:0] link_clk;
+  logic       walk_clk;
+  logic       setup_clk;
+  logic       fetch_clk;
+  logic       drain_clk;
+  logic       command_pending;
+  logic       view_busy;
+  logic       walk_active;
+  logic       setup_active;
+  logic       fetch_active;
+  logic       drain_active;
+  logic [3:0] pipe_input;
+  logic [3:0] link_transfer;
+  logic       walk_transfer;
+  logic       setup_transfer;
+  logic       fetch_transfer;
+  logic       drain_transfer;
 
   vsc_clkrst u_clkrst (
     .clk                  (clk),
@@ -93,8 +110,25 @@ module vsc_top
     .pipe_idle_registered (pipe_idle_registered),
     .pipe_transfer        (pipe_transfer),
     .bist_running         (bist_running),
+    .command_pending      (command_pending),
+    .view_busy            (view_busy),
+    .walk_active          (walk_active),
+    .setup_active         (setup_active),
+    .fetch_active         (fetch_active),
+    .drain_active         (drain_active),
+    .pipe_input           (pipe_input),
+    .link_transfer        (link_transfer),
+    .walk_transfer        (walk_transfer),
+    .setup_transfer       (setup_transfer),
+    .fetch_transfer       (fetch_transfer),
+    .drain_transfer       (drain_transfer),
     .pipe_clk             (pipe_clk),
-    .pipe_clock_ready     (pipe_clock_ready)
+    .pipe_clock_ready     (pipe_clock_ready),
+    .link_clk             (link_clk),
+    .walk_clk             (walk_clk),
+    .setup_clk            (setup_clk),
+    .fetch_clk            (fetch_clk),
+    .drain_clk            (drain_clk)
   );
 
   // ==========================================================================
@@ -153,6 +187,7 @@ module vsc_top
   logic [3:0]            job_ready;
   logic [3:0][28:0]      job_data;
   logic [3:0]            walk_busy;
+  logic                  walk_prepare_busy;
   logic [3:0]            setup_poly_valid;
   logic [3:0]            setup_poly_ready;
   logic [3:0]            setup_poly_room;
@@ -186,7 +221,7 @@ module vsc_top
   );
 
   vsc_walk u_walk (
-    .clk         (clk),
+    .clk         (walk_clk),
     .rst_n       (core_rst_n),
     .brick_only  (brick_only),
     .queue_valid (queue_valid),
@@ -205,11 +240,12 @@ module vsc_top
     .job_ready   (job_ready),
     .job_data    (job_data),
     .walk_idle   (walk_idle),
-    .walk_busy   (walk_busy)
+    .walk_busy   (walk_busy),
+    .prepare_busy (walk_prepare_busy)
   );
 
   vsc_setup u_setup (
-    .clk         (clk),
+    .clk         (setup_clk),
     .rst_n       (core_rst_n),
     .view_words  (view_words),
     .view_update (view_update),
@@ -240,7 +276,7 @@ module vsc_top
   logic [15:0]        axi_error_count;
 
   vsc_fetch u_fetch (
-    .clk           (clk),
+    .clk           (fetch_clk),
     .rst_n         (core_rst_n),
     .volume_base   (volume_base),
     .volume_dims   (volume_dims[7:0]),
@@ -281,7 +317,7 @@ module vsc_top
   logic               drain_idle;
 
   vsc_drain u_drain (
-    .clk         (clk),
+    .clk         (drain_clk),
     .rst_n       (core_rst_n),
     .drain_valid (pipe_drain_valid),
     .drain_data  (pipe_drain_data),
@@ -451,7 +487,7 @@ module vsc_top
   for (genvar p = 0; p < 4; p++) begin : g_link
 
     vsc_link_send #(.WIDTH(43)) u_work_link (
-      .clk          (clk),
+      .clk          (link_clk[p]),
       .rst_n        (core_rst_n),
       .clock_ready  (pipe_clock_ready[p]),
       .source_valid (walk_work_valid[p]),
@@ -466,7 +502,7 @@ module vsc_top
     );
 
     vsc_link_send #(.WIDTH(134)) u_poly_link (
-      .clk          (clk),
+      .clk          (link_clk[p]),
       .rst_n        (core_rst_n),
       .clock_ready  (pipe_clock_ready[p]),
       .source_valid (setup_poly_valid[p]),
@@ -478,52 +514,48 @@ module vsc_top
       .link_ready   (poly_ready[p])
     );
 
-  end
-
-  // BIST controls, one register set per pipe
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      pipe_bist_en      <= '0;
-      pipe_bist_men     <= '0;
-      pipe_bist_wen     <= '0;
-      pipe_bist_ren     <= '0;
-      pipe_bist_addr    <= '0;
-      pipe_bist_data    <= '0;
-      pipe_bist_port_b  <= '0;
-      pipe_bist_compare <= '0;
-      pipe_bist_clear   <= '0;
-      pipe_bist_done    <= '0;
-    end else begin
-      pipe_bist_en      <= {4{bist_en}};
-      pipe_bist_men     <= {4{bist_men}};
-      pipe_bist_wen     <= {4{bist_wen}};
-      pipe_bist_ren     <= {4{bist_ren}};
-      pipe_bist_addr    <= {4{bist_addr}};
-      pipe_bist_data    <= {4{bist_data}};
-      pipe_bist_port_b  <= {4{bist_port_b}};
-      pipe_bist_compare <= {4{bist_compare}};
-      pipe_bist_clear   <= {4{bist_clear}};
-      pipe_bist_done    <= {4{bist_done}};
-    end
-  end
-
-  // pipe status outputs
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      pipe_idle_registered <= '0;
-      bist_fail            <= '0;
-      for (int p = 0; p < 4; p++) begin
-        demand_count[p] <= 16'd0;
-        fill_count[p]   <= 16'd0;
-      end
-    end else begin
-      pipe_idle_registered <= pipe_idle;
-      bist_fail            <= pipe_bist_fail;
-      for (int p = 0; p < 4; p++) begin
-        demand_count[p] <= pipe_demand_count[p];
-        fill_count[p]   <= pipe_fill_count[p];
+    // BIST controls, one register set per pipe
+    always_ff @(posedge link_clk[p] or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        pipe_bist_en[p]      <= 1'b0;
+        pipe_bist_men[p]     <= 1'b0;
+        pipe_bist_wen[p]     <= 1'b0;
+        pipe_bist_ren[p]     <= 1'b0;
+        pipe_bist_addr[p]    <= '0;
+        pipe_bist_data[p]    <= 1'b0;
+        pipe_bist_port_b[p]  <= 1'b0;
+        pipe_bist_compare[p] <= 1'b0;
+        pipe_bist_clear[p]   <= 1'b0;
+        pipe_bist_done[p]    <= 1'b0;
+      end else begin
+        pipe_bist_en[p]      <= bist_en;
+        pipe_bist_men[p]     <= bist_men;
+        pipe_bist_wen[p]     <= bist_wen;
+        pipe_bist_ren[p]     <= bist_ren;
+        pipe_bist_addr[p]    <= bist_addr;
+        pipe_bist_data[p]    <= bist_data;
+        pipe_bist_port_b[p]  <= bist_port_b;
+        pipe_bist_compare[p] <= bist_compare;
+        pipe_bist_clear[p]   <= bist_clear;
+        pipe_bist_done[p]    <= bist_done;
       end
     end
+
+    // pipe status outputs
+    always_ff @(posedge link_clk[p] or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        pipe_idle_registered[p] <= 1'b0;
+        bist_fail[4 * p +: 4]   <= '0;
+        demand_count[p]         <= 16'd0;
+        fill_count[p]           <= 16'd0;
+      end else begin
+        pipe_idle_registered[p] <= pipe_idle[p];
+        bist_fail[4 * p +: 4]   <= pipe_bist_fail[p];
+        demand_count[p]         <= pipe_demand_count[p];
+        fill_count[p]           <= pipe_fill_count[p];
+      end
+    end
+
   end
 
   // ==========================================================================
@@ -705,6 +737,49 @@ module vsc_top
                        | fill_valid
                        | pipe_fetch_valid
                        | pipe_drain_valid;
+
+  assign command_pending = command_valid || !cmd_empty;
+  assign view_busy       = !view_ready;
+  assign walk_active     = (walk_busy != 4'd0) || walk_prepare_busy;
+  assign setup_active    = !setup_idle;
+  assign fetch_active    = (pipe_fetch_busy != 4'd0) || (fill_valid != 4'd0) || (pipe_fetch_valid != 4'd0);
+  assign drain_active    = !drain_idle || (tile_done != 4'd0) || (pipe_drain_valid != 4'd0);
+
+  // transfers that a closed gate would lose or repeat, for the assertions
+  assign walk_transfer  = ((queue_valid & queue_ready) != 4'd0)
+                       || ((job_valid & job_ready) != 4'd0)
+                       || ((walk_work_valid & walk_work_ready) != 4'd0);
+  assign setup_transfer = view_update
+                       || ((job_valid & job_ready) != 4'd0)
+                       || ((setup_poly_valid & setup_poly_ready) != 4'd0);
+  assign fetch_transfer = volume_update
+                       || (pipe_fetch_valid != 4'd0)
+                       || (fill_valid != 4'd0)
+                       || (m_axi_arvalid && m_axi_arready)
+                       || (m_axi_rvalid && m_axi_rready);
+  assign drain_transfer = (pipe_drain_valid != 4'd0)
+                       || (tile_tvalid && tile_tready)
+                       || (tile_done != 4'd0);
+
+  for (genvar p = 0; p < 4; p++) begin : g_transfer
+    assign pipe_input[p] = work_valid[p] || poly_valid[p] || fill_valid[p]
+                        || pipe_bist_men[p] || pipe_bist_clear[p] || pipe_bist_done[p];
+
+    // a register of the link whose next value differs from its own
+    assign link_transfer[p] = (walk_work_valid[p] && walk_work_ready[p])
+                           || (setup_poly_valid[p] && setup_poly_ready[p])
+                           || work_valid[p]
+                           || poly_valid[p]
+                           || (pipe_idle[p] != pipe_idle_registered[p])
+                           || (pipe_bist_fail[p] != bist_fail[4 * p +: 4])
+                           || (pipe_demand_count[p] != demand_count[p])
+                           || (pipe_fill_count[p] != fill_count[p])
+                           || ({bist_en, bist_men, bist_wen, bist_ren, bist_addr, bist_data, bist_port_b,
+                                bist_compare, bist_clear, bist_done}
+                               != {pipe_bist_en[p], pipe_bist_men[p], pipe_bist_wen[p], pipe_bist_ren[p],
+                                   pipe_bist_addr[p], pipe_bist_data[p], pipe_bist_port_b[p],
+                                   pipe_bist_compare[p], pipe_bist_clear[p], pipe_bist_done[p]});
+  end
 
   assign pipes_quiet = (pipe_idle_registered == 4'hF)
                     && (pipe_work_held == 4'd0)
