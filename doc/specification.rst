@@ -171,9 +171,77 @@ enabled while any of these holds:
 The four-cycle hold covers an item that has left the top but has not yet
 reached the pipe's input register while ``pipe_idle`` is still high. The top
 holds work for a stopped pipe until its clock has been enabled for two cycles.
-The top's own units have their own gates. The core skew across both levels
-must stay within 0.7 ns, so the top's tree is balanced against the partitions'
-insertion delay.
+
+The top's units that keep no state needed while idle have root gates of their
+own, so that an idle top stops its own tree and not only its leaves. These
+gates sit in ``u_clkrst`` beside the pipe gates. Each is a ``vsc_clock_gate``
+with ``scan_en`` as its test enable, and ``test_mode`` holds it on. Its enable
+is a register, set by the busy terms in the table below and held for four
+further cycles after they fall.
+
+===================== ========================================= ==================================================
+Gate                  Clocks                                    Enabled while
+===================== ========================================= ==================================================
+u_walk_gate           ``u_walk``                                a command is in the port register, the command
+                                                                FIFO or a work queue, the setup engine's view
+                                                                program runs, a walker context is busy or the
+                                                                walker is preparing its view constants
+u_setup_gate          ``u_setup``                               any condition of ``u_walk_gate`` holds, or the
+                                                                setup engine is not idle
+u_fetch_gate          ``u_fetch``                               a command is pending, a pipe gate is held open
+                                                                by work, a request is queued or a burst
+                                                                outstanding, or a fetch request or fill beat is
+                                                                on a link
+u_drain_gate          ``u_drain``                               a pipe gate is held open by work, a beat is
+                                                                received, queued or on the tile stream, or a tile
+                                                                end is being reported
+g_gate[N].u_link_gate send registers of ``work`` and ``poly``,  pipe N's gate is open or opens in the next cycle,
+                      BIST control registers and status         and for one cycle after it closes
+                      receive registers of pipe N
+===================== ========================================= ==================================================
+
+The command port register, ``u_cmd``, ``u_regs``, ``u_mbist`` and the enable
+registers run on the free clock. They hold the view and volume registers, the
+counters read over APB and the BIST state, which must be written or read while
+the other units are stopped. A stopped unit keeps its registers. Every change
+to them comes with a command, a pipe transfer or an AXI4 beat of an
+outstanding burst, and each of those opens the gate first.
+
+A command enters the command FIFO one cycle after the port register and
+reaches a work queue, ``view_update`` or ``volume_update`` one cycle later at
+the earliest. The walker, setup and fetch gates therefore pass at least one
+edge before their first input. A job reaches the setup engine only from a
+walker context that was already busy in the cycle before. A pipe output
+changes only on an edge of the pipe's own clock. The fetch and drain gates
+open in the same cycle as a pipe gate that opens for work, and the link gate
+opens with the pipe gate and closes one cycle after it, so every pipe output
+is taken. Assertions in ``u_clkrst`` check in every simulation that no
+transfer meets a closed gate.
+
+A BIST run holds every pipe gate and link gate open, which carries the March
+operations to the pipes and the fail flags to ``BIST_FAIL`` while the walker,
+setup engine, fetch master and drain arbiter stay stopped. A run alone does
+not open the fetch and drain gates, because it starts only with every pipe
+idle and nothing queued or outstanding in ``u_fetch``.
+
+The core skew across both levels must stay within 0.7 ns, so the top's tree
+is balanced against the partitions' insertion delay. That delay is built once
+at the root of each gated branch and not at its leaves. The table below gives
+the gates and their output nets as ``flow/scripts/synth.tcl`` names them
+(``make flow-synth-vsc_top`` on the RTL of this section). Yosys names each
+output net after one of the wires that flattening merged into it, so a net
+is best found as the ``GCLK`` net of its gate.
+
+========================================= ============================================
+Gate instance (sg13g2_slgcp_1)            Output net
+========================================= ============================================
+u_clkrst.g_gate[N].u_gate.u_cell          u_clkrst.g_gate[N].u_gate.gated_clk
+u_clkrst.g_gate[N].u_link_gate.u_cell     g_link[N].u_poly_link.clk
+u_clkrst.u_walk_gate.u_cell               u_clkrst.u_walk_gate.gated_clk
+u_clkrst.u_setup_gate.u_cell              setup_clk
+u_clkrst.u_fetch_gate.u_cell              fetch_clk
+u_clkrst.u_drain_gate.u_cell              drain_clk
+========================================= ============================================
 
 3.3 Crossings
 -------------
