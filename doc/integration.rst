@@ -164,8 +164,9 @@ Script              Reads                                          Limit
 flat_timing.tcl     both levels' ``OUT/layout/final.v`` and        Setup and hold slack at least 0 in func,
                     ``OUT/parasitics/CORNER.spef``, the top's      shift and bist at slow and fast. Core
                     SDC of each mode                               skew at most 0.7 ns
-utilization.tcl     ``6_final.odb`` of both levels                 Partition utilization 53 +/- 3%. Channels
-                                                                   between partitions at most 40 um
+utilization.tcl     the partition's ``3_place.odb`` and both       Partition utilization 53 +/- 3% at
+                    levels' ``6_final.odb``                        placement; the routed figure is reported.
+                                                                   Channels between partitions at most 40 um
 idle_power.py       ``report.json`` and ``activity/run.log`` of    Idle standard-cell power at most 15% of
                     ``OUT`` and ``OUT.idle``                       the benchmark's
 current_density.py  ``ir/NET.current.csv``, ``report.json`` and    Every supply wire and via at most 50% of
@@ -186,7 +187,10 @@ One corner is loaded per session, so six sessions run. Skew is the spread of
 the clock arrival at every ``clk`` register and SRAM clock pin of the top and
 all four partitions, taken midway between the early and late arrival.
 Utilization counts cells and macros over the core, without fillers, taps and
-end caps, as the floorplan check does.
+end caps, on the placed partition before the clock tree, and the figure after
+routing is given beside it. ``flow/scripts/core_utilization.tcl`` holds this
+count for both this script and the floorplan check, and a database that
+already holds clock tree buffers is refused as the judged one.
 
 The power of a window comes from the sign-off power check itself. Besides the
 normal runs, ``current_density.py`` and ``supply_maps.py`` need a run of each

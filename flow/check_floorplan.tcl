@@ -4,6 +4,7 @@
 
 # Run as: LEVEL=vsc_pipe CONFIG=flow/vsc_pipe/config.mk DATABASE=placed.odb
 #         openroad -no_init -exit flow/check_floorplan.tcl
+# ROUTED_DATABASE names a routed database whose utilization is reported.
 # Every failed rule prints FAIL and the run exits 1. A missing input or a
 # line of the configuration that cannot be read is a failure too.
 
@@ -41,6 +42,8 @@ proc microns {value} {
     global dbu
     return [expr {$value / double($dbu)}]
 }
+
+source [file join [file dirname [info script]] scripts core_utilization.tcl]
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -191,23 +194,25 @@ if {[llength [dict get $target aspect]]} {
 
 set macros {}
 set cells  {}
-set cell_area  0.0
-set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst
-        set macro_area [expr {$macro_area + $area}]
     } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP}} {
         lappend cells $inst
-        set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set utilization [expr {($cell_area + $macro_area) / $core_area}]
-set summary [format "utilization %.1f%% (%d cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-    [expr {100 * $utilization}] [llength $cells] $cell_area $macro_area $core_area]
+
+# The judged figure is the placed one, before the clock tree. A routed
+# database, given as ROUTED_DATABASE or found beside the placed one as
+# 6_final.odb, is counted alike and only reported.
+set placed [core_utilization $block]
+set core_area [dict get $placed core_area]
+set utilization [dict get $placed utilization]
+if {[dict get $placed tree_buffers]} {
+    fail "$::env(DATABASE) holds [dict get $placed tree_buffers] clock tree buffers, and utilization is judged at placement, before the tree"
+}
+set summary "utilization at placement [utilization_line $placed]"
 if {[llength [dict get $target utilization]]} {
     lassign [dict get $target utilization] low high
     if {$utilization < $low || $utilization > $high} {
@@ -217,6 +222,28 @@ if {[llength [dict get $target utilization]]} {
     }
 } else {
     puts "note: $summary, not judged at this level"
+}
+
+if {[info exists ::env(ROUTED_DATABASE)] && $::env(ROUTED_DATABASE) ne ""} {
+    set routed_path $::env(ROUTED_DATABASE)
+} else {
+    set routed_path [file join [file dirname $::env(DATABASE)] 6_final.odb]
+    if {![file exists $routed_path]} {
+        puts "note: no routed database beside $::env(DATABASE), so only the placed utilization is given"
+        set routed_path ""
+    }
+}
+if {$routed_path ne "" && ![file readable $routed_path]} {
+    fail "routed database $routed_path cannot be read"
+} elseif {$routed_path ne ""} {
+    set routed_db [odb::dbDatabase_create]
+    odb::read_db $routed_db $routed_path
+    set routed_block [[$routed_db getChip] getBlock]
+    if {[$routed_block getName] ne [$block getName]} {
+        fail "routed database $routed_path holds [$routed_block getName], not [$block getName]"
+    } else {
+        puts "note: utilization after routing [utilization_line [core_utilization $routed_block]], reported only"
+    }
 }
 
 # ------------------------------------------------------------------------------

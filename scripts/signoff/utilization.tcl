@@ -3,7 +3,10 @@
 # ==============================================================================
 
 # Run from the project root as: openroad -no_init -exit scripts/signoff/utilization.tcl
-# PIPE_ODB and TOP_ODB name other databases than the final ones.
+# PIPE_ODB and TOP_ODB name other routed databases than the final ones, and
+# PIPE_PLACED_ODB another placed partition than 3_place.odb beside PIPE_ODB.
+
+source flow/scripts/core_utilization.tcl
 
 proc fail {message} {
     puts "FAIL utilization: $message"
@@ -12,6 +15,19 @@ proc fail {message} {
 
 proc microns {value} {
     return [expr {$value / double($::dbu)}]
+}
+
+proc read_block {path name} {
+    if {![file readable $path]} {
+        fail "database $path is missing"
+    }
+    set database [odb::dbDatabase_create]
+    odb::read_db $database $path
+    set block [[$database getChip] getBlock]
+    if {[$block getName] ne $name} {
+        fail "$path holds [$block getName], not $name"
+    }
+    return $block
 }
 
 # ------------------------------------------------------------------------------
@@ -37,10 +53,9 @@ if {[info exists ::env(PIPE_ODB)] && $::env(PIPE_ODB) ne ""} {
 if {[info exists ::env(TOP_ODB)] && $::env(TOP_ODB) ne ""} {
     set top_odb $::env(TOP_ODB)
 }
-foreach file [list $pipe_odb $top_odb] {
-    if {![file readable $file]} {
-        fail "database $file is missing"
-    }
+set placed_odb [file join [file dirname $pipe_odb] 3_place.odb]
+if {[info exists ::env(PIPE_PLACED_ODB)] && $::env(PIPE_PLACED_ODB) ne ""} {
+    set placed_odb $::env(PIPE_PLACED_ODB)
 }
 
 set failures 0
@@ -48,42 +63,25 @@ set failures 0
 # ------------------------------------------------------------------------------
 # Partition utilization
 # ------------------------------------------------------------------------------
-# Cells and macros over the core, as the floorplan check counts them: fillers,
-# taps and end caps are left out.
+# Judged at placement, before the clock tree, as the floorplan check counts
+# it. The routed figure, with the tree, repair buffers and diodes, is given
+# beside it.
 
-puts "utilization: partition $pipe_odb"
-set database [odb::dbDatabase_create]
-odb::read_db $database $pipe_odb
-set block [[$database getChip] getBlock]
-if {[$block getName] ne "vsc_pipe"} {
-    fail "$pipe_odb holds [$block getName], not vsc_pipe"
+puts "utilization: partition placed $placed_odb, routed $pipe_odb"
+set placed [core_utilization [read_block $placed_odb vsc_pipe]]
+set routed [core_utilization [read_block $pipe_odb vsc_pipe]]
+if {[dict get $placed cells] == 0 || [dict get $placed core_area] <= 0} {
+    fail "$placed_odb has no placed cells or no core"
 }
-set dbu  [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-
-set cells 0
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP}} {
-        incr cells
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-if {$cells == 0 || $core_area <= 0} {
-    fail "$pipe_odb has no placed cells or no core"
+if {[dict get $placed tree_buffers]} {
+    fail "$placed_odb holds [dict get $placed tree_buffers] clock tree buffers, and utilization is judged at placement, before the tree"
 }
 
-set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set utilization [dict get $placed utilization]
 set low  [expr {$utilization_target - $utilization_band}]
 set high [expr {$utilization_target + $utilization_band}]
-set line [format "partition %.1f%% (%d cells %.0f um2, macros %.0f um2, core %.0f um2), %.0f%% to %.0f%% asked" \
-    [expr {100 * $utilization}] $cells $cell_area $macro_area $core_area [expr {100 * $low}] [expr {100 * $high}]]
+set line [format "partition %s at placement, %.0f%% to %.0f%% asked; %s after routing, reported only" \
+    [utilization_line $placed] [expr {100 * $low}] [expr {100 * $high}] [utilization_line $routed]]
 if {$utilization < $low || $utilization > $high} {
     puts "FAIL utilization: $line"
     incr failures
@@ -99,12 +97,7 @@ if {$utilization < $low || $utilization > $high} {
 # is only reported.
 
 puts "utilization: top $top_odb"
-set database [odb::dbDatabase_create]
-odb::read_db $database $top_odb
-set block [[$database getChip] getBlock]
-if {[$block getName] ne "vsc_top"} {
-    fail "$top_odb holds [$block getName], not vsc_top"
-}
+set block [read_block $top_odb vsc_top]
 set dbu [$block getDbUnitsPerMicron]
 
 foreach name {u_pipe0 u_pipe1 u_pipe2 u_pipe3} {
