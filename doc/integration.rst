@@ -133,13 +133,12 @@ The block relies on the host for the following.
 7 Test
 ======
 
-The block has 20 scan chains at the ``scan_in`` and ``scan_out`` ports,
-shifted at 25 MHz with ``test_mode`` and ``scan_en`` high. Chains 0 to 15 are
-the pipes' chains, 16 and 17 the top's clk chains, 18 the pclk chain and 19
-the tck chain. The pipes' chains hold about 1,760 flops each after the first
-synthesis, and the top's clk chains about 5,500 each in its trial placement.
-The plan's 1,200 is not met, and the test time must be planned from these
-lengths until the cell count falls. Memory BIST is started
+The block has 35 scan chains at the ``scan_in`` and ``scan_out`` ports,
+shifted at 25 MHz with ``test_mode`` and ``scan_en`` high. Chains 0 to 23 are
+the pipes' chains, six a pipe, 24 to 32 the top's clk chains, 33 the pclk
+chain and 34 the tck chain. The pipes' chains hold 1,170 or 1,171 flops each
+in the trial placement of run P3, and the top's clk chains 1,250 or 1,251 in
+run T13, so the top's chains set the shift length. Memory BIST is started
 through the chip TAP with the MBIST_START instruction or through APB, as
 described in the Riverton-VSC Interface Specification, section 7.
 
@@ -267,9 +266,11 @@ contents.
 ``scripts/signoff/sim_chains.py`` traces each chain in the netlist from its
 ``scan_in`` bit along the SCD pins of the scan flops to its ``scan_out`` bit.
 Buffers and inverters are followed, and at the top each partition is entered
-through its own scan ports, so chain 4p+c of the top holds chain c of
+through its own scan ports, so chain 6p+c of the top holds chain c of
 ``u_pipe<p>``. A chain that branches, loops or ends on another port fails the
-trace, and so does any register that is on no chain. The expected shift
+trace, and so does any register that is on no chain. The number of chains
+is the width of the netlist's ``scan_in`` port, which ``scan_out`` must
+match, and the flush testbench is built to that width. The expected shift
 latency is the register count, because falling-edge registers lead their
 chain.
 
@@ -323,7 +324,7 @@ m_axi_araddr, m_axi_arid, m_axi_arlen,           payload, qualified by m_axi_arv
 m_axi_arsize, m_axi_arburst
 tile_tdata, tile_tlast, tile_tuser               payload, qualified by tile_tvalid
 apb_prdata                                       payload, qualified by apb_pready
-scan_out[26:0]                                   payload, read by the tester only in shift
+scan_out[34:0]                                   payload, read by the tester only in shift
 ================================================ =========================================
 
 9.4 Blend loop

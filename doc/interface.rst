@@ -80,8 +80,8 @@ jtag_tdi              in    1     tck   Test data in
 jtag_tdo              out   1     tck   Test data out, changes on the falling edge of tck
 test_mode             in    1           Scan and test configuration
 scan_en               in    1           Scan shift enable
-scan_in               in    27          Scan chain inputs
-scan_out              out   27          Scan chain outputs
+scan_in               in    35          Scan chain inputs
+scan_out              out   35          Scan chain outputs
 ===================== ===== ===== ===== ==================================================
 
 The scan chains are numbered as follows. Pipe chains are passed straight to the
@@ -90,10 +90,10 @@ partitions. Until scan insertion every ``scan_out`` bit is tied low.
 =============== =======================================
 Index           Chain
 =============== =======================================
-4p + c          Pipe p (0 to 3), chain c (0 to 3)
-16 to 24        Top, clk domain
-25              Top, pclk domain
-26              Top, tck domain
+6p + c          Pipe p (0 to 3), chain c (0 to 5)
+24 to 32        Top, clk domain
+33              Top, pclk domain
+34              Top, tck domain
 =============== =======================================
 
 2.2 AXI4 read master
@@ -154,8 +154,8 @@ clk               in    1     Gated core clock from the top
 rst_n             in    1     Synchronized core reset
 test_mode         in    1     Test configuration
 scan_en           in    1     Scan shift enable
-scan_in           in    4     Scan chain inputs
-scan_out          out   4     Scan chain outputs, tied low until insertion
+scan_in           in    6     Scan chain inputs
+scan_out          out   6     Scan chain outputs, tied low until insertion
 work_valid        in    1     Work item valid
 work_ready        out   1     Room for four more work items
 work_kind         in    3     Work item kind (section 3.3)

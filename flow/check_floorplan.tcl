@@ -57,8 +57,8 @@ set targets {
         max_layer    Metal4
         supply_layer TopMetal1
         strap_share  0.15
-        chains       {0 1 2 3}
-        chain_limit  1200
+        chains       {0 1 2 3 4 5}
+        chain_limit  1250
     }
     vsc_top {
         utilization  {}
@@ -67,7 +67,7 @@ set targets {
         max_layer    Metal5
         supply_layer TopMetal2
         strap_share  {}
-        chains       {16 17 18 19 20 21 22 23 24 25 26}
+        chains       {24 25 26 27 28 29 30 31 32 33 34}
         chain_limit  1200
         channel      40.0
     }

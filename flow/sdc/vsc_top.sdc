@@ -110,7 +110,7 @@ set_output_delay {*}$jtag -min  0.0 [get_ports jtag_tdo]
 # the shift mode, at 40 ns with its 10 ns budget; this figure is the flow's.
 set_input_delay  {*}$core -max 1.0 [get_ports {test_mode scan_en}]
 set_input_delay  {*}$core -min 0.0 [get_ports {test_mode scan_en}]
-# The pclk and tck chains (25 and 26) take scan_en too. Its budget above is
+# The pclk and tck chains (33 and 34) take scan_en too. Its budget above is
 # the core clock's, and after the tree the input counts the core clock's
 # mean arrival while the bound to tck and pclk ignores latency, so those
 # paths would miss by the whole core tree. scan_en only changes between
@@ -119,10 +119,10 @@ set_input_delay  {*}$core -min 0.0 [get_ports {test_mode scan_en}]
 if {![info exists sdc_mode]} {
     set_false_path -from [get_ports scan_en] -to [get_clocks {pclk tck}]
 }
-# chains 0 to 24 run on clk, 25 on pclk and 26 on tck
+# chains 0 to 32 run on clk, 33 on pclk and 34 on tck
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 0} {$chain < 25} {incr chain} {
+for {set chain 0} {$chain < 33} {incr chain} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -130,11 +130,11 @@ set_input_delay  {*}$core -max  4.0 [get_ports $core_scan_in]
 set_input_delay  {*}$core -min  0.0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max  4.0 [get_ports $core_scan_out]
 set_output_delay {*}$core -min  0.0 [get_ports $core_scan_out]
-set_input_delay  {*}$apb  -max  8.0 [get_ports {scan_in[25]}]
-set_input_delay  {*}$apb  -min  0.0 [get_ports {scan_in[25]}]
-set_output_delay {*}$apb  -max  8.0 [get_ports {scan_out[25]}]
-set_output_delay {*}$apb  -min  0.0 [get_ports {scan_out[25]}]
-set_input_delay  {*}$jtag -max 10.0 [get_ports {scan_in[26]}]
-set_input_delay  {*}$jtag -min  0.0 [get_ports {scan_in[26]}]
-set_output_delay {*}$jtag -max 10.0 [get_ports {scan_out[26]}]
-set_output_delay {*}$jtag -min  0.0 [get_ports {scan_out[26]}]
+set_input_delay  {*}$apb  -max  8.0 [get_ports {scan_in[33]}]
+set_input_delay  {*}$apb  -min  0.0 [get_ports {scan_in[33]}]
+set_output_delay {*}$apb  -max  8.0 [get_ports {scan_out[33]}]
+set_output_delay {*}$apb  -min  0.0 [get_ports {scan_out[33]}]
+set_input_delay  {*}$jtag -max 10.0 [get_ports {scan_in[34]}]
+set_input_delay  {*}$jtag -min  0.0 [get_ports {scan_in[34]}]
+set_output_delay {*}$jtag -max 10.0 [get_ports {scan_out[34]}]
+set_output_delay {*}$jtag -min  0.0 [get_ports {scan_out[34]}]

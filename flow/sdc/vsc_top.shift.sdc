@@ -66,10 +66,10 @@ set core [at_mean_arrival clk]
 set apb  [at_mean_arrival pclk]
 set jtag [at_mean_arrival tck]
 
-# core clock ports and chains 0 to 24
+# core clock ports and chains 0 to 32
 set core_inputs  [get_ports {test_mode scan_en m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rid* m_axi_rresp* m_axi_rlast cmd_valid cmd_data* tile_tready}]
 set core_outputs [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arid* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_rready cmd_ready tile_tvalid tile_tdata* tile_tlast tile_tuser*}]
-for {set chain 0} {$chain < 25} {incr chain} {
+for {set chain 0} {$chain < 33} {incr chain} {
     lappend core_inputs  [get_ports "scan_in\[$chain\]"]
     lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -78,14 +78,14 @@ set_input_delay  {*}$core -min  0.0 $core_inputs
 set_output_delay {*}$core -max 10.0 $core_outputs
 set_output_delay {*}$core -min  0.0 $core_outputs
 
-# APB ports and chain 18
-set_input_delay  {*}$apb -max 10.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[25]}]
-set_input_delay  {*}$apb -min  0.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[25]}]
-set_output_delay {*}$apb -max 10.0 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[25]}]
-set_output_delay {*}$apb -min  0.0 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[25]}]
+# APB ports and chain 33
+set_input_delay  {*}$apb -max 10.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[33]}]
+set_input_delay  {*}$apb -min  0.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[33]}]
+set_output_delay {*}$apb -max 10.0 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[33]}]
+set_output_delay {*}$apb -min  0.0 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[33]}]
 
-# JTAG ports and chain 19
-set_input_delay  {*}$jtag -max 10.0 [get_ports {jtag_tms jtag_tdi scan_in[26]}]
-set_input_delay  {*}$jtag -min  0.0 [get_ports {jtag_tms jtag_tdi scan_in[26]}]
-set_output_delay {*}$jtag -max 10.0 [get_ports {jtag_tdo scan_out[26]}]
-set_output_delay {*}$jtag -min  0.0 [get_ports {jtag_tdo scan_out[26]}]
+# JTAG ports and chain 34
+set_input_delay  {*}$jtag -max 10.0 [get_ports {jtag_tms jtag_tdi scan_in[34]}]
+set_input_delay  {*}$jtag -min  0.0 [get_ports {jtag_tms jtag_tdi scan_in[34]}]
+set_output_delay {*}$jtag -max 10.0 [get_ports {jtag_tdo scan_out[34]}]
+set_output_delay {*}$jtag -min  0.0 [get_ports {jtag_tdo scan_out[34]}]

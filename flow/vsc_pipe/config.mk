@@ -87,7 +87,7 @@ export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT)/flow/scripts/place_settings.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
-export SCAN_CHAINS                   = 0:clk 1:clk 2:clk 3:clk
+export SCAN_CHAINS                   = 0:clk 1:clk 2:clk 3:clk 4:clk 5:clk
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT)/flow/scripts/capture_flops.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT)/flow/scripts/place_checks.tcl
 

@@ -93,8 +93,8 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT)/flow/scripts/place_settings.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
 # About 10,500 core-clock flops in nine chains keep each near 1,200.
-export SCAN_CHAINS                   = 16:clk 17:clk 18:clk 19:clk 20:clk 21:clk 22:clk 23:clk 24:clk \
-                                       25:pclk 26:tck
+export SCAN_CHAINS                   = 24:clk 25:clk 26:clk 27:clk 28:clk 29:clk 30:clk 31:clk 32:clk \
+                                       33:pclk 34:tck
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT)/flow/scripts/capture_flops.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT)/flow/scripts/place_repair_top.tcl
 

@@ -50,7 +50,7 @@ package vsc_pkg;
   localparam int SAMPLE_DATA_WIDTH = 53;
   localparam int FILTERED_WIDTH    = 40;
   localparam int PIPE_COUNT        = 4;
-  localparam int PIPE_CHAINS       = 4;
+  localparam int PIPE_CHAINS       = 6;
   localparam int TOP_CHAINS        = 11;
   localparam int SCAN_CHAINS       = PIPE_COUNT * PIPE_CHAINS + TOP_CHAINS;
 

@@ -52,9 +52,9 @@ module vsc_top
   input  logic          test_mode,
   input  logic          scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [26:0]   scan_in,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [26:0]   scan_out
+  output logic [SCAN_CHAINS-1:0] scan_out
 );
 
   // ==========================================================================
@@ -535,8 +535,8 @@ module vsc_top
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[3:0]),
-    .scan_out     (scan_out[3:0]),
+    .scan_in      (scan_in[0 * PIPE_CHAINS +: PIPE_CHAINS]),
+    .scan_out     (scan_out[0 * PIPE_CHAINS +: PIPE_CHAINS]),
     .work_valid   (work_valid[0]),
     .work_ready   (work_ready[0]),
     .work_kind    (work_kind[0]),
@@ -576,8 +576,8 @@ module vsc_top
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[7:4]),
-    .scan_out     (scan_out[7:4]),
+    .scan_in      (scan_in[1 * PIPE_CHAINS +: PIPE_CHAINS]),
+    .scan_out     (scan_out[1 * PIPE_CHAINS +: PIPE_CHAINS]),
     .work_valid   (work_valid[1]),
     .work_ready   (work_ready[1]),
     .work_kind    (work_kind[1]),
@@ -617,8 +617,8 @@ module vsc_top
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[11:8]),
-    .scan_out     (scan_out[11:8]),
+    .scan_in      (scan_in[2 * PIPE_CHAINS +: PIPE_CHAINS]),
+    .scan_out     (scan_out[2 * PIPE_CHAINS +: PIPE_CHAINS]),
     .work_valid   (work_valid[2]),
     .work_ready   (work_ready[2]),
     .work_kind    (work_kind[2]),
@@ -658,8 +658,8 @@ module vsc_top
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[15:12]),
-    .scan_out     (scan_out[15:12]),
+    .scan_in      (scan_in[3 * PIPE_CHAINS +: PIPE_CHAINS]),
+    .scan_out     (scan_out[3 * PIPE_CHAINS +: PIPE_CHAINS]),
     .work_valid   (work_valid[3]),
     .work_ready   (work_ready[3]),
     .work_kind    (work_kind[3]),
@@ -717,6 +717,6 @@ module vsc_top
                     && setup_idle
                     && drain_idle;
 
-  assign scan_out[26:16] = 11'd0;
+  assign scan_out[SCAN_CHAINS-1:PIPE_COUNT * PIPE_CHAINS] = '0;
 
 endmodule

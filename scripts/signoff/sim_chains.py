@@ -440,7 +440,7 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--chains", type=int, help="expected chain count; the scan ports' width by default")
     parser.add_argument("--allow", action="append", default=[], help="cells left out of the trace (regular expression)")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -452,18 +452,23 @@ def main():
             modules.update(read_netlist(path))
         if arguments.top not in modules:
             raise TraceError(f"no module {arguments.top} in {', '.join(arguments.netlist)}")
-        # The chain count is held to the netlist's own scan ports, so that a
-        # level whose chains were added or removed fails here rather than
-        # leaving registers unexplained.
+        # The chain count is the width of the netlist's own scan ports, so
+        # that a level whose chains were added or removed is traced whole.
+        # Both ports must agree, with each other and with --chains if given.
         top = modules[arguments.top]
+        widths = {}
         for port in ("scan_in", "scan_out"):
-            bits = len(bits_of(top, port)) if port in top.width else (1 if port in top.ports else 0)
-            if bits != arguments.chains:
-                raise TraceError(f"{arguments.top} has {bits} {port} bits, and --chains says {arguments.chains}")
+            widths[port] = len(bits_of(top, port)) if port in top.width else (1 if port in top.ports else 0)
+        chains = widths["scan_in"]
+        if chains == 0 or widths["scan_out"] != chains:
+            raise TraceError(f"{arguments.top} has {widths['scan_in']} scan_in and {widths['scan_out']} scan_out bits")
+        if arguments.chains is not None and arguments.chains != chains:
+            raise TraceError(f"{arguments.top} has {chains} scan chains, and --chains says {arguments.chains}")
+        print(f"{arguments.top}: {chains} scan chains")
         tracer = Tracer(cells, modules, arguments.allow)
         lines = []
         on_chains = set()
-        for index in range(arguments.chains):
+        for index in range(chains):
             edges, inverted, members = tracer.trace(arguments.top, index)
             if not edges:
                 raise TraceError(f"chain {index} holds no register")

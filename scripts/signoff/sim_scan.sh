@@ -12,8 +12,8 @@ models=tb/models
 started=$SECONDS
 
 case $level in
-  vsc_pipe) chains=4;  netlists=("$SIM_PIPE_NETLIST");                     define=() ;;
-  vsc_top)  chains=27; netlists=("$SIM_TOP_NETLIST" "$SIM_PIPE_NETLIST");  define=(-DSCAN_TOP) ;;
+  vsc_pipe) netlists=("$SIM_PIPE_NETLIST");                     define=() ;;
+  vsc_top)  netlists=("$SIM_TOP_NETLIST" "$SIM_PIPE_NETLIST");  define=(-DSCAN_TOP) ;;
   *)        echo "sim_scan.sh: no level $level" >&2; exit 1 ;;
 esac
 
@@ -37,8 +37,12 @@ for file in "${netlists[@]}"; do
 done
 
 taskset -c "$SIM_CPUS" python3 scripts/signoff/sim_chains.py --liberty "$SIM_LIBERTY" "${netlist_arguments[@]}" \
-  --top "$level" --chains $chains --allow 'RM_IHPSG13_.*' --out "$build/chains.txt" \
+  --top "$level" --allow 'RM_IHPSG13_.*' --out "$build/chains.txt" \
   | tee "$build/trace.log"
+
+# the testbench's port width follows the netlist's
+chains=$(wc -l < "$build/chains.txt")
+define+=(-DSCAN_CHAINS=$chains)
 
 # ------------------------------------------------------------------------------
 # Shift simulation

@@ -6,11 +6,7 @@
 
 module vsc_scan_tb;
 
-`ifdef SCAN_TOP
-  localparam int CHAINS = 27;
-`else
-  localparam int CHAINS = 4;
-`endif
+  localparam int CHAINS = `SCAN_CHAINS;
 
   localparam real PERIOD = 40.0;
 
