@@ -22,6 +22,8 @@ export POST_CTS_TCL           = $(PROJECT)/flow/scripts/post_cts.tcl
 # Routing
 # ------------------------------------------------------------------------------
 
+# The clock pin's net takes its double-width rule before global routing.
+export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT)/flow/scripts/clock_pin_rule.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
