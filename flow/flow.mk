@@ -59,7 +59,7 @@ FLOW_PLACE_vsc_pipe     = flow/scripts/place_settings.tcl flow/scripts/scan_stit
                           flow/scripts/capture_flops.tcl flow/scripts/place_checks.tcl
 
 FLOW_BACKEND_vsc_pipe   = flow/vsc_pipe/backend.mk flow/scripts/post_cts.tcl flow/scripts/routing_layers.tcl \
-                          flow/scripts/clock_port.tcl flow/scripts/clock_pin_rule.tcl
+                          flow/scripts/clock_port.tcl flow/scripts/clock_pin_rule.tcl flow/scripts/sram_diodes.tcl
 
 FLOW_SYNTH_vsc_top      = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) \
                           flow/vsc_top/config.mk flow/sdc/vsc_top.sdc flow/scripts/synth.tcl \

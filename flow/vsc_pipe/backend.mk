@@ -22,8 +22,10 @@ export POST_CTS_TCL           = $(PROJECT)/flow/scripts/post_cts.tcl
 # Routing
 # ------------------------------------------------------------------------------
 
-# The clock pin's net takes its double-width rule before global routing.
+# The clock pin's net takes its double-width rule before global routing, and
+# the SRAM inputs get their diodes once global routing has repaired timing.
 export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT)/flow/scripts/clock_pin_rule.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(PROJECT)/flow/scripts/sram_diodes.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
