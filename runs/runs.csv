@@ -24,3 +24,4 @@ T11,2026-12-24,vsc_top,02940db,GDS and whole sign-off (partition's tree-stage vi
 T12,2026-12-24,vsc_top,02940db,repair round on T11's routed top (trial; reroute not finished),-0.364 (repair stage),,0.050 (repair stage),0,not run,,4769.28 x 2706.48,t12_vsc_top_trial.rst
 R11,2026-12-24,vsc_pipe,3b997be,GDS and whole sign-off (four repair rounds from the committed flow),+0.041 (sign-off),0.000 (sign-off),0.095 (sign-off),0,0 router,962035,1958.40 x 1315.44,r11_vsc_pipe.rst
 T13,2026-12-24,vsc_top,68dda10,GDS and whole sign-off (partition's final views of R11; post-tree clock split; 20% slew and capacitance margins),-1.803 (sign-off),-187.9 (sign-off),-0.043 (sign-off),0,0 router,1488383,4769.28 x 2706.48,t13_vsc_top.rst
+P3,2026-12-24,vsc_pipe,0d9bd2b,detailed route (trial with the flow of e8bacc7; no repair rounds),-0.508 (global route),-2.863 (global route),0.045 (global route),0,0 router,832514,1958.40 x 1315.44,p3_vsc_pipe_trial.rst
