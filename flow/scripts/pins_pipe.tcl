@@ -61,7 +61,7 @@ set edge_south $band_south
 foreach {share ports} {
     0.10 {rst_n test_mode scan_en scan_in* scan_out* bist_*}
     0.20 {drain_*}
-    0.30 {fetch_* fill_valid fill_data* fill_last}
+    0.30 {fetch_* fill_valid fill_data* fill_slot* fill_beat*}
     0.40 {work_* poly_* pipe_idle demand_count* fill_count*}
 } {
     set edge_north [expr {$edge_south + $share * $band}]

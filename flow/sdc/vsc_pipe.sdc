@@ -69,8 +69,8 @@ set_output_delay {*}$core -max $output_max [get_ports {work_ready poly_ready}]
 set_output_delay {*}$core -min $output_min [get_ports {work_ready poly_ready}]
 
 # brick fetch and fill
-set_input_delay  {*}$core -max $input_max  [get_ports {fetch_ready fill_valid fill_data* fill_last}]
-set_input_delay  {*}$core -min $input_min  [get_ports {fetch_ready fill_valid fill_data* fill_last}]
+set_input_delay  {*}$core -max $input_max  [get_ports {fetch_ready fill_valid fill_data* fill_slot* fill_beat*}]
+set_input_delay  {*}$core -min $input_min  [get_ports {fetch_ready fill_valid fill_data* fill_slot* fill_beat*}]
 set_output_delay {*}$core -max $output_max [get_ports {fetch_valid fetch_data*}]
 set_output_delay {*}$core -min $output_min [get_ports {fetch_valid fetch_data*}]
 
