@@ -142,11 +142,11 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 # long nets (run R7). The fourth does the same for registers within 0.02 ns
 # of setup, since the third's reading of +0.002 ns was -0.000343 ns at
 # sign-off (run R9; trial R10 met it). The rounds are part of the stage's
-# key. The top takes none
-# for now: its detailed route alone took about two hours on seven threads
-# (run T8), and its final database goes to sign-off as routed.
+# key. The top takes two rounds of data-path repair that touch only the
+# failing paths and the slew and capacitance pins (ECO_DATA_REPAIR = paths
+# in its configuration), so that each reroutes a few hundred nets.
 ECO_ROUNDS_vsc_pipe = 1 2 3 4
-ECO_ROUNDS_vsc_top  =
+ECO_ROUNDS_vsc_top  = 1 2
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/eco.key
 	rm -f $(call flow_results,$(1))/5_route.odb
 	$$(if $$(strip $$(ECO_ROUNDS_$(1))),,cp $(call flow_results,$(1))/5_3_fillcell.odb $(call flow_results,$(1))/5_route.odb)

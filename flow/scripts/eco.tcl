@@ -173,8 +173,14 @@ isolate_drivers
 # repair changes, resized cells' nets too, are timed without wire
 # (EST-0027), so later repairs read themselves as met and did not hold once
 # routed (runs R5 to R7).
+# The top repairs only the failing paths and the slew and capacitance
+# pins found above: a whole repair_design on trial T12 changed 6,941 nets,
+# whose reroute had not ended after three hours.
+set data_repair [expr {[info exists ::env(ECO_DATA_REPAIR)] ? $::env(ECO_DATA_REPAIR) : "full"}]
 if {$eco_round < 3} {
-    repair_design_helper
+    if {$data_repair eq "full"} {
+        repair_design_helper
+    }
     repair_timing_helper
 }
 

@@ -12,6 +12,61 @@
 source [file join [file dirname [info script]] clock_split.tcl]
 set ::post_cts_split [split_clock_fanout 8]
 puts "post_cts_top.tcl: [llength $::post_cts_split] clock nets made or changed by the split"
+
+# Leaf buffers next to their registers. Run T13 left clkbuf_2_0_0__0828_ at
+# the branch point of its gated tree, 420 um from its six TAP-status
+# registers, and their clock slew was 343 ps against 150 ps at the typical
+# corner. A leaf buffer farther than 60 um from the middle of its registers
+# is moved there, so that the long wire is driven before it.
+set moved 0
+set block [ord::get_db_block]
+set reach [expr {60 * [$block getDbUnitsPerMicron]}]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            lappend sinks [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || $sinks eq ""} continue
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set registers_only 1
+    foreach sink $sinks {
+        if {![[$sink getMaster] isSequential]} { set registers_only 0 }
+    }
+    if {!$registers_only} continue
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign [$sink getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $sinks]}]
+    set y [expr {$sum_y / [llength $sinks]}]
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= $reach} continue
+    $driver setLocation $x $y
+    incr moved
+}
+puts "post_cts_top.tcl: $moved leaf clock buffers moved to their registers"
 detailed_placement
 
 source [file join [file dirname [info script]] post_cts.tcl]
+
+# Rebuffer chains
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+if {[remove_rebuffer_chains] > 0} {
+    estimate_parasitics -placement
+    repair_without_buffering
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+}

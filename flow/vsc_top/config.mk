@@ -66,6 +66,7 @@ export CORE_AREA          = 20.16 18.90 4749.12 2687.58
 export MAKE_TRACKS        = $(PROJECT)/flow/scripts/tracks.tcl
 export FASTROUTE_TCL      = $(PROJECT)/flow/scripts/routing_layers_top.tcl
 export REMOVE_ABC_BUFFERS = 1
+export LAYER_PARASITICS_FILE = $(PROJECT)/flow/scripts/rc_top.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scripts/scan_replace.tcl
 export IO_CONSTRAINTS     = $(PROJECT)/flow/scripts/pins_top.tcl
 
@@ -123,6 +124,10 @@ export POST_CTS_TCL           = $(PROJECT)/flow/scripts/post_cts_top.tcl
 
 export MIN_ROUTING_LAYER            = Metal2
 export MAX_ROUTING_LAYER            = Metal5
+# With the wire values of rc_top.tcl, run T13's global route read -1.48 ns
+# where sign-off read -1.80 ns. The rest is the router's detours and
+# diodes, so every repair of the top keeps that much setup in hand.
+export SETUP_SLACK_MARGIN           = 0.30
 export HOLD_SLACK_MARGIN            = 0.05
 # Run T11 repaired slew and capacitance to the limits themselves, and
 # sign-off's extraction of the routed top then found 345 slew and 168
@@ -134,6 +139,7 @@ export CAP_MARGIN                   = 20
 export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT)/flow/scripts/antenna_top.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export ECO_DATA_REPAIR              = paths
 
 # ------------------------------------------------------------------------------
 # Finishing
