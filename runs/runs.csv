@@ -25,3 +25,6 @@ T12,2026-12-24,vsc_top,02940db,repair round on T11's routed top (trial; reroute 
 R11,2026-12-24,vsc_pipe,3b997be,GDS and whole sign-off (four repair rounds from the committed flow),+0.041 (sign-off),0.000 (sign-off),0.095 (sign-off),0,0 router,962035,1958.40 x 1315.44,r11_vsc_pipe.rst
 T13,2026-12-24,vsc_top,68dda10,GDS and whole sign-off (partition's final views of R11; post-tree clock split; 20% slew and capacitance margins),-1.803 (sign-off),-187.9 (sign-off),-0.043 (sign-off),0,0 router,1488383,4769.28 x 2706.48,t13_vsc_top.rst
 P3,2026-12-24,vsc_pipe,0d9bd2b,detailed route (trial with the flow of e8bacc7; no repair rounds),-0.508 (global route),-2.863 (global route),0.045 (global route),0,0 router,832514,1958.40 x 1315.44,p3_vsc_pipe_trial.rst
+T14,2026-12-25,vsc_top,68dda10,global route (trial from T13's global placement; fitted wire values; 0.30 ns setup margin),-2.17 (global route; fitted values),-71.85 (global route),,0,not run,,4769.28 x 2706.48,t14_t16_vsc_top_trial.rst
+T15,2026-12-25,vsc_top,68dda10,clock tree (trial; repair without buffering; stopped),-3.515 (tree repair),,,,not run,,4769.28 x 2706.48,t14_t16_vsc_top_trial.rst
+T16,2026-12-25,vsc_top,68dda10,global route (trial; rebuffer chains removed after the tree),-0.54 (global route; fitted values),-11.24 (global route),0.041 (tree repair),0,not run,1223327,4769.28 x 2706.48,t14_t16_vsc_top_trial.rst
