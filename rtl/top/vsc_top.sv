@@ -86,6 +86,7 @@ module vsc_top
   logic       drain_active;
   logic [3:0] pipe_input;
   logic [3:0] link_transfer;
+  logic [3:0] bist_change;
   logic       walk_transfer;
   logic       setup_transfer;
   logic       fetch_transfer;
@@ -480,6 +481,10 @@ module vsc_top
   logic [3:0]          pipe_bist_compare;
   logic [3:0]          pipe_bist_clear;
   logic [3:0]          pipe_bist_done;
+  logic [17:0]         bist_control;
+
+  assign bist_control = {bist_en, bist_men, bist_wen, bist_ren, bist_addr, bist_data, bist_port_b,
+                         bist_compare, bist_clear, bist_done};
 
   logic [3:0]          pipe_idle;
   logic [3:0][3:0]     pipe_bist_fail;
@@ -516,47 +521,48 @@ module vsc_top
       .link_ready   (poly_ready[p])
     );
 
-    // BIST controls, one register set per pipe
+    // Each link clock writes only registers of its own generate block, so no
+    // variable has drivers on two clocks.
+    logic [17:0] bist_link;
+    logic        idle_link;
+    logic [3:0]  fail_link;
+    logic [15:0] demand_link;
+    logic [15:0] fill_link;
+
+    // BIST controls
     always_ff @(posedge link_clk[p] or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        pipe_bist_en[p]      <= 1'b0;
-        pipe_bist_men[p]     <= 1'b0;
-        pipe_bist_wen[p]     <= 1'b0;
-        pipe_bist_ren[p]     <= 1'b0;
-        pipe_bist_addr[p]    <= '0;
-        pipe_bist_data[p]    <= 1'b0;
-        pipe_bist_port_b[p]  <= 1'b0;
-        pipe_bist_compare[p] <= 1'b0;
-        pipe_bist_clear[p]   <= 1'b0;
-        pipe_bist_done[p]    <= 1'b0;
+        bist_link <= '0;
       end else begin
-        pipe_bist_en[p]      <= bist_en;
-        pipe_bist_men[p]     <= bist_men;
-        pipe_bist_wen[p]     <= bist_wen;
-        pipe_bist_ren[p]     <= bist_ren;
-        pipe_bist_addr[p]    <= bist_addr;
-        pipe_bist_data[p]    <= bist_data;
-        pipe_bist_port_b[p]  <= bist_port_b;
-        pipe_bist_compare[p] <= bist_compare;
-        pipe_bist_clear[p]   <= bist_clear;
-        pipe_bist_done[p]    <= bist_done;
+        bist_link <= bist_control;
       end
     end
+
+    assign {pipe_bist_en[p], pipe_bist_men[p], pipe_bist_wen[p], pipe_bist_ren[p], pipe_bist_addr[p],
+            pipe_bist_data[p], pipe_bist_port_b[p], pipe_bist_compare[p], pipe_bist_clear[p],
+            pipe_bist_done[p]} = bist_link;
+
+    assign bist_change[p] = (bist_control != bist_link);
 
     // pipe status outputs
     always_ff @(posedge link_clk[p] or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        pipe_idle_registered[p] <= 1'b0;
-        bist_fail[4 * p +: 4]   <= '0;
-        demand_count[p]         <= 16'd0;
-        fill_count[p]           <= 16'd0;
+        idle_link   <= 1'b0;
+        fail_link   <= '0;
+        demand_link <= 16'd0;
+        fill_link   <= 16'd0;
       end else begin
-        pipe_idle_registered[p] <= pipe_idle[p];
-        bist_fail[4 * p +: 4]   <= pipe_bist_fail[p];
-        demand_count[p]         <= pipe_demand_count[p];
-        fill_count[p]           <= pipe_fill_count[p];
+        idle_link   <= pipe_idle[p];
+        fail_link   <= pipe_bist_fail[p];
+        demand_link <= pipe_demand_count[p];
+        fill_link   <= pipe_fill_count[p];
       end
     end
+
+    assign pipe_idle_registered[p] = idle_link;
+    assign bist_fail[4 * p +: 4]   = fail_link;
+    assign demand_count[p]         = demand_link;
+    assign fill_count[p]           = fill_link;
 
   end
 
@@ -780,11 +786,7 @@ module vsc_top
                            || (pipe_bist_fail[p] != bist_fail[4 * p +: 4])
                            || (pipe_demand_count[p] != demand_count[p])
                            || (pipe_fill_count[p] != fill_count[p])
-                           || ({bist_en, bist_men, bist_wen, bist_ren, bist_addr, bist_data, bist_port_b,
-                                bist_compare, bist_clear, bist_done}
-                               != {pipe_bist_en[p], pipe_bist_men[p], pipe_bist_wen[p], pipe_bist_ren[p],
-                                   pipe_bist_addr[p], pipe_bist_data[p], pipe_bist_port_b[p],
-                                   pipe_bist_compare[p], pipe_bist_clear[p], pipe_bist_done[p]});
+                           || bist_change[p];
   end
 
   assign pipes_quiet = (pipe_idle_registered == 4'hF)
