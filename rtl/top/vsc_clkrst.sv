@@ -34,6 +34,7 @@ module vsc_clkrst (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0] pipe_input,
   input  logic [3:0] link_transfer,
+  input  logic [3:0] bist_change,
   input  logic       walk_transfer,
   input  logic       setup_transfer,
   input  logic       fetch_transfer,
@@ -272,6 +273,10 @@ module vsc_clkrst (
       for (int p = 0; p < 4; p++) begin
         link_gate_open : assert (!link_transfer[p] || link_enable[p]);
         pipe_gate_open : assert (!pipe_input[p] || enable[p]);
+
+        // A BIST control that the link takes at this edge reaches the pipe's
+        // input register at the next edge, so the pipe gate must open for it.
+        bist_reaches_pipe : assert (!bist_change[p] || wanted[p]);
       end
     end
   end

@@ -305,6 +305,7 @@ module vsc_mbist
           if (timer == 5'd0) begin
             state         <= TAIL;
             timer         <= TAIL_CYCLES - 5'd1;
+            bist_port_b   <= 1'b0;
             bist_done     <= 1'b1;
             status_done   <= 1'b1;
             status_passed <= (fail == 16'd0);
@@ -312,13 +313,14 @@ module vsc_mbist
           end
         end
 
-        // pipe clocks stay on until bist_done has landed
+        // Pipe clocks stay on until bist_done has landed. No BIST output may
+        // change from here on, because a pipe whose gate closes with
+        // bist_running would keep the old value in its input register.
         TAIL: begin
           if (timer == 5'd0) begin
             state        <= IDLE;
             bist_running <= 1'b0;
             bist_hold    <= 1'b0;
-            bist_port_b  <= 1'b0;
           end
         end
 

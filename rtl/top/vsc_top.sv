@@ -119,6 +119,7 @@ module vsc_top
     .drain_active         (drain_active),
     .pipe_input           (pipe_input),
     .link_transfer        (link_transfer),
+    .bist_change          (bist_change),
     .walk_transfer        (walk_transfer),
     .setup_transfer       (setup_transfer),
     .fetch_transfer       (fetch_transfer),
