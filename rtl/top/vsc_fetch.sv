@@ -354,6 +354,13 @@ module vsc_fetch (
     end
   end
 
+  // issue_done leaves out m_axi_arvalid because the two agree in every cycle
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      issue_valid : assert (m_axi_arvalid == (stage == ISSUE));
+    end
+  end
+
   // address = base + 512 * (bx + NBx * (by + NBy * bz)), one product a cycle
   always_ff @(posedge clk) begin
     if (stage == PICK) begin
