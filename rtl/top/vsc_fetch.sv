@@ -439,9 +439,12 @@ module vsc_fetch (
 
   // Each beat goes to every pipe of the head entry of its ID, at that pipe's
   // own slot. The head entries are copied into registers a clock ahead, which
-  // keeps the entry select off the path to the wide fill registers. A head
-  // entry was issued at least 40 clocks before its first beat and no longer
-  // changes, and the copy follows the head pointer as the last beat leaves.
+  // keeps the entry select off the path to the wide fill registers, and the
+  // copy follows the head pointer as the last beat leaves. A request can
+  // still join in the cycle of the address handshake and the slave may
+  // answer in the next cycle, so the copy is current for the first beat only
+  // because the R channel is registered at the port. It has no cycle to
+  // spare, and the checks below hold it.
   logic [3:0]      queue_member [4];
   logic [3:0][3:0] queue_slot   [4];
   logic [3:0]      head_member;
@@ -505,6 +508,16 @@ module vsc_fetch (
   end
 
   assign fetch_idle = (pipe_busy == 4'd0);
+
+  // the head copy must match its entry on every beat
+  always_ff @(posedge clk) begin
+    if (rst_n && read_valid) begin
+      head_copy_member : assert (head_member == entry_member[read_id][queue_head[read_id]]);
+      for (int p = 0; p < 4; p++) begin
+        head_copy_slot : assert (!head_member[p] || (head_slot[p] == entry_slot[read_id][queue_head[read_id]][p]));
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Error responses
