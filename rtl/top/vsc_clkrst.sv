@@ -278,6 +278,9 @@ module vsc_clkrst (
         // input register at the next edge, so the pipe gate must open for it.
         bist_reaches_pipe : assert (!bist_change[p] || wanted[p]);
       end
+
+      // no command is held anywhere in the top during a BIST run
+      bist_no_command : assert (!bist_running || !command_pending);
     end
   end
 
