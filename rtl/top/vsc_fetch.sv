@@ -257,6 +257,13 @@ module vsc_fetch (
         end
       end
 
+      // a second join of one pipe would leave its first slot filling forever
+      always_ff @(posedge clk) begin
+        if (rst_n) begin
+          single_join : assert ((merge_here & entry_member[q][i]) == 4'd0);
+        end
+      end
+
     end
 
   end
@@ -358,6 +365,7 @@ module vsc_fetch (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       issue_valid : assert (m_axi_arvalid == (stage == ISSUE));
+      issue_limit : assert (issued <= 3'(ISSUE_LIMIT));
     end
   end
 
@@ -509,10 +517,14 @@ module vsc_fetch (
 
   assign fetch_idle = (pipe_busy == 4'd0);
 
-  // the head copy must match its entry on every beat
+  // The head copy must match its entry on every beat. RLAST must agree with
+  // the beat count, because the pipe completes a slot on beat index 31 and
+  // this unit on RLAST.
   always_ff @(posedge clk) begin
     if (rst_n && read_valid) begin
       head_copy_member : assert (head_member == entry_member[read_id][queue_head[read_id]]);
+      head_has_member  : assert (head_member != 4'd0);
+      last_beat_count  : assert (read_last == (head_beat == 5'd31));
       for (int p = 0; p < 4; p++) begin
         head_copy_slot : assert (!head_member[p] || (head_slot[p] == entry_slot[read_id][queue_head[read_id]][p]));
       end

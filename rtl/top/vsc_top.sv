@@ -761,7 +761,10 @@ module vsc_top
   // transfers that a closed gate would lose or repeat, for the assertions
   assign walk_transfer  = ((queue_valid & queue_ready) != 4'd0)
                        || ((job_valid & job_ready) != 4'd0)
-                       || ((walk_work_valid & walk_work_ready) != 4'd0);
+                       || ((walk_work_valid & walk_work_ready) != 4'd0)
+                       || view_update
+                       || volume_update
+                       || !view_ready;
   assign setup_transfer = view_update
                        || ((job_valid & job_ready) != 4'd0)
                        || ((setup_poly_valid & setup_poly_ready) != 4'd0);
