@@ -195,34 +195,55 @@ u_fetch_gate          ``u_fetch``                               a command is pen
 u_drain_gate          ``u_drain``                               a pipe gate is held open by work, a beat is
                                                                 received, queued or on the tile stream, or a tile
                                                                 end is being reported
-g_gate[N].u_link_gate send registers of ``work`` and ``poly``,  pipe N's gate is open or opens in the next cycle,
-                      BIST control registers and status         and for one cycle after it closes
+g_gate[N].u_link_gate send registers of ``work`` and ``poly``,  pipe N's gate is open, and for one cycle after it
+                      BIST control registers and status         closes
                       receive registers of pipe N
 ===================== ========================================= ==================================================
 
 The command port register, ``u_cmd``, ``u_regs``, ``u_mbist`` and the enable
-registers run on the free clock. They hold the view and volume registers, the
-counters read over APB and the BIST state, which must be written or read while
-the other units are stopped. A stopped unit keeps its registers. Every change
-to them comes with a command, a pipe transfer or an AXI4 beat of an
-outstanding burst, and each of those opens the gate first.
+registers run on the free clock. They hold the view and volume registers,
+``FRAME_COUNT``, ``ERROR_COUNT[15:0]`` and the BIST sequencer, which must be
+written or read while the other units are stopped. A stopped unit keeps its
+registers. The copies of ``DEMAND_COUNT``, ``FILL_COUNT`` and ``BIST_FAIL`` are
+link registers of each pipe, and ``ERROR_COUNT[31:16]`` is counted in
+``u_fetch``. They change only while their gate is open and are read over APB
+at any time. Every change to a gated register comes with a command, a pipe
+transfer or an AXI4 beat of an outstanding burst, and each of those opens the
+gate first.
 
 A command enters the command FIFO one cycle after the port register and
 reaches a work queue, ``view_update`` or ``volume_update`` one cycle later at
 the earliest. The walker, setup and fetch gates therefore pass at least one
-edge before their first input. A job reaches the setup engine only from a
-walker context that was already busy in the cycle before. A pipe output
-changes only on an edge of the pipe's own clock. The fetch and drain gates
-open in the same cycle as a pipe gate that opens for work, and the link gate
-opens with the pipe gate and closes one cycle after it, so every pipe output
-is taken. Assertions in ``u_clkrst`` check in every simulation that no
-transfer meets a closed gate.
+edge before their first input. A VIEW or VOLUME command that waits for earlier
+work stays at the head of the command FIFO, and a work item stays in its work
+queue until the walker takes it, so both hold these gates open while they
+wait. A job reaches the setup engine only from a walker context that was
+already busy in the cycle before. A pipe output changes only on an edge of
+the pipe's own clock. The fetch and drain gates open in the same cycle as a
+pipe gate that opens for work, and the link gate opens with the pipe gate and
+closes one cycle after it, so every pipe output is taken. Assertions in
+``u_clkrst`` check in every simulation that no transfer meets a closed gate.
+For the walker this includes ``view_update``, ``volume_update`` and a low
+``view_ready``, which change its view constants.
 
 A BIST run holds every pipe gate and link gate open, which carries the March
 operations to the pipes and the fail flags to ``BIST_FAIL`` while the walker,
 setup engine, fetch master and drain arbiter stay stopped. A run alone does
 not open the fetch and drain gates, because it starts only with every pipe
-idle and nothing queued or outstanding in ``u_fetch``.
+idle and nothing queued or outstanding in ``u_fetch``. No command is held in
+the top during a run either, because the port register loads only while
+``cmd_ready`` is high and a start is refused if a command arrived before
+``cmd_ready`` fell (Riverton-VSC Interface Specification, section 8.2).
+
+The BIST controls pass the link register and then the pipe's input register,
+so a control that changes in cycle c needs the link gate open in c and the
+pipe gate open in c + 1. Both follow ``bist_running`` with one cycle of delay.
+``u_mbist`` therefore raises ``bist_running`` four cycles before its first
+control change (``bist_en``) and clears ``bist_port_b`` with the ``bist_done``
+pulse, whose end is its last change, five cycles before it lowers
+``bist_running``. Outside a run every control is constant. The assertion
+``bist_reaches_pipe`` checks that the pipe gate opens for every control change
+that a link register takes.
 
 The core skew across both levels must stay within 0.7 ns, so the top's tree
 is balanced against the partitions' insertion delay. That delay is built once
@@ -306,9 +327,9 @@ For each visited brick the walker sends a BRICK work item to the pipe and a
 TILE_END follows the last, also for a tile that visits no brick. The setup may
 start a brick's polygons only after the brick two places later in the same
 tile has been announced to the pipe, or after the tile's last brick has been
-announced. The cache requests a brick's set only when the brick's first
-descriptor shows that a polygon meets the tile (section 6.3), so fills lead
-the raster by as much as the polygons do.
+announced. The cache requests each brick's set when the brick is announced
+(section 6.3), so fills lead the raster by as many bricks as the announcements
+do.
 
 4.2 Setup
 ---------
@@ -377,8 +398,13 @@ still waiting, or else opens an entry in its own queue. A request that comes
 after the address has been issued, or less than two clocks after the other
 request, therefore gets a burst of its own. Each R beat is registered and sent
 to every pipe of its entry, with that pipe's slot and the beat's index in the
-burst, counted per ID. Merging saves read traffic and waiting but no bank
-clocks, because every pipe of a merged burst still writes all 32 beats.
+burst, counted per ID. The pipes and slots of each ID's head entry are copied
+into registers a clock ahead of the beat. A join can land in the cycle of the
+address handshake and the slave may answer in the next cycle, so the copy is
+current for the first beat only because the R channel is registered at the
+port. The assertions ``head_copy_member`` and ``head_copy_slot`` check it on
+every beat. Merging saves read traffic and waiting but no bank clocks,
+because every pipe of a merged burst still writes all 32 beats.
 
 The queues are served round-robin, one address at a time. The address
 base + 512 (bx + NBx (by + NBy bz)) takes one product a clock. At most three
@@ -717,8 +743,10 @@ held for 4,999 clocks of the run while one pipe could not take its
 descriptor (section 4.2), where the model moves on to another pipe's job.
 The 12-descriptor queue reduced the benchmark from 15,684
 clocks (0.913 samples per clock) to 12,382 clocks, and starting jobs only for
-pipes with room to 12,362 clocks (1.159 samples per clock). The cycle estimate remains
-the first check of every change to the texture path.
+pipes with room to 12,362 clocks (1.159 samples per clock). The walker's
+shared brick test (Riverton-VSC Design Review, section 4, change 14) then
+brought it to 12,097 clocks (1.184), the first row of the table below. The
+cycle estimate remains the first check of every change to the texture path.
 
 The fill port with slot and beat index, merged fills and fetch on first use
 were then added one at a time, and each was measured by the workload run of
@@ -749,9 +777,12 @@ shortly before the raster needs them, so the pipes wait longer for fills than
 the fewer fills save. Most visited bricks have a polygon that meets the tile,
 so the reach sets of the used bricks are nearly those of all visited bricks.
 
-The testbench holds the benchmark to at most 13,000 clocks, the measured
-12,382 plus 5%, so that a change that slows the design fails a run. The bound
-is lowered as the design speeds up.
+The workload run must finish within 12,209 clocks (the measured 11,628 plus
+5%) and take at most 281 bursts (268 plus 5%), so that a change that slows
+the design or stops merging fails a run. A loss of merging alone gives about
+12,097 clocks and 298 bursts. The testbench still holds the earlier bound of
+13,000 clocks (12,382 plus 5%) and does not count bursts, which passes that
+case.
 
 9 Resets
 ========
