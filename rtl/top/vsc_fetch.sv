@@ -257,6 +257,13 @@ module vsc_fetch (
         end
       end
 
+      // a second join of one pipe would leave its first slot filling forever
+      always_ff @(posedge clk) begin
+        if (rst_n) begin
+          single_join : assert ((merge_here & entry_member[q][i]) == 4'd0);
+        end
+      end
+
     end
 
   end
@@ -354,6 +361,14 @@ module vsc_fetch (
     end
   end
 
+  // issue_done leaves out m_axi_arvalid because the two agree in every cycle
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      issue_valid : assert (m_axi_arvalid == (stage == ISSUE));
+      issue_limit : assert (issued <= 3'(ISSUE_LIMIT));
+    end
+  end
+
   // address = base + 512 * (bx + NBx * (by + NBy * bz)), one product a cycle
   always_ff @(posedge clk) begin
     if (stage == PICK) begin
@@ -432,9 +447,12 @@ module vsc_fetch (
 
   // Each beat goes to every pipe of the head entry of its ID, at that pipe's
   // own slot. The head entries are copied into registers a clock ahead, which
-  // keeps the entry select off the path to the wide fill registers. A head
-  // entry was issued at least 40 clocks before its first beat and no longer
-  // changes, and the copy follows the head pointer as the last beat leaves.
+  // keeps the entry select off the path to the wide fill registers, and the
+  // copy follows the head pointer as the last beat leaves. A request can
+  // still join in the cycle of the address handshake and the slave may
+  // answer in the next cycle, so the copy is current for the first beat only
+  // because the R channel is registered at the port. It has no cycle to
+  // spare, and the checks below hold it.
   logic [3:0]      queue_member [4];
   logic [3:0][3:0] queue_slot   [4];
   logic [3:0]      head_member;
@@ -498,6 +516,20 @@ module vsc_fetch (
   end
 
   assign fetch_idle = (pipe_busy == 4'd0);
+
+  // The head copy must match its entry on every beat. RLAST must agree with
+  // the beat count, because the pipe completes a slot on beat index 31 and
+  // this unit on RLAST.
+  always_ff @(posedge clk) begin
+    if (rst_n && read_valid) begin
+      head_copy_member : assert (head_member == entry_member[read_id][queue_head[read_id]]);
+      head_has_member  : assert (head_member != 4'd0);
+      last_beat_count  : assert (read_last == (head_beat == 5'd31));
+      for (int p = 0; p < 4; p++) begin
+        head_copy_slot : assert (!head_member[p] || (head_slot[p] == entry_slot[read_id][queue_head[read_id]][p]));
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Error responses
