@@ -482,8 +482,9 @@ Fills of two bricks, one pipe            Each beat is written at its own slot an
                                          bricks may complete in either order. The image is unaffected.
 Fetches of one brick from several pipes  A request joins the queued burst of another pipe for the same
                                          brick while that burst's address has not been issued. A
-                                         request that arrives after the address, or within two clocks
-                                         of the other request, gets a burst of its own. Every pipe
+                                         request that arrives after the address has been issued, or
+                                         less than two clocks after the other request, gets a burst of
+                                         its own. Every pipe
                                          receives all 32 beats at its own slot. Only the read traffic
                                          is affected.
 Drain and blend, tile SRAM port A        A blend read has priority. Drain reads port A only in cycles
