@@ -91,9 +91,9 @@ module vsc_drain #(
   logic [1:0]  last_pipe;
   logic [1:0]  chosen_pipe;
   logic        any_waiting;
-  logic        output_free;
+  logic        skid_valid;
   logic        move;
-  logic [1:0]  output_pipe;
+  logic        move_last;
 
   always_comb begin
     any_waiting = 1'b0;
@@ -106,8 +106,10 @@ module vsc_drain #(
     end
   end
 
-  assign output_free = !tile_tvalid || tile_tready;
-  assign move        = granted && output_free && !queue_empty[grant_pipe];
+  // The queues pop on the skid register's occupancy alone. tile_tready
+  // arrives late from the east edge, so it drives only the output stage.
+  assign move      = granted && !skid_valid && !queue_empty[grant_pipe];
+  assign move_last = queue_head[grant_pipe][64];
 
   for (genvar p = 0; p < 4; p++) begin : g_pop
     assign queue_pop[p] = move && (grant_pipe == 2'(p));
@@ -126,8 +128,28 @@ module vsc_drain #(
         last_pipe  <= chosen_pipe;
         grant_tile <= tile_id[chosen_pipe];
       end
-    end else if (move && queue_head[grant_pipe][64]) begin
+    end else if (move && move_last) begin
       granted <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Skid register
+  // --------------------------------------------------------------------------
+
+  // Every beat that moves is copied here. It counts as held only when the
+  // output register was full and not taken in the same cycle.
+  logic [63:0] skid_data;
+  logic        skid_last;
+  logic [15:0] skid_user;
+  logic [1:0]  skid_pipe;
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      skid_data <= queue_head[grant_pipe][63:0];
+      skid_last <= move_last;
+      skid_user <= grant_tile;
+      skid_pipe <= grant_pipe;
     end
   end
 
@@ -135,12 +157,18 @@ module vsc_drain #(
   // Stream output register
   // --------------------------------------------------------------------------
 
+  logic       output_free;
+  logic       output_load;
+  logic [1:0] output_pipe;
+
+  assign output_free = !tile_tvalid || tile_tready;
+  assign output_load = output_free && (skid_valid || move);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_tvalid <= 1'b0;
       tile_tlast  <= 1'b0;
-      tile_tuser  <= 16'd0;
-      output_pipe <= 2'd0;
+      skid_valid  <= 1'b0;
       tile_done   <= 4'd0;
     end else begin
       tile_done <= 4'd0;
@@ -149,22 +177,31 @@ module vsc_drain #(
       end
 
       if (output_free) begin
-        tile_tvalid <= move;
-        tile_tlast  <= move && queue_head[grant_pipe][64];
-        output_pipe <= grant_pipe;
-        if (move) begin
-          tile_tuser <= grant_tile;
-        end
+        tile_tvalid <= skid_valid || move;
+        tile_tlast  <= skid_valid ? skid_last : (move && move_last);
+        skid_valid  <= 1'b0;
+      end else if (move) begin
+        skid_valid <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (move) begin
-      tile_tdata <= queue_head[grant_pipe][63:0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_tuser  <= 16'd0;
+      output_pipe <= 2'd0;
+    end else if (output_load) begin
+      tile_tuser  <= skid_valid ? skid_user : grant_tile;
+      output_pipe <= skid_valid ? skid_pipe : grant_pipe;
     end
   end
 
-  assign drain_idle = (beat_valid == 4'd0) && (queue_empty == 4'hF) && !granted && !tile_tvalid;
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      tile_tdata <= skid_valid ? skid_data : queue_head[grant_pipe][63:0];
+    end
+  end
+
+  assign drain_idle = (beat_valid == 4'd0) && (queue_empty == 4'hF) && !granted && !skid_valid && !tile_tvalid;
 
 endmodule
