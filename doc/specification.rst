@@ -661,6 +661,31 @@ The macros' clock-to-output at slow is 5.19 to 6.62 ns, and 6.95 ns with the
 flops. Placed timing with scan flops, clock gates, OCV and uncertainty must be
 within 5% of the period before routing starts.
 
+The tile port is on the east edge, about 2 mm of wire from the spine, and
+``tile_tready`` arrives 3.8 ns into the cycle. ``u_drain`` therefore ends in
+an output register and a skid register, as in an AXI4-Stream register slice.
+The receive queues pop only while the skid register is empty, so no queue
+pointer or count depends on ``tile_tready``. The port input drives only the
+registers below.
+
+========================== ==================================================
+Register                   Use of ``tile_tready``
+========================== ==================================================
+``tile_tvalid``            Next value, with the registered valid flags
+``tile_tlast``             Next value, with the registered valid flags
+``skid_valid``             Set when a beat moves while the output is held,
+                           cleared when the output is free
+``tile_done[3:0]``         Set on the transfer of the last beat of a tile
+Output data register       Load enable of ``tile_tdata``, ``tile_tuser`` and
+                           the beat's pipe (a clock gate after synthesis)
+========================== ==================================================
+
+A beat that leaves a queue while the output register is empty or being taken
+goes straight to the output register. The skid register therefore adds no
+latency, and the stream carries one beat a clock while ``tile_tready`` is
+high. A beat that leaves while the output is held waits in the skid register,
+and the queues stop from the next cycle until it has moved on.
+
 8 Throughput
 ============
 
