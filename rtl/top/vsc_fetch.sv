@@ -139,13 +139,17 @@ module vsc_fetch (
   for (genvar p = 0; p < 4; p++) begin : g_merge
 
     logic [3:0][3:0] match_next;
+    logic [15:0]     waiting_now;
+    logic [15:0]     match_held;
 
-    always_comb begin
-      for (int q = 0; q < 4; q++) begin
-        for (int i = 0; i < QUEUE_DEPTH; i++) begin
-          match_next[q][i] = (q != p) && entry_waiting[q][i] &&
-                             (entry_brick[q][i] == request_data[p][11:0]);
-        end
+    assign match_held = stage_match[p];
+
+    // Generate loops, so that Icarus sees constant indices
+    for (genvar q = 0; q < 4; q++) begin : g_compare
+      for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+        assign waiting_now[QUEUE_DEPTH*q+i] = entry_waiting[q][i];
+        assign match_next[q][i]  = (q != p) && entry_waiting[q][i] &&
+                                   (entry_brick[q][i] == request_data[p][11:0]);
       end
     end
 
@@ -172,7 +176,7 @@ module vsc_fetch (
       merge_entry[p] = '0;
       for (int q = 3; q >= 0; q--) begin
         for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
-          if (stage_valid[p] && stage_match[p][q][i] && entry_waiting[q][i]) begin
+          if (stage_valid[p] && match_held[QUEUE_DEPTH*q+i] && waiting_now[QUEUE_DEPTH*q+i]) begin
             merge_go[p]    = 1'b1;
             merge_queue[p] = 2'(q);
             merge_entry[p] = 2'(i);
