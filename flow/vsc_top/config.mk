@@ -119,8 +119,9 @@ export POST_CTS_TCL           = $(PROJECT)/flow/scripts/post_cts_top.tcl
 # Routing
 # ------------------------------------------------------------------------------
 # Layer adjustments come from FASTROUTE_TCL at the floorplan. The abstracts
-# carry no antenna values, so diodes are placed at the partition edges
-# before global routing and the router repairs the rest.
+# carry no antenna values, so a diode is fixed beside every partition pin
+# before global routing, and after detailed routing the router repairs
+# again with a 10% margin for the pins' own Metal1 (antenna_top.tcl).
 
 export MIN_ROUTING_LAYER            = Metal2
 export MAX_ROUTING_LAYER            = Metal5
@@ -137,6 +138,7 @@ export HOLD_SLACK_MARGIN            = 0.05
 export SLEW_MARGIN                  = 20
 export CAP_MARGIN                   = 20
 export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT)/flow/scripts/antenna_top.tcl
+export POST_DETAIL_ROUTE_TCL        = $(PROJECT)/flow/scripts/antenna_top.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ECO_DATA_REPAIR              = paths
