@@ -18,11 +18,11 @@ if {![grt::have_routes]} {
 # T13 the legalizer moved two fifths of the diodes 20 um or more from their
 # targets, and the router joined nearly half of those on Metal4 or Metal5,
 # above the partitions' Metal3 pins and the long Metal3 and Metal4 runs
-# behind them. Each diode is
-# therefore fixed in the free slot nearest to its pin before legalization,
-# so that the router joins it to the pin on Metal2 or Metal3. A diode at an
-# output pin also covers every top gate that reaches the pin below Metal4,
-# and the partition's driver is joined at Metal4 in any case.
+# behind them. Each diode is therefore fixed in the free slot nearest to
+# its pin before legalization, so that the router joins it to the pin on
+# Metal2 or Metal3. A diode at an output pin also covers every top gate that
+# reaches the pin below Metal4, and the partition's driver is joined at
+# Metal4 in any case.
 
 set dbu    [$block getDbUnitsPerMicron]
 set halo   [expr {round($::env(MACRO_KEEPOUT) * $dbu)}]
