@@ -105,7 +105,8 @@ $(FLOW_BUILD)/$(1)/backend.key: FORCE
 
 $(FLOW_BUILD)/$(1)/eco.key: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/clock_split.tcl; \
+	@{ sha256sum flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/clock_split.tcl \
+	     $$(if $$(TRUNK_WIDEN_$(1)),flow/scripts/trunk_widen.tcl); \
 	   echo "rounds $$(ECO_ROUNDS_$(1))"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -145,8 +146,15 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 # key. The top takes two rounds of data-path repair that touch only the
 # failing paths and the slew and capacitance pins (ECO_DATA_REPAIR = paths
 # in its configuration), so that each reroutes a few hundred nets.
+#
+# The router draws the top's clock trunks at minimum width over their last
+# micrometres at u_pipeN/clk and at the root gate. After the last round,
+# trunk_widen.tcl encodes those paths again with the trunk's rule wherever
+# the rule's spacing holds, and lists the rest. The script is part of the
+# top's key.
 ECO_ROUNDS_vsc_pipe = 1 2 3 4
 ECO_ROUNDS_vsc_top  = 1 2
+TRUNK_WIDEN_vsc_top = 1
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/eco.key
 	rm -f $(call flow_results,$(1))/5_route.odb
 	$$(if $$(strip $$(ECO_ROUNDS_$(1))),,cp $(call flow_results,$(1))/5_3_fillcell.odb $(call flow_results,$(1))/5_route.odb)
@@ -157,6 +165,8 @@ $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/ec
 	        RUN_LOG_NAME_STEM=5_4_eco_$$$$round || exit 1; \
 	    test -f $(call flow_results,$(1))/5_route.odb || exit 1; \
 	done
+	$$(if $$(TRUNK_WIDEN_$(1)),$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/trunk_widen.tcl \
+	    RUN_LOG_NAME_STEM=5_5_trunk_widen)
 	$$(call flow_orfs,$(1)) do-5_route.sdc
 	touch $$@
 
