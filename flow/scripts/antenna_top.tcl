@@ -122,6 +122,9 @@ foreach partition $partitions {
         set net [$pin getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         if {![$pin isInputSignal] && ![$pin isOutputSignal]} continue
+        # The clock trunks are about 30 um long, and a diode on them sat
+        # 0.28 um from a spine net, so the trunk could not be widened there
+        if {[$net getSigType] eq "CLOCK"} continue
         lassign [$pin getAvgXY] found x y
         if {!$found} continue
 
