@@ -536,8 +536,10 @@ The raster sustains at least one inside pixel per clock on a convex polygon.
 
 ``FETCH_DEPTH`` (``vsc_pipe.sv``) accepts 8 to 24 and is set to 8, the lowest
 value, because the first synthesis put the design far over its planned cell
-count (section 2.1). The model's cycle estimate of the benchmark moves little
-with the depth (1.275 samples per clock at 8, 1.279 at 16 and 1.299 at 24).
+count (section 2.1). The earlier cycle estimate, before the model was rebuilt
+from the RTL (commit a2e614b), moved little with the depth (1.275 samples per
+clock at 8, 1.279 at 16 and 1.299 at 24). The rebuilt model holds the depth
+at the RTL's 8 and has not been run at other depths.
 
 6.2 Internal streams
 --------------------
@@ -738,40 +740,62 @@ Drain of the last tiles, up to 4 x 128 clocks on the shared stream,      1.73
 Setup gaps, interlock stalls and fill latency, 7%, 8,866 clocks          1.61
 ======================================================================== ===============
 
-The design falls short of this budget. The table below gives what the cycle
-estimate of the reference model (``python3 model/vsc_cycles.py``) and the
-testbench (``FIGURE samples_per_clock`` of ``+test=workload``) found on the
-benchmark of 14,327 samples. Both are below the target of 1.6, which stays
-open.
+The design falls short of this budget. The benchmark renders 14,327 samples,
+so the target allows at most 8,954 clocks, and it stays open. The table below
+gives the benchmark as the testbench measures it (``FIGURE samples_per_clock``
+of ``+test=workload``) and as the cycle model gives it
+(``python3 model/vsc_cycles.py``).
 
-=============================================== ================= ================
-Source                                          Clocks            Samples / clock
-=============================================== ================= ================
-Plan budget (estimate)                          8,866             1.61
-Cycle estimate of the model                     11,203            1.279
-Testbench, RTL with a 12-descriptor pipe queue  12,382            1.157
-=============================================== ================= ================
+=================================================== ======== ================
+Source                                              Clocks   Samples / clock
+=================================================== ======== ================
+Plan budget (estimate)                              8,866    1.61
+Cycle model, design before merged fills             12,097   1.184
+Testbench, design before merged fills               12,097   1.184
+Testbench, merged fills (as built)                  11,628   1.232
+Bank-time bound of the model, before merged fills   9,200    1.557
+=================================================== ======== ================
 
-The model puts the loss in the fills. Each pipe fetches 70 to 80 bricks
-against the plan's 53, because the interleaved tile-to-pipe mapping lets each
-pipe's four tiles reach all 64 bricks, and the walk's bounding-box test visits
-bricks that hold no sample, each of which costs a fill. The AXI4 read channel
-is then 84% busy, and fill writes take both banks for 32 sample clocks a
-fill. Queue depths, polygon buffering and outstanding bursts leave the
-estimate at about 1.28 to 1.30. Fetching only the bricks that footprints use
-gives 1.44, and with fill writes that cost no sample cycle as well, 1.63. A
-separating-axis test of the brick's projected hexagon visits fewer bricks
-than the box test, but its walker did not fit the area budget.
+The cycle model is built from the RTL unit by unit, with its queue depths,
+the setup engine's 19-clock preparation and its hold, the raster's
+four-pixel windows, the cache's settle window and the five-clock address
+issue of ``u_fetch``. On the design before merged fills every traced event
+of the RTL (fetch, fill, setup job start, engine take, descriptor, tile start
+and end) falls at the same clock in the model, and both give exactly 12,097
+clocks. The model has no limit on the bursts that ``u_fetch`` issues, so it
+does not reproduce the design with merged fills. That figure comes from the
+testbench alone. The model's merging until the address is issued, with no
+limit (``--merge queue``), gives 1.148, as the testbench did for the RTL
+without the limit.
 
-The testbench figure is lower than the model's. In the RTL the setup engine
-held for 4,999 clocks of the run while one pipe could not take its
-descriptor (section 4.2), where the model moves on to another pipe's job.
-The 12-descriptor queue reduced the benchmark from 15,684
-clocks (0.913 samples per clock) to 12,382 clocks, and starting jobs only for
-pipes with room to 12,362 clocks (1.159 samples per clock). The walker's
-shared brick test (Riverton-VSC Design Review, section 4, change 14) then
-brought it to 12,097 clocks (1.184), the first row of the table below. The
-cycle estimate remains the first check of every change to the texture path.
+By the model, each pipe fetches 70 to 82 bricks against the plan's 53,
+because the interleaved tile-to-pipe mapping lets each pipe's four tiles
+reach all 64 bricks. Their fill writes hold both banks for 2,240 to
+2,624 clocks a pipe, and the pipes wait 425 to 1,624 clocks for fills with
+the read channel 79% busy. The setup engine holds for all four pipes while
+one pipe's polygon queue is full, 3,583 clocks of the run.
+
+The model also gives a bound that no schedule of the run can beat. For each
+pipe it adds the clock of the first sample, the clocks after it in which the
+banks read samples, pass tokens or write fills, and one tile's drain of 128
+beats. The largest sum is 9,200 clocks (pipe 1), which is 1.557 samples per
+clock. With any set of the three levers of the revised plan (fetch on first
+use, merged fills, reuse of the next tile's bricks) the bound is at most
+1.568. The target therefore cannot be met without fewer fill bank clocks, or
+fill beats that share bank cycles with samples, whatever the stalls. The best
+lever set in the model, merged fills until the first beat with reuse, gives
+11,787 clocks (1.215). The levers, their results and the bound are given in
+the run record Benchmark throughput, sections 3 and 4.
+
+The measured figure came down in steps. With a polygon queue of 5 entries the
+benchmark took 15,684 clocks (0.913 samples per clock), because the setup
+engine held for 4,999 clocks of the run while one pipe could not take its
+descriptor (section 4.2). The 12-descriptor queue reduced this to 12,382
+clocks (1.157), and starting jobs only for pipes with room to 12,362 clocks
+(1.159). The walker's shared brick test (Riverton-VSC Design Review,
+section 4, change 14) then brought it to 12,097 clocks (1.184), the first row
+of the table below. The cycle model remains the first check of every change
+to the texture path.
 
 The fill port with slot and beat index, merged fills and fetch on first use
 were then added one at a time, and each was measured by the workload run of
