@@ -921,19 +921,31 @@ core and the APB bridge are not affected.
 ---------
 
 Every flop is scan-replaced. Chains do not mix clock domains, and none ends on
-a synchronizer's first stage. Each pipe has four chains passed straight to top
-ports, and the top adds nine clk chains, one pclk chain and one tck chain, 27
-in all. Clock gates take ``scan_en`` as their test enable, and ``test_mode``
-holds the root gates on. The scan ports are declared in the RTL with the
-outputs tied low until insertion.
+a synchronizer's first stage. Each partition has six chains on its clock,
+which are passed straight to top ports, and the top adds nine clk chains, one
+pclk chain and one tck chain, 35 in all. Chain 6p + c of the top is chain c of
+``u_pipe<p>``. Clock gates take ``scan_en`` as their test enable, and
+``test_mode`` holds the root gates on. The scan ports are declared in the RTL
+with the outputs tied low until insertion.
 
-The plan expected about 1,200 flops in the longest chain. The first
-synthesis gives the pipe 7,034 flops, about 1,760 a chain over its four
-chains (the trial placement stitched 1,729 a chain), which is 70 us of shift
-at 25 MHz. The top synthesizes to about 10,800 flops, nearly all on clk, so
-its nine clk chains hold about 1,200 each. The four chains per pipe of the
-architecture are kept, and the pipe's chain length stays open with its cell
-count.
+The chains are numbered as below. Each top chain is timed in the SDC of its
+own clock, and the lengths are those of the latest placements.
+
+========== ======================= ========================================
+Chains     Clock                   Registers a chain
+========== ======================= ========================================
+0 to 23    ``clk`` of each pipe    1,170 or 1,171 (trial P3)
+24 to 32   ``clk``                 1,250 or 1,251 (run T13)
+33         ``pclk``                60 (run T13)
+34         ``tck``                 90 (run T13)
+========== ======================= ========================================
+
+No pipe chain may be longer than the top's longest, so the top's chains set
+the shift length, and the floorplan check holds every pipe chain to at most
+1,250 registers. A load of the longest chain takes 1,251 x 40 ns = 50 us at
+25 MHz. Run R11 still had four pipe chains of 1,756 registers. Run T13 predates the six partition chains, the root
+gates of the top's units and merged fills, so the top's own chain lengths
+will move with its next placement.
 
 10.2 Memory BIST
 ----------------
