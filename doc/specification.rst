@@ -887,7 +887,10 @@ relative to each other.
 drain arbiter, register file, BIST controller, every pipe and every boundary
 register. Every cache slot becomes invalid and every written bit clear. The
 macros keep whatever they hold, which is harmless for the cache and the tile
-buffers, but the transfer table must be loaded again. While the synchronized
+buffers, but the transfer table must be loaded again. The view and volume
+registers in ``u_cmd`` and the volume dimensions in each pipe are cleared as
+well. After a core reset the host must therefore send VOLUME, the VIEW words
+and the transfer table again before the next TILE. While the synchronized
 core reset is active, ``cmd_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and
 ``tile_tvalid`` are low. The AXI4 slave, the command source and the tile sink
 share ``rst_n``, so a burst or a tile cut short is dropped on both sides. The
@@ -998,60 +1001,112 @@ spacing for the same lifetime.
 12 Protocol models
 ==================
 
-The brick cache with its fills and the blend read-after-write rule are the
-ordering protocols of this block. Both are checked with Murphi models in
-``model/murphi/``, run by ``make model`` with Rumur.
+The brick cache with its merged fills and the blend read-after-write rule are
+the ordering protocols of this block. Both are checked with Murphi models in
+``model/murphi/``, run by ``make model`` (``model/murphi/run.sh``) with Rumur.
 
 12.1 Cache protocol model
 -------------------------
 
 ``cache_protocol.m`` models the messages between the announcements of
-``u_work``, the cache directory, the ``u_fetch`` arbiter shared by two pipes
-and the fill writer. The host sends BRICK items with or without the neighbour
-in the reach mask, and VOLUME commands, two commands between idle points. A
-footprint may reach the next brick whatever its mask says, which covers a
-short mask and ``brick_only``. The memory returns the bursts of one ID in order
-and interleaves IDs freely. The victim of a fetch is any slot that the rules
-allow, which covers least-recently-used and furthest-ahead choices.
+``u_work``, the cache directory with its prefetch and demand fetches,
+``u_fetch`` with its requests and the pipes that join them, and the fill
+writer. The host sends BRICK items with or without the neighbour in the reach
+mask, VOLUME commands and BIST starts, a few commands between idle points,
+and one core reset in mid-burst. A footprint may reach the next brick whatever
+its mask says, which covers a short mask and ``brick_only``. The victim of a
+fetch is any slot that the rules allow, which covers least-recently-used and
+furthest-ahead choices. In the samples configuration the walker lists one
+brick of the next tile, which may already be resident.
 
-The model reports an error for a fill beat with no fetch outstanding, for a
-slot that is not filling or out of request order, and for a sample that reads
-a slot that is not valid, another brick, or a brick of another volume. It
-holds four invariants: one slot per brick, every queued sample owns a valid
-slot, every filling slot has a fetch outstanding, and the fetch credits add
-up. A state with no enabled rule is a deadlock.
+A request for one pipe's slot is issued when it is made. A request of
+another pipe for the same brick joins it, with its own slot, until the
+burst's first beat returns. This window is wider than the RTL's, where a
+request joins only until the address is issued (section 4.3), so it covers
+every join that the RTL can make. Bursts return in any order, also within
+one ID, and each beat is written into every pipe of the burst at that pipe's
+slot. The volume base is taken when the first beat returns, so a burst that
+crosses a change of volume carries the new volume's data. The model
+therefore covers these cases:
 
-The model is cut down to the sizes below, and leaves out tiles, polygons and
-the setup's lookahead (a brick may start as soon as it is announced), counters,
-``bist_done`` (which acts as a VOLUME without new dimensions) and the other two
-axes of the volume.
+* merged fills, joined until the first beat,
+* fills written by slot, in any order of the requests,
+* VOLUME and BIST starts with merged bursts in flight,
+* a core reset in mid-burst,
+* eviction of a slot whose request was merged into another pipe's burst,
+* demand fetches against the bricks on the next tile's list.
 
-======================= ========= ========
-Size                    Design    Model
-======================= ========= ========
-Pipes                   4         2
-Slots per pipe          16        2
-Volume                  up to 16  3x1x1
+The model reports an error for a fill written during BIST, for a fill beat
+into a slot that is not filling or holds another brick, for a merged slot
+marked valid without every beat of its burst, and for a sample that reads a
+slot that is not valid, another brick, or a brick of another volume. It holds
+seven invariants: one slot per brick, every queued sample owns a valid slot,
+every filling slot has exactly one fetch (its own or a join), every fetch
+target is a filling slot of its brick, a merged slot has every beat of its
+burst so far, a valid slot holds its pipe's current volume, and BIST runs with
+no fetch in flight. A state with no enabled rule is a deadlock.
+
+Both halves together run past the five-minute limit, so ``run.sh`` checks the
+model in two configurations. The fills configuration has two pipes with BIST
+starts and the core reset but no samples. The samples configuration has one
+pipe with samples, demand fetches and the next-tile list, and a longer
+announcement window. The table below gives the sizes.
+
+======================= ========== ============ ============
+Size                    Design     Fills        Samples
+======================= ========== ============ ============
+Pipes                   4          2            1
+Slots per pipe          16         2            2
+Volume (bricks)         up to 16   3x1x1        3x1x1
                         per axis
-Announced items         3         2
-Fetches outstanding     4         2
-Beats per fill          32        2
-Queued samples          16        1
-Samples per brick       any       2
-======================= ========= ========
+Announced items         3          1            2
+Fetches outstanding     4          2            2
+Beats per fill          32         2            2
+Queued samples          8          1            1
+Samples per brick       any        none         2
+Commands per frame      any        3            3
+======================= ========== ============ ============
 
-Writing the model required these decisions, which the design follows:
+The model leaves out tiles, polygons and the setup's lookahead (a brick may
+start as soon as it is announced), the order of the queues in ``u_fetch``, its
+limit of three bursts and its address arithmetic, the counters, and the other
+two axes of the volume.
+
+Writing the model required these decisions, which the design follows. Each is
+a constant of the model, and ``run.sh`` checks a copy with that constant set
+to false, which must fail.
+
+================================ ===========================================================
+Constant                         Rule
+================================ ===========================================================
+``VOLUME_BARRIER``               ``u_cmd`` holds a VOLUME command until every pipe is idle and
+                                 ``u_fetch`` holds no request, queued or outstanding
+``MERGE_BEFORE_FIRST_BEAT``      A request joins another pipe's burst only before its first
+                                 beat
+``FILL_BY_SLOT``                 Each beat carries its slot, so bricks may land out of request
+                                 order
+``FILLING_SLOT_KEPT``            A filling slot is never replaced, also when its request was
+                                 merged into another pipe's burst
+``BIST_WAITS_FOR_FETCH``         A BIST start is refused while ``u_fetch`` holds a request or
+                                 a burst
+``RESET_CLEARS_FETCH``           The core reset clears every request and join in ``u_fetch``
+``DEMAND_TAKES_ANNOUNCED``       A demand fetch may take a slot that only announced bricks
+                                 reference
+``NEXT_TILE_PRIORITY``           Bricks of the next tile are replaced last, but a demand fetch
+                                 may still take them
+================================ ===========================================================
+
+Three further rules are fixed in the model rather than switched:
 
 * The cache issues no prefetch for announced bricks behind a VOLUME marker,
   because the fetch would use the old base address or be lost to the
   invalidation.
 * A sample held in ``u_texaddr`` protects its brick's slot.
-* A demand fetch is issued ahead of any prefetch, and may take any slot that
-  is not filling and not referenced by the current brick or a queued sample.
-  The furthest-ahead choice only saves refetches. It is not needed for
-  correctness.
-* ``u_cmd`` holds a VOLUME command until every pipe is idle and ``u_fetch``
-  has no burst outstanding (M1 below).
+* A core reset acts on the cache as a change of volume. Every request and
+  slot after it belongs to a new volume, and a beat of a burst cut short must
+  not reach a slot afterwards. The RTL also clears the view and volume
+  registers, so the host sends VOLUME, VIEW and the transfer table again
+  (section 9.2).
 
 12.2 Blend pipeline model
 -------------------------
@@ -1086,28 +1141,41 @@ Writing the model required these decisions, which the design follows:
 12.3 Results
 ------------
 
-``model/murphi/run.sh`` checks each model and then a copy with one of the
-plan's rules removed or restored, which must fail. The runs, with Rumur
-2025.02.02 on two threads, gave the results below.
+``make model`` runs ``model/murphi/run.sh``, which checks both cache
+configurations and the blend model, then each copy with one rule dropped,
+which must fail. The commit that extended the cache model (7076849) reports
+the two cache configurations on two threads: 1,185,036 states in 106 s and
+224,382 states in 6 s, both without error. The run below repeats the script
+with Rumur 2025.02.02 on two threads pinned to one CPU
+(``taskset -c 9 model/murphi/run.sh``), so its times are longer. It ended with
+``PASS: protocol models`` after 6.6 minutes.
 
-================================================ ========== =========== ======== ============================
-Run                                              States     Rules fired Time (s) Result
-================================================ ========== =========== ======== ============================
-cache_protocol                                   3,484,346  15,149,650  114      No error
-blend_pipeline                                   90,600     724,800     1        No error
-cache_protocol, u_fetch takes VOLUME at decode   60,517     180,371     1        M1, sample reads a brick of
-                                                                                 another volume
-cache_protocol, demand fetch without eviction    454,354    1,530,653   10       M2, deadlock
-blend_pipeline, no RAW interlock                 20         40          0        M3, stale blend read
-blend_pipeline, swap before drain                48         121         0        M4, both buffers draining
-================================================ ========== =========== ======== ============================
+============================================== ========== =========== ======== =========================================
+Run                                            States     Rules fired Time (s) Result
+============================================== ========== =========== ======== =========================================
+cache_fills                                    1,185,036  6,604,805   210      No error
+cache_samples                                  224,382    740,101     13       No error
+blend_pipeline                                 90,600     724,800     3        No error
+cache_fills, no ``VOLUME_BARRIER``             2,708      7,365       0        A valid slot holds another volume
+cache_fills, no ``MERGE_BEFORE_FIRST_BEAT``    352        755         0        A merged slot misses beats of its burst
+cache_fills, no ``FILL_BY_SLOT``               381        811         0        Fill beat for another brick
+cache_fills, no ``FILLING_SLOT_KEPT``          784        1,743       0        A filling slot without its fetch
+cache_fills, no ``BIST_WAITS_FOR_FETCH``       2,681      6,739       0        BIST runs with a fetch in flight
+cache_fills, no ``RESET_CLEARS_FETCH``         182        351         0        A fetch target that is not filling
+cache_samples, no ``DEMAND_TAKES_ANNOUNCED``   14,742     36,386      1        Deadlock
+cache_samples, no ``NEXT_TILE_PRIORITY``       100,095    273,380     4        Deadlock
+blend_pipeline, no RAW interlock               20         40          0        Stale blend read
+blend_pipeline, swap before drain              48         121         0        Both buffers draining
+============================================== ========== =========== ======== =========================================
 
-The state counts of the failing runs vary from run to run, because the two
-threads reach the counterexample at different points. The whole script takes
-about 3 minutes. M1 shows a fault of the plan. ``u_fetch`` took the new base address when
-VOLUME was decoded, while a pipe still had a brick of the old volume
-announced, and that brick's fill returned the new volume's data. M2 is the
-second review's case R2 and shows that the plan's replacement rule deadlocks.
-M3 and M4 confirm that the RAW interlock and the swap rule of the plan are
-needed. The counterexamples and their tests are listed in the Riverton-VSC
-Design Review, section 5.
+Every failing copy fails on the check that its rule protects. The state
+counts of the failing runs vary from run to run, because the two threads
+reach the counterexample at different points. Without ``VOLUME_BARRIER`` the
+VOLUME command is released while both pipes still work on the old volume, and
+a fill of an old brick returns the new volume's data, as in M1 of the
+Riverton-VSC Design Review, section 5. Without ``DEMAND_TAKES_ANNOUNCED`` the
+demand fetch finds no slot (M2). Without ``NEXT_TILE_PRIORITY`` the next
+tile's bricks act as a protection, and the demand fetch again finds no slot.
+The RTL has no next-tile list, because reuse across tiles was measured in the
+model only (section 8), so this rule binds a later design that builds it. M3
+and M4 confirm that the RAW interlock and the swap rule are needed.
