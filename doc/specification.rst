@@ -77,9 +77,11 @@ placement, in a smaller die, held 826,982 um2 of cells, so 53% gives a core of
 (826,982 + 500,343) / 0.53 = 2,504,400 um2, which is 1,938.24 x 1,292.76 um at
 1.5:1. A 10 um margin for the ports gives the die. The south edge must hold
 cache bank 1 and the tile SRAM side by side, which needs
-784.48 + 685.49 = 1,470 um and leaves 468 um for halos and the corner. The
-trial placement predates ``FETCH_DEPTH`` at 8 and the 12-descriptor polygon
-queue (section 4.2), so the die will be sized again from the next placement.
+784.48 + 685.49 = 1,470 um and leaves 468 um for halos and the corner. Run
+R11 and trial P3, with ``FETCH_DEPTH`` at 8 and the 12-descriptor polygon
+queue (section 4.2), place at 53.2% in this die, counting cells and macros
+over the core before the clock tree. The die is kept, and the partition's
+sign-off limits hold it as a die-area goal.
 
 Cache bank 0 and the transfer table are placed on the north edge, cache bank 1
 and the tile SRAM on the south edge, flipped so that every pin edge faces the
@@ -127,10 +129,10 @@ Spine width           260 um                    812.16 um
 Channel width         at most 40 um             37.80 um
 ===================== ========================= ==================================
 
-The command decoder, walker and setup engine of that synthesis have since
-been reduced from 67,397 to 46,043 cells in a Yosys mapping with the slow
-library, which has not yet been taken through the flow. The top's die is
-therefore an upper figure and will be sized again. The channels between
+The command decoder, walker and setup engine of that synthesis were later
+reduced from 67,397 to 46,043 cells in a Yosys mapping with the slow library,
+and run T13 synthesized the top to 48,694 logic cells. The die is kept, and
+the top's sign-off limits hold it as a die-area goal. The channels between
 partitions are plain. AXI4 enters at the north end of the spine, and APB,
 JTAG, test, clock and reset at its south end. Commands cross the west channel
 and tiles the east channel.
@@ -158,8 +160,10 @@ shift  40 ns    40 ns    40 ns    Scan shift
 Each pipe's clock comes from one scan-enabled clock gate at the clock root in
 the spine and reaches the partition's clock pin on a trunk routed at double
 width and double spacing. This puts the gate ahead of the whole partition
-tree, which the idle power limit (15% of full load) requires. The gate is
-enabled while any of these holds:
+tree, which the idle power limit (15% of full load) requires. The pin itself
+is drawn at twice its layer's minimum width, with twice the minimum spacing
+kept clear around it, so the trunk lands at full width (Riverton-VSC
+Integration Notes, section 5.2). The gate is enabled while any of these holds:
 
 * the top holds a tile or polygon for the pipe,
 * ``u_fetch`` holds a request of the pipe, queued or in any burst,
