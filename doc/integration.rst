@@ -6,10 +6,10 @@ Riverton-VSC Integration Notes
 =======
 
 Riverton-VSC is delivered as the hard macro ``vsc_top``, which contains four
-placements of the hardened partition ``vsc_pipe``, in IHP SG13G2. The trial
-placement of the top has a die of 4,769.28 x 2,706.48 um, larger than the
-planned 3,500 x 2,220 um, and the die will be sized again once the top logic
-has been reduced. AXI4 is on the north edge, commands on the west
+placements of the hardened partition ``vsc_pipe``, in IHP SG13G2. The top's
+die is 4,769.28 x 2,706.48 um, larger than the planned 3,500 x 2,220 um, and
+the top's sign-off limits hold it at that size. AXI4 is on the north edge,
+commands on the west
 edge, the tile stream on the east edge, and APB, JTAG, test, clock and reset on
 the south edge. Port definitions and behaviour are given in the Riverton-VSC
 Interface Specification. Sizes, budgets and reset lengths are derived in the
@@ -32,10 +32,32 @@ tck    JTAG clock of the chip TAP     50 ns    Must run during trst_n.
 ====== ============================== ======== ======================================
 
 In scan shift every clock is driven at 40 ns. All three clocks enter at the
-south end of the spine. ``clk`` feeds the four root gates of the pipes and the
-top's own gates near the die centre. The core-domain skew across both levels
-is held to 0.7 ns inside the block, and the chip's clock tree must present
-``clk`` to the block pin with the insertion delay stated in the Liberty view.
+south end of the spine. The core-domain skew across both levels is held to
+0.7 ns inside the block, and the chip's clock tree must present ``clk`` to
+the block pin with the insertion delay stated in the Liberty view.
+
+Near the die centre ``clk`` feeds the root clock gates listed below, each a
+scan-enabled ``sg13g2_slgcp_1`` behind the wrapper ``vsc_clock_gate``. Every
+gated branch carries its own latency from its root, so an idle block stops
+its whole tree. The enables and their timing are given in the Riverton-VSC
+Specification, section 3.2.
+
+===================================== ===================================================
+Gate                                  Clocks
+===================================== ===================================================
+``u_clkrst.g_gate[N].u_gate``         Partition ``u_pipeN``, through its trunk
+``u_clkrst.g_gate[N].u_link_gate``    Boundary registers of ``u_pipeN`` in the top
+``u_clkrst.u_walk_gate``              ``u_walk``
+``u_clkrst.u_setup_gate``             ``u_setup``
+``u_clkrst.u_fetch_gate``             ``u_fetch``
+``u_clkrst.u_drain_gate``             ``u_drain``
+===================================== ===================================================
+
+The command port register, ``u_cmd``, ``u_regs``, ``u_mbist`` and the gate
+enables run on the free clock, so the APB registers can be read while the
+other units are stopped. ``test_mode`` holds every root gate open and
+``scan_en`` is their test enable. A BIST run opens the pipe and link
+gates only.
 
 The interfaces on ``clk`` are registered at the block's ports. The input and
 output delays that the block was timed with are listed below, and the chip's
@@ -87,6 +109,9 @@ the all-macro BIST run, and both are reported in the sign-off reports.
 5 Hand-off views
 ================
 
+5.1 Top
+-------
+
 ``make`` builds the views below for ``vsc_top``. The same set is built for
 ``vsc_pipe`` for reference.
 
@@ -106,6 +131,61 @@ SDC         Constraints for the modes func, shift and bist
 Figures in these views that rest on an abstract or typical-only SRAM model are
 estimates, and the sign-off reports mark them so.
 
+5.2 Partition
+-------------
+
+The top is built on the partition's LEF, Liberty and GDS. Every partition
+port lies on the east edge, a short side, between the keep-outs of the tile
+SRAM and the transfer table, and each of the four placements turns that edge
+to the spine. ``flow/scripts/pins_pipe.tcl`` places the ports in the groups
+below, from south to north, each over its share of that band.
+
+============== ================================================================ =====
+Group          Ports                                                            Share
+============== ================================================================ =====
+Clock          ``clk``
+Test and BIST  ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[5:0]``,         10%
+               ``scan_out[5:0]``, ``bist_*``
+Drain          ``drain_*``                                                      20%
+Fetch and fill ``fetch_*``, ``fill_valid``, ``fill_data[127:0]``,               30%
+               ``fill_slot[3:0]``, ``fill_beat[4:0]``
+Work           ``work_*``, ``poly_*``, ``pipe_idle``, ``demand_count``,         40%
+               ``fill_count``
+============== ================================================================ =====
+
+The clock pin is drawn for the top's trunk, which arrives at double width and
+double spacing. ``clk`` is on Metal3, 1.00 x 0.40 um, twice the layer's
+minimum width, on the first track above the tile SRAM's keep-out. Metal3
+obstructions on both sides keep every other net 0.42 um off it, twice the
+minimum spacing, along the pin and for 4 um inside the partition, and the
+other ports start 2 um further north. The net from the pin to the root buffer
+takes a double width and spacing rule (``clock_pin``) just before global
+routing, because the tree builder replaces an earlier rule with its own
+spacing-only one. In trial P3 the abstract gives the pin as
+``RECT 1957.4 271.54 1958.4 271.94`` on Metal3.
+
+The detailed router draws a net with a rule at default width within three
+track pitches of an instance pin. It does so for the last 3.5 um into the
+partition's root buffer (trial P3) and at the top's end of each trunk, at
+``u_pipeN/clk``. The top's flow therefore encodes every trunk path that the
+router left narrow again at full width after its last repair round
+(``flow/scripts/trunk_widen.tcl``), and puts no antenna diode on a trunk. On
+a copy of run T13 that step widened 11 of 13 narrow paths. The two it left,
+at the east partitions, reached a trunk diode that lay 0.28 um from a spine
+net. Neither change has yet run in a full build of the top.
+
+The fill port carries ``fill_valid``, ``fill_data[127:0]``, ``fill_slot[3:0]``
+and ``fill_beat[4:0]``, and has no ready. ``fill_slot`` and ``fill_beat``
+replace ``fill_last``. Each beat is written at {``fill_slot``, ``fill_beat``},
+so the bricks of one partition may complete in any order and a burst merged
+for several pipes reaches each at its own slot. The partition's SDC and pin
+groups name the new ports. Runs R11 and P3 were built from RTL that still had
+``fill_last``, so their views do not match the current top, and the partition
+must be rebuilt before the top.
+
+The partition has six scan chains, which the top passes to its ports
+(section 7).
+
 6 Host duties
 =============
 
@@ -118,6 +198,9 @@ The block relies on the host for the following.
   after ``FRAME_COUNT`` shows that every tile of the old volume has drained.
 * Load the transfer table with 256 TABLE commands after every core reset and
   after every BIST run. A run leaves zeros in the table.
+* Send VOLUME and VIEW words 0 to 27 again after every core reset, before the
+  next TILE. The reset clears the view and volume registers and every pipe's
+  volume dimensions.
 * Start BIST only when ``STATUS[2]`` shows the block idle, and read
   ``STATUS[4:3]`` and ``BIST_FAIL`` at the end. A start while the block is busy
   is refused with a status code and can be repeated.
@@ -135,7 +218,8 @@ The block relies on the host for the following.
 
 The block has 35 scan chains at the ``scan_in`` and ``scan_out`` ports,
 shifted at 25 MHz with ``test_mode`` and ``scan_en`` high. Chains 0 to 23 are
-the pipes' chains, six a pipe, 24 to 32 the top's clk chains, 33 the pclk
+the pipes' chains, six a pipe, with chain 6p + c holding chain c of
+``u_pipe<p>``, 24 to 32 the top's clk chains, 33 the pclk
 chain and 34 the tck chain. The pipes' chains hold 1,170 or 1,171 flops each
 in the trial placement of run P3, and the top's clk chains 1,250 or 1,251 in
 run T13, so the top's chains set the shift length. Memory BIST is started
@@ -341,34 +425,27 @@ a read within 5 clocks, each of the four macros must see writes, and the
 workload must pass. Judging starts at the first cycle with both ports idle,
 because the random start can write before reset has acted.
 
-9.5 Results before routing
---------------------------
+9.5 Results
+-----------
 
-No routed netlist exists yet. The checks were run on netlists written from
-the placed, scan-stitched databases: the partition of run R3 and the top's
-placement with its partitions as black boxes, joined with the R3 partition
-netlist. The table gives the figures of those runs, one CPU each.
+The checks last ran on the final netlists of runs R11 (partition) and T13
+(top), and printed the summary lines below. The RTL of both
+runs predates the six partition chains, the fill port with slot and beat
+index, merged fills and the root gates of the top's units.
 
 ============== ========================================================= ==========
 Target         Result                                                    Run time
 ============== ========================================================= ==========
-sim-scan-pipe  4 chains of 1,756 registers, measured latency 1,756        100 s
-sim-scan-top   16 pipe chains of 1,756, clk chains of 5,228, pclk chain   611 s
-               of 60 and tck chain of 90 (one falling-edge register at
-               its head), every latency as traced, 38,702 of 38,702
-               registers on chains
-sim-bist       3 runs of 10,289 to 10,540 cycles, BIST_FAIL 0040 and      638 s
-               MBIST_STATUS 0a0040 for the stuck bit in macro 6
-sim-reset-x    RTL and netlists pass, 98 and 115 payload bits unknown     about 60 s
-sim-blend      3 clocks from read to write-back in all 4 pipes, about     385 s
-               3,600 writes each, workload passed
+sim-scan-pipe  4 chains of 1,756 registers flushed                        47 s
+sim-scan-top   27 chains of 60, 90, 1,250, 1,251 and 1,756 registers      248 s
+               flushed
+sim-bist       APB and TAP runs pass, the stuck bit in macro 6 is         281 s
+               reported
+sim-reset-x    No control output of the RTL or the netlists is X or Z     41 s
+               after minimum resets
+sim-blend      Read to write-back at most 3 clocks against 5, 4 pipes     182 s
 ============== ========================================================= ==========
 
-The RTL stage of ``sim-reset-x`` does not build in Icarus 13 as the RTL
-stands, because the conditional operator between two ``tap_state_t`` values
-in ``rtl/top/vsc_tap.sv`` needs an explicit cast there. The figures above
-come from a build-time copy of that file with the casts added, and the
-netlist stage was run by hand with the script's commands. Until the RTL is
-changed, ``make signoff-sim`` stops at this check, and ``sim-blend`` is not
-reached. The placed netlists hold no clock tree, so the zero-delay races that
-a tree can cause in Icarus with the kit's cell models were not exercised.
+``sim-scan-pipe`` on a netlist written from the placed database of trial P3
+flushed all six chains of 1,170 or 1,171 registers (55 s). No run of these
+checks on the current RTL, with 35 scan chains at the top, is recorded.
