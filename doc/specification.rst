@@ -949,10 +949,10 @@ Chains     Clock                   Registers a chain
 
 No pipe chain may be longer than the top's longest, so the top's chains set
 the shift length, and the floorplan check holds every pipe chain to at most
-1,250 registers. A load of the longest chain takes 1,251 x 40 ns = 50 us at
-25 MHz. Run R11 still had four pipe chains of 1,756 registers. Run T13 predates the six partition chains, the root
-gates of the top's units and merged fills, so the top's own chain lengths
-will move with its next placement.
+1,250 registers. At 25 MHz a load of the longest chain takes
+1,251 x 40 ns = 50 us. Run R11 still had four pipe chains of 1,756 registers. Run T13 predates
+the six partition chains, the root gates of the top's units and merged fills,
+so the top's own chain lengths will move with its next placement.
 
 10.2 Memory BIST
 ----------------
