@@ -77,9 +77,11 @@ placement, in a smaller die, held 826,982 um2 of cells, so 53% gives a core of
 (826,982 + 500,343) / 0.53 = 2,504,400 um2, which is 1,938.24 x 1,292.76 um at
 1.5:1. A 10 um margin for the ports gives the die. The south edge must hold
 cache bank 1 and the tile SRAM side by side, which needs
-784.48 + 685.49 = 1,470 um and leaves 468 um for halos and the corner. The
-trial placement predates ``FETCH_DEPTH`` at 8 and the 12-descriptor polygon
-queue (section 4.2), so the die will be sized again from the next placement.
+784.48 + 685.49 = 1,470 um and leaves 468 um for halos and the corner. Run
+R11 and trial P3, with ``FETCH_DEPTH`` at 8 and the 12-descriptor polygon
+queue (section 4.2), place at 53.2% in this die, counting cells and macros
+over the core before the clock tree. The die is kept, and the partition's
+sign-off limits hold it as a die-area goal.
 
 Cache bank 0 and the transfer table are placed on the north edge, cache bank 1
 and the tile SRAM on the south edge, flipped so that every pin edge faces the
@@ -127,10 +129,10 @@ Spine width           260 um                    812.16 um
 Channel width         at most 40 um             37.80 um
 ===================== ========================= ==================================
 
-The command decoder, walker and setup engine of that synthesis have since
-been reduced from 67,397 to 46,043 cells in a Yosys mapping with the slow
-library, which has not yet been taken through the flow. The top's die is
-therefore an upper figure and will be sized again. The channels between
+The command decoder, walker and setup engine of that synthesis were later
+reduced from 67,397 to 46,043 cells in a Yosys mapping with the slow library,
+and run T13 synthesized the top to 48,694 logic cells. The die is kept, and
+the top's sign-off limits hold it as a die-area goal. The channels between
 partitions are plain. AXI4 enters at the north end of the spine, and APB,
 JTAG, test, clock and reset at its south end. Commands cross the west channel
 and tiles the east channel.
@@ -158,8 +160,10 @@ shift  40 ns    40 ns    40 ns    Scan shift
 Each pipe's clock comes from one scan-enabled clock gate at the clock root in
 the spine and reaches the partition's clock pin on a trunk routed at double
 width and double spacing. This puts the gate ahead of the whole partition
-tree, which the idle power limit (15% of full load) requires. The gate is
-enabled while any of these holds:
+tree, which the idle power limit (15% of full load) requires. The pin itself
+is drawn at twice its layer's minimum width, with twice the minimum spacing
+kept clear around it, so the trunk lands at full width (Riverton-VSC
+Integration Notes, section 5.2). The gate is enabled while any of these holds:
 
 * the top holds a tile or polygon for the pipe,
 * ``u_fetch`` holds a request of the pipe, queued or in any burst,
@@ -536,8 +540,10 @@ The raster sustains at least one inside pixel per clock on a convex polygon.
 
 ``FETCH_DEPTH`` (``vsc_pipe.sv``) accepts 8 to 24 and is set to 8, the lowest
 value, because the first synthesis put the design far over its planned cell
-count (section 2.1). The model's cycle estimate of the benchmark moves little
-with the depth (1.275 samples per clock at 8, 1.279 at 16 and 1.299 at 24).
+count (section 2.1). The earlier cycle estimate, before the model was rebuilt
+from the RTL (commit a2e614b), moved little with the depth (1.275 samples per
+clock at 8, 1.279 at 16 and 1.299 at 24). The rebuilt model holds the depth
+at the RTL's 8 and has not been run at other depths.
 
 6.2 Internal streams
 --------------------
@@ -738,40 +744,62 @@ Drain of the last tiles, up to 4 x 128 clocks on the shared stream,      1.73
 Setup gaps, interlock stalls and fill latency, 7%, 8,866 clocks          1.61
 ======================================================================== ===============
 
-The design falls short of this budget. The table below gives what the cycle
-estimate of the reference model (``python3 model/vsc_cycles.py``) and the
-testbench (``FIGURE samples_per_clock`` of ``+test=workload``) found on the
-benchmark of 14,327 samples. Both are below the target of 1.6, which stays
-open.
+The design falls short of this budget. The benchmark renders 14,327 samples,
+so the target allows at most 8,954 clocks, and it stays open. The table below
+gives the benchmark as the testbench measures it (``FIGURE samples_per_clock``
+of ``+test=workload``) and as the cycle model gives it
+(``python3 model/vsc_cycles.py``).
 
-=============================================== ================= ================
-Source                                          Clocks            Samples / clock
-=============================================== ================= ================
-Plan budget (estimate)                          8,866             1.61
-Cycle estimate of the model                     11,203            1.279
-Testbench, RTL with a 12-descriptor pipe queue  12,382            1.157
-=============================================== ================= ================
+=================================================== ======== ================
+Source                                              Clocks   Samples / clock
+=================================================== ======== ================
+Plan budget (estimate)                              8,866    1.61
+Cycle model, design before merged fills             12,097   1.184
+Testbench, design before merged fills               12,097   1.184
+Testbench, merged fills (as built)                  11,628   1.232
+Bank-time bound of the model, before merged fills   9,200    1.557
+=================================================== ======== ================
 
-The model puts the loss in the fills. Each pipe fetches 70 to 80 bricks
-against the plan's 53, because the interleaved tile-to-pipe mapping lets each
-pipe's four tiles reach all 64 bricks, and the walk's bounding-box test visits
-bricks that hold no sample, each of which costs a fill. The AXI4 read channel
-is then 84% busy, and fill writes take both banks for 32 sample clocks a
-fill. Queue depths, polygon buffering and outstanding bursts leave the
-estimate at about 1.28 to 1.30. Fetching only the bricks that footprints use
-gives 1.44, and with fill writes that cost no sample cycle as well, 1.63. A
-separating-axis test of the brick's projected hexagon visits fewer bricks
-than the box test, but its walker did not fit the area budget.
+The cycle model is built from the RTL unit by unit, with its queue depths,
+the setup engine's 19-clock preparation and its hold, the raster's
+four-pixel windows, the cache's settle window and the five-clock address
+issue of ``u_fetch``. On the design before merged fills every traced event
+of the RTL (fetch, fill, setup job start, engine take, descriptor, tile start
+and end) falls at the same clock in the model, and both give exactly 12,097
+clocks. The model has no limit on the bursts that ``u_fetch`` issues, so it
+does not reproduce the design with merged fills. That figure comes from the
+testbench alone. The model's merging until the address is issued, with no
+limit (``--merge queue``), gives 1.148, as the testbench did for the RTL
+without the limit.
 
-The testbench figure is lower than the model's. In the RTL the setup engine
-held for 4,999 clocks of the run while one pipe could not take its
-descriptor (section 4.2), where the model moves on to another pipe's job.
-The 12-descriptor queue reduced the benchmark from 15,684
-clocks (0.913 samples per clock) to 12,382 clocks, and starting jobs only for
-pipes with room to 12,362 clocks (1.159 samples per clock). The walker's
-shared brick test (Riverton-VSC Design Review, section 4, change 14) then
-brought it to 12,097 clocks (1.184), the first row of the table below. The
-cycle estimate remains the first check of every change to the texture path.
+By the model, each pipe fetches 70 to 82 bricks against the plan's 53,
+because the interleaved tile-to-pipe mapping lets each pipe's four tiles
+reach all 64 bricks. Their fill writes hold both banks for 2,240 to
+2,624 clocks a pipe, and the pipes wait 425 to 1,624 clocks for fills with
+the read channel 79% busy. The setup engine holds for all four pipes while
+one pipe's polygon queue is full, 3,583 clocks of the run.
+
+The model also gives a bound that no schedule of the run can beat. For each
+pipe it adds the clock of the first sample, the clocks after it in which the
+banks read samples, pass tokens or write fills, and one tile's drain of 128
+beats. The largest sum is 9,200 clocks (pipe 1), which is 1.557 samples per
+clock. With any set of the three levers of the revised plan (fetch on first
+use, merged fills, reuse of the next tile's bricks) the bound is at most
+1.568. The target therefore cannot be met without fewer fill bank clocks, or
+fill beats that share bank cycles with samples, whatever the stalls. The best
+lever set in the model, merged fills until the first beat with reuse, gives
+11,787 clocks (1.215). The levers, their results and the bound are given in
+the run record Benchmark throughput, sections 3 and 4.
+
+The measured figure came down in steps. With a polygon queue of 5 entries the
+benchmark took 15,684 clocks (0.913 samples per clock), because the setup
+engine held for 4,999 clocks of the run while one pipe could not take its
+descriptor (section 4.2). The 12-descriptor queue reduced this to 12,382
+clocks (1.157), and starting jobs only for pipes with room to 12,362 clocks
+(1.159). The walker's shared brick test (Riverton-VSC Design Review,
+section 4, change 14) then brought it to 12,097 clocks (1.184), the first row
+of the table below. The cycle model remains the first check of every change
+to the texture path.
 
 The fill port with slot and beat index, merged fills and fetch on first use
 were then added one at a time, and each was measured by the workload run of
@@ -863,7 +891,10 @@ relative to each other.
 drain arbiter, register file, BIST controller, every pipe and every boundary
 register. Every cache slot becomes invalid and every written bit clear. The
 macros keep whatever they hold, which is harmless for the cache and the tile
-buffers, but the transfer table must be loaded again. While the synchronized
+buffers, but the transfer table must be loaded again. The view and volume
+registers in ``u_cmd`` and the volume dimensions in each pipe are cleared as
+well. After a core reset the host must therefore send VOLUME, the VIEW words
+and the transfer table again before the next TILE. While the synchronized
 core reset is active, ``cmd_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and
 ``tile_tvalid`` are low. The AXI4 slave, the command source and the tile sink
 share ``rst_n``, so a burst or a tile cut short is dropped on both sides. The
@@ -897,19 +928,31 @@ core and the APB bridge are not affected.
 ---------
 
 Every flop is scan-replaced. Chains do not mix clock domains, and none ends on
-a synchronizer's first stage. Each pipe has four chains passed straight to top
-ports, and the top adds nine clk chains, one pclk chain and one tck chain, 27
-in all. Clock gates take ``scan_en`` as their test enable, and ``test_mode``
-holds the root gates on. The scan ports are declared in the RTL with the
-outputs tied low until insertion.
+a synchronizer's first stage. Each partition has six chains on its clock,
+which are passed straight to top ports, and the top adds nine clk chains, one
+pclk chain and one tck chain, 35 in all. Chain 6p + c of the top is chain c of
+``u_pipe<p>``. Clock gates take ``scan_en`` as their test enable, and
+``test_mode`` holds the root gates on. The scan ports are declared in the RTL
+with the outputs tied low until insertion.
 
-The plan expected about 1,200 flops in the longest chain. The first
-synthesis gives the pipe 7,034 flops, about 1,760 a chain over its four
-chains (the trial placement stitched 1,729 a chain), which is 70 us of shift
-at 25 MHz. The top synthesizes to about 10,800 flops, nearly all on clk, so
-its nine clk chains hold about 1,200 each. The four chains per pipe of the
-architecture are kept, and the pipe's chain length stays open with its cell
-count.
+The chains are numbered as below. Each top chain is timed in the SDC of its
+own clock, and the lengths are those of the latest placements.
+
+========== ======================= ========================================
+Chains     Clock                   Registers a chain
+========== ======================= ========================================
+0 to 23    ``clk`` of each pipe    1,170 or 1,171 (trial P3)
+24 to 32   ``clk``                 1,250 or 1,251 (run T13)
+33         ``pclk``                60 (run T13)
+34         ``tck``                 90 (run T13)
+========== ======================= ========================================
+
+No pipe chain may be longer than the top's longest, so the top's chains set
+the shift length, and the floorplan check holds every pipe chain to at most
+1,250 registers. At 25 MHz a load of the longest chain takes
+1,251 x 40 ns = 50 us. Run R11 still had four pipe chains of 1,756 registers. Run T13 predates
+the six partition chains, the root gates of the top's units and merged fills,
+so the top's own chain lengths will move with its next placement.
 
 10.2 Memory BIST
 ----------------
@@ -962,60 +1005,112 @@ spacing for the same lifetime.
 12 Protocol models
 ==================
 
-The brick cache with its fills and the blend read-after-write rule are the
-ordering protocols of this block. Both are checked with Murphi models in
-``model/murphi/``, run by ``make model`` with Rumur.
+The brick cache with its merged fills and the blend read-after-write rule are
+the ordering protocols of this block. Both are checked with Murphi models in
+``model/murphi/``, run by ``make model`` (``model/murphi/run.sh``) with Rumur.
 
 12.1 Cache protocol model
 -------------------------
 
 ``cache_protocol.m`` models the messages between the announcements of
-``u_work``, the cache directory, the ``u_fetch`` arbiter shared by two pipes
-and the fill writer. The host sends BRICK items with or without the neighbour
-in the reach mask, and VOLUME commands, two commands between idle points. A
-footprint may reach the next brick whatever its mask says, which covers a
-short mask and ``brick_only``. The memory returns the bursts of one ID in order
-and interleaves IDs freely. The victim of a fetch is any slot that the rules
-allow, which covers least-recently-used and furthest-ahead choices.
+``u_work``, the cache directory with its prefetch and demand fetches,
+``u_fetch`` with its requests and the pipes that join them, and the fill
+writer. The host sends BRICK items with or without the neighbour in the reach
+mask, VOLUME commands and BIST starts, a few commands between idle points,
+and one core reset in mid-burst. A footprint may reach the next brick whatever
+its mask says, which covers a short mask and ``brick_only``. The victim of a
+fetch is any slot that the rules allow, which covers least-recently-used and
+furthest-ahead choices. In the samples configuration the walker lists one
+brick of the next tile, which may already be resident.
 
-The model reports an error for a fill beat with no fetch outstanding, for a
-slot that is not filling or out of request order, and for a sample that reads
-a slot that is not valid, another brick, or a brick of another volume. It
-holds four invariants: one slot per brick, every queued sample owns a valid
-slot, every filling slot has a fetch outstanding, and the fetch credits add
-up. A state with no enabled rule is a deadlock.
+A request for one pipe's slot is issued when it is made. A request of
+another pipe for the same brick joins it, with its own slot, until the
+burst's first beat returns. This window is wider than the RTL's, where a
+request joins only until the address is issued (section 4.3), so it covers
+every join that the RTL can make. Bursts return in any order, also within
+one ID, and each beat is written into every pipe of the burst at that pipe's
+slot. The volume base is taken when the first beat returns, so a burst that
+crosses a change of volume carries the new volume's data. The model
+therefore covers these cases:
 
-The model is cut down to the sizes below, and leaves out tiles, polygons and
-the setup's lookahead (a brick may start as soon as it is announced), counters,
-``bist_done`` (which acts as a VOLUME without new dimensions) and the other two
-axes of the volume.
+* merged fills, joined until the first beat,
+* fills written by slot, in any order of the requests,
+* VOLUME and BIST starts with merged bursts in flight,
+* a core reset in mid-burst,
+* eviction of a slot whose request was merged into another pipe's burst,
+* demand fetches against the bricks on the next tile's list.
 
-======================= ========= ========
-Size                    Design    Model
-======================= ========= ========
-Pipes                   4         2
-Slots per pipe          16        2
-Volume                  up to 16  3x1x1
+The model reports an error for a fill written during BIST, for a fill beat
+into a slot that is not filling or holds another brick, for a merged slot
+marked valid without every beat of its burst, and for a sample that reads a
+slot that is not valid, another brick, or a brick of another volume. It holds
+seven invariants: one slot per brick, every queued sample owns a valid slot,
+every filling slot has exactly one fetch (its own or a join), every fetch
+target is a filling slot of its brick, a merged slot has every beat of its
+burst so far, a valid slot holds its pipe's current volume, and BIST runs with
+no fetch in flight. A state with no enabled rule is a deadlock.
+
+Both halves together run past the five-minute limit, so ``run.sh`` checks the
+model in two configurations. The fills configuration has two pipes with BIST
+starts and the core reset but no samples. The samples configuration has one
+pipe with samples, demand fetches and the next-tile list, and a longer
+announcement window. The table below gives the sizes.
+
+======================= ========== ============ ============
+Size                    Design     Fills        Samples
+======================= ========== ============ ============
+Pipes                   4          2            1
+Slots per pipe          16         2            2
+Volume (bricks)         up to 16   3x1x1        3x1x1
                         per axis
-Announced items         3         2
-Fetches outstanding     4         2
-Beats per fill          32        2
-Queued samples          16        1
-Samples per brick       any       2
-======================= ========= ========
+Announced items         3          1            2
+Fetches outstanding     4          2            2
+Beats per fill          32         2            2
+Queued samples          8          1            1
+Samples per brick       any        none         2
+Commands per frame      any        3            3
+======================= ========== ============ ============
 
-Writing the model required these decisions, which the design follows:
+The model leaves out tiles, polygons and the setup's lookahead (a brick may
+start as soon as it is announced), the order of the queues in ``u_fetch``, its
+limit of three bursts and its address arithmetic, the counters, and the other
+two axes of the volume.
+
+Writing the model required these decisions, which the design follows. Each is
+a constant of the model, and ``run.sh`` checks a copy with that constant set
+to false, which must fail.
+
+================================ ===========================================================
+Constant                         Rule
+================================ ===========================================================
+``VOLUME_BARRIER``               ``u_cmd`` holds a VOLUME command until every pipe is idle and
+                                 ``u_fetch`` holds no request, queued or outstanding
+``MERGE_BEFORE_FIRST_BEAT``      A request joins another pipe's burst only before its first
+                                 beat
+``FILL_BY_SLOT``                 Each beat carries its slot, so bricks may land out of request
+                                 order
+``FILLING_SLOT_KEPT``            A filling slot is never replaced, also when its request was
+                                 merged into another pipe's burst
+``BIST_WAITS_FOR_FETCH``         A BIST start is refused while ``u_fetch`` holds a request or
+                                 a burst
+``RESET_CLEARS_FETCH``           The core reset clears every request and join in ``u_fetch``
+``DEMAND_TAKES_ANNOUNCED``       A demand fetch may take a slot that only announced bricks
+                                 reference
+``NEXT_TILE_PRIORITY``           Bricks of the next tile are replaced last, but a demand fetch
+                                 may still take them
+================================ ===========================================================
+
+Three further rules are fixed in the model rather than switched:
 
 * The cache issues no prefetch for announced bricks behind a VOLUME marker,
   because the fetch would use the old base address or be lost to the
   invalidation.
 * A sample held in ``u_texaddr`` protects its brick's slot.
-* A demand fetch is issued ahead of any prefetch, and may take any slot that
-  is not filling and not referenced by the current brick or a queued sample.
-  The furthest-ahead choice only saves refetches. It is not needed for
-  correctness.
-* ``u_cmd`` holds a VOLUME command until every pipe is idle and ``u_fetch``
-  has no burst outstanding (M1 below).
+* A core reset acts on the cache as a change of volume. Every request and
+  slot after it belongs to a new volume, and a beat of a burst cut short must
+  not reach a slot afterwards. The RTL also clears the view and volume
+  registers, so the host sends VOLUME, VIEW and the transfer table again
+  (section 9.2).
 
 12.2 Blend pipeline model
 -------------------------
@@ -1050,28 +1145,41 @@ Writing the model required these decisions, which the design follows:
 12.3 Results
 ------------
 
-``model/murphi/run.sh`` checks each model and then a copy with one of the
-plan's rules removed or restored, which must fail. The runs, with Rumur
-2025.02.02 on two threads, gave the results below.
+``make model`` runs ``model/murphi/run.sh``, which checks both cache
+configurations and the blend model, then each copy with one rule dropped,
+which must fail. The commit that extended the cache model (7076849) reports
+the two cache configurations on two threads: 1,185,036 states in 106 s and
+224,382 states in 6 s, both without error. The run below repeats the script
+with Rumur 2025.02.02 on two threads pinned to one CPU
+(``taskset -c 9 model/murphi/run.sh``), so its times are longer. It ended with
+``PASS: protocol models`` after 6.6 minutes.
 
-================================================ ========== =========== ======== ============================
-Run                                              States     Rules fired Time (s) Result
-================================================ ========== =========== ======== ============================
-cache_protocol                                   3,484,346  15,149,650  114      No error
-blend_pipeline                                   90,600     724,800     1        No error
-cache_protocol, u_fetch takes VOLUME at decode   60,517     180,371     1        M1, sample reads a brick of
-                                                                                 another volume
-cache_protocol, demand fetch without eviction    454,354    1,530,653   10       M2, deadlock
-blend_pipeline, no RAW interlock                 20         40          0        M3, stale blend read
-blend_pipeline, swap before drain                48         121         0        M4, both buffers draining
-================================================ ========== =========== ======== ============================
+============================================== ========== =========== ======== =========================================
+Run                                            States     Rules fired Time (s) Result
+============================================== ========== =========== ======== =========================================
+cache_fills                                    1,185,036  6,604,805   210      No error
+cache_samples                                  224,382    740,101     13       No error
+blend_pipeline                                 90,600     724,800     3        No error
+cache_fills, no ``VOLUME_BARRIER``             2,708      7,365       0        A valid slot holds another volume
+cache_fills, no ``MERGE_BEFORE_FIRST_BEAT``    352        755         0        A merged slot misses beats of its burst
+cache_fills, no ``FILL_BY_SLOT``               381        811         0        Fill beat for another brick
+cache_fills, no ``FILLING_SLOT_KEPT``          784        1,743       0        A filling slot without its fetch
+cache_fills, no ``BIST_WAITS_FOR_FETCH``       2,681      6,739       0        BIST runs with a fetch in flight
+cache_fills, no ``RESET_CLEARS_FETCH``         182        351         0        A fetch target that is not filling
+cache_samples, no ``DEMAND_TAKES_ANNOUNCED``   14,742     36,386      1        Deadlock
+cache_samples, no ``NEXT_TILE_PRIORITY``       100,095    273,380     4        Deadlock
+blend_pipeline, no RAW interlock               20         40          0        Stale blend read
+blend_pipeline, swap before drain              48         121         0        Both buffers draining
+============================================== ========== =========== ======== =========================================
 
-The state counts of the failing runs vary from run to run, because the two
-threads reach the counterexample at different points. The whole script takes
-about 3 minutes. M1 shows a fault of the plan. ``u_fetch`` took the new base address when
-VOLUME was decoded, while a pipe still had a brick of the old volume
-announced, and that brick's fill returned the new volume's data. M2 is the
-second review's case R2 and shows that the plan's replacement rule deadlocks.
-M3 and M4 confirm that the RAW interlock and the swap rule of the plan are
-needed. The counterexamples and their tests are listed in the Riverton-VSC
-Design Review, section 5.
+Every failing copy fails on the check that its rule protects. The state
+counts of the failing runs vary from run to run, because the two threads
+reach the counterexample at different points. Without ``VOLUME_BARRIER`` the
+VOLUME command is released while both pipes still work on the old volume, and
+a fill of an old brick returns the new volume's data, as in M1 of the
+Riverton-VSC Design Review, section 5. Without ``DEMAND_TAKES_ANNOUNCED`` the
+demand fetch finds no slot (M2). Without ``NEXT_TILE_PRIORITY`` the next
+tile's bricks act as a protection, and the demand fetch again finds no slot.
+The RTL has no next-tile list, because reuse across tiles was measured in the
+model only (section 8), so this rule binds a later design that builds it. M3
+and M4 confirm that the RAW interlock and the swap rule are needed.
