@@ -23,7 +23,9 @@ set height [$diode getHeight]
 
 global_route -start_incremental
 
-set count 0
+set count        0
+set skipped      0
+set fanout_limit 8
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     set box [$macro getBBox]
@@ -39,6 +41,19 @@ foreach macro [$block getInsts] {
             }
         }
         if {$tied} continue
+
+        # Diodes only while the net stays within the fanout limit. In run
+        # R12 a diode at every input pushed 45 nets over the limit of 8, and
+        # the routed repair then chained fanout buffers on the BIST data net.
+        set loads 0
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} { incr loads }
+        }
+        if {$loads >= $fanout_limit} {
+            incr skipped
+            puts "sram_diodes.tcl: [$net getName] has $loads loads, no diode at [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+            continue
+        }
         lassign [$pin getAvgXY] found x y
         if {!$found} continue
 
@@ -60,4 +75,4 @@ global_connect
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-puts "sram_diodes.tcl: $count diodes in front of SRAM inputs"
+puts "sram_diodes.tcl: $count diodes in front of SRAM inputs, $skipped inputs on nets at the fanout limit left without"
