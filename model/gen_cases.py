@@ -469,6 +469,119 @@ def dense_slices_case():
     return case
 
 
+def corner_brick_view(rotation, tile_x, tile_y, size, scale, slices):
+    # a volume centred on the corner shared by four tiles
+    extent = model.projected_extent(rotation, size)
+    return model.make_view(rotation, scale, (16 * tile_x - 0.5, 16 * tile_y - 0.5),
+                           [s / 2 for s in size], (-extent[2] / 2, extent[2] / 2), slices)
+
+
+def merge_case(name, seed, angles, tiles):
+    # One brick on the corner of four tiles, so every pipe in the frame needs
+    # the same single brick at the same time
+    rng = random.Random(seed)
+    case = Case(name)
+    field = random_field(rng, (1, 1, 1))
+    volume = model.Volume((1, 1, 1), bytes(32 + x * 7 // 8 for x in field.data), base=0xA00)
+    table = model.ramp_table(threshold=20, slope=0.3)
+    rotation = model.matrix_product(model.rotation_y(angles[0]), model.rotation_x(angles[1]))
+    view = corner_brick_view(rotation, 3, 3, (8.0, 8.0, 8.0), 2.5, 6)
+    for tx, ty, _ in tiles:
+        visits = model.walk(view, volume.bricks, tx, ty)
+        if visits != [((0, 0, 0), 1)]:
+            raise model.ModelError(f"{name}: tile ({tx}, {ty}) visits {visits}")
+    case.add_image(volume)
+    case.volume(volume)
+    case.view(view)
+    case.table(table)
+    case.frame(view, volume, table, tiles)
+    return case
+
+
+def interleave_case():
+    # Eight bricks on the corner of four tiles, each tile visiting all eight
+    # with full reach masks, rendered twice with the pipes rotated
+    rng = random.Random(7700)
+    case = Case("interleave")
+    volume = random_field(rng, (2, 2, 2))
+    table = random_table(rng)
+    rotation = model.matrix_product(model.rotation_y(28.0), model.rotation_x(-22.0))
+    view = corner_brick_view(rotation, 5, 5, (16.0, 16.0, 16.0), 1.6, 5)
+    tiles = [(4, 4, 0), (5, 4, 1), (4, 5, 2), (5, 5, 3)]
+    case.add_image(volume)
+    case.volume(volume)
+    case.view(view)
+    case.table(table)
+    case.frame(view, volume, table, tiles)
+    # the sink tells the pipes apart by tile id alone
+    case.commands.append(model.directive_wait_tiles())
+    case.volume(volume)
+    case.frame(view, volume, table, [(tx, ty, (pipe + 1) % 4) for tx, ty, pipe in tiles])
+    return case
+
+
+def long_list_case():
+    # Benchmark scene. Each pipe renders an edge tile, then the neighbouring
+    # centre tile, whose walk visits more bricks than the cache has slots,
+    # then another edge tile next to it.
+    case = Case("long_list")
+    view = model.benchmark_view()
+    volume = model.benchmark_volume()
+    table = model.ramp_table()
+    runs = [((0, 1), (1, 1), (1, 0)), ((2, 0), (2, 1), (3, 1)),
+            ((0, 2), (1, 2), (1, 3)), ((3, 2), (2, 2), (2, 3))]
+    for _, centre, _ in runs:
+        if len(model.walk(view, volume.bricks, *centre)) <= model.SLOT_COUNT:
+            raise model.ModelError(f"long_list: tile {centre} visits no more bricks than there are slots")
+    tiles = [(tx, ty, pipe) for n in range(3) for pipe, run in enumerate(runs) for tx, ty in [run[n]]]
+    case.add_image(volume)
+    case.volume(volume)
+    case.view(view)
+    case.table(table)
+    case.frame(view, volume, table, tiles)
+    return case
+
+
+def bist_fill_view(origin_x):
+    one = model.ONE
+    origin = [model.to_fixed(origin_x), model.to_fixed(0.25), model.to_fixed(0.5)]
+    return model.View(origin, [one, 0, 0], [0, one, 0], [0, 0, one], 8)
+
+
+def bist_fill_case():
+    # Two bricks along x, one tile on pipe 2, rendered twice. The first view
+    # keeps brick 1 more than a pixel right of the tile. The second moves the
+    # volume two pixels left, so the walk visits brick 1 and the mask of
+    # brick 0 names it, but no footprint reads it. The second frame then
+    # fetches brick 1 alone and can finish while that fill is outstanding.
+    rng = random.Random(7800)
+    case = Case("bist_fill")
+    volume = random_field(rng, (2, 1, 1))
+    table = model.ramp_table(threshold=8, slope=0.4)
+    tile = (1, 0, 2)
+    case.add_image(volume)
+    case.volume(volume)
+    case.table(table)
+    fetched = []
+    for n, origin_x in enumerate((-26.5, -24.5)):
+        view = bist_fill_view(origin_x)
+        result = model.render_tile(view, volume, table, tile[0], tile[1], keep_samples=True)
+        bricks = set()
+        for brick, mask in result.visits:
+            bricks.update(model.brick_set(brick, mask, volume.bricks))
+        used = set()
+        for sample in result.samples:
+            used.update(sample[6].bricks())
+        fetched.append(bricks)
+        if n == 1 and (not used <= fetched[0] or not bricks - fetched[0] or (bricks - fetched[0]) & used):
+            raise model.ModelError("bist_fill: the second frame must fetch only bricks that no sample reads")
+        if n:
+            case.commands.append(model.directive_wait_tiles())
+        case.view(view)
+        case.frame(view, volume, table, [tile])
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -481,6 +594,10 @@ def main(arguments):
     cases += [random_case(f"random{n}", 1000 + n) for n in range(4)]
     cases += [faces_case(), faces_case("brick_only", brick_only=True), volume_swap_case(),
               planes_case(), corners_case(), face_rows_case(), dense_slices_case()]
+    cases += [merge_case("merge2", 7600, (-30.0, 20.0), [(2, 2, 0), (3, 3, 1)]),
+              merge_case("merge3", 7601, (35.0, -15.0), [(3, 2, 1), (2, 3, 2), (3, 3, 3)]),
+              merge_case("merge4", 7602, (15.0, 40.0), [(2, 2, 2), (3, 2, 3), (2, 3, 0), (3, 3, 1)]),
+              interleave_case(), long_list_case(), bist_fill_case()]
     for case in cases:
         case.write(folder)
         print(case.summary())
