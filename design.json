@@ -90,7 +90,8 @@
       "+test=volume_swap",
       "+test=resets",
       "+test=mbist +fault_macro=4 +fault_bit=50",
-      "+test=review"
+      "+test=review",
+      "+test=fills"
     ],
     "timescale": "1ns/1ps"
   },

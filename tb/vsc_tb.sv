@@ -38,8 +38,16 @@ module vsc_tb;
 
   // The root gates close a few clocks after the last transfer, so a quiet
   // pipe is given this long before its clock is watched
-  localparam int GATE_SETTLE_CYCLES = 100;
-  localparam int GATE_WATCH_CYCLES  = 200;
+  localparam int GATE_SETTLE_CYCLES   = 100;
+  localparam int GATE_WATCH_CYCLES    = 200;
+  localparam int GATE_QUIET_CYCLES    = 16;
+  localparam int GATE_IDLE_CYCLES     = 64;
+  localparam int WORKLOAD_IDLE_CYCLES = 2100;
+
+  // Every request of a frame reaches u_fetch well within this many cycles of
+  // its last TILE command, while the read address channel is stopped
+  localparam int MERGE_WINDOW_CYCLES = 1000;
+  localparam int WAKE_SWEEP_CYCLES   = 10;
 
   localparam logic [11:0] REG_ID           = 12'h000;
   localparam logic [11:0] REG_STATUS       = 12'h004;
@@ -367,6 +375,19 @@ module vsc_tb;
   // placed there, and the waits and the memory swap before it are skipped.
   logic [31:0] second_volume_base = '0;
 
+  // Read slave controls of the fill tests. A held burst is returned only once
+  // released, and a pause stops every read beat after the named beat of the
+  // burst at the named address until the test clears it.
+  int          address_stop_until = 0;
+  int          tile_stop_cycles   = 0;
+  bit          axi_hold_new       = 1'b0;
+  bit          axi_interleave     = 1'b0;
+  int          axi_stall_percent  = 0;
+  bit          axi_pause_armed    = 1'b0;
+  logic [31:0] axi_pause_address;
+  int          axi_pause_beat;
+  bit          axi_paused         = 1'b0;
+
   // ==========================================================================
   // Transfers seen while the core is in reset
   // ==========================================================================
@@ -394,6 +415,7 @@ module vsc_tb;
     int          ready_cycle;
     int          beat;
     bit          error_beat_used;
+    bit          held;
   } burst_t;
 
   burst_t burst_queue [4][$];
@@ -408,6 +430,12 @@ module vsc_tb;
   logic [31:0] ar_held_addr;
   logic [1:0]  ar_held_id;
   int     rst_high_cycles = 0;
+
+  // reads of each address, and beats that switched to another ID mid-burst
+  int     reads_of [logic [31:0]];
+  int     interleaved_beats = 0;
+  int     last_read_id      = -1;
+  bit     last_read_open    = 1'b0;
 
   function automatic void axi_clear();
     foreach (burst_queue[id])
@@ -425,24 +453,63 @@ module vsc_tb;
     return '0;
   endfunction
 
+  function automatic bit burst_ready(int id);
+    return burst_queue[id].size() > 0 && !burst_queue[id][0].held &&
+           cycle + 1 >= burst_queue[id][0].ready_cycle;
+  endfunction
+
   // choose the next read beat, or none
   function automatic int axi_choose();
     int candidates [$];
-    if (!axi_scrambled) begin
-      if (burst_order.size() == 0)
-        return -1;
-      if (cycle + 1 < burst_queue[burst_order[0]][0].ready_cycle)
-        return -1;
-      return burst_order[0];
+    if (axi_paused)
+      return -1;
+
+    // in order, skipping an ID whose head burst is held
+    if (!axi_scrambled && !axi_interleave) begin
+      bit seen [4];
+      foreach (burst_order[i]) begin
+        if (!seen[burst_order[i]] && burst_ready(burst_order[i]))
+          return burst_order[i];
+        seen[burst_order[i]] = 1'b1;
+      end
+      return -1;
     end
-    if (chance(25))
+
+    if (chance(axi_interleave ? axi_stall_percent : 25))
       return -1;
     for (int id = 0; id < 4; id++)
-      if (burst_queue[id].size() > 0 && cycle + 1 >= burst_queue[id][0].ready_cycle)
+      if (burst_ready(id))
         candidates.push_back(id);
     if (candidates.size() == 0)
       return -1;
+
+    // interleave: another ID than the last beat's whenever one is ready
+    if (axi_interleave && candidates.size() > 1)
+      foreach (candidates[i])
+        if (candidates[i] == last_read_id) begin
+          candidates.delete(i);
+          break;
+        end
     return candidates[next_random() % candidates.size()];
+  endfunction
+
+  task automatic axi_release_held();
+    foreach (burst_queue[id])
+      foreach (burst_queue[id][n])
+        if (burst_queue[id][n].held) begin
+          burst_queue[id][n].held        = 1'b0;
+          burst_queue[id][n].ready_cycle = cycle + 1 + axi_latency;
+        end
+  endtask
+
+  function automatic int held_bursts();
+    int count;
+    count = 0;
+    foreach (burst_queue[id])
+      foreach (burst_queue[id][n])
+        if (burst_queue[id][n].held)
+          count++;
+    return count;
   endfunction
 
   always @(negedge clk) begin
@@ -456,7 +523,9 @@ module vsc_tb;
       rst_high_cycles = 0;
     end else begin
       rst_high_cycles++;
-      m_axi_arready = axi_scrambled ? chance(60) : 1'b1;
+      m_axi_arready = (axi_scrambled || axi_interleave) ? chance(60) : 1'b1;
+      if (cycle < address_stop_until)
+        m_axi_arready = 1'b0;
       if (!r_holding) begin
         id = axi_choose();
         if (id < 0) begin
@@ -499,10 +568,16 @@ module vsc_tb;
           if (burst_queue[id].size() >= 4)
             fail($sformatf("fifth read burst outstanding on ID %0d", id));
           burst.addr            = m_axi_araddr;
-          burst.ready_cycle     = cycle + 1 + axi_latency + (axi_scrambled ? pick(0, 40) : 0);
+          burst.ready_cycle     = cycle + 1 + axi_latency +
+                                  ((axi_scrambled || axi_interleave) ? pick(0, 40) : 0);
           burst.beat            = 0;
           burst.error_beat_used = 1'b0;
+          burst.held            = axi_hold_new;
           burst_queue[id].push_back(burst);
+          if (reads_of.exists(m_axi_araddr))
+            reads_of[m_axi_araddr]++;
+          else
+            reads_of[m_axi_araddr] = 1;
           burst_order.push_back(id);
           bursts_accepted++;
           bursts_by_id[id]++;
@@ -518,7 +593,16 @@ module vsc_tb;
         id = r_current_id;
         r_holding = 1'b0;
         beats_sent++;
+        if (last_read_id >= 0 && id != last_read_id && last_read_open)
+          interleaved_beats++;
+        if (axi_pause_armed && burst_queue[id][0].addr == axi_pause_address &&
+            burst_queue[id][0].beat == axi_pause_beat) begin
+          axi_paused      = 1'b1;
+          axi_pause_armed = 1'b0;
+        end
         burst_queue[id][0].beat++;
+        last_read_id   = id;
+        last_read_open = burst_queue[id][0].beat != 32;
         if (burst_queue[id][0].beat == 32) begin
           void'(burst_queue[id].pop_front());
           foreach (burst_order[i])
@@ -1097,28 +1181,32 @@ module vsc_tb;
   // ==========================================================================
   // Rendering a case
   // ==========================================================================
-  // Plays the whole command file. Returns completed = 0 when a core reset cut it.
-  task automatic render(output bit completed);
-    int   tile_index;
-    int   volume_index;
-    bit   taken;
-    bit   done;
-    logic [63:0] word;
-    logic [31:0] data;
+  // Commands first to last - 1 of the case. Returns completed = 0 when a core
+  // reset cut them. play_start loads the memory and restarts the tile count.
+  int play_tile   = 0;
+  int play_volume = 0;
 
-    completed    = 1'b0;
-    tile_index   = 0;
-    volume_index = 0;
+  task automatic play_start();
+    play_tile   = 0;
+    play_volume = 0;
     load_memory(0);
     if (second_volume_base != '0)
       add_memory(1, second_volume_base);
-    for (int i = 0; i < command_count; i++) begin
+  endtask
+
+  task automatic play(input int first, input int last, output bit completed);
+    bit   taken;
+    bit   done;
+    logic [63:0] word;
+
+    completed = 1'b0;
+    for (int i = first; i < last; i++) begin
       word = commands[i];
       if (word[63:60] == 4'hE && second_volume_base != '0 && word[3:0] inside {4'd1, 4'd2})
         continue;
       if (word[63:60] == 4'd2) begin
-        volume_index++;
-        if (volume_index == 2 && second_volume_base != '0)
+        play_volume++;
+        if (play_volume == 2 && second_volume_base != '0)
           word[31:0] = second_volume_base;
       end
       if (word[63:60] == 4'hE) begin
@@ -1140,9 +1228,9 @@ module vsc_tb;
 
       if (word[63:60] == 4'd4) begin
         logic [17:0] header;
-        if (tile_index >= expect_count)
+        if (play_tile >= expect_count)
           stop("more TILE commands than expected tiles");
-        header = expect_lines[expect_header[tile_index]][17:0];
+        header = expect_lines[expect_header[play_tile]][17:0];
         if (header != {word[49:48], word[47:40], word[39:32]})
           stop($sformatf("TILE command %h does not match expected tile %h", word, header));
       end
@@ -1151,21 +1239,40 @@ module vsc_tb;
       if (!taken)
         return;
       if (word[63:60] == 4'd4) begin
-        expect_tile(int'(word[49:48]), expect_header[tile_index], word[47:32]);
-        tile_index++;
+        expect_tile(int'(word[49:48]), expect_header[play_tile], word[47:32]);
+        play_tile++;
+        // the read address channel stops until a while after each TILE, so
+        // that the fetch requests of a frame meet in u_fetch
+        if (tile_stop_cycles > 0)
+          address_stop_until = cycle + tile_stop_cycles;
       end
 
       if (command_gap_max > 0)
         command_idle(pick(1, command_gap_max));
     end
     command_idle(0);
+    completed = 1'b1;
+  endtask
 
+  // every tile out, FRAME_COUNT caught up and the block idle
+  task automatic render_finish(output bit completed);
+    bit   done;
+    logic [31:0] data;
+    completed = 1'b0;
     wait_tiles(400000, done);
     if (!done)
       return;
     apb_wait(REG_FRAME_COUNT, 32'h0000_FFFF, 32'(frames_sent), 50, "FRAME_COUNT", data);
     apb_wait(REG_STATUS, 32'h0000_0004, 32'h0000_0004, 100, "STATUS idle after the frame", data);
     completed = 1'b1;
+  endtask
+
+  // Plays the whole command file. Returns completed = 0 when a core reset cut it.
+  task automatic render(output bit completed);
+    play_start();
+    play(0, command_count, completed);
+    if (completed)
+      render_finish(completed);
   endtask
 
   task automatic render_checked(input string what);
@@ -1210,9 +1317,13 @@ module vsc_tb;
   int fills_before  [4] = '{default: 0};
   int bursts_before [4] = '{default: 0};
   int demand_before [4] = '{default: 0};
+  int fill_total;
+  int burst_total;
 
   task automatic check_fills(input string what, output int demand_total);
     demand_total = 0;
+    fill_total   = 0;
+    burst_total  = 0;
     for (int p = 0; p < 4; p++) begin
       logic [31:0] demand_register;
       logic [31:0] fill_register;
@@ -1241,6 +1352,8 @@ module vsc_tb;
         fail($sformatf("%s: pipe %0d made %0d fills, the model %0d (slack %0d)", what, p,
                        fills, info[2 + p], slack));
       demand_total += demand;
+      fill_total   += fills;
+      burst_total  += bursts;
     end
   endtask
 
@@ -1273,6 +1386,58 @@ module vsc_tb;
     end
   endtask
 
+  function automatic bit same_edges(int earlier [16]);
+    foreach (earlier[i])
+      if (clock_edges[i] != earlier[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A pipe's clock is stopped once no macro of it has seen an edge for
+  // GATE_QUIET_CYCLES. Waits for every pipe, and fails after the limit.
+  task automatic wait_clocks_stopped(input string what, input int limit);
+    int last_edges [16];
+    int quiet;
+    int waited;
+    quiet  = 0;
+    waited = 0;
+    last_edges = clock_edges;
+    while (quiet < GATE_QUIET_CYCLES) begin
+      @(negedge clk);
+      waited++;
+      if (same_edges(last_edges))
+        quiet++;
+      else
+        quiet = 0;
+      last_edges = clock_edges;
+      if (waited > limit) begin
+        fail($sformatf("%s: pipe clocks still running %0d cycles on", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void check_no_edges(string what, int earlier [16]);
+    for (int p = 0; p < 4; p++) begin
+      int running;
+      running = 0;
+      for (int m = 0; m < 4; m++)
+        if (clock_edges[4 * p + m] - earlier[4 * p + m] > running)
+          running = clock_edges[4 * p + m] - earlier[4 * p + m];
+      if (running != 0)
+        fail($sformatf("%s: pipe %0d clock ran for %0d cycles", what, p, running));
+    end
+  endfunction
+
+  // One burst that filled several pipes adds more to the pipes' fill counts
+  // than to the bursts. A render with none would leave merged fills untested.
+  function automatic void check_merged(string what);
+    if (fill_total <= burst_total)
+      fail($sformatf("%s: %0d fills from %0d bursts, none merged", what, fill_total, burst_total));
+    else
+      $display("%s: %0d fills from %0d bursts", what, fill_total, burst_total);
+  endfunction
+
   // ==========================================================================
   // Test: scene renders
   // ==========================================================================
@@ -1301,6 +1466,8 @@ module vsc_tb;
     end
 
     check_fills(name, demand_total);
+    if (name == "volume_swap")
+      check_merged(name);
     if (name == "faces" && demand_total != 0)
       fail($sformatf("%0d demand fetches on the faces case", demand_total));
     if (name == "brick_only" && demand_total == 0)
@@ -1330,9 +1497,11 @@ module vsc_tb;
       axi_latency        = 40;
       render_checked("second volume at 0x10000, latency 40");
       check_fills("second volume, latency 40", demand_total);
+      check_merged("second volume, latency 40");
       axi_latency        = 200;
       render_checked("second volume at 0x10000, latency 200");
       check_fills("second volume, latency 200", demand_total);
+      check_merged("second volume, latency 200");
       second_volume_base = '0;
     end
 
@@ -1367,10 +1536,21 @@ module vsc_tb;
     if (clocks > WORKLOAD_CLOCK_LIMIT)
       fail($sformatf("workload took %0d clocks, limit %0d", clocks, WORKLOAD_CLOCK_LIMIT));
 
-    // idle window: clock running, nothing pending, no APB traffic
+    // Idle window: clock running, nothing pending, no APB traffic. Power
+    // takes its idle figure from this window, so every pipe's root gate must
+    // stay closed from its first cycle to its last.
     command_idle(0);
     $display("FIGURE idle_start_ns %0.0f", $realtime);
-    check_clocks_stopped("idle window", 2100 - GATE_SETTLE_CYCLES);
+    begin
+      int start_edges [16];
+      start_edges = clock_edges;
+      repeat (WORKLOAD_IDLE_CYCLES)
+        @(negedge clk);
+      check_no_edges("idle window", start_edges);
+      foreach (start_edges[i])
+        if (start_edges[i] == 0)
+          fail($sformatf("idle window: macro %0d of pipe %0d has seen no clock edge", i % 4, i / 4));
+    end
     $display("FIGURE idle_end_ns %0.0f", $realtime);
 
     for (int p = 0; p < 4; p++) begin
@@ -1853,6 +2033,27 @@ module vsc_tb;
     apb_expect(REG_STATUS, 32'h0000_00FA, 32'h0000_0030, "STATUS after a failing run");
     $display("TAP start with a stuck bit: BIST_FAIL %h", tap_word[15:0]);
 
+    // The same stuck bit with every root gate closed when the start arrives.
+    // The run must open the link registers' gates, or the fail flags stay
+    // in the pipes.
+    wait_clocks_stopped("BIST from idle", 4000);
+    repeat (GATE_IDLE_CYCLES)
+      @(negedge clk);
+    fault_claims = 0;
+    fault_active = 1'b1;
+    fault_epoch++;
+    apb_write(REG_BIST_CONTROL, 32'h1);
+    bist_wait_run("APB start from idle with a stuck bit", data);
+    bist_wait_done("APB start from idle with a stuck bit", data);
+    fault_active = 1'b0;
+    fault_epoch++;
+    if (fault_claims != 1)
+      fail($sformatf("fault selector %s matched %0d macros", selector, fault_claims));
+    apb_expect(REG_BIST_FAIL, 32'h0000_FFFF, 32'(1 << fault_index), "BIST_FAIL of a run from idle");
+    apb_expect(REG_STATUS, 32'h0000_00FA, 32'h0000_0030, "STATUS after a failing run from idle");
+    wait_clocks_stopped("after a BIST run from idle", 4000);
+    $display("APB start from idle with a stuck bit: BIST_FAIL %h", 16'(1 << fault_index));
+
     // A write that also lands on the word at addr ^ 1, in bank 0 of every
     // pipe. Only a run that writes in its write operations finds it.
     fault_macro   = "u_bank0";
@@ -2165,9 +2366,388 @@ module vsc_tb;
     apb_write(REG_CONTROL, 32'h0);
     $display("APB reset in each cycle of a write: CONTROL old or new");
 
+    test_gate_wake();
+    test_gated_registers();
+    load_case(review_case);
+
     core_reset_pulse();
     wait_core_ready();
     render_checked("render after the review cases");
+  endtask
+
+  // ==========================================================================
+  // Test: fills
+  // ==========================================================================
+  // cmd_ready falls for every start check, and a refused start raises it again
+  int cmd_ready_falls = 0;
+  bit cmd_ready_seen  = 1'b0;
+
+  always @(negedge clk) begin
+    #0.1;
+    if (rst_n && cmd_ready_seen && !cmd_ready)
+      cmd_ready_falls++;
+    cmd_ready_seen = rst_n && cmd_ready;
+  end
+
+  function automatic int command_index(logic [3:0] opcode, int nth);
+    int found;
+    found = 0;
+    for (int i = 0; i < command_count; i++)
+      if (commands[i][63:60] == opcode) begin
+        if (found == nth)
+          return i;
+        found++;
+      end
+    stop($sformatf("case %s has no command %0d of opcode %0d", case_name, nth, opcode));
+    return -1;
+  endfunction
+
+  function automatic int reads_at(logic [31:0] address);
+    return reads_of.exists(address) ? reads_of[address] : 0;
+  endfunction
+
+  task automatic read_fill_counts(output int counts [4]);
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] data;
+      apb_read(REG_FILL_COUNT + 12'(4 * p), data);
+      counts[p] = int'(data[15:0]);
+    end
+  endtask
+
+  // the next check_fills counts from here
+  task automatic sync_fill_counts();
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] data;
+      apb_read(REG_DEMAND_COUNT + 12'(4 * p), data);
+      demand_before[p] = int'(data[15:0]);
+      apb_read(REG_FILL_COUNT + 12'(4 * p), data);
+      fills_before[p]  = int'(data[15:0]);
+      bursts_before[p] = bursts_by_id[p];
+    end
+  endtask
+
+  // each pipe's FILL_COUNT rose by the reference model's fills for the case
+  task automatic check_pipe_fills(input string what, input int earlier [4]);
+    int after [4];
+    read_fill_counts(after);
+    for (int p = 0; p < 4; p++)
+      if (after[p] - earlier[p] != int'(info[2 + p]))
+        fail($sformatf("%s: pipe %0d took %0d fills, the model %0d", what, p, after[p] - earlier[p],
+                       info[2 + p]));
+  endtask
+
+  // Every pipe of the case needs the one brick at once. With the read address
+  // channel stopped until all of them have asked, one burst must fill them
+  // all. Without the stop the requests meet as they come, and each pipe must
+  // still take exactly one fill.
+  task automatic test_merge(input string name);
+    int   earlier [4];
+    int   pipes;
+    int   reads;
+    logic [31:0] base;
+    load_case(name);
+    base  = commands[command_index(4'd2, 0)][31:0];
+    pipes = 0;
+    for (int p = 0; p < 4; p++)
+      pipes += int'(info[2 + p]);
+
+    read_fill_counts(earlier);
+    reads_of.delete();
+    reads = bursts_accepted;
+    tile_stop_cycles = MERGE_WINDOW_CYCLES;
+    render_checked($sformatf("%s, requests held together", name));
+    tile_stop_cycles = 0;
+    check_pipe_fills(name, earlier);
+    if (bursts_accepted - reads != 1 || reads_at(base) != 1)
+      fail($sformatf("%s: %0d pipes asked for one brick together and %0d bursts were read", name,
+                     pipes, bursts_accepted - reads));
+    else
+      $display("%s: %0d pipes filled by one burst", name, pipes);
+
+    read_fill_counts(earlier);
+    reads = bursts_accepted;
+    render_checked($sformatf("%s, requests as they come", name));
+    check_pipe_fills(name, earlier);
+    if (bursts_accepted - reads < 1 || bursts_accepted - reads > pipes)
+      fail($sformatf("%s: %0d bursts for %0d pipes and one brick", name, bursts_accepted - reads, pipes));
+    else
+      $display("%s: %0d bursts as the requests came", name, bursts_accepted - reads);
+  endtask
+
+  // Pipe 0 asks for the brick, its burst is paused after beat 0, 15 or 31,
+  // and only then does pipe 1 get its TILE. Pipe 1 must not join the started
+  // burst and must read the brick in a burst of its own.
+  task automatic test_late_fill();
+    int   second;
+    int   earlier [4];
+    int   waited;
+    bit   completed;
+    logic [31:0] base;
+    int   pause_beats [3] = '{0, 15, 31};
+    load_case("merge2");
+    second = command_index(4'd4, 1);
+    base   = commands[command_index(4'd2, 0)][31:0];
+    foreach (pause_beats[n]) begin
+      read_fill_counts(earlier);
+      reads_of.delete();
+      axi_pause_address = base;
+      axi_pause_beat    = pause_beats[n];
+      axi_paused        = 1'b0;
+      axi_pause_armed   = 1'b1;
+      play_start();
+      play(0, second, completed);
+
+      waited = 0;
+      while (!axi_paused && waited < 5000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!axi_paused) begin
+        fail($sformatf("late request: the first burst never reached beat %0d", pause_beats[n]));
+        axi_pause_armed = 1'b0;
+      end
+
+      play(second, command_count, completed);
+      waited = 0;
+      while (reads_at(base) < 2 && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (reads_at(base) < 2)
+        fail($sformatf("late request after beat %0d: no burst of its own in 3000 cycles",
+                       pause_beats[n]));
+      axi_paused = 1'b0;
+      render_finish(completed);
+      if (!completed)
+        fail($sformatf("late request after beat %0d: render did not complete", pause_beats[n]));
+      check_pipe_fills($sformatf("late request after beat %0d", pause_beats[n]), earlier);
+      if (reads_at(base) != 2)
+        fail($sformatf("late request after beat %0d: the brick was read %0d times", pause_beats[n],
+                       reads_at(base)));
+      else
+        $display("late request after beat %0d: a burst of its own", pause_beats[n]);
+    end
+  endtask
+
+  // Read data switches ID on every beat where another burst is ready, and
+  // RVALID is low in a random 30% of the cycles. A brick whose polygons all
+  // miss a tile need not be fetched, so the model's count of every reach set
+  // is only an upper bound here.
+  task automatic test_interleave();
+    int earlier [4];
+    int after [4];
+    load_case("interleave");
+    read_fill_counts(earlier);
+    axi_interleave    = 1'b1;
+    axi_stall_percent = 30;
+    interleaved_beats = 0;
+    render_checked("interleave");
+    axi_interleave    = 1'b0;
+    axi_stall_percent = 0;
+    $display("interleave: %0d beats switched ID inside a burst", interleaved_beats);
+    if (interleaved_beats == 0)
+      fail("interleave: no read beat switched ID inside a burst");
+    read_fill_counts(after);
+    for (int p = 0; p < 4; p++)
+      if (after[p] - earlier[p] < 1 || after[p] - earlier[p] > int'(info[2 + p]))
+        fail($sformatf("interleave: pipe %0d took %0d fills, the model %0d at most", p,
+                       after[p] - earlier[p], info[2 + p]));
+  endtask
+
+  // each pipe: an edge tile, a centre tile that visits more than 16 bricks,
+  // and another edge tile queued behind it
+  task automatic test_long_list();
+    int demand_total;
+    load_case("long_list");
+    sync_fill_counts();
+    render_checked("long_list");
+    check_fills("long_list", demand_total);
+  endtask
+
+  // A start over APB or the TAP that must be refused with code 2. The start
+  // check holds cmd_ready low, so its fall shows that the request arrived.
+  task automatic bist_refused(input string what, input bit from_tap);
+    logic [31:0] data;
+    logic [23:0] tap_word;
+    int   falls;
+    int   waited;
+    falls = cmd_ready_falls;
+    if (from_tap)
+      tap_start();
+    else
+      apb_write(REG_BIST_CONTROL, 32'h1);
+    waited = 0;
+    while ((cmd_ready_falls == falls || !cmd_ready) && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (cmd_ready_falls == falls)
+      fail($sformatf("%s: no start check, cmd_ready never fell", what));
+    else if (!cmd_ready)
+      fail($sformatf("%s: cmd_ready still low %0d cycles on", what, waited));
+    apb_read(REG_STATUS, data);
+    if (data[1] || data[7:5] != CODE_NOT_IDLE)
+      fail($sformatf("%s: STATUS %h, expected refused with code 2", what, data));
+    tap_status(tap_word);
+    if (tap_word[16] || tap_word[21:19] != CODE_NOT_IDLE)
+      fail($sformatf("%s: MBIST_STATUS %h, expected refused with code 2", what, tap_word));
+  endtask
+
+  // The second frame of bist_fill fetches a brick that no sample reads, and
+  // the slave holds that burst. Once the tile is out every pipe is idle with
+  // the fill outstanding, and a start must be refused. The held burst is
+  // then returned where a wrongly accepted run would be in March C-.
+  task automatic test_bist_fill();
+    int   split;
+    int   held;
+    int   earlier [4];
+    bit   completed;
+    bit   done;
+    bit   saw_running;
+    int   start_cycle;
+    logic [31:0] data;
+    logic [23:0] tap_word;
+    load_case("bist_fill");
+    split = command_index(4'hE, 0) + 1;
+    read_fill_counts(earlier);
+    play_start();
+    play(0, split, completed);
+    axi_hold_new = 1'b1;
+    play(split, command_count, completed);
+    wait_tiles(20000, done);
+    axi_hold_new = 1'b0;
+    held = held_bursts();
+    if (!done)
+      fail("bist_fill: the second frame waited for a fill that no sample reads");
+    if (held == 0)
+      fail("bist_fill: no fill outstanding after the second frame, so the start check is untested");
+    apb_wait(REG_FRAME_COUNT, 32'h0000_FFFF, 32'(frames_sent), 50, "FRAME_COUNT", data);
+    $display("bist_fill: %0d bursts held with the tile out", held);
+
+    bist_refused("APB start with a fill outstanding", 1'b0);
+    bist_refused("TAP start with a fill outstanding", 1'b1);
+
+    axi_release_held();
+    apb_wait(REG_STATUS, 32'h0000_0006, 32'h0000_0004, 200, "STATUS idle after the held fill", data);
+    check_pipe_fills("bist_fill", earlier);
+    apb_expect(REG_BIST_FAIL, 32'h0000_FFFF, 32'h0, "BIST_FAIL after the refused starts");
+
+    // once idle, both starts run and pass
+    apb_write(REG_BIST_CONTROL, 32'h1);
+    bist_wait_run("APB start after the held fill", data);
+    bist_check_pass("APB start after the held fill");
+    tap_start();
+    start_cycle = cycle;
+    saw_running = 1'b0;
+    forever begin
+      tap_status(tap_word);
+      saw_running |= tap_word[16];
+      if (saw_running && !tap_word[16])
+        break;
+      if (cycle - start_cycle > BIST_MAX_CYCLES) begin
+        fail($sformatf("TAP start after the held fill never finished, MBIST_STATUS %h", tap_word));
+        break;
+      end
+    end
+    if (tap_word[15:0] != 16'h0 || !tap_word[18] || tap_word[21:19] != CODE_FINISHED)
+      fail($sformatf("TAP start after the held fill: MBIST_STATUS %h", tap_word));
+    render_checked("bist_fill after BIST");
+  endtask
+
+  task automatic test_fills();
+    check_reset_values();
+    test_merge("merge2");
+    test_merge("merge3");
+    test_merge("merge4");
+    test_late_fill();
+    test_interleave();
+    test_long_list();
+    test_bist_fill();
+    check_clocks_stopped("fills", GATE_WATCH_CYCLES);
+  endtask
+
+  // ==========================================================================
+  // Root clock gates of the top
+  // ==========================================================================
+  // After an idle stretch every root gate is closed. The first TILE wakes
+  // its pipe and the top's units, and a second command follows it after 0
+  // to WAKE_SWEEP_CYCLES - 1 idle cycles, so it arrives in each cycle of the
+  // wake-up: a TILE for another pipe, the same TILE again, or a TABLE write
+  // of the value already loaded.
+  task automatic test_gate_wake();
+    int   lines [4];
+    logic [63:0] tiles [4];
+    logic [63:0] table_word;
+    bit   taken;
+    bit   done;
+    load_case("merge4");
+    render_checked("merge4 before the wake-up sweep");
+    for (int n = 0; n < 4; n++) begin
+      tiles[n] = commands[command_index(4'd4, n)];
+      lines[n] = expect_header[n];
+    end
+    table_word = commands[command_index(4'd3, 0)];
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int gap = 0; gap < WAKE_SWEEP_CYCLES; gap++) begin
+        int first;
+        int second;
+        first  = (kind + gap) % 4;
+        second = kind == 0 ? (first + 1) % 4 : first;
+        wait_clocks_stopped("wake-up sweep", 4000);
+        repeat (GATE_IDLE_CYCLES)
+          @(negedge clk);
+        send_command(tiles[first], taken);
+        expect_tile(int'(tiles[first][49:48]), lines[first], tiles[first][47:32]);
+        command_idle(gap);
+        if (kind == 2) begin
+          send_command(table_word, taken);
+        end else begin
+          send_command(tiles[second], taken);
+          expect_tile(int'(tiles[second][49:48]), lines[second], tiles[second][47:32]);
+        end
+        command_idle(0);
+        wait_tiles(20000, done);
+        if (!done)
+          fail($sformatf("wake-up sweep: kind %0d, second command %0d cycles after the first", kind,
+                         gap));
+      end
+    $display("wake-up sweep: %0d command pairs", 3 * WAKE_SWEEP_CYCLES);
+  endtask
+
+  // APB accesses with every pipe clock stopped and the top idle. The
+  // registers must read as before, and no access may start a pipe's clock.
+  task automatic test_gated_registers();
+    int   counts [8];
+    int   earlier [16];
+    logic [31:0] data;
+    wait_clocks_stopped("registers with the clocks stopped", 4000);
+    for (int p = 0; p < 4; p++) begin
+      apb_read(REG_FILL_COUNT + 12'(4 * p), data);
+      counts[p] = int'(data[15:0]);
+      apb_read(REG_DEMAND_COUNT + 12'(4 * p), data);
+      counts[4 + p] = int'(data[15:0]);
+    end
+    repeat (GATE_IDLE_CYCLES)
+      @(negedge clk);
+    earlier = clock_edges;
+
+    apb_expect(REG_ID, '1, DEVICE_ID, "ID with the clocks stopped");
+    apb_expect(REG_STATUS, 32'h0000_0007, 32'h0000_0005, "STATUS with the clocks stopped");
+    apb_expect(REG_FRAME_COUNT, 32'h0000_FFFF, 32'(frames_sent), "FRAME_COUNT with the clocks stopped");
+    apb_expect(REG_BIST_FAIL, 32'h0000_FFFF, 32'h0, "BIST_FAIL with the clocks stopped");
+    for (int p = 0; p < 4; p++) begin
+      apb_expect(REG_FILL_COUNT + 12'(4 * p), 32'h0000_FFFF, 32'(counts[p]),
+                 "FILL_COUNT with the clocks stopped");
+      apb_expect(REG_DEMAND_COUNT + 12'(4 * p), 32'h0000_FFFF, 32'(counts[4 + p]),
+                 "DEMAND_COUNT with the clocks stopped");
+    end
+    apb_write(REG_CONTROL, 32'h1);
+    apb_expect(REG_CONTROL, '1, 32'h1, "CONTROL written 1 with the clocks stopped");
+    apb_write(REG_CONTROL, 32'h0);
+    apb_expect(REG_CONTROL, '1, 32'h0, "CONTROL written 0 with the clocks stopped");
+    check_no_edges("APB accesses with the clocks stopped", earlier);
+    $display("registers with the clocks stopped: read and written");
   endtask
 
   // ==========================================================================
@@ -2218,6 +2798,7 @@ module vsc_tb;
       "volume_swap": begin
         case_name          = "volume_swap";
         axi_scrambled      = 1'b1;
+        tile_stop_cycles   = MERGE_WINDOW_CYCLES;
       end
       "resets":      begin
         case_name          = "random0";
@@ -2226,6 +2807,7 @@ module vsc_tb;
       end
       "mbist":       case_name = "random0";
       "review":      case_name = "random0";
+      "fills":       case_name = "merge2";
       default:       case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -2239,6 +2821,7 @@ module vsc_tb;
       "resets":      test_resets();
       "mbist":       test_mbist();
       "review":      test_review();
+      "fills":       test_fills();
       default:       test_scene(case_name);
     endcase
 
