@@ -1309,11 +1309,13 @@ module vsc_tb;
   // ==========================================================================
   // Fill counts against the reference model
   // ==========================================================================
-  // Every fill is one burst on its pipe's ID, and the count stays within the
-  // slack of the model's figure for the case. A volume that fits in the cache
-  // is never evicted, so each brick of a reach set is fetched exactly once.
-  // The counts since the previous check are compared, so that one run can
-  // check several cases.
+  // A burst leaves on the ID of the pipe whose request opened it and fills
+  // every pipe that joined it, so a pipe's fills are at least the bursts on
+  // its ID, and all fills at most four times all bursts. Each pipe's count
+  // stays within the slack of the model's figure for the case. A volume that
+  // fits in the cache is never evicted, so each brick of a reach set is
+  // fetched exactly once. The counts since the previous check are compared,
+  // so that one run can check several cases.
   int fills_before  [4] = '{default: 0};
   int bursts_before [4] = '{default: 0};
   int demand_before [4] = '{default: 0};
@@ -1341,7 +1343,7 @@ module vsc_tb;
       bursts_before[p] = bursts_by_id[p];
       $display("pipe %0d: %0d demand fetches, %0d fills, %0d bursts (reference model %0d fills)",
                p, demand, fills, bursts, info[2 + p]);
-      if (fills != bursts)
+      if (fills < bursts)
         fail($sformatf("%s: pipe %0d FILL_COUNT rose by %0d against %0d bursts on its ID", what, p,
                        fills, bursts));
       if (volume_bricks <= CACHE_SLOTS && demand == 0)
@@ -1355,6 +1357,8 @@ module vsc_tb;
       fill_total   += fills;
       burst_total  += bursts;
     end
+    if (fill_total > 4 * burst_total)
+      fail($sformatf("%s: %0d fills from %0d bursts", what, fill_total, burst_total));
   endtask
 
   // ==========================================================================
