@@ -165,8 +165,8 @@ module vsc_tb;
   logic         jtag_tdo;
   logic         test_mode     = 1'b0;
   logic         scan_en       = 1'b0;
-  logic [26:0]  scan_in       = '0;
-  logic [26:0]  scan_out;
+  logic [vsc_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [vsc_pkg::SCAN_CHAINS-1:0] scan_out;
 
   vsc_top dut (
     .clk           (clk),
