@@ -115,8 +115,14 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   the RTL or the flow that has not yet run on a routed top.
 - The partition's per-slot beat assertion of the design review's finding
   R12, left out while the partition was rebuilt.
-- CI time: `.ci/run` from a fresh clone with an empty HOME; see the run
-  line under Use.
+- CI: `.ci/run` from a fresh clone of commit `5719b85` with an empty HOME,
+  pinned to five CPUs while the partition's flow held five others, took
+  41 minutes (2,480 s) against the aim of 20 and ended rc 2: every part
+  passed except the top's mutants, 25 of 30 caught against 85%. That miss
+  now stands in `signoff/pending` with its survivors, which need better
+  tests. The bench's twelve runs took 19 to 28 minutes of it (the new
+  merged-fill and long-list runs), and the mutants 34 to 41.
+- The top's mutants, above: five survivors without a better test yet.
 
 ## Sign-off runs
 
@@ -192,7 +198,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (four parts side by side; 24 minutes from a fresh clone of commit 09795e6 on five CPUs, 18 minutes from commit 2baa2cd on ten): model self-test, generated cases up to date, `signoff` design, bench, coverage and mutants at both levels, the partition through placement with the floorplan check, and `signoff --early` on both levels |
+| `make ci` | the test command (four parts side by side; 41 minutes from a fresh clone of commit 5719b85 on five CPUs, failing only on the top's mutants): model self-test, generated cases up to date, `signoff` design, bench, coverage and mutants at both levels, the partition through placement with the floorplan check, and `signoff --early` on both levels |
 | `make bench` | `signoff run signoff/vsc_top.toml --only lock,design,bench,coverage,mutants` |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
