@@ -88,7 +88,9 @@ Closed:
 - The RTL of both levels with merged fills and the top's root clock gates,
   and the self-checking testbench: twelve runs, among them the merged-fill,
   BIST-refusal, long-tile-list and wake-up tests, all pass (`signoff run
-  --only lock,design,bench`, 17 of 17 items, on commit `5719b85`).
+  --only lock,design,bench`, 17 of 17 items, on commit `5719b85`), with
+  coverage at both levels and the partition's mutants; the top's mutants
+  miss (below).
 - Constraints for the modes `func`, `shift` and `bist`, the flow from
   synthesis to GDS with stage keys, repair rounds on the routed database
   at sign-off's RC corners, and hand-off views (`make views`).
