@@ -408,6 +408,28 @@ module vsc_tb;
     end
   end
 
+  // The synchronized core reset rises on the second clk edge after rst_n
+  // and m_axi_rready on the third. In test_mode the synchronizer is bypassed.
+  int release_edge    = 0;
+  bit release_in_test = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      release_edge    = 0;
+      release_in_test = test_mode;
+    end else if (release_edge < 8) begin
+      release_edge++;
+    end
+  end
+
+  always @(negedge clk) begin
+    #0.1;
+    if (rst_n && !release_in_test && cycle > 2 && release_edge inside {[1:3]} &&
+        m_axi_rready != (release_edge == 3))
+      fail($sformatf("m_axi_rready %0b after clk edge %0d of the core reset's release", m_axi_rready,
+                     release_edge));
+  end
+
   // ==========================================================================
   // AXI4 read slave
   // ==========================================================================
