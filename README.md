@@ -117,13 +117,14 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   the RTL or the flow that has not yet run on a routed top.
 - The partition's per-slot beat assertion of the design review's finding
   R12, left out while the partition was rebuilt.
-- CI: `.ci/run` from a fresh clone of commit `5719b85` with an empty HOME,
+- CI: `.ci/run` from a fresh clone of commit `4af321e` with an empty HOME,
   pinned to five CPUs while the partition's flow held five others, took
-  41 minutes (2,480 s) against the aim of 20 and ended rc 2: every part
-  passed except the top's mutants, 25 of 30 caught against 85%. That miss
-  now stands in `signoff/pending` with its survivors, which need better
-  tests. The bench's twelve runs took 19 to 28 minutes of it (the new
-  merged-fill and long-list runs), and the mutants 34 to 41.
+  43 minutes (2,601 s) against the aim of 20 and ended rc 0, with the
+  top's mutants (25 of 30 against 85%) standing in `signoff/pending`. The
+  clone of `5719b85` before it took 41 minutes and ended rc 2 on that same
+  miss, before the row was written. The bench's twelve runs took 19 to 28
+  minutes of it (the merged-fill and long-list runs), and the mutants 34
+  to 41.
 - The top's mutants, above: five survivors without a better test yet.
 
 ## Sign-off runs
