@@ -179,7 +179,28 @@ isolate_drivers
 set data_repair [expr {[info exists ::env(ECO_DATA_REPAIR)] ? $::env(ECO_DATA_REPAIR) : "full"}]
 if {$eco_round < 3} {
     if {$data_repair eq "full"} {
+        # repair_design times the nets that it makes without wire
+        # (EST-0027), so it splits fanout with sg13g2_buf_1 and _2. Routed,
+        # two such buffers on the scan_en tree drove 0.10 and 0.19 pF with
+        # 0.64 and 1.22 ns of slew, the next round read -0.651 ns on 605
+        # scan-enable pins and its repair of them (3,349 nets) stopped
+        # global routing on congestion (run R12b; R12 stopped the same way
+        # after a chain of them on BIST data). The buffers that it adds are
+        # therefore made sg13g2_buf_4.
+        set present [dict create]
+        foreach inst [$block getInsts] {
+            dict set present [$inst getName] 1
+        }
         repair_design_helper
+        set buf_4 [[ord::get_db] findMaster sg13g2_buf_4]
+        set upsized 0
+        foreach inst [$block getInsts] {
+            if {[dict exists $present [$inst getName]]} continue
+            if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+            $inst swapMaster $buf_4
+            incr upsized
+        }
+        puts "eco.tcl: $upsized new repair buffers made sg13g2_buf_4"
     }
     repair_timing_helper
 }
