@@ -30,9 +30,13 @@ set ::env(CAP_MARGIN) 5
 # with no wire (EST-0027), and an estimate from placement beside the SPEF
 # stops it (EST-0104, run R6), so each later round starts from a new
 # extraction of the rerouted nets.
+# Hold keeps round 1's margin. At 0.10 ns the second round inserted 529
+# hold buffers on routed R12 and its incremental global route stopped on
+# congestion (GRT-0232, twice), while the first round's reroute had cost
+# only 13 ps of hold.
 if {$eco_round > 1} {
     set ::env(SETUP_SLACK_MARGIN) 0.20
-    set ::env(HOLD_SLACK_MARGIN) 0.10
+    set ::env(HOLD_SLACK_MARGIN) 0.05
     set ::env(SLEW_MARGIN) 10
     set ::env(CAP_MARGIN) 10
 }
