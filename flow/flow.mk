@@ -201,12 +201,26 @@ $(FLOW_BUILD)/vsc_top/synth.key: $(PIPE_VIEWS_DONE)
 $(FLOW_BUILD)/vsc_top/final.done: $(FLOW_BUILD)/vsc_pipe/final.done
 
 # ------------------------------------------------------------------------------
-# Partition views for the top
+# Abstracts and hand-off views
 # ------------------------------------------------------------------------------
-# The views come from a copy of the final database whose SDC has no driver
-# on clk, because write_timing_model would count that driver into every arc.
-# Each corner is written in a session of its own. With both corners loaded,
-# the fast view takes the slow clock-to-output and hides hold misses at the top.
+# The abstracts come from a copy of the final database whose SDC has no
+# driver on clk, because write_timing_model would count that driver into
+# every arc. Each corner is written in a session of its own. With both
+# corners loaded, the fast view takes the slow clock-to-output and hides
+# hold misses at the top.
+#
+# The top's configuration names no typical corner, so its typical abstract
+# is given the kit's typical cells and the partition's typical view here.
+# Without them the four partitions would be empty boxes in that view.
+VIEWS_TYP_LIBS_vsc_top = TYP_LIB_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                         $(abspath $(PIPE_VIEWS_DIR))/vsc_pipe_typ.lib"
+
+# The SPEF of the views is the sign-off run's extraction at each corner
+# (signoff-pipe and signoff-top), named after the Liberty corner that it
+# goes with.
+VIEWS_SIGNOFF_OUT ?= build/signoff
+VIEWS_SDC_DIR     ?= flow/sdc
+VIEWS_EXTRACTION   = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 define flow_views
 
@@ -216,11 +230,24 @@ $(FLOW_BUILD)/$(1)/abstract.done: $(FLOW_BUILD)/$(1)/final.done
 	grep -v '^set_driving_cell .*\[get_ports {clk}\]$$$$' $(call flow_results,$(1))/6_final.sdc > $(call flow_results,$(1))/6_views.sdc
 	$$(call flow_orfs,$(1)) ABSTRACT_SOURCE=6_views CORNERS=fast do-generate_abstract
 	$$(call flow_orfs,$(1)) ABSTRACT_SOURCE=6_views CORNERS=slow do-generate_abstract
-	$$(call flow_orfs,$(1)) ABSTRACT_SOURCE=6_views CORNERS=typ do-generate_abstract
+	$$(call flow_orfs,$(1)) ABSTRACT_SOURCE=6_views CORNERS=typ $$(VIEWS_TYP_LIBS_$(1)) do-generate_abstract
 	touch $$@
 
-# Hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC.
-$(FLOW_BUILD)/views/$(1)/done: $(FLOW_BUILD)/$(1)/abstract.done
+# The key holds the extracted SPEF and the constraints, which the flow's
+# stages do not cover.
+$(FLOW_BUILD)/views/$(1).key: FORCE
+	@mkdir -p $$(@D)
+	@for corner in $(VIEWS_EXTRACTION); do \
+	    spef=$(VIEWS_SIGNOFF_OUT)/$(1)/parasitics/$$$${corner#*:}.spef; \
+	    test -s $$$$spef || { echo "views: $$$$spef is missing, run the sign-off of $(1) first"; exit 1; }; \
+	done
+	@sha256sum $(VIEWS_SIGNOFF_OUT)/$(1)/parasitics/*.spef $(VIEWS_SDC_DIR)/$(1).*sdc | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+# Hand-off views: GDS, LEF, Liberty and SPEF at three corners, netlist, and
+# SDC for each mode. The func and bist files source the level's base SDC,
+# which is copied beside them.
+$(FLOW_BUILD)/views/$(1)/done: $(FLOW_BUILD)/$(1)/abstract.done $(FLOW_BUILD)/views/$(1).key
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	cp $(call flow_results,$(1))/6_final.gds $$(@D)/$(1).gds
@@ -228,9 +255,11 @@ $(FLOW_BUILD)/views/$(1)/done: $(FLOW_BUILD)/$(1)/abstract.done
 	cp $(call flow_results,$(1))/$(1)_slow.lib $(call flow_results,$(1))/$(1)_typ.lib \
 	   $(call flow_results,$(1))/$(1)_fast.lib $$(@D)/
 	cp $(call flow_results,$(1))/6_final.v $$(@D)/$(1).v
-	cp $(call flow_results,$(1))/6_final.spef $$(@D)/$(1).spef
-	cp flow/sdc/$(1).func.sdc flow/sdc/$(1).shift.sdc flow/sdc/$(1).bist.sdc $$(@D)/
-	cd $$(@D) && sha256sum $(1).* > SHA256SUMS
+	for corner in $(VIEWS_EXTRACTION); do \
+	    cp $(VIEWS_SIGNOFF_OUT)/$(1)/parasitics/$$$${corner#*:}.spef $$(@D)/$(1)_$$$${corner%%:*}.spef || exit 1; \
+	done
+	cp $(addprefix $(VIEWS_SDC_DIR)/$(1).,sdc func.sdc shift.sdc bist.sdc) $$(@D)/
+	cd $$(@D) && sha256sum $(1)* > SHA256SUMS
 	touch $$@
 
 .PHONY: flow-abstract-$(1) flow-views-$(1)
