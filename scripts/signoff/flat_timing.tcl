@@ -39,10 +39,11 @@ set corner $::env(CORNER)
 
 set corners {
     slow {cells slow_1p08V_125C sram slow_1p08V_125C parasitics slow_1p08V_125C}
+    typ  {cells typ_1p20V_25C   sram typ_1p20V_25C   parasitics typ_1p20V_25C}
     fast {cells fast_1p32V_m40C sram fast_1p32V_m55C parasitics fast_1p32V_m40C}
 }
 if {![dict exists $corners $corner]} {
-    fail "corner '$corner' is neither slow nor fast"
+    fail "corner '$corner' is not one of slow, typ, fast"
 }
 if {$mode ni {func shift bist}} {
     fail "mode '$mode' is not one of func, shift, bist"
