@@ -91,7 +91,9 @@ signoff: signoff-pipe signoff-top
 	-$(MAKE) --no-print-directory signoff-sim
 	@$(PYTHON) scripts/verdicts.py $(addprefix $(BUILD)/signoff/,vsc_pipe vsc_pipe.bist vsc_pipe.idle vsc_top vsc_top.bist vsc_top.idle)
 
-# Hand-off views of both levels under build/flow/views/
+# Hand-off views of both levels under build/flow/views/, after the sign-off
+# runs whose extraction gives their SPEF. views-check (flow/signoff.mk) reads
+# them back.
 views: flow-views-vsc_pipe flow-views-vsc_top
 
 include flow/signoff.mk

@@ -64,6 +64,86 @@ signoff-own-antenna_strict-test:
 	scripts/signoff/antenna_strict.sh $(SIGNOFF_OWN_OUT)/antenna_test/antenna_good.gds TOP $(SIGNOFF_OWN_OUT)/antenna_test/good 1
 
 # ------------------------------------------------------------------------------
+# Hand-off views read back
+# ------------------------------------------------------------------------------
+# Each level's LEF and Liberty are read in one OpenROAD session, and its
+# netlist, SPEF and SDC in one OpenSTA session for each corner and mode. The
+# top takes the partition as the cell of its Liberty. Flat timing runs on the
+# views' netlists and SPEF at each corner in func mode, and the top's worst
+# slack there is printed beside its figure through the partition's Liberty.
+# Every session runs, and the summary lists each failure and figure.
+
+VIEWS_DIR        ?= $(FLOW_BUILD)/views
+VIEWS_CHECK_OUT  ?= build/views-check
+VIEWS_CHECK_CPUS ?= $(SIGNOFF_OWN_CPUS)
+
+views_pinned = taskset -c $(VIEWS_CHECK_CPUS)
+
+# One session's log is judged by its exit status.
+views_session = > $(VIEWS_CHECK_OUT)/$(1).log 2>&1 || { status=$$?; failed=1; \
+                echo "FAIL views: $(1) session ended with status $$status" >> $(VIEWS_CHECK_OUT)/$(1).log; }; \
+                logs="$$logs $(VIEWS_CHECK_OUT)/$(1).log"
+
+.PHONY: views-check views-check-test
+
+views-check:
+	@mkdir -p $(VIEWS_CHECK_OUT)
+	@rm -f $(VIEWS_CHECK_OUT)/*.log
+	@failed=0; logs=""; \
+	for level in vsc_pipe vsc_top; do \
+	    (cd $(VIEWS_DIR)/$$level && sha256sum --strict -c SHA256SUMS) $(call views_session,$$level.files); \
+	    LEVEL=$$level VIEWS=$(VIEWS_DIR)/$$level \
+	        $(views_pinned) openroad -no_init -exit scripts/signoff/views_abstract.tcl $(call views_session,$$level.abstract); \
+	done; \
+	for corner in slow typ fast; do \
+	    MODE=func CORNER=$$corner SDC=$(VIEWS_DIR)/vsc_top/vsc_top.func.sdc \
+	    TOP_NETLIST=$(VIEWS_DIR)/vsc_top/vsc_top.v PIPE_NETLIST=$(VIEWS_DIR)/vsc_pipe/vsc_pipe.v \
+	    TOP_SPEF=$(VIEWS_DIR)/vsc_top/vsc_top_$$corner.spef PIPE_SPEF=$(VIEWS_DIR)/vsc_pipe/vsc_pipe_$$corner.spef \
+	        $(views_pinned) sta -no_init -exit scripts/signoff/flat_timing.tcl > $(VIEWS_CHECK_OUT)/flat.$$corner.log 2>&1; \
+	    for level in vsc_pipe vsc_top; do \
+	        for mode in func shift bist; do \
+	            LEVEL=$$level CORNER=$$corner MODE=$$mode VIEWS=$(VIEWS_DIR)/$$level PIPE_VIEWS=$(VIEWS_DIR)/vsc_pipe \
+	            FLAT_LOG=$(VIEWS_CHECK_OUT)/flat.$$corner.log \
+	                $(views_pinned) sta -no_init -exit scripts/signoff/views_timing.tcl $(call views_session,$$level.$$corner.$$mode); \
+	        done; \
+	    done; \
+	done; \
+	echo "views-check figures, in ns, one corner and one mode a session:"; \
+	echo "  figure views: LEVEL CORNER clock_to_output_max VALUE, the slowest arc of the Liberty view"; \
+	echo "  figure views: LEVEL CORNER MODE CHECK WNS VALUE TNS VALUE, OpenSTA on the netlist and SPEF"; \
+	echo "  figure views: vsc_top CORNER func CHECK liberty VALUE flat VALUE difference VALUE,"; \
+	echo "                the top through the partition's Liberty against flat_timing.tcl, liberty minus flat"; \
+	grep -h '^\(FAIL\|figure\) views' $$logs; \
+	if [ $$failed -ne 0 ]; then echo "VIEWS-CHECK FAIL, logs in $(VIEWS_CHECK_OUT)"; exit 1; fi; \
+	echo "VIEWS-CHECK PASS"
+
+# The check's own test, on copies of the partition's views: a Liberty view
+# without the pin drain_last must fail the abstract session, and a SPEF cut
+# short must fail the timing session. The good views must pass both.
+views-check-test:
+	rm -rf $(VIEWS_CHECK_OUT)/test
+	mkdir -p $(VIEWS_CHECK_OUT)/test/bad_liberty $(VIEWS_CHECK_OUT)/test/bad_spef
+	for file in $(VIEWS_DIR)/vsc_pipe/vsc_pipe*; do \
+	    ln -s $(abspath $(VIEWS_DIR))/vsc_pipe/$$(basename $$file) $(VIEWS_CHECK_OUT)/test/bad_liberty/; \
+	    ln -s $(abspath $(VIEWS_DIR))/vsc_pipe/$$(basename $$file) $(VIEWS_CHECK_OUT)/test/bad_spef/; \
+	done
+	rm $(VIEWS_CHECK_OUT)/test/bad_liberty/vsc_pipe_slow.lib $(VIEWS_CHECK_OUT)/test/bad_spef/vsc_pipe_slow.spef
+	sed '/^    pin("drain_last") {/,/^    }/d' $(VIEWS_DIR)/vsc_pipe/vsc_pipe_slow.lib > $(VIEWS_CHECK_OUT)/test/bad_liberty/vsc_pipe_slow.lib
+	! cmp -s $(VIEWS_DIR)/vsc_pipe/vsc_pipe_slow.lib $(VIEWS_CHECK_OUT)/test/bad_liberty/vsc_pipe_slow.lib
+	head -c 20000000 $(VIEWS_DIR)/vsc_pipe/vsc_pipe_slow.spef > $(VIEWS_CHECK_OUT)/test/bad_spef/vsc_pipe_slow.spef
+	! LEVEL=vsc_pipe VIEWS=$(VIEWS_CHECK_OUT)/test/bad_liberty \
+	    $(views_pinned) openroad -no_init -exit scripts/signoff/views_abstract.tcl > $(VIEWS_CHECK_OUT)/test/bad_liberty.log 2>&1
+	grep '^FAIL views' $(VIEWS_CHECK_OUT)/test/bad_liberty.log
+	! LEVEL=vsc_pipe CORNER=slow MODE=func VIEWS=$(VIEWS_CHECK_OUT)/test/bad_spef \
+	    $(views_pinned) sta -no_init -exit scripts/signoff/views_timing.tcl > $(VIEWS_CHECK_OUT)/test/bad_spef.log 2>&1
+	grep '^FAIL views' $(VIEWS_CHECK_OUT)/test/bad_spef.log
+	LEVEL=vsc_pipe VIEWS=$(VIEWS_DIR)/vsc_pipe \
+	    $(views_pinned) openroad -no_init -exit scripts/signoff/views_abstract.tcl > $(VIEWS_CHECK_OUT)/test/good_liberty.log 2>&1
+	LEVEL=vsc_pipe CORNER=slow MODE=func VIEWS=$(VIEWS_DIR)/vsc_pipe \
+	    $(views_pinned) sta -no_init -exit scripts/signoff/views_timing.tcl > $(VIEWS_CHECK_OUT)/test/good_spef.log 2>&1
+	@echo "views-check-test: both bad inputs failed and the good views passed"
+
+# ------------------------------------------------------------------------------
 # All steps in order
 # ------------------------------------------------------------------------------
 # Each step logs to its own file. Every step runs, whatever the ones before
