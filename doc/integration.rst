@@ -112,8 +112,8 @@ the all-macro BIST run, and both are reported in the sign-off reports.
 5.1 Top
 -------
 
-``make`` builds the views below for ``vsc_top``. The same set is built for
-``vsc_pipe`` for reference.
+``make views`` builds the views below for ``vsc_top``. The same set is built
+for ``vsc_pipe`` for reference.
 
 =========== ============================================================
 View        Content
@@ -121,10 +121,10 @@ View        Content
 GDS         Layout with the partitions placed, IHP SG13G2 layers
 LEF         Abstract with pins, Metal1 to Metal5 and TopMetal1 blockages,
             and the TopMetal2 supply taps
-Liberty     Timing model at the slow corner (1.08 V, 125 C) and the fast
-            corner, with the port budgets of section 2
+Liberty     Timing models at slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+            and fast (1.32 V, -40 C), with the port budgets of section 2
 Netlist     Verilog netlist after scan insertion and routing
-SPEF        Extracted parasitics of the top
+SPEF        Extracted parasitics of the top at slow, typical and fast
 SDC         Constraints for the modes func, shift and bist
 =========== ============================================================
 
@@ -185,6 +185,95 @@ must be rebuilt before the top.
 
 The partition has six scan chains, which the top passes to its ports
 (section 7).
+
+5.3 Build and read-back
+-----------------------
+
+Each level's views are written to ``build/flow/views/NAME/`` from the
+level's final database and from its sign-off run in ``build/signoff/NAME/``.
+They are built, not committed. The files and their sources are listed below,
+where CORNER is slow, typ or fast and MODE is func, shift or bist.
+
+================ ==============================================================
+File             Source
+================ ==============================================================
+NAME.gds         Final GDS of the flow
+NAME.lef         ``write_abstract_lef`` on the final database
+NAME_CORNER.lib  ``write_timing_model``, in a session of its own for each
+                 corner, with that corner alone loaded
+NAME.v           Final netlist of the flow
+NAME_CORNER.spef Sign-off extraction at slow_1p08V_125C, typ_1p20V_25C or
+                 fast_1p32V_m40C
+NAME.sdc         The flow's constraints, sourced by the func and bist files
+NAME.MODE.sdc    Constraints of the mode, from ``flow/sdc``
+SHA256SUMS       Checksums of all of the above
+================ ==============================================================
+
+``make views`` fails when the sign-off extraction of any corner is missing.
+The extraction and the constraints have a stage key of their own, so new
+sign-off parasitics rebuild the views. Note that NAME.sdc sources the
+sign-off tool's ``sdc.tcl`` for the reference arrival of the port budgets,
+so the SDC files read only where that file is installed.
+
+``make views-check`` reads the views back and writes one log a session to
+``build/views-check/``. It checks SHA256SUMS. For each level one OpenROAD
+session (``views_abstract.tcl``) reads the LEF and the three Liberty files.
+The Liberty pins must equal the LEF pins, VDD and VSS included because the
+timing model writes them as plain inputs. Each file's nominal voltage and
+temperature must match its corner, and the slowest clock-to-output arc must
+fall from slow through typical to fast. For each level, corner and mode one
+OpenSTA session (``views_timing.tcl``) reads the netlist, that corner's SPEF
+and that mode's SDC, and prints the worst setup and hold slack. At the top,
+``u_pipe0`` to ``u_pipe3`` are cells of the partition's Liberty at the same
+corner. A read error or warning, a loaded driver without parasitics, a
+missing file or a missing report line fails the check. The check does not
+judge slack, which is judged by sign-off and by ``flat_timing.tcl``, and the
+GDS is checked only against its checksum.
+
+In func mode the check also runs ``flat_timing.tcl`` on the views' netlists
+and SPEF at each corner, and prints the top's worst slack through the
+partition's Liberty beside the flat figure, in the form below (difference is
+Liberty minus flat).
+
+::
+
+    figure views: vsc_top  slow func  hold  liberty   -0.043 ns  flat   -0.092 ns  difference  +0.049 ns
+
+``make views-check-test`` copies the partition's views and fails the check
+twice, once with the pin ``drain_last`` removed from the slow Liberty file and
+once with the slow SPEF cut to 20 MB.
+
+The check was run on views assembled from the partition's views and sign-off
+extraction of run R11, and the top's database, netlist and extraction of run
+T13. The top's LEF and Liberty were written from the T13 database in one
+OpenROAD session a corner, with the top's sign-off SPEF, and the constraints
+were those of the flow commit of T13. It passed in 14 minutes on one CPU.
+The table below gives the top's worst slack in func mode.
+
+====== ====== ================ ========== ==========
+Corner Check  Through Liberty  Flat       Difference
+====== ====== ================ ========== ==========
+slow   setup  -1.925 ns        -1.925 ns  0.000 ns
+slow   hold   -0.043 ns        -0.092 ns  +0.049 ns
+typ    setup  1.628 ns         1.728 ns   -0.100 ns
+typ    hold   -0.064 ns        -0.077 ns  +0.013 ns
+fast   setup  2.520 ns         2.594 ns   -0.074 ns
+fast   hold   -0.092 ns        -0.107 ns  +0.015 ns
+====== ====== ================ ========== ==========
+
+The two differences that were traced, with ``report_checks`` on the same
+views, come from the port budgets and not from the partition's model. The
+budgets count from the register nearest the mean
+clock arrival, and with the partitions as Liberty cells their registers
+leave the mean. At slow the reference moved from a register in ``u_pipe0``
+at 4.22 ns to one in ``u_setup`` at 4.42 ns, so the worst flat hold path
+(``m_axi_arready`` to ``u_fetch``, -0.09 ns) reads +0.11 ns through the
+Liberty. At typical the worst setup path in both runs starts at
+``tile_tready``, whose budget counts from 3.10 ns flat and from 3.20 ns
+through the Liberty. The fast differences were not traced. Timing of the top
+netlist on the partition's Liberty therefore sees port budgets up to 0.2 ns
+away from those of the flat analysis, which is the one that sign-off and
+``flat_timing.tcl`` judge.
 
 6 Host duties
 =============
