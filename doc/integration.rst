@@ -179,9 +179,26 @@ and ``fill_beat[4:0]``, and has no ready. ``fill_slot`` and ``fill_beat``
 replace ``fill_last``. Each beat is written at {``fill_slot``, ``fill_beat``},
 so the bricks of one partition may complete in any order and a burst merged
 for several pipes reaches each at its own slot. The partition's SDC and pin
-groups name the new ports. Runs R11 and P3 were built from RTL that still had
-``fill_last``, so their views do not match the current top, and the partition
-must be rebuilt before the top.
+groups name the new ports. Run R12c is the first layout built from this RTL,
+and its views are the ones that match the current top.
+
+The partition's views assume the clock figures below, from the sign-off run
+of R12c (mode ``func``). The latency is the mean arrival at the registers
+from the ``clk`` pin, and the Liberty views carry it as the pin's clock-tree
+arcs. The top's tree must reach ``u_pipeN/clk`` that much earlier than its
+own registers.
+
+=========================== ========= ========== =========
+Figure                      Slow      Typical    Fast
+=========================== ========= ========== =========
+Clock latency, mean (ns)    2.020     1.309      0.909
+Port register skew (ns)     0.221     0.124      0.084
+Clock slew, worst (ps)                56.9
+=========================== ========= ========== =========
+
+The port register skew is the largest distance of a port register's clock
+arrival from the mean. The spread between the earliest and latest register
+arrival is 0.504 ns in the same report.
 
 The partition has six scan chains, which the top passes to its ports
 (section 7).

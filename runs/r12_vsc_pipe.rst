@@ -1,6 +1,6 @@
-==========================================================
-Run R12: the partition's rebuild, stopped in its repairs
-==========================================================
+=====================================================================
+Runs R12 to R12c: the partition's rebuild and its repair rounds
+=====================================================================
 
 Run R12 rebuilt the partition from commit ``dddd9f2`` with every change of
 the revision together: the fill port with slot and beat index, six scan
@@ -44,3 +44,100 @@ the stage's key. Whether the 207 inputs without a diode pass the stricter
 deck is checked on R12b's GDS.
 
 Nothing of R12 was signed off.
+
+R12b
+====
+
+R12b ran from the tree with the fanout-limited diodes (commit ``fb0fdd7``;
+the RTL of ``dddd9f2``, whose synthesis key was unchanged)::
+
+    sram_diodes.tcl    331 diodes in front of SRAM inputs, 207 inputs on nets
+                       at the fanout limit left without
+    global route       WNS -0.59 ns   TNS -5.14 ns, no overflow
+    detailed route     0 violations, 0 antenna violations (67 minutes)
+
+Its first repair round read -0.478 ns routed and +0.058 ns repaired, with
+170 hold buffers and 1,174 nets rerouted. The second round's extraction
+read -0.651 ns on 605 endpoints, all on scan-enable pins::
+
+    scan_en (in)                       0.041   5.045
+    input6361/X (sg13g2_buf_1)         0.791   5.836
+    ...
+    fanout27735/X (sg13g2_buf_1)       0.961   7.448   0.194 pF, slew 1.223 ns
+    ...
+    fanout27734/X (sg13g2_buf_1)       0.645   9.439   0.102 pF, slew 0.644 ns
+    u_tiledrain/read_odd_source[1]$_DFF_P_/SCE        10.339   slack -0.651
+
+The two ``fanout*`` buffers were new in round 1: ``repair_design`` times
+the nets that it creates without wire (EST-0027), so it splits fanout with
+the smallest buffer. With the scan-enable paths set aside, the same
+database read -0.15 ns on 5 endpoints (``u_cache/have_far``). The round
+then rerouted 3,349 nets and stopped again in the incremental global route
+(GRT-0232).
+
+R12c
+====
+
+Two changes to ``eco.tcl``, each seen at a stop:
+
+- The buffers that ``repair_design`` adds on the routed database are made
+  ``sg13g2_buf_4`` (commit ``7e39fbf``). With it, the second round read
+  -0.149 ns routed, but its hold repair to a margin of 0.10 ns inserted 529
+  buffers (541 endpoints, most on scan inputs of port registers), moved
+  3,251 nets and stopped once more on GRT-0232.
+- Later rounds repair hold to round 1's margin of 0.05 ns (commit
+  ``3cb3f01``); the first round's reroute had cost 13 ps of hold. Rounds 2
+  to 4 ran on that attempt's round-1 database, since round 1 reads neither
+  change in the margin and repeats exactly at five threads.
+
+============  =================  ==================  ==============
+round         routed (ns)        repaired (ns)       nets rerouted
+============  =================  ==================  ==============
+1             -0.478 / -0.098    +0.058 / +0.050     1,219
+2             -0.149 / +0.037    +0.191 / +0.050     249
+3             -0.201 / +0.049    +0.002 / +0.049     23
+4             +0.019 / +0.049    +0.032 / +0.049     8
+============  =================  ==================  ==============
+
+Figures are setup / hold from the stage's own extraction (slow with
+maximum RC, fast with minimum). Rounds 3 and 4 gave the clocks of four and
+one registers a delay cell (useful skew) and changed no data path. The final database holds 58% of the core
+(design area 1,450,387 um2 in the flow's report), routed with 0 violations
+and 0 antenna violations. ``runs/r12c_vsc_pipe_route.png`` shows it.
+
+Sign-off of R12c
+================
+
+The whole ``signoff run signoff/vsc_pipe.toml`` (five threads, CPUs 0 to
+4) passed 29 checks and failed ``record`` only: its figures were still
+R11's, from before merged fills (1.184 samples per clock, 12,097 clocks,
+3,559,800 um of wire against 3,405,149 now). The same run with
+``--record`` on the same database ended::
+
+    SIGNOFF PASS vsc_pipe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+===========================  ===================  ===================
+figure                       R11                  R12c
+===========================  ===================  ===================
+setup, slow, maximum RC      +0.041 ns            +0.038 ns
+hold, fast                   +0.095 ns            +0.049 ns
+utilization, routed          58.4%                57.9%
+cells at synthesis           42,333               42,037
+wire length                  3,559,800 um         3,405,149 um
+power, render                39.3 mW              40.1 mW
+power, BIST                  49.8 mW              49.3 mW
+IR drop, render / BIST       0.158% / 0.159%      0.131% / 0.125%
+mutants, all / control       26 / 19              27 / 19
+===========================  ===================  ===================
+
+The BIST and idle-window power runs (``--only power,ir`` and ``--only
+power`` over the windows that the bench prints) gave 49.3 mW with an IR
+drop of 0.125%, and 0.0147 mW at idle, all leakage.
+
+The stricter antenna deck (``scripts/signoff/antenna_strict.sh`` on
+R12c's GDS alone, one thread) marks 30 polygons at three gates: an input
+of the transfer table's SRAM (``u_classify.u_table/u_macro``, near
+(1647, 1191)), and two standard-cell inputs near (1600, 678) and
+(635, 417), each over the limit on Metal3 and every layer above. The
+kit's deck, which sign-off's ``antenna`` check runs, passes them. The top
+sees the same three in each partition copy.

@@ -1,0 +1,63 @@
+=====================================================================
+Run T17: the top on the current RTL and every flow fix of the closure
+=====================================================================
+
+Run T17 builds ``vsc_top`` from synthesis with the RTL of ``f80f040``
+(merged fills, root clock gates, the tile stream's ready registered at the
+port) and every change that trials T14 to T16 proved at global route:
+fitted wire values, a setup margin of 0.30 ns, rebuffer chains removed
+after the tree, leaf clock buffers moved to their registers, diodes at
+every partition pin and none on the trunks. The partition enters through
+the views of R12's tree database (``PIPE_VIEWS_FROM=cts``), written one
+corner a session, so that the top could start while the partition was
+routed. Ten threads, pinned to CPUs 5 to 14::
+
+    make flow-grt-vsc_top FLOW_CPUS=5-14 FLOW_CORES=10 PIPE_VIEWS_FROM=cts
+    make flow-eco-vsc_top FLOW_CPUS=5-14 FLOW_CORES=10 PIPE_VIEWS_FROM=cts
+
+The repair stage uses ``eco.tcl`` of ``3cb3f01``.
+
+1 Placement to global route
+===========================
+
+The stages read, with the flow's own estimates (fitted wire values)::
+
+    placement, after repair    WNS -0.059 ns   TNS -0.17 ns
+    tree, before repair        WNS -5.336 ns
+    tree, after repair         WNS -1.265 ns   TNS -34.1 ns   1,249 hold buffers
+    global route, repair       WNS -1.090 ns   526 endpoints (from -2.083, 965)
+    global route, report       WNS -3.54 ns    TNS -135.9 ns
+
+The tree step moved 453 leaf clock buffers to their registers, split 25
+clock nets to the fanout limit and removed 75 chained rebuffer cells.
+``antenna_top.tcl`` placed 1,960 diodes at partition pins (1,384 inputs,
+576 outputs), and the global route's antenna repair 889 more. The design
+area at global route is 11,890,694 um2 (94% of the core, partitions
+included).
+
+The report's worst endpoints are the enables of the clock gates that
+synthesis infers in ``u_cmd``. ``u_cmd/_2015_`` (``sg13g2_nor2b_2``) at
+(2478, 1943) drives the enable of ``u_cmd/_2119_`` at (2599, 1172), about
+900 um away, with 0.53 pF and 3.39 ns of slew::
+
+    u_cmd/_2015_/Y (sg13g2_nor2b_2)     1.90   13.70
+    u_cmd/_2119_/GATE (sg13g2_slgcp_1)  1.10   14.80
+    u_cmd/_2119_/CLK                           12.20   clock
+    library setup time                 -0.79
+    slack                                      -3.54
+
+The next 39 endpoints lie at -1.2 to -2.1 ns: 31 more gate enables of
+``u_cmd``, ``command_data`` and ``u_cmd/tiles_outstanding`` registers, and
+one register of ``u_setup``. The gates are clocked at 3.7 ns and their registers at about
+5.3 ns, because the tree builder matches the top's registers to the
+partition registers behind the root gates: the root gates' clock pins are
+at 1.7 ns at slow, and the views give 2.0 to 2.5 ns from ``u_pipeN/clk``
+to the partition's registers. The global-route database holds 527
+``delaybuf`` cells for that match, 32 in series ahead of the register
+tree's root alone. The same depth was there in trial T16 (5.2 ns at the
+root gates' enable registers).
+
+2 Routing and repair
+====================
+
+ROUTE_PLACEHOLDER

@@ -11,67 +11,70 @@ bricks front to back, sets up the slice polygons and fetches bricks over a
 all 16 SRAM macros complete it. The target is IHP SG13G2 at 117.5 MHz
 (8.51 ns).
 
-<img src="runs/r11_vsc_pipe_route.png" width="360" alt="vsc_pipe routed, run R11">
+<img src="runs/r12c_vsc_pipe_route.png" width="360" alt="vsc_pipe routed, run R12c">
 
-*The routed partition (run R11): cache banks on the north and south edges,
+*The routed partition (run R12c): cache banks on the north and south edges,
 transfer table and tile SRAM at the port end (east), logic between them.*
 
-**Status: closure in progress; neither level is signed off at the current
-RTL.** The last sign-off runs are those of the first full pass: the
-partition passed (run R11) and the top did not (run T13). Since then the
-RTL of both levels has changed for throughput and idle power, and the
-partition and the top's flow have changed for the misses of those runs:
+**Status: closure in progress. The partition is rebuilt on the current RTL
+and passes every check of `signoff run` (run R12c); the top is being laid
+out again on it (run T17) and is not signed off.**
+
+Since the first full pass the RTL of both levels has changed for
+throughput and idle power, and the flows for the misses of that pass:
 
 - Merged fills: the partition's fill port carries a slot and a beat index,
   and the AXI4 master merges requests of several pipes for one brick into
   one burst. The benchmark measures 1.232 samples per clock (11,628
-  clocks; 1.184 before), against 1.6. The cycle model now matches the
+  clocks; 1.184 before), against 1.6. The cycle model matches the
   testbench to the clock and bounds any schedule of the three planned
   levers at 1.568 (`runs/throughput.rst`).
 - Root clock gates for the top's walker, setup engine, AXI4 master, tile
   drain and each pipe's link registers, so that the top's tree stops at
-  idle. Idle power is measured again on the next layout.
-- The partition: six scan chains of 1,170 or 1,171 registers, a clock pin
-  twice the minimum width with twice the spacing kept clear, diodes in
-  front of the SRAM inputs, one definition of utilization (trial P3,
-  `runs/p3_vsc_pipe_trial.rst`). Its rebuild, run R12, is in progress.
-- The top's flow: wire values fitted to sign-off's extraction, with which
-  T13's global route reads -1.48 ns where sign-off read -1.80 ns (the
-  platform's values read -0.03 ns), a setup margin for the rest, rebuffer
-  chains removed after the tree, leaf clock buffers moved to their
-  registers, two repair rounds on the routed top that touch only failing
-  paths, trunk widening at the partition pins and diodes at every partition
-  pin. Trial T16 reaches -0.54 ns at global route where T13 reads -1.48 ns
-  (`runs/t14_t16_vsc_top_trial.rst`). None of this has been routed on a
-  top yet.
+  idle.
+- The partition (run R12c, `runs/r12_vsc_pipe.rst`): six scan chains, a
+  clock pin twice the minimum width with twice the spacing kept clear,
+  diodes in front of the SRAM inputs up to the fanout limit, one definition
+  of utilization, and repair rounds on the routed database whose new
+  buffers are no weaker than `sg13g2_buf_4` and whose later rounds keep
+  the first round's hold margin. Setup +0.038 ns at slow, hold +0.049 ns
+  at fast, at sign-off.
+- The top's flow: wire values fitted to sign-off's extraction, a setup
+  margin for the rest, rebuffer chains removed after the tree, leaf clock
+  buffers moved to their registers, repair rounds on the routed top that
+  touch only failing paths, trunk widening and diodes at every partition
+  pin. Run T17 takes all of it from synthesis on the partition's tree
+  views of R12; its global route read -3.54 ns (the flow's estimate), on
+  clock-gate enables of `u_cmd` and a register tree 5 ns deep
+  (`runs/t17_vsc_top.rst`).
 
-Figures below are from commit `5719b85` and name the run that made them.
+Figures below are from commit `COMMIT_PLACEHOLDER` and name the run that made them.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, OCV | 8.51 ns | pipe: setup +0.041 ns at slow with maximum RC, hold +0.095 ns at fast (sign-off) | run R11 |
+| Core clock, slow corner, OCV | 8.51 ns | pipe: setup +0.038 ns at slow with maximum RC, hold +0.049 ns at fast (sign-off) | run R12c |
 | | | top: setup -1.803 ns (584 endpoints), hold met at slow, -0.043 ns at fast (sign-off) | run T13 |
 | | | top and pipes flat (own script): setup -1.925 ns, hold -0.092 ns at slow, -0.107 ns at fast | T13 with R11 |
-| Placed WNS before routing | at least -0.43 ns | pipe met (R3 on); top -0.164 ns (T11), -0.066 ns (T13) | runs R11, T11, T13 |
+| Placed WNS before routing | at least -0.43 ns | pipe met (R3 on); top -0.066 ns (T13), -0.059 ns (T17) | runs R12c, T13, T17 |
 | Core-domain skew across levels | at most 0.7 ns | 0.734 ns at slow, 0.340 ns at fast (own flat timing; 1.000 ns in T11) | T13 with R11 |
 | Throughput, benchmark | at least 1.6 samples per clock | 1.232 measured with merged fills (11,628 clocks; 1.184 before); the cycle model gives 12,097 clocks before merged fills, as the testbench does, and bounds the planned levers at 1.568 | `+test=workload` on commit 5719b85, runs/throughput.rst |
-| Partition utilization | 53% (cells and macros over the core at placement) | 53.2% placed, 58.4% routed beside it (R11); 53.2% placed in P3 | runs R11, P3 |
-| Cells, partition | 17,000 planned, 34,000 locked | 42,333 at synthesis (39,315 logic cells) | run R11 |
+| Partition utilization | 53% (cells and macros over the core at placement) | 53.2% placed in P3 and R12; 57.9% routed beside it (R12c sign-off) | runs P3, R12c |
+| Cells, partition | 17,000 planned, 34,000 locked | 42,037 at synthesis (39,029 logic cells, 7,267 registers) | run R12c |
 | Cells, top | 50,000 corrected estimate, 100,000 locked | 48,694 logic cells at synthesis (before merged fills and root gates) | run T13 |
 | Scan chains | no pipe chain longer than the top's longest | pipe: six chains of 1,170 or 1,171, flushed on P3's placed netlist; top 1,250 to 1,251 (clk), 60 (pclk), 90 (tck) in T13 with 27 chains | own scan simulation, P3 and T13 |
-| Coverage | 90% of lines and branches | pipe 99.27% / 98.77% (R11); top 99.57% / 99.35% | sign-off runs |
-| Mutants | 26 of 30, 14 of 20 | pipe 26 / 19 (R11); top 28 / 19 (T13) | sign-off runs |
+| Coverage | 90% of lines and branches | pipe 99.27% / 98.76% (R12c); top 99.57% / 99.35% (T13) | sign-off runs |
+| Mutants | 26 of 30, 14 of 20 | pipe 27 / 19 (R12c); top 26 / 19 on the current RTL | sign-off runs; `tb/mutants.rst` |
 | Channels between partitions | at most 40 um | 37.8 um | own script, T13 |
 | Blend loop | at most 5 clocks | 3 clocks on the final netlists, 4 pipes; RTL assertion in every bench run | own netlist monitor, T13 with R11 |
-| Power, peak | larger of render and BIST | pipe: render 39.3 mW, BIST 49.8 mW (R11), idle 0.014 mW (R9); top: render 210.4 mW with the four pipes (T13) | sign-off runs |
-| IR drop | at most 1.0% pipe, 0.6% top | pipe 0.158% render, 0.159% BIST (R11); top 0.383% (T13) | sign-off runs |
+| Power, peak | larger of render and BIST | pipe: render 40.1 mW, BIST 49.3 mW, idle 0.015 mW (R12c); top: render 210.4 mW with the four pipes (T13) | sign-off runs |
+| IR drop | at most 1.0% pipe, 0.6% top | pipe 0.131% render, 0.125% BIST (R12c); top 0.383% (T13) | sign-off runs |
 | Idle power | at most 15% of the benchmark's standard-cell power | 20.4% (36.6 mW of the top's 53.1 mW are idle; 21.5% in T11) | own script, T13 with R11 |
 | Current density | at most 50% of the DC limit at 1.25 x peak | 24.0% worst (pipe Metal1); top 5.4% | own script, T13 with R11 |
 | Clock trunks | double width and spacing | met along the trunks of T13, not in the last micrometres at the partition's clock pin; the widening step passes two of four on a copy of T13 | own script, T13; runs/trunk_widen_trial.rst |
-| Sign-off | SIGNOFF PASS | pipe: SIGNOFF PASS, 28 checks (R11); top: SIGNOFF OPEN, 25 checks pass, the rest pending (T13) | sign-off runs |
-| DRC, LVS | clean | pipe clean (R11); top clean (T13) | sign-off runs |
+| Sign-off | SIGNOFF PASS | pipe: SIGNOFF PASS, 29 checks (R12c); top: SIGNOFF OPEN, 25 checks pass, the rest pending (T13) | sign-off runs |
+| DRC, LVS | clean | pipe clean (R12c); top clean (T13) | sign-off runs |
 
 ## What is closed and what is open
 
@@ -87,78 +90,71 @@ Closed:
   `tests/cases/`).
 - The RTL of both levels with merged fills and the top's root clock gates,
   and the self-checking testbench: twelve runs, among them the merged-fill,
-  BIST-refusal, long-tile-list and wake-up tests, all pass (`signoff run
-  --only lock,design,bench`, 17 of 17 items, on commit `5719b85`), with
-  coverage at both levels and the partition's mutants; the top's mutants
-  miss (below).
+  BIST-refusal, long-tile-list, wake-up and reset-release tests, all pass,
+  with coverage and mutants at both levels (top: 26 of 30 and 19 of 20 on
+  the current RTL, `tb/mutants.rst`).
 - Constraints for the modes `func`, `shift` and `bist`, the flow from
   synthesis to GDS with stage keys, repair rounds on the routed database
-  at sign-off's RC corners, and hand-off views (`make views`).
-- The partition signed off at the first full pass (run R11, `SIGNOFF PASS
-  vsc_pipe: 28 passed`) and the partition's changes for the rebuild proven
-  to detailed route in trial P3.
+  at sign-off's RC corners, and hand-off views with a read-back check
+  (`make views`, `make views-check`; the check ran on the views of the
+  first full pass, section 5.3 of the integration notes).
+- The partition on the current RTL (run R12c): every check of its whole
+  `signoff run` passes (`SIGNOFF PASS vsc_pipe: 29 passed`), with the BIST and idle-window
+  power runs.
 
 Open (every measured miss stands in `signoff/pending` with its figure):
 
-- Neither level is signed off at the current RTL. The partition's rebuild
-  R12 stopped in its second repair round (congestion after the first
-  round chained fanout buffers behind the new SRAM diodes); with the
-  diodes held to the fanout limit it was started again (R12b). The top's
-  final run follows the partition's.
-- The top at T13: setup -1.803 ns, hold -0.043 ns at fast, 26 slew, 31
-  capacitance and 7 clock-slew pins (`runs/t13_vsc_top.rst`). The flow's
-  fixes reach -0.54 ns at global route in trial T16, and the routed-top
-  repair rounds have not run yet.
+- The top is not signed off. Run T17 (all the flow's fixes, the
+  current RTL, the partition's tree views of R12) is in detailed routing
+  or its repair rounds at this commit; its global route read -3.54 ns,
+  worst at the enables of `u_cmd`'s clock gates, whose registers sit
+  behind a tree 5 ns deep at slow (the partition's 2.0 ns plus the root
+  gates' own 1.7 ns, matched by 527 delay buffers). The pending rows still
+  give T13's sign-off figures.
 - Throughput 1.232 against 1.6 after three attempts; the model's bound of
   the planned levers is 1.568, set by the fill writes' bank clocks.
 - Flat timing and core-domain skew (0.734 ns against 0.7 in T13), idle
   power (20.4% in T13, before the root gates), the clock trunks' last
-  micrometres, and the stricter antenna deck's markers: each has a fix in
-  the RTL or the flow that has not yet run on a routed top.
+  micrometres and the stricter antenna deck: not yet measured on a top
+  with the new RTL. On R12c's own GDS the stricter deck marks three gates
+  (one input of the transfer table's SRAM and two standard cells), which
+  the top's check will see in each of the four copies.
 - The partition's per-slot beat assertion of the design review's finding
-  R12, left out while the partition was rebuilt.
+  R12: adding it now would rebuild the partition from synthesis, so it
+  waits for the next partition build.
 - CI: `.ci/run` from a fresh clone of commit `4af321e` with an empty HOME,
   pinned to five CPUs while the partition's flow held five others, took
-  43 minutes (2,601 s) against the aim of 20 and ended rc 0, with the
-  top's mutants (25 of 30 against 85%) standing in `signoff/pending`. The
-  clone of `5719b85` before it took 41 minutes and ended rc 2 on that same
-  miss, before the row was written. The bench's twelve runs took 19 to 28
-  minutes of it (the merged-fill and long-list runs), and the mutants 34
-  to 41.
-- The top's mutants, above: five survivors without a better test yet.
+  43 minutes (2,601 s) against the aim of 20 and ended rc 0. The bench's
+  Verilator build of the four-pipe top takes about 20 minutes of each
+  `signoff` bench run, and the mutant draws 35 to 43 minutes; neither is
+  set by the project.
 
 ## Sign-off runs
 
-The partition's whole `signoff run` on run R11 (`runs/r11_vsc_pipe.rst`)
-ended `SIGNOFF PASS vsc_pipe: 28 passed` at its second run; the first
-failed only on two pending rows under which nothing failed any more. The
-top's whole run on run T13 (`runs/t13_vsc_top.rst`), repeated once the
-four rows of T11 that no longer failed were removed, ended `SIGNOFF OPEN
-vsc_top: 25 passed`; T11's column shows what T13 mended.
+The partition's whole `signoff run --record` on run R12c
+(`runs/r12_vsc_pipe.rst`) ended `SIGNOFF PASS vsc_pipe: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record` (10:40, 63 minutes on five threads). A first whole run on the
+same database passed every check but `record`, whose figures were still
+those of R11 (1.184 samples per clock, 3.56 m of wire), so the figures were
+recorded again. The top's last whole run is that of T13
+(`runs/t13_vsc_top.rst`), on the RTL before merged fills and root gates.
 
-| Check | Partition (R11) | Top (T13) | Top (T11) |
-|---|---|---|---|
-| lock, design, placement, routing, parasitics, corners, grid, antenna, drc | pass | pass | pass |
-| bench, coverage, mutants, gatesim, equiv | pass | pass | pass |
-| structure, crossings | pass | pass | fail for want of `[[allow]]` and `[[crossing]]` entries |
-| rtl | pass | pass | fail: registers paired with the wrong memory words |
-| macros, lvs | pass | pass | fail: laid out with the partition's tree-stage LEF |
-| levels | | pass | fail: the partition's report then said FAIL |
-| slack | pass (setup +0.041 ns, hold +0.095 ns) | open: setup -1.803 ns, hold -0.043 ns at fast | setup -3.077 ns, hold -0.285 ns |
-| clocks | pass | open: clock slew 343.0 ps against 150, 7 pins | 404.8 ps, 44 pins |
-| electrical | pass | open: slew 26 pins, capacitance 31 pins; fanout met | slew 345, capacitance 168, fanout 12 pins |
-| power, ir | render 39.3 mW, IR 0.158%; BIST 49.8 mW, IR 0.159% | render 210.4 mW with the pipes, IR 0.383% | 212.9 mW, 0.386% |
-| size, goals | pass | open: 48,694 logic cells; 1.184 samples per clock | the same |
+| Check | Partition (R12c) | Top (T13) |
+|---|---|---|
+| lock, design, placement, routing, parasitics, corners, grid, antenna, drc | pass | pass |
+| bench, coverage, mutants, gatesim, equiv | pass | pass |
+| structure, crossings, rtl, macros, lvs | pass | pass |
+| levels | | pass |
+| slack | pass (setup +0.038 ns, hold +0.049 ns) | open: setup -1.803 ns, hold -0.043 ns at fast |
+| clocks | pass (latency 2.02 ns at slow, slew 56.9 ps) | open: clock slew 343.0 ps against 150, 7 pins |
+| electrical | pass | open: slew 26 pins, capacitance 31 pins; fanout met |
+| power, ir | render 40.1 mW, IR 0.131%; BIST 49.3 mW, IR 0.125%; idle 0.015 mW | render 210.4 mW with the pipes, IR 0.383% |
+| size, goals | pass | open: 48,694 logic cells; 1.184 samples per clock |
 
-The BIST-workload run of R11 gave the partition 49.8 mW and an IR drop of
-0.159%, the idle-window run of R9 0.015 mW; the top's BIST and idle runs of T13
-are in `build/signoff/vsc_top.bist` and `.idle`, for the own idle-power
-script.
-
-The own scripts (`make signoff-own`, `make signoff-sim`) ran on the final
-databases of T13 and R11 (`runs/own_signoff_t13.rst`) and of T11 and R9
-(`runs/own_signoff_t11.rst`); each was seen to fail
-on a bad input (doc/integration.rst sections 8 and 9).
+The own scripts (`make signoff-own`, `make signoff-sim`) last ran on the
+final databases of T13 and R11 (`runs/own_signoff_t13.rst`); each was
+seen to fail on a bad input (doc/integration.rst sections 8 and 9). The
+stricter antenna deck ran on R12c's GDS alone (above).
 
 ## RTL freeze
 
