@@ -48,7 +48,9 @@ throughput and idle power, and the flows for the misses of that pass:
   clock-gate enables of `u_cmd` and a register tree 5 ns deep
   (`runs/t17_vsc_top.rst`).
 
-Figures below are from commit `COMMIT_PLACEHOLDER` and name the run that made them.
+The partition's figures below come from run R12c, built with the flow of
+commit `3cb3f01` and signed off at commit `494156c`; the top's still come
+from run T13 (commit `68dda10`). Each figure names its run.
 
 ## Targets and results
 
