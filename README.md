@@ -124,12 +124,13 @@ Open (every measured miss stands in `signoff/pending` with its figure):
 - The partition's per-slot beat assertion of the design review's finding
   R12: adding it now would rebuild the partition from synthesis, so it
   waits for the next partition build.
-- CI: `.ci/run` from a fresh clone of commit `4af321e` with an empty HOME,
-  pinned to five CPUs while the partition's flow held five others, took
-  43 minutes (2,601 s) against the aim of 20 and ended rc 0. The bench's
-  Verilator build of the four-pipe top takes about 20 minutes of each
-  `signoff` bench run, and the mutant draws 35 to 43 minutes; neither is
-  set by the project.
+- CI: `.ci/run` from a fresh clone of commit `f0930b2` with an empty HOME,
+  pinned to five CPUs while the top's flow held ten others, took 44
+  minutes (2,624 s) against the aim of 20 and ended rc 0, with no pending
+  row left for either level's mutants. Most of it is the `signoff` bench
+  and mutant runs (the partition's bench 32 minutes, the top's mutants 44),
+  whose Verilator builds of the design take most of their time; the
+  project sets neither.
 
 ## Sign-off runs
 
@@ -199,7 +200,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (four parts side by side; 41 minutes from a fresh clone of commit 5719b85 on five CPUs, failing only on the top's mutants): model self-test, generated cases up to date, `signoff` design, bench, coverage and mutants at both levels, the partition through placement with the floorplan check, and `signoff --early` on both levels |
+| `make ci` | the test command (four parts side by side; 44 minutes from a fresh clone of commit f0930b2 on five CPUs, rc 0): model self-test, generated cases up to date, `signoff` design, bench, coverage and mutants at both levels, the partition through placement with the floorplan check, and `signoff --early` on both levels |
 | `make bench` | `signoff run signoff/vsc_top.toml --only lock,design,bench,coverage,mutants` |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
