@@ -60,4 +60,38 @@ root gates' enable registers).
 2 Routing and repair
 ====================
 
-ROUTE_PLACEHOLDER
+Detailed routing started at 08:07. Its violation count fell as below,
+and then held near 260 from the twelfth iteration on, at about 20 minutes
+an iteration::
+
+    iteration    0       3      6      9     10    11    12    13
+    violations   66,053  5,350  1,136  658   364   292   259   257
+
+The router's report after the tenth iteration lists 261 ``Metal Spacing``
+and 103 ``Short`` markers, all on Metal2 and in the spine between x 2,200
+and 2,730 um, where the design holds 94% of the core (partitions
+included) at global route. T13, on the older RTL and without the pin
+diodes, routed clean in 2 h 47 min. Trial T16, from T13's placement, had
+97 hold buffers at the tree where T17 has 1,249.
+
+At the commit that records this, T17 is still in its fourteenth
+iteration. The repair rounds, the final stage and sign-off have not run,
+so T17 has no sign-off figure yet. A copy of the routed database is set
+to take the two repair rounds as a trial, and the final stage is set to
+run without them, so that sign-off and the own scripts can measure the
+new RTL's idle power, skew and trunks.
+
+3 What the next run changes
+===========================
+
+Three causes are read from this run, none yet fixed:
+
+- The spine is too full for Metal2. The tree's hold repair (1,249
+  buffers against T16's 97) and the diodes at every partition pin add
+  about 3,000 cells to it.
+- The top's register tree sits 5 ns deep at slow, because it matches the
+  partition registers behind the root gates and the partition's own
+  2.0 ns. Clock-gate enables in the free-running units (``u_cmd``) then
+  launch late against gates that sit higher in the tree.
+- Long enable nets of those gates are left unbuffered after global
+  route's repair (0.53 pF behind a ``sg13g2_nor2b_2``).
