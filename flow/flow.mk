@@ -217,7 +217,9 @@ VIEWS_TYP_LIBS_vsc_top = TYP_LIB_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg
 
 # The SPEF of the views is the sign-off run's extraction at each corner
 # (signoff-pipe and signoff-top), named after the Liberty corner that it
-# goes with.
+# goes with. The netlist is the one that sign-off exported with it: the
+# flow's 6_final.v leaves out the antenna diodes, whose nets the SPEF names
+# (3,877 read warnings on R12c's views).
 VIEWS_SIGNOFF_OUT ?= build/signoff
 VIEWS_SDC_DIR     ?= flow/sdc
 VIEWS_EXTRACTION   = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
@@ -241,7 +243,8 @@ $(FLOW_BUILD)/views/$(1).key: FORCE
 	    spef=$(VIEWS_SIGNOFF_OUT)/$(1)/parasitics/$$$${corner#*:}.spef; \
 	    test -s $$$$spef || { echo "views: $$$$spef is missing, run the sign-off of $(1) first"; exit 1; }; \
 	done
-	@sha256sum $(VIEWS_SIGNOFF_OUT)/$(1)/parasitics/*.spef $(VIEWS_SDC_DIR)/$(1).*sdc | sha256sum > $$@.new
+	@test -s $(VIEWS_SIGNOFF_OUT)/$(1)/layout/final.v || { echo "views: $(VIEWS_SIGNOFF_OUT)/$(1)/layout/final.v is missing"; exit 1; }
+	@sha256sum $(VIEWS_SIGNOFF_OUT)/$(1)/parasitics/*.spef $(VIEWS_SIGNOFF_OUT)/$(1)/layout/final.v $(VIEWS_SDC_DIR)/$(1).*sdc | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # Hand-off views: GDS, LEF, Liberty and SPEF at three corners, netlist, and
@@ -254,7 +257,7 @@ $(FLOW_BUILD)/views/$(1)/done: $(FLOW_BUILD)/$(1)/abstract.done $(FLOW_BUILD)/vi
 	cp $(call flow_results,$(1))/$(1).lef $$(@D)/$(1).lef
 	cp $(call flow_results,$(1))/$(1)_slow.lib $(call flow_results,$(1))/$(1)_typ.lib \
 	   $(call flow_results,$(1))/$(1)_fast.lib $$(@D)/
-	cp $(call flow_results,$(1))/6_final.v $$(@D)/$(1).v
+	cp $(VIEWS_SIGNOFF_OUT)/$(1)/layout/final.v $$(@D)/$(1).v
 	for corner in $(VIEWS_EXTRACTION); do \
 	    cp $(VIEWS_SIGNOFF_OUT)/$(1)/parasitics/$$$${corner#*:}.spef $$(@D)/$(1)_$$$${corner%%:*}.spef || exit 1; \
 	done

@@ -141,3 +141,25 @@ of the transfer table's SRAM (``u_classify.u_table/u_macro``, near
 (635, 417), each over the limit on Metal3 and every layer above. The
 kit's deck, which sign-off's ``antenna`` check runs, passes them. The top
 sees the same three in each partition copy.
+
+Views of R12c
+=============
+
+``make flow-views-vsc_pipe`` copied R12c's views, and the read-back
+sessions of ``make views-check`` ran on the partition alone (the top's
+views do not exist yet). The first try failed every timing session with
+3,877 ``read_spef`` warnings: the views took the flow's ``6_final.v``,
+which leaves out the antenna diodes that sign-off's SPEF names. The views
+now take the netlist that sign-off exported with its SPEF, and every
+session reads clean::
+
+    figure views: vsc_pipe slow clock_to_output_max   5.208 ns over 144 arcs
+    figure views: vsc_pipe fast clock_to_output_max   2.261 ns over 144 arcs
+    figure views: vsc_pipe slow func  setup WNS   -0.374 ns  TNS     -3.136 ns
+    figure views: vsc_pipe fast func  hold  WNS    0.019 ns  TNS      0.000 ns
+
+Plain OpenSTA on these files reads setup at slow 0.41 ns below sign-off's
++0.038 ns, at ``u_cache/have_far`` (the far-victim search), and hold at
+fast 0.030 ns below sign-off's +0.049 ns. The same gap was seen on R11's
+views (-0.344 against +0.041 ns). Its cause was not looked into; the
+check reads these figures and does not judge them.
