@@ -163,3 +163,30 @@ Plain OpenSTA on these files reads setup at slow 0.41 ns below sign-off's
 fast 0.030 ns below sign-off's +0.049 ns. The same gap was seen on R11's
 views (-0.344 against +0.041 ns). Its cause was not looked into; the
 check reads these figures and does not judge them.
+
+Supply of R12c
+==============
+
+The own supply scripts ran on the partition alone (``LEVELS=vsc_pipe make
+signoff-own-current_density signoff-own-supply_maps``), from sign-off's
+drop analysis of the render and BIST runs, with the currents scaled to
+1.25 times the peak.
+
+==========  =======================  =========================================
+workload    IR drop, largest         current density, worst
+==========  =======================  =========================================
+render      2.42 mV (0.20%)          17.2% of the DC limit, VSS Metal1 at (1903.5, 275.9)
+BIST        1.87 mV (0.16%)          14.1% of the DC limit, VSS Metal1 at (1903.5, 275.9)
+==========  =======================  =========================================
+
+At 1.0 times the peak, sign-off puts the largest drop (1.57 mV render,
+1.49 mV BIST) at ``sram_diode_222`` near (1941, 276), at the east edge
+beside the clock pin, where the worst current density lies too. The maps
+(``runs/own_r12c_vsc_pipe_bench_ir.png``, ``_bench_density``, ``_bist_ir``
+and ``_bist_density``) are written by ``scripts/signoff/supply_maps.py``
+and reduced to 1,000 pixels wide for the repository.
+
+The scan flush of the partition's final netlist (``make sim-scan-pipe``)
+found six chains of 1,167 and 1,168 registers (7,007 in all), each
+shifted through with the latency that its registers give and no bit
+wrong.
