@@ -552,6 +552,31 @@ sim-reset-x    No control output of the RTL or the netlists is X or Z     41 s
 sim-blend      Read to write-back at most 3 clocks against 5, 4 pipes     182 s
 ============== ========================================================= ==========
 
-``sim-scan-pipe`` on a netlist written from the placed database of trial P3
-flushed all six chains of 1,170 or 1,171 registers (55 s). No run of these
-checks on the current RTL, with 35 scan chains at the top, is recorded.
+``sim-scan-pipe`` on the final netlist of run R12c, which is built from the
+current RTL, flushed all six chains of 1,167 or 1,168 registers (7,007 in
+all) with no bit wrong. The other checks have not run on the current RTL,
+whose top is not yet laid out.
+
+10 Open items
+=============
+
+The block is not yet signed off at the top. Each open item stands in the
+project's pending list with its figure, and the table below repeats them as
+last measured.
+
+=============================== ==================================================== ========
+Item                            Last figure                                          Run
+=============================== ==================================================== ========
+Top setup, slow                 -1.803 ns, 584 endpoints (sign-off)                  T13
+Top hold, fast                  -0.043 ns, 16 endpoints (sign-off)                   T13
+Top clock slew, typical         343 ps against 150 ps, 7 pins                        T13
+Top slew and capacitance        26 and 31 pins over, slow                            T13
+Throughput                      1.232 samples per clock against 1.6                  bench
+Core-domain skew, flat          0.734 ns against 0.7 ns                              T13
+Idle power                      20.4% against 15%, before the root gates             T13
+Clock trunks                    minimum-width segments at each ``u_pipeN/clk``       T13
+Stricter antenna deck           100 markers at eight gates; three gates in R12c      T13, R12c
+=============================== ==================================================== ========
+
+Run T17, on the current RTL and the partition of R12c, had not finished
+detailed routing when this table was written.
