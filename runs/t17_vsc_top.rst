@@ -92,7 +92,7 @@ Three causes are read from this run, none yet fixed:
   ten buffers: 126 of the 131 named are scan inputs (``SCD``), 100 of
   them in ``u_setup`` and 22 in ``u_cmd``. The chains are stitched by
   position only, so they pass between registers behind different root
-  gates, whose clocks now differ by up to about 0.4 ns at fast. Stitching
+  gates, and the worst such step missed hold by 0.406 ns. Stitching
   each chain within one gated branch would leave a handful of crossings.
 - The top's register tree sits 5 ns deep at slow, because it matches the
   partition registers behind the root gates and the partition's own
