@@ -578,5 +578,5 @@ Clock trunks                    minimum-width segments at each ``u_pipeN/clk``  
 Stricter antenna deck           100 markers at eight gates; three gates in R12c      T13, R12c
 =============================== ==================================================== ========
 
-Run T17, on the current RTL and the partition of R12c, had not finished
-detailed routing when this table was written.
+Run T17, on the current RTL and the partition of R12, was stopped in
+detailed routing and gave no sign-off figure.

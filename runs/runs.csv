@@ -31,4 +31,4 @@ T16,2026-12-25,vsc_top,68dda10,global route (trial; rebuffer chains removed afte
 R12,2026-12-25,vsc_pipe,dddd9f2,routed-database repair round 2 (stopped: GRT-0232 after fanout chains behind the SRAM diodes),-2.120 (repair round 2 extraction),,-0.076 (repair round 1),0,0 router,,1958.40 x 1315.44,r12_vsc_pipe.rst
 R12b,2026-12-25,vsc_pipe,dddd9f2,routed-database repair round 2 (stopped: GRT-0232 after repairing scan-enable pins behind weak fanout buffers of round 1),-0.651 (repair round 2 extraction),,0.037 (repair round 2 extraction),0,0 router,,1958.40 x 1315.44,r12_vsc_pipe.rst
 R12c,2026-12-25,vsc_pipe,dddd9f2,GDS and whole sign-off (R12b's routed database; repair buffers at least sg13g2_buf_4; later rounds at round 1's hold margin),+0.038 (sign-off),0.000 (sign-off),0.049 (sign-off),0,0 router,950043,1958.40 x 1315.44,r12_vsc_pipe.rst
-T17,2026-12-25,vsc_top,f80f040,detailed route (iteration 14 at 257 violations when recorded; partition views of R12's tree),-3.54 (global route report; fitted values),-135.9 (global route),,0,257 router (iteration 13),11890694,4769.28 x 2706.48,t17_vsc_top.rst
+T17,2026-12-25,vsc_top,f80f040,detailed route (stopped in iteration 14 at 253 violations; partition views of R12's tree),-3.54 (global route report; fitted values),-135.9 (global route),,0,253 router (iteration 14; stopped),11890694,4769.28 x 2706.48,t17_vsc_top.rst

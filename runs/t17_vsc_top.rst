@@ -74,12 +74,10 @@ included) at global route. T13, on the older RTL and without the pin
 diodes, routed clean in 2 h 47 min. Trial T16, from T13's placement, had
 97 hold buffers at the tree where T17 has 1,249.
 
-At the commit that records this, T17 is still in its fourteenth
-iteration. The repair rounds, the final stage and sign-off have not run,
-so T17 has no sign-off figure yet. A copy of the routed database is set
-to take the two repair rounds as a trial, and the final stage is set to
-run without them, so that sign-off and the own scripts can measure the
-new RTL's idle power, skew and trunks.
+T17 was stopped at 11:42 in its fourteenth iteration, with 253
+violations and about 25 minutes an iteration, since it could not end in
+the session; its global-route database is kept. The repair rounds, the
+final stage and sign-off have not run, so T17 has no sign-off figure.
 
 3 What the next run changes
 ===========================

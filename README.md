@@ -17,8 +17,8 @@ all 16 SRAM macros complete it. The target is IHP SG13G2 at 117.5 MHz
 transfer table and tile SRAM at the port end (east), logic between them.*
 
 **Status: closure in progress. The partition is rebuilt on the current RTL
-and passes every check of `signoff run` (run R12c); the top is being laid
-out again on it (run T17) and is not signed off.**
+and passes every check of `signoff run` (run R12c); the top's run on it
+(T17) did not finish routing, and the top is not signed off.**
 
 Since the first full pass the RTL of both levels has changed for
 throughput and idle power, and the flows for the misses of that pass:
@@ -107,8 +107,10 @@ Closed:
 Open (every measured miss stands in `signoff/pending` with its figure):
 
 - The top is not signed off. Run T17 (all the flow's fixes, the
-  current RTL, the partition's tree views of R12) is in detailed routing
-  or its repair rounds at this commit; its global route read -3.54 ns,
+  current RTL, the partition's tree views of R12) was stopped in detailed
+  routing, held near 255 Metal2 violations in the spine by 1,249 hold
+  buffers that the tree's repair put on scan paths between gated
+  branches; its global route read -3.54 ns,
   worst at the enables of `u_cmd`'s clock gates, whose registers sit
   behind a tree 5 ns deep at slow (the partition's 2.0 ns plus the root
   gates' own 1.7 ns, matched by 527 delay buffers). The pending rows still
