@@ -86,12 +86,13 @@ Three causes are read from this run, none yet fixed:
 
 - The spine is too full for Metal2. The tree's hold repair (1,249
   buffers against T16's 97) and the diodes at every partition pin add
-  about 3,000 cells to it. The hold repair's log names an endpoint every
-  ten buffers: 126 of the 131 named are scan inputs (``SCD``), 100 of
-  them in ``u_setup`` and 22 in ``u_cmd``. The chains are stitched by
-  position only, so they pass between registers behind different root
-  gates, and the worst such step missed hold by 0.406 ns. Stitching
-  each chain within one gated branch would leave a handful of crossings.
+  about 3,000 cells to it. The hold repair's log names the worst
+  endpoint every ten buffers: 31 of the 34 endpoints that it names are
+  scan inputs (``SCD``), most in ``u_setup`` and ``u_cmd``, and the worst
+  missed hold by 0.406 ns before repair. The chains are stitched by
+  position only, so they step between registers behind different root
+  gates. Trial T18 (``runs/t18_vsc_top_trial.rst``) stitches each chain
+  within one gated branch.
 - The top's register tree sits 5 ns deep at slow, because it matches the
   partition registers behind the root gates and the partition's own
   2.0 ns. Clock-gate enables in the free-running units (``u_cmd``) then
