@@ -113,8 +113,11 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   branches; its global route read -3.54 ns,
   worst at the enables of `u_cmd`'s clock gates, whose registers sit
   behind a tree 5 ns deep at slow (the partition's 2.0 ns plus the root
-  gates' own 1.7 ns, matched by 527 delay buffers). The pending rows still
-  give T13's sign-off figures.
+  gates' own 1.7 ns, matched by 527 delay buffers). Trial T18 stitched
+  the scan chains within gated branches and cut the tree's hold buffers
+  to 975; the rest are functional paths between branches whose latencies
+  differ (`runs/t18_vsc_top_trial.rst`, on branch `wt-tflow2`). The
+  pending rows still give T13's sign-off figures.
 - Throughput 1.232 against 1.6 after three attempts; the model's bound of
   the planned levers is 1.568, set by the fill writes' bank clocks.
 - Flat timing and core-domain skew (0.734 ns against 0.7 in T13), idle
@@ -124,8 +127,10 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   (one input of the transfer table's SRAM and two standard cells), which
   the top's check will see in each of the four copies.
 - The partition's per-slot beat assertion of the design review's finding
-  R12: adding it now would rebuild the partition from synthesis, so it
-  waits for the next partition build.
+  R12 is written and tested (branch `wt-rtl3`: the bench passes with it
+  and fails on a copy that swaps two beat labels), but not merged, since
+  it changes the partition's synthesis inputs; it joins the next
+  partition build.
 - CI: `.ci/run` from a fresh clone of commit `f0930b2` with an empty HOME,
   pinned to five CPUs while the top's flow held ten others, took 44
   minutes (2,624 s) against the aim of 20 and ended rc 0, with no pending
