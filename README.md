@@ -43,10 +43,10 @@ throughput and idle power, and the flows for the misses of that pass:
   margin for the rest, rebuffer chains removed after the tree, leaf clock
   buffers moved to their registers, repair rounds on the routed top that
   touch only failing paths, trunk widening and diodes at every partition
-  pin. Run T17 takes all of it from synthesis on the partition's tree
+  pin. Run T17 took all of it from synthesis on the partition's tree
   views of R12; its global route read -3.54 ns (the flow's estimate), on
-  clock-gate enables of `u_cmd` and a register tree 5 ns deep
-  (`runs/t17_vsc_top.rst`).
+  clock-gate enables of `u_cmd` and a register tree 5 ns deep, and it
+  was stopped in detailed routing (`runs/t17_vsc_top.rst`).
 
 The partition's figures below come from run R12c, built with the flow of
 commit `3cb3f01` and signed off at commit `494156c`; the top's still come
@@ -65,7 +65,7 @@ from run T13 (commit `68dda10`). Each figure names its run.
 | Partition utilization | 53% (cells and macros over the core at placement) | 53.2% placed in P3 and R12; 57.9% routed beside it (R12c sign-off) | runs P3, R12c |
 | Cells, partition | 17,000 planned, 34,000 locked | 42,037 at synthesis (39,029 logic cells, 7,267 registers) | run R12c |
 | Cells, top | 50,000 corrected estimate, 100,000 locked | 48,694 logic cells at synthesis (before merged fills and root gates) | run T13 |
-| Scan chains | no pipe chain longer than the top's longest | pipe: six chains of 1,170 or 1,171, flushed on P3's placed netlist; top 1,250 to 1,251 (clk), 60 (pclk), 90 (tck) in T13 with 27 chains | own scan simulation, P3 and T13 |
+| Scan chains | no pipe chain longer than the top's longest | pipe: six chains of 1,167 or 1,168, flushed on R12c's final netlist; top: nine core chains of 1,334 or 1,335 stitched in T17 (1,250 in T13), 60 (pclk) and 90 (tck) | own scan simulation, R12c; T17 placement log |
 | Coverage | 90% of lines and branches | pipe 99.27% / 98.76% (R12c); top 99.57% / 99.35% (T13) | sign-off runs |
 | Mutants | 26 of 30, 14 of 20 | pipe 27 / 19 (R12c); top 26 / 19 on the current RTL | sign-off runs; `tb/mutants.rst` |
 | Channels between partitions | at most 40 um | 37.8 um | own script, T13 |
