@@ -33,7 +33,8 @@ tree, hold buffers                              1,249       975
 tree, worst hold before repair                  -0.406 ns   -0.401 ns
 named hold endpoints that are scan inputs       31 of 34    7 of 17
 tree, setup after repair                        -1.265 ns   -1.956 ns
-global route, WNS (report)                      -3.54 ns    not yet
+global route, repair start                      -2.083 ns   -1.697 ns
+global route, repair end                        -1.090 ns   -1.117 ns (crash)
 ==============================================  ==========  ==========
 
 Stitching by branch takes the scan steps out of the hold repair, but most
@@ -42,6 +43,9 @@ of the hold endpoints remain: functional paths between branches, such as
 after the tree. The spine therefore stays crowded, and the next run needs
 the branches' latencies brought together as well.
 
-Global route had not ended when this record was written. Nothing of T18
-was routed in detail or signed off, and its figures are the flow's
-estimates.
+At global route the repair started from -1.697 ns on 927 endpoints
+(worst ``u_cmd/_2106_/GATE``, a clock-gate enable of ``u_cmd`` as in
+T17) and reached -1.117 ns after 2,520 moves, when OpenROAD stopped with
+``Signal 11`` inside ``repair_timing`` (32 minutes into the step). No
+global-route database was written. Nothing of T18 was routed in detail
+or signed off, and its figures are the flow's estimates.

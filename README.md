@@ -116,7 +116,8 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   gates' own 1.7 ns, matched by 527 delay buffers). Trial T18 stitched
   the scan chains within gated branches and cut the tree's hold buffers
   to 975; the rest are functional paths between branches whose latencies
-  differ (`runs/t18_vsc_top_trial.rst`, on branch `wt-tflow2`). The
+  differ (`runs/t18_vsc_top_trial.rst`, on branch `wt-tflow2`); its
+  global route's repair reached -1.117 ns when OpenROAD crashed. The
   pending rows still give T13's sign-off figures.
 - Throughput 1.232 against 1.6 after three attempts; the model's bound of
   the planned levers is 1.568, set by the fill writes' bank clocks.
