@@ -71,6 +71,7 @@ FLOW_FLOORPLAN_vsc_top  = flow/scripts/tracks.tcl flow/scripts/routing_layers_to
 FLOW_PLACE_vsc_top      = flow/scripts/place_settings.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair_top.tcl \
                           flow/scripts/capture_flops.tcl flow/scripts/place_checks.tcl
 FLOW_BACKEND_vsc_top    = flow/scripts/post_cts_top.tcl flow/scripts/post_cts.tcl flow/scripts/clock_split.tcl \
+                          flow/scripts/clock_gate_push.tcl \
                           flow/scripts/routing_layers_top.tcl \
                           $(wildcard flow/scripts/clock_top.tcl flow/scripts/antenna_top.tcl)
 

@@ -56,6 +56,22 @@ foreach net [$block getNets] {
 puts "post_cts_top.tcl: $moved leaf clock buffers moved to their registers"
 detailed_placement
 
+# Inferred clock gates with little enable slack get a copy at each leaf of
+# their tree (clock_gate_push.tcl). The slack is read on the built tree with
+# the SDC as the repair below reads it.
+if {[info exists ::env(CLOCK_GATE_PUSH_SLACK)] && $::env(CLOCK_GATE_PUSH_SLACK) ne ""} {
+    source [file join [file dirname [info script]] clock_gate_push.tcl]
+    set ::clock_tree_built 1
+    source $::env(LEVEL_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    report_worst_slack -max -digits 3
+    if {[push_clock_gates $::env(CLOCK_GATE_PUSH_SLACK)] > 0} {
+        global_connect
+        detailed_placement
+    }
+}
+
 source [file join [file dirname [info script]] post_cts.tcl]
 
 # Rebuffer chains

@@ -103,14 +103,31 @@ export POST_DETAIL_PLACE_TCL         = $(PROJECT)/flow/scripts/place_repair_top.
 # Clock tree
 # ------------------------------------------------------------------------------
 # The Liberty fanout limit of 8 binds the tree too, so leaf clusters hold at
-# most eight sinks. The root runs about 1,350 um from the clk port at the
-# south edge to the die centre and is buffered every 100 um. The tree
-# builder delays the top's registers to meet the partitions' registers, whose
-# latency it reads as max_clock_tree_path from the views, so the views must
-# come from a partition whose own tree is built.
+# most eight sinks. The tree builder delays the top's registers to meet the
+# partitions' registers, whose latency it reads as max_clock_tree_path from
+# the views, so the views must come from a partition whose own tree is built.
+#
+# Tree trials from run T17's placement (final partition views): buffers
+# every 100 um, as T17 had them, put the top's registers at 4.4 to 5.3 ns at
+# slow, since a sg13g2_buf_16 costs about 0.12 ns a stage on any length;
+# every 300 um took 0.6 ns off (3.7 to 4.6 ns) and 700 of the 5,047 clock
+# buffers, and every 600 um nearly doubled the hold buffers (1,976). With
+# sg13g2_buf_8 in place of sg13g2_buf_16 the tree's buffers take half the
+# area (about 100,000 um2 of the spine's 1.6 mm2 of cells), the hold repair
+# 1,039 buffers in place of 1,195, and setup after the tree's repair reads
+# -0.964 ns in place of -1.094 ns. sg13g2_buf_4 was offered as well and not
+# chosen.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 300
+export CTS_BUF_LIST           = sg13g2_buf_8
+# clock_gate_push.tcl copies inferred clock gates with little enable slack
+# to the leaves of their trees when CLOCK_GATE_PUSH_SLACK is set. It is left
+# off: in the tree trial with a limit of 1.0 ns it copied 63 gates to 476
+# leaves, and the tree's repair then ended at -1.064 ns and -161.8 ns of TNS,
+# against -1.002 ns and -27.4 ns without it, since every enable then drives
+# up to sixteen gates. The enables' worst paths began at u_fetch's request
+# flags, which the RTL now registers at the source (fetch_idle).
 export PRE_CTS_TCL            = $(PROJECT)/flow/scripts/clock_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT)/flow/scripts/post_cts_top.tcl

@@ -463,6 +463,7 @@ module vsc_fetch (
   logic [3:0][3:0] head_slot;
   logic [4:0]      head_beat;
   logic [2:0]      pending [4];
+  logic [3:0]      pending_clear_next;
 
   for (genvar q = 0; q < 4; q++) begin : g_head
 
@@ -490,11 +491,15 @@ module vsc_fetch (
 
   for (genvar p = 0; p < 4; p++) begin : g_fill
 
-    logic beat_for_pipe;
-    logic last_for_pipe;
+    logic       beat_for_pipe;
+    logic       last_for_pipe;
+    logic [2:0] pending_next;
 
     assign beat_for_pipe = read_valid && head_member[p];
     assign last_for_pipe = final_beat && head_member[p];
+    assign pending_next  = pending[p] + 3'(request_valid[p]) - 3'(last_for_pipe);
+
+    assign pending_clear_next[p] = (pending_next == 3'd0);
 
     // requests from arrival to the last beat of their burst
     always_ff @(posedge clk or negedge rst_n) begin
@@ -503,7 +508,7 @@ module vsc_fetch (
         pending[p]    <= 3'd0;
       end else begin
         fill_valid[p] <= beat_for_pipe;
-        pending[p]    <= pending[p] + 3'(request_valid[p]) - 3'(last_for_pipe);
+        pending[p]    <= pending_next;
       end
     end
 
@@ -519,11 +524,35 @@ module vsc_fetch (
 
   end
 
-  assign fetch_idle = (pipe_busy == 4'd0);
+  // fetch_idle is (pipe_busy == 0), registered from the next state of the
+  // request flags and burst counts so that it leaves this unit from a
+  // flip-flop: u_cmd reads it through pipes_quiet in the same cycle to fire
+  // a VOLUME command, and in layout trial runs from run T17's placement the
+  // path from request_valid through that compare to u_cmd's clock-gate
+  // enables was the top's worst (-1.00 ns after the tree's repair). Every
+  // register that it is computed from shares its clock, so the value is the
+  // same in every cycle; the assertion below checks that.
+  logic fetch_idle_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_idle_q <= 1'b1;
+    end else begin
+      fetch_idle_q <= (fetch_valid == 4'd0) && (pending_clear_next == 4'hF);
+    end
+  end
+
+  assign fetch_idle = fetch_idle_q;
 
   // The head copy must match its entry on every beat. RLAST must agree with
   // the beat count, because the pipe completes a slot on beat index 31 and
   // this unit on RLAST.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      fetch_idle_registered : assert (fetch_idle_q == (pipe_busy == 4'd0));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && read_valid) begin
       head_copy_member : assert (head_member == entry_member[read_id][queue_head[read_id]]);
