@@ -171,3 +171,15 @@ foreach layer [$tech getLayers] {
     puts [format "clock_top.tcl: clock_trunk %-9s width %.2f spacing %.2f" [$layer getName] \
               [expr {[$layer_rule getWidth] / double($dbu)}] [expr {[$layer_rule getSpacing] / double($dbu)}]]
 }
+
+# ------------------------------------------------------------------------------
+# The tree builder's own rule
+# ------------------------------------------------------------------------------
+# The tree builder gives its root nets a non-default rule of its own
+# (CTS_NDR_0, double spacing). In run T17 those nets ran through the middle
+# of the spine, where the root gates and their delay buffers stand: after
+# the tenth detailed-routing iteration the clock root from the port (78
+# markers), the delay chains (delaynet_*) and the roots of u_cmd's gated
+# trees held most of the 364 Metal2 spacing and short markers, and the
+# count stopped falling near 255. Only the four trunks above keep a rule.
+set_cts_config -apply_ndr none
