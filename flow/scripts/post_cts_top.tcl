@@ -86,3 +86,24 @@ if {[remove_rebuffer_chains] > 0} {
     report_worst_slack -min -digits 3
     report_tns -digits 3
 }
+
+# Nets behind test_mode
+# The SDC holds test_mode at 0 by case analysis, and repair_design leaves
+# the nets that it holds constant alone. In run T19's global route the
+# sg13g2_inv_1 on test_mode drove 21 reset-bypass and clock-gate pins with
+# 5.4 ns of slew against 2.51 ns, and the gates behind it up to 3.5 ns; the
+# sign-off's shift mode switches those nets, and its electrical check reads
+# slew and capacitance on them in every mode. The case analysis is lifted
+# for one repair of slew, capacitance and fanout, then the SDC is read
+# again.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design_helper
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -max_fanout
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3

@@ -1,0 +1,73 @@
+=====================================================================
+Run T19: the top with a shallower tree of smaller buffers
+=====================================================================
+
+Run T19 builds ``vsc_top`` from synthesis on the final views of the
+partition's run R12c, with the changes that the tree trials below found.
+Twelve threads, pinned to CPUs 0 to 11::
+
+    make flow-grt-vsc_top FLOW_CPUS=0-11 FLOW_CORES=12
+
+1 Tree trials from T17's placement
+==================================
+
+Run T17 (``runs/t17_vsc_top.rst``) read -3.54 ns at global route, all of
+its worst endpoints in ``u_cmd``'s clock-gate enables. Seven trials
+repeated only its clock-tree stage (``do-cts``: tree, fanout split, leaf
+moves, the tree's timing repair) from T17's placement database, each in a
+scratch folder, five threads pinned, with R12c's final views of the
+partition. Latencies are the flow's estimates at slow with placement
+parasitics, read from each trial's tree database by an OpenSTA script that
+groups every core-clock register by the root gate above it.
+
+=====  ================================================  =========  =========  =========  ==========  ===========
+trial  change from T17's settings                        registers  setup      hold       setup       setup TNS
+                                                         (ns, p10   before     buffers    after two   after two
+                                                         to p90)    repair                rounds      rounds
+=====  ================================================  =========  =========  =========  ==========  ===========
+T17    buffers every 100 um, sg13g2_buf_16               4.6-5.2    -5.336     1,249      -1.265      -34.1
+A      buffers every 300 um                              3.8-4.5    -5.317     1,195      -1.002      -27.4
+B      as A, with ``-balance_levels``                    (the same database as A)
+C      buffers every 600 um                              n/a        -4.852     1,976      -0.934      -21.5
+D      as A, gates pushed to the leaves                  stopped: the script met a gate without a test pin
+E      as T17, gates pushed to the leaves (1.0 ns)       n/a        -5.333     1,351      -1.064      -161.8
+F      as A, with sg13g2_buf_8 and sg13g2_buf_4 offered  3.9-4.6    -5.215     1,039      -1.056      -30.4
+G      as A, with sg13g2_buf_8 only                      (the same result as F: sg13g2_buf_4 was not chosen)
+=====  ================================================  =========  =========  =========  ==========  ===========
+
+What the trials showed:
+
+- The tree builder puts a ``sg13g2_buf_16`` every 100 um on every branch,
+  at about 0.12 ns a stage however short the wire. With 300 um the top's
+  registers sit 0.6 ns earlier, and the tree has 4,340 buffers in place of
+  5,047 (429 of them delay buffers, in place of 527). With 600 um the
+  latencies spread, and the hold repair nearly doubled.
+- With ``sg13g2_buf_8`` the buffers take half the area (about 100,000 um2
+  of the spine's 1.6 mm2 of cells at T17's global route), the hold repair
+  needs 1,039 buffers, and the repair's first round ends at -0.964 ns in
+  place of -1.094 ns. ``-balance_levels`` changed nothing.
+- Copying ``u_cmd``'s inferred gates to the leaves of their trees
+  (``clock_gate_push.tcl``, trial E) moved their clock pins from about
+  3.2 ns to 4.0 ns, but every enable then drove eight to sixteen gates and
+  the repair ended worse. It is kept in the flow, switched off.
+- 287 of the 300 worst setup paths after the tree's repair in trial E
+  began at ``u_fetch/request_valid``: the request flags feed
+  ``fetch_idle``, which ``pipes_quiet`` takes to ``u_cmd``, where it
+  decides whether a VOLUME command fires and so every enable of the view
+  and volume registers. The path crosses from ``u_fetch`` to ``u_cmd``
+  and holds about 25 gates. The worst one in trial A::
+
+      u_fetch/request_valid[1]/CLK                  5.000   (launch)
+      u_fetch/_7724_/Y (nor4, fetch_idle)           8.410
+      _1076_/Y (nand4, pipes_quiet)                 8.637
+      u_cmd/_1540_/Y                               12.268
+      u_cmd/_2144_/GATE (sg13g2_slgcp_1)           12.282
+      required (gate clocked at 3.22 ns)           11.280
+      slack                                        -1.002
+
+The RTL now registers ``fetch_idle`` in ``u_fetch`` from the next state of
+the request flags and burst counts, so that it keeps its value in every
+cycle and leaves the unit from a flip-flop (assertion
+``fetch_idle_registered``). The top's bench passed on it (17 of 17 runs,
+11,628 clocks, 1.232 samples per clock as before). The tree of T19 takes a
+buffer every 300 um and ``sg13g2_buf_8`` only.
