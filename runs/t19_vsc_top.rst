@@ -71,3 +71,55 @@ cycle and leaves the unit from a flip-flop (assertion
 ``fetch_idle_registered``). The top's bench passed on it (17 of 17 runs,
 11,628 clocks, 1.232 samples per clock as before). The tree of T19 takes a
 buffer every 300 um and ``sg13g2_buf_8`` only.
+
+2 Placement to global route
+===========================
+
+The tree stage ran twice: the first global route (15:22) showed the
+inverter on ``test_mode`` driving 21 reset-bypass and clock-gate pins with
+5.4 ns of slew against 2.51 ns, which ``repair_design`` had left alone
+because the SDC holds ``test_mode`` constant. ``post_cts_top.tcl`` now
+lifts that case analysis for one repair of slew, capacitance and fanout
+(13 slew, 10 capacitance and 3 fanout pins, 27 buffers), and the tree and
+global route were run again from the same placement (15:43). The figures
+are the flow's estimates; the last row's come from an OpenSTA script on
+the global-route database with the global route's parasitics and the
+flow's wire values (slow for setup, fast for hold)::
+
+    synthesis                    62,956 cells
+    placement, after repair      WNS -0.02 ns    TNS -0.10 ns   hold -0.56 ns (ideal clocks)
+    tree, before repair          WNS -5.475 ns                  hold -0.685 ns
+    tree, after repair           WNS +0.169 ns   TNS 0          hold +0.049 ns, 1,497 hold buffers
+    tree, after test_mode repair WNS +0.184 ns                  hold +0.049 ns
+    global route, repair end     WNS -0.093 ns   21 endpoints (margin 0.30 ns), 2 hold buffers
+    global route, read again     WNS -0.362 ns   TNS -3.58 ns   hold -0.089 ns
+
+===============================================  ===============  ===============
+reading                                          T17              T19
+===============================================  ===============  ===============
+clock buffers (delay buffers among them)         5,047 (527)      4,366 (462)
+clock buffer cell                                sg13g2_buf_16    sg13g2_buf_8
+core registers at slow, p10 to p90 (tree stage)  4.6 to 5.2 ns    4.0 to 4.8 ns
+tree hold buffers                                1,249            1,497
+global route usage Metal2 / Metal3 / Metal4      56.5 / 54.7 /    50.4 / 52.9 /
+/ Metal5                                         47.6 / 20.3%     41.4 / 16.3%
+total wire length at global route                9,382,456 um     8,460,856 um
+cells in the spine at global route               1,586,097 um2    1,459,058 um2
+                                                 (68.5%)          (63.0%)
+global route stage                               50 min           14 min
+global route, read again (setup)                 -3.54 ns         -0.362 ns
+===============================================  ===============  ===============
+
+The spine's share counts the standard cells' area at global route (design
+area less the four partitions) over the core between the partitions and
+the channel between their rows (2,315,455 um2). The diodes are as in T17:
+1,960 beside partition pins and 724 from the global route's repair.
+
+The worst setup paths at global route are deep arithmetic in ``u_setup``
+(``stage_b_cross`` to ``stage_c_y0``, about 45 gates and a 200 um wire at
+the end) and the receive ready copy of the polygon links; the clock-gate
+enables of ``u_cmd`` no longer appear. Hold misses at fast are on a few
+scan inputs and ``u_walk`` and ``u_drain`` data inputs, which the global
+route's hold repair left because their setup slack is under the 0.30 ns
+margin. Detailed routing started at 15:44 with fourteen threads on CPUs 0
+to 13.
