@@ -123,3 +123,28 @@ scan inputs and ``u_walk`` and ``u_drain`` data inputs, which the global
 route's hold repair left because their setup slack is under the 0.30 ns
 margin. Detailed routing started at 15:44 with fourteen threads on CPUs 0
 to 13.
+
+3 Routing and repair rounds
+===========================
+
+Detailed routing (fourteen threads, CPUs 0 to 13) went from 40,860
+violations in the first iteration to none in the sixth, in 20 minutes
+(1,225 s; T17 held about 255 after fourteen iterations and 3.5 hours).
+The antenna repair after it found 136 violations, and two more rounds of
+diodes and routing left none. The stage, fill included, ran from 15:43 to
+16:18.
+
+The repair rounds (``eco.tcl``, data paths only) read each routed database
+with the parasitics that ``eco_extract.tcl`` writes at sign-off's rules::
+
+    round 1  routed: setup -0.325 ns, hold -0.062 ns; 3 weak drivers made
+             stronger, 7 cells resized, 238 hold buffers; 1,170 nets
+             rerouted (16 minutes)
+    round 2  routed: setup -0.207 ns, hold +0.047 ns; 4 drivers, 2 cells
+             resized, 4 hold buffers; 50 nets rerouted (10 minutes)
+
+Each round's repair reads itself met after resizing (+0.017 ns and
++0.217 ns), because it times the nets that it changes without their wire
+(EST-0027); the next extraction reads them again. Both rounds' routing
+ended with no violations. ``trunk_widen.tcl`` found three trunk paths
+drawn narrower than their rule and widened all three.
