@@ -144,9 +144,12 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 # long nets (run R7). The fourth does the same for registers within 0.02 ns
 # of setup, since the third's reading of +0.002 ns was -0.000343 ns at
 # sign-off (run R9; trial R10 met it). The rounds are part of the stage's
-# key. The top takes two rounds of data-path repair that touch only the
-# failing paths and the slew and capacitance pins (ECO_DATA_REPAIR = paths
-# in its configuration), so that each reroutes a few hundred nets.
+# key. The top's first two rounds repair only the failing paths and the
+# slew and capacitance pins (ECO_DATA_REPAIR = paths in its configuration),
+# so that each reroutes a few hundred nets. It takes the third and fourth
+# rounds too: after two rounds, run T19's sign-off read one endpoint
+# 0.0028 ns short of setup and one net 0.010 ns over the slew limit, on
+# which the second round's reroute had moved wires after its own reading.
 #
 # The router draws the top's clock trunks at minimum width over their last
 # micrometres at u_pipeN/clk and at the root gate. After the last round,
@@ -154,7 +157,7 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 # the rule's spacing holds, and lists the rest. The script is part of the
 # top's key.
 ECO_ROUNDS_vsc_pipe = 1 2 3 4
-ECO_ROUNDS_vsc_top  = 1 2
+ECO_ROUNDS_vsc_top  = 1 2 3 4
 TRUNK_WIDEN_vsc_top = 1
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/eco.key
 	rm -f $(call flow_results,$(1))/5_route.odb
