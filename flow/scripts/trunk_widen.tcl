@@ -181,8 +181,11 @@ puts "trunk_widen.tcl: [llength $candidates] paths of the trunks are drawn narro
 # ------------------------------------------------------------------------------
 # Routed wires with their vias and patches, supply wires and vias, instance
 # pins and block ports. A cell with an obstruction above Metal1 counts with
-# its whole outline. Partition and macro obstructions are left out, because a
-# partition's abstract covers its whole area and the trunk ends on its edge.
+# its whole outline, and so does a partition on every routing layer above
+# Metal1: in run T19 the widened last segment at u_pipe3/clk reached 0.24 um
+# into the partition's abstract, which sign-off's routing check read as a
+# short on Metal3. A segment that ends on the partition's pin therefore
+# keeps the width that the router gave it.
 
 set neighbours [dict create]
 proc neighbour {layer box owner} {
@@ -279,7 +282,13 @@ if {$area ne ""} {
                 neighbour $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $owner
             }
         }
-        if {[[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] isBlock]} {
+            foreach layer [[[ord::get_db] getTech] getLayers] {
+                if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} continue
+                neighbour $layer [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]] "[$inst getName] outline"
+            }
+            continue
+        }
         foreach obstruction [[$inst getMaster] getObstructions] {
             set layer [$obstruction getTechLayer]
             if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} continue
