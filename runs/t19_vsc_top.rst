@@ -148,3 +148,59 @@ Each round's repair reads itself met after resizing (+0.017 ns and
 (EST-0027); the next extraction reads them again. Both rounds' routing
 ended with no violations. ``trunk_widen.tcl`` found three trunk paths
 drawn narrower than their rule and widened all three.
+
+4 Sign-off after two repair rounds
+==================================
+
+The final stage wrote T19's first GDS at 16:48, and ``signoff run
+signoff/vsc_top.toml --record`` ran whole from 16:49 to 17:52 (ten CPUs,
+five after 17:15 while the next repair ran beside it), with the BIST and
+idle power runs beside it. ``SIGNOFF FAIL``, 24 checks passed; failed
+``slack``, ``electrical``, ``routing``, ``clocks`` and ``levels``; open
+``goals`` (throughput, pending). Against T13:
+
+===========================================  =====================  =====================
+reading (sign-off)                           T13                    T19, two rounds
+===========================================  =====================  =====================
+setup at slow, maximum RC                    -1.803 ns, 584 ends    -0.0028 ns, 1 end
+hold at fast                                 -0.043 ns              +0.0106 ns
+slew over the limit (slow)                   26 pins                3 pins, 2.517 ns
+                                                                    against 2.507 ns
+capacitance over the limit                   31 pins                none
+router violations                            0                      1 (Metal3 short)
+DRC, LVS                                     clean                  clean
+clock latency at slow (mean, port regs.)     n/a                    4.060 ns
+port-register skew at slow                   within 0.5 ns          0.602 ns (138 of 362
+                                                                    port registers over)
+register clock slew at typical               343 ps, 7 pins         368.9 ps, 22 pins
+power at the benchmark (pipes at 40.07 mW)   210.4 mW               204.6 mW
+BIST power, idle power                       n/a                    169.5 mW, 165.6 mW
+IR drop (limit 0.6%)                         0.383%                 0.372% render,
+                                                                    0.301% BIST
+===========================================  =====================  =====================
+
+- The setup miss is one path in ``u_drain``, from
+  ``g_receive[3].u_queue.read_pointer[2]`` to ``tile_tdata[46]``; the slew
+  pins are one net of ``u_drain/_4518_`` with a router diode. The
+  second repair round read neither: its own extraction came before the
+  reroute of its 50 nets.
+- The Metal3 short is the widened last segment of the trunk at
+  ``u_pipe3/clk``, 0.24 um into the partition's abstract:
+  ``trunk_widen.tcl`` left partition outlines out of its spacing check.
+- Port-register skew: the registers on port paths of the AXI4 master
+  (``u_fetch/read_data``, the fetch branch, from 3.457 ns) sit earlier
+  than the mean of 4.06 ns; the tree balances the gated branches to the
+  partition pins, not the port registers to each other.
+- Clock slew at typical: the OpenSTA script on this database with the
+  sign-off's typical SPEF lists 27 register clock pins over 150 ps, all
+  behind ``sg13g2_buf_8`` tree buffers that drive two to eight registers
+  spread far apart (worst ``clkbuf_3_5_0_u_setup/_31866_``, an inner
+  level of a gated tree that drives registers directly, 0.369 ns).
+- ``levels`` fails because the partition's sign-off report is older than
+  the change to ``rtl/top/vsc_fetch.sv``: ``design.json`` lists every RTL
+  file for both levels. The partition's layout is unchanged; its whole
+  sign-off has to run again.
+- Standard cells of the top: 44.3 mW at the benchmark and 5.3 mW over the
+  workload's idle window (the power runs less the four partitions at
+  their own 40.07 mW); the own idle script on the final run gives the
+  figure that the specification judges.
