@@ -25,26 +25,26 @@ vsc_pipe,timed_endpoints,48900
 vsc_pipe,wire_length_um,3.40515e+06
 vsc_top,bench_bist_end_ns,107123
 vsc_top,bench_bist_start_ns,19057
-vsc_top,bench_cycles,12097
+vsc_top,bench_cycles,11628
 vsc_top,bench_demand_count_0,0
 vsc_top,bench_demand_count_1,0
 vsc_top,bench_demand_count_2,0
 vsc_top,bench_demand_count_3,0
-vsc_top,bench_idle_end_ns,128348
-vsc_top,bench_idle_start_ns,110483
-vsc_top,bench_render_end_ns,110483
+vsc_top,bench_idle_end_ns,124348
+vsc_top,bench_idle_start_ns,106483
+vsc_top,bench_render_end_ns,106483
 vsc_top,bench_render_start_ns,7223
-vsc_top,bench_samples_per_clock,1.184
-vsc_top,cell_area_um2,1.48838e+06
+vsc_top,bench_samples_per_clock,1.232
+vsc_top,cell_area_um2,1.46457e+06
 vsc_top,core_area_um2,1.26201e+07
 vsc_top,die_area_um2,1.2908e+07
-vsc_top,excepted_endpoints,5122
+vsc_top,excepted_endpoints,5586
 vsc_top,exceptions,24
-vsc_top,hold_slack_ns,-0.043453
+vsc_top,hold_slack_ns,0.010579
 vsc_top,max_delays_ns,48.51
 vsc_top,period_ns,8.51
-vsc_top,power_mw,210.414
-vsc_top,setup_slack_ns,-1.80335
-vsc_top,synth_cells,58350
-vsc_top,timed_endpoints,80127
-vsc_top,wire_length_um,6.67003e+06
+vsc_top,power_mw,204.635
+vsc_top,setup_slack_ns,0.205799
+vsc_top,synth_cells,62952
+vsc_top,timed_endpoints,85545
+vsc_top,wire_length_um,7.09729e+06

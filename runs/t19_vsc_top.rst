@@ -224,3 +224,44 @@ After the fourth round the router had drawn every trunk path at its rule,
 and ``trunk_widen.tcl`` found none to widen. The stage's key was written
 after the run, since ``trunk_widen.tcl`` was changed while its first
 rounds ran; the stage read the changed script at its end.
+
+6 Sign-off of the final database
+================================
+
+``signoff run signoff/vsc_top.toml -j 11 --record`` ran whole on the final
+database from 17:59 to 18:38 (commit ``d2490f0``, CPUs 0 to 10), with the
+BIST and idle power runs beside it. ``SIGNOFF FAIL``: 25 checks passed;
+failed ``slack``, ``electrical``, ``clocks`` and ``levels``; open
+``goals``. ``slack`` and ``electrical`` failed only on pending rows under
+which nothing failed any more (setup, hold, slew and capacitance); those
+rows are removed::
+
+    setup at slow, maximum RC     +0.206 ns (func, bist); shift +7.883 ns
+    hold at fast                  +0.011 ns; at slow +0.053 ns
+    slew, capacitance, fanout     none over
+    router violations, DRC, LVS   0, clean, clean
+    clock latency at slow         4.060 ns (typical 2.533, fast 1.668)
+    port-register skew at slow    0.602 ns against 0.5 ns (138 of 362)
+    register clock slew, typical  368.9 ps against 150 ps (22 pins)
+    power                         204.6 mW at the benchmark, 169.5 mW BIST,
+                                  165.6 mW idle (pipes at 40.07 mW each)
+    IR drop                       0.372% at the benchmark, 0.301% BIST
+    cells                         52,829 logic cells, 12,197 registers,
+                                  1,464,567 um2 of standard cells
+    coverage, mutants             99.59% lines, 99.38% branches; 26 of 30,
+                                  19 of 20
+
+``levels`` fails because the partition's report of R12c was older than
+``rtl/top/vsc_fetch.sv``. Its whole sign-off was started again on the
+unchanged layout; a first start was stopped after a few seconds, because it
+emptied ``build/signoff/vsc_pipe`` while the netlist simulations read the
+partition's netlist there.
+
+The stricter antenna deck (``make signoff-own-antenna_strict``, 28
+minutes on four CPUs) marks 58 shapes of rule Ant.b on T19's GDS, against
+100 at eight gates on T13's: 30 at the three gates inside the partition
+that R12c's own GDS shows (reported once for the partition cell), and 28
+at three gates of the top, near (2340, 1480), (2580, 220) and
+(2680, 1010) um, whose causes are not yet traced. The own trunk check
+passes on all four trunks, and the utilization check passes (channels
+37.8 um).

@@ -12,13 +12,21 @@ all 16 SRAM macros complete it. The target is IHP SG13G2 at 117.5 MHz
 (8.51 ns).
 
 <img src="runs/r12c_vsc_pipe_route.png" width="360" alt="vsc_pipe routed, run R12c">
+<img src="runs/t19_vsc_top_route.png" width="420" alt="vsc_top routed, run T19">
 
-*The routed partition (run R12c): cache banks on the north and south edges,
-transfer table and tile SRAM at the port end (east), logic between them.*
+*Left, the routed partition (run R12c): cache banks on the north and south
+edges, transfer table and tile SRAM at the port end (east), logic between
+them. Right, the routed top (run T19): the four partitions as blocks, the
+top's logic in the spine between them.*
 
 **Status: closure in progress. The partition is rebuilt on the current RTL
-and passes every check of `signoff run` (run R12c); the top's run on it
-(T17) did not finish routing, and the top is not signed off.**
+and passes every check of `signoff run` (run R12c). The top, run T19 on
+the current RTL, is routed clean and meets setup, hold, slew, capacitance,
+DRC and LVS at sign-off; it is not signed off, because the skew among its
+port registers (0.602 ns against 0.5) and the clock slew at 22 register
+pins (368.9 ps against 150 at typical) miss, the throughput goal is
+pending, and the partition's report is older than the top's last RTL
+change.**
 
 Since the first full pass the RTL of both levels has changed for
 throughput and idle power, and the flows for the misses of that pass:
@@ -43,40 +51,53 @@ throughput and idle power, and the flows for the misses of that pass:
   margin for the rest, rebuffer chains removed after the tree, leaf clock
   buffers moved to their registers, repair rounds on the routed top that
   touch only failing paths, trunk widening and diodes at every partition
-  pin. Run T17 took all of it from synthesis on the partition's tree
-  views of R12; its global route read -3.54 ns (the flow's estimate), on
-  clock-gate enables of `u_cmd` and a register tree 5 ns deep, and it
-  was stopped in detailed routing (`runs/t17_vsc_top.rst`).
+  pin. Run T17 took all of it from synthesis; its global route read
+  -3.54 ns on the clock-gate enables of `u_cmd`, and its detailed routing
+  held near 255 violations (`runs/t17_vsc_top.rst`).
+- Run T19 (`runs/t19_vsc_top.rst`) fixed T17's causes, found in tree
+  trials from T17's placement: `u_fetch` registers `fetch_idle` at the
+  source (287 of the 300 worst paths after the tree ran from its request
+  flags through `pipes_quiet` into `u_cmd`'s gate enables); the tree puts
+  a buffer every 300 um in place of every 100 um and uses `sg13g2_buf_8`
+  (registers 0.6 ns earlier, half the buffer area); the tree builder's
+  own double-spaced rule is off (T17's last Metal2 violations sat on those
+  nets); the nets behind `test_mode` get one repair with its case analysis
+  lifted; and the top takes the partition's four repair rounds. Global
+  route read -0.362 ns (T17 -3.54), detailed routing was clean in 20
+  minutes (T17 did not finish in 3.5 hours), and sign-off reads setup
+  +0.206 ns at slow and hold +0.011 ns at fast.
 
 The partition's figures below come from run R12c, built with the flow of
-commit `3cb3f01` and signed off at commit `494156c`; the top's still come
-from run T13 (commit `68dda10`). Each figure names its run.
+commit `3cb3f01` and signed off at commit `494156c`; the top's come from
+run T19 (RTL of commit `8328a23`, flow of commit `6724895`, sign-off run
+at commit `d2490f0`), where not marked as T13. Each figure names its run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, slow corner, OCV | 8.51 ns | pipe: setup +0.038 ns at slow with maximum RC, hold +0.049 ns at fast (sign-off) | run R12c |
-| | | top: setup -1.803 ns (584 endpoints), hold met at slow, -0.043 ns at fast (sign-off) | run T13 |
+| | | top: setup +0.206 ns at slow with maximum RC, hold +0.011 ns at fast (sign-off; T13 read -1.803 ns and -0.043 ns) | run T19 |
 | | | top and pipes flat (own script): setup -1.925 ns, hold -0.092 ns at slow, -0.107 ns at fast | T13 with R11 |
-| Placed WNS before routing | at least -0.43 ns | pipe met (R3 on); top -0.066 ns (T13), -0.059 ns (T17) | runs R12c, T13, T17 |
+| Placed WNS before routing | at least -0.43 ns | pipe met (R3 on); top -0.02 ns (T19; -0.066 ns in T13) | runs R12c, T13, T19 |
 | Core-domain skew across levels | at most 0.7 ns | 0.734 ns at slow, 0.340 ns at fast (own flat timing; 1.000 ns in T11) | T13 with R11 |
 | Throughput, benchmark | at least 1.6 samples per clock | 1.232 measured with merged fills (11,628 clocks; 1.184 before); the cycle model gives 12,097 clocks before merged fills, as the testbench does, and bounds the planned levers at 1.568 | `+test=workload` on commit 5719b85, runs/throughput.rst |
 | Partition utilization | 53% (cells and macros over the core at placement) | 53.2% placed in P3 and R12; 57.9% routed beside it (R12c sign-off) | runs P3, R12c |
 | Cells, partition | 17,000 planned, 34,000 locked | 42,037 at synthesis (39,029 logic cells, 7,267 registers) | run R12c |
-| Cells, top | 50,000 corrected estimate, 100,000 locked | 48,694 logic cells at synthesis (before merged fills and root gates) | run T13 |
-| Scan chains | no pipe chain longer than the top's longest | pipe: six chains of 1,167 or 1,168, flushed on R12c's final netlist; top: nine core chains of 1,334 or 1,335 stitched in T17 (1,250 in T13), 60 (pclk) and 90 (tck) | own scan simulation, R12c; T17 placement log |
-| Coverage | 90% of lines and branches | pipe 99.27% / 98.76% (R12c); top 99.57% / 99.35% (T13) | sign-off runs |
+| Cells, top | 50,000 corrected estimate, 100,000 locked | 52,829 logic cells, 12,197 registers (sign-off's count of the final netlist; 62,952 synthesis cells) | run T19 |
+| Scan chains | no pipe chain longer than the top's longest | pipe: six chains of 1,167 or 1,168, flushed on R12c's final netlist; top: nine core chains of 1,334 or 1,335 stitched in T19, 60 (pclk) and 90 (tck) | own scan simulation, R12c; T19 placement log |
+| Coverage | 90% of lines and branches | pipe 99.27% / 98.76% (R12c); top 99.59% / 99.38% (T19) | sign-off runs |
 | Mutants | 26 of 30, 14 of 20 | pipe 27 / 19 (R12c); top 26 / 19 on the current RTL | sign-off runs; `tb/mutants.rst` |
 | Channels between partitions | at most 40 um | 37.8 um | own script, T13 |
 | Blend loop | at most 5 clocks | 3 clocks on the final netlists, 4 pipes; RTL assertion in every bench run | own netlist monitor, T13 with R11 |
-| Power, peak | larger of render and BIST | pipe: render 40.1 mW, BIST 49.3 mW, idle 0.015 mW (R12c); top: render 210.4 mW with the four pipes (T13) | sign-off runs |
-| IR drop | at most 1.0% pipe, 0.6% top | pipe 0.131% render, 0.125% BIST (R12c); top 0.383% (T13) | sign-off runs |
+| Power, peak | larger of render and BIST | pipe: render 40.1 mW, BIST 49.3 mW, idle 0.015 mW (R12c); top: render 204.6 mW, BIST 169.5 mW and idle 165.6 mW, each with the four pipes counted at their render figure (T19) | sign-off runs |
+| IR drop | at most 1.0% pipe, 0.6% top | pipe 0.131% render, 0.125% BIST (R12c); top 0.372% render, 0.301% BIST (T19) | sign-off runs |
 | Idle power | at most 15% of the benchmark's standard-cell power | 20.4% (36.6 mW of the top's 53.1 mW are idle; 21.5% in T11) | own script, T13 with R11 |
 | Current density | at most 50% of the DC limit at 1.25 x peak | 24.0% worst (pipe Metal1); top 5.4% | own script, T13 with R11 |
-| Clock trunks | double width and spacing | met along the trunks of T13, not in the last micrometres at the partition's clock pin; the widening step passes two of four on a copy of T13 | own script, T13; runs/trunk_widen_trial.rst |
-| Sign-off | SIGNOFF PASS | pipe: SIGNOFF PASS, 29 checks (R12c); top: SIGNOFF OPEN, 25 checks pass, the rest pending (T13) | sign-off runs |
-| DRC, LVS | clean | pipe clean (R12c); top clean (T13) | sign-off runs |
+| Clock trunks | double width and spacing | met on all four trunks from root gate to pin, spacing at least 2.36 x minimum | own script, T19 |
+| Clock skew at the top's port registers | at most 0.5 ns (3% or 500 ps with macros) | 0.602 ns at slow, 138 of 362 port registers over; clock slew at typical 368.9 ps against 150 on 22 register pins | run T19 |
+| Sign-off | SIGNOFF PASS | pipe: SIGNOFF PASS, 29 checks (R12c); top: SIGNOFF FAIL, 25 checks pass; clocks fails (port skew, clock slew), levels fails (the partition's report is older than the top's RTL change), goals open (T19) | sign-off runs |
+| DRC, LVS | clean | pipe clean (R12c); top clean (T19) | sign-off runs |
 
 ## What is closed and what is open
 
@@ -106,27 +127,28 @@ Closed:
 
 Open (every measured miss stands in `signoff/pending` with its figure):
 
-- The top is not signed off. Run T17 (all the flow's fixes, the
-  current RTL, the partition's tree views of R12) was stopped in detailed
-  routing, held near 255 Metal2 violations in the spine by 1,249 hold
-  buffers that the tree's repair put on scan paths between gated
-  branches; its global route read -3.54 ns,
-  worst at the enables of `u_cmd`'s clock gates, whose registers sit
-  behind a tree 5 ns deep at slow (the partition's 2.0 ns plus the root
-  gates' own 1.7 ns, matched by 527 delay buffers). Trial T18 stitched
-  the scan chains within gated branches and cut the tree's hold buffers
-  to 975; the rest are functional paths between branches whose latencies
-  differ (`runs/t18_vsc_top_trial.rst`, on branch `wt-tflow2`); its
-  global route's repair reached -1.117 ns when OpenROAD crashed. The
-  pending rows still give T13's sign-off figures.
+- The top is not signed off. Run T19's whole sign-off (`runs/t19_vsc_top.rst`)
+  passes 25 checks, among them slack (setup +0.206 ns, hold +0.011 ns),
+  electrical, routing, DRC, LVS, equivalence, gate-level simulation, power
+  and IR. It fails `clocks`: the skew among the port registers is 0.602 ns
+  at slow against 0.5 ns (the AXI4 master's read-data registers sit
+  earliest, since the tree balances each gated branch to the partition
+  pins and not the port registers among themselves), and 22 register clock
+  pins see up to 368.9 ps at typical against 150 ps, behind tree buffers
+  that drive a few registers spread far apart. Both need the tree built
+  again and the top rerun from its tree stage. `levels` fails because the
+  partition's report was older than the change to `u_fetch`, since both
+  levels' inputs list every RTL file; the partition's whole sign-off is
+  running again on the unchanged layout. The run reported `SIGNOFF FAIL`
+  also because four pending rows (setup, hold, slew, capacitance) no longer
+  had anything under them; they are removed, and the clocks and levels
+  rows added.
 - Throughput 1.232 against 1.6 after three attempts; the model's bound of
   the planned levers is 1.568, set by the fill writes' bank clocks.
-- Flat timing and core-domain skew (0.734 ns against 0.7 in T13), idle
-  power (20.4% in T13, before the root gates), the clock trunks' last
-  micrometres and the stricter antenna deck: not yet measured on a top
-  with the new RTL. On R12c's own GDS the stricter deck marks three gates
-  (one input of the transfer table's SRAM and two standard cells), which
-  the top's check will see in each of the four copies.
+- Flat timing and core-domain skew, idle power, current density, the
+  supply maps, the stricter antenna deck and the netlist simulations on
+  T19: see the own scripts' section below (figures of T13 where not yet
+  run on T19).
 - The partition's per-slot beat assertion of the design review's finding
   R12 is written and tested (branch `wt-rtl3`: the bench passes with it
   and fails on a copy that swaps two beat labels), but not merged, since
@@ -147,20 +169,22 @@ The partition's whole `signoff run --record` on run R12c
 levels, faults, record` (10:40, 63 minutes on five threads). A first whole run on the
 same database passed every check but `record`, whose figures were still
 those of R11 (1.184 samples per clock, 3.56 m of wire), so the figures were
-recorded again. The top's last whole run is that of T13
-(`runs/t13_vsc_top.rst`), on the RTL before merged fills and root gates.
+recorded again. The top's last whole run is that of T19's final database
+(`signoff run signoff/vsc_top.toml --record`, 17:59 to 18:38 on eleven
+CPUs, at commit `d2490f0`; `runs/t19_vsc_top.rst`), with its BIST and
+idle-window power runs beside it.
 
-| Check | Partition (R12c) | Top (T13) |
+| Check | Partition (R12c) | Top (T19) |
 |---|---|---|
 | lock, design, placement, routing, parasitics, corners, grid, antenna, drc | pass | pass |
 | bench, coverage, mutants, gatesim, equiv | pass | pass |
-| structure, crossings, rtl, macros, lvs | pass | pass |
-| levels | | pass |
-| slack | pass (setup +0.038 ns, hold +0.049 ns) | open: setup -1.803 ns, hold -0.043 ns at fast |
-| clocks | pass (latency 2.02 ns at slow, slew 56.9 ps) | open: clock slew 343.0 ps against 150, 7 pins |
-| electrical | pass | open: slew 26 pins, capacitance 31 pins; fanout met |
-| power, ir | render 40.1 mW, IR 0.131%; BIST 49.3 mW, IR 0.125%; idle 0.015 mW | render 210.4 mW with the pipes, IR 0.383% |
-| size, goals | pass | open: 48,694 logic cells; 1.184 samples per clock |
+| structure, crossings, rtl, macros, lvs, size | pass | pass |
+| levels | | fail: the partition's report is older than `rtl/top/vsc_fetch.sv` |
+| slack | pass (setup +0.038 ns, hold +0.049 ns) | pass (setup +0.206 ns at slow, hold +0.011 ns at fast) |
+| clocks | pass (latency 2.02 ns at slow, slew 56.9 ps) | fail: port-register skew 0.602 ns at slow against 0.5; clock slew 368.9 ps at typical, 22 pins (latency 4.06 ns at slow) |
+| electrical | pass | pass |
+| power, ir | render 40.1 mW, IR 0.131%; BIST 49.3 mW, IR 0.125%; idle 0.015 mW | render 204.6 mW with the pipes, IR 0.372%; BIST 169.5 mW, IR 0.301%; idle 165.6 mW |
+| goals | pass | open: 1.232 samples per clock |
 
 The own scripts (`make signoff-own`, `make signoff-sim`) last ran on the
 final databases of T13 and R11 (`runs/own_signoff_t13.rst`); each was
@@ -188,9 +212,11 @@ and beat index and merged fills (the architecture, section 13.2; commits
 09d4841: it measured 1.183 against 1.232), the top's root clock gates
 (section 13.3; 029bebd), six partition chains (0d9bd2b), the design
 review's findings of section 7 (805a2d7 to a2134b7), the tile stream's
-ready registered at the port (trial T16; 58ee46a), and the AXI4 master's
+ready registered at the port (trial T16; 58ee46a), the AXI4 master's
 arrays rewritten for the four-state check's simulator (no function
-changed). The outlines below came
+changed), and `fetch_idle` registered inside the AXI4 master from the
+next state of its request flags and burst counts (the tree trials before
+run T19; 8328a23; the same value in every cycle, held by an assertion). The outlines below came
 from 53% utilization at the partition's placement and join the locked
 limits.
 
