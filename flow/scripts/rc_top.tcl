@@ -11,7 +11,20 @@
 # Sign-off takes its fast corner at 0.88 / 1.12 of the slow capacitance.
 
 # Layer and via values per corner
-foreach {corner scale} {slow 1.0 fast 0.786} {
+# Only the corners of the session get values: the abstracts are written
+# one corner a session (CORNERS=fast, slow or typ), and naming a corner that
+# the session lacks stops it (STA-0107). The typical corner takes the
+# nominal capacitance, 1 / 1.12 of the slow one.
+set rc_scales {slow 1.0 typ 0.893 fast 0.786}
+set rc_corners {slow fast}
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+    set rc_corners $::env(CORNERS)
+}
+foreach corner $rc_corners {
+    if {![dict exists $rc_scales $corner]} {
+        error "rc_top.tcl: no wire values for corner $corner"
+    }
+    set scale [dict get $rc_scales $corner]
     foreach {layer resistance capacitance} {
         Metal1  8.54576E-03  1.0E-10
         Metal2  2.53519E-03  2.10E-04
