@@ -67,7 +67,7 @@ FLOW_SYNTH_vsc_top      = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) \
 FLOW_FLOORPLAN_vsc_top  = flow/scripts/tracks.tcl flow/scripts/routing_layers_top.tcl \
                           flow/scripts/scan_replace.tcl flow/scripts/pins_top.tcl \
                           flow/scripts/macros_top.tcl flow/scripts/rows.tcl flow/scripts/pdn_top.tcl \
-                          flow/scripts/taps_top.tcl
+                          flow/scripts/taps_top.tcl flow/scripts/rc_top.tcl
 FLOW_PLACE_vsc_top      = flow/scripts/place_settings.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair_top.tcl \
                           flow/scripts/capture_flops.tcl flow/scripts/place_checks.tcl
 FLOW_BACKEND_vsc_top    = flow/scripts/post_cts_top.tcl flow/scripts/post_cts.tcl flow/scripts/clock_split.tcl \
