@@ -172,7 +172,12 @@ router left narrow again at full width after its last repair round
 (``flow/scripts/trunk_widen.tcl``), and puts no antenna diode on a trunk. On
 a copy of run T13 that step widened 11 of 13 narrow paths. The two it left,
 at the east partitions, reached a trunk diode that lay 0.28 um from a spine
-net. Neither change has yet run in a full build of the top.
+net. In run T19 the step first widened three paths at ``u_pipe3/clk``, one
+of them 0.24 um into the partition's abstract, which sign-off read as a
+Metal3 short; it now counts each partition's outline as an obstruction.
+After T19's fourth repair round the router had drawn every trunk path at
+its rule, and the own trunk check passes on all four trunks (double width,
+spacing at least 2.36 times the minimum).
 
 The fill port carries ``fill_valid``, ``fill_data[127:0]``, ``fill_slot[3:0]``
 and ``fill_beat[4:0]``, and has no ready. ``fill_slot`` and ``fill_beat``
@@ -199,6 +204,22 @@ Clock slew, worst (ps)                56.9
 The port register skew is the largest distance of a port register's clock
 arrival from the mean. The spread between the earliest and latest register
 arrival is 0.504 ns in the same report.
+
+The top's own tree, from its sign-off run of T19 (mode ``func``), is
+below. Its registers sit about 2 ns behind the root gates, matched to the
+partition's registers behind the pipe gates.
+
+=========================== ========= ========== =========
+Figure (top, run T19)       Slow      Typical    Fast
+=========================== ========= ========== =========
+Clock latency, mean (ns)    4.060     2.533      1.668
+Port register skew (ns)     0.602
+Clock slew, worst (ps)                368.9
+=========================== ========= ========== =========
+
+The port register skew misses the specification's 0.5 ns at slow, and the
+clock slew its 150 ps at typical on 22 register pins; both stand in the
+open items (section 10).
 
 The partition has six scan chains, which the top passes to its ports
 (section 7).
@@ -562,21 +583,19 @@ whose top is not yet laid out.
 
 The block is not yet signed off at the top. Each open item stands in the
 project's pending list with its figure, and the table below repeats them as
-last measured.
+last measured. Run T19 is the top on the current RTL and the partition of
+R12c; its sign-off meets setup (+0.206 ns at slow), hold (+0.011 ns at
+fast), slew, capacitance, DRC and LVS.
 
 =============================== ==================================================== ========
 Item                            Last figure                                          Run
 =============================== ==================================================== ========
-Top setup, slow                 -1.803 ns, 584 endpoints (sign-off)                  T13
-Top hold, fast                  -0.043 ns, 16 endpoints (sign-off)                   T13
-Top clock slew, typical         343 ps against 150 ps, 7 pins                        T13
-Top slew and capacitance        26 and 31 pins over, slow                            T13
+Top port-register skew, slow    0.602 ns against 0.5 ns, 138 of 362 registers over   T19
+Top clock slew, typical         368.9 ps against 150 ps, 22 register pins            T19
+Partition report (levels)       older than the top's last RTL change; rerun          T19
 Throughput                      1.232 samples per clock against 1.6                  bench
-Core-domain skew, flat          0.734 ns against 0.7 ns                              T13
-Idle power                      20.4% against 15%, before the root gates             T13
-Clock trunks                    minimum-width segments at each ``u_pipeN/clk``       T13
-Stricter antenna deck           100 markers at eight gates; three gates in R12c      T13, R12c
+Core-domain skew, flat          1.098 ns at slow against 0.7 ns (0.494 ns at fast)   T19
+Idle power                      20.4% against 15%, before the root gates; not yet    T13
+                                run on T19
+Stricter antenna deck           58 markers: three partition gates, three top gates   T19
 =============================== ==================================================== ========
-
-Run T17, on the current RTL and the partition of R12, was stopped in
-detailed routing and gave no sign-off figure.

@@ -265,3 +265,51 @@ at three gates of the top, near (2340, 1480), (2580, 220) and
 (2680, 1010) um, whose causes are not yet traced. The own trunk check
 passes on all four trunks, and the utilization check passes (channels
 37.8 um).
+
+7 Own checks, netlist simulations and views
+===========================================
+
+Run on T19's final database with the partition's R12c, step by step beside
+the sign-off runs (CPUs as free), not as one ``make signoff-own``:
+
+- Netlist simulations (``sim-scan-top``, ``sim-bist``, ``sim-reset-x``,
+  ``sim-blend``, ``sim-scan-pipe``): all pass. 35 chains of 60, 90,
+  1,167, 1,168, 1,334 and 1,335 registers flushed; the BIST run from APB
+  and from the TAP passes and reports a stuck bit in macro 6; no control
+  output is X or Z after the minimum resets; the blend loop takes at most
+  3 clocks in all four pipes. A first ``sim-scan-pipe`` failed because the
+  partition's sign-off folder was emptied while it ran (section 6); run
+  again, it passed.
+- Flat timing (``flat_timing.tcl``, OpenSTA on both levels' netlists and
+  the sign-off SPEF, one corner and mode a session): setup -0.374 ns at
+  slow in ``func`` and ``bist`` at ``u_pipeN/u_cache/have_far`` in every
+  copy, the reading that plain OpenSTA also gives on the partition alone
+  where the partition's sign-off reads +0.038 ns (not yet traced);
+  recovery -0.05 ns inside ``u_pipe2``; hold -0.087 ns at slow and
+  -0.022 ns at fast on scan inputs of ``u_setup``; core-domain skew
+  1.098 ns at slow against 0.7 ns, 0.494 ns at fast.
+- Clock trunks and utilization: pass.
+- The stricter antenna deck: 58 markers (section 6).
+- Idle power, current density and supply maps were not run on T19 in this
+  session: they read the partition's sign-off folder, which its new whole
+  run was writing.
+- Hand-off views of the top (``make flow-views-vsc_top``), after
+  ``rc_top.tcl`` was changed to set wire values only for the session's
+  corner; ``make views-check`` was started on them with R12c's views.
+
+8 What the next run changes
+===========================
+
+The top's remaining sign-off misses are in its clock tree, and the next
+run starts again from the tree stage (from the floorplan, since
+``rc_top.tcl`` joined the floorplan key):
+
+- balance the port registers among themselves (the AXI4 master's
+  read-data registers sit 0.6 ns before the mean), and bring the gated
+  branches' spread at slow under 0.7 ns for the flat skew;
+- give the inner tree buffers that drive registers directly, and the
+  leaf buffers whose registers lie far apart, a split by position as the
+  fanout split does, so that no register clock pin exceeds 150 ps at
+  typical;
+- run the partition's whole sign-off again before the top's, so that
+  ``levels`` reads a current report.

@@ -186,10 +186,20 @@ idle-window power runs beside it.
 | power, ir | render 40.1 mW, IR 0.131%; BIST 49.3 mW, IR 0.125%; idle 0.015 mW | render 204.6 mW with the pipes, IR 0.372%; BIST 169.5 mW, IR 0.301%; idle 165.6 mW |
 | goals | pass | open: 1.232 samples per clock |
 
-The own scripts (`make signoff-own`, `make signoff-sim`) last ran on the
-final databases of T13 and R11 (`runs/own_signoff_t13.rst`); each was
-seen to fail on a bad input (doc/integration.rst sections 8 and 9). The
-stricter antenna deck ran on R12c's GDS alone (above).
+The own scripts ran on T19's final database with R12c's (each was seen to
+fail on a bad input, doc/integration.rst sections 8 and 9), step by step
+beside the sign-off runs, not as one `make signoff-own`:
+
+| Own check | T19 with R12c |
+|---|---|
+| netlist simulations (`sim-scan-top`, `sim-scan-pipe`, `sim-bist`, `sim-reset-x`, `sim-blend`) | pass: 35 chains flushed; BIST from APB and TAP with a stuck bit reported; no X after minimum resets; blend loop at most 3 clocks |
+| clock trunks, utilization and channels | pass |
+| flat timing | fail: setup -0.374 ns at slow inside each partition's `u_cache` (plain OpenSTA's reading, against the partition sign-off's +0.038 ns), hold -0.087 ns at slow; core-domain skew 1.098 ns at slow against 0.7 (0.494 ns at fast) |
+| stricter antenna deck | fail: 58 markers, three gates inside the partition and three in the top (T13: 100 at eight gates) |
+| idle power, current density, supply maps | not run on T19 in this session: they wait for the partition's sign-off, which was running again for `levels` (T13's figures stand in `signoff/pending`) |
+
+The top's hand-off views were built from T19 (`make flow-views-vsc_top`)
+after `rc_top.tcl` was made to set only the session's corner.
 
 ## RTL freeze
 
