@@ -78,9 +78,9 @@ at commit `d2490f0`), where not marked as T13. Each figure names its run.
 |---|---|---|---|
 | Core clock, slow corner, OCV | 8.51 ns | pipe: setup +0.038 ns at slow with maximum RC, hold +0.049 ns at fast (sign-off) | run R12c |
 | | | top: setup +0.206 ns at slow with maximum RC, hold +0.011 ns at fast (sign-off; T13 read -1.803 ns and -0.043 ns) | run T19 |
-| | | top and pipes flat (own script): setup -1.925 ns, hold -0.092 ns at slow, -0.107 ns at fast | T13 with R11 |
+| | | top and pipes flat (own script): setup -0.374 ns at slow inside each partition's `u_cache` (plain OpenSTA; the partition's sign-off reads +0.038 ns), hold -0.087 ns at slow, -0.022 ns at fast | T19 with R12c |
 | Placed WNS before routing | at least -0.43 ns | pipe met (R3 on); top -0.02 ns (T19; -0.066 ns in T13) | runs R12c, T13, T19 |
-| Core-domain skew across levels | at most 0.7 ns | 0.734 ns at slow, 0.340 ns at fast (own flat timing; 1.000 ns in T11) | T13 with R11 |
+| Core-domain skew across levels | at most 0.7 ns | 1.098 ns at slow, 0.494 ns at fast (own flat timing; 0.734 ns in T13) | T19 with R12c |
 | Throughput, benchmark | at least 1.6 samples per clock | 1.232 measured with merged fills (11,628 clocks; 1.184 before); the cycle model gives 12,097 clocks before merged fills, as the testbench does, and bounds the planned levers at 1.568 | `+test=workload` on commit 5719b85, runs/throughput.rst |
 | Partition utilization | 53% (cells and macros over the core at placement) | 53.2% placed in P3 and R12; 57.9% routed beside it (R12c sign-off) | runs P3, R12c |
 | Cells, partition | 17,000 planned, 34,000 locked | 42,037 at synthesis (39,029 logic cells, 7,267 registers) | run R12c |
@@ -88,8 +88,8 @@ at commit `d2490f0`), where not marked as T13. Each figure names its run.
 | Scan chains | no pipe chain longer than the top's longest | pipe: six chains of 1,167 or 1,168, flushed on R12c's final netlist; top: nine core chains of 1,334 or 1,335 stitched in T19, 60 (pclk) and 90 (tck) | own scan simulation, R12c; T19 placement log |
 | Coverage | 90% of lines and branches | pipe 99.27% / 98.76% (R12c); top 99.59% / 99.38% (T19) | sign-off runs |
 | Mutants | 26 of 30, 14 of 20 | pipe 27 / 19 (R12c); top 26 / 19 on the current RTL | sign-off runs; `tb/mutants.rst` |
-| Channels between partitions | at most 40 um | 37.8 um | own script, T13 |
-| Blend loop | at most 5 clocks | 3 clocks on the final netlists, 4 pipes; RTL assertion in every bench run | own netlist monitor, T13 with R11 |
+| Channels between partitions | at most 40 um | 37.8 um | own script, T19 |
+| Blend loop | at most 5 clocks | 3 clocks on the final netlists, 4 pipes; RTL assertion in every bench run | own netlist monitor, T19 with R12c |
 | Power, peak | larger of render and BIST | pipe: render 40.1 mW, BIST 49.3 mW, idle 0.015 mW (R12c); top: render 204.6 mW, BIST 169.5 mW and idle 165.6 mW, each with the four pipes counted at their render figure (T19) | sign-off runs |
 | IR drop | at most 1.0% pipe, 0.6% top | pipe 0.131% render, 0.125% BIST (R12c); top 0.372% render, 0.301% BIST (T19) | sign-off runs |
 | Idle power | at most 15% of the benchmark's standard-cell power | 20.4% (36.6 mW of the top's 53.1 mW are idle; 21.5% in T11) | own script, T13 with R11 |
