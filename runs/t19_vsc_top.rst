@@ -295,7 +295,21 @@ the sign-off runs (CPUs as free), not as one ``make signoff-own``:
   run was writing.
 - Hand-off views of the top (``make flow-views-vsc_top``), after
   ``rc_top.tcl`` was changed to set wire values only for the session's
-  corner; ``make views-check`` was started on them with R12c's views.
+  corner. ``make views-check`` on them with R12c's views: ``VIEWS-CHECK
+  PASS`` (every view read back). The top timed through the partition's
+  Liberty against flat timing, mode ``func``::
+
+      slow  setup  liberty -0.015 ns  flat -0.374 ns
+      slow  hold   liberty +0.008 ns  flat -0.087 ns
+      typ   setup  liberty +1.716 ns  flat +1.729 ns
+      typ   hold   liberty -0.018 ns  flat -0.037 ns
+      fast  setup  liberty +2.402 ns  flat +2.378 ns
+      fast  hold   liberty -0.032 ns  flat -0.022 ns
+
+  The views' SPEF is the sign-off's, but this check times with plain
+  OpenSTA, which reads the top's setup as -0.015 ns where sign-off reads
+  +0.206 ns; the slow flat figure is the partition's ``u_cache`` path
+  above.
 
 8 What the next run changes
 ===========================
