@@ -199,7 +199,10 @@ beside the sign-off runs, not as one `make signoff-own`:
 | idle power, current density, supply maps | not run on T19 in this session: they wait for the partition's sign-off, which was running again for `levels` (T13's figures stand in `signoff/pending`) |
 
 The top's hand-off views were built from T19 (`make flow-views-vsc_top`)
-after `rc_top.tcl` was made to set only the session's corner.
+after `rc_top.tcl` was made to set only the session's corner, and `make
+views-check` read them back with R12c's (`VIEWS-CHECK PASS`; the top
+through the partition's Liberty reads -0.015 ns of setup at slow where
+flat timing reads -0.374 ns, `runs/t19_vsc_top.rst` section 7).
 
 ## RTL freeze
 
