@@ -136,7 +136,8 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   pins and not the port registers among themselves), and 22 register clock
   pins see up to 368.9 ps at typical against 150 ps, behind tree buffers
   that drive a few registers spread far apart. Both need the tree built
-  again and the top rerun from its tree stage. `levels` fails because the
+  again and the top rerun (from its floorplan, whose key now holds
+  `rc_top.tcl`). `levels` fails because the
   partition's report was older than the change to `u_fetch`, since both
   levels' inputs list every RTL file; the partition's whole sign-off is
   running again on the unchanged layout. The run reported `SIGNOFF FAIL`
