@@ -592,10 +592,7 @@ Item                            Last figure                                     
 =============================== ==================================================== ========
 Top port-register skew, slow    0.602 ns against 0.5 ns, 138 of 362 registers over   T19
 Top clock slew, typical         368.9 ps against 150 ps, 22 register pins            T19
-Partition report (levels)       older than the top's last RTL change; rerun          T19
 Throughput                      1.232 samples per clock against 1.6                  bench
 Core-domain skew, flat          1.098 ns at slow against 0.7 ns (0.494 ns at fast)   T19
-Idle power                      20.4% against 15%, before the root gates; not yet    T13
-                                run on T19
 Stricter antenna deck           58 markers: three partition gates, three top gates   T19
 =============================== ==================================================== ========

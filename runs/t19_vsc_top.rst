@@ -290,9 +290,12 @@ the sign-off runs (CPUs as free), not as one ``make signoff-own``:
   1.098 ns at slow against 0.7 ns, 0.494 ns at fast.
 - Clock trunks and utilization: pass.
 - The stricter antenna deck: 58 markers (section 6).
-- Idle power, current density and supply maps were not run on T19 in this
-  session: they read the partition's sign-off folder, which its new whole
-  run was writing.
+- Idle power, current density and supply maps ran after the partition's
+  new whole sign-off (``SIGNOFF PASS vsc_pipe: 30 passed``, 18:39 to
+  19:31 on eight CPUs, layout unchanged): idle 5.36 mW, 3.1% of the
+  benchmark's 171.09 mW of standard-cell power (limit 15%; T13 20.4%);
+  current density worst 22.9% of the DC limit (top Metal1 VSS at BIST);
+  supply maps pass.
 - Hand-off views of the top (``make flow-views-vsc_top``), after
   ``rc_top.tcl`` was changed to set wire values only for the session's
   corner. ``make views-check`` on them with R12c's views: ``VIEWS-CHECK

@@ -92,8 +92,8 @@ at commit `d2490f0`), where not marked as T13. Each figure names its run.
 | Blend loop | at most 5 clocks | 3 clocks on the final netlists, 4 pipes; RTL assertion in every bench run | own netlist monitor, T19 with R12c |
 | Power, peak | larger of render and BIST | pipe: render 40.1 mW, BIST 49.3 mW, idle 0.015 mW (R12c); top: render 204.6 mW, BIST 169.5 mW and idle 165.6 mW, each with the four pipes counted at their render figure (T19) | sign-off runs |
 | IR drop | at most 1.0% pipe, 0.6% top | pipe 0.131% render, 0.125% BIST (R12c); top 0.372% render, 0.301% BIST (T19) | sign-off runs |
-| Idle power | at most 15% of the benchmark's standard-cell power | 20.4% (36.6 mW of the top's 53.1 mW are idle; 21.5% in T11) | own script, T13 with R11 |
-| Current density | at most 50% of the DC limit at 1.25 x peak | 24.0% worst (pipe Metal1); top 5.4% | own script, T13 with R11 |
+| Idle power | at most 15% of the benchmark's standard-cell power | 3.1% (5.36 mW idle of 171.09 mW; 20.4% in T13, before the root gates) | own script, T19 with R12c |
+| Current density | at most 50% of the DC limit at 1.25 x peak | 22.9% worst (top Metal1, BIST), partition 17.2% | own script, T19 with R12c |
 | Clock trunks | double width and spacing | met on all four trunks from root gate to pin, spacing at least 2.36 x minimum | own script, T19 |
 | Clock skew at the top's port registers | at most 0.5 ns (3% or 500 ps with macros) | 0.602 ns at slow, 138 of 362 port registers over; clock slew at typical 368.9 ps against 150 on 22 register pins | run T19 |
 | Sign-off | SIGNOFF PASS | pipe: SIGNOFF PASS, 29 checks (R12c); top: SIGNOFF FAIL, 25 checks pass; clocks fails (port skew, clock slew), levels fails (the partition's report is older than the top's RTL change), goals open (T19) | sign-off runs |
@@ -139,8 +139,9 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   again and the top rerun (from its floorplan, whose key now holds
   `rc_top.tcl`). `levels` fails because the
   partition's report was older than the change to `u_fetch`, since both
-  levels' inputs list every RTL file; the partition's whole sign-off is
-  running again on the unchanged layout. The run reported `SIGNOFF FAIL`
+  levels' inputs list every RTL file; the partition's whole sign-off ran
+  again on the unchanged layout after the top's (`SIGNOFF PASS vsc_pipe: 30
+  passed`, 19:31), so the next top sign-off reads a current report. The run reported `SIGNOFF FAIL`
   also because four pending rows (setup, hold, slew, capacitance) no longer
   had anything under them; they are removed, and the clocks and levels
   rows added.
@@ -197,7 +198,8 @@ beside the sign-off runs, not as one `make signoff-own`:
 | clock trunks, utilization and channels | pass |
 | flat timing | fail: setup -0.374 ns at slow inside each partition's `u_cache` (plain OpenSTA's reading, against the partition sign-off's +0.038 ns), hold -0.087 ns at slow; core-domain skew 1.098 ns at slow against 0.7 (0.494 ns at fast) |
 | stricter antenna deck | fail: 58 markers, three gates inside the partition and three in the top (T13: 100 at eight gates) |
-| idle power, current density, supply maps | not run on T19 in this session: they wait for the partition's sign-off, which was running again for `levels` (T13's figures stand in `signoff/pending`) |
+| idle power | pass: 5.36 mW idle, 3.1% of the benchmark's 171.09 mW of standard-cell power (T13: 20.4%) |
+| current density, supply maps | pass (partition worst 17.2% of the DC limit, Metal1) |
 
 The top's hand-off views were built from T19 (`make flow-views-vsc_top`)
 after `rc_top.tcl` was made to set only the session's corner, and `make
