@@ -3,8 +3,15 @@
 # ==============================================================================
 
 FLOW_BUILD ?= build/flow
-FLOW_CPUS  ?= 0-3
-FLOW_CORES ?= 4
+
+# Threads and CPUs of each level
+# A level's results repeat exactly only at the same thread count, so each
+# level has its own, pinned: the partition's final run R12c took five
+# threads at every stage, and the top's runs from T20 on take twelve.
+FLOW_CORES_vsc_pipe ?= 5
+FLOW_CPUS_vsc_pipe  ?= 0-4
+FLOW_CORES_vsc_top  ?= 12
+FLOW_CPUS_vsc_top   ?= 0-11
 
 flow_results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
@@ -35,16 +42,16 @@ else
 $(error PIPE_VIEWS_FROM is '$(PIPE_VIEWS_FROM)', expected final, placed or a folder of views)
 endif
 
-# One OpenROAD-flow-scripts call for a level, pinned to FLOW_CPUS. Its
-# steps depend on each other by file, so it runs them one at a time (-j1)
-# under a parallel make too.
-flow_orfs = QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) \
+# One OpenROAD-flow-scripts call for a level, pinned to the level's CPUs.
+# Its steps depend on each other by file, so it runs them one at a time
+# (-j1) under a parallel make too.
+flow_orfs = QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS_$(1)) \
             $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
             WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) \
             PIPE_VIEWS=$(abspath $(PIPE_VIEWS_DIR)) \
             PIPE_GDS=$(abspath $(call flow_results,vsc_pipe))/6_final.gds \
-            NUM_CORES=$(FLOW_CORES)
+            NUM_CORES=$(FLOW_CORES_$(1))
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -71,6 +78,7 @@ FLOW_FLOORPLAN_vsc_top  = flow/scripts/tracks.tcl flow/scripts/routing_layers_to
 FLOW_PLACE_vsc_top      = flow/scripts/place_settings.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair_top.tcl \
                           flow/scripts/capture_flops.tcl flow/scripts/place_checks.tcl
 FLOW_BACKEND_vsc_top    = flow/scripts/post_cts_top.tcl flow/scripts/post_cts.tcl flow/scripts/clock_split.tcl \
+                          flow/scripts/clock_balance_top.tcl \
                           flow/scripts/clock_gate_push.tcl \
                           flow/scripts/routing_layers_top.tcl \
                           $(wildcard flow/scripts/clock_top.tcl flow/scripts/antenna_top.tcl)
@@ -289,9 +297,9 @@ $(FLOW_BUILD)/vsc_pipe_$(1)/abstract.done: $(FLOW_BUILD)/vsc_pipe/$(1).done
 	grep -v '^set_driving_cell .*\[get_ports {clk}\]$$$$' $(call flow_results,vsc_pipe)/$(2).sdc \
 	    > $(FLOW_BUILD)/vsc_pipe_$(1)/results/ihp-sg13g2/vsc_pipe/base/$(3).sdc
 	for corner in $(4); do \
-	    QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
+	    QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS_vsc_pipe) $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	        DESIGN_CONFIG=$(CURDIR)/flow/vsc_pipe/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/vsc_pipe_$(1) \
-	        NUM_CORES=$(FLOW_CORES) ABSTRACT_SOURCE=$(3) CORNERS=$$$$corner do-generate_abstract || exit 1; \
+	        NUM_CORES=$(FLOW_CORES_vsc_pipe) ABSTRACT_SOURCE=$(3) CORNERS=$$$$corner do-generate_abstract || exit 1; \
 	done
 	touch $$@
 endef

@@ -56,6 +56,21 @@ foreach net [$block getNets] {
 puts "post_cts_top.tcl: $moved leaf clock buffers moved to their registers"
 detailed_placement
 
+# Registers at the far end of long clock nets get a buffer beside them, and
+# the gated groups are brought to the mean arrival of the clock's registers
+# (clock_balance_top.tcl, from run T19's clock slew and port-register skew).
+# Far is 200 um: T19's pins over the slew limit lay 330 um and more from
+# their drivers, or on a net with a branch of 1,000 um. The step, 0.13 ns,
+# is what one sg13g2_buf_4 added in the trials at the slow corner. A gate's
+# clock input may move to a driver up to 400 um farther away than its
+# present one: at 250 um the gates of u_cmd that the tree had placed 300 um
+# from its delay chains stayed 0.35 to 0.40 ns late.
+source [file join [file dirname [info script]] clock_balance_top.tcl]
+set ::post_cts_far [clock_far_sinks 200 80 sg13g2_buf_4]
+puts "post_cts_top.tcl: [llength $::post_cts_far] clock nets made or changed for far registers"
+detailed_placement
+balance_clock_groups clk 0.08 0.13 sg13g2_buf_4 400 8
+
 # Inferred clock gates with little enable slack get a copy at each leaf of
 # their tree (clock_gate_push.tcl). The slack is read on the built tree with
 # the SDC as the repair below reads it.

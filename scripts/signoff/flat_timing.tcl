@@ -58,18 +58,42 @@ set top_spef     [setting TOP_SPEF     $top_out/parasitics/[dict get $views para
 set pipe_spef    [setting PIPE_SPEF    $pipe_out/parasitics/[dict get $views parasitics].spef]
 set sdc          [setting SDC          flow/sdc/vsc_top.$mode.sdc]
 
+# Libraries
+# The flow and the sign-off take a library from the flow's platform where it
+# has one, and from the kit otherwise, so this check does the same. The
+# kit's standard-cell Liberty is a later revision (0.1.4 against 0.1.3) that
+# gives each input pin a capacitance range, and with it this check read
+# -0.374 ns at u_pipeN/u_cache/have_far on run T19 where the partition's
+# sign-off read +0.038 ns. LIBRARY_SOURCE=kit reads the kit's files alone.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views cells].lib]
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
-    lappend libraries $kit/sg13g2_sram/lib/${macro}_[dict get $views sram].lib
+if {![info exists ::env(FLOW_HOME)] && ![info exists ::env(PLATFORM_LIB_DIR)]} {
+    fail "neither FLOW_HOME nor PLATFORM_LIB_DIR is set"
 }
-
+set platform [setting PLATFORM_LIB_DIR [expr {[info exists ::env(FLOW_HOME)] ? "$::env(FLOW_HOME)/platforms/ihp-sg13g2/lib" : ""}]]
+set library_source [setting LIBRARY_SOURCE flow]
+if {$library_source ni {flow kit}} {
+    fail "LIBRARY_SOURCE '$library_source' is not flow or kit"
+}
+proc library {kit_path} {
+    set name [file tail $kit_path]
+    if {$::library_source eq "flow" && [file readable $::platform/$name]} {
+        return $::platform/$name
+    }
+    return $kit_path
+}
+set libraries [list [library $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views cells].lib]]
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+    lappend libraries [library $kit/sg13g2_sram/lib/${macro}_[dict get $views sram].lib]
+}
 foreach file [list {*}$libraries $top_netlist $pipe_netlist $top_spef $pipe_spef $sdc] {
     if {![file readable $file]} {
         fail "input $file is missing"
     }
 }
 puts "flat_timing: mode $mode, corner $corner"
+foreach library $libraries {
+    puts [format "  %-16s %s" "library" $library]
+}
 foreach {label file} [list "top netlist" $top_netlist "pipe netlist" $pipe_netlist \
                            "top parasitics" $top_spef "pipe parasitics" $pipe_spef "constraints" $sdc] {
     puts [format "  %-16s %s" $label $file]
