@@ -8,7 +8,7 @@ SIGNOFF     ?= signoff
 THREADS     ?= 8
 BUILD       := build
 
-.PHONY: all ci ci-parts cases check-cases model-check bench bench-pipe early early-pipe early-top model signoff views clean
+.PHONY: all ci ci-parts cases check-cases model-check bench bench-pipe function function-pipe early early-pipe early-top model signoff views clean
 
 all: ci
 
@@ -36,10 +36,19 @@ model:
 # ----------------------------------------------------------------------------
 # Function checks
 # ----------------------------------------------------------------------------
+# CI runs the benches alone. Coverage and the mutants build the design once
+# per run and per mutant, which took most of CI's 44 minutes, so they run in
+# the whole sign-off of each level and in the function targets.
 bench:
-	$(SIGNOFF) run signoff/vsc_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/vsc_top.function
+	$(SIGNOFF) run signoff/vsc_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/vsc_top.bench
 
 bench-pipe:
+	$(SIGNOFF) run signoff/vsc_pipe.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/vsc_pipe.bench
+
+function:
+	$(SIGNOFF) run signoff/vsc_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/vsc_top.function
+
+function-pipe:
 	$(SIGNOFF) run signoff/vsc_pipe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/vsc_pipe.function
 
 # ----------------------------------------------------------------------------
@@ -64,29 +73,34 @@ early: early-pipe early-top
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Each level is signed off whole at the benchmark render. Power and IR run a
+# Each level is signed off whole at the benchmark render, with --record so
+# that runs/signoff.csv takes the figures of the run. Power and IR run a
 # second time at the all-macro BIST run, and power a third time over the
-# workload's idle window, for the own scripts that compare them.
-SIGNOFF_CPUS ?= 0-7
+# workload's idle window, for the own scripts that compare them. The
+# partition's three runs take CPUs 12 to 14 in turn, beside the top's flow
+# on 0 to 11 (flow.mk); the top's three run side by side on all fifteen.
+SIGNOFF_RECORD ?= --record
+SIGNOFF_BIST    = --only power,ir -D workload="+test=mbist +bist_only" \
+                  -D power_from=bist_start_ns -D power_to=bist_end_ns
+SIGNOFF_IDLE    = --only power -D power_from=idle_start_ns -D power_to=idle_end_ns
 
-signoff_level = taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) run signoff/$(1).toml -j $(THREADS)
+signoff_run = taskset -c $(2) $(SIGNOFF) run signoff/$(1).toml -j $(3)
 
 signoff-pipe: flow-final-vsc_pipe
-	-$(call signoff_level,vsc_pipe) --out $(BUILD)/signoff/vsc_pipe
-	-$(call signoff_level,vsc_pipe) --only power,ir -D workload="+test=mbist +bist_only" \
-	    -D power_from=bist_start_ns -D power_to=bist_end_ns --out $(BUILD)/signoff/vsc_pipe.bist
-	-$(call signoff_level,vsc_pipe) --only power -D power_from=idle_start_ns -D power_to=idle_end_ns \
-	    --out $(BUILD)/signoff/vsc_pipe.idle
+	-$(call signoff_run,vsc_pipe,12-14,3) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/vsc_pipe
+	-$(call signoff_run,vsc_pipe,12-14,3) $(SIGNOFF_BIST) --out $(BUILD)/signoff/vsc_pipe.bist
+	-$(call signoff_run,vsc_pipe,12-14,3) $(SIGNOFF_IDLE) --out $(BUILD)/signoff/vsc_pipe.idle
 
 signoff-top: flow-final-vsc_top
-	-$(call signoff_level,vsc_top) --out $(BUILD)/signoff/vsc_top
-	-$(call signoff_level,vsc_top) --only power,ir -D workload="+test=mbist +bist_only" \
-	    -D power_from=bist_start_ns -D power_to=bist_end_ns --out $(BUILD)/signoff/vsc_top.bist
-	-$(call signoff_level,vsc_top) --only power -D power_from=idle_start_ns -D power_to=idle_end_ns \
-	    --out $(BUILD)/signoff/vsc_top.idle
+	-$(call signoff_run,vsc_top,10-12,3) $(SIGNOFF_BIST) --out $(BUILD)/signoff/vsc_top.bist & \
+	 $(call signoff_run,vsc_top,13-14,2) $(SIGNOFF_IDLE) --out $(BUILD)/signoff/vsc_top.idle & \
+	 $(call signoff_run,vsc_top,0-9,10) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/vsc_top; \
+	 wait
 
-# The command's verdicts are read from each report after the own scripts.
-signoff: signoff-pipe signoff-top
+# The partition's sign-off runs while the top is built. The command's
+# verdicts are read from each report after the own scripts.
+signoff:
+	$(MAKE) --no-print-directory -j2 signoff-pipe signoff-top
 	-$(MAKE) --no-print-directory signoff-own
 	-$(MAKE) --no-print-directory signoff-sim
 	@$(PYTHON) scripts/verdicts.py $(addprefix $(BUILD)/signoff/,vsc_pipe vsc_pipe.bist vsc_pipe.idle vsc_top vsc_top.bist vsc_top.idle)

@@ -71,12 +71,29 @@ if {$level ni {vsc_pipe vsc_top}} {
     fail "level '$level' is neither vsc_pipe nor vsc_top"
 }
 
+# Libraries as in flat_timing.tcl: the flow platform's copy where it has
+# one, the kit's otherwise, or the kit's alone with LIBRARY_SOURCE=kit.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corners $corner cells].lib]
+if {![info exists ::env(FLOW_HOME)] && ![info exists ::env(PLATFORM_LIB_DIR)]} {
+    fail "neither FLOW_HOME nor PLATFORM_LIB_DIR is set"
+}
+set platform [expr {[info exists ::env(PLATFORM_LIB_DIR)] ? $::env(PLATFORM_LIB_DIR) : "$::env(FLOW_HOME)/platforms/ihp-sg13g2/lib"}]
+set library_source [expr {[info exists ::env(LIBRARY_SOURCE)] && $::env(LIBRARY_SOURCE) ne "" ? $::env(LIBRARY_SOURCE) : "flow"}]
+if {$library_source ni {flow kit}} {
+    fail "LIBRARY_SOURCE '$library_source' is not flow or kit"
+}
+proc library {kit_path} {
+    set name [file tail $kit_path]
+    if {$::library_source eq "flow" && [file readable $::platform/$name]} {
+        return $::platform/$name
+    }
+    return $kit_path
+}
+set libraries [list [library $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corners $corner cells].lib]]
 set partitions {u_pipe0 u_pipe1 u_pipe2 u_pipe3}
 if {$level eq "vsc_pipe"} {
     foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
-        lappend libraries $kit/sg13g2_sram/lib/${macro}_[dict get $corners $corner sram].lib
+        lappend libraries [library $kit/sg13g2_sram/lib/${macro}_[dict get $corners $corner sram].lib]
     }
     set views_read {}
 } else {
@@ -96,7 +113,8 @@ foreach file [list {*}$libraries {*}$views_read $netlist $spef $sdc] {
     }
 }
 puts "views: $level, corner $corner, mode $mode"
-foreach {label file} [list netlist $netlist parasitics $spef constraints $sdc partition [join $views_read]] {
+foreach {label file} [list {*}[concat {*}[lmap library $libraries {list library $library}]] \
+                           netlist $netlist parasitics $spef constraints $sdc partition [join $views_read]] {
     if {$file ne ""} {
         puts [format "  %-12s %s" $label $file]
     }
