@@ -35,16 +35,16 @@ vsc_top,bench_idle_start_ns,106483
 vsc_top,bench_render_end_ns,106483
 vsc_top,bench_render_start_ns,7223
 vsc_top,bench_samples_per_clock,1.232
-vsc_top,cell_area_um2,1.46457e+06
+vsc_top,cell_area_um2,1.46216e+06
 vsc_top,core_area_um2,1.26201e+07
 vsc_top,die_area_um2,1.2908e+07
-vsc_top,excepted_endpoints,5586
+vsc_top,excepted_endpoints,5580
 vsc_top,exceptions,24
-vsc_top,hold_slack_ns,0.010579
+vsc_top,hold_slack_ns,0.015396
 vsc_top,max_delays_ns,48.51
 vsc_top,period_ns,8.51
-vsc_top,power_mw,204.635
-vsc_top,setup_slack_ns,0.205799
+vsc_top,power_mw,204.93
+vsc_top,setup_slack_ns,0.071939
 vsc_top,synth_cells,62952
-vsc_top,timed_endpoints,85545
-vsc_top,wire_length_um,7.09729e+06
+vsc_top,timed_endpoints,85542
+vsc_top,wire_length_um,7.08587e+06
