@@ -205,21 +205,26 @@ The port register skew is the largest distance of a port register's clock
 arrival from the mean. The spread between the earliest and latest register
 arrival is 0.504 ns in the same report.
 
-The top's own tree, from its sign-off run of T19 (mode ``func``), is
+The top's own tree, from its sign-off run of T20 (mode ``func``), is
 below. Its registers sit about 2 ns behind the root gates, matched to the
-partition's registers behind the pipe gates.
+partition's registers behind the pipe gates. After the tree is built, the
+flow moves each clock gate's input so that the registers behind it reach
+the mean arrival of all the top's registers, and puts a buffer beside any
+cluster of registers far from its tree driver.
 
 =========================== ========= ========== =========
-Figure (top, run T19)       Slow      Typical    Fast
+Figure (top, run T20)       Slow      Typical    Fast
 =========================== ========= ========== =========
-Clock latency, mean (ns)    4.060     2.533      1.668
-Port register skew (ns)     0.602
-Clock slew, worst (ps)                368.9
+Clock latency, mean (ns)    4.092     2.550      1.677
+Port register skew (ns)     0.355     0.216      0.150
+Clock slew, worst (ps)                121.2
 =========================== ========= ========== =========
 
-The port register skew misses the specification's 0.5 ns at slow, and the
-clock slew its 150 ps at typical on 22 register pins; both stand in the
-open items (section 10).
+Both meet the specification (0.5 ns and 150 ps). Across both levels the
+registers still spread over 1.282 ns at slow in the flat timing, because
+the partitions' registers sit earlier than the top's and a few top
+registers far from their branch arrive late; that stands in the open items
+(section 10).
 
 The partition has six scan chains, which the top passes to its ports
 (section 7).
@@ -583,16 +588,17 @@ whose top is not yet laid out.
 
 The block is not yet signed off at the top. Each open item stands in the
 project's pending list with its figure, and the table below repeats them as
-last measured. Run T19 is the top on the current RTL and the partition of
-R12c; its sign-off meets setup (+0.206 ns at slow), hold (+0.011 ns at
-fast), slew, capacitance, DRC and LVS.
+last measured. Run T20 is the top on the current RTL and the partition of
+R12c; its sign-off meets setup (+0.072 ns at slow), hold (+0.015 ns at
+fast), the clock checks, slew, DRC and LVS.
 
 =============================== ==================================================== ========
 Item                            Last figure                                          Run
 =============================== ==================================================== ========
-Top port-register skew, slow    0.602 ns against 0.5 ns, 138 of 362 registers over   T19
-Top clock slew, typical         368.9 ps against 150 ps, 22 register pins            T19
+Top capacitance, slow           344.2 fF against 300 fF on one driver                T20
 Throughput                      1.232 samples per clock against 1.6                  bench
-Core-domain skew, flat          1.098 ns at slow against 0.7 ns (0.494 ns at fast)   T19
-Stricter antenna deck           58 markers: three partition gates, three top gates   T19
+Core-domain skew, flat          1.282 ns at slow against 0.7 ns (0.463 ns at fast)   T20
+Flat hold, slow                 -0.006 ns on one scan input of the setup engine      T20
+Clock trunk of ``u_pipe3``      1.9 um at minimum width at the partition pin         T20
+Stricter antenna deck           38 markers: three partition gates, one top gate      T20
 =============================== ==================================================== ========
