@@ -164,12 +164,14 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 # trunk_widen.tcl encodes those paths again with the trunk's rule wherever
 # the rule's spacing holds, and lists the rest. The script is part of the
 # top's key.
-# Run T20 stopped in the top's second round: its incremental global route
-# of 77 nets ended in congestion (GRT-0116) on a database that detailed
-# routing had left clean. After the first round T20 read setup +0.077 ns
-# and hold +0.050 ns from its extraction, so the top takes that round alone.
+# Run T20's top stopped in its second round, whose incremental global
+# route of 77 nets ended in congestion (GRT-0116) on a database that
+# detailed routing had left clean. T20 took the first round alone, and its
+# sign-off found one driver over its capacitance limit that the second
+# round had isolated. That route may now end congested (eco.tcl), and the
+# top takes the four rounds again.
 ECO_ROUNDS_vsc_pipe = 1 2 3 4
-ECO_ROUNDS_vsc_top  = 1
+ECO_ROUNDS_vsc_top  = 1 2 3 4
 TRUNK_WIDEN_vsc_top = 1
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/eco.key
 	rm -f $(call flow_results,$(1))/5_route.odb

@@ -24,6 +24,10 @@
 # fanout limit. Buffers left without a load are removed. Every pass
 # measures again from the placement estimate at the slow corner.
 #
+# A partition joins the group of the gate above its clock pin, at the pin's
+# arrival plus the partition's own latency, so that its root gate is moved
+# with the top's groups; the partitions do not count in the target.
+#
 # Returns the number of gate moves.
 
 proc clock_balance_is_gate {inst} {
@@ -110,6 +114,26 @@ proc clock_balance_measure {port sums counts {subtree_sums ""} {subtree_counts "
         incr group_count($gate)
     }
     if {$count == 0} { error "clock_balance_top.tcl: no register of $port found" }
+
+    # Partitions join the group of the gate above their clock pin, at the
+    # pin's arrival plus their own latency, but not the target's mean.
+    global clock_balance_partition_latency
+    if {[info exists clock_balance_partition_latency] && $clock_balance_partition_latency ne ""} {
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set clock [$inst findITerm clk]
+            if {$clock eq "NULL" || $clock eq "" || [$clock getNet] eq "NULL"} continue
+            lassign [clock_balance_source [$clock getNet]] gate source
+            if {$source ne $port || $gate eq ""} continue
+            set arrival [expr {[clock_balance_arrival $inst clk] + $clock_balance_partition_latency}]
+            if {![info exists group_sum($gate)]} {
+                set group_sum($gate) 0.0
+                set group_count($gate) 0
+            }
+            set group_sum($gate) [expr {$group_sum($gate) + $arrival}]
+            incr group_count($gate)
+        }
+    }
     # Each gate's whole subtree, nested gates included.
     if {$subtree_sums ne ""} {
         upvar $subtree_sums tree_sum
@@ -212,7 +236,7 @@ proc clock_balance_pass {port target tolerance step buffer_name reach_um fanout_
             set above $net
             $input disconnect
             for {set k 1} {$k <= $stages} {incr k} {
-                set name "clkbal_p${pass}_[$inst getId]_$k"
+                set name "clkbal_[incr ::clock_balance_serial]"
                 set buffer [odb::dbInst_create $block $buffer_master $name]
                 [$buffer findITerm A] connect $above
                 if {$k < $stages} {
@@ -412,4 +436,139 @@ proc clock_far_sinks {far_um cluster_um buffer_name} {
             [llength $far_others] other far sinks[expr {$near_registers ? ", $near_registers near registers behind a buffer at the driver" : ""}]"
     }
     return $nets
+}
+
+# ------------------------------------------------------------------------------
+# Registers far from the rest of their group
+# ------------------------------------------------------------------------------
+# Balancing moves whole groups. A few registers still arrived 0.7 to 0.95 ns
+# after the mean in the trials from T19's placement: u_fetch/request_valid
+# and fill_valid of pipes 1 and 3 sit beside their partitions, 1,600 um from
+# the branch of u_fetch's root gate that clocks them, behind two long
+# wires. Each cluster of registers later than the mean by more than the
+# limit is clocked instead from a net higher up its own branch, over a new
+# chain of buffers laid along the way at the given spacing, choosing the
+# net whose estimated arrival through the chain comes nearest to the mean.
+# Returns the clusters moved.
+proc clock_late_registers {port limit step buffer_name spacing_um cluster_um fanout_limit} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_name]
+    set unit [$block getDbUnitsPerMicron]
+    set spacing [expr {$spacing_um * $unit}]
+    set cluster [expr {$cluster_um * $unit}]
+    estimate_parasitics -placement
+    lassign [clock_balance_measure $port group_sum group_count] mean count leaves
+
+    # Late registers by gate
+    array set late {}
+    foreach inst [$block getInsts] {
+        set m [$inst getMaster]
+        if {[clock_balance_is_gate $inst] || ![$m isSequential] || [$m isBlock]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        lassign [clock_balance_source [$clock getNet]] gate source
+        if {$source ne $port} continue
+        if {[clock_balance_arrival $inst CLK] - $mean > $limit} { lappend late($gate) $clock }
+    }
+
+    set moved 0
+    foreach gate [lsort [array names late]] {
+        set left $late($gate)
+        while {[llength $left]} {
+            lassign [[[lindex $left 0] getInst] getLocation] sx sy
+            set members {}
+            set rest {}
+            foreach iterm $left {
+                lassign [[$iterm getInst] getLocation] x y
+                if {abs($x - $sx) + abs($y - $sy) <= $cluster && [llength $members] < $fanout_limit} {
+                    lappend members $iterm
+                } else {
+                    lappend rest $iterm
+                }
+            }
+            set left $rest
+            set sum_x 0
+            set sum_y 0
+            set now 0.0
+            foreach iterm $members {
+                set inst [$iterm getInst]
+                lassign [$inst getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                set now [expr {max($now, [clock_balance_arrival $inst CLK])}]
+            }
+            set cx [expr {$sum_x / [llength $members]}]
+            set cy [expr {$sum_y / [llength $members]}]
+
+            # Nets up the branch, each with the arrival that a chain from it
+            # would give
+            set best ""
+            set best_error [expr {$now - $mean}]
+            set net [[lindex $members 0] getNet]
+            for {set depth 0} {$depth < 40} {incr depth} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL" || $driver eq ""} break
+                set inst [$driver getInst]
+                if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+                set net [[$inst findITerm A] getNet]
+                if {$net eq "NULL" || [$net get1stBTerm] ne "NULL"} break
+                set upper [[$net getFirstOutput] getInst]
+                if {![string match sg13g2_buf_* [[$upper getMaster] getName]]} break
+                lassign [$upper getLocation] ux uy
+                set length [expr {abs($ux - $cx) + abs($uy - $cy)}]
+                set stages [expr {$length <= $spacing ? 1 : int(ceil(double($length) / $spacing)) + 1}]
+                set arrival [expr {[clock_balance_arrival $upper X] + $stages * $step}]
+                set error [expr {abs($arrival - $mean)}]
+                if {[clock_balance_sinks $net] < $fanout_limit && $error < $best_error - 0.1} {
+                    set best [list $net $ux $uy $stages $arrival]
+                    set best_error $error
+                }
+            }
+            if {$best eq ""} {
+                puts [format "clock_balance_top.tcl:   %d registers of %s at +%.3f ns: no net up the branch does better" \
+                    [llength $members] $gate [expr {$now - $mean}]]
+                continue
+            }
+            lassign $best source ux uy stages arrival
+            incr moved
+            set name "clklate_[incr ::clock_balance_serial]"
+            set length [expr {abs($ux - $cx) + abs($uy - $cy)}]
+            for {set k 1} {$k <= $stages} {incr k} {
+                # The first buffer sits at the driver, so that the shared net
+                # above takes no long wire, and the last one at the cluster.
+                # Along x first, then along y.
+                set along [expr {$stages == 1 ? double($length) : double($length) * ($k - 1) / ($stages - 1)}]
+                set run_x [expr {abs($cx - $ux)}]
+                if {$along <= $run_x} {
+                    set bx [expr {round($ux + ($cx > $ux ? 1 : -1) * $along)}]
+                    set by $uy
+                } else {
+                    set bx $cx
+                    set by [expr {round($uy + ($cy > $uy ? 1 : -1) * ($along - $run_x))}]
+                }
+                set buffer [odb::dbInst_create $block $master "${name}_$k"]
+                set out [odb::dbNet_create $block "${name}_${k}_net"]
+                $out setSigType CLOCK
+                [$buffer findITerm A] connect $source
+                [$buffer findITerm X] connect $out
+                $buffer setLocation $bx $by
+                $buffer setPlacementStatus PLACED
+                set source $out
+            }
+            set emptied {}
+            foreach iterm $members {
+                lappend emptied [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $source
+            }
+            set removed 0
+            foreach net [lsort -unique $emptied] {
+                if {[clock_balance_sinks $net] == 0} { incr removed [clock_balance_prune $net] }
+            }
+            puts [format "clock_balance_top.tcl:   %d registers of %s at +%.3f ns: %d buffers over %d um from %s, estimated %+.3f ns, %d buffers removed" \
+                [llength $members] $gate [expr {$now - $mean}] $stages [expr {$length / $unit}] \
+                [[[[lindex $best 0] getFirstOutput] getInst] getName] [expr {$arrival - $mean}] $removed]
+        }
+    }
+    return $moved
 }

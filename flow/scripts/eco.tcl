@@ -234,7 +234,12 @@ dict for {name net} $touched {
 }
 puts "eco.tcl: [dict size $touched] nets to reroute"
 
-global_route -end_incremental
+# The routed database's usage can already pass the global router's capacity
+# in a few places that detailed routing has resolved. In run T20 the second
+# round's reroute of 77 nets stopped there (GRT-0116), so the global route
+# may end congested and detailed routing, whose violations are checked,
+# decides.
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 
 # New buffers bring new long nets. Run R4 left two antenna faults when this

@@ -69,7 +69,22 @@ source [file join [file dirname [info script]] clock_balance_top.tcl]
 set ::post_cts_far [clock_far_sinks 200 80 sg13g2_buf_4]
 puts "post_cts_top.tcl: [llength $::post_cts_far] clock nets made or changed for far registers"
 detailed_placement
+
+# The partitions' registers sat 1.965 ns behind their clk pins at slow in
+# T19's flat timing, and the placement estimate reads the top's tree about
+# 7% slower than the extraction (4.353 against 4.060 ns of mean arrival in
+# T19), so the partitions' latency is given as 2.11 ns in the estimate's
+# terms. Registers still 0.3 ns late after balancing are clocked from
+# higher up their branch, and the groups are balanced again after each
+# such move (trial I from T19's placement: the top's registers within 4.23
+# to 4.75 ns, the partition pins within 0.01 ns of each other).
+set ::clock_balance_partition_latency 2.11
 balance_clock_groups clk 0.08 0.13 sg13g2_buf_4 400 8
+for {set again 0} {$again < 2} {incr again} {
+    if {[clock_late_registers clk 0.30 0.13 sg13g2_buf_8 250 150 8] == 0} break
+    detailed_placement
+    balance_clock_groups clk 0.08 0.13 sg13g2_buf_4 400 8
+}
 
 # Inferred clock gates with little enable slack get a copy at each leaf of
 # their tree (clock_gate_push.tcl). The slack is read on the built tree with
