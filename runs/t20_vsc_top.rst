@@ -241,3 +241,25 @@ partitions' within about 3.86 to 4.36 ns, a flat skew near 0.57 ns. This
 is an estimate from the placement estimate and T19's ratio, not a
 measurement: trial I was not routed. Its setup and hold after the tree
 stay near those of T19 and T20.
+
+7 Views
+=======
+
+``make flow-views-vsc_top`` built the top's views from T20's final
+database and sign-off run, and ``make views-check`` read them back with
+R12c's (``VIEWS-CHECK PASS``). The top's slack through the partition's
+Liberty against flat timing, both with the flow's libraries, mode
+``func``:
+
+======== ===================== =====================
+Corner   Setup, Liberty / flat  Hold, Liberty / flat
+======== ===================== =====================
+slow     +0.072 / +0.038 ns    +0.047 / -0.006 ns
+typical  +1.817 / +1.847 ns    +0.038 / +0.021 ns
+fast     +2.494 / +2.477 ns    +0.015 / +0.031 ns
+======== ===================== =====================
+
+The flat hold at slow is the scan input of section 5 of the README's
+open items: its budget counts from the flat mean arrival, which the
+partitions' earlier registers pull down, where the top's own timing counts
+from its own registers' mean.

@@ -164,10 +164,11 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   up their branch put the top within 4.23 to 4.75 ns and the partition pins
   within 0.01 ns of each other in the placement estimate, about 0.57 ns of
   flat skew when scaled to extraction (an estimate, not a routed run;
-  `runs/t20_vsc_top.rst` section 6). They are committed for the next build
-  of both levels (branch `next-build`), together with the repair rounds'
-  global route allowed to end congested, which changes the partition's
-  repair key as well.
+  `runs/t20_vsc_top.rst` section 6). They are in the flow from commit
+  `9dda009` for the next build of both levels, together with the repair
+  rounds' global route allowed to end congested and the top's four rounds,
+  which change the partition's repair key as well; T20 and R12c were built
+  before them.
 - Flat hold -0.006 ns at slow on `u_setup/offset_product[0][138]`'s scan
   input, from the port `scan_in[25]`, whose budget counts from the flat
   mean arrival that the partitions pull earlier; the top's own sign-off
@@ -239,11 +240,11 @@ after the sign-off runs, not as one `make signoff-own`:
 | flat timing | fail: core-domain skew 1.282 ns at slow against 0.7 (0.463 ns at fast); hold -0.006 ns at slow on one scan input; setup +0.038 ns |
 | stricter antenna deck | fail: 38 markers, the partition's three gates (30) and one top gate (8) (T19 58, T13 100) |
 
-The top's hand-off views were built from T19 (`make flow-views-vsc_top`)
-after `rc_top.tcl` was made to set only the session's corner, and `make
-views-check` read them back with R12c's (`VIEWS-CHECK PASS`; the top
-through the partition's Liberty reads -0.015 ns of setup at slow where
-flat timing reads -0.374 ns, `runs/t19_vsc_top.rst` section 7).
+The top's hand-off views were built from T20 (`make flow-views-vsc_top`)
+and `make views-check` read them back with R12c's (`VIEWS-CHECK PASS`,
+00:50). Through the partition's Liberty the top reads setup +0.072 ns and
+hold +0.047 ns at slow, where flat timing reads +0.038 ns and -0.006 ns;
+at fast +2.494 ns and +0.015 ns against +2.477 ns and +0.031 ns.
 
 ## RTL freeze
 
