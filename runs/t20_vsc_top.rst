@@ -259,7 +259,8 @@ typical  +1.817 / +1.847 ns    +0.038 / +0.021 ns
 fast     +2.494 / +2.477 ns    +0.015 / +0.031 ns
 ======== ===================== =====================
 
-The flat hold at slow is the scan input of section 5 of the README's
-open items: its budget counts from the flat mean arrival, which the
-partitions' earlier registers pull down, where the top's own timing counts
-from its own registers' mean.
+The flat hold at slow is one path, from the port ``scan_in[25]`` to the
+scan input of ``u_setup/offset_product[0][138]``. Its input budget counts
+from the mean clock arrival, which in the flat timing the partitions'
+earlier registers pull down, while the top's own timing counts from the
+mean of its own registers.
