@@ -264,3 +264,14 @@ scan input of ``u_setup/offset_product[0][138]``. Its input budget counts
 from the mean clock arrival, which in the flat timing the partitions'
 earlier registers pull down, while the top's own timing counts from the
 mean of its own registers.
+
+8 Pictures
+==========
+
+``t20_vsc_top_route.png`` and ``t20_vsc_top_clocks.png`` are the flow's
+final report images (``final_routing`` and ``final_clocks``) reduced with
+ImageMagick (``convert IMAGE -resize 900x -colors 256 PNG8:OUT``). The
+``own_t20_vsc_top_*`` maps are those of ``supply_maps.py`` on T20's
+sign-off runs, reduced the same way to 890 pixels and 64 colours: the IR
+drop and current density at the benchmark render and the BIST run, at
+1.25 times the peak.
