@@ -199,11 +199,12 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   it changes the partition's synthesis inputs: a synthesis with it gives
   a netlist with other internal names, so the partition would be built
   again. It joins the next partition build.
-- CI: `.ci/run` from a fresh clone of commit `bc7d7fe` with an empty
-  HOME, pinned to five CPUs while sign-off and own checks held the others,
-  took 12.6 minutes (756 s) and ended rc 0 (44 minutes before, at commit
-  `f0930b2`). CI now runs the benches alone; coverage and the mutants run
-  in each level's whole sign-off and in `make function`.
+- CI: `.ci/run` from a fresh clone of commit `3861e7c` with an empty
+  HOME, pinned to five CPUs, took 11.9 minutes (716 s) and ended rc 0
+  (12.6 minutes at commit `bc7d7fe` beside the sign-off runs; 44 minutes at
+  commit `f0930b2`, before CI ran the benches alone). Coverage and the
+  mutants run in each level's whole sign-off and in `make function`. Later
+  commits change only `runs/` and this file.
 
 ## Sign-off runs
 
@@ -289,7 +290,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (four parts side by side; 12.6 minutes from a fresh clone of commit bc7d7fe on five CPUs, rc 0): model self-test, generated cases up to date, `signoff` design and bench at both levels, the partition through placement with the floorplan check, and `signoff --early` on both levels |
+| `make ci` | the test command (four parts side by side; 11.9 minutes from a fresh clone of commit 3861e7c on five CPUs, rc 0): model self-test, generated cases up to date, `signoff` design and bench at both levels, the partition through placement with the floorplan check, and `signoff --early` on both levels |
 | `make bench`, `make bench-pipe` | `signoff run signoff/vsc_top.toml --only lock,design,bench` (the partition's for `bench-pipe`), as CI runs them |
 | `make function`, `make function-pipe` | the same with coverage and mutants, which also run in each level's whole sign-off |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
