@@ -12,11 +12,11 @@ all 16 SRAM macros complete it. The target is IHP SG13G2 at 117.5 MHz
 (8.51 ns).
 
 <img src="runs/r12c_vsc_pipe_route.png" width="360" alt="vsc_pipe routed, run R12c">
-<img src="runs/t19_vsc_top_route.png" width="420" alt="vsc_top routed, run T19">
+<img src="runs/t20_vsc_top_route.png" width="420" alt="vsc_top routed, run T20">
 
 *Left, the routed partition (run R12c): cache banks on the north and south
 edges, transfer table and tile SRAM at the port end (east), logic between
-them. Right, the routed top (run T19): the four partitions as blocks, the
+them. Right, the routed top (run T20): the four partitions as blocks, the
 top's logic in the spine between them.*
 
 **Status: closure in progress; release 1.0 is not yet made. The partition
@@ -27,9 +27,9 @@ within 0.355 ns of the mean, clock slew 121.2 ps at typical), DRC and LVS.
 It is not signed off: one driver is over its capacitance limit (344.2 fF
 against 300 fF), because the routed-database repair stopped after its first
 round, and the throughput goal stays open (1.232 against 1.6 samples per
-clock). Of the own checks, the flat core-domain skew (1.282 ns at slow
-against 0.7), one trunk segment at `u_pipe3` and the stricter antenna deck
-still fail.**
+clock). Of the own checks, flat timing (core-domain skew 1.282 ns at slow
+against 0.7, and one scan-input hold path at -0.006 ns), one trunk segment
+at `u_pipe3` and the stricter antenna deck still fail.**
 
 Since the first full pass the RTL of both levels has changed for
 throughput and idle power, and the flows for the misses of that pass:
