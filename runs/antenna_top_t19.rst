@@ -211,3 +211,34 @@ diodes' load (110 diodes at the top, 33 in the partition). The trials
 changed copies of the databases in runs of their own, with the fillers
 removed. The Metal1 inside the SRAM was taken from the deck's
 report, not measured. The rows inside the keep-out were not tried.
+
+4 Run T20: one new gate of the top
+==================================
+
+On T20's final top GDS the stricter deck marked 38 shapes of rule Ant.b.
+Thirty are the three partition gates of section 1, since T20 holds the
+same R12c partition. The other eight are the two gate shapes of one gate
+of the top, from Metal4 up to TopMetal2. It was found and read in T20's
+final database as in section 1, and the table below gives it.
+
+========== =================================== ============================ ========= ======== ============================
+Place (um) Gate                                Net and driver               Deck      Router   Cause
+========== =================================== ============================ ========= ======== ============================
+2639, 413  u_cmd/g_queue[3].u_queue.           g_link[3].demand_link[15],   202.1 M4  199.7    A, 123 um of Metal3 at the
+           storage[0][39] SCD (sdfrbpq_1)      link flop 142 um east and                       gate, then 420 um of Metal4
+                                               31 um south, no diode                           shared with a buffer 393 um
+                                                                                               north, driver joined on
+                                                                                               Metal5
+========== =================================== ============================ ========= ======== ============================
+
+The route stage's repair at a 10% margin found no violation in T20
+either, and the router's count is the deck's less the 2.45 of the pin's
+own Metal1, so the gate is cause A. With the cumulative limit of every
+routing layer at 180, ``check_antennas`` on a copy of T20's final database
+listed this net among 74 nets of the top (34 at 190). The margin repair of
+section 2 (``antenna_margin.tcl``) was tried on that copy as in section 2.
+It took two rounds (113 diodes, then 7), ended each with 0 routing
+violations and left no net over either limit. The new diode
+``ANTENNA_977``, 8 um south of the gate, is joined to it on Metal3, and
+the gate's largest sum counted from the database fell from 202.1 to 6.5.
+The stricter deck was not run on the repaired copy.
