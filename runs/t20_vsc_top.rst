@@ -275,3 +275,52 @@ ImageMagick (``convert IMAGE -resize 900x -colors 256 PNG8:OUT``). The
 sign-off runs, reduced the same way to 890 pixels and 64 colours: the IR
 drop and current density at the benchmark render and the BIST run, at
 1.25 times the peak.
+
+9 Trial T21: the next build's flow, routed
+==========================================
+
+After T20 landed, the top was taken from T20's placement through its tree,
+routing and four repair rounds with the flow of commit ``9574748``
+(section 6's trial I, the repair rounds' global route allowed to end
+congested, four rounds), in a build folder of its own on R12c's views.
+The final stage and a sign-off run were not made: the figures below are
+the flow's own extraction at slow (its sign-off-scaled SPEF) and the own
+flat script run on that SPEF and a netlist written from the repaired
+database, with R12c's sign-off netlist and SPEF for the partitions.
+
+=====================================  ==================  ==================
+Figure                                 T20                 T21
+=====================================  ==================  ==================
+Global route, repair's end (0.3 ns     -0.365 ns           -0.643 ns
+margin)
+Detailed route                         clean, 37 min       clean, 39 min
+Routed, before repair                  setup -0.131 ns,    setup +0.003 ns,
+                                       hold -0.078 ns      hold -0.025 ns
+Repair rounds                          1 (second stopped,  4, every reroute
+                                       GRT-0116)           clean
+After the last round (flow's reading)  setup +0.077 ns,    setup +0.026 ns,
+                                       hold +0.050 ns      hold +0.019 ns
+Trunk paths narrower than the rule     1 (kept)            0
+Top's registers, routed, slow          3.68 to 5.03 ns     4.02 to 4.80 ns
+(plain arrival)
+Partition clk pins, routed, slow       1.79 to 2.04 ns     2.08 to 2.17 ns
+Flat core-domain skew, func, slow      1.282 ns (sign-off  0.779 ns (flow's
+                                       extraction)         extraction)
+Flat hold, func, slow                  -0.006 ns           +0.067 ns
+=====================================  ==================  ==================
+
+The second round again read a poor database (setup -2.854 ns, slews up
+to 2.69 ns on nets that the first round's reroute had lengthened), and
+its own repair and the two rounds after it brought the reading to
++0.026 ns. The flat setup reading is -0.017 ns, a recovery check of
+``u_pipe2``'s reset (T19 read -0.05 ns there); it was not traced.
+
+The flat skew is still 0.08 ns over its limit. The top's registers now
+spread over 0.77 ns, and the partitions sit about 0.27 ns before the top's
+mean: pins at 2.08 to 2.17 ns plus the partition's 1.965 ns against the
+top's 4.37 ns. Trial I scaled the partitions' latency by T19's ratio of
+extraction to estimate (0.933), but in T21 the top's registers came out at
+0.987 of their estimate and only the pins at about 0.93. With those
+ratios the partitions' latency in the estimate's terms would be about
+1.84 ns, not 2.11 ns, which moves the pins about 0.25 ns later. That
+value is not in the flow.

@@ -168,7 +168,11 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   `9dda009` for the next build of both levels, together with the repair
   rounds' global route allowed to end congested and the top's four rounds,
   which change the partition's repair key as well; T20 and R12c were built
-  before them.
+  before them. Trial T21 took the top with them from T20's placement
+  through four repair rounds (all clean, setup +0.026 ns and hold
+  +0.019 ns by the flow's extraction, no narrow trunk path); the own flat
+  script on its extraction read 0.779 ns of skew and hold +0.067 ns. It
+  was neither finished nor signed off (`runs/t20_vsc_top.rst` section 9).
 - Flat hold -0.006 ns at slow on `u_setup/offset_product[0][138]`'s scan
   input, from the port `scan_in[25]`, whose budget counts from the flat
   mean arrival that the partitions pull earlier; the top's own sign-off
