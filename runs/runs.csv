@@ -35,3 +35,4 @@ T17,2026-12-25,vsc_top,f80f040,detailed route (stopped in iteration 14 at 253 vi
 T18,2026-12-25,vsc_top,f80f040,global route (trial from T17's floorplan; scan chains stitched by gated branch; OpenROAD crashed with Signal 11 in the global route's repair_timing),-1.117 (global route repair; fitted values),-416.9 (global route repair),0.048 (tree repair),,not run,,4769.28 x 2706.48,t18_vsc_top_trial.rst
 T19,2026-12-25,vsc_top,8328a23,GDS and whole sign-off (partition's final views of R12c; tree with sg13g2_buf_8 every 300 um and no tree rule; four repair rounds),+0.206 (sign-off),0.000 (sign-off),+0.011 (sign-off),0,0 router,1464567,4769.28 x 2706.48,t19_vsc_top.rst
 T20,2026-12-25,vsc_top,8328a23,GDS and whole sign-off (R12c's views; far registers behind local buffers and gated groups balanced after the tree; one repair round),+0.072 (sign-off),0.000 (sign-off),+0.015 (sign-off),0,0 router,1462161,4769.28 x 2706.48,t20_vsc_top.rst
+T21,2026-12-26,vsc_top,8328a23,repair rounds (trial of the next build's flow from T20's placement; final stage and sign-off not run),+0.026 (flow extraction after round 4),,+0.019 (flow extraction after round 4),0,0 router,,4769.28 x 2706.48,t20_vsc_top.rst
