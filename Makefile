@@ -97,12 +97,12 @@ signoff-top: flow-final-vsc_top
 	 $(call signoff_run,vsc_top,0-9,10) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/vsc_top; \
 	 wait
 
-# The partition's sign-off runs while the top is built. The command's
-# verdicts are read from each report after the own scripts.
+# The partition's sign-off runs while the top is built. The own scripts
+# (CPUs 0-7) and the netlist simulations (CPU 12) then run side by side. The
+# command's verdicts are read from each report after them.
 signoff:
 	$(MAKE) --no-print-directory -j2 signoff-pipe signoff-top
-	-$(MAKE) --no-print-directory signoff-own
-	-$(MAKE) --no-print-directory signoff-sim
+	-$(MAKE) --no-print-directory -j2 signoff-own signoff-sim
 	@$(PYTHON) scripts/verdicts.py $(addprefix $(BUILD)/signoff/,vsc_pipe vsc_pipe.bist vsc_pipe.idle vsc_top vsc_top.bist vsc_top.idle)
 
 # Hand-off views of both levels under build/flow/views/, after the sign-off

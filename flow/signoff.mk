@@ -12,6 +12,12 @@ SIGNOFF_TOP_GDS  ?= build/flow/vsc_top/results/ihp-sg13g2/vsc_top/base/6_final.g
 
 SIGNOFF_OWN_STEPS = flat_timing utilization idle_power current_density supply_maps clock_trunks antenna_strict
 
+# The stricter antenna deck is the longest step (about 20 minutes on the
+# top); it runs beside the others on CPUs of its own. A step without a
+# status file (crashed shell, killed job) counts as failed.
+SIGNOFF_OWN_BACKGROUND ?= antenna_strict
+SIGNOFF_ANT_CPUS       ?= 4-7
+
 signoff_pinned = taskset -c $(SIGNOFF_OWN_CPUS)
 signoff_odb_python = $(signoff_pinned) openroad -no_init -python -exit
 
@@ -52,7 +58,7 @@ signoff-own-clock_trunks:
 # The top's GDS, partitions inside, by a stricter copy of the kit's antenna
 # deck; the router's own check cannot see across a partition's edge.
 signoff-own-antenna_strict:
-	$(signoff_pinned) scripts/signoff/antenna_strict.sh $(SIGNOFF_TOP_GDS) vsc_top $(SIGNOFF_OWN_OUT)/antenna_strict 4
+	taskset -c $(SIGNOFF_ANT_CPUS) scripts/signoff/antenna_strict.sh $(SIGNOFF_TOP_GDS) vsc_top $(SIGNOFF_OWN_OUT)/antenna_strict 4
 
 # The check's own test: a gate under a large Metal1 plate, and the same plate
 # with a diode that only Metal2 joins, must fail; a small plate must pass.
@@ -152,11 +158,21 @@ views-check-test:
 
 signoff-own:
 	@mkdir -p $(SIGNOFF_OWN_OUT)
-	@rm -f $(SIGNOFF_OWN_OUT)/*.log
-	@failed=""; \
-	for step in $(SIGNOFF_OWN_STEPS); do \
+	@rm -f $(SIGNOFF_OWN_OUT)/*.log $(SIGNOFF_OWN_OUT)/*.status
+	@for step in $(SIGNOFF_OWN_BACKGROUND); do \
+	    echo "signoff-own: $$step (beside the others)"; \
+	    ( $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-own-$$step > $(SIGNOFF_OWN_OUT)/$$step.log 2>&1; \
+	      echo $$? > $(SIGNOFF_OWN_OUT)/$$step.status ) & \
+	done; \
+	for step in $(filter-out $(SIGNOFF_OWN_BACKGROUND),$(SIGNOFF_OWN_STEPS)); do \
 	    echo "signoff-own: $$step"; \
-	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-own-$$step > $(SIGNOFF_OWN_OUT)/$$step.log 2>&1; then \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-own-$$step > $(SIGNOFF_OWN_OUT)/$$step.log 2>&1; \
+	    echo $$? > $(SIGNOFF_OWN_OUT)/$$step.status; \
+	done; \
+	wait; \
+	failed=""; \
+	for step in $(SIGNOFF_OWN_STEPS); do \
+	    if [ "$$(cat $(SIGNOFF_OWN_OUT)/$$step.status 2>/dev/null)" = 0 ]; then \
 	        summary="$$summary$$(printf '%-16s pass' $$step)\n"; \
 	    else \
 	        failed="$$failed $$step"; \
