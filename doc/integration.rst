@@ -71,7 +71,9 @@ Command stream  cmd_*             3.0 ns
 Tile stream     tile_*            3.8 ns
 APB3            apb_*             8 of 20 ns
 JTAG            jtag_*            10 of 50 ns
-Scan            scan_*            10 of 40 ns
+Scan            scan_*            10 of 40 ns in shift; 4.0 ns of clk in func and bist
+                                  (test_mode and scan_en 1.0 ns, chain 33 8.0 ns of pclk,
+                                  chain 34 10.0 ns of tck)
 =============== ================= ============
 
 3 Resets
@@ -290,7 +292,7 @@ The check was run on views assembled from the partition's views and sign-off
 extraction of run R11, and the top's database, netlist and extraction of run
 T13. The top's LEF and Liberty were written from the T13 database in one
 OpenROAD session a corner, with the top's sign-off SPEF, and the constraints
-were those of the flow commit of T13. It passed in 14 minutes on one CPU.
+were those with which T13 was built. It passed in 14 minutes on one CPU.
 The table below gives the top's worst slack in func mode.
 
 ====== ====== ================ ========== ==========
@@ -352,11 +354,11 @@ The block has 35 scan chains at the ``scan_in`` and ``scan_out`` ports,
 shifted at 25 MHz with ``test_mode`` and ``scan_en`` high. Chains 0 to 23 are
 the pipes' chains, six a pipe, with chain 6p + c holding chain c of
 ``u_pipe<p>``, 24 to 32 the top's clk chains, 33 the pclk
-chain and 34 the tck chain. The pipes' chains hold 1,170 or 1,171 flops each
-in the trial placement of run P3, and the top's clk chains 1,250 or 1,251 in
-run T13, so the top's chains set the shift length. Memory BIST is started
+chain and 34 the tck chain. The pipes' chains hold 1,167 or 1,168 flops each
+in run R12c, and the top's clk chains 1,334 or 1,335 in runs T19 and T20, so
+the top's chains set the shift length. Memory BIST is started
 through the chip TAP with the MBIST_START instruction or through APB, as
-described in the Riverton-VSC Interface Specification, section 7.
+described in the Riverton-VSC Interface Specification, sections 6.1 and 7.
 
 8 Own sign-off scripts
 ======================

@@ -35,7 +35,9 @@ Riverton-VSC Specification, section 9.1.
 -------------
 
 The top's ports are listed below by interface. Every input and output in the
-clk domain is registered at the port.
+clk domain is registered at the port, except the two ready inputs
+``m_axi_arready`` and ``tile_tready``, which steer the fetch master's issue
+logic and the drain's skid register in the cycle they are sampled.
 
 ===================== ===== ===== ===== ==================================================
 Port                  Dir   Width Clock Description
@@ -100,11 +102,10 @@ Index           Chain
 --------------------
 
 Each brick fetch is one burst of 32 beats of 16 bytes (512 bytes) at the
-brick's address (section 6.1). Requests of several pipes for the same brick
+brick's address (section 5.2). Requests of several pipes for the same brick
 share one burst when they meet before its address is issued (section 8.1).
-``m_axi_arid`` is the number of the pipe whose request opened the burst, so an
-ID carries at most four bursts, and at most three bursts are outstanding in
-all. One burst can therefore fill the same brick into several pipes, and
+``m_axi_arid`` is the number of the pipe whose request opened the burst. At
+most three bursts are outstanding in all, and so at most three on one ID. One burst can therefore fill the same brick into several pipes, and
 ``FILL_COUNT`` of a pipe can exceed the number of bursts on its ID. The slave
 must return the bursts of one ID in the order of their addresses, and it may
 interleave beats of different IDs. ``m_axi_rready`` is 1 in every cycle outside
@@ -120,12 +121,22 @@ beat's data is still used.
 
 A command is transferred in a cycle where ``cmd_valid`` and ``cmd_ready`` are
 both high. The host must hold ``cmd_data`` stable while ``cmd_valid`` is high and
-``cmd_ready`` is low. Commands take effect in stream order. ``cmd_ready`` is low
-in these cases:
+``cmd_ready`` is low. Commands take effect in stream order. The port feeds a
+two-entry command FIFO, and ``cmd_ready`` is high when that FIFO has room and
+no BIST start is being checked or run (section 8). It rises one clock after
+the synchronized reset is released. The FIFO fills when the command at its
+head cannot issue, which is the case in the following conditions.
 
-* the TILE command at the port names a pipe whose tile queue (two tiles) is full,
-* a BIST run is being started or is running (section 8),
-* the core is in reset, or its synchronized reset has not yet been released.
+=========== ==================================================================
+Command     Waits while
+=========== ==================================================================
+TILE        the named pipe's tile queue (two tiles) or work queue is full
+VIEW        an earlier tile is queued, walked or set up, or, for the rows
+            forwarded to the pipes, any pipe's work queue is full
+VOLUME      as VIEW, and until every pipe is idle and the fetch master is empty
+TABLE       any pipe's work queue is full
+FRAME_END   the previous FRAME_END is still pending
+=========== ==================================================================
 
 Because the stream is in order, a full queue of one pipe also holds back the
 commands behind it for other pipes.
@@ -168,7 +179,7 @@ poly_valid        in    1     Polygon descriptor valid
 poly_ready        out   1     Room for four more descriptors
 poly_data         in    134   Polygon descriptor (section 3.4)
 fetch_valid       out   1     Brick fetch request valid
-fetch_ready       in    1     Room for four more requests
+fetch_ready       in    1     High in every cycle outside reset
 fetch_data        out   16    [3:0] bx, [7:4] by, [11:8] bz, [15:12] slot
 fill_valid        in    1     Fill beat valid
 fill_data         in    128   Fill beat
@@ -188,7 +199,7 @@ bist_data         in    1     Background bit written or expected
 bist_port_b       in    1     1 when the tile SRAM's port B is under test, else port A
 bist_compare      in    1     Compare the data of this read at the capture flops
 bist_clear        in    1     Clear the sticky fail flags
-bist_fail         out   4     Sticky fail per macro (section 7.2)
+bist_fail         out   4     Sticky fail per macro (section 6.1)
 bist_done         in    1     One-cycle pulse at the end of a run
 pipe_idle         out   1     Registered, no work queued or in flight (section 3.2)
 demand_count      out   16    Demand fetches since reset, saturating
@@ -379,8 +390,9 @@ Offset  Name            Access Content
                                [7:5] BIST status code
 0x008   BIST_CONTROL    WO     Writing 1 to [0] requests a BIST start, reads 0
 0x00C   BIST_FAIL       RO     [15:0] sticky fail flags, bit 4p + m for pipe p, macro m
-0x010   FRAME_COUNT     RO     [15:0] FRAME_END commands completed
-0x014   ERROR_COUNT     RO     [15:0] reserved opcodes, [31:16] AXI4 non-OKAY responses
+0x010   FRAME_COUNT     RO     [15:0] FRAME_END commands completed, wrapping
+0x014   ERROR_COUNT     RO     [15:0] reserved opcodes, [31:16] AXI4 non-OKAY responses,
+                               each half saturating at 16'hFFFF
 0x018   CONTROL         RW     [0] brick_only: reach masks are sent with bit 0 alone
 0x020   DEMAND_COUNT_0  RO     [15:0] demand fetches of pipe 0, saturating
 0x024   DEMAND_COUNT_1  RO     Pipe 1
@@ -407,7 +419,8 @@ these values.
 Code Meaning
 ==== ============================================================
 0    No request decided since reset
-1    Run started, or finished when STATUS[4] is set
+1    The last run finished (STATUS[4] set); during a run the code keeps
+     its previous value
 2    Refused because the block was not idle
 3    Refused because a run was in progress or won the same cycle
 4    Request aborted by a core reset
@@ -441,23 +454,25 @@ Instruction Code   DR     Content
 IDCODE      0001   32     32'h1056_4301
 BYPASS      1111   1      Bypass bit
 MBIST_START 1000   1      Update-DR with 1 requests a BIST start
-MBIST_STAT  1001   24     Captured: [15:0] fail flags, [16] running, [17] done,
+MBIST_STATUS 1001  24     Captured: [15:0] fail flags, [16] running, [17] done,
                           [18] passed, [21:19] status code, [23:22] 0
 =========== ====== ====== ==========================================================
 
 The start request crosses to clk by a four-phase handshake, and the status
 crosses back as held, qualified data. When the TAP sees the core in reset
-while its start request is in flight, it drops the request and its
-MBIST_STAT code reads 4 until its next start request is decided.
+while its start request is in flight, or while its held status shows a run
+in progress (one started from APB too), it drops any request and its
+MBIST_STATUS code reads 4 until the next start request is raised.
 ``jtag_tdo`` is only defined in Shift-IR and Shift-DR.
 
 7.2 BIST run
 ------------
 
-A run tests all 16 macros in parallel with March C- over 512 addresses. It
-takes 10 operations on each address for port A of every macro and the same
-again on port B of the tile SRAM, so a run lasts about 2 x 5,120 = 10,240
-clocks plus the entry and exit cycles. ``STATUS[1]`` is high for the whole run.
+A run tests all 16 macros in parallel with March C- over 512 addresses, 10
+operations on each address. The March runs twice over every macro. In the
+second pass the tile SRAM is tested through port B, and the single-port
+macros repeat the test. A run therefore lasts about 2 x 5,120 = 10,240 clocks
+plus the entry and exit cycles. ``STATUS[1]`` is high for the whole run.
 At the end ``STATUS[4]`` is set, ``STATUS[3]`` is set when ``BIST_FAIL`` is 0,
 every cache slot is invalid and every transfer table holds zeros. The host must
 load the table again before the next render.
@@ -523,8 +538,9 @@ When a start request from APB or the TAP reaches the arbiter, ``cmd_ready`` is
 held low for 16 clocks, the round trip across the boundary. The start is
 accepted only if, during all 16 clocks, the command decoder, walker, setup
 engine and boundary registers are empty, the fetch master has no request
-queued and no burst outstanding for any pipe, and every ``pipe_idle`` stays
-high. Otherwise it is refused with code 2 and ``cmd_ready`` is released. A
+queued and no burst outstanding for any pipe, the drain arbiter and the tile
+stream output hold no beat, and every ``pipe_idle`` stays high. A start while
+the sink holds back a tile is therefore refused. Otherwise it is refused with code 2 and ``cmd_ready`` is released. A
 start while a run is in progress is refused with code 3. Because every fetch
 has ended before a run starts and no command is taken during it, no fill beat
 reaches a pipe while ``bist_en`` is high.
@@ -548,9 +564,10 @@ rst_n, pipe boundary channel          Both sides are in the same reset, so every
 rst_n, APB access                     The access completes with PSLVERR. Accesses until the core's
                                       reset is released, as seen in pclk, complete at once with
                                       PSLVERR and PRDATA 0.
-rst_n, TAP start                      The request is dropped and MBIST_STAT reads code 4. No run starts.
+rst_n, TAP start                      The request is dropped and MBIST_STATUS reads code 4. No run starts.
 rst_n, BIST run                       The run stops. Macro contents are undefined, every cache slot is
-                                      invalid and the table must be loaded again.
+                                      invalid and the table must be loaded again. MBIST_STATUS reads
+                                      code 4.
 presetn, APB access                   The access is lost. A register write may or may not take effect,
                                       but takes effect with the address and data of that access.
                                       An access after release is held with PREADY low until the

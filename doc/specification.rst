@@ -110,7 +110,7 @@ u_pipe3    south-east R180
 ========== ========== ===========
 
 The plan sized the die from the planned partition and a spine for the top's
-13,000 cells, about 290,000 um2 at 52%, which gave 3,500 x 2,224 um with a
+13,000 cells, about 290,000 um2 at 52%, which gave 3,500 x 2,220 um with a
 spine 260 um wide. The first top synthesis, with the partitions read as hard
 blocks, gave 70,755 cells (59,073 and 988,293 um2 without ABC buffers) and
 11,183 flops. Scan and placement repair take this to about 1,300,000 um2, so
@@ -124,7 +124,7 @@ Figure                Plan (estimate)           First synthesis and placement
 ===================== ========================= ==================================
 Cells                 13,000                    70,755 (59,073 without ABC buffers)
 Flops                 not estimated             11,183
-Die                   about 3,500 x 2,224 um    4,769.28 x 2,706.48 um
+Die                   about 3,500 x 2,220 um    4,769.28 x 2,706.48 um
 Spine width           260 um                    812.16 um
 Channel width         at most 40 um             37.80 um
 ===================== ========================= ==================================
@@ -165,7 +165,7 @@ is drawn at twice its layer's minimum width, with twice the minimum spacing
 kept clear around it, so the trunk lands at full width (Riverton-VSC
 Integration Notes, section 5.2). The gate is enabled while any of these holds:
 
-* the top holds a tile or polygon for the pipe,
+* the top holds a work item or polygon for the pipe,
 * ``u_fetch`` holds a request of the pipe, queued or in any burst,
 * the pipe's registered ``pipe_idle`` is low,
 * fewer than four cycles have passed since a transfer across the pipe's boundary,
@@ -252,7 +252,7 @@ that a link register takes.
 The core skew across both levels must stay within 0.7 ns, so the top's tree
 is balanced against the partitions' insertion delay. That delay is built once
 at the root of each gated branch and not at its leaves. The table below gives
-the gates and their output nets as ``flow/scripts/synth.tcl`` names them
+the gates and their output nets as the flow's synthesis names them
 (``make flow-synth-vsc_top`` on the RTL of this section). Yosys names each
 output net after one of the wires that flattening merged into it, so a net
 is best found as the ``GCLK`` net of its gate.
@@ -378,8 +378,8 @@ polygons are all rejected sends one with ``empty`` and ``last`` set.
 
 The top keeps no polygon buffer per pipe. Once a job has started, the engine
 holds while that pipe's ``poly_ready`` is low, so one pipe that cannot take a
-descriptor stalls the engine for all four until it can. The pipe's polygon queue (``POLY_DEPTH`` in
-``vsc_work.sv``) therefore holds 12 descriptors, the four that can be in
+descriptor stalls the engine for all four until it can. The pipe's polygon queue (parameter
+``POLY_DEPTH``) therefore holds 12 descriptors, the four that can be in
 flight on the boundary and eight waiting beyond them. With the queue at 5
 entries the benchmark took 15,684 clocks, and at 12 entries 12,382
 (section 8).
@@ -538,10 +538,10 @@ u_tiledrain   Drain of the finished buffer, up to two pixels a clock
 
 The raster sustains at least one inside pixel per clock on a convex polygon.
 
-``FETCH_DEPTH`` (``vsc_pipe.sv``) accepts 8 to 24 and is set to 8, the lowest
+The partition's parameter ``FETCH_DEPTH`` accepts 8 to 24 and is set to 8, the lowest
 value, because the first synthesis put the design far over its planned cell
 count (section 2.1). The earlier cycle estimate, before the model was rebuilt
-from the RTL (commit a2e614b), moved little with the depth (1.275 samples per
+from the RTL, moved little with the depth (1.275 samples per
 clock at 8, 1.279 at 16 and 1.299 at 24). The rebuilt model holds the depth
 at the RTL's 8 and has not been run at other depths.
 
@@ -684,7 +684,9 @@ Path                         Budget
 SRAM read to capture flop    8.51 - 0.25 - 6.95 - 0.15 setup = 1.16 ns of wire and skew, no logic
 Blend multiply-add           8x8 multiply and add for four channels in one cycle, beside the SRAM
 Top ports                    Registered at the port. AXI4 4.6 ns, command 3.0 ns, tile 3.8 ns,
-                             APB 8 of 20 ns, JTAG 10 of 50 ns, scan 10 of 40 ns
+                             APB 8 of 20 ns, JTAG 10 of 50 ns, scan 10 of 40 ns in shift
+                             (in func and bist, test_mode and scan_en 1.0 ns, chains 0 to 32
+                             4.0 ns of clk, 33 8.0 ns of pclk, 34 10.0 ns of tck)
 Top to partition             Register to register, 1 to 2 ns of wire through the spine
 ============================ ====================================================================
 
@@ -941,18 +943,17 @@ own clock, and the lengths are those of the latest placements.
 ========== ======================= ========================================
 Chains     Clock                   Registers a chain
 ========== ======================= ========================================
-0 to 23    ``clk`` of each pipe    1,170 or 1,171 (trial P3)
-24 to 32   ``clk``                 1,250 or 1,251 (run T13)
-33         ``pclk``                60 (run T13)
-34         ``tck``                 90 (run T13)
+0 to 23    ``clk`` of each pipe    1,167 or 1,168 (run R12c)
+24 to 32   ``clk``                 1,334 or 1,335 (runs T19 and T20)
+33         ``pclk``                60 (runs T19 and T20)
+34         ``tck``                 90 (runs T19 and T20)
 ========== ======================= ========================================
 
 No pipe chain may be longer than the top's longest, so the top's chains set
 the shift length, and the floorplan check holds every pipe chain to at most
 1,250 registers. At 25 MHz a load of the longest chain takes
-1,251 x 40 ns = 50 us. Run R11 still had four pipe chains of 1,756 registers. Run T13 predates
-the six partition chains, the root gates of the top's units and merged fills,
-so the top's own chain lengths will move with its next placement.
+1,335 x 40 ns = 53.4 us. Run R11 still had four pipe chains of 1,756
+registers, which the six partition chains replaced.
 
 10.2 Memory BIST
 ----------------
@@ -1147,8 +1148,8 @@ Writing the model required these decisions, which the design follows:
 
 ``make model`` runs ``model/murphi/run.sh``, which checks both cache
 configurations and the blend model, then each copy with one rule dropped,
-which must fail. The commit that extended the cache model (7076849) reports
-the two cache configurations on two threads: 1,185,036 states in 106 s and
+which must fail. When the cache model was extended for merged fills, it
+reported the two cache configurations on two threads: 1,185,036 states in 106 s and
 224,382 states in 6 s, both without error. The run below repeats the script
 with Rumur 2025.02.02 on two threads pinned to one CPU
 (``taskset -c 9 model/murphi/run.sh``), so its times are longer. It ended with
