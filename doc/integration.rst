@@ -178,8 +178,12 @@ net. In run T19 the step first widened three paths at ``u_pipe3/clk``, one
 of them 0.24 um into the partition's abstract, which sign-off read as a
 Metal3 short; it now counts each partition's outline as an obstruction.
 After T19's fourth repair round the router had drawn every trunk path at
-its rule, and the own trunk check passes on all four trunks (double width,
-spacing at least 2.36 times the minimum).
+its rule, and the own trunk check passed on all four trunks (double width,
+spacing at least 2.36 times the minimum). In the release (run T22) a
+repair round rerouted ``u_pipe3``'s trunk and left it open, 17.6 um of
+Metal3 undrawn between the gate and the pin. Sign-off's routing, LVS and
+parasitics checks report it; the own trunk check, which measures only the
+segments drawn, does not (section 10).
 
 The fill port carries ``fill_valid``, ``fill_data[127:0]``, ``fill_slot[3:0]``
 and ``fill_beat[4:0]``, and has no ready. ``fill_slot`` and ``fill_beat``
@@ -207,7 +211,7 @@ The port register skew is the largest distance of a port register's clock
 arrival from the mean. The spread between the earliest and latest register
 arrival is 0.504 ns in the same report.
 
-The top's own tree, from its sign-off run of T20 (mode ``func``), is
+The top's own tree, from its sign-off run of T22 (release 1.0, mode ``func``), is
 below. Its registers sit about 2 ns behind the root gates, matched to the
 partition's registers behind the pipe gates. After the tree is built, the
 flow moves each clock gate's input so that the registers behind it reach
@@ -215,18 +219,17 @@ the mean arrival of all the top's registers, and puts a buffer beside any
 cluster of registers far from its tree driver.
 
 =========================== ========= ========== =========
-Figure (top, run T20)       Slow      Typical    Fast
+Figure (top, run T22)       Slow      Typical    Fast
 =========================== ========= ========== =========
-Clock latency, mean (ns)    4.092     2.550      1.677
-Port register skew (ns)     0.355     0.216      0.150
-Clock slew, worst (ps)                121.2
+Clock latency, mean (ns)    4.199     2.619      1.730
+Port register skew (ns)     0.310     0.195      0.142
+Clock slew, worst (ps)                116.6
 =========================== ========= ========== =========
 
 Both meet the specification (0.5 ns and 150 ps). Across both levels the
-registers still spread over 1.282 ns at slow in the flat timing, because
-the partitions' registers sit earlier than the top's and a few top
-registers far from their branch arrive late; that stands in the open items
-(section 10).
+registers still spread over 0.740 ns at slow in the flat timing, because
+``u_pipe2``'s registers sit earlier than the top's and a few top registers
+arrive late; that stands in the open items (section 10).
 
 The partition has six scan chains, which the top passes to its ports
 (section 7).
@@ -562,45 +565,40 @@ because the random start can write before reset has acted.
 9.5 Results
 -----------
 
-The checks last ran on the final netlists of runs R11 (partition) and T13
-(top), and printed the summary lines below. The RTL of both
-runs predates the six partition chains, the fill port with slot and beat
-index, merged fills and the root gates of the top's units.
+The checks ran on the final netlists of release 1.0 (runs R13 and T22, the
+current RTL) as part of ``make signoff`` and printed the summary lines
+below.
 
 ============== ========================================================= ==========
 Target         Result                                                    Run time
 ============== ========================================================= ==========
-sim-scan-pipe  4 chains of 1,756 registers flushed                        47 s
-sim-scan-top   27 chains of 60, 90, 1,250, 1,251 and 1,756 registers      248 s
-               flushed
-sim-bist       APB and TAP runs pass, the stuck bit in macro 6 is         281 s
+sim-scan-pipe  6 chains of 1,167 or 1,168 registers flushed               49 s
+sim-scan-top   35 chains of 60, 90, 1,167, 1,168, 1,334 and 1,335        253 s
+               registers flushed
+sim-bist       APB and TAP runs pass, the stuck bit in macro 6 is         263 s
                reported
-sim-reset-x    No control output of the RTL or the netlists is X or Z     41 s
+sim-reset-x    No control output of the RTL or the netlists is X or Z     37 s
                after minimum resets
-sim-blend      Read to write-back at most 3 clocks against 5, 4 pipes     182 s
+sim-blend      Read to write-back at most 3 clocks against 5, 4 pipes     199 s
 ============== ========================================================= ==========
-
-``sim-scan-pipe`` on the final netlist of run R12c, which is built from the
-current RTL, flushed all six chains of 1,167 or 1,168 registers (7,007 in
-all) with no bit wrong. The other checks have not run on the current RTL,
-whose top is not yet laid out.
 
 10 Open items
 =============
 
 The block is not yet signed off at the top. Each open item stands in the
 project's pending list with its figure, and the table below repeats them as
-last measured. Run T20 is the top on the current RTL and the partition of
-R12c; its sign-off meets setup (+0.072 ns at slow), hold (+0.015 ns at
-fast), the clock checks, slew, DRC and LVS.
+last measured. Release 1.0 (run T22 at the top, R13 in the partition, both
+from commit 174e36c) meets setup (+0.043 ns at slow), hold (+0.041 ns),
+the clock checks, the electrical checks and DRC at the top, and passes
+every check in the partition.
 
 =============================== ==================================================== ========
 Item                            Last figure                                          Run
 =============================== ==================================================== ========
-Top capacitance, slow           344.2 fF against 300 fF on one driver                T20
+Open net, ``u_pipe3``'s trunk   17.6 um of Metal3 missing between root gate and pin   T22
+                                (routing, LVS and parasitics fail)
 Throughput                      1.232 samples per clock against 1.6                  bench
-Core-domain skew, flat          1.282 ns at slow against 0.7 ns (0.463 ns at fast)   T20
-Flat hold, slow                 -0.006 ns on one scan input of the setup engine      T20
-Clock trunk of ``u_pipe3``      1.9 um at minimum width at the partition pin         T20
-Stricter antenna deck           38 markers: three partition gates, one top gate      T20
+Core-domain skew, flat          0.740 ns at slow against 0.7 ns (0.335 ns at fast)   T22
+Flat recovery, slow             -0.076 ns on the reset into ``u_pipe2``               T22
+Stricter antenna deck           @ANTINT@                                             T22
 =============================== ==================================================== ========

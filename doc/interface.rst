@@ -448,15 +448,15 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register whose reset value
 is IDCODE. Capture-IR loads 0001. The instructions are listed below, and every
 other code selects BYPASS.
 
-=========== ====== ====== ==========================================================
-Instruction Code   DR     Content
-=========== ====== ====== ==========================================================
-IDCODE      0001   32     32'h1056_4301
-BYPASS      1111   1      Bypass bit
-MBIST_START 1000   1      Update-DR with 1 requests a BIST start
-MBIST_STATUS 1001  24     Captured: [15:0] fail flags, [16] running, [17] done,
-                          [18] passed, [21:19] status code, [23:22] 0
-=========== ====== ====== ==========================================================
+============ ====== ====== ==========================================================
+Instruction  Code   DR     Content
+============ ====== ====== ==========================================================
+IDCODE       0001   32     32'h1056_4301
+BYPASS       1111   1      Bypass bit
+MBIST_START  1000   1      Update-DR with 1 requests a BIST start
+MBIST_STATUS 1001   24     Captured: [15:0] fail flags, [16] running, [17] done,
+                           [18] passed, [21:19] status code, [23:22] 0
+============ ====== ====== ==========================================================
 
 The start request crosses to clk by a four-phase handshake, and the status
 crosses back as held, qualified data. When the TAP sees the core in reset

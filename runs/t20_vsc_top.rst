@@ -55,8 +55,9 @@ delay chains) for a group that is late.
 =====  =============================================  ===========  =============  ===========  ===========
 trial  change                                         group        port           clock slew   setup, hold
                                                       means (ns)   registers,     at typical   after the
-                                                                   worst from     (worst, pins tree (ns)
-                                                                   the mean       over 150 ps)
+                                                                   worst from     (worst,      tree (ns)
+                                                                   the mean       pins over
+                                                                                  150 ps)
 =====  =============================================  ===========  =============  ===========  ===========
 T19    none                                           3.91-4.93    +0.542 (180    553 ps, 22   +0.184,
                                                                    beyond 0.4)                 +0.049
@@ -324,3 +325,10 @@ extraction to estimate (0.933), but in T21 the top's registers came out at
 ratios the partitions' latency in the estimate's terms would be about
 1.84 ns, not 2.11 ns, which moves the pins about 0.25 ns later. That
 value is not in the flow.
+
+T21's reading of no trunk path narrower than the rule does not mean that
+the trunks were whole. Release 1.0 (run T22, same flow) found ``u_pipe3``'s
+trunk open after the repair rounds, 17.6 um of its Metal3 undrawn, and
+T21's repaired database has the same gap; the trunk step found no narrow
+path because the missing wire was not there to measure
+(``runs/release_1_0.rst``).

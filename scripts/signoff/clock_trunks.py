@@ -51,6 +51,57 @@ def wire_shapes(wire):
     return found
 
 
+def pieces_of(wire):
+    """Routed shapes as (layers joined, box); a via joins its two metals."""
+    found = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+            via = shape.getTechVia() if shape.isVia() else None
+            if shape.isVia() and via is None and shape.getVia() is not None:
+                via = shape.getVia()
+            if via is not None:
+                layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+            else:
+                layers = {item.layer.getName()}
+            found.append((layers, box))
+    return found
+
+
+def unjoined_pins(net):
+    """Pins of the net that its routed shapes do not join to the driver."""
+    pieces = pieces_of(net.getWire())
+    owner = list(range(len(pieces)))
+    pins = []
+    for pin in net.getITerms():
+        first = len(pieces)
+        for layer, box in pin.getGeometries():
+            pieces.append(({layer.getName()}, (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+            owner.append(first)
+        if len(pieces) > first:
+            pins.append((pin, first))
+
+    def root(index):
+        while owner[index] != index:
+            owner[index] = owner[owner[index]]
+            index = owner[index]
+        return index
+
+    for first in range(len(pieces)):
+        for second in range(first + 1, len(pieces)):
+            if pieces[first][0] & pieces[second][0] and gap(pieces[first][1], pieces[second][1]) == 0:
+                owner[root(first)] = root(second)
+    driver = next((index for pin, index in pins if pin.isOutputSignal()), None)
+    if driver is None:
+        return [pin for pin, _ in pins]
+    return [pin for pin, index in pins if root(index) != root(driver)]
+
+
 def gap(first, second):
     dx = max(first[0] - second[2], second[0] - first[2], 0)
     dy = max(first[1] - second[3], second[1] - first[3], 0)
@@ -136,6 +187,16 @@ for name, (gate, nets) in trunks.items():
 if not trunk_shapes:
     fail("no trunk net is routed")
 
+# Each trunk net must join its driver to every load by the shapes drawn.
+for name, (gate, nets) in trunks.items():
+    for net in nets:
+        if net.getWire() is None:
+            continue
+        loose = unjoined_pins(net)
+        if loose:
+            names = ", ".join(f"{pin.getInst().getName()}/{pin.getMTerm().getName()}" for pin in loose)
+            miss(f"{name}: trunk net {net.getName()} is open, its shapes do not join the driver to {names}")
+
 reach = int(max(RATIO * layer.get("spacing", 0) for layer in rules.values()) * units) + 1
 area = None
 for _, shapes in trunk_shapes.values():
@@ -213,4 +274,4 @@ for net_name, (partition, shapes) in sorted(trunk_shapes.items()):
 
 if failures:
     sys.exit(1)
-print("clock_trunks: every trunk segment has double width and double spacing")
+print("clock_trunks: every trunk is joined from its root gate to its pin, with double width and double spacing")
