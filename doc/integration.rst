@@ -595,10 +595,10 @@ every check in the partition.
 =============================== ==================================================== ========
 Item                            Last figure                                          Run
 =============================== ==================================================== ========
-Open net, ``u_pipe3``'s trunk   17.6 um of Metal3 missing between root gate and pin   T22
+Open net, ``u_pipe3``'s trunk   17.6 um of Metal3 missing between root gate and pin  T22
                                 (routing, LVS and parasitics fail)
 Throughput                      1.232 samples per clock against 1.6                  bench
 Core-domain skew, flat          0.740 ns at slow against 0.7 ns (0.335 ns at fast)   T22
-Flat recovery, slow             -0.076 ns on the reset into ``u_pipe2``               T22
-Stricter antenna deck           @ANTINT@                                             T22
+Flat recovery, slow             -0.076 ns on the reset into ``u_pipe2``              T22
+Stricter antenna deck           50 markers: three partition gates, two top gates     T22
 =============================== ==================================================== ========
