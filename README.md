@@ -11,25 +11,33 @@ bricks front to back, sets up the slice polygons and fetches bricks over a
 all 16 SRAM macros complete it. The target is IHP SG13G2 at 117.5 MHz
 (8.51 ns).
 
-<img src="runs/r12c_vsc_pipe_route.png" width="360" alt="vsc_pipe routed, run R12c">
-<img src="runs/t20_vsc_top_route.png" width="420" alt="vsc_top routed, run T20">
+<img src="runs/r12c_vsc_pipe_route.png" width="360" alt="vsc_pipe routed, runs R12c and R13">
+<img src="runs/t22_vsc_top_route.png" width="420" alt="vsc_top routed, run T22">
 
-*Left, the routed partition (run R12c): cache banks on the north and south
-edges, transfer table and tile SRAM at the port end (east), logic between
-them. Right, the routed top (run T20): the four partitions as blocks, the
-top's logic in the spine between them.*
+*Left, the routed partition (runs R12c and R13, the same database): cache
+banks on the north and south edges, transfer table and tile SRAM at the
+port end (east), logic between them. Right, the routed top (run T22, the
+release): the four partitions as blocks, the top's logic in the spine
+between them.*
 
-**Status: closure in progress; release 1.0 is not yet made. The partition
-passes every check of `signoff run` (run R12c). The top, run T20 on the
-current RTL, passes 27 checks of its whole sign-off, among them slack
-(setup +0.072 ns at slow, hold +0.015 ns at fast), clocks (port registers
-within 0.355 ns of the mean, clock slew 121.2 ps at typical), DRC and LVS.
-It is not signed off: one driver is over its capacitance limit (344.2 fF
-against 300 fF), because the routed-database repair stopped after its first
-round, and the throughput goal stays open (1.232 against 1.6 samples per
-clock). Of the own checks, flat timing (core-domain skew 1.282 ns at slow
-against 0.7, and one scan-input hold path at -0.006 ns), one trunk segment
-at `u_pipe3` and the stricter antenna deck still fail.**
+**Status: release 1.0, made from commit `174e36c` (`runs/release_1_0.rst`).
+One `make signoff` in a fresh clone with an empty build folder built both
+levels from their sources and ran their sign-off, 02:58 to 08:27 UTC on 26
+December 2026; `make views` and `make views-check` followed (the read-back
+fails on the top's open trunk below). The partition
+is signed off: `SIGNOFF PASS vsc_pipe` (run R13, which repeats R12c
+exactly). The top is not signed off: `SIGNOFF FAIL vsc_top` (run T22), with
+24 checks passing, among them slack (setup +0.043 ns at slow, hold
++0.041 ns), clocks (port registers within 0.310 ns of the mean, clock slew
+116.6 ps), DRC, power and IR, and every electrical item passes. Its routing, LVS and parasitics
+checks fail on one open net, `u_pipe3`'s clock trunk from its root gate
+to the partition's pin, which a repair round rerouted and left 17.6 um
+short. Throughput stays open (1.232 against 1.6 samples per clock). Of the
+own checks, flat timing fails (core-domain skew 0.740 ns at slow against
+0.7, and a reset recovery check into `u_pipe2` at -0.076 ns), and so does
+the stricter antenna deck. The own trunk check passed the open trunk in
+the release run; it now follows each trunk from gate to pin and fails on
+it (commit `34a6550`). Every netlist simulation passes.**
 
 Since the first full pass the RTL of both levels has changed for
 throughput and idle power, and the flows for the misses of that pass:
@@ -85,38 +93,45 @@ throughput and idle power, and the flows for the misses of that pass:
   the kit's later revision that path misses by 0.374 ns at slow, which
   stays a listed weakness of the whole flow.
 
-The partition's figures below come from run R12c, built with the flow of
-commit `3cb3f01` and signed off at commit `494156c`; the top's come from
-run T20 (RTL of commit `8328a23`, flow of commit `3032444`, sign-off run
-at commit `bc7d7fe`), where not marked as T19 or T13. Each figure names
-its run.
+- Release 1.0 (`runs/release_1_0.rst`) built both levels from commit
+  `174e36c` with the flow of commit `9dda009` onward: the partitions'
+  clock pins join their root gates' balancing, late registers are clocked
+  from higher up their branch, and the top takes four repair rounds whose
+  global route may end congested. The partition (run R13) repeats R12c
+  exactly. The top (run T22) mended T20's capacitance miss and holds its
+  clock figures, but one repair round left `u_pipe3`'s clock trunk open.
+
+The figures below come from the release run of commit `174e36c`: the
+partition's from run R13, which repeats R12c's databases and sign-off
+figures exactly, and the top's from run T22, where not marked as T20, T19
+or T13. Each figure names its run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, OCV | 8.51 ns | pipe: setup +0.038 ns at slow with maximum RC, hold +0.049 ns at fast (sign-off) | run R12c |
-| | | top: setup +0.072 ns at slow with maximum RC, hold +0.015 ns at fast (sign-off; T19 +0.206 ns and +0.011 ns; T13 -1.803 ns and -0.043 ns) | run T20 |
-| | | top and pipes flat (own script, the flow's Liberty): setup +0.038 ns at slow, hold -0.006 ns at slow on one scan input of `u_setup` (`scan_in[25]`, timed from the flat mean arrival, which the partitions pull earlier), +0.031 ns at fast; with the kit's later Liberty the partition's `u_cache/have_far` reads -0.374 ns | T20 with R12c |
-| Placed WNS before routing | at least -0.43 ns | pipe met (R3 on); top -0.02 ns (T19 and T20, the same placement; -0.066 ns in T13) | runs R12c, T13, T19, T20 |
-| Core-domain skew across levels | at most 0.7 ns | 1.282 ns at slow (from `u_pipe2`'s registers at 3.511 ns to `u_walk/sum_wait` at 4.792 ns), 0.463 ns at fast (own flat timing; T19 1.098 ns, T13 0.734 ns) | T20 with R12c |
+| Core clock, slow corner, OCV | 8.51 ns | pipe: setup +0.038 ns at slow with maximum RC, hold +0.049 ns at fast (sign-off) | runs R13 and R12c |
+| | | top: setup +0.043 ns at slow with maximum RC, hold +0.041 ns (sign-off; T20 +0.072 ns and +0.015 ns; T13 -1.803 ns and -0.043 ns); the figures at `u_pipe3`'s pin rest on the open trunk's partial parasitics | run T22 |
+| | | top and pipes flat (own script, the flow's Liberty): setup -0.076 ns at slow, a reset recovery check into `u_pipe2` (`u_blend/written[119]`), whose clock arrives earliest; data paths met; hold +0.071 ns at slow, +0.041 ns at fast; with the kit's later Liberty the partition's `u_cache/have_far` reads -0.374 ns (T20) | T22 with R13 |
+| Placed WNS before routing | at least -0.43 ns | pipe met (R3 on); top -0.02 ns (T19, T20 and T22, the same placement; -0.066 ns in T13) | runs R13, T13, T22 |
+| Core-domain skew across levels | at most 0.7 ns | 0.740 ns at slow (from `u_pipe2`'s registers at 3.832 ns to `u_walk/constant_row[1][76]` at 4.572 ns), 0.335 ns at fast (own flat timing; T20 1.282 ns, T19 1.098 ns, T13 0.734 ns) | T22 with R13 |
 | Throughput, benchmark | at least 1.6 samples per clock | 1.232 measured with merged fills (11,628 clocks; 1.184 before); the cycle model gives 12,097 clocks before merged fills, as the testbench does, and bounds the planned levers at 1.568 | `+test=workload` on commit 5719b85, runs/throughput.rst |
-| Partition utilization | 53% (cells and macros over the core at placement) | 53.2% placed in P3 and R12; 57.9% routed beside it (R12c sign-off) | runs P3, R12c |
-| Cells, partition | 17,000 planned, 34,000 locked | 42,037 at synthesis (39,029 logic cells, 7,267 registers) | run R12c |
-| Cells, top | 50,000 corrected estimate, 100,000 locked | 52,829 logic cells, 12,197 registers (sign-off's count of the final netlist; 62,952 synthesis cells) | runs T19, T20 |
-| Scan chains | no pipe chain longer than the top's longest | pipe: six chains of 1,167 or 1,168, flushed on R12c's final netlist; top: nine core chains of 1,334 or 1,335 stitched in T19, 60 (pclk) and 90 (tck) | own scan simulation, R12c; T19 placement log |
-| Coverage | 90% of lines and branches | pipe 99.27% / 98.76% (R12c); top 99.59% / 99.38% (T19) | sign-off runs |
-| Mutants | 26 of 30, 14 of 20 | pipe 27 / 19 (R12c); top 26 / 19 on the current RTL | sign-off runs; `tb/mutants.rst` |
-| Channels between partitions | at most 40 um | 37.8 um | own script, T20 |
-| Blend loop | at most 5 clocks | 3 clocks on the final netlists, 4 pipes; RTL assertion in every bench run | own netlist monitor, T19 with R12c |
-| Power, peak | larger of render and BIST | pipe: render 40.1 mW, BIST 49.3 mW, idle 0.015 mW (R12c); top: render 204.9 mW, BIST 169.3 mW and idle 165.3 mW, each with the four pipes counted at their render figure (T20) | sign-off runs |
-| IR drop | at most 1.0% pipe, 0.6% top | pipe 0.131% render, 0.125% BIST (R12c); top 0.388% render, 0.316% BIST (T20) | sign-off runs |
-| Idle power | at most 15% of the benchmark's standard-cell power | 2.9% (5.03 mW idle of 171.39 mW; T19 3.1%; 20.4% in T13, before the root gates) | own script, T20 with R12c |
-| Current density | at most 50% of the DC limit at 1.25 x peak | 23.7% worst (top Metal1, BIST), partition 17.2% | own script, T20 with R12c |
-| Clock trunks | double width and spacing | three trunks met from root gate to pin; `u_pipe3`'s has 1.9 um of Metal3 at minimum width at its pin, where the widening step would not come closer to the partition's outline (T19 met on all four) | own script, T20 |
-| Clock skew at the top's port registers | at most 0.5 ns (3% or 500 ps with macros) | 0.355 ns at slow, none over; clock slew at typical 121.2 ps against 150 (T19: 0.602 ns, 138 of 362 over; 368.9 ps on 22 pins) | run T20 |
-| Sign-off | SIGNOFF PASS | pipe: SIGNOFF PASS, 29 checks (R12c); top: SIGNOFF FAIL, 27 checks pass; electrical fails on one pin (344.2 fF against 300 fF), clocks failed only on its two pending rows, since removed, goals open (T20) | sign-off runs |
-| DRC, LVS | clean | pipe clean (R12c); top clean (T20) | sign-off runs |
+| Partition utilization | 53% (cells and macros over the core at placement) | 53.0% placed; 57.9% routed beside it (own script and sign-off) | runs R13, R12c |
+| Cells, partition | 17,000 planned, 34,000 locked | 42,037 at synthesis (39,029 logic cells, 7,267 registers) | run R13 |
+| Cells, top | 50,000 corrected estimate, 100,000 locked | 52,829 logic cells, 12,197 registers (sign-off's count of the final netlist; 62,952 synthesis cells) | run T22 |
+| Scan chains | no pipe chain longer than the top's longest | pipe: six chains of 1,167 or 1,168; top: nine core chains of 1,334 or 1,335, 60 (pclk) and 90 (tck); all 35 flushed on the final netlists | own scan simulation, R13 and T22 |
+| Coverage | 90% of lines and branches | pipe 99.27% / 98.76%; top 99.59% / 99.38% | sign-off runs R13, T22 |
+| Mutants | 26 of 30, 14 of 20 | pipe 27 / 19; top 26 / 19 | sign-off runs R13, T22; `tb/mutants.rst` |
+| Channels between partitions | at most 40 um | 37.8 um | own script, T22 |
+| Blend loop | at most 5 clocks | 3 clocks on the final netlists, 4 pipes; RTL assertion in every bench run | own netlist monitor, T22 with R13 |
+| Power, peak | larger of render and BIST | pipe: render 40.1 mW, BIST 49.3 mW, idle 0.015 mW; top: render 207.3 mW, BIST 169.4 mW and idle 165.4 mW, each with the four pipes counted at their render figure | sign-off runs R13, T22 |
+| IR drop | at most 1.0% pipe, 0.6% top | pipe 0.131% render, 0.125% BIST; top 0.400% render, 0.302% BIST | sign-off runs R13, T22 |
+| Idle power | at most 15% of the benchmark's standard-cell power | 3.0% (5.14 mW idle of 173.72 mW; T20 2.9%; 20.4% in T13, before the root gates) | own script, T22 with R13 |
+| Current density | at most 50% of the DC limit at 1.25 x peak | 24.0% worst (top Metal1, BIST), partition 17.2% | own script, T22 with R13 |
+| Clock trunks | double width and spacing, from root gate to pin | three trunks whole at the rule; `u_pipe3`'s is open (17.6 um of its Metal3 missing), which the release run's check did not look for and the check since commit `34a6550` reports | own script and sign-off, T22 |
+| Clock skew at the top's port registers | at most 0.5 ns (3% or 500 ps with macros) | 0.310 ns at slow, none over; clock slew at typical 116.6 ps against 150 (T20 0.355 ns and 121.2 ps) | run T22 |
+| Sign-off | SIGNOFF PASS | pipe: SIGNOFF PASS, 28 checks (R13; `lock` is not applicable in a clone outside the project's folder and passes in it); top: SIGNOFF FAIL, 24 checks pass; routing, LVS and parasitics fail on the open trunk, electrical only on a pending row with nothing under it (since removed), goals open (T22) | sign-off runs |
+| DRC, LVS | clean | pipe clean (R13); top DRC clean, LVS one open (T22) | sign-off runs |
 
 ## What is closed and what is open
 
@@ -140,116 +155,104 @@ Closed:
   at sign-off's RC corners, and hand-off views with a read-back check
   (`make views`, `make views-check`; the check ran on the views of the
   first full pass, section 5.3 of the integration notes).
-- The partition on the current RTL (run R12c): every check of its whole
-  `signoff run` passes (`SIGNOFF PASS vsc_pipe: 29 passed`), with the BIST and idle-window
-  power runs.
+- The partition on the current RTL: every check of its whole `signoff
+  run` passes (`SIGNOFF PASS vsc_pipe`, runs R12c and R13), with the BIST
+  and idle-window power runs.
+- Release 1.0: one `make signoff` of commit `174e36c` from a fresh clone
+  with an empty build folder (`runs/release_1_0.rst`), then `make views`
+  and `make views-check` on its databases. The netlist simulations (scan
+  through all 35 chains, BIST from APB and TAP with an injected fault, the
+  four-state reset check and the blend loop) pass on its final netlists,
+  and the supply maps at both peaks are in `runs/` (`own_t22_*`,
+  `own_r12c_*`).
 
 Open (every measured miss stands in `signoff/pending` with its figure):
 
-- The top is not signed off. Run T20's whole sign-off
-  (`runs/t20_vsc_top.rst`) passes 27 checks, among them slack (setup
-  +0.072 ns, hold +0.015 ns), clocks, routing, DRC, LVS, equivalence,
-  gate-level simulation, power and IR. `electrical` fails on one pin,
-  `fanout15668/X` at 344.2 fF against 300 fF at slow: the routed-database
-  repair isolates such a driver in its second round, which stopped in T20
-  because its incremental global route of 77 nets ended congested
-  (GRT-0116) on a database that detailed routing had left clean. `clocks`
-  failed only because its two pending rows had nothing under them; they
-  are removed.
-- Flat core-domain skew 1.282 ns at slow against 0.7 (T19 1.098): the
-  partitions' registers sit earlier than the top's (`u_pipe2` earliest at
-  3.511 ns), and a few top registers far from their branch arrive late
-  (`u_walk/sum_wait` at 4.792 ns). Trials from the same placement that also
-  move the partitions' root gates and clock the late registers from higher
-  up their branch put the top within 4.23 to 4.75 ns and the partition pins
-  within 0.01 ns of each other in the placement estimate, about 0.57 ns of
-  flat skew when scaled to extraction (an estimate, not a routed run;
-  `runs/t20_vsc_top.rst` section 6). They are in the flow from commit
-  `9dda009` for the next build of both levels, together with the repair
-  rounds' global route allowed to end congested and the top's four rounds,
-  which change the partition's repair key as well; T20 and R12c were built
-  before them. Trial T21 took the top with them from T20's placement
-  through four repair rounds (all clean, setup +0.026 ns and hold
-  +0.019 ns by the flow's extraction, no narrow trunk path); the own flat
-  script on its extraction read 0.779 ns of skew and hold +0.067 ns. It
-  was neither finished nor signed off (`runs/t20_vsc_top.rst` section 9).
-- Flat hold -0.006 ns at slow on `u_setup/offset_product[0][138]`'s scan
-  input, from the port `scan_in[25]`, whose budget counts from the flat
-  mean arrival that the partitions pull earlier; the top's own sign-off
-  reads +0.047 ns at slow.
-- `u_pipe3`'s clock trunk has 1.9 um of Metal3 at minimum width at its pin,
-  where `trunk_widen.tcl` would not come closer to the partition's outline;
-  the partition keeps its pin's surroundings clear, so the step may treat
-  the outline there as free.
+- The top is not signed off. T22's sign-off fails `routing`, `lvs` and
+  `parasitics` on one net: `u_pipe3`'s clock trunk
+  (`u_clkrst.g_gate[3].u_gate.gated_clk`, about 18 um from the root gate
+  to the partition's pin) is in two pieces. Detailed routing drew it
+  whole; a repair round routed it anew and left 17.6 um of Metal3
+  undrawn, and the router counted no violation. Why the round rerouted
+  it is not traced, since neither end's cell changed. Trial T21, made with
+  the same flow, has the same open; T20 did not. The flow has no
+  connectivity check after the repair rounds. The own trunk check looked
+  only at the width and spacing of the segments drawn and passed it; it
+  now follows each trunk's shapes from the gate to the pin and fails on
+  T22 at `u_pipe3` alone (commit `34a6550`).
+- Flat timing (own script) at slow: core-domain skew 0.740 ns against 0.7
+  (0.335 ns at fast), from `u_pipe2`'s registers at 3.832 ns to
+  `u_walk/constant_row[1][76]` at 4.572 ns, and a reset recovery check
+  into `u_pipe2` at -0.076 ns. Both come from `u_pipe2`'s clock arriving
+  earliest. Trial T21 put the partitions' latency in the tree's estimate
+  at about 1.84 ns, not the 2.11 ns that the flow assumes, which would
+  move the partition pins about 0.25 ns later; the top's own late tail
+  includes the repair rounds' useful-skew delay cells (up to 0.25 ns).
+  Neither is in the flow.
 - Throughput 1.232 against 1.6 after three attempts; the model's bound of
   the planned levers is 1.568, set by the fill writes' bank clocks.
-- The stricter antenna deck (own check) marks gates of two causes on T19
-  (`runs/antenna_top_t19.rst`): five gates whose long lower-metal wire
-  reaches its driver one layer up and which the router's 10% margin never
-  covered, since the kit gives each metal only a cumulative limit, and one
-  SRAM input whose diodes sit 47 um off. A repair below the cumulative
-  limit, tried on copies of T19's and R12c's databases, left no net over
-  180; it changes both levels' backends and waits on branch
-  `wt-antmargin`.
-- Release 1.0: `make signoff` from a clean checkout with an empty build
-  folder has not been run. Both levels from their sources take about seven
-  hours on this machine (the partition about 2 h 50 min at its pinned five
-  threads, the top about 2 h 40 min, its sign-off runs and the own checks
-  about 1 h 20 min), and the partition's sign-off runs beside the top's
-  flow.
+- The stricter antenna deck (own check): 50 markers of rule Ant.b at five gates (T20 38, T19 58, T13 100): the partition's three, as in R12c (30), and two top gates near (2126, 735) um and (2766, 2270) um (20), which were not traced.
 - The partition's per-slot beat assertion of the design review's finding
-  R12 is written and tested (branch `wt-rtl3`: the bench passes with it
-  and fails on a copy that swaps two beat labels), but not merged, since
-  it changes the partition's synthesis inputs: a synthesis with it gives
-  a netlist with other internal names, so the partition would be built
-  again. It joins the next partition build.
+  R12 is written and tested (branch `wt-rtl3`) but not merged, since it
+  changes the partition's synthesis inputs and so its netlist's internal
+  names. The antenna repair below the cumulative limit waits on branch
+  `wt-antmargin`.
 - CI: `.ci/run` from a fresh clone of commit `3861e7c` with an empty
-  HOME, pinned to five CPUs, took 11.9 minutes (716 s) and ended rc 0
-  (12.6 minutes at commit `bc7d7fe` beside the sign-off runs; 44 minutes at
-  commit `f0930b2`, before CI ran the benches alone). Coverage and the
-  mutants run in each level's whole sign-off and in `make function`. Later
-  commits change only `runs/` and this file.
+  HOME, pinned to five CPUs, took 11.9 minutes (716 s) and ended rc 0.
+  Commits since change the sign-off steps' order, documents, `runs/` and
+  this file.
 
 ## Sign-off runs
 
-The partition's whole `signoff run --record` on run R12c
-(`runs/r12_vsc_pipe.rst`) ended `SIGNOFF PASS vsc_pipe: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record` (10:40, 63 minutes on five threads). A first whole run on the
-same database passed every check but `record`, whose figures were still
-those of R11 (1.184 samples per clock, 3.56 m of wire), so the figures were
-recorded again. The top's last whole run is that of T20's final database
-(`signoff run signoff/vsc_top.toml --record`, 23:20 to 00:01 on ten
-CPUs, at commit `bc7d7fe`; `runs/t20_vsc_top.rst`), with its BIST and
-idle-window power runs beside it.
+The release's sign-off runs, all from commit `174e36c` in the release
+checkout (`runs/release_1_0.rst`): the partition's whole run with
+`--record` (05:08 to 06:37 on three CPUs beside the top's flow, then its
+BIST and idle-window runs to 07:03) and the top's whole run with
+`--record` (07:05 to 07:51 on ten CPUs, its BIST and idle runs beside
+it). `record` found the partition's figures equal to R12c's. The last
+lines were:
 
-| Check | Partition (R12c) | Top (T20) |
+    SIGNOFF PASS vsc_pipe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL vsc_top (not signed off): 24 passed; failed: routing, lvs, parasitics, electrical; open: goals; not applicable: lock, frozen, rebuilt, faults, record
+
+`lock` is not applicable in a clone outside the project's folder; the
+same commit's `signoff run --only lock` in the project's checkout passed
+at both levels.
+
+| Check | Partition (R13) | Top (T22) |
 |---|---|---|
-| lock, design, placement, routing, parasitics, corners, grid, antenna, drc | pass | pass |
+| design, placement, antenna, drc, corners, grid | pass | pass |
 | bench, coverage, mutants, gatesim, equiv | pass | pass |
-| structure, crossings, rtl, macros, lvs, size, levels | pass | pass |
-| slack | pass (setup +0.038 ns, hold +0.049 ns) | pass (setup +0.072 ns at slow, hold +0.015 ns at fast) |
-| clocks | pass (latency 2.02 ns at slow, slew 56.9 ps) | failed only on its two pending rows, since removed: port registers within 0.355 ns of the mean at slow, clock slew 121.2 ps at typical (latency 4.09 ns at slow) |
-| electrical | pass | fail: `fanout15668/X` 344.2 fF against 300 fF at slow |
-| power, ir | render 40.1 mW, IR 0.131%; BIST 49.3 mW, IR 0.125%; idle 0.015 mW | render 204.9 mW with the pipes, IR 0.388%; BIST 169.3 mW, IR 0.316%; idle 165.3 mW |
+| structure, crossings, rtl, macros, size, levels | pass | pass |
+| routing | pass | fail: one net open, `u_pipe3`'s clock trunk |
+| lvs | pass | fail: the same net in two pieces |
+| parasitics | pass | fail: the same net with partial parasitics at each corner |
+| slack | pass (setup +0.038 ns, hold +0.049 ns) | pass (setup +0.043 ns at slow, hold +0.041 ns) |
+| clocks | pass (latency 2.02 ns at slow, slew 56.9 ps) | pass: port registers within 0.310 ns of the mean at slow, clock slew 116.6 ps at typical (latency 4.20 ns at slow) |
+| electrical | pass | every item passes; failed only on T20's pending row, now removed |
+| power, ir | render 40.1 mW, IR 0.131%; BIST 49.3 mW, IR 0.125%; idle 0.015 mW | render 207.3 mW with the pipes, IR 0.400%; BIST 169.4 mW, IR 0.302%; idle 165.4 mW |
 | goals | pass | open: 1.232 samples per clock |
 
-The own scripts ran on T20's final database with R12c's (each was seen to
-fail on a bad input, doc/integration.rst sections 8 and 9), step by step
-after the sign-off runs, not as one `make signoff-own`:
+The own scripts (`make signoff-own`) and the netlist simulations (`make
+signoff-sim`) ran side by side after the sign-off runs, on the release's
+databases (each was seen to fail on a bad input, doc/integration.rst
+sections 8 and 9):
 
-| Own check | T20 with R12c |
+| Own check | T22 with R13 |
 |---|---|
-| netlist simulations (`sim-scan-top`, `sim-scan-pipe`, `sim-bist`, `sim-reset-x`, `sim-blend`) | pass: 35 chains flushed; BIST from APB and TAP with a stuck bit reported; no X after minimum resets; blend loop at most 3 clocks |
-| utilization and channels, idle power, current density, supply maps | pass: channel 37.8 um; idle 5.03 mW, 2.9% of the benchmark's 171.39 mW of standard-cell power; current density 23.7% of the DC limit at worst (top Metal1, BIST), partition 17.2% |
-| clock trunks | fail: `u_pipe3`'s trunk has 1.9 um of Metal3 at minimum width at its pin; the other three pass |
-| flat timing | fail: core-domain skew 1.282 ns at slow against 0.7 (0.463 ns at fast); hold -0.006 ns at slow on one scan input; setup +0.038 ns |
-| stricter antenna deck | fail: 38 markers, the partition's three gates (30) and one top gate (8) (T19 58, T13 100) |
+| netlist simulations | pass: 35 chains flushed; BIST from APB and TAP with a stuck bit reported; no X after minimum resets; blend loop at most 3 clocks |
+| utilization and channels, idle power, current density, supply maps | pass: partition 53.0% at placement; channel 37.8 um; idle 5.14 mW, 3.0% of the benchmark's 173.72 mW of standard-cell power; current density 24.0% of the DC limit at worst (top Metal1, BIST), partition 17.2% |
+| clock trunks | pass in the release run, but blind to the open `u_pipe3` trunk; the check as changed after the release (commit `34a6550`) fails on T22's database at `u_pipe3` alone |
+| flat timing | fail: core-domain skew 0.740 ns at slow against 0.7 (0.335 ns at fast); setup -0.076 ns at slow on a reset recovery check into `u_pipe2`; hold +0.071 ns at slow, +0.041 ns at fast |
+| stricter antenna deck | fail: 50 markers of rule Ant.b at five gates (T20 38, T19 58, T13 100): the partition's three, as in R12c (30), and two top gates near (2126, 735) um and (2766, 2270) um (20), which were not traced |
 
-The top's hand-off views were built from T20 (`make flow-views-vsc_top`)
-and `make views-check` read them back with R12c's (`VIEWS-CHECK PASS`,
-00:50). Through the partition's Liberty the top reads setup +0.072 ns and
-hold +0.047 ns at slow, where flat timing reads +0.038 ns and -0.006 ns;
-at fast +2.494 ns and +0.015 ns against +2.477 ns and +0.031 ns.
+`make views` built the hand-off views from the release's databases, and
+`make views-check` read them back: every partition session passed, and
+every top session failed on the open trunk's partial annotation
+(`VIEWS-CHECK FAIL`). Through the partition's Liberty the top reads setup
++0.043 ns and hold +0.045 ns at slow, where flat timing reads -0.076 ns
+(the recovery check into `u_pipe2`) and +0.071 ns; at fast +2.493 ns and
++0.043 ns against +2.445 ns and +0.041 ns.
 
 ## RTL freeze
 
@@ -302,7 +305,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make flow-place-LEVEL`, `flow-cts-LEVEL`, `flow-grt-LEVEL`, `flow-route-LEVEL`, `flow-eco-LEVEL`, `flow-final-LEVEL` | a level (`vsc_pipe` or `vsc_top`) through that stage into `build/flow/`; a stage reruns only when the content of its inputs changes. The top reads the partition's final views, or with `PIPE_VIEWS_FROM=cts` those after its clock tree (run T8), or with `placed` those of its placement (CI) |
 | `make views` | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist and SDC of each mode for both levels, in `build/flow/views/`; the SPEF comes from the sign-off runs in `build/signoff/` |
 | `make views-check` | reads the views back (LEF and Liberty in OpenROAD, netlist, SPEF and SDC in OpenSTA, one corner and mode a session) and prints the top's slack through the partition's Liberty beside flat timing; `make views-check-test` shows it failing on bad views |
-| `make signoff` | both levels from their sources: `signoff run --record` of each level whole, the power and IR runs at the BIST workload and over the idle window (the partition's three on CPUs 12 to 14 while the top is built on 0 to 11, the top's three side by side), then the own scripts and netlist simulations, and each run's verdict. Each level's flow is pinned to its own thread count (`flow/flow.mk`: five for the partition, twelve for the top), at which its results repeat |
+| `make signoff` | both levels from their sources: `signoff run --record` of each level whole, the power and IR runs at the BIST workload and over the idle window (the partition's three on CPUs 12 to 14 while the top is built on 0 to 11, the top's three side by side), then the own scripts (CPUs 0 to 7, the stricter antenna deck beside the others) and the netlist simulations (CPU 12) side by side, and each run's verdict. Release 1.0 took 5 h 28 min for it here, and the views and their read-back 15 min more Each level's flow is pinned to its own thread count (`flow/flow.mk`: five for the partition, twelve for the top), at which its results repeat |
 
 `build/` is the output folder; it may be a link to a cache folder.
 
