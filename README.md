@@ -199,8 +199,8 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   `wt-antmargin`.
 - CI: `.ci/run` from a fresh clone of commit `3861e7c` with an empty
   HOME, pinned to five CPUs, took 11.9 minutes (716 s) and ended rc 0.
-  Commits since change the sign-off steps' order, documents, `runs/` and
-  this file.
+  Commits since change the sign-off steps' order, the own trunk check,
+  documents, `runs/` and this file, none of which CI runs.
 
 ## Sign-off runs
 
