@@ -138,7 +138,7 @@ reason = "each domain's reset is asserted asynchronously and released through a 
 scheme = "reset"
 from   = ["u_clkrst.u_core_reset.stage2"]
 to     = ["u_clkrst.u_core_state_pclk.stage1", "u_clkrst.u_core_state_pclk.stage2", "u_clkrst.u_core_state_tck.stage1", "u_clkrst.u_core_state_tck.stage2"]
-reason = "the core's reset state reaches pclk and tck through synchronizers that it clears asynchronously (specification section 3.3, core reset state to pclk and tck)"
+reason = "the core reset clears a capture pair in pclk and in tck asynchronously; each pair's output passes through a two-stage synchronizer of its receiving clock (u_clkrst.u_core_active_pclk, u_clkrst.u_core_active_tck) before the APB bridge or the TAP uses it (specification section 3.3, core reset state to pclk and tck)"
 
 [[crossing]]
 scheme = "qualified"
@@ -148,9 +148,9 @@ reason = "APB address, data and direction are loaded in pclk in the setup phase,
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.response_data"]
-reason = "the read response is loaded in clk in the clock that raises the acknowledge and held until the next request is taken, and the APB bridge loads it only on the synchronized acknowledge, two or more pclk edges later (specification section 3.3, held data)"
+reason = "the read response is loaded in clk in the clock that raises the acknowledge and held until the next request is taken, with no reset, so a core reset leaves it unchanged while the bridge can still sample the acknowledge high; the APB bridge loads it only on the synchronized acknowledge, two or more pclk edges later (specification section 3.3, held data)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.tap_status_data"]
-reason = "the BIST status is loaded in clk in the clock that raises the status acknowledge and held while it is high, and the TAP loads it only on the synchronized acknowledge (specification section 3.3, held status)"
+reason = "the BIST status is loaded in clk in the clock that raises the status acknowledge and held while it is high, with no reset, so a core reset leaves it unchanged while the TAP can still sample the acknowledge high; the TAP loads it and reads its start-in-progress bit only on the synchronized acknowledge (specification section 3.3, held status)"

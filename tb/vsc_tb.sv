@@ -24,6 +24,16 @@ module vsc_tb;
   localparam int TAP_RESET_CYCLES  = 4;
   localparam int APB_READY_CYCLES  = 16;
 
+  // A TAP start is cut by a core reset at each delay from the falling tck
+  // edge after Update-DR until well past the start check and the status
+  // round trip that shows the run. MBIST_STATUS is read this many clocks
+  // after the reset ends.
+  localparam int TAP_CUT_FIRST_NS      = 0;
+  localparam int TAP_CUT_LAST_NS       = 720;
+  localparam int TAP_CUT_STEP_NS       = 8;
+  localparam int STATUS_DELAY_CYCLES   = 300;
+  localparam int LEFT_OVER_RUN_CYCLES  = 2000;
+
   // March C- is 10 operations an address, 512 addresses, run on port A and then port B
   localparam int BIST_MIN_CYCLES   = 2 * 10 * 512;
   localparam int BIST_MAX_CYCLES   = 40000;
@@ -34,8 +44,9 @@ module vsc_tb;
   localparam int FILL_SLACK_PERCENT = 10;
   localparam int CACHE_SLOTS        = 16;
 
-  // benchmark measured at 12,382 clocks, plus 5%
-  localparam int WORKLOAD_CLOCK_LIMIT = 13000;
+  // benchmark measured at 11,628 clocks and 268 bursts, plus 5%
+  localparam int WORKLOAD_CLOCK_LIMIT = 12209;
+  localparam int WORKLOAD_BURST_LIMIT = 281;
 
   // The root gates close a few clocks after the last transfer, so a quiet
   // pipe is given this long before its clock is watched
@@ -1123,6 +1134,17 @@ module vsc_tb;
     rst_n = 1'b1;
   endtask
 
+  // rst_n low for its minimum length from now, whatever the clk phase
+  task automatic core_reset_now();
+    rst_n = 1'b0;
+    checks_armed    = 1'b0;
+    frames_sent     = 0;
+    reserved_sent   = 0;
+    axi_errors_sent = 0;
+    #(real'(CORE_RESET_CYCLES) * period_ns);
+    rst_n = 1'b1;
+  endtask
+
   task automatic apb_reset_pulse();
     @(negedge pclk);
     presetn = 1'b0;
@@ -1572,6 +1594,8 @@ module vsc_tb;
     $display("FIGURE samples_per_clock %0.3f", rate);
     if (clocks > WORKLOAD_CLOCK_LIMIT)
       fail($sformatf("workload took %0d clocks, limit %0d", clocks, WORKLOAD_CLOCK_LIMIT));
+    if (bursts_accepted > WORKLOAD_BURST_LIMIT)
+      fail($sformatf("workload took %0d bursts, limit %0d", bursts_accepted, WORKLOAD_BURST_LIMIT));
 
     // Idle window: clock running, nothing pending, no APB traffic. Power
     // takes its idle figure from this window, so every pipe's root gate must
@@ -1800,37 +1824,39 @@ module vsc_tb;
     end
     $display("core reset in each of %0d cycles of an APB access: done", sweep);
 
-    // core reset in each cycle of a TAP start
+    // Core reset at each delay after the falling tck edge that follows
+    // Update-DR of a TAP start. Whether the core has taken the request, is
+    // checking it or has started the run, the TAP must report code 4 and
+    // no run may follow.
     aborted_count = 0;
-    for (int offset = 0; offset < 48; offset++) begin
+    for (int delay = TAP_CUT_FIRST_NS; delay <= TAP_CUT_LAST_NS; delay += TAP_CUT_STEP_NS) begin
       tap_instruction(IR_MBIST_START);
       fork
         tap_shift(1'b0, 1, 64'd1, captured);
         begin
           @(tap_update);
-          repeat (offset)
-            @(negedge clk);
-          core_reset_pulse();
+          @(negedge tck);
+          #(real'(delay));
+          core_reset_now();
         end
       join
-      wait_core_ready();
-      repeat (64)
+      repeat (STATUS_DELAY_CYCLES)
         @(negedge clk);
-      apb_read(REG_STATUS, data);
-      if (data[1] || data[7:4] != 4'd0)
-        fail($sformatf("STATUS %h after a core reset %0d cycles into a TAP start", data, offset));
-      if (!cmd_ready)
-        fail($sformatf("cmd_ready low after a core reset %0d cycles into a TAP start", offset));
       tap_status(tap_word);
-      if (tap_word[16] || !(tap_word[21:19] inside {CODE_NONE, CODE_ABORTED}))
-        fail($sformatf("MBIST_STAT %h after a core reset %0d cycles into a TAP start", tap_word,
-                       offset));
-      if (offset == 0 && tap_word[21:19] != CODE_ABORTED)
-        fail("a TAP start cut by a core reset at once did not read aborted");
-      if (tap_word[21:19] == CODE_ABORTED)
+      if (tap_word != {2'b00, CODE_ABORTED, 19'd0})
+        fail($sformatf("MBIST_STATUS %h after a core reset %0d ns into a TAP start, expected 200000",
+                       tap_word, delay));
+      else
         aborted_count++;
+      wait_core_ready();
+      apb_read(REG_STATUS, data);
+      if (data[1] || data[4] || !(data[7:5] inside {CODE_NONE, CODE_ABORTED}))
+        fail($sformatf("STATUS %h after a core reset %0d ns into a TAP start", data, delay));
+      if (!cmd_ready)
+        fail($sformatf("cmd_ready low after a core reset %0d ns into a TAP start", delay));
     end
-    $display("core reset in each cycle of a TAP start: %0d of 48 read aborted", aborted_count);
+    $display("core reset %0d to %0d ns into a TAP start: %0d of %0d read aborted", TAP_CUT_FIRST_NS,
+             TAP_CUT_LAST_NS, aborted_count, (TAP_CUT_LAST_NS - TAP_CUT_FIRST_NS) / TAP_CUT_STEP_NS + 1);
 
     // TAP start left high across a core reset: tck stops right after the
     // request rises, so only the core can see the reset. The core must start
@@ -1845,13 +1871,23 @@ module vsc_tb;
       end
     join
     apb_wait(REG_STATUS, 32'h0000_0002, 32'h0000_0002, 50, "BIST started with tck stopped", data);
-    core_reset_pulse();
-    wait_core_ready();
-    repeat (64)
+    repeat (LEFT_OVER_RUN_CYCLES)
       @(negedge clk);
+    core_reset_pulse();
+    repeat (STATUS_DELAY_CYCLES)
+      @(negedge clk);
+    wait_core_ready();
     apb_read(REG_STATUS, data);
-    if (data[1] || data[7:5] != CODE_ABORTED)
-      fail($sformatf("STATUS %h after a core reset under a held TAP start", data));
+    if (data != 32'h0000_0085)
+      fail($sformatf("STATUS %h after a core reset under a held TAP start, expected 00000085", data));
+
+    // An APB run with the TAP request still held must end with code 1 alone.
+    // Code 4 belongs to the request cut by the reset and is set once.
+    apb_write(REG_BIST_CONTROL, 32'h1);
+    bist_wait_run("APB start beside a held TAP start", data);
+    bist_wait_done("APB start beside a held TAP start", data);
+    if (data != 32'h0000_003D)
+      fail($sformatf("STATUS %h after an APB run beside a held TAP start, expected 0000003D", data));
     tck_stopped = 1'b0;
     repeat (200)
       @(negedge clk);
@@ -2802,11 +2838,89 @@ module vsc_tb;
   endtask
 
   // ==========================================================================
+  // Measurement: core reset after an APB start
+  // ==========================================================================
+  // The TAP knows of an APB start only once its held status shows the run,
+  // so a core reset before then leaves MBIST_STATUS at code 0. The delay is
+  // counted from the pclk edge that completes the BIST_CONTROL write, and
+  // every delay is printed with its code. The TAP is reset before each start
+  // to clear the code 4 of the last.
+  localparam int WINDOW_LAST_NS = 800;
+
+  real  apb_completion_time = 0.0;
+  real  check_start_time    = 0.0;
+  event apb_completed;
+
+  always @(posedge pclk)
+    if (apb_psel && apb_penable && apb_pready) begin
+      apb_completion_time = $realtime;
+      -> apb_completed;
+    end
+
+  always @(negedge cmd_ready)
+    if (rst_n)
+      check_start_time = $realtime;
+
+  task automatic test_apb_abort_window();
+    logic [23:0] tap_word;
+    int   longest;
+    int   shortest_aborted;
+    real  check_offset;
+    string codes;
+    longest          = -1;
+    shortest_aborted = -1;
+    check_offset     = 0.0;
+    codes            = "";
+    for (int delay = 0; delay <= WINDOW_LAST_NS; delay++) begin
+      tap_reset_pulse();
+      tap_reset();
+      repeat (STATUS_DELAY_CYCLES)
+        @(negedge clk);
+      fork
+        apb_write(REG_BIST_CONTROL, 32'h1);
+        begin
+          @(apb_completed);
+          #(real'(delay));
+          core_reset_now();
+        end
+      join
+      repeat (STATUS_DELAY_CYCLES)
+        @(negedge clk);
+      tap_status(tap_word);
+      if (!(tap_word[21:19] inside {CODE_NONE, CODE_ABORTED}) || tap_word[18:16] != 3'b000)
+        fail($sformatf("MBIST_STATUS %h after a core reset %0d ns after an APB start", tap_word,
+                       delay));
+      if (tap_word[21:19] == CODE_NONE) begin
+        longest      = delay;
+        check_offset = apb_completion_time - check_start_time;
+      end else if (shortest_aborted < 0) begin
+        shortest_aborted = delay;
+      end
+      codes = {codes, tap_word[21:19] == CODE_NONE ? "0" : "4"};
+      if (delay % 100 == 99 || delay == WINDOW_LAST_NS) begin
+        $display("codes from %0d ns: %s", delay - delay % 100, codes);
+        codes = "";
+      end
+      wait_core_ready();
+    end
+    if (longest < 0 || longest == WINDOW_LAST_NS)
+      fail($sformatf("no end of the code 0 window within %0d ns", WINDOW_LAST_NS));
+    $display("core reset after an APB start: code 4 from %0d ns, code 0 up to %0d ns", shortest_aborted,
+             longest);
+    $display("that edge came %0.1f ns after cmd_ready fell for the start check", check_offset);
+    $display("FIGURE apb_abort_window_ns %0d", longest);
+    $display("FIGURE apb_abort_window_from_check_ns %0.1f", real'(longest) + check_offset);
+  endtask
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
+  // The window measurement runs some 800 resets, outside the sign-off runs.
   initial begin
     real limit_ns;
     limit_ns = 5.0e6;
+    if ($test$plusargs("test=apb_abort_window"))
+      limit_ns = 2.0e7;
     #(limit_ns);
     stop($sformatf("watchdog: %0.0f ns", limit_ns));
   end
@@ -2873,6 +2987,7 @@ module vsc_tb;
       "mbist":       test_mbist();
       "review":      test_review();
       "fills":       test_fills();
+      "apb_abort_window": test_apb_abort_window();
       default:       test_scene(case_name);
     endcase
 

@@ -79,20 +79,40 @@ module vsc_clkrst (
   // Core reset state in pclk and tck
   // --------------------------------------------------------------------------
 
-  // Both copies fall with the core reset and rise two of their own clocks
-  // after it ends, so the bridges see every core reset however short.
+  // The core reset clears each capture pair at once, and the pair rises two
+  // of its own clocks after the reset ends, so a core reset of any length is
+  // held long enough to be seen. The pair's output changes asynchronously,
+  // so a two-stage synchronizer passes it on, and the APB bridge and the TAP
+  // see it change only on their own clock's edge.
+  logic core_state_pclk;
+  logic core_state_tck;
+
   vsc_reset_sync u_core_state_pclk (
     .clk       (pclk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_active_pclk)
+    .rst_n_out (core_state_pclk)
+  );
+
+  vsc_sync u_core_active_pclk (
+    .clk      (pclk),
+    .rst_n    (apb_rst_n),
+    .data_in  (core_state_pclk),
+    .data_out (core_active_pclk)
   );
 
   vsc_reset_sync u_core_state_tck (
     .clk       (tck),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_active_tck)
+    .rst_n_out (core_state_tck)
+  );
+
+  vsc_sync u_core_active_tck (
+    .clk      (tck),
+    .rst_n    (tap_rst_n),
+    .data_in  (core_state_tck),
+    .data_out (core_active_tck)
   );
 
   // --------------------------------------------------------------------------

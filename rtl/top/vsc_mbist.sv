@@ -13,7 +13,7 @@ module vsc_mbist
   output logic        tap_start_acknowledge,
   input  logic        tap_status_request,
   output logic        tap_status_acknowledge,
-  output logic [21:0] tap_status_data,
+  output logic [22:0] tap_status_data,
 
   input  logic        system_idle,
   input  logic [15:0] fail,
@@ -55,7 +55,7 @@ module vsc_mbist
 
   // A request still high after a core reset was cut short by that reset.
   // The synchronizer output counts only from the second clock after reset,
-  // because it comes out of reset high.
+  // because it comes out of reset high, and is judged in that clock alone.
   logic [1:0] settle_count;
   logic       tap_left_over;
 
@@ -64,7 +64,7 @@ module vsc_mbist
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= 2'd0;
-    end else if (settle_count != 2'd2) begin
+    end else if (settle_count != 2'd3) begin
       settle_count <= settle_count + 2'd1;
     end
   end
@@ -85,24 +85,43 @@ module vsc_mbist
   // TAP status, core side
   // --------------------------------------------------------------------------
 
+  // As for the start, a status request counts only once it has been seen
+  // low after reset. A request left high across a core reset would else be
+  // answered with a new word while the TAP still samples the old
+  // acknowledge high.
   logic status_request_sync;
+  logic status_armed;
 
-  vsc_sync u_status_request_sync (
+  vsc_sync #(.RESET_VALUE(1'b1)) u_status_request_sync (
     .clk      (clk),
     .rst_n    (rst_n),
     .data_in  (tap_status_request),
     .data_out (status_request_sync)
   );
 
+  // The status word has no reset. The TAP may still sample the acknowledge
+  // high for two tck edges after a core reset clears it, and must then load
+  // a whole word. Bit 22 is the start in progress, from its acceptance to
+  // its refusal or the end of the run.
+  logic status_load;
+
+  assign status_load = status_request_sync && status_armed && !tap_status_acknowledge;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      status_armed           <= 1'b0;
       tap_status_acknowledge <= 1'b0;
-      tap_status_data        <= 22'd0;
     end else if (!status_request_sync) begin
+      status_armed           <= 1'b1;
       tap_status_acknowledge <= 1'b0;
-    end else if (!tap_status_acknowledge) begin
+    end else if (status_armed) begin
       tap_status_acknowledge <= 1'b1;
-      tap_status_data        <= {status_code, status_passed, status_done, bist_running, fail};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_load) begin
+      tap_status_data <= {bist_hold, status_code, status_passed, status_done, bist_running, fail};
     end
   end
 

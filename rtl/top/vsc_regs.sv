@@ -84,13 +84,21 @@ module vsc_regs
   // Handshake and writes
   // --------------------------------------------------------------------------
 
+  // The response has no reset. The bridge may still sample the acknowledge
+  // high for two pclk edges after a core reset clears it, and must then load
+  // the word of its own access.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      response_data <= read_value;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      armed         <= 1'b0;
-      acknowledge   <= 1'b0;
-      response_data <= 32'd0;
-      bist_start    <= 1'b0;
-      brick_only    <= 1'b0;
+      armed       <= 1'b0;
+      acknowledge <= 1'b0;
+      bist_start  <= 1'b0;
+      brick_only  <= 1'b0;
     end else begin
       bist_start <= 1'b0;
 
@@ -100,8 +108,7 @@ module vsc_regs
       end
 
       if (take) begin
-        acknowledge   <= 1'b1;
-        response_data <= read_value;
+        acknowledge <= 1'b1;
         if (request_write && (request_address == REG_BIST_CONTROL)) begin
           bist_start <= request_data[0];
         end

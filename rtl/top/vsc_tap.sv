@@ -17,7 +17,7 @@ module vsc_tap
   input  logic        start_acknowledge,
   output logic        status_request,
   input  logic        status_acknowledge,
-  input  logic [21:0] status_data
+  input  logic [22:0] status_data
 );
 
   // --------------------------------------------------------------------------
@@ -109,6 +109,7 @@ module vsc_tap
   logic        start_acknowledge_sync;
   logic        status_acknowledge_sync;
   logic [21:0] status_held;
+  logic        status_arrival;
   logic        aborted;
 
   vsc_sync #(.RESET_VALUE(1'b1)) u_start_acknowledge_sync (
@@ -125,15 +126,21 @@ module vsc_tap
     .data_out (status_acknowledge_sync)
   );
 
-  // status refresh handshake, runs continuously
+  // Status refresh handshake, runs continuously. The request falls while
+  // the core is seen in reset, because the core answers only a request that
+  // it has seen low since its reset.
+  assign status_arrival = status_request && status_acknowledge_sync;
+
   always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       status_request <= 1'b0;
       status_held    <= 22'd0;
-    end else if (status_request && status_acknowledge_sync) begin
+    end else if (status_arrival) begin
       status_request <= 1'b0;
-      status_held    <= status_data;
-    end else if (!status_request && !status_acknowledge_sync && core_active) begin
+      status_held    <= status_data[21:0];
+    end else if (!core_active) begin
+      status_request <= 1'b0;
+    end else if (!status_request && !status_acknowledge_sync) begin
       status_request <= 1'b1;
     end
   end
@@ -176,18 +183,43 @@ module vsc_tap
                      && data_shift[0];
 
   // A request that meets the core in reset is dropped and reported aborted.
+  // One that the core has taken stays on record until a status word asked
+  // for after the acknowledge shows the run or no start in progress, so a
+  // core reset during the start check is reported too.
+  logic start_taken;
+  logic status_fresh;
+
+  always_ff @(posedge tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      status_fresh <= 1'b0;
+    end else if (status_arrival || !start_taken) begin
+      status_fresh <= 1'b0;
+    end else if (!status_request && !status_acknowledge_sync && core_active) begin
+      status_fresh <= 1'b1;
+    end
+  end
+
   always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       start_request <= 1'b0;
+      start_taken   <= 1'b0;
       aborted       <= 1'b0;
     end else begin
       if (!core_active) begin
-        if (start_request || status_held[16]) begin
+        if (start_request || start_taken || status_held[16]) begin
           aborted <= 1'b1;
         end
         start_request <= 1'b0;
-      end else if (start_request && start_acknowledge_sync) begin
-        start_request <= 1'b0;
+        start_taken   <= 1'b0;
+      end else begin
+        if (start_request && start_acknowledge_sync) begin
+          start_request <= 1'b0;
+          start_taken   <= 1'b1;
+        end
+
+        if (status_arrival && status_fresh && (status_data[16] || !status_data[22])) begin
+          start_taken <= 1'b0;
+        end
       end
 
       if (start_update) begin

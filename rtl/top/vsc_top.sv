@@ -405,7 +405,7 @@ module vsc_top
   logic        tap_start_acknowledge;
   logic        tap_status_request;
   logic        tap_status_acknowledge;
-  logic [21:0] tap_status_data;
+  logic [22:0] tap_status_data;
 
   vsc_tap u_tap (
     .tck                (tck),
