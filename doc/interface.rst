@@ -144,8 +144,10 @@ commands behind it for other pipes.
 2.4 Tile stream
 ---------------
 
-A finished tile leaves as 128 consecutive beats of one pipe. Tiles are granted
-whole and round-robin between the pipes that have a finished tile. Within one
+A finished tile leaves as 128 consecutive beats of one pipe, which means that
+no beat of another pipe comes in between. ``tile_tvalid`` may be low between
+the beats of a tile. Tiles are granted whole and round-robin between the pipes
+that have a finished tile. Within one
 pipe, tiles leave in the order of that pipe's TILE commands. ``tile_tvalid``
 never falls without a transfer, and data is stable while ``tile_tready`` is low.
 
@@ -213,9 +215,12 @@ The ``work``, ``poly``, ``fetch`` and ``drain`` channels use registered valid
 with almost-full backpressure. The sender's output register drives ``*_valid``
 and the data. The receiver registers both at its input and must accept every
 beat presented to it. ``*_ready`` is a registered level from the receiver that
-means at least four more beats can be taken. A sender whose registered copy of
-ready is low starts no new beat, so the receiver's input buffer must hold four
-beats beyond the point where it lowers ready. The pipe's polygon queue holds
+means at least four more beats can be taken. Ready computed high on an edge
+leaves room for the beats registered at the receiver's input on that edge and
+the three after it, so beats reach the receiver on at most two edges after the
+edge on which ready falls. That is what a sender with one registered copy of
+ready and one output register sends, since a sender whose registered copy of
+ready is low starts no new beat. The pipe's polygon queue holds
 12 descriptors, so ``poly_ready`` is high while it holds at most eight.
 
 The fill channel has no ready. A beat with ``fill_valid`` set is written into
@@ -228,7 +233,8 @@ not yet received). The top sends each R beat, in the cycle after it arrives,
 to every pipe whose request shares its burst, each with its own slot.
 
 ``pipe_idle`` is high when the work FIFO, the polygon FIFO and every unit are
-empty, no fetch is outstanding and no tile is waiting to drain.
+empty, no fetch is outstanding and no tile is waiting to drain. ``pipe_idle``
+can be high inside a tile while nothing of it is queued or in flight.
 
 3.3 Work items
 --------------
@@ -377,7 +383,8 @@ with (x, y) the pixel within the tile. A pixel that no sample reached is 0.
 ----------------
 
 The registers are 32 bits wide at the byte offsets below. They live in the
-core domain and are cleared by ``rst_n``. Reads of an address not listed return
+core domain and are cleared by ``rst_n``. ``STATUS[4:3]`` are also cleared
+when a BIST run starts. Reads of an address not listed return
 0 and writes to it are ignored, both with ``apb_pslverr`` low.
 
 ======= =============== ====== ===============================================================
@@ -419,8 +426,8 @@ these values.
 Code Meaning
 ==== ============================================================
 0    No request decided since reset
-1    The last run finished (STATUS[4] set); during a run the code keeps
-     its previous value
+1    The last run finished (STATUS[4] set outside a run); during a run
+     the code keeps its previous value
 2    Refused because the block was not idle
 3    Refused because a run was in progress or won the same cycle
 4    Request aborted by a core reset
@@ -433,10 +440,13 @@ Every access crosses to the core and back by a four-phase handshake, so
 ``apb_pready`` rises some pclk cycles after the access phase starts. While the
 core is out of reset it rises within 16 pclk cycles of the start of the access
 phase, including the return phase of the previous access. While the core is in
-reset, as seen in pclk through the reset synchronizer, an access completes in
-its first access-phase cycle with ``apb_pslverr`` high and ``apb_prdata`` 0. An
-access whose request was in flight when the core entered reset completes with
-``apb_pslverr`` high and has no effect that the host can rely on.
+reset, as seen in pclk through the pclk copy of the core reset state, an access
+completes in its first access-phase cycle with ``apb_pslverr`` high and
+``apb_prdata`` 0. An access whose request was in flight when the core entered
+reset completes with ``apb_pslverr`` high and has no effect that the host can
+rely on, unless the core had already answered it. It then completes normally
+with that answer. Every later access completes within 16 pclk cycles once the
+core is out of reset.
 
 7 JTAG
 ======
@@ -459,10 +469,18 @@ MBIST_STATUS 1001   24     Captured: [15:0] fail flags, [16] running, [17] done,
 ============ ====== ====== ==========================================================
 
 The start request crosses to clk by a four-phase handshake, and the status
-crosses back as held, qualified data. When the TAP sees the core in reset
-while its start request is in flight, or while its held status shows a run
-in progress (one started from APB too), it drops any request and its
-MBIST_STATUS code reads 4 until the next start request is raised.
+crosses back as held, qualified data. The TAP sees the core in reset through
+the tck copy of the core reset state. It drops any request and its
+MBIST_STATUS code reads 4 when it sees the core in reset at any time from its
+own start request until its held status shows that request's outcome (a
+refusal or the end of the run), or while its held status shows a run in
+progress (one started from APB too). The code reads 4 until the TAP raises
+its next start request. A run started from APB does not clear it. The TAP
+learns of a run started from APB only when its held status shows the run, so
+a core reset up to 296 ns after the APB write that starts it completes (355 ns
+after the start check begins) leaves the core's own code, 0 after the reset.
+The figure is the longest over the delays and clock phases of the testbench's
+``+test=apb_abort_window`` run at the rated clocks.
 ``jtag_tdo`` is only defined in Shift-IR and Shift-DR.
 
 7.2 BIST run
@@ -561,13 +579,15 @@ rst_n, tile transfer                  The tile is cut short and discarded by the
                                       rst_n. Its pipe's written bits are cleared.
 rst_n, pipe boundary channel          Both sides are in the same reset, so every channel is empty
                                       after it.
-rst_n, APB access                     The access completes with PSLVERR. Accesses until the core's
+rst_n, APB access                     The access completes with PSLVERR, or normally if the core
+                                      had already answered it (section 6.3). Accesses until the core's
                                       reset is released, as seen in pclk, complete at once with
                                       PSLVERR and PRDATA 0.
 rst_n, TAP start                      The request is dropped and MBIST_STATUS reads code 4. No run starts.
 rst_n, BIST run                       The run stops. Macro contents are undefined, every cache slot is
                                       invalid and the table must be loaded again. MBIST_STATUS reads
-                                      code 4.
+                                      code 4, except after a core reset early in a run started from
+                                      APB (section 7.1).
 presetn, APB access                   The access is lost. A register write may or may not take effect,
                                       but takes effect with the address and data of that access.
                                       An access after release is held with PREADY low until the

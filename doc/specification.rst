@@ -278,7 +278,8 @@ Crossing                                         Scheme
 ================================================ ===================================================
 APB request to core, response to APB             Four-phase handshake, held data
 TAP MBIST start to core, status to tck           Four-phase handshake, held status
-Core reset state to pclk and tck                 Synchronizer, asserted asynchronously
+Core reset state to pclk and tck                 Capture pair cleared asynchronously, then a
+                                                 two-stage synchronizer
 ================================================ ===================================================
 
 The core takes a request from APB or the TAP only after it has seen that
@@ -716,9 +717,13 @@ Output data register       Load enable of ``tile_tdata``, ``tile_tuser`` and
 
 A beat that leaves a queue while the output register is empty or being taken
 goes straight to the output register. The skid register therefore adds no
-latency, and the stream carries one beat a clock while ``tile_tready`` is
-high. A beat that leaves while the output is held waits in the skid register,
-and the queues stop from the next cycle until it has moved on.
+latency, but the stream does not always carry one beat a clock while
+``tile_tready`` is high. With ``tile_tready`` high throughout
+and the block otherwise idle, a lone tile takes 131 clocks for its 128 beats,
+with three clocks without a beat after the sixth (testbench run
+``+test=tile_timing``, tile 0202 of the benchmark).
+A beat that leaves while the output is held waits in the skid register, and
+the queues stop from the next cycle until it has moved on.
 
 8 Throughput
 ============
@@ -862,9 +867,15 @@ trst_n   200 ns    4 tck
 Every control flop has an asynchronous reset, so no clock edge is needed to
 clear the logic, and the gated pipe clocks need not run. The handshake
 synchronizers reset to their idle levels on both sides, so no handshake has
-to drain during a reset. The core reset state reaches pclk and tck through
-synchronizers that are asserted asynchronously, so the APB bridge and the TAP
-see a core reset of any length for at least one of their edges. The logic
+to drain during a reset. The core reset state reaches pclk and tck through a
+capture pair in each domain, which the core reset clears asynchronously and
+which rises two of its own clock edges after the core reset ends, and then
+through a two-stage synchronizer of that clock. The APB bridge and the TAP
+therefore see a core reset of any length for at least one of their edges, and
+see the state change only on their own clock's edge. The register file's read
+response and the BIST controller's status word have no reset, so a core reset
+never changes them while the APB bridge or the TAP can still sample their
+acknowledge high. The logic
 therefore needs only two edges of the domain's own clock with the reset low,
 so that the first synchronizer stage sees a clean low level. The minimum
 lengths above leave margin over that, and the resets are tested at exactly
@@ -875,8 +886,8 @@ The release is seen at the ports as follows:
 * ``rst_n``: the synchronized core reset rises on the second clk edge after
   ``rst_n`` rises, ``cmd_ready`` can rise one clk later and ``m_axi_rready``
   rises on the third edge. APB accesses complete with PSLVERR until the pclk
-  copy of the core state rises two pclk edges later, and TAP starts are
-  reported aborted until the tck copy rises two tck edges later.
+  copy of the core state rises four pclk edges later, and TAP starts are
+  reported aborted until the tck copy rises four tck edges later.
 * ``presetn``: the bridge takes an access from the third pclk edge after
   release. An access started earlier, even in the first cycle, is held with
   ``apb_pready`` low until then.
@@ -900,11 +911,12 @@ and the transfer table again before the next TILE. While the synchronized
 core reset is active, ``cmd_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and
 ``tile_tvalid`` are low. The AXI4 slave, the command source and the tile sink
 share ``rst_n``, so a burst or a tile cut short is dropped on both sides. The
-core reset state reaches pclk and tck asserted asynchronously. The APB bridge
-then completes accesses with PSLVERR, and the TAP drops a start request in
-flight and reports it aborted. A request still high when the core reset ends
-is never taken, and the core sets status code 4 for it. The pclk and tck logic
-otherwise keeps its state.
+core reset state reaches the APB bridge and the TAP through the synchronizers
+of section 9.1. The APB bridge then completes accesses with PSLVERR, and the
+TAP drops a start request in flight and reports code 4 for a start that it
+requested and whose outcome its held status does not show yet. A request still
+high when the core reset ends is never taken, and the core sets status code 4
+for it once. The pclk and tck logic otherwise keeps its state.
 
 9.3 APB reset alone
 -------------------

@@ -2913,6 +2913,107 @@ module vsc_tb;
   endtask
 
   // ==========================================================================
+  // Measurement: tile stream timing
+  // ==========================================================================
+  // The sink holds tile_tready high in this mode. The first 128 transfers
+  // after arming are one tile, because a tile's beats are never interleaved.
+  localparam int LONE_TILE_LIMIT_CYCLES = 20000;
+
+  bit          timing_armed     = 1'b0;
+  bit          timing_ready_low = 1'b0;
+  int          timing_cycles [$];
+  logic [15:0] timing_tile;
+
+  always @(negedge clk) begin
+    #0.1;
+    if (rst_n && timing_armed && timing_cycles.size() < BEATS) begin
+      if (!tile_tready)
+        timing_ready_low = 1'b1;
+      if (tile_tvalid && tile_tready) begin
+        if (timing_cycles.size() == 0)
+          timing_tile = tile_tuser;
+        timing_cycles.push_back(cycle);
+      end
+    end
+  end
+
+  function automatic void timing_arm();
+    timing_cycles.delete();
+    timing_ready_low = 1'b0;
+    timing_armed     = 1'b1;
+  endfunction
+
+  // clocks from the first transfer to the last, both counted, and every run
+  // of clocks without a transfer in between
+  function automatic void timing_report(string what, string figure);
+    int    clocks;
+    int    idle;
+    int    idle_total;
+    string gaps;
+    timing_armed = 1'b0;
+    if (timing_cycles.size() != BEATS) begin
+      fail($sformatf("%s: %0d of %0d beats seen", what, timing_cycles.size(), BEATS));
+      return;
+    end
+    if (timing_ready_low)
+      fail($sformatf("%s: tile_tready fell during the tile", what));
+
+    clocks     = timing_cycles[BEATS - 1] - timing_cycles[0] + 1;
+    idle_total = 0;
+    gaps       = "";
+    for (int beat = 0; beat < BEATS - 1; beat++) begin
+      idle = timing_cycles[beat + 1] - timing_cycles[beat] - 1;
+      if (idle > 0) begin
+        if (gaps != "")
+          gaps = {gaps, ", "};
+        gaps = {gaps, $sformatf("%0d after beat %0d", idle, beat)};
+        idle_total += idle;
+      end
+    end
+    if (gaps == "")
+      gaps = "none";
+
+    $display("%s: tile %h, %0d beats in %0d clocks, %0d clocks without a beat", what, timing_tile,
+             BEATS, clocks, idle_total);
+    $display("%s: gaps in clocks, beats numbered 0 to 127: %s", what, gaps);
+    $display("FIGURE %s %0d", figure, clocks);
+  endfunction
+
+  task automatic test_tile_timing();
+    int   first_tile;
+    bit   completed;
+    bit   done;
+    logic [31:0] data;
+
+    // lone tile: the workload's set-up, then its first TILE on an idle block
+    load_case("bench");
+    first_tile = command_index(4'd4, 0);
+    play_start();
+    play(0, first_tile, completed);
+    if (!completed)
+      stop("set-up commands before the lone tile were not taken");
+    apb_wait(REG_STATUS, 32'h0000_0004, 32'h0000_0004, 100, "STATUS idle before the lone tile", data);
+    timing_arm();
+    play(first_tile, first_tile + 1, completed);
+    if (!completed)
+      stop("lone TILE command was not taken");
+    wait_tiles(LONE_TILE_LIMIT_CYCLES, done);
+    if (!done)
+      stop("lone tile did not arrive");
+    timing_report("lone tile", "lone_tile_clocks");
+    apb_wait(REG_STATUS, 32'h0000_0004, 32'h0000_0004, 100, "STATUS idle after the lone tile", data);
+
+    // first tile of the workload's stream, from a core reset
+    core_reset_pulse();
+    wait_core_ready();
+    timing_arm();
+    render(completed);
+    if (!completed)
+      stop("workload render did not complete");
+    timing_report("workload first tile", "workload_first_tile_clocks");
+  endtask
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
   // The window measurement runs some 800 resets, outside the sign-off runs.
@@ -2973,6 +3074,7 @@ module vsc_tb;
       "mbist":       case_name = "random0";
       "review":      case_name = "random0";
       "fills":       case_name = "merge2";
+      "tile_timing": case_name = "bench";
       default:       case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -2988,6 +3090,7 @@ module vsc_tb;
       "review":      test_review();
       "fills":       test_fills();
       "apb_abort_window": test_apb_abort_window();
+      "tile_timing": test_tile_timing();
       default:       test_scene(case_name);
     endcase
 
