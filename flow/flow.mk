@@ -115,7 +115,8 @@ $(FLOW_BUILD)/$(1)/backend.key: FORCE
 $(FLOW_BUILD)/$(1)/eco.key: FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/clock_split.tcl \
-	     $$(if $$(TRUNK_WIDEN_$(1)),flow/scripts/trunk_widen.tcl); \
+	     $$(if $$(TRUNK_WIDEN_$(1)),flow/scripts/trunk_widen.tcl) \
+	     $$(if $$(TRUNK_GUARD_$(1)),flow/scripts/trunk_guard.tcl); \
 	   echo "rounds $$(ECO_ROUNDS_$(1))"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -170,9 +171,17 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 # sign-off found one driver over its capacitance limit that the second
 # round had isolated. That route may now end congested (eco.tcl), and the
 # top takes the four rounds again.
+#
+# Runs T21 and T22 ended with u_pipe3's trunk open: a repair round routed it
+# anew and left 17.6 um of Metal3 undrawn, with no violation counted.
+# trunk_guard.tcl follows each trunk's shapes from the root gate to the
+# partition pin after every round and after trunk_widen.tcl, routes an open
+# trunk once more, and stops the stage if it stays open. It is part of the
+# top's key.
 ECO_ROUNDS_vsc_pipe = 1 2 3 4
 ECO_ROUNDS_vsc_top  = 1 2 3 4
 TRUNK_WIDEN_vsc_top = 1
+TRUNK_GUARD_vsc_top = 1
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/eco.key
 	rm -f $(call flow_results,$(1))/5_route.odb
 	$$(if $$(strip $$(ECO_ROUNDS_$(1))),,cp $(call flow_results,$(1))/5_3_fillcell.odb $(call flow_results,$(1))/5_route.odb)
@@ -182,9 +191,13 @@ $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/ec
 	    ECO_ROUND=$$$$round $$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	        RUN_LOG_NAME_STEM=5_4_eco_$$$$round || exit 1; \
 	    test -f $(call flow_results,$(1))/5_route.odb || exit 1; \
+	    $$(if $$(TRUNK_GUARD_$(1)),GUARD_STEP=round_$$$$round $$(call flow_orfs,$(1)) run \
+	        RUN_SCRIPT=$(CURDIR)/flow/scripts/trunk_guard.tcl RUN_LOG_NAME_STEM=5_4_guard_$$$$round || exit 1;) \
 	done
 	$$(if $$(TRUNK_WIDEN_$(1)),$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/trunk_widen.tcl \
 	    RUN_LOG_NAME_STEM=5_5_trunk_widen)
+	$$(if $$(TRUNK_GUARD_$(1)),GUARD_STEP=trunk_widen $$(call flow_orfs,$(1)) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/trunk_guard.tcl RUN_LOG_NAME_STEM=5_5_guard)
 	$$(call flow_orfs,$(1)) do-5_route.sdc
 	touch $$@
 
