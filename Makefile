@@ -8,7 +8,7 @@ SIGNOFF     ?= signoff
 THREADS     ?= 8
 BUILD       := build
 
-.PHONY: all ci ci-parts cases check-cases model-check bench bench-pipe function function-pipe early early-pipe early-top model signoff views clean
+.PHONY: all ci ci-parts cases check-cases model-check unit bench bench-pipe function function-pipe early early-pipe early-top model signoff views clean
 
 all: ci
 
@@ -36,9 +36,13 @@ model:
 # ----------------------------------------------------------------------------
 # Function checks
 # ----------------------------------------------------------------------------
-# CI runs the benches alone. Coverage and the mutants build the design once
-# per run and per mutant, which took most of CI's 44 minutes, so they run in
-# the whole sign-off of each level and in the function targets.
+# FUNCTION_CPUS pins the function runs, when set.
+FUNCTION_THREADS ?= $(THREADS)
+FUNCTION_CPUS    ?=
+
+function_run = $(if $(FUNCTION_CPUS),taskset -c $(FUNCTION_CPUS)) $(SIGNOFF) run signoff/$(1).toml \
+               -j $(FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(1).function
+
 bench:
 	$(SIGNOFF) run signoff/vsc_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/vsc_top.bench
 
@@ -46,10 +50,15 @@ bench-pipe:
 	$(SIGNOFF) run signoff/vsc_pipe.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/vsc_pipe.bench
 
 function:
-	$(SIGNOFF) run signoff/vsc_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/vsc_top.function
+	$(call function_run,vsc_top)
 
 function-pipe:
-	$(SIGNOFF) run signoff/vsc_pipe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/vsc_pipe.function
+	$(call function_run,vsc_pipe)
+
+# Four-state unit benches of the clock-domain crossings (Icarus, RTL and
+# generic gates)
+unit:
+	scripts/unit_sims.sh . $(BUILD)/unit
 
 # ----------------------------------------------------------------------------
 # Physical flow
@@ -116,15 +125,24 @@ include flow/sim_signoff.mk
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The two benches and the partition's flow run side by side, four threads
-# each; the top reads the placed partition's views (PIPE_VIEWS_FROM).
-CI_JOBS    ?= 4
-CI_THREADS ?= 4
+# The partition's flow keeps its own CPUs and threads (flow.mk), and the top
+# reads the placed partition's views (PIPE_VIEWS_FROM). The function runs of
+# both levels share the other ten of CI's fifteen CPUs, twelve threads each.
+# The sign-off command gives its bench, coverage and mutant builds four
+# threads each and starts a build only while a thread is free. Each build
+# spends most of its time compiling one large file, so the three should
+# start together. At nine threads the mutant build of the top started 3.5
+# minutes late, at twelve at once.
+CI_JOBS             ?= 6
+CI_THREADS          ?= 4
+CI_FUNCTION_THREADS ?= 12
+CI_FUNCTION_CPUS    ?= 5-14
 
 ci:
-	$(MAKE) --no-print-directory -j$(CI_JOBS) -O PIPE_VIEWS_FROM=placed THREADS=$(CI_THREADS) ci-parts
+	$(MAKE) --no-print-directory -j$(CI_JOBS) -O PIPE_VIEWS_FROM=placed THREADS=$(CI_THREADS) \
+	    FUNCTION_THREADS=$(CI_FUNCTION_THREADS) FUNCTION_CPUS=$(CI_FUNCTION_CPUS) ci-parts
 
-ci-parts: model-check check-cases bench bench-pipe flow-ci early
+ci-parts: model-check check-cases unit function function-pipe flow-ci early
 
 clean:
 	rm -rf $(BUILD)/*

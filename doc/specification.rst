@@ -956,15 +956,16 @@ own clock, and the lengths are those of the latest placements.
 Chains     Clock                   Registers a chain
 ========== ======================= ========================================
 0 to 23    ``clk`` of each pipe    1,167 or 1,168 (run R12c)
-24 to 32   ``clk``                 1,334 or 1,335 (runs T19 and T20)
-33         ``pclk``                60 (runs T19 and T20)
-34         ``tck``                 90 (runs T19 and T20)
+24 to 32   ``clk``                 1,335 or 1,336 (run T23)
+33         ``pclk``                62 (run T23)
+34         ``tck``                 94 (run T23)
 ========== ======================= ========================================
 
 No pipe chain may be longer than the top's longest, so the top's chains set
-the shift length, and the floorplan check holds every pipe chain to at most
-1,250 registers. At 25 MHz a load of the longest chain takes
-1,335 x 40 ns = 53.4 us. Run R11 still had four pipe chains of 1,756
+the shift length. The floorplan check holds every pipe chain to at most 1,250
+registers and every top chain to at most 1,400, on the placed and the final
+database of each level. At 25 MHz a load of the longest chain takes
+1,336 x 40 ns = 53.4 us, and at most 1,400 x 40 ns = 56 us. Run R11 still had four pipe chains of 1,756
 registers, which the six partition chains replaced.
 
 10.2 Memory BIST

@@ -5,6 +5,8 @@
 # Run as: LEVEL=vsc_pipe CONFIG=flow/vsc_pipe/config.mk DATABASE=placed.odb
 #         openroad -no_init -exit flow/check_floorplan.tcl
 # ROUTED_DATABASE names a routed database whose utilization is reported.
+# STAGE=final judges a final database by the same rules, except that its
+# utilization is only reported, since it is judged at placement.
 # Every failed rule prints FAIL and the run exits 1. A missing input or a
 # line of the configuration that cannot be read is a failure too.
 
@@ -49,6 +51,10 @@ source [file join [file dirname [info script]] scripts core_utilization.tcl]
 # Targets
 # ------------------------------------------------------------------------------
 
+# The top's clk chains set the shift length (Specification 10.1). Its chain
+# limit leaves room for a few more registers than the 12,016 of run T23, so
+# that a small RTL change does not fail the check, and keeps a load of the
+# longest chain under 56 us at 25 MHz.
 set targets {
     vsc_pipe {
         utilization  {0.50 0.56}
@@ -68,7 +74,7 @@ set targets {
         supply_layer TopMetal2
         strap_share  {}
         chains       {24 25 26 27 28 29 30 31 32 33 34}
-        chain_limit  1200
+        chain_limit  1400
         channel      40.0
     }
 }
@@ -85,6 +91,15 @@ if {![dict exists $targets $level]} {
     exit 1
 }
 set target [dict get $targets $level]
+
+set stage placed
+if {[info exists ::env(STAGE)] && $::env(STAGE) ne ""} {
+    set stage $::env(STAGE)
+}
+if {$stage ni {placed final}} {
+    puts "FAIL STAGE is '$stage', expected placed or final"
+    exit 1
+}
 
 # ------------------------------------------------------------------------------
 # Flow settings
@@ -209,40 +224,44 @@ foreach inst [$block getInsts] {
 set placed [core_utilization $block]
 set core_area [dict get $placed core_area]
 set utilization [dict get $placed utilization]
-if {[dict get $placed tree_buffers]} {
-    fail "$::env(DATABASE) holds [dict get $placed tree_buffers] clock tree buffers, and utilization is judged at placement, before the tree"
-}
-set summary "utilization at placement [utilization_line $placed]"
-if {[llength [dict get $target utilization]]} {
-    lassign [dict get $target utilization] low high
-    if {$utilization < $low || $utilization > $high} {
-        fail [format "%s outside %.0f%% to %.0f%%" $summary [expr {100 * $low}] [expr {100 * $high}]]
-    } else {
-        pass $summary
-    }
+if {$stage eq "final"} {
+    puts "note: utilization of the final database [utilization_line $placed], reported only"
 } else {
-    puts "note: $summary, not judged at this level"
-}
+    if {[dict get $placed tree_buffers]} {
+        fail "$::env(DATABASE) holds [dict get $placed tree_buffers] clock tree buffers, and utilization is judged at placement, before the tree"
+    }
+    set summary "utilization at placement [utilization_line $placed]"
+    if {[llength [dict get $target utilization]]} {
+        lassign [dict get $target utilization] low high
+        if {$utilization < $low || $utilization > $high} {
+            fail [format "%s outside %.0f%% to %.0f%%" $summary [expr {100 * $low}] [expr {100 * $high}]]
+        } else {
+            pass $summary
+        }
+    } else {
+        puts "note: $summary, not judged at this level"
+    }
 
-if {[info exists ::env(ROUTED_DATABASE)] && $::env(ROUTED_DATABASE) ne ""} {
-    set routed_path $::env(ROUTED_DATABASE)
-} else {
-    set routed_path [file join [file dirname $::env(DATABASE)] 6_final.odb]
-    if {![file exists $routed_path]} {
-        puts "note: no routed database beside $::env(DATABASE), so only the placed utilization is given"
-        set routed_path ""
-    }
-}
-if {$routed_path ne "" && ![file readable $routed_path]} {
-    fail "routed database $routed_path cannot be read"
-} elseif {$routed_path ne ""} {
-    set routed_db [odb::dbDatabase_create]
-    odb::read_db $routed_db $routed_path
-    set routed_block [[$routed_db getChip] getBlock]
-    if {[$routed_block getName] ne [$block getName]} {
-        fail "routed database $routed_path holds [$routed_block getName], not [$block getName]"
+    if {[info exists ::env(ROUTED_DATABASE)] && $::env(ROUTED_DATABASE) ne ""} {
+        set routed_path $::env(ROUTED_DATABASE)
     } else {
-        puts "note: utilization after routing [utilization_line [core_utilization $routed_block]], reported only"
+        set routed_path [file join [file dirname $::env(DATABASE)] 6_final.odb]
+        if {![file exists $routed_path]} {
+            puts "note: no routed database beside $::env(DATABASE), so only the placed utilization is given"
+            set routed_path ""
+        }
+    }
+    if {$routed_path ne "" && ![file readable $routed_path]} {
+        fail "routed database $routed_path cannot be read"
+    } elseif {$routed_path ne ""} {
+        set routed_db [odb::dbDatabase_create]
+        odb::read_db $routed_db $routed_path
+        set routed_block [[$routed_db getChip] getBlock]
+        if {[$routed_block getName] ne [$block getName]} {
+            fail "routed database $routed_path holds [$routed_block getName], not [$block getName]"
+        } else {
+            puts "note: utilization after routing [utilization_line [core_utilization $routed_block]], reported only"
+        }
     }
 }
 
@@ -643,7 +662,8 @@ if {$loose} {
     pass "every scan register has scan_en on SCE"
 }
 
-# Chains exist once scan_out is driven by a register.
+# Chains are stitched after global placement, so every chain of a placed
+# database must run from scan_in to scan_out.
 set stitched 0
 set lengths {}
 set chains [dict get $target chains]
@@ -682,7 +702,7 @@ foreach chain $chains {
     lappend lengths [expr {$length + 1}]
 }
 if {$stitched == 0} {
-    puts "note: scan chains are not stitched yet, chain rules not judged"
+    fail "no scan chain is stitched"
 } elseif {$stitched < [llength $chains]} {
     fail "only $stitched of [llength $chains] chains are stitched"
 } else {
@@ -691,6 +711,8 @@ if {$stitched == 0} {
     if {$longest > [dict get $target chain_limit]} {
         fail "longest chain has $longest registers, at most [dict get $target chain_limit]" \
             "check_floorplan.$level.chain_length"
+    } else {
+        pass "longest chain has $longest registers, at most [dict get $target chain_limit]"
     }
     if {$total != [llength $flops]} {
         fail "chains hold $total registers of [llength $flops]"

@@ -10,7 +10,7 @@ SIGNOFF_TOP_ODB  ?= build/flow/vsc_top/results/ihp-sg13g2/vsc_top/base/6_final.o
 SIGNOFF_PIPE_ODB ?= build/flow/vsc_pipe/results/ihp-sg13g2/vsc_pipe/base/6_final.odb
 SIGNOFF_TOP_GDS  ?= build/flow/vsc_top/results/ihp-sg13g2/vsc_top/base/6_final.gds
 
-SIGNOFF_OWN_STEPS = flat_timing utilization idle_power current_density supply_maps clock_trunks antenna_strict
+SIGNOFF_OWN_STEPS = floorplan flat_timing utilization idle_power current_density supply_maps clock_trunks antenna_strict
 
 # The stricter antenna deck is the longest step (about 20 minutes on the
 # top); it runs beside the others on CPUs of its own. A step without a
@@ -26,6 +26,30 @@ signoff_odb_python = $(signoff_pinned) openroad -no_init -python -exit
 # ------------------------------------------------------------------------------
 # Steps
 # ------------------------------------------------------------------------------
+# The floorplan and scan check on both levels, placed and final, a log
+# each. Every database is checked before the step fails.
+SIGNOFF_FLOORPLAN = vsc_pipe:placed:$(dir $(SIGNOFF_PIPE_ODB))3_place.odb \
+                    vsc_pipe:final:$(SIGNOFF_PIPE_ODB) \
+                    vsc_top:placed:$(dir $(SIGNOFF_TOP_ODB))3_place.odb \
+                    vsc_top:final:$(SIGNOFF_TOP_ODB)
+
+signoff-own-floorplan:
+	@mkdir -p $(SIGNOFF_OWN_OUT)/floorplan
+	@failed=0; \
+	for entry in $(SIGNOFF_FLOORPLAN); do \
+	    IFS=: read -r level stage database <<< "$$entry"; \
+	    log=$(SIGNOFF_OWN_OUT)/floorplan/$$level.$$stage.log; \
+	    if LEVEL=$$level STAGE=$$stage CONFIG=flow/$$level/config.mk DATABASE=$$database \
+	        $(signoff_pinned) openroad -no_init -exit flow/check_floorplan.tcl > $$log 2>&1; then \
+	        echo "pass floorplan $$level $$stage"; \
+	    else \
+	        echo "FAIL floorplan $$level $$stage, see $$log"; \
+	        failed=1; \
+	    fi; \
+	    grep -E '^(FAIL|OPEN)|ERROR' $$log; \
+	done; \
+	exit $$failed
+
 # Flat timing reads one corner a session, so the six sessions run in turn and
 # every one is reported before the step fails.
 

@@ -93,7 +93,8 @@ export GPL_TIMING_DRIVEN             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT)/flow/scripts/place_settings.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
-# About 10,500 core-clock flops in nine chains keep each near 1,200.
+# Nine chains on the core clock, one on pclk and one on tck. The floorplan
+# check holds their length.
 export SCAN_CHAINS                   = 24:clk 25:clk 26:clk 27:clk 28:clk 29:clk 30:clk 31:clk 32:clk \
                                        33:pclk 34:tck
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT)/flow/scripts/capture_flops.tcl
