@@ -1,15 +1,15 @@
 name,figure,value
-vsc_pipe,bench_bist_end_ns,107123
-vsc_pipe,bench_bist_start_ns,19057
+vsc_pipe,bench_bist_end_ns,107223
+vsc_pipe,bench_bist_start_ns,19107
 vsc_pipe,bench_cycles,11628
 vsc_pipe,bench_demand_count_0,0
 vsc_pipe,bench_demand_count_1,0
 vsc_pipe,bench_demand_count_2,0
 vsc_pipe,bench_demand_count_3,0
-vsc_pipe,bench_idle_end_ns,124348
-vsc_pipe,bench_idle_start_ns,106483
-vsc_pipe,bench_render_end_ns,106483
-vsc_pipe,bench_render_start_ns,7223
+vsc_pipe,bench_idle_end_ns,124408
+vsc_pipe,bench_idle_start_ns,106543
+vsc_pipe,bench_render_end_ns,106543
+vsc_pipe,bench_render_start_ns,7283
 vsc_pipe,bench_samples_per_clock,1.232
 vsc_pipe,cell_area_um2,950043
 vsc_pipe,core_area_um2,2.50568e+06

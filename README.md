@@ -39,6 +39,24 @@ the stricter antenna deck. The own trunk check passed the open trunk in
 the release run; it now follows each trunk from gate to pin and fails on
 it (commit `34a6550`). Every netlist simulation passes.**
 
+**Since the release (commits `c0f0a6e` to the present):** the core reset
+state reaches the APB bridge and the TAP through a two-stage synchronizer
+of their own clocks, the register file's read response and the BIST status
+word keep their value through a core reset, the TAP keeps a start that the
+core has taken on record until its outcome shows, and a left-over TAP start
+writes code 4 once. Each mend has a test that fails on the release's RTL
+(the four-state unit bench `tb/unit/`, run by `scripts/unit_sims.sh`, and
+`+test=resets`). The testbench holds the workload to 12,209 clocks and 281
+bursts. The top's repair stage follows each partition clock trunk from its
+root gate to the pin after every round (`flow/scripts/trunk_guard.tcl`),
+and the floorplan and scan check runs on both levels' placed and final
+databases in `make signoff`. The partition was built again as run R14,
+which repeats R12c exactly and passes its sign-off. The top's new layout,
+run T23, routed clean and then stopped in its first repair round on a
+resizer error (RSZ-0074), so the top is not signed off on the current RTL
+and the top's figures below remain those of release 1.0
+(`runs/t23_vsc_top.rst`).
+
 Since the first full pass the RTL of both levels has changed for
 throughput and idle power, and the flows for the misses of that pass:
 
@@ -119,9 +137,9 @@ or T13. Each figure names its run.
 | Partition utilization | 53% (cells and macros over the core at placement) | 53.0% placed; 57.9% routed beside it (own script and sign-off) | runs R13, R12c |
 | Cells, partition | 17,000 planned, 34,000 locked | 42,037 at synthesis (39,029 logic cells, 7,267 registers) | run R13 |
 | Cells, top | 50,000 corrected estimate, 100,000 locked | 52,829 logic cells, 12,197 registers (sign-off's count of the final netlist; 62,952 synthesis cells) | run T22 |
-| Scan chains | no pipe chain longer than the top's longest | pipe: six chains of 1,167 or 1,168; top: nine core chains of 1,334 or 1,335, 60 (pclk) and 90 (tck); all 35 flushed on the final netlists | own scan simulation, R13 and T22 |
+| Scan chains | no pipe chain longer than the top's longest | pipe: six chains of 1,167 or 1,168; top: nine core chains of 1,334 or 1,335, 60 (pclk) and 90 (tck); all 35 flushed on the final netlists (T22). On the current RTL the top's placement holds 1,335 or 1,336, 62 and 94, within the floorplan check's 1,400 (T23) | own scan simulation, R13 and T22; floorplan check, T23 |
 | Coverage | 90% of lines and branches | pipe 99.27% / 98.76%; top 99.59% / 99.38% | sign-off runs R13, T22 |
-| Mutants | 26 of 30, 14 of 20 | pipe 27 / 19; top 26 / 19 | sign-off runs R13, T22; `tb/mutants.rst` |
+| Mutants | 26 of 30, 14 of 20 | pipe 27 / 19 (R13), 28 / 19 (R14); top 26 / 19 on the release's RTL (T22), 25 of 30 on the current RTL, which fails the first bar (function run on commit `c0f0a6e`) | sign-off runs R13, R14, T22; `tb/mutants.rst` |
 | Channels between partitions | at most 40 um | 37.8 um | own script, T22 |
 | Blend loop | at most 5 clocks | 3 clocks on the final netlists, 4 pipes; RTL assertion in every bench run | own netlist monitor, T22 with R13 |
 | Power, peak | larger of render and BIST | pipe: render 40.1 mW, BIST 49.3 mW, idle 0.015 mW; top: render 207.3 mW, BIST 169.4 mW and idle 165.4 mW, each with the four pipes counted at their render figure | sign-off runs R13, T22 |
@@ -166,17 +184,48 @@ Closed:
   and the supply maps at both peaks are in `runs/` (`own_t22_*`,
   `own_r12c_*`).
 
+- The core reset mend of commit `c0f0a6e` in RTL: the four-state unit
+  bench (360 reset phases around pclk and tck edges, with a level that
+  changes within 0.3 ns of an edge taken as unknown, and the held-data
+  rule) fails on the release's RTL (74 cases with an unknown request or
+  state, 20 hung reads, 245 held-data changes) and passes on the current
+  RTL in 40 s; `+test=resets` reads MBIST_STATUS code 4 after a core reset
+  at every delay from 0 to 720 ns after Update-DR (31 of 91 read code 0
+  before) and STATUS 0000003D after an APB run beside a left-over TAP start
+  (0000009D before). `signoff run --only lock,design,bench` of the top
+  passes all 17 bench items, and the partition's whole sign-off of run R14
+  is below.
+- The specification and interface document state the resynchronized core
+  reset state, the window in which a core reset after an APB BIST start
+  reads code 0 at the TAP (296 ns after the write, `+test=apb_abort_window`),
+  the lone tile's 131 clocks (`+test=tile_timing`), the ready and
+  `pipe_idle` semantics of the boundary channels, and STATUS[4:3] during a
+  run.
+
 Open (every measured miss stands in `signoff/pending` with its figure):
 
-- The top is not signed off. T22's sign-off fails `routing`, `lvs` and
+- The top on the current RTL: run T23 was built from synthesis with the
+  core reset mend and the trunk guard, routed clean, and stopped in its
+  first repair round, where the resizer could not rebuild the tree of
+  `u_setup/_13912_` from its global route (RSZ-0074, "found route to 1
+  pins, expected 3"; the round had read setup -0.469 ns after routing,
+  T22 -0.001 ns). The cause is not traced. T23 has no final stage and no
+  sign-off, so the mend is not signed off in layout. The trunk guard has
+  run on T23's detailed routing only (every trunk joined) and failed on a
+  copy with `u_pipe3`'s trunk cut. The stage keys let the next run start
+  from T23's detailed routing (`runs/t23_vsc_top.rst`).
+
+- The top is not signed off. Release 1.0's T22 sign-off fails `routing`, `lvs` and
   `parasitics` on one net: `u_pipe3`'s clock trunk
   (`u_clkrst.g_gate[3].u_gate.gated_clk`, about 18 um from the root gate
   to the partition's pin) is in two pieces. Detailed routing drew it
   whole; a repair round routed it anew and left 17.6 um of Metal3
   undrawn, and the router counted no violation. Why the round rerouted
   it is not traced, since neither end's cell changed. Trial T21, made with
-  the same flow, has the same open; T20 did not. The flow has no
-  connectivity check after the repair rounds. The own trunk check looked
+  the same flow, has the same open; T20 did not. The flow had no
+  connectivity check after the repair rounds; `trunk_guard.tcl` now checks
+  each trunk after every round and routes an open one again, which a
+  finished top has yet to show. The own trunk check looked
   only at the width and spacing of the segments drawn and passed it; it
   now follows each trunk's shapes from the gate to the pin and fails on
   T22 at `u_pipe3` alone (commit `34a6550`).
@@ -197,12 +246,24 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   changes the partition's synthesis inputs and so its netlist's internal
   names. The antenna repair below the cumulative limit waits on branch
   `wt-antmargin`.
-- CI: `.ci/run` from a fresh clone of commit `3861e7c` with an empty
-  HOME, pinned to five CPUs, took 11.9 minutes (716 s) and ended rc 0.
-  Commits since change the sign-off steps' order, the own trunk check,
-  documents, `runs/` and this file, none of which CI runs.
+- CI: `make ci` now runs coverage and the mutants of both levels and the
+  unit benches again (commit `6cc2f0d`). Its time on the CI machine's
+  fifteen CPUs is not measured yet. The parts took 24.9 to 33.1 minutes
+  each on five CPUs, so it will exceed the 20 minutes aimed at, well within
+  the 180 allowed. The top's mutant draw on the current RTL catches 25 of
+  30 against 26 (pending; survivors 12, 19 and 21 wait for better tests,
+  `tb/mutants.rst` section 4.3), so CI reads that check as open.
 
 ## Sign-off runs
+
+After the release, the partition was built again as run R14 from commit
+`c0f0a6e` in the project's checkout (the partition's sources and flow are
+those of the release) and signed off whole beside the top's new flow:
+
+    SIGNOFF PASS vsc_pipe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+R14 repeats R12c's and R13's databases and figures (`runs/t23_vsc_top.rst`).
+The top's run T23 stopped before its sign-off.
 
 The release's sign-off runs, all from commit `174e36c` in the release
 checkout (`runs/release_1_0.rst`): the partition's whole run with
@@ -297,15 +358,16 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (four parts side by side; 11.9 minutes from a fresh clone of commit 3861e7c on five CPUs, rc 0): model self-test, generated cases up to date, `signoff` design and bench at both levels, the partition through placement with the floorplan check, and `signoff --early` on both levels |
-| `make bench`, `make bench-pipe` | `signoff run signoff/vsc_top.toml --only lock,design,bench` (the partition's for `bench-pipe`), as CI runs them |
-| `make function`, `make function-pipe` | the same with coverage and mutants, which also run in each level's whole sign-off |
+| `make ci` | the test command: model self-test, generated cases up to date, the unit benches, `signoff` design, bench, coverage and mutants at both levels (CPUs 5 to 14), the partition through placement with the floorplan check (CPUs 0 to 4), and `signoff --early` on both levels |
+| `make unit` | the four-state unit benches of the clock-domain crossings and held data (`scripts/unit_sims.sh`, Icarus on the RTL and on generic gates, 40 s) |
+| `make bench`, `make bench-pipe` | `signoff run signoff/vsc_top.toml --only lock,design,bench` (the partition's for `bench-pipe`) |
+| `make function`, `make function-pipe` | the same with coverage and mutants, as CI runs them; they also run in each level's whole sign-off |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
 | `make flow-place-LEVEL`, `flow-cts-LEVEL`, `flow-grt-LEVEL`, `flow-route-LEVEL`, `flow-eco-LEVEL`, `flow-final-LEVEL` | a level (`vsc_pipe` or `vsc_top`) through that stage into `build/flow/`; a stage reruns only when the content of its inputs changes. The top reads the partition's final views, or with `PIPE_VIEWS_FROM=cts` those after its clock tree (run T8), or with `placed` those of its placement (CI) |
 | `make views` | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist and SDC of each mode for both levels, in `build/flow/views/`; the SPEF comes from the sign-off runs in `build/signoff/` |
 | `make views-check` | reads the views back (LEF and Liberty in OpenROAD, netlist, SPEF and SDC in OpenSTA, one corner and mode a session) and prints the top's slack through the partition's Liberty beside flat timing; `make views-check-test` shows it failing on bad views |
-| `make signoff` | both levels from their sources: `signoff run --record` of each level whole, the power and IR runs at the BIST workload and over the idle window (the partition's three on CPUs 12 to 14 while the top is built on 0 to 11, the top's three side by side), then the own scripts (CPUs 0 to 7, the stricter antenna deck beside the others) and the netlist simulations (CPU 12) side by side, and each run's verdict. Release 1.0 took 5 h 28 min for it here, and the views and their read-back 15 min more Each level's flow is pinned to its own thread count (`flow/flow.mk`: five for the partition, twelve for the top), at which its results repeat |
+| `make signoff` | both levels from their sources: `signoff run --record` of each level whole, the power and IR runs at the BIST workload and over the idle window (the partition's three on CPUs 12 to 14 while the top is built on 0 to 11, the top's three side by side), then the own scripts (CPUs 0 to 7, the stricter antenna deck beside the others; among them the floorplan and scan check on both levels' placed and final databases) and the netlist simulations (CPU 12) side by side, and each run's verdict. Release 1.0 took 5 h 28 min for it here, and the views and their read-back 15 min more Each level's flow is pinned to its own thread count (`flow/flow.mk`: five for the partition, twelve for the top), at which its results repeat |
 
 `build/` is the output folder; it may be a link to a cache folder.
 
