@@ -249,8 +249,10 @@ Open (every measured miss stands in `signoff/pending` with its figure):
 - CI: `make ci` now runs coverage and the mutants of both levels and the
   unit benches again (commit `6cc2f0d`). Its time on the CI machine's
   fifteen CPUs is not measured yet. The parts took 24.9 to 33.1 minutes
-  each on five CPUs, so it will exceed the 20 minutes aimed at, well within
-  the 180 allowed. The top's mutant draw on the current RTL catches 25 of
+  each on five CPUs. An estimate from them puts CI at 25 to 30 minutes,
+  above the 20 aimed at and well within the 180 allowed, because one
+  generated C++ file of the top's bench (8.75 MB) compiles on one thread
+  for about 17.6 minutes. The top's mutant draw on the current RTL catches 25 of
   30 against 26 (pending; survivors 12, 19 and 21 wait for better tests,
   `tb/mutants.rst` section 4.3), so CI reads that check as open.
 
