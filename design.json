@@ -31,6 +31,7 @@
     "rtl/top/vsc_regs.sv",
     "rtl/top/vsc_tap.sv",
     "rtl/top/vsc_mbist.sv",
+    "rtl/top/vsc_state_sync.sv",
     "rtl/top/vsc_clkrst.sv",
     "rtl/top/vsc_top.sv"
   ],

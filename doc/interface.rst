@@ -446,7 +446,10 @@ completes in its first access-phase cycle with ``apb_pslverr`` high and
 reset completes with ``apb_pslverr`` high and has no effect that the host can
 rely on, unless the core had already answered it. It then completes normally
 with that answer. Every later access completes within 16 pclk cycles once the
-core is out of reset.
+core is out of reset. ``presetn`` does not change the pclk copy of the core
+reset state, so the first access after ``presetn``, even one whose setup phase
+falls in the first cycle after release, completes normally when the core is
+out of reset.
 
 7 JTAG
 ======
@@ -591,7 +594,7 @@ rst_n, BIST run                       The run stops. Macro contents are undefine
 presetn, APB access                   The access is lost. A register write may or may not take effect,
                                       but takes effect with the address and data of that access.
                                       An access after release is held with PREADY low until the
-                                      bridge is ready.
+                                      bridge is ready, and then completes as in section 6.3.
 trst_n, TAP start                     The TAP returns to Test-Logic-Reset and drops its request. A run
                                       already accepted by the core continues.
 ===================================== ===================================================================

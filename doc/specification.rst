@@ -872,7 +872,12 @@ capture pair in each domain, which the core reset clears asynchronously and
 which rises two of its own clock edges after the core reset ends, and then
 through a two-stage synchronizer of that clock. The APB bridge and the TAP
 therefore see a core reset of any length for at least one of their edges, and
-see the state change only on their own clock's edge. The register file's read
+see the state change only on their own clock's edge. These two synchronizers
+have no reset, because ``presetn`` and ``trst_n`` do not affect the core and
+so must not change its state as the bridge and the TAP see it. Each copies
+the capture pair at every edge of its clock, and the capture pair has been
+cleared by the core reset since power-up, so the synchronizer is known two
+edges after its clock starts, before the bridge or the TAP can use it. The register file's read
 response and the BIST controller's status word have no reset, so a core reset
 never changes them while the APB bridge or the TAP can still sample their
 acknowledge high. The logic
@@ -890,7 +895,8 @@ The release is seen at the ports as follows:
   reported aborted until the tck copy rises four tck edges later.
 * ``presetn``: the bridge takes an access from the third pclk edge after
   release. An access started earlier, even in the first cycle, is held with
-  ``apb_pready`` low until then.
+  ``apb_pready`` low until then, and is then answered as any other access:
+  with the core out of reset it completes normally within 16 pclk cycles.
 * ``trst_n``: the TAP stays in Test-Logic-Reset for two tck edges after
   release, so TMS must be high for those edges.
 

@@ -98,7 +98,7 @@ for view in rtl gates; do
     echo "$view view: FAIL"
     status=1
   fi
-  grep -E '^(APB|TAP|unknown level|held data|outcome):' "$build/$view.log" | sed 's/^/  /' || true
+  grep -E '^(APB|TAP|unknown level|held data|outcome|core state copy):' "$build/$view.log" | sed 's/^/  /' || true
   grep 'CROSSING FAIL' "$build/$view.log" | head -"${UNIT_FAIL_LINES:-20}" | sed 's/^/  /' || true
 done
 

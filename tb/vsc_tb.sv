@@ -34,6 +34,9 @@ module vsc_tb;
   localparam int STATUS_DELAY_CYCLES   = 300;
   localparam int LEFT_OVER_RUN_CYCLES  = 2000;
 
+  // pclk cycles the core spends idle out of reset before presetn rises
+  localparam int APB_LATE_RELEASE_CYCLES = 200;
+
   // March C- is 10 operations an address, 512 addresses, run on port A and then port B
   localparam int BIST_MIN_CYCLES   = 2 * 10 * 512;
   localparam int BIST_MAX_CYCLES   = 40000;
@@ -1683,6 +1686,57 @@ module vsc_tb;
     fail($sformatf("%s: APB never answered", what));
   endtask
 
+  // An access whose setup phase starts with presetn's release is held until
+  // the bridge is ready, then answered as normal. Call at the falling pclk
+  // edge on which presetn rose.
+  task automatic first_access_strict(input string what, input bit write, input logic [11:0] addr,
+                                     input logic [31:0] wdata);
+    logic [31:0] data;
+    bit slverr;
+    bit completed;
+    apb_start_now = 1'b1;
+    apb_access(write, addr, wdata, data, slverr, completed);
+    if (!completed)
+      fail($sformatf("%s: access did not complete", what));
+    else if (slverr || apb_waited >= APB_READY_CYCLES || (!write && data != DEVICE_ID))
+      fail($sformatf("%s: PSLVERR %0b PRDATA %h, PREADY after %0d access cycles", what, slverr,
+                     data, apb_waited + 1));
+  endtask
+
+  // presetn alone, the core idle and long out of reset
+  task automatic apb_reset_with_core_idle();
+    repeat (APB_LATE_RELEASE_CYCLES)
+      @(negedge pclk);
+    apb_reset_pulse();
+    first_access_strict("ID read in the first cycle after an APB reset", 1'b0, REG_ID, '0);
+
+    repeat (APB_LATE_RELEASE_CYCLES)
+      @(negedge pclk);
+    apb_reset_pulse();
+    first_access_strict("CONTROL write in the first cycle after an APB reset", 1'b1, REG_CONTROL,
+                        32'h1);
+    apb_expect(REG_CONTROL, '1, 32'h1, "CONTROL written in the first cycle after an APB reset");
+    apb_write(REG_CONTROL, 32'h0);
+  endtask
+
+  // power-up order with presetn released last, the core out of reset well before
+  task automatic power_up_apb_last();
+    @(negedge pclk);
+    presetn = 1'b0;
+    fork
+      core_reset_pulse();
+      tap_reset_pulse();
+    join
+    repeat (APB_LATE_RELEASE_CYCLES)
+      @(negedge pclk);
+    presetn = 1'b1;
+    first_access_strict("ID read in the first cycle after presetn, released last at power-up",
+                        1'b0, REG_ID, '0);
+    wait_core_ready();
+    tap_reset();
+    tap_check_idcode();
+  endtask
+
   // a core reset in the middle of a tile on the stream, then the whole case again
   bit resets_done;
 
@@ -1766,6 +1820,9 @@ module vsc_tb;
       fail("render across the APB reset did not complete");
     apb_write(REG_CONTROL, 32'h0);
     $display("APB reset alone: render checked");
+
+    apb_reset_with_core_idle();
+    $display("APB reset alone with the core idle: first ID read and CONTROL write checked");
 
     // TAP reset alone in mid-shift while the core renders
     fork
@@ -2001,6 +2058,9 @@ module vsc_tb;
       $display("cmd_ready after a core reset: %0d clocks, %0d in test_mode", release_clocks[0],
                release_clocks[1]);
     end
+
+    power_up_apb_last();
+    $display("power-up with presetn released last: first ID read checked");
 
     // render after everything
     core_reset_pulse();

@@ -84,6 +84,13 @@ module vsc_clkrst (
   // held long enough to be seen. The pair's output changes asynchronously,
   // so a two-stage synchronizer passes it on, and the APB bridge and the TAP
   // see it change only on their own clock's edge.
+  //
+  // The synchronizers have no reset. presetn and trst_n leave the core
+  // alone, so they must not clear its state either: reset by them, each
+  // copy read "in reset" until the fourth edge after release, the edge on
+  // which the bridge takes its first access. Every edge copies the pair,
+  // which the core reset has cleared since power-up, so both stages are
+  // known two edges after the clock starts.
   logic core_state_pclk;
   logic core_state_tck;
 
@@ -94,9 +101,8 @@ module vsc_clkrst (
     .rst_n_out (core_state_pclk)
   );
 
-  vsc_sync u_core_active_pclk (
+  vsc_state_sync u_core_active_pclk (
     .clk      (pclk),
-    .rst_n    (apb_rst_n),
     .data_in  (core_state_pclk),
     .data_out (core_active_pclk)
   );
@@ -108,9 +114,8 @@ module vsc_clkrst (
     .rst_n_out (core_state_tck)
   );
 
-  vsc_sync u_core_active_tck (
+  vsc_state_sync u_core_active_tck (
     .clk      (tck),
-    .rst_n    (tap_rst_n),
     .data_in  (core_state_tck),
     .data_out (core_active_tck)
   );

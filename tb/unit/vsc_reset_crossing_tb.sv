@@ -1,5 +1,5 @@
 // ============================================================================
-// vsc_reset_crossing_tb.sv : core reset at the APB and TAP crossings
+// vsc_reset_crossing_tb.sv : resets at the APB and TAP crossings
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -14,6 +14,10 @@ module vsc_reset_crossing_tb;
   // rst_n is held 40 ns, above its minimum of 34.04 ns
   localparam real CORE_RESET_NS  = 40.0;
   localparam real POWER_RESET_NS = 200.0;
+
+  // presetn and trst_n at their minimum lengths, 5 pclk and 4 tck
+  localparam real APB_RESET_NS = 100.0;
+  localparam real TAP_RESET_NS = 200.0;
 
   localparam int APB_READY_CYCLES    = 16;
   localparam int APB_HANG_CYCLES     = 200;
@@ -387,7 +391,7 @@ module vsc_reset_crossing_tb;
   // ==========================================================================
   // The first failure of each kind in a case is printed, and each kind
   // counts the cases in which it failed.
-  typedef enum int {UNKNOWN, HELD_DATA, OUTCOME, KINDS} kind_t;
+  typedef enum int {UNKNOWN, HELD_DATA, OUTCOME, STATE_COPY, KINDS} kind_t;
 
   int    errors = 0;
   int    failed_cases [KINDS];
@@ -396,9 +400,10 @@ module vsc_reset_crossing_tb;
 
   function automatic string kind_name(kind_t kind);
     case (kind)
-      UNKNOWN:   return "unknown level";
-      HELD_DATA: return "held data";
-      default:   return "outcome";
+      UNKNOWN:    return "unknown level";
+      HELD_DATA:  return "held data";
+      STATE_COPY: return "core state copy";
+      default:    return "outcome";
     endcase
   endfunction
 
@@ -735,6 +740,85 @@ module vsc_reset_crossing_tb;
   endtask
 
   // ==========================================================================
+  // presetn and trst_n with the core out of reset
+  // ==========================================================================
+  // Each reset is released at these delays after a rising edge of its clock.
+  localparam int APB_RESET_PHASES = 6;
+  localparam int TAP_RESET_PHASES = 4;
+
+  real apb_reset_phase_ns [APB_RESET_PHASES] = '{0.5, 4.0, 9.0, 11.0, 16.0, 19.5};
+  real tap_reset_phase_ns [TAP_RESET_PHASES] = '{1.0, 20.0, 30.0, 49.0};
+
+  bit watch_apb_copy = 1'b0;
+  bit watch_tap_copy = 1'b0;
+
+  always @(core_active_pclk or watch_apb_copy)
+    if (watch_apb_copy && core_active_pclk !== 1'b1)
+      fail(STATE_COPY, $sformatf("core_active_pclk %b over presetn", core_active_pclk));
+
+  always @(core_active_tck or watch_tap_copy)
+    if (watch_tap_copy && core_active_tck !== 1'b1)
+      fail(STATE_COPY, $sformatf("core_active_tck %b over trst_n", core_active_tck));
+
+  // A read of ID is set up as presetn rises, so its setup phase is the
+  // first pclk cycle after the release.
+  task automatic apb_reset_case(input real phase);
+    logic [31:0] data;
+    bit   slverr;
+    int   waited;
+    next_case($sformatf("presetn with the core running, released %0.1f ns after pclk", phase));
+    power_on();
+    repeat (8)
+      @(negedge pclk);
+
+    @(posedge pclk);
+    #(phase);
+    watch_apb_copy = 1'b1;
+    presetn = 1'b0;
+    #(APB_RESET_NS);
+    presetn     = 1'b1;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = REG_ID;
+    @(posedge pclk);
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waited      = 0;
+    while (apb_pready !== 1'b1 && waited < APB_HANG_CYCLES) begin
+      @(negedge pclk);
+      waited++;
+    end
+    data   = apb_prdata;
+    slverr = apb_pslverr;
+    @(negedge pclk);
+    apb_psel       = 1'b0;
+    apb_penable    = 1'b0;
+    watch_apb_copy = 1'b0;
+
+    if (waited >= APB_READY_CYCLES || slverr !== 1'b0 || data !== DEVICE_ID)
+      fail(OUTCOME, $sformatf("first read of ID: PSLVERR %b PRDATA %h, PREADY after %0d pclk",
+                              slverr, data, waited + 1));
+  endtask
+
+  task automatic tap_reset_case(input real phase);
+    next_case($sformatf("trst_n with the core running, released %0.1f ns after tck", phase));
+    power_on();
+    repeat (4)
+      @(negedge tck);
+
+    @(posedge tck);
+    #(phase);
+    watch_tap_copy = 1'b1;
+    trst_n = 1'b0;
+    #(TAP_RESET_NS);
+    trst_n = 1'b1;
+    repeat (8)
+      @(negedge tck);
+    watch_tap_copy = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
   initial begin
@@ -771,6 +855,15 @@ module vsc_reset_crossing_tb;
       end
     $display("TAP: %0d cases, %0d with the core state changing inside a tck setup window",
              cases, late_tap_state);
+
+    foreach (apb_reset_phase_ns[i])
+      apb_reset_case(apb_reset_phase_ns[i]);
+    $display("APB: %0d presetn pulses with the core running, each with a read in the first cycle",
+             APB_RESET_PHASES);
+
+    foreach (tap_reset_phase_ns[i])
+      tap_reset_case(tap_reset_phase_ns[i]);
+    $display("TAP: %0d trst_n pulses with the core running", TAP_RESET_PHASES);
 
     next_case("end");
     foreach (failed_cases[k])
