@@ -8,7 +8,7 @@ SIGNOFF     ?= signoff
 THREADS     ?= 8
 BUILD       := build
 
-.PHONY: all ci ci-parts cases check-cases model-check unit bench bench-pipe function function-pipe early early-pipe early-top model signoff views clean
+.PHONY: all ci ci-parts cases check-cases model-check unit bench bench-pipe function function-pipe early early-pipe early-top model signoff signoff-verdicts views clean
 
 all: ci
 
@@ -107,12 +107,22 @@ signoff-top: flow-final-vsc_top
 	 wait
 
 # The partition's sign-off runs while the top is built. The own scripts
-# (CPUs 0-7) and the netlist simulations (CPU 12) then run side by side. The
-# command's verdicts are read from each report after them.
+# (CPUs 0-7) and the netlist simulations (CPU 12) then run side by side, and
+# the command's verdicts are read from each report after them. Every part
+# runs and reports before signoff-verdicts fails on any of them.
+SIGNOFF_RUNS ?= vsc_pipe vsc_pipe.bist vsc_pipe.idle vsc_top vsc_top.bist vsc_top.idle
+
 signoff:
 	$(MAKE) --no-print-directory -j2 signoff-pipe signoff-top
-	-$(MAKE) --no-print-directory -j2 signoff-own signoff-sim
-	@$(PYTHON) scripts/verdicts.py $(addprefix $(BUILD)/signoff/,vsc_pipe vsc_pipe.bist vsc_pipe.idle vsc_top vsc_top.bist vsc_top.idle)
+	$(MAKE) --no-print-directory signoff-verdicts
+
+signoff-verdicts:
+	@failed=""; \
+	$(MAKE) --no-print-directory -k -j2 signoff-own signoff-sim || failed="own scripts or netlist simulations"; \
+	$(PYTHON) scripts/verdicts.py $(addprefix $(BUILD)/signoff/,$(SIGNOFF_RUNS)) || \
+	    failed="$${failed:+$$failed, }sign-off command"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($$failed)"; exit 1; fi; \
+	echo "make signoff: PASS"
 
 # Hand-off views of both levels under build/flow/views/, after the sign-off
 # runs whose extraction gives their SPEF. views-check (flow/signoff.mk) reads

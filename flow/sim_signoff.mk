@@ -16,14 +16,14 @@ sim_env = SIM_BUILD=$(SIM_BUILD) SIM_CPUS=$(SIM_CPUS) SIM_LIBERTY=$(SIM_LIBERTY)
 .PHONY: signoff-sim $(addprefix sim-,$(SIM_CHECKS))
 
 # ------------------------------------------------------------------------------
-# All checks, stopping at the first failure
+# All checks
 # ------------------------------------------------------------------------------
 
 signoff-sim:
 	@mkdir -p $(SIM_BUILD)
 	@rm -f $(SIM_BUILD)/summary.txt
 	@for check in $(SIM_CHECKS); do \
-	    $(MAKE) --no-print-directory sim-$$check || { printf '%-17s FAIL\n' sim-$$check >> $(SIM_BUILD)/summary.txt; break; }; \
+	    $(MAKE) --no-print-directory sim-$$check || printf '%-17s FAIL\n' sim-$$check >> $(SIM_BUILD)/summary.txt; \
 	done
 	@echo "netlist and four-state simulations:"
 	@cat $(SIM_BUILD)/summary.txt
