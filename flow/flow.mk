@@ -193,8 +193,13 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 # swapping pins and splitting loads. The list goes to the resizer through
 # the flow's SETUP_MOVE_SEQUENCE and is part of the top's key; the
 # partition's rounds keep the resizer's default list.
+#
+# Useful skew counts as skew in the core domain across the levels, whose
+# limit the rounds do not see. The top therefore takes the first two rounds
+# alone and leaves useful skew to the last repair stage, which holds every
+# clock change to that limit at both corners.
 ECO_ROUNDS_vsc_pipe = 1 2 3 4
-ECO_ROUNDS_vsc_top  = 1 2 3 4
+ECO_ROUNDS_vsc_top  = 1 2
 ECO_MOVES_vsc_top   = sizeup,swap,clone,split
 TRUNK_WIDEN_vsc_top = 1
 TRUNK_GUARD_vsc_top = 1
@@ -218,26 +223,37 @@ $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/ec
 	$$(call flow_orfs,$(1)) do-5_route.sdc
 	touch $$@
 
-# Run T24's top, after its four rounds, missed sign-off by a few
-# picoseconds on one gating check, one pin's capacitance and five port
-# registers' clock arrival, none of which the rounds repair.
-# eco_fix_top.tcl repairs each kind on a fresh extraction of the rounds'
-# result (its header gives the rules), in a stage of its own with its own
-# key, so that a change to it reruns it alone. It starts each time from the
-# rounds' database, kept as 5_6_rounds.odb, and the trunk guard follows it.
-ECO_FIX_vsc_top = flow/scripts/eco_fix_top.tcl
+# The top's last repair stage, eco_fix_top.tcl (its header gives the
+# rules), brings every clk sink of both levels within the core-domain skew
+# limit and repairs the last setup, hold and capacitance misses. The
+# partition's clock tree comes from its final database (partition_tree.tcl,
+# in the partition's configuration). The stage runs in
+# passes, each on a fresh extraction of the one before, so that the second
+# pass corrects the first from extracted wires. The stage has its own key,
+# so that a change to it reruns it alone, and starts each time from the
+# rounds' database, kept as 5_6_rounds.odb. The trunk guard follows it.
+ECO_FIX_vsc_top    = flow/scripts/eco_fix_top.tcl
+FIX_PASSES_vsc_top = 1 2
 $(FLOW_BUILD)/$(1)/fix.key: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $$(ECO_FIX_$(1)) flow/scripts/eco_extract.tcl flow/scripts/trunk_guard.tcl | sha256sum > $$@.new
+	@{ sha256sum $$(ECO_FIX_$(1)) flow/scripts/eco_extract.tcl flow/scripts/trunk_guard.tcl \
+	     flow/scripts/partition_tree.tcl; \
+	   echo "passes $$(FIX_PASSES_$(1))"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(FLOW_BUILD)/$(1)/fix.done: $(FLOW_BUILD)/$(1)/eco.done $(FLOW_BUILD)/$(1)/fix.key
 	test -f $(call flow_results,$(1))/5_6_rounds.odb || \
 	    cp $(call flow_results,$(1))/5_route.odb $(call flow_results,$(1))/5_6_rounds.odb
 	cp $(call flow_results,$(1))/5_6_rounds.odb $(call flow_results,$(1))/5_route.odb
-	ECO_ROUND=5 $$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
-	    RUN_LOG_NAME_STEM=5_6_fix_extract
-	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$$(ECO_FIX_$(1)) RUN_LOG_NAME_STEM=5_6_fix
+	PARTITION_TREE=$(abspath $(call flow_results,$(1)))/partition_tree.txt $$(call flow_orfs,vsc_pipe) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_tree.tcl RUN_LOG_NAME_STEM=partition_tree
+	for pass in $$(FIX_PASSES_$(1)); do \
+	    ECO_ROUND=5 $$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
+	        RUN_LOG_NAME_STEM=5_6_fix_extract_$$$$pass || exit 1; \
+	    PARTITION_TREE=$(abspath $(call flow_results,$(1)))/partition_tree.txt \
+	        $$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$$(ECO_FIX_$(1)) \
+	        RUN_LOG_NAME_STEM=5_6_fix_$$$$pass || exit 1; \
+	done
 	GUARD_STEP=fix $$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/trunk_guard.tcl \
 	    RUN_LOG_NAME_STEM=5_6_guard
 	touch $$@

@@ -1,27 +1,23 @@
 # ==============================================================================
-# eco_fix_top.tcl : the top's last repairs on the routed database
+# eco_fix_top.tcl : the top's clock window and last repairs
 # ==============================================================================
-# Runs once after the top's repair rounds, trunk widening and trunk guard, on
-# a fresh extraction of their result (eco_extract.tcl). Run T24's sign-off
-# failed on three items that the rounds leave alone, each by a few
-# picoseconds, and this stage repairs each kind where it occurs:
+# Runs after the top's repair rounds, trunk widening and trunk guard, once
+# for each pass of the fix stage, each on a fresh extraction of the
+# database before it. In order:
 #
-# - Setup: the gating-check endpoint u_cmd/_2156_/GATE missed by 0.024 ns.
-#   Its path runs through sg13g2_nand3_1 and sg13g2_nand4_1 gates that
-#   drive 57 to 60 fF of wire in 0.83 and 0.92 ns. The library has no
-#   stronger size of them, and the rounds' repair may not rebuffer (see
-#   ECO_MOVES_vsc_top in flow/flow.mk). A slow stage on a path within the
-#   margin is sized up where a stronger size exists, and otherwise a buffer
-#   is put beside its driver and takes the net's loads.
-# - Capacitance: u_setup/base_sum[0][87] (sg13g2_sdfrbpq_1) drove 300.2 fF
-#   against the Liberty limit of 300. The rounds read it below the limit.
-#   Single-strength cells (all with the Liberty limit of 0.3 pF) are held
-#   here to 95% of it, and a driver over that is isolated by a buffer.
-# - Port skew: five u_fetch/read_data registers reached 0.521 ns after the
-#   mean clock arrival of the port registers (sign-off: 0.5 ns with
-#   macros). All five hang below one buffer, clkbuf_5_0__f_u_fetch/_4275_,
-#   that drives two far buffers over a long wire. Those three buffers are
-#   made one size stronger (a list from that sign-off, see below).
+# - Clock window: every clk sink of both levels is brought within the
+#   core-domain skew limit at the slow and the fast corner (below).
+# - Setup: a stage slower than 0.40 ns on a path within 0.05 ns of setup is
+#   sized up where a stronger size exists, and otherwise a buffer is put
+#   beside its driver and takes the net's loads. The rounds' repair may not
+#   rebuffer (ECO_MOVES_vsc_top in flow/flow.mk), and the library has no
+#   stronger nand3 or nand4.
+# - Useful skew: a register still short of setup that launches with 1 ns
+#   to spare gets its clock a delay cell later, only where it stays inside
+#   the clock window at both corners.
+# - Hold: repaired once the clock changes are made, to the rounds' margin.
+# - Capacitance: single-strength cells (all with the Liberty limit of
+#   0.3 pF) are held to 95% of it, and a driver over that is isolated.
 #
 # Every change is printed, the nets of changed cells are routed again, and
 # the figures after the change are printed from the new estimate.
@@ -31,16 +27,19 @@ load_design 5_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(RESULTS_DIR)/5_4_routed_max.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_4_routed_min.spef
+source /opt/signoff/sdc.tcl
 
 set setup_margin   0.05
 set slow_stage     0.40
 set cap_default    0.3
 set cap_share      0.95
+set hold_margin    0.05
 
 proc fix_slack {label} {
     set setup [sta::worst_slack_cmd max]
     set hold  [sta::worst_slack_cmd min]
     puts [format "eco_fix_top.tcl: %s, setup %.3f ns, hold %.3f ns" $label [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+    return [list [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
 }
 
 set block [ord::get_db_block]
@@ -53,6 +52,321 @@ fix_slack "extracted"
 # The global router follows the changes from here, as in eco.tcl.
 remove_fillers
 global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Core-domain clock window across the levels
+# ------------------------------------------------------------------------------
+# Every clk sink of both levels must lie within the core-domain skew limit
+# at the slow and the fast corner: the top's registers at their own clock
+# pins, and each partition's registers and SRAMs at its clk pin's arrival
+# plus the partition's clock tree, whose shortest and longest paths
+# partition_tree.tcl measures. Arrivals are taken midway between early and
+# late, as sign-off's port budgets take them, so the derates do not widen
+# the window. The partitions' trees cannot be changed here, so the latest
+# partition sets the window's late end, and the partitions and top
+# registers that arrive before its early end are delayed, while the top
+# registers behind its late end are clocked earlier. The guard covers the
+# difference between this stage's extraction and sign-off's.
+
+set skew_limit 0.70
+set skew_guard 0.05
+set window_width [expr {$skew_limit - $skew_guard}]
+
+set corners {slow fast}
+set stream [open $::env(PARTITION_TREE)]
+foreach line [split [string trim [read $stream]] "\n"] {
+    if {![regexp {^(slow|fast) ([0-9.]+) ([0-9.]+)$} $line -> corner shortest longest]} {
+        error "eco_fix_top.tcl: cannot read the partition tree line '$line'"
+    }
+    set tree($corner) [list $shortest $longest]
+}
+close $stream
+foreach corner $corners {
+    if {![info exists tree($corner)]} { error "eco_fix_top.tcl: no partition tree at $corner" }
+    puts [format "eco_fix_top.tcl: partition clock tree at %s, %.3f to %.3f ns" $corner {*}$tree($corner)]
+}
+
+# Arrival of a rising clock at a pin, {corner ns}.
+proc rise_arrival {pin} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk]} { return {} }
+    return [dict map {corner seconds} [dict get $times clk] { expr {$seconds * 1e9} }]
+}
+
+# All sinks, as sink(name) = {corner ns} for top registers and
+# partition(name) = {corner {earliest latest}} for the partitions.
+proc window_measure {} {
+    global sink sink_pin partition partition_pin register_net net_object tree corners
+    array unset sink
+    array unset partition
+    sta::worst_slack_cmd max
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    if {![dict exists $latencies clk]} { error "eco_fix_top.tcl: no register of clk has a clock arrival" }
+    dict for {pin times} [dict get $latencies clk] {
+        set name [get_full_name $pin]
+        set sink($name) [dict map {corner seconds} $times { expr {$seconds * 1e9} }]
+        set sink_pin($name) $pin
+        set net [get_nets -of_objects $pin]
+        set register_net($name) [get_full_name $net]
+        set net_object([get_full_name $net]) $net
+    }
+    foreach name [array names partition_pin] {
+        partition_update $name
+    }
+}
+
+proc partition_update {name} {
+    global partition partition_pin tree corners
+    sta::worst_slack_cmd max
+    set times [rise_arrival $partition_pin($name)]
+    foreach corner $corners {
+        set at [dict get $times $corner]
+        dict set partition($name) $corner [list [expr {$at + [lindex $tree($corner) 0]}] \
+                                                [expr {$at + [lindex $tree($corner) 1]}]]
+    }
+}
+
+# Sinks whose arrival changed, measured again.
+proc window_update {names} {
+    global sink sink_pin
+    sta::worst_slack_cmd max
+    foreach name $names {
+        set sink($name) [rise_arrival $sink_pin($name)]
+    }
+}
+
+# {earliest name latest name} at a corner.
+proc window_ends {corner} {
+    global sink partition
+    set early 1e9
+    set late -1e9
+    foreach name [array names sink] {
+        set at [dict get $sink($name) $corner]
+        if {$at < $early} { set early $at; set early_name $name }
+        if {$at > $late} { set late $at; set late_name $name }
+    }
+    foreach name [array names partition] {
+        lassign [dict get $partition($name) $corner] first last
+        if {$first < $early} { set early $first; set early_name "$name (partition)" }
+        if {$last > $late} { set late $last; set late_name "$name (partition)" }
+    }
+    return [list $early $early_name $late $late_name]
+}
+
+proc window_report {label} {
+    global corners partition
+    foreach corner $corners {
+        lassign [window_ends $corner] early early_name late late_name
+        puts [format "eco_fix_top.tcl: %s, %s: core-domain window %.3f ns, from %.3f ns at %s to %.3f ns at %s" \
+            $label $corner [expr {$late - $early}] $early $early_name $late $late_name]
+        foreach name [lsort [array names partition]] {
+            puts [format "eco_fix_top.tcl:   %s at %s, %.3f to %.3f ns" $name $corner {*}[dict get $partition($name) $corner]]
+        }
+    }
+}
+
+# A buffer of cell in front of loads, placed at location (um). Returns the
+# buffer's instance, found as the new driver of the loads, since
+# insert_buffer names a buffer before a single load its own way.
+proc buffer_insert {cell net loads location name} {
+    insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location $location \
+        -buffer_name $name -net_name ${name}_net
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[[$inst getMaster] getName] ne $cell} {
+        error "eco_fix_top.tcl: the loads of $name are driven by [$inst getName], not by a new $cell"
+    }
+    return $inst
+}
+
+# The buffer taken out again, its loads back on its input net.
+proc buffer_undo {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set partition_pin([$inst getName]) [get_pins [$inst getName]/clk]
+}
+if {[array size partition_pin] != 4} {
+    error "eco_fix_top.tcl: [array size partition_pin] partitions found, 4 expected"
+}
+window_measure
+window_report "before"
+
+# The window's place. The partitions cannot be clocked earlier, so the
+# window ends no earlier than the latest partition register. At the slow
+# corner, which binds, its start is the one from there to the earliest
+# partition register that leaves the fewest top registers outside; at the
+# fast corner it starts at the earliest sink.
+set late_partition(slow) -1e9
+set late_partition(fast) -1e9
+set early_partition 1e9
+foreach name [array names partition] {
+    foreach corner $corners {
+        set late_partition($corner) [expr {max($late_partition($corner), [lindex [dict get $partition($name) $corner] 1])}]
+    }
+    set early_partition [expr {min($early_partition, [lindex [dict get $partition($name) slow] 0])}]
+}
+set arrivals [lsort -real [lmap name [array names sink] { dict get $sink($name) slow }]]
+set best_outside -1
+for {set start [expr {$late_partition(slow) - $window_width}]} {$start <= max($early_partition, $late_partition(slow) - $window_width)} \
+        {set start [expr {$start + 0.005}]} {
+    set outside 0
+    foreach at $arrivals {
+        if {$at < $start || $at > $start + $window_width} { incr outside }
+    }
+    if {$best_outside < 0 || $outside < $best_outside} {
+        set best_outside $outside
+        set window_early(slow) $start
+    }
+}
+set window_late(slow) [expr {$window_early(slow) + $window_width}]
+lassign [window_ends fast] window_early(fast)
+set window_late(fast) [expr {max($window_early(fast) + $window_width, $late_partition(fast))}]
+foreach corner $corners {
+    puts [format "eco_fix_top.tcl: %s window %.3f to %.3f ns" $corner $window_early($corner) $window_late($corner)]
+}
+puts "eco_fix_top.tcl: $best_outside top registers outside the slow window"
+
+proc inside_late {times} {
+    global window_late corners
+    foreach corner $corners {
+        if {[dict get $times $corner] > $window_late($corner)} { return 0 }
+    }
+    return 1
+}
+
+# Early partitions: buffers in front of the root gate's clock input, one at
+# a time, while the partition's first register is before the window and
+# its last stays inside it.
+set clock_moves 0
+set delay_cell sg13g2_buf_2
+foreach name [lsort [array names partition]] {
+    set gate_pin [get_pins -of_objects [get_nets -of_objects $partition_pin($name)] -filter "direction == output"]
+    set gate [get_cells -of_objects $gate_pin]
+    if {![string match *lgcp* [get_property $gate ref_name]]} {
+        error "eco_fix_top.tcl: $name/clk is driven by [get_full_name $gate_pin], not by its root clock gate"
+    }
+    set gate_clock [get_pins [get_full_name $gate]/CLK]
+    for {set step 0} {$step < 6} {incr step} {
+        lassign [dict get $partition($name) slow] first
+        if {$first >= $window_early(slow)} break
+        set was $partition($name)
+        lassign [[sta::sta_to_db_inst $gate] getLocation] x y
+        set buffer [buffer_insert $delay_cell [get_nets -of_objects $gate_clock] [list $gate_clock] \
+            [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] eco_window_$clock_moves]
+        partition_update $name
+        set fits 1
+        foreach corner $corners {
+            if {[lindex [dict get $partition($name) $corner] 1] > $window_late($corner)} { set fits 0 }
+        }
+        if {!$fits} {
+            buffer_undo $buffer
+            partition_update $name
+            puts "eco_fix_top.tcl: $name not delayed further, its last register would leave the window"
+            break
+        }
+        puts [format "eco_fix_top.tcl: %s delayed by %s before %s, first register %.3f to %.3f ns at slow" \
+            $name [$buffer getName] [get_full_name $gate] [lindex [dict get $was slow] 0] [lindex [dict get $partition($name) slow] 0]]
+        incr clock_moves
+    }
+}
+
+# Late top registers: the buffers above them one size stronger, from
+# their own clock net's driver up their branch, one buffer a net at each
+# attempt. Most are late by a long wire ahead of a buffer beside them,
+# which its driver, not the buffer itself, must drive harder.
+set stronger_buffer {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set upsized {}
+for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set late_nets [dict create]
+    foreach name [array names sink] {
+        if {![inside_late $sink($name)]} { dict lappend late_nets $register_net($name) $name }
+    }
+    puts "eco_fix_top.tcl: [dict size $late_nets] clock nets with registers after the window"
+    set changed 0
+    set left_late {}
+    dict for {net names} $late_nets {
+        set db_net [sta::sta_to_db_net $net_object($net)]
+        set target ""
+        for {set level 0} {$level < 4} {incr level} {
+            set driver [$db_net getFirstOutput]
+            if {$driver eq "NULL" || $driver eq ""} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match sg13g2_buf_* $master]} break
+            if {[dict exists $stronger_buffer $master] && [$inst getName] ni $upsized} {
+                set target $inst
+                break
+            }
+            set db_net [[$inst findITerm A] getNet]
+            if {$db_net eq "NULL"} break
+        }
+        if {$target eq ""} {
+            lappend left_late "[llength $names] on $net"
+            continue
+        }
+        set master [[$target getMaster] getName]
+        $target swapMaster [[ord::get_db] findMaster [dict get $stronger_buffer $master]]
+        lappend upsized [$target getName]
+        puts "eco_fix_top.tcl: [$target getName] made [dict get $stronger_buffer $master] for [llength $names] late registers on $net"
+        incr changed
+        incr clock_moves
+    }
+    if {$changed == 0} break
+    set upsized {}
+    window_measure
+}
+foreach item $left_late {
+    puts "eco_fix_top.tcl: late registers left as they are: $item"
+}
+
+# Early top registers: a buffer in front of them on their clock net, kept
+# where they stay inside the window's late end at both corners.
+set early_nets [dict create]
+foreach name [array names sink] {
+    if {[dict get $sink($name) slow] < $window_early(slow)} { dict lappend early_nets $register_net($name) $name }
+}
+puts "eco_fix_top.tcl: [dict size $early_nets] clock nets with registers before the window"
+dict for {net names} $early_nets {
+    set loads [lmap name $names { set sink_pin($name) }]
+    set x 0
+    set y 0
+    foreach pin $loads {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    set count [llength $names]
+    set buffer [buffer_insert $delay_cell $net_object($net) $loads \
+        [list [expr {$x / double($count) / $dbu}] [expr {$y / double($count) / $dbu}]] eco_window_$clock_moves]
+    window_update $names
+    set fits 1
+    foreach name $names {
+        if {![inside_late $sink($name)]} { set fits 0 }
+    }
+    if {!$fits} {
+        buffer_undo $buffer
+        window_update $names
+        continue
+    }
+    puts "eco_fix_top.tcl: $count early registers on $net delayed by [$buffer getName]"
+    incr clock_moves
+}
+window_measure
+window_report "after the clock moves"
+fix_slack "after the clock moves"
+report_checks -path_delay max -group_path_count 5 -format end
 
 # The next stronger master of a cell, or "" where the library has none.
 proc stronger_master {master} {
@@ -133,6 +447,59 @@ foreach stage $stages {
     lappend done $name
 }
 
+
+# The rounds' sizing and pin swaps on what the clock moves and the stage
+# rule left short, with the margin of the rounds' first repair. The
+# resizer's other moves build trees from global routes and stopped the
+# top's rounds (ECO_MOVES_vsc_top in flow/flow.mk).
+repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -verbose
+fix_slack "after setup repair"
+
+# ------------------------------------------------------------------------------
+# Useful skew inside the window
+# ------------------------------------------------------------------------------
+
+set endpoints {}
+foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+    lappend endpoints [get_property $path endpoint]
+}
+set skewed 0
+foreach pin $endpoints {
+    if {[get_property $pin lib_pin_name] ne "D"} continue
+    set inst [get_cells -of_objects $pin]
+    if {![string match sg13g2_sdfrbpq_* [get_property $inst ref_name]]} continue
+    set launch [find_timing_paths -from [get_pins -of_objects $inst -filter "direction == output"] -path_delay max]
+    if {[llength $launch] == 0 || [get_property [lindex $launch 0] slack] < 1.0} continue
+    set clock_pin [get_pins [get_full_name $inst]/CLK]
+    set name [get_full_name $clock_pin]
+    if {![info exists sink($name)]} continue
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    set buffer [buffer_insert sg13g2_dlygate4sd1_1 [get_nets -of_objects $clock_pin] [list $clock_pin] \
+        [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] eco_window_skew_$skewed]
+    window_update [list $name]
+    if {![inside_late $sink($name)]} {
+        buffer_undo $buffer
+        window_update [list $name]
+        puts "eco_fix_top.tcl: $name short of setup, but a later clock would leave the window"
+        continue
+    }
+    puts [format "eco_fix_top.tcl: %s clocked later by %s, %.3f ns at slow" $name [$buffer getName] [dict get $sink($name) slow]]
+    incr skewed
+    incr clock_moves
+}
+window_measure
+window_report "after useful skew"
+
+# ------------------------------------------------------------------------------
+# Hold
+# ------------------------------------------------------------------------------
+
+lassign [fix_slack "before hold repair"] setup hold
+if {$hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    fix_slack "after hold repair"
+}
+
 # ------------------------------------------------------------------------------
 # Capacitance
 # ------------------------------------------------------------------------------
@@ -166,40 +533,10 @@ foreach line [split $report "\n"] {
 puts "eco_fix_top.tcl: $near single-strength drivers over [expr {$cap_default * $cap_share}] pF"
 
 # ------------------------------------------------------------------------------
-# Port registers' clock arrival
-# ------------------------------------------------------------------------------
-# This part is a list, not a rule. The flow's own reading of the port
-# registers' clock arrival did not agree with sign-off's: with both corners
-# loaded the earliest arrival is the fast corner's, and with the latest rise
-# alone it put other registers (command_data, the core reset synchronizer)
-# furthest from the mean. The buffers are therefore those above the five
-# registers that T24's sign-off named, made one size stronger. A buffer that
-# is missing or of another master stops the stage, so a layout that no
-# longer matches the list is seen. In a probe on T24's final database with
-# sign-off's extraction the change moved the five from 0.58 ns to 0.39 to
-# 0.43 ns after the mean, and the worst hold from them at fast from 0.491
-# to 0.455 ns.
-
-set widened {}
-foreach {name master stronger} {
-    clkbuf_5_0__f_u_fetch/_4275_                sg13g2_buf_8 sg13g2_buf_16
-    clkfar_clknet_5_0__leaf_u_fetch__4275__1    sg13g2_buf_4 sg13g2_buf_8
-    clkfar_clknet_5_0__leaf_u_fetch__4275__near sg13g2_buf_4 sg13g2_buf_8
-} {
-    set inst [get_cells -quiet $name]
-    if {$inst eq "" || [get_property $inst ref_name] ne $master} {
-        error "eco_fix_top.tcl: clock buffer $name is not a $master in this database"
-    }
-    replace_cell $inst $stronger
-    lappend widened $name
-    puts "eco_fix_top.tcl: clock buffer $name made $stronger (u_fetch/read_data registers late in T24's sign-off)"
-}
-
-# ------------------------------------------------------------------------------
 # Placement and routing of the changed cells
 # ------------------------------------------------------------------------------
 
-puts "eco_fix_top.tcl: [llength $done] data drivers and [llength $widened] clock buffers changed, $isolated buffers inserted"
+puts "eco_fix_top.tcl: $clock_moves clock changes, [llength $done] data drivers changed, $isolated buffers inserted"
 detailed_placement
 check_placement -verbose
 
@@ -224,8 +561,11 @@ puts "eco_fix_top.tcl: [dict size $touched] nets to reroute"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_fix_drc.rpt -verbose 1
 set round 0
+# The repair's own global route of the diode nets may end congested where
+# the reroute above did, and detailed routing then stops on the guides
+# (DRT-0352) unless the repair allows it as the reroute does.
 while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
+    repair_antennas -allow_congestion
     detailed_route -output_drc $::env(REPORTS_DIR)/5_fix_drc.rpt -verbose 1
     incr round
 }
