@@ -154,11 +154,21 @@ proc window_ends {corner} {
 }
 
 proc window_report {label} {
-    global corners partition
+    global corners partition sink window_early window_late
     foreach corner $corners {
         lassign [window_ends $corner] early early_name late late_name
         puts [format "eco_fix_top.tcl: %s, %s: core-domain window %.3f ns, from %.3f ns at %s to %.3f ns at %s" \
             $label $corner [expr {$late - $early}] $early $early_name $late $late_name]
+        if {[info exists window_early($corner)]} {
+            set before 0
+            set after 0
+            foreach name [array names sink] {
+                set at [dict get $sink($name) $corner]
+                if {$at < $window_early($corner)} { incr before }
+                if {$at > $window_late($corner)} { incr after }
+            }
+            puts "eco_fix_top.tcl:   $before top registers before the window and $after after it"
+        }
         foreach name [lsort [array names partition]] {
             puts [format "eco_fix_top.tcl:   %s at %s, %.3f to %.3f ns" $name $corner {*}[dict get $partition($name) $corner]]
         }
