@@ -214,29 +214,36 @@ window_measure
 window_report "before"
 
 # The window's place. The partitions cannot be clocked earlier, so the
-# window ends no earlier than the latest partition register. At the slow
-# corner, which binds, its start is the one from there to the earliest
-# partition register that leaves the fewest top registers outside; at the
-# fast corner it starts at the earliest sink.
+# window ends no earlier than the latest partition register. A partition
+# or a group of top registers is cheaply delayed by a buffer in front,
+# while a late top register needs its branch driven harder, which the
+# placement's density often refuses. At the slow corner, which binds, the
+# window's start is therefore the one, up to 0.25 ns after that earliest
+# end, that leaves the fewest top registers outside it, each late one
+# counted four times. At the fast corner it starts at the earliest sink.
 set late_partition(slow) -1e9
 set late_partition(fast) -1e9
-set early_partition 1e9
 foreach name [array names partition] {
     foreach corner $corners {
         set late_partition($corner) [expr {max($late_partition($corner), [lindex [dict get $partition($name) $corner] 1])}]
     }
-    set early_partition [expr {min($early_partition, [lindex [dict get $partition($name) slow] 0])}]
 }
 set arrivals [lsort -real [lmap name [array names sink] { dict get $sink($name) slow }]]
-set best_outside -1
-for {set start [expr {$late_partition(slow) - $window_width}]} {$start <= max($early_partition, $late_partition(slow) - $window_width)} \
-        {set start [expr {$start + 0.005}]} {
-    set outside 0
+set best_cost -1
+set first_start [expr {$late_partition(slow) - $window_width}]
+for {set step 0} {$step <= 50} {incr step} {
+    set start [expr {$first_start + 0.005 * $step}]
+    set early 0
+    set late 0
     foreach at $arrivals {
-        if {$at < $start || $at > $start + $window_width} { incr outside }
+        if {$at < $start} { incr early }
+        if {$at > $start + $window_width} { incr late }
     }
-    if {$best_outside < 0 || $outside < $best_outside} {
-        set best_outside $outside
+    set cost [expr {$early + 4 * $late}]
+    if {$best_cost < 0 || $cost < $best_cost} {
+        set best_cost $cost
+        set best_early $early
+        set best_late $late
         set window_early(slow) $start
     }
 }
@@ -246,7 +253,7 @@ set window_late(fast) [expr {max($window_early(fast) + $window_width, $late_part
 foreach corner $corners {
     puts [format "eco_fix_top.tcl: %s window %.3f to %.3f ns" $corner $window_early($corner) $window_late($corner)]
 }
-puts "eco_fix_top.tcl: $best_outside top registers outside the slow window"
+puts "eco_fix_top.tcl: $best_early top registers before the slow window and $best_late after it"
 
 proc inside_late {times} {
     global window_late corners
@@ -294,10 +301,12 @@ foreach name [lsort [array names partition]] {
 
 # Late top registers: the buffers above them one size stronger, from
 # their own clock net's driver up their branch, one buffer a net at each
-# attempt. Most are late by a long wire ahead of a buffer beside them,
-# which its driver, not the buffer itself, must drive harder.
+# attempt and each buffer once a pass. Most are late by a long wire ahead
+# of a buffer beside them, which its driver, not the buffer itself, must
+# drive harder.
 set stronger_buffer {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set upsized {}
+set clock_sized [dict create]
 for {set attempt 0} {$attempt < 4} {incr attempt} {
     set late_nets [dict create]
     foreach name [array names sink] {
@@ -329,12 +338,12 @@ for {set attempt 0} {$attempt < 4} {incr attempt} {
         set master [[$target getMaster] getName]
         $target swapMaster [[ord::get_db] findMaster [dict get $stronger_buffer $master]]
         lappend upsized [$target getName]
+        dict set clock_sized [$target getName] [list $master {*}[$target getLocation]]
         puts "eco_fix_top.tcl: [$target getName] made [dict get $stronger_buffer $master] for [llength $names] late registers on $net"
         incr changed
         incr clock_moves
     }
     if {$changed == 0} break
-    set upsized {}
     window_measure
 }
 foreach item $left_late {
@@ -358,21 +367,73 @@ dict for {net names} $early_nets {
         set y [expr {$y + $py}]
     }
     set count [llength $names]
-    set buffer [buffer_insert $delay_cell $net_object($net) $loads \
-        [list [expr {$x / double($count) / $dbu}] [expr {$y / double($count) / $dbu}]] eco_window_$clock_moves]
-    window_update $names
-    set fits 1
-    foreach name $names {
-        if {![inside_late $sink($name)]} { set fits 0 }
-    }
-    if {!$fits} {
-        buffer_undo $buffer
+    set location [list [expr {$x / double($count) / $dbu}] [expr {$y / double($count) / $dbu}]]
+    set added 0
+    for {set step 0} {$step < 3} {incr step} {
+        set buffer [buffer_insert $delay_cell [get_nets -of_objects [lindex $loads 0]] $loads $location \
+            eco_window_$clock_moves]
         window_update $names
-        continue
+        set fits 1
+        set still_early 0
+        foreach name $names {
+            if {![inside_late $sink($name)]} { set fits 0 }
+            if {[dict get $sink($name) slow] < $window_early(slow)} { set still_early 1 }
+        }
+        if {!$fits} {
+            buffer_undo $buffer
+            window_update $names
+            break
+        }
+        incr added
+        incr clock_moves
+        if {!$still_early} break
     }
-    puts "eco_fix_top.tcl: $count early registers on $net delayed by [$buffer getName]"
-    incr clock_moves
+    if {$added} {
+        puts "eco_fix_top.tcl: $count early registers on $net delayed by $added buffers"
+    }
 }
+window_measure
+
+# The clock changes are legalized on their own, every other cell locked.
+# A buffer made stronger that found no room within 10 um goes back to its
+# size and place, since legalization carried such buffers away from the
+# registers beside them on a trial from T24's rounds, and their new wires
+# added up to 1.2 ns.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $clock_sized $name] || ![info exists before($name)]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+set reach [expr {10 * $dbu}]
+set reverted 0
+dict for {name was} $clock_sized {
+    set inst [$block findInst $name]
+    lassign $was master x y
+    lassign [$inst getLocation] now_x now_y
+    if {abs($now_x - $x) + abs($now_y - $y) <= $reach} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setLocation $x $y
+    puts [format "eco_fix_top.tcl: %s back to %s, legalization moved it %.1f um" $name $master \
+        [expr {(abs($now_x - $x) + abs($now_y - $y)) / double($dbu)}]]
+    incr reverted
+}
+if {$reverted} {
+    foreach name [dict keys $clock_sized] {
+        set inst [$block findInst $name]
+        lassign [dict get $clock_sized $name] master
+        if {[[$inst getMaster] getName] eq $master} { $inst setPlacementStatus LOCKED; lappend locked $inst }
+    }
+    detailed_placement
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "eco_fix_top.tcl: [expr {[dict size $clock_sized] - $reverted}] clock buffers kept stronger, $reverted put back"
+
 window_measure
 window_report "after the clock moves"
 fix_slack "after the clock moves"
