@@ -114,7 +114,7 @@ $(FLOW_BUILD)/$(1)/backend.key: FORCE
 
 $(FLOW_BUILD)/$(1)/eco.key: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/clock_split.tcl \
+	@{ sha256sum flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/clock_split.tcl $$(ECO_SCRIPT_$(1)) \
 	     $$(if $$(TRUNK_WIDEN_$(1)),flow/scripts/trunk_widen.tcl) \
 	     $$(if $$(TRUNK_GUARD_$(1)),flow/scripts/trunk_guard.tcl); \
 	   echo "rounds $$(ECO_ROUNDS_$(1))"; \
@@ -200,6 +200,7 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 # clock change to that limit at both corners.
 ECO_ROUNDS_vsc_pipe = 1 2 3 4
 ECO_ROUNDS_vsc_top  = 1 2
+ECO_SCRIPT_vsc_top  = flow/scripts/eco_top.tcl
 ECO_MOVES_vsc_top   = sizeup,swap,clone,split
 TRUNK_WIDEN_vsc_top = 1
 TRUNK_GUARD_vsc_top = 1
@@ -210,7 +211,7 @@ $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/ec
 	    ECO_ROUND=$$$$round $$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
 	        RUN_LOG_NAME_STEM=5_4_eco_extract_$$$$round || exit 1; \
 	    ECO_ROUND=$$$$round $$(if $$(ECO_MOVES_$(1)),SETUP_MOVE_SEQUENCE=$$(ECO_MOVES_$(1))) \
-	        $$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	        $$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$$(or $$(ECO_SCRIPT_$(1)),flow/scripts/eco.tcl) \
 	        RUN_LOG_NAME_STEM=5_4_eco_$$$$round || exit 1; \
 	    test -f $(call flow_results,$(1))/5_route.odb || exit 1; \
 	    $$(if $$(TRUNK_GUARD_$(1)),GUARD_STEP=round_$$$$round $$(call flow_orfs,$(1)) run \
