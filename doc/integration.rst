@@ -227,12 +227,28 @@ Port register skew (ns)     0.429     0.294      0.207
 Clock slew, worst (ps)                127.9
 =========================== ========= ========== =========
 
-Both meet the specification (0.5 ns and 150 ps). The last repair stage
+Both meet the specification (0.5 ns and 150 ps). T24's last repair stage
 made the three clock buffers above five ``u_fetch/read_data`` registers
-one size stronger (0.521 ns at slow before it). Across both levels the registers spread over 1.030 ns at slow
-in the flat timing, because the repair rounds delayed the clock of a few
-top registers for setup and the partitions' registers sit earlier than
-the top's; that stands in the open items (section 10).
+one size stronger (0.521 ns at slow before it). Across both levels the
+registers spread over 1.030 ns at slow in T24's flat timing, because its
+repair rounds delayed the clock of a few top registers for setup and the
+partitions' registers sit earlier than the top's; that stands in the open
+items (section 10).
+
+The flow now gives the top two repair rounds, whose only clock changes
+are fanout splits, and its last repair stage holds the core-domain window
+across the levels. The stage takes each top register's clock arrival at
+both corners, midway between early and late, and each partition's window
+as its clk pin's arrival plus the shortest and longest paths of its own
+tree. The partition's tree is measured from its final database with the
+repair extraction's corner scaling (run R14: 1.776 to 2.280 ns at slow,
+0.787 to 0.994 ns at fast). The window is 0.65 ns wide, 0.05 ns inside
+the limit. A partition before it gets buffers ahead of its root gate, an
+early group of top registers a buffer ahead of it, and a late group
+stronger buffers up its branch, kept only where legalization leaves them
+within 10 um. Useful skew for setup follows, only where the register stays
+inside the window at both corners. No finished layout has been made with
+this stage yet.
 
 The partition has six scan chains, which the top passes to its ports
 (section 7).
@@ -593,11 +609,16 @@ project's pending list with its figure, and the table below repeats them as
 last measured. Run T24 (the top, commit c0f0a6e's RTL with the flow of
 commit 1d1f4e0) with run R14 (the partition) meets setup (+0.065 ns at
 slow), hold (+0.026 ns), the clock, electrical, routing, LVS and DRC
-checks at the top, and passes every check in the partition.
+checks at the top, and passes every check in the partition. The current
+RTL (commit a040f7e, the core reset state's synchronizers without reset)
+is not laid out at the top: run T25 stopped in its second repair round
+after the first round's reroute detoured long nets by several
+millimetres.
 
 =============================== ==================================================== ========
 Item                            Last figure                                          Run
 =============================== ==================================================== ========
+Top layout on the current RTL   none; T25 stopped in repair round 2                  T25
 Mutants, top                    25 of 30 caught against 26                           T24
 Throughput                      1.232 samples per clock against 1.6                  bench
 Core-domain skew, flat          1.030 ns at slow against 0.7 ns (0.413 ns at fast)   T24

@@ -20,36 +20,41 @@ the port end (east), logic between them. Right, the routed top (run T24):
 the four partitions as blocks, the top's logic in the spine between
 them.*
 
-**Status (figures from runs made on commit `1d1f4e0`; later commits change
-only documents and the pending list):** both levels are built on the
-current RTL (commit `c0f0a6e`, the core reset mend) with the flow of
-commit `1d1f4e0`. The partition (run R14, which repeats R12c and R13 exactly) is
-signed off: `SIGNOFF PASS vsc_pipe`. The top (run T24, `runs/t24_vsc_top.rst`)
-passes every check of its whole sign-off except two that stay open in
-`signoff/pending`: `SIGNOFF OPEN vsc_top (not signed off): 29 passed; open: mutants, goals; not applicable: frozen, rebuilt, faults`. The open two are the
-mutant bar (25 of 30 caught against 26; the five survivors are traced in
-`tb/mutants.rst`) and the throughput goal (1.232 against 1.6 samples per
-clock). So the top is not signed off. Setup +0.065 ns at slow, hold
-+0.026 ns at fast, port registers within 0.429 ns of the mean clock
-arrival, every net whole (release 1.0's open trunk is gone), DRC and LVS
-clean. Of the own checks, all pass on T24 but two: flat timing
-(core-domain skew 1.030 ns at slow against 0.7, set by registers whose
-clock the repair rounds delayed for setup) and the stricter antenna deck
-(30 markers at three places). Every netlist simulation passes.
+**Status (layout figures from runs made on commit `1d1f4e0`, run T25's
+from the flow of commits `57fd9b7` to `d997176`):** the RTL changed after the last layout, so the top is not laid
+out on the current RTL. Commit `a040f7e` gives the pclk and tck copies of
+the core reset state synchronizers without reset: reset by `presetn`,
+the pclk copy read "in reset" until the fourth pclk edge after release,
+so the first APB access after `presetn` ended with PSLVERR while the core
+ran. The partition's RTL is unchanged, and the partition (run R14) stays
+signed off: `SIGNOFF PASS vsc_pipe`. The last top layout is run T24, on
+the RTL before that mend (commit `c0f0a6e`): its sign-off read
+`SIGNOFF OPEN vsc_top (not signed off): 29 passed; open: mutants, goals`,
+with setup +0.065 ns at slow, hold +0.026 ns at fast and DRC and LVS
+clean, and its flat core-domain skew 1.030 ns at slow against 0.7 (own
+check). Run T25, the top on the current RTL with repair rounds and a last
+repair stage that hold every clock change to that skew limit, was stopped
+in its second repair round (`runs/t25_vsc_top.rst`): the first round's
+incremental global route ended congested and detoured long nets by up to
+3.3 mm, and the next extraction read setup -4.905 ns. So the top is not
+signed off, its layout is one RTL commit behind, and the hand-off views
+are still release 1.0's.
 
 **How T24 got there:** T23 routed clean and stopped in its first repair
 round on a resizer error (RSZ-0074); with the buffering move left out the
-same round stopped on the buffer removal move (Signal 11). The top's
-rounds now use sizing, pin swaps, cloning and load splitting only, and ran
+same round stopped on the buffer removal move (Signal 11). T24's
+rounds used sizing, pin swaps, cloning and load splitting only, and ran
 through with every partition clock trunk joined after each round. Their
 result missed sign-off by a few picoseconds on a clock-gating check
 (-0.024 ns), one register's load (300.2 fF against 300) and five port
-registers' clock arrival (0.521 ns against 0.5). A last repair stage
-(`flow/scripts/eco_fix_top.tcl`, `make flow-fix-vsc_top`) isolates the
-slow single-size gates and the heavy drivers with buffers and strengthens
+registers' clock arrival (0.521 ns against 0.5). T24's last repair stage
+(`flow/scripts/eco_fix_top.tcl` at commit `1d1f4e0`) isolated the
+slow single-size gates and the heavy drivers with buffers and strengthened
 the three clock buffers above the late registers. Its sign-off failed
 only on the three pending rows of release 1.0's open trunk, which had
-nothing left under them; made again without them it reads SIGNOFF OPEN.
+nothing left under them; made again without them it read SIGNOFF OPEN.
+The flow at commit `1d1f4e0` rebuilds T24 from T23's stages on the RTL of
+commit `c0f0a6e`.
 
 Release 1.0 (commit `174e36c`, `runs/release_1_0.rst`) was one `make
 signoff` in a fresh clone: the partition signed off (run R13), the top
@@ -132,12 +137,15 @@ throughput and idle power, and the flows for the misses of that pass:
   repair rounds without the resizer's buffering and buffer removal moves,
   and a last repair stage for the gating check, the heavy driver and the
   late port registers that the rounds left.
+- Run T25 (`runs/t25_vsc_top.rst`) built the top from synthesis on the
+  synchronizer mend with two repair rounds and the skew-holding last
+  repair stage, and was stopped in its second round (above).
 
-The figures below come from the runs on the current RTL: the partition's
-from run R14, which repeats R12c's and R13's databases and sign-off
-figures exactly, and the top's from run T24 (its sign-off after the last
-repair stage), where not marked as an earlier run. Each figure names its
-run.
+The figures below come from the partition's run R14, which repeats R12c's
+and R13's databases and sign-off figures exactly, and from the top's run
+T24 (its sign-off after the last repair stage, on the RTL of commit
+`c0f0a6e`, one commit before the current RTL), where not marked as
+another run. Each figure names its run.
 
 ## Targets and results
 
@@ -146,8 +154,8 @@ run.
 | Core clock, slow corner, OCV | 8.51 ns | pipe: setup +0.038 ns at slow with maximum RC, hold +0.049 ns at fast (sign-off) | runs R13 and R12c |
 | | | top: setup +0.065 ns at slow with maximum RC, hold +0.026 ns at fast (sign-off of T24; T24a before the last repair stage -0.024 ns; release T22 +0.043 ns and +0.041 ns) | run T24 |
 | | | top and pipes flat (own script, the flow's Liberty): setup +0.038 ns at slow (T22 -0.076 ns on a reset recovery check), hold +0.086 ns at slow and 0.000 ns at fast | T24 with R14 |
-| Placed WNS before routing | at least -0.43 ns | pipe met (R3 on); top -0.02 ns (T19, T20 and T22, the same placement; -0.066 ns in T13); T23's new placement, which T24 continues, was not read at this point (its global route read -0.83 ns) | runs R13, T13, T22, T23 |
-| Core-domain skew across levels | at most 0.7 ns | 1.030 ns at slow (from `u_pipe1`'s registers at 3.782 ns to `u_walk/coefficient_selected[0][37]` at 4.813 ns, a register whose clock the repair rounds delayed for setup), 0.413 ns at fast (own flat timing; T22 0.740 ns, T20 1.282 ns) | T24 with R14 |
+| Placed WNS before routing | at least -0.43 ns | pipe met (R3 on); top -0.02 ns (T19, T20 and T22, the same placement; -0.066 ns in T13); T23's new placement, which T24 continues, was not read at this point (its global route read -0.83 ns); T25 +0.003 ns after the placement's repair, -1.135 ns at global route | runs R13, T13, T22, T23, T25 |
+| Core-domain skew across levels | at most 0.7 ns | 1.030 ns at slow (from `u_pipe1`'s registers at 3.782 ns to `u_walk/coefficient_selected[0][37]` at 4.813 ns, a register whose clock the repair rounds delayed for setup), 0.413 ns at fast (own flat timing; best 0.740 ns in T22, T20 1.282 ns); the flow now holds the rounds' and the last repair stage's clock changes to the limit, not yet seen on a finished layout (T25 stopped) | T24 with R14 |
 | Throughput, benchmark | at least 1.6 samples per clock | 1.232 measured with merged fills (11,628 clocks; 1.184 before); the cycle model gives 12,097 clocks before merged fills, as the testbench does, and bounds the planned levers at 1.568 | `+test=workload` on commit 5719b85, runs/throughput.rst |
 | Partition utilization | 53% (cells and macros over the core at placement) | 53.0% placed; 57.9% routed beside it (own script and sign-off) | runs R13, R12c |
 | Cells, partition | 17,000 planned, 34,000 locked | 42,037 at synthesis (39,029 logic cells, 7,267 registers) | run R13 |
@@ -222,33 +230,63 @@ Closed:
   mutant bar and the throughput goal (above). Release 1.0's open trunk,
   with its routing, LVS and parasitics failures, is gone, and so are its
   pending rows.
+- The first APB access after `presetn` (commit `a040f7e`, RTL only): the
+  synchronizers of the core reset state in pclk and tck have no reset, so
+  `presetn` and `trst_n` leave the bridge's and the TAP's copy of it as
+  the core's. `+test=resets` now reads ID, and writes CONTROL, in the first
+  pclk cycle after a `presetn` pulse with the core running, and after
+  `presetn` released 4 us after the other resets; each must complete
+  within 16 pclk with PSLVERR 0. The four-state unit bench pulses `presetn`
+  at six pclk phases and `trst_n` at four tck phases and holds both copies
+  at 1. Both fail on the RTL before (four BENCH FAIL lines; 16 unit
+  failures in the RTL and the gate view) and pass now, and `signoff run
+  --only lock,design,bench` passes all 17 bench items. Specification 9.1
+  and Interface Specification 6.3 and 8.3 state it.
+- `make signoff` fails when an own script or netlist simulation fails or
+  cannot run (commit `fee0d73`): `signoff-verdicts` runs every own step
+  and every simulation with `make -k`, reads the command's verdicts, and
+  exits non-zero naming what failed. Seen failing on a missing database
+  and on a missing netlist, and passing on T24's.
 
 Open (every measured miss stands in `signoff/pending` with its figure):
 
-- The top is not signed off: its sign-off on the current RTL (run T24)
-  leaves two checks open, the mutant bar (25 of 30 against 26; survivors
+- The current RTL (commit `a040f7e`) is not laid out at the top: run T25
+  was stopped in its second repair round (`runs/t25_vsc_top.rst`). Its
+  first round isolated 23 drivers of long nets with buffers beside them,
+  and the incremental global route of its 981 rerouted nets ended
+  congested (GRT-0115, which T24's rounds never met) and detoured nets
+  such as `m_axi_rdata[11]` from 2,126 to 5,458 um; the next extraction
+  read setup -4.905 ns with slews up to 6.27 ns. The last repair stage's
+  reroute met the same congestion on a trial from T24's rounds. How the
+  top's repairs reroute without such detours is the next work; until
+  then T24 is the top's layout, on the RTL of commit `c0f0a6e`, and a
+  sign-off of it against the current RTL would fail its RTL comparison.
+- The top is not signed off: its sign-off on the RTL of commit `c0f0a6e`
+  (run T24) leaves two checks open, the mutant bar (25 of 30 against 26; survivors
   4 and 9 change no output within the view limits, 12 and 19 act only on
   clock gates that the bench cannot see, 21 only inside a window that the
   interface specification leaves open; `tb/mutants.rst` sections 3.3, 3.4
   and 4.4) and the throughput goal below. Every other check passes.
 - The hand-off views (`make views`, `make views-check`) were not built from
-  T24; the views of release 1.0 are the last built.
+  T24 or T25; the views of release 1.0 are the last built.
 - The top's repair rounds do without the resizer's buffering and buffer
   removal moves, which stopped T23's first round (RSZ-0074) and T24's
-  first try of it (Signal 11 in `Resizer::stitchTrees`), and the last repair stage's clock
-  part is a list of three buffers taken from T24's first sign-off, not a
-  rule: the flow's two-corner session did not read the port registers'
-  clock arrival as sign-off does (`runs/t24_vsc_top.rst` section 4). A
-  new layout must find its late port registers again.
+  first try of it (Signal 11 in `Resizer::stitchTrees`).
 - Flat timing (own script) at slow: core-domain skew 1.030 ns against 0.7
-  (0.413 ns at fast), from `u_pipe1`'s registers at 3.782 ns to
+  (0.413 ns at fast) on T24, from `u_pipe1`'s registers at 3.782 ns to
   `u_walk/coefficient_selected[0][37]` at 4.813 ns, whose clock passes two
-  delay cells that the third and fourth repair rounds added for setup
-  (useful skew). T22 read 0.740 ns. The rounds' useful skew is not held
-  to the cross-level skew limit, and the partitions' pins still sit about
-  0.25 ns early against the top's registers (trial T21). Setup, recovery
-  and hold now pass flat (+0.038 ns at slow; T22's -0.076 ns recovery miss
-  is gone).
+  delay cells that T24's third and fourth repair rounds added for setup
+  (useful skew); the best figure is T22's 0.740 ns. The flow now takes
+  two rounds at the top, with no useful skew, and its last repair stage
+  (`flow/scripts/eco_fix_top.tcl`, commits `57fd9b7` to `84521a9`) places
+  every clk sink of both levels in a window 0.05 ns inside the limit at
+  both corners, with the partition's tree measured from its final
+  database (`partition_tree.tcl`), before any useful skew. On T24's rounds
+  database its own estimate of the window agreed with the flat timing
+  within 0.031 ns, and its clock moves alone left 19 top registers
+  outside the window (T24's delayed registers among them); no finished
+  layout has been made with it (T25 stopped), so the figure stands.
+  Setup, recovery and hold pass flat on T24 (+0.038 ns at slow).
 - Throughput 1.232 against 1.6 after three attempts; the model's bound of
   the planned levers is 1.568, set by the fill writes' bank clocks.
 - The stricter antenna deck (own check): 30 markers of rule Ant.b at three places, ten each (T24; T22 50 at five, T20 38, T19 58, T13 100). The release's partition gates gave 30 as well, and T22's two top gates no longer show; that the three places are the partition's gates was not checked.
@@ -258,8 +296,8 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   names. The antenna repair below the cumulative limit waits on branch
   `wt-antmargin`.
 - CI: `make ci` runs coverage and the mutants of both levels and the
-  unit benches again (commit `6cc2f0d`). CI passed on commit `7230c7a` in
-  1,535 s (25.6 minutes) on its fifteen CPUs, above the 20 aimed at and
+  unit benches again (commit `6cc2f0d`). CI passed on commit `01a71df` in
+  1,546 s (25.8 minutes; 1,535 s on commit `7230c7a`) on its fifteen CPUs, above the 20 aimed at and
   well within the 180 allowed; one generated C++ file of the top's bench
   (8.75 MB) compiles on one thread for about 17.6 minutes of it. The top's
   mutant draw on the current RTL catches 25 of 30 against 26 (pending).
@@ -412,7 +450,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-test, generated cases up to date, the unit benches, `signoff` design, bench, coverage and mutants at both levels (CPUs 5 to 14), the partition through placement with the floorplan check (CPUs 0 to 4), and `signoff --early` on both levels |
-| `make unit` | the four-state unit benches of the clock-domain crossings and held data (`scripts/unit_sims.sh`, Icarus on the RTL and on generic gates, 40 s) |
+| `make unit` | the four-state unit benches of the clock-domain crossings and held data (`scripts/unit_sims.sh`, Icarus on the RTL and on generic gates, about 54 s) |
 | `make bench`, `make bench-pipe` | `signoff run signoff/vsc_top.toml --only lock,design,bench` (the partition's for `bench-pipe`) |
 | `make function`, `make function-pipe` | the same with coverage and mutants, as CI runs them; they also run in each level's whole sign-off |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
