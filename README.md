@@ -259,8 +259,9 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   read setup -4.905 ns with slews up to 6.27 ns. The last repair stage's
   reroute met the same congestion on a trial from T24's rounds. How the
   top's repairs reroute without such detours is the next work; until
-  then T24 is the top's layout, on the RTL of commit `c0f0a6e`, and a
-  sign-off of it against the current RTL would fail its RTL comparison.
+  then T24 is the top's layout, on the RTL of commit `c0f0a6e`. Its four
+  synchronizer flops still have the APB and TAP resets, so it was not
+  signed off against the current RTL.
 - The top is not signed off: its sign-off on the RTL of commit `c0f0a6e`
   (run T24) leaves two checks open, the mutant bar (25 of 30 against 26; survivors
   4 and 9 change no output within the view limits, 12 and 19 act only on
