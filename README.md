@@ -161,8 +161,8 @@ another run. Each figure names its run.
 | Cells, partition | 17,000 planned, 34,000 locked | 42,037 at synthesis (39,029 logic cells, 7,267 registers) | run R13 |
 | Cells, top | 50,000 corrected estimate, 100,000 locked | 52,696 logic cells, 12,205 registers (sign-off's count of the final netlist; 62,858 synthesis cells) | run T24 |
 | Scan chains | no pipe chain longer than the top's longest | pipe: six chains of 1,167 or 1,168; top: nine core chains of 1,335 or 1,336, 62 (pclk) and 94 (tck), within the floorplan check's 1,400; all 35 flushed on the final netlists | own scan simulation and floorplan check, T24 with R14 |
-| Coverage | 90% of lines and branches | pipe 99.27% / 98.76%; top 99.39% / 99.21% | sign-off runs R14, T24 |
-| Mutants | 26 of 30, 14 of 20 | pipe 28 / 19 (R14); top 25 of 30 and 19 of 20 on the current RTL, which misses the first bar (open; survivors traced in `tb/mutants.rst` section 4.4); 26 / 19 on the release's RTL (T22) | sign-off runs R14, T24, T22 |
+| Coverage | 90% of lines and branches | pipe 99.27% / 98.76%; top 99.39% / 99.21% (also on commit `a040f7e`) | sign-off runs R14, T24; `make function` on commit `a040f7e` |
+| Mutants | 26 of 30, 14 of 20 | pipe 28 / 19 (R14); top 25 of 30 and 19 of 20 on the current RTL, which misses the first bar (open; survivors traced in `tb/mutants.rst` section 4.4); 26 / 19 on the release's RTL (T22); the same 25 and 19 with the same survivors on commit `a040f7e` | sign-off runs R14, T24, T22; `make function` on commit `a040f7e` |
 | Channels between partitions | at most 40 um | 37.8 um | own script, T24 |
 | Blend loop | at most 5 clocks | 3 clocks on the final netlists, 4 pipes; RTL assertion in every bench run | own netlist monitor, T24 with R14 |
 | Power, peak | larger of render and BIST | pipe: render 40.1 mW, BIST 49.3 mW, idle 0.015 mW; top: render 209.3 mW, BIST 170.3 mW and idle 166.5 mW, each with the four pipes counted at their render figure | sign-off runs R14, T24 |
