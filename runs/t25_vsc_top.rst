@@ -101,8 +101,12 @@ reroute's, around congested regions. The first round's isolation buffers
 sit beside their drivers and take the whole of a long net, and the
 congested incremental route detoured those nets and others by several
 millimetres. The second round would have isolated the same drivers again,
-so the run was stopped there. Whether the rounds' global route takes the
-flow's layer adjustments, and where its congestion lay, was not read.
+so the run was stopped there. A repeat of round 1 on a copy of the
+routed database, stopped after its global route, met the same warning at
+the same point (the rounds repeat exactly at twelve threads). Whether the
+rounds' global route takes the flow's layer adjustments, and where its
+congestion lay, was not read: the incremental route wrote no congestion
+report.
 
 4 The last repair stage on T24's rounds
 =======================================
