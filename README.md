@@ -21,12 +21,12 @@ the four partitions as blocks, the top's logic in the spine between
 them.*
 
 **Status (layout figures from runs made on commit `1d1f4e0`, run T25's
-from the flow of commits `57fd9b7` to `d997176`):** the RTL changed after the last layout, so the top is not laid
-out on the current RTL. Commit `a040f7e` gives the pclk and tck copies of
-the core reset state synchronizers without reset: reset by `presetn`,
-the pclk copy read "in reset" until the fourth pclk edge after release,
-so the first APB access after `presetn` ended with PSLVERR while the core
-ran. The partition's RTL is unchanged, and the partition (run R14) stays
+from the flow of commits `57fd9b7` to `d997176`):** the RTL changed after
+the last layout, so the top is not laid out on the current RTL. Commit
+`a040f7e` passes the pclk and tck copies of the core reset state through
+synchronizers without reset: reset by `presetn`, the pclk copy read "in
+reset" until the fourth pclk edge after release, so the first APB access
+after `presetn` ended with PSLVERR while the core ran. The partition's RTL is unchanged, and the partition (run R14) stays
 signed off: `SIGNOFF PASS vsc_pipe`. The last top layout is run T24, on
 the RTL before that mend (commit `c0f0a6e`): its sign-off read
 `SIGNOFF OPEN vsc_top (not signed off): 29 passed; open: mutants, goals`,
