@@ -229,7 +229,9 @@ def box_range(view, row, low, high):
 
 
 def box_meets_tile(view, low, high, tx, ty):
-    """Screen box widened by one pixel against the tile, and the slice range against 0..K."""
+    """Screen box widened by one pixel against the tile, and the slice range
+    widened by one slice on each side: floor(kmax) >= -1 covers the rounding
+    of a corner value below slice 0, as floor(kmin) <= K does above K - 1."""
     x0 = TILE_SIZE * tx
     y0 = TILE_SIZE * ty
     x_min, x_max = box_range(view, view.A, low, high)
@@ -237,7 +239,7 @@ def box_meets_tile(view, low, high, tx, ty):
     k_min, k_max = box_range(view, view.C, low, high)
     return (floor_fixed(x_max) >= x0 - 1 and floor_fixed(x_min) <= x0 + TILE_SIZE and
             floor_fixed(y_max) >= y0 - 1 and floor_fixed(y_min) <= y0 + TILE_SIZE and
-            floor_fixed(k_max) >= 0 and floor_fixed(k_min) <= view.K)
+            floor_fixed(k_max) >= -1 and floor_fixed(k_min) <= view.K)
 
 
 def brick_order(view, bricks):

@@ -74,7 +74,8 @@ module vsc_walk
   // ----------------------------------------------------------------------------
   // Constant 0 is the first brick's minimum, 1 the x wrap with a y step, 2
   // the x and y wrap with a z step, and 3 the brick's span (8 * sum of |a_j|)
-  // plus the height of the widened tile or of the slice range. Five phases of
+  // plus the height of the widened tile (18) or of the widened slice range
+  // (K + 2: slices -1 to K). Five phases of
   // repeated addition build them, and phase 0 leaves its sum for phase 1.
   localparam int CONSTANTS = 4;
 
@@ -100,6 +101,13 @@ module vsc_walk
 
   // K + 1, the high bound of the slice range plus one
   assign slice_fold = 16'(slice_count) + 16'd1;
+
+  // K + 2, the height of the slice range widened by one slice on each side,
+  // so that a box passes when floor(kmax) >= -1 and floor(kmin) <= K. The
+  // low side covers the rounding of a corner value (Specification 5.4), as
+  // the one-pixel widening does on screen.
+  logic [15:0] slice_height;
+  assign slice_height = 16'(slice_count) + 16'd2;
 
   always_comb begin
     sum_count    = 4'd0;
@@ -219,8 +227,8 @@ module vsc_walk
   // ----------------------------------------------------------------------------
   // position holds each row's box minimum less (high + 1) * 65536, where
   // high is X0 + 16, Y0 + 16 or K. A box then meets the widened tile and the
-  // slice range when every folded minimum is negative and every folded
-  // maximum (the minimum plus constant 3) is not.
+  // widened slice range when every folded minimum is negative and every
+  // folded maximum (the minimum plus constant 3) is not.
   typedef enum logic [2:0] {
     WALK_IDLE,
     WALK_LOAD,
@@ -552,7 +560,7 @@ module vsc_walk
       end else if (sum_store) begin
         constant_row[2'(sum_phase - 3'd1)][r] <= test_minimum[r];
         if (sum_phase == 3'd3) begin
-          test_minimum[r] <= {(r == 2) ? slice_fold : 16'd18, 16'd0};
+          test_minimum[r] <= {(r == 2) ? slice_height : 16'd18, 16'd0};
         end else begin
           test_minimum[r] <= '0;
         end
