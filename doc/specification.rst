@@ -298,15 +298,18 @@ visited in nested loops with z outermost and x innermost. Axis i ascends when
 W_i >= 0 and descends otherwise, which is front to back for every ray.
 
 A brick is visited when its screen box meets the tile widened by one pixel
-and its slice range meets [0, K-1]. For a box of voxel coordinates
+and its slice range meets [0, K-1] widened by one slice. For a box of voxel
+coordinates
 [lo_i, hi_i], the screen x range is
 
   A.(lo - O) + sum_i min(0, A_i (hi_i - lo_i)) to A.(lo - O) + sum_i max(0, A_i (hi_i - lo_i)),
 
 likewise y with B and k with C, in Q16.16 with every product floor-shifted
 (>>> 16). The brick box is [8B_i, 8B_i + 8]. It meets the widened tile when
-floor(xmax) >= X0 - 1 and floor(xmin) <= X0 + 16, likewise for y, and
-floor(kmax) >= 0 and floor(kmin) <= K.
+floor(xmax) >= X0 - 1 and floor(xmin) <= X0 + 16, likewise for y, and the
+widened slice range when floor(kmax) >= -1 and floor(kmin) <= K. Each test
+allows one pixel or one slice beyond the range on both sides, which covers
+the rounding of the computed ranges (section 5.4).
 
 Each visited brick gets an 8-bit reach mask, bit d = dx + 2dy + 4dz for d in
 {0,1}^3. Bit 0 is always set. Bit d is set when brick B + d lies inside the
@@ -318,8 +321,10 @@ One test unit serves the four pipes round-robin and tests one brick a clock.
 A pipe's next brick is tested three clocks after its last at the earliest,
 because the row values are written back after the test. Each row value is
 held in 32 bits as the box minimum less (high + 1) x 65536, with high equal
-to X0 + 16, Y0 + 16 or K. A box then meets the widened tile and the slice
-range when every folded minimum is negative and every folded maximum is not.
+to X0 + 16, Y0 + 16 or K, and the folded maximum is the folded minimum plus
+the box's span and the height of the widened range: 18 on screen and K + 2
+in k. A box then meets the widened tile and the widened slice range when
+every folded minimum is negative and every folded maximum is not.
 For views within the limits of section 5.4 the folded values stay below 2^29
 in magnitude. The model checks the 32-bit range of every value that the
 walker holds, for every case that it writes and for eight random views of a
@@ -511,6 +516,16 @@ A computed corner k is within e_c = 0.006 slice of the exact value, well
 inside 1/16 slice, so every edge that the exact plane crosses passes the
 test and its crossing obeys the bound above. A slice that passes exactly
 through a corner is therefore never rejected for want of a crossing.
+
+The walker's tests (section 4.1) read screen and slice ranges built from the
+same floor-shifted products, so each computed range end is within e_c of the
+exact one (the span products C_i (hi_i - lo_i) carry only the rounding of C,
+inside the bound). Each test allows one pixel or one slice beyond its range
+on both sides, far more than e_c, so a brick or reach-mask sub-box whose
+exact box meets the tile and the slice range [0, K - 1] is always visited or
+marked. This holds below slice 0 too, where an exact kmax of 0 can be
+computed as just under 0, and for degenerate views, whose slice test is the
+same.
 
 6 Pipe
 ======

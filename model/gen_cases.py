@@ -19,6 +19,9 @@ CASE_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "te
 SAMPLE_LIMIT = 3200
 BEAT_LIMIT   = 3000
 
+# the bench memory repeats every 1 MiB
+BENCH_MEMORY_BYTES = 1 << 20
+
 
 # ----------------------------------------------------------------------------
 # Case assembly
@@ -38,7 +41,8 @@ class Case:
         self.near_faces = 0
 
     def add_image(self, volume):
-        self.images.append(volume.memory_image())
+        placed = model.Volume(volume.bricks, volume.data, volume.base % BENCH_MEMORY_BYTES)
+        self.images.append(placed.memory_image())
         return len(self.images) - 1
 
     def volume(self, volume):
@@ -392,6 +396,87 @@ def corners_case():
     return case
 
 
+# Words 0 to 27 of a view whose slice 0 meets brick (1, 1, 1) only at its
+# front corner, voxel (8, 8, 8), at pixel (25, 25). RA and RB are the exact
+# quotients A*/C* and B*/C* rounded. The model rounds A/C of the rounded words
+# instead, a few LSB away, so its RA and RB are replaced by these.
+CORNER_TOUCH_WORDS = [
+    0x0003654A, 0xFFF56B8E, 0x0015824D,
+    0xFFFFB7B4, 0x00009789, 0xFFFFE7BC,
+    0x00007772, 0x000026B9, 0xFFFF8DEF,
+    0xFFFEE214, 0xFFFF3D0B, 0xFFFE926C,
+    0xFFFF5B5C, 0x00015915, 0xFFFFC8BE,
+    0x00011003, 0x0000582E, 0xFFFEFC3B,
+    0xFFFFB60E, 0xFFFFCD95, 0xFFFFA174,
+    0x00023A00, 0xFFF927D9, 0x0000959F,
+    0xFFFC5246, 0xFFFE4045, 0x0002BF5C,
+    0x00000001,
+]
+CORNER_TOUCH_ENTRY = 0xD2A54B1E
+
+
+def corner_touch_view():
+    signed = [model.wrap32(word) for word in CORNER_TOUCH_WORDS]
+    view = model.View(signed[0:3], signed[3:6], signed[6:9], signed[9:12], CORNER_TOUCH_WORDS[27])
+    if view.words()[:21] != CORNER_TOUCH_WORDS[:21]:
+        raise model.ModelError("corner_touch: A, B and C differ from the model's inverse")
+    for i in range(3):
+        if abs(view.RA[i] - signed[21 + i]) > 8 or abs(view.RB[i] - signed[24 + i]) > 8:
+            raise model.ModelError("corner_touch: RA or RB far from the model's quotient")
+    view.RA = signed[21:24]
+    view.RB = signed[24:27]
+    if view.words() != CORNER_TOUCH_WORDS:
+        raise model.ModelError("corner_touch: view words differ from the listed words")
+    return view
+
+
+def blend_onto_zero(source):
+    pixel = 0
+    for n in range(4):
+        x = 255 * ((source >> (8 * n)) & 0xFF) + 128
+        pixel |= min(255, (x + (x >> 8)) >> 8) << (8 * n)
+    return pixel
+
+
+def corner_touch_case():
+    # Every C_i is negative, so slice 0 reaches brick (1, 1, 1) only at the
+    # sample of pixel (25, 25), t = (8, 8, 8) with every fraction 0. The
+    # brick's floor-shifted kmax is -1 where the exact value is 0. Pixel
+    # (9, 9) of tile (1, 1) must hold that one sample's table entry blended
+    # onto 0, worked out here from the blend rule and not from the model.
+    rng = random.Random(7900)
+    case = Case("corner_touch")
+    data = bytearray(random_field(rng, (2, 2, 2)).data)
+    data[8 + 16 * (8 + 16 * 8)] = 255
+    volume = model.Volume((2, 2, 2), data, base=0x0300_0000)
+    view = corner_touch_view()
+    if view.sample_t(25, 25, 0) != [8 * model.ONE] * 3:
+        raise model.ModelError("corner_touch: pixel (25, 25) of slice 0 is not voxel (8, 8, 8)")
+
+    corner_value = volume.voxel(8, 8, 8)
+    table = random_table(rng)
+    table = [entry if entry != CORNER_TOUCH_ENTRY else entry ^ 1 for entry in table]
+    table[corner_value] = CORNER_TOUCH_ENTRY
+
+    # no other sample of the tile filters to 255, so the entry marks pixel (9, 9) alone
+    expected = blend_onto_zero(CORNER_TOUCH_ENTRY)
+    beats = model.render_tile(view, volume, table, 1, 1).beats()
+    pixels = [word for beat in beats for word in (beat & 0xFFFFFFFF, beat >> 32)]
+    corner_pixel = beats[76] >> 32
+    if expected == 0 or corner_pixel != expected:
+        raise model.ModelError(f"corner_touch: pixel (9, 9) of tile (1, 1) is {corner_pixel:08X}, "
+                               f"expected {expected:08X} from voxel (8, 8, 8) = {corner_value}")
+    if pixels.count(expected) != 1:
+        raise model.ModelError(f"corner_touch: {pixels.count(expected)} pixels hold {expected:08X}")
+
+    case.add_image(volume)
+    case.volume(volume)
+    case.table(table)
+    case.view(view)
+    case.frame(view, volume, table, [(1, 1, 2)])
+    return case
+
+
 def face_rows_view(slices):
     # Texture x grows by half a voxel a row and by 32 LSB a pixel, so row 8 of
     # each tile lies 16 LSB below a brick face at px = k and above it from
@@ -593,7 +678,8 @@ def main(arguments):
     cases = [benchmark_case()]
     cases += [random_case(f"random{n}", 1000 + n) for n in range(4)]
     cases += [faces_case(), faces_case("brick_only", brick_only=True), volume_swap_case(),
-              planes_case(), corners_case(), face_rows_case(), dense_slices_case()]
+              planes_case(), corners_case(), face_rows_case(), dense_slices_case(),
+              corner_touch_case()]
     cases += [merge_case("merge2", 7600, (-30.0, 20.0), [(2, 2, 0), (3, 3, 1)]),
               merge_case("merge3", 7601, (35.0, -15.0), [(3, 2, 1), (2, 3, 2), (3, 3, 3)]),
               merge_case("merge4", 7602, (15.0, 40.0), [(2, 2, 2), (3, 2, 3), (2, 3, 0), (3, 3, 1)]),

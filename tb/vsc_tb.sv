@@ -482,12 +482,10 @@ module vsc_tb;
     ar_held   = 1'b0;
   endfunction
 
+  // The memory repeats every 1 MiB, so that a volume at a high base reads the
+  // image that its case places at the base modulo 1 MiB
   function automatic logic [127:0] memory_word(logic [31:0] addr);
-    logic [31:0] line;
-    line = addr >> 4;
-    if (line < MEMORY_LINES)
-      return memory[line];
-    return '0;
+    return memory[addr[19:4]];
   endfunction
 
   function automatic bit burst_ready(int id);
@@ -1536,7 +1534,8 @@ module vsc_tb;
       fail("brick_only rendered without a single demand fetch");
 
     // slices exactly on brick faces and corners, a brick layer just behind
-    // the last slice, and slices at the densest spacing the view limits allow
+    // the last slice, slices at the densest spacing the view limits allow,
+    // and slice 0 touching a brick at its front corner alone
     if (name == "faces") begin
       load_case("planes");
       render_checked("planes");
@@ -1550,6 +1549,9 @@ module vsc_tb;
       load_case("dense_slices");
       render_checked("dense_slices");
       check_fills("dense_slices", demand_total);
+      load_case("corner_touch");
+      render_checked("corner_touch");
+      check_fills("corner_touch", demand_total);
     end
 
     // both volumes in memory, the second VOLUME right after the first frame
