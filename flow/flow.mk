@@ -115,6 +115,7 @@ $(FLOW_BUILD)/$(1)/backend.key: FORCE
 $(FLOW_BUILD)/$(1)/eco.key: FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/clock_split.tcl $$(ECO_SCRIPT_$(1)) \
+	     $$(ECO_SOURCES_$(1)) \
 	     $$(if $$(TRUNK_WIDEN_$(1)),flow/scripts/trunk_widen.tcl) \
 	     $$(if $$(TRUNK_GUARD_$(1)),flow/scripts/trunk_guard.tcl); \
 	   echo "rounds $$(ECO_ROUNDS_$(1))"; \
@@ -201,6 +202,7 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 ECO_ROUNDS_vsc_pipe = 1 2 3 4
 ECO_ROUNDS_vsc_top  = 1 2
 ECO_SCRIPT_vsc_top  = flow/scripts/eco_top.tcl
+ECO_SOURCES_vsc_top = flow/scripts/eco_route_capacity.tcl
 ECO_MOVES_vsc_top   = sizeup,swap,clone,split
 TRUNK_WIDEN_vsc_top = 1
 TRUNK_GUARD_vsc_top = 1
@@ -238,7 +240,7 @@ FIX_PASSES_vsc_top = 1 2
 $(FLOW_BUILD)/$(1)/fix.key: FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $$(ECO_FIX_$(1)) flow/scripts/eco_extract.tcl flow/scripts/trunk_guard.tcl \
-	     flow/scripts/partition_tree.tcl; \
+	     flow/scripts/partition_tree.tcl flow/scripts/eco_route_capacity.tcl; \
 	   echo "passes $$(FIX_PASSES_$(1))"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 

@@ -49,7 +49,11 @@ foreach inst [$block getInsts] {
 }
 fix_slack "extracted"
 
-# The global router follows the changes from here, as in eco.tcl.
+# The global router follows the changes from here, as in eco.tcl, and
+# reroutes on the free tracks without the layer adjustments, as the
+# rounds do (eco_route_capacity.tcl).
+source [file join [file dirname [info script]] eco_route_capacity.tcl]
+eco_route_capacity
 remove_fillers
 global_route -start_incremental
 

@@ -2,7 +2,7 @@
 # eco_top.tcl : the top's repair round
 # ==============================================================================
 
-# The top's rounds are eco.tcl's, with one difference. Their antenna repair
+# The top's rounds are eco.tcl's, with two differences. Their antenna repair
 # may end its own global route congested where the round's reroute did,
 # and detailed routing then stops on the guides (DRT-0352, run T25's first
 # round after 981 nets were rerouted), so the repair allows congestion as
@@ -10,6 +10,17 @@
 rename repair_antennas eco_repair_antennas
 proc repair_antennas {args} {
     eco_repair_antennas {*}$args -allow_congestion
+}
+
+# Their reroute takes the free tracks without the layer adjustments
+# (eco_route_capacity.tcl), set before the incremental global route starts.
+source [file join [file dirname [info script]] eco_route_capacity.tcl]
+rename global_route eco_global_route
+proc global_route {args} {
+    if {"-start_incremental" in $args} {
+        eco_route_capacity
+    }
+    eco_global_route {*}$args
 }
 
 source [file join [file dirname [info script]] eco.tcl]
