@@ -139,3 +139,62 @@ therefore not laid out. The databases up to detailed routing
 (``5_3_fillcell.odb``) and the first round's result stay in the build
 folder, and the stage keys of that flow are unchanged, so a later run can
 start from them.
+
+6 Trials on T25's databases after the run
+=========================================
+
+On 27 December, on copies of T25's build folder, at one to three threads
+on CPUs 11 to 14 while run T26 ran (scratch scripts, not in the tree).
+
+The reroute's capacity. A global route of all nets in a session that
+loads the routed database (``5_3_fillcell.odb``) routed no net, since
+every net had its wire, and printed its resources: Metal2 306,966 of the
+786,296 tracks that the first global route had, derated by the layer
+adjustment to 174,734; Metal3 442,753 to 286,553; Metal4 434,534 to
+367,590; Metal5 735,159 to 637,687. The existing wires block their
+tracks, and the floorplan's adjustments are then taken off what is left.
+Round 1 repeated up to its global route with the adjustments at 100%,
+50% and 0% of the floorplan's, measuring each rerouted net's guides
+before and after (the sum of each guide's longer side, so about 1.4
+times the wire):
+
+===========================  ============  ============  ============
+Adjustments                  100%          50%           0%
+===========================  ============  ============  ============
+Guides of the 981 nets       439 mm        427 mm        368 mm
+(237 mm before)
+Nets over 0.5 mm longer      89            79            69
+Congestion warning           GRT-0115      GRT-0115      GRT-0115
+===========================  ============  ============  ============
+
+The isolation buffers' new nets are long by construction: the first
+round's isolated drivers in ``u_drain`` sit near y = 840 um and drive
+``g_receive[3]``'s queue registers near y = 1,640 um and a beat register
+near y = 904 um. Commit ``639cbd1`` sets the adjustments to 0 for the
+rounds' and the last repair stage's reroutes.
+
+Round 1 with the adjustments at 0, through detailed routing (three
+threads): detailed routing ended with no violation, and the next
+extraction read setup -2.374 ns and hold +0.048 ns (the original round 1
+led to -4.905 ns). The round still made the setup worse than before it
+(-1.579 ns).
+
+The last repair stage on that result, pass 1 (three threads), with the
+partition's tree measured again from R14 (1.776 to 2.280 ns at slow,
+0.787 to 0.994 ns at fast): the core-domain window read 1.809 ns at slow
+and 0.760 ns at fast before it, from ``u_pipe2`` at 4.658 ns to
+``u_walk/position[1][62]`` at 6.466 ns, with 424 top registers before
+the window it chose (4.978 to 5.628 ns) and 157 after it. It delayed the
+partitions by eight buffers (three for ``u_pipe0``, four for ``u_pipe2``,
+one for ``u_pipe3``) and 101 groups of early registers, sized or
+isolated the slow stages of the paths within 0.05 ns of setup, repaired
+hold and isolated eight drivers over 95% of the capacitance limit: 233
+clock changes, 54 data drivers, 38 buffers, 1,333 nets rerouted. Its
+global route ended without a congestion warning and detailed routing
+with no violation. Its own estimate after the changes read the window at
+1.325 ns at slow, with 145 top registers late; the next extraction read
+setup -0.005 ns, hold -0.081 ns, and the window 1.502 ns at slow and
+0.789 ns at fast, the latest register ``u_walk/pick_position[0][88]`` at
+6.462 ns. The registers behind the window are late by their own tree
+branches, which the stage can only drive harder, so the window cannot
+close on this tree.
