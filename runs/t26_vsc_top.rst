@@ -22,12 +22,15 @@ UTC, 27 December 2026, from the stage logs.
 Step                                           Start       End         Time
 =============================================  ==========  ==========  ===========
 Synthesis and floorplan                        07:43       07:46       3 min
-Placement, first (one repair pass)             07:46       08:13       27 min
-Tree, first (stopped)                          08:13       08:28       15 min
+Placement, first (one repair pass)             07:46       about 08:13 about 27 min
+Tree, first (stopped)                          about 08:13 08:28       about 15 min
 Placement, repair in passes                    08:29       09:28       59 min
 Tree                                           09:28       09:53       25 min
-Global route                                   09:53       10:26       33 min
-Detailed route                                 10:26
+Global route                                   09:53       10:25       32 min
+Detailed route, two antenna repairs            10:25       11:23       58 min
+Repair round 1                                 11:23       11:47       24 min
+Repair round 2                                 11:47       12:06       19 min
+Trunk widening and guard                       12:06       12:07       1 min
 =============================================  ==========  ==========  ===========
 
 2 Placement
@@ -82,3 +85,70 @@ operand select, whose cells lie along the whole spine (in the global
 route's database it runs from y = 570 um to y = 2,302 um and back
 several times). The walker's cells spread over the spine's height with a
 standard deviation of about 600 um in both T25 and T26.
+
+4 Detailed routing and repair rounds
+====================================
+
+Detailed routing ended with no violation after two antenna repairs (162
+and 15 violations found, 243 and 35 diodes; then none). The extraction
+before the rounds read setup -0.704 ns and hold -0.157 ns (T25 -1.579 ns
+and -0.041 ns), with 14 slew and capacitance drivers (T25 23).
+
+========================================  ==================  ==================
+Reading                                   Round 1             Round 2
+========================================  ==================  ==================
+Extracted setup / hold before the round   -0.704 / -0.157 ns  -0.629 / -0.227 ns
+Drivers isolated or made stronger         14                  7
+Sized, pin swaps, hold buffers            33, 55, 34          51, 86, 66
+Own estimate after the repair             -0.297 / +0.050 ns  -0.330 / +0.050 ns
+Nets rerouted                             1,627               692
+Incremental global route                  congested           clean
+                                          (GRT-0115)
+Detailed route, antenna repair            clean; 12 found,    clean; 4 found,
+                                          20 diodes, clean    11 diodes, clean
+========================================  ==================  ==================
+
+Both rounds rerouted with the layer adjustments at 0 (commit
+``639cbd1``). The first round's global route still ended congested, but
+the next extraction read setup 0.075 ns better than before the round
+(T25's first round, with the adjustments, had led to -4.905 ns). Hold
+got worse through each reroute. Every partition clock trunk was joined
+after each round and after the trunk widening.
+
+5 Last repair stage
+===================
+
+The partition's tree, measured again from R14's final database, reads
+1.776 to 2.280 ns at slow and 0.787 to 0.994 ns at fast. Readings of
+``eco_fix_top.tcl`` (window: the core-domain clock window across both
+levels, from the stage's own extraction at sign-off's RC scaling; the
+stage's estimate agreed with the own flat timing within 0.031 ns on
+T24, and the flat timing was not run on T26):
+
+====================================  ====================  ====================
+Reading                               Pass 1                Pass 2
+====================================  ====================  ====================
+Extracted setup / hold before         -0.700 / +0.041 ns    -0.785 / -0.020 ns
+Window before, slow / fast            0.962 / 0.479 ns      0.855 / 0.481 ns
+Partitions at slow, before            4.355 to 4.911 ns     4.555 to 5.181 ns
+Window chosen at slow                 4.501 to 5.151 ns     4.531 to 5.181 ns
+Top registers before / after it       709 / 68              PASS2_COUNTS
+Window after the clock moves, slow    0.834 ns              PASS2_WINDOW
+(own estimate)
+Setup after sizing, useful skew       -0.505, -0.320 ns     PASS2_SETUP
+(own estimate)
+Nets rerouted, global route           1,085, congested      PASS2_REROUTE
+                                      (GRT-0115)
+====================================  ====================  ====================
+
+In pass 1 the partitions were delayed by two buffers each, 149 groups of
+early top registers by one to three buffers, and 40 registers short of
+setup got a delay cell inside the window. The 68 late registers are
+``u_cmd``'s ``view_words`` banks behind the clock gates ``u_cmd/_0954_``
+and ``_0956_``: their leaf buffers were made ``sg13g2_buf_16`` and the
+registers stayed late, since the delay lies at the gates, above the
+buffers that the stage strengthens. Pass 1's reroute ended congested,
+and its estimate of -0.320 ns read -0.785 ns at the next extraction. The
+worst paths are the walker's operand selects, from ``u_cmd/view_update``
+through ``u_setup`` into ``u_walk/coefficient_selected``, whose cells
+lie along the spine (section 3).

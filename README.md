@@ -20,25 +20,24 @@ the port end (east), logic between them. Right, the routed top (run T24):
 the four partitions as blocks, the top's logic in the spine between
 them.*
 
-**Status (layout figures from runs made on commit `1d1f4e0`, run T25's
-from the flow of commits `57fd9b7` to `d997176`):** the RTL changed after
-the last layout, so the top is not laid out on the current RTL. Commit
-`a040f7e` passes the pclk and tck copies of the core reset state through
-synchronizers without reset: reset by `presetn`, the pclk copy read "in
-reset" until the fourth pclk edge after release, so the first APB access
-after `presetn` ended with PSLVERR while the core ran. The partition's RTL is unchanged, and the partition (run R14) stays
-signed off: `SIGNOFF PASS vsc_pipe`. The last top layout is run T24, on
-the RTL before that mend (commit `c0f0a6e`): its sign-off read
-`SIGNOFF OPEN vsc_top (not signed off): 29 passed; open: mutants, goals`,
-with setup +0.065 ns at slow, hold +0.026 ns at fast and DRC and LVS
-clean, and its flat core-domain skew 1.030 ns at slow against 0.7 (own
-check). Run T25, the top on the current RTL with repair rounds and a last
-repair stage that hold every clock change to that skew limit, was stopped
-in its second repair round (`runs/t25_vsc_top.rst`): the first round's
-incremental global route ended congested and detoured long nets by up to
-3.3 mm, and the next extraction read setup -4.905 ns. So the top is not
-signed off, its layout is one RTL commit behind, and the hand-off views
-are still release 1.0's.
+**Status (layout figures from runs made on commit `1d1f4e0`; runs T25
+and T26 from the flow of their records):** the RTL changed twice after
+the last signed-off layout, so the top is not laid out and signed off on
+the current RTL. Commit `a040f7e` passes the pclk and tck copies of the
+core reset state through synchronizers without reset (reset by
+`presetn`, the pclk copy read "in reset" until the fourth pclk edge after
+release, so the first APB access after `presetn` ended with PSLVERR while
+the core ran). Commit `7081e13` widens the walker's slice test by one
+slice below slice 0 (`floor(kmax) >= -1`), so a slice that meets a brick
+only at its front corner keeps its sample. The partition's RTL is
+unchanged, and the partition (run R14) stays signed off: `SIGNOFF PASS
+vsc_pipe`. The last top layout signed off is run T24, on the RTL before
+both mends (commit `c0f0a6e`): `SIGNOFF OPEN vsc_top (not signed off): 29
+passed; open: mutants, goals`, setup +0.065 ns at slow, hold +0.026 ns at
+fast, DRC and LVS clean, and its flat core-domain skew 1.030 ns at slow
+against 0.7 (own check). Run T26, the top from synthesis on the current
+RTL (`runs/t26_vsc_top.rst`), STATE_T26. So the top is not signed off on
+the current RTL, and the hand-off views are still release 1.0's.
 
 **How T24 got there:** T23 routed clean and stopped in its first repair
 round on a resizer error (RSZ-0074); with the buffering move left out the
@@ -139,12 +138,20 @@ throughput and idle power, and the flows for the misses of that pass:
   late port registers that the rounds left.
 - Run T25 (`runs/t25_vsc_top.rst`) built the top from synthesis on the
   synchronizer mend with two repair rounds and the skew-holding last
-  repair stage, and was stopped in its second round (above).
+  repair stage, and was stopped in its second round: its first round's
+  incremental global route ended congested and detoured long nets by up
+  to 3.3 mm. Trials on its databases found that a session on the routed
+  database derates the tracks left free by the wires a second time by the
+  layer adjustments; the top's reroutes now go without them (commit
+  `639cbd1`).
+- Run T26 (`runs/t26_vsc_top.rst`) builds the top from synthesis on the
+  walker mend, with the placement's setup repair in passes (commit
+  `947db4f`: -1.267, -0.370, -0.301 ns) and that reroute capacity.
 
 The figures below come from the partition's run R14, which repeats R12c's
 and R13's databases and sign-off figures exactly, and from the top's run
 T24 (its sign-off after the last repair stage, on the RTL of commit
-`c0f0a6e`, one commit before the current RTL), where not marked as
+`c0f0a6e`, two RTL changes before the current RTL), where not marked as
 another run. Each figure names its run.
 
 ## Targets and results
@@ -161,8 +168,8 @@ another run. Each figure names its run.
 | Cells, partition | 17,000 planned, 34,000 locked | 42,037 at synthesis (39,029 logic cells, 7,267 registers) | run R13 |
 | Cells, top | 50,000 corrected estimate, 100,000 locked | 52,696 logic cells, 12,205 registers (sign-off's count of the final netlist; 62,858 synthesis cells) | run T24 |
 | Scan chains | no pipe chain longer than the top's longest | pipe: six chains of 1,167 or 1,168; top: nine core chains of 1,335 or 1,336, 62 (pclk) and 94 (tck), within the floorplan check's 1,400; all 35 flushed on the final netlists | own scan simulation and floorplan check, T24 with R14 |
-| Coverage | 90% of lines and branches | pipe 99.27% / 98.76%; top 99.39% / 99.21% (also on commit `a040f7e`) | sign-off runs R14, T24; `make function` on commit `a040f7e` |
-| Mutants | 26 of 30, 14 of 20 | pipe 28 / 19 (R14); top 25 of 30 and 19 of 20 on the current RTL, which misses the first bar (open; survivors traced in `tb/mutants.rst` section 4.4); 26 / 19 on the release's RTL (T22); the same 25 and 19 with the same survivors on commit `a040f7e` | sign-off runs R14, T24, T22; `make function` on commit `a040f7e` |
+| Coverage | 90% of lines and branches | pipe 99.27% / 98.76%; top 99.39% / 99.21% (also on commits `a040f7e` and `6f3aae7`) | sign-off runs R14, T24; `make function` on commits `a040f7e` and `6f3aae7` |
+| Mutants | 26 of 30, 14 of 20 | pipe 28 / 19 (R14); top 25 of 30 and 19 of 20 on the current RTL, which misses the first bar (open; survivors traced in `tb/mutants.rst` section 4.4); 26 / 19 on the release's RTL (T22); the same 25 and 19 with the same survivors on commits `a040f7e` and `6f3aae7` (the walker mend with its test) | sign-off runs R14, T24, T22; `make function` on commits `a040f7e` and `6f3aae7` |
 | Channels between partitions | at most 40 um | 37.8 um | own script, T24 |
 | Blend loop | at most 5 clocks | 3 clocks on the final netlists, 4 pipes; RTL assertion in every bench run | own netlist monitor, T24 with R14 |
 | Power, peak | larger of render and BIST | pipe: render 40.1 mW, BIST 49.3 mW, idle 0.015 mW; top: render 209.3 mW, BIST 170.3 mW and idle 166.5 mW, each with the four pipes counted at their render figure | sign-off runs R14, T24 |
@@ -242,6 +249,21 @@ Closed:
   failures in the RTL and the gate view) and pass now, and `signoff run
   --only lock,design,bench` passes all 17 bench items. Specification 9.1
   and Interface Specification 6.3 and 8.3 state it.
+- The walker's slice test below slice 0 (commit `7081e13`, RTL only): a
+  brick is visited, and a reach-mask sub-box marked, when
+  `floor(kmax) >= -1` and `floor(kmin) <= K`, one slice beyond the slice
+  range on each side as the screen test allows one pixel, so a brick whose
+  computed kmax rounds to just below 0 is no longer skipped. The reference
+  model holds the same rule; the generated cases and the benchmark's walk
+  (272 visits, 1,005 mask bits) are unchanged by it. The faces run now also
+  renders `corner_touch`, a view whose slice 0 meets brick (1, 1, 1) only at
+  voxel (8, 8, 8), where the floor-shifted kmax is -1 against an exact 0;
+  on the walker before the mend it ends `BENCH FAIL tile 0101 of pipe 2:
+  1 of 128 beats differ` (pixel (9, 9) 00000000 against D2A54B1E), and it
+  passes now, with `signoff run --only lock,design,bench` passing all 17
+  bench items. The generator checks the pixel from the blend rule apart
+  from the model. Specification 4.1 states the test and 5.4 extends its
+  rounding argument to the walker's tests.
 - `make signoff` fails when an own script or netlist simulation fails or
   cannot run (commit `fee0d73`): `signoff-verdicts` runs every own step
   and every simulation with `make -k`, reads the command's verdicts, and
@@ -250,18 +272,12 @@ Closed:
 
 Open (every measured miss stands in `signoff/pending` with its figure):
 
-- The current RTL (commit `a040f7e`) is not laid out at the top: run T25
-  was stopped in its second repair round (`runs/t25_vsc_top.rst`). Its
-  first round isolated 23 drivers of long nets with buffers beside them,
-  and the incremental global route of its 981 rerouted nets ended
-  congested (GRT-0115, which T24's rounds never met) and detoured nets
-  such as `m_axi_rdata[11]` from 2,126 to 5,458 um; the next extraction
-  read setup -4.905 ns with slews up to 6.27 ns. The last repair stage's
-  reroute met the same congestion on a trial from T24's rounds. How the
-  top's repairs reroute without such detours is the next work; until
-  then T24 is the top's layout, on the RTL of commit `c0f0a6e`. Its four
-  synchronizer flops still have the APB and TAP resets, so it was not
-  signed off against the current RTL.
+- The current RTL (commits `a040f7e` and `7081e13`) is not laid out and
+  signed off at the top. Run T25 (on `a040f7e`) was stopped in its second
+  repair round, its reroute congested (`runs/t25_vsc_top.rst`). Run T26
+  (on `7081e13`, `runs/t26_vsc_top.rst`) OPEN_T26. Until a layout of the
+  current RTL is signed off, T24 is the top's layout, on the RTL of
+  commit `c0f0a6e`, without either mend.
 - The top is not signed off: its sign-off on the RTL of commit `c0f0a6e`
   (run T24) leaves two checks open, the mutant bar (25 of 30 against 26; survivors
   4 and 9 change no output within the view limits, 12 and 19 act only on
@@ -269,7 +285,7 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   interface specification leaves open; `tb/mutants.rst` sections 3.3, 3.4
   and 4.4) and the throughput goal below. Every other check passes.
 - The hand-off views (`make views`, `make views-check`) were not built from
-  T24 or T25; the views of release 1.0 are the last built.
+  T24, T25 or T26; the views of release 1.0 are the last built.
 - The top's repair rounds do without the resizer's buffering and buffer
   removal moves, which stopped T23's first round (RSZ-0074) and T24's
   first try of it (Signal 11 in `Resizer::stitchTrees`).
@@ -285,8 +301,13 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   database (`partition_tree.tcl`), before any useful skew. On T24's rounds
   database its own estimate of the window agreed with the flat timing
   within 0.031 ns, and its clock moves alone left 19 top registers
-  outside the window (T24's delayed registers among them); no finished
-  layout has been made with it (T25 stopped), so the figure stands.
+  outside the window (T24's delayed registers among them). On a copy of
+  T25's first-round database (a trial, not a finished layout) its first
+  pass took setup from -2.374 to -0.005 ns at the next extraction, but
+  the window read 1.502 ns at slow: 140 to 160 top registers whose own
+  tree branches are late by up to 0.9 ns, which the stage can only drive
+  harder. FIX_T26 No layout signed off has been made with it, so the
+  figure stands.
   Setup, recovery and hold pass flat on T24 (+0.038 ns at slow).
 - Throughput 1.232 against 1.6 after three attempts; the model's bound of
   the planned levers is 1.568, set by the fill writes' bank clocks.
