@@ -43,3 +43,4 @@ T23,2026-12-26,vsc_top,c0f0a6e,first repair round (stopped on RSZ-0074 after cle
 T24a,2026-12-26,vsc_top,c0f0a6e,GDS and whole sign-off (T23's detailed routing; four repair rounds without the buffering and buffer removal moves; fails setup by one gating check and clocks by five port registers),-0.024 (sign-off),,+0.040 (sign-off),0,0 router,,4769.28 x 2706.48,t24_vsc_top.rst
 T24,2026-12-26,vsc_top,c0f0a6e,GDS and whole sign-off (T24a's rounds and the last repair stage eco_fix_top.tcl; only the mutant bar and throughput open),+0.065 (sign-off),0.000 (sign-off),+0.026 (sign-off),0,0 router,1480951,4769.28 x 2706.48,t24_vsc_top.rst
 T25,2026-12-27,vsc_top,a040f7e,second repair round (stopped: the first round's congested reroute detoured long nets by up to 3.3 mm; no final stage or sign-off),-4.905 (flow extraction after round 1; -1.579 after routing),,+0.046 (flow extraction after round 1),0,0 router,,4769.28 x 2706.48,t25_vsc_top.rst
+T26,2026-12-27,vsc_top,7081e13,final stage (GDS; not signed off: setup -0.501 ns and core-domain window 0.827 ns at slow at the last repair stage's extraction),-0.501 (last repair stage's extraction of the final database; -0.052 in the final report at nominal RC),,+0.046 (same extraction),0,0 router,1478750,4769.28 x 2706.48,t26_vsc_top.rst

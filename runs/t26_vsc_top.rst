@@ -16,14 +16,15 @@ unchanged. The top runs at twelve threads on CPUs 0 to 11 as
 1 Timeline
 ==========
 
-UTC, 27 December 2026, from the stage logs.
+UTC, 27 December 2026, from the stage logs; the first placement's end and
+the first tree's start, whose logs the restart overwrote, are estimates.
 
 =============================================  ==========  ==========  ===========
 Step                                           Start       End         Time
 =============================================  ==========  ==========  ===========
 Synthesis and floorplan                        07:43       07:46       3 min
-Placement, first (one repair pass)             07:46       about 08:13 about 27 min
-Tree, first (stopped)                          about 08:13 08:28       about 15 min
+Placement, first (one repair pass)             07:46       08:13       27 min
+Tree, first (stopped)                          08:13       08:28       15 min
 Placement, repair in passes                    08:29       09:28       59 min
 Tree                                           09:28       09:53       25 min
 Global route                                   09:53       10:25       32 min
@@ -31,6 +32,8 @@ Detailed route, two antenna repairs            10:25       11:23       58 min
 Repair round 1                                 11:23       11:47       24 min
 Repair round 2                                 11:47       12:06       19 min
 Trunk widening and guard                       12:06       12:07       1 min
+Last repair stage, two passes, guard           12:07       13:01       54 min
+Final stage (fill, report, GDS)                13:01       13:08       7 min
 =============================================  ==========  ==========  ===========
 
 2 Placement
@@ -132,12 +135,12 @@ Extracted setup / hold before         -0.700 / +0.041 ns    -0.785 / -0.020 ns
 Window before, slow / fast            0.962 / 0.479 ns      0.855 / 0.481 ns
 Partitions at slow, before            4.355 to 4.911 ns     4.555 to 5.181 ns
 Window chosen at slow                 4.501 to 5.151 ns     4.531 to 5.181 ns
-Top registers before / after it       709 / 68              PASS2_COUNTS
-Window after the clock moves, slow    0.834 ns              PASS2_WINDOW
+Top registers before / after it       709 / 68              72 / 67
+Window after the clock moves, slow    0.834 ns              0.825 ns
 (own estimate)
-Setup after sizing, useful skew       -0.505, -0.320 ns     PASS2_SETUP
+Setup after sizing, useful skew       -0.505, -0.320 ns     +0.057, +0.057 ns
 (own estimate)
-Nets rerouted, global route           1,085, congested      PASS2_REROUTE
+Nets rerouted, global route           1,085, congested      845, congested
                                       (GRT-0115)
 ====================================  ====================  ====================
 
@@ -152,3 +155,50 @@ and its estimate of -0.320 ns read -0.785 ns at the next extraction. The
 worst paths are the walker's operand selects, from ``u_cmd/view_update``
 through ``u_setup`` into ``u_walk/coefficient_selected``, whose cells
 lie along the spine (section 3).
+
+In pass 2 the partitions and 72 early top registers were brought into
+the window, the same 67 ``u_cmd`` registers stayed late, and the sizing
+reached +0.057 ns in the stage's own estimate; its reroute of 845 nets
+again ended congested. Every trunk was joined after the stage.
+
+6 Result
+========
+
+The final stage's report (the flow's own extraction at nominal RC) reads
+setup -0.052 ns on one endpoint, hold +0.006 ns, 36 slew and 6
+capacitance pins over their limits. The last repair stage's extraction
+of the final routed database (``5_route.odb``, sign-off's RC scaling of
+1.12 and 0.88, read with a scratch copy of that stage stopped after its
+first readings) gives:
+
+==================================  ==================
+Reading                             T26, final
+==================================  ==================
+Setup at slow                       -0.501 ns
+Hold at fast                        +0.046 ns
+Core-domain window at slow          0.827 ns (4.536 to 5.363 ns)
+Core-domain window at fast          0.478 ns
+Latest register                     ``u_cmd/view_words[508]``
+Partitions at slow                  4.556 to 5.185 ns
+==================================  ==================
+
+So T26 is a layout of the current RTL that misses setup by about 0.5 ns
+at sign-off's corner and the core-domain skew limit (0.827 ns against
+0.7; the best figure stays T22's 0.740 ns). The own flat timing was not
+run on it.
+
+7 Pictures
+==========
+
+``t26_vsc_top_place.png`` is the placement check's image of the placed
+database, ``t26_vsc_top_route.png`` and ``t26_vsc_top_clocks.png`` the
+final stage's ``final_routing`` and ``final_clocks`` images, reduced with
+ImageMagick (``convert IMAGE -resize 900x -colors 256 PNG8:OUT``).
+
+8 Not run
+=========
+
+Sign-off, the own scripts (flat timing among them), the netlist
+simulations and the views were not run on T26, since it misses setup.
+Its databases stay in the build folder with the stage keys of commit
+``955e743``'s flow.

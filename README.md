@@ -22,8 +22,8 @@ them.*
 
 **Status (layout figures from runs made on commit `1d1f4e0`; runs T25
 and T26 from the flow of their records):** the RTL changed twice after
-the last signed-off layout, so the top is not laid out and signed off on
-the current RTL. Commit `a040f7e` passes the pclk and tck copies of the
+the last signed-off layout, and the top is not signed off on the current
+RTL. Commit `a040f7e` passes the pclk and tck copies of the
 core reset state through synchronizers without reset (reset by
 `presetn`, the pclk copy read "in reset" until the fourth pclk edge after
 release, so the first APB access after `presetn` ended with PSLVERR while
@@ -36,7 +36,10 @@ both mends (commit `c0f0a6e`): `SIGNOFF OPEN vsc_top (not signed off): 29
 passed; open: mutants, goals`, setup +0.065 ns at slow, hold +0.026 ns at
 fast, DRC and LVS clean, and its flat core-domain skew 1.030 ns at slow
 against 0.7 (own check). Run T26, the top from synthesis on the current
-RTL (`runs/t26_vsc_top.rst`), STATE_T26. So the top is not signed off on
+RTL (`runs/t26_vsc_top.rst`), ran to GDS: at the last repair stage's
+extraction with sign-off's RC scaling it reads setup -0.501 ns at slow,
+hold +0.046 ns at fast and a core-domain window of 0.827 ns at slow, so
+it was not signed off. So the top is not signed off on
 the current RTL, and the hand-off views are still release 1.0's.
 
 **How T24 got there:** T23 routed clean and stopped in its first repair
@@ -144,9 +147,11 @@ throughput and idle power, and the flows for the misses of that pass:
   database derates the tracks left free by the wires a second time by the
   layer adjustments; the top's reroutes now go without them (commit
   `639cbd1`).
-- Run T26 (`runs/t26_vsc_top.rst`) builds the top from synthesis on the
-  walker mend, with the placement's setup repair in passes (commit
-  `947db4f`: -1.267, -0.370, -0.301 ns) and that reroute capacity.
+- Run T26 (`runs/t26_vsc_top.rst`) built the top from synthesis to GDS on
+  the walker mend, with the placement's setup repair in passes (commit
+  `947db4f`: -1.267, -0.370, -0.301 ns) and that reroute capacity: setup
+  -0.501 ns at slow and a core-domain window of 0.827 ns at the last
+  repair stage's extraction, not signed off.
 
 The figures below come from the partition's run R14, which repeats R12c's
 and R13's databases and sign-off figures exactly, and from the top's run
@@ -161,7 +166,7 @@ another run. Each figure names its run.
 | Core clock, slow corner, OCV | 8.51 ns | pipe: setup +0.038 ns at slow with maximum RC, hold +0.049 ns at fast (sign-off) | runs R13 and R12c |
 | | | top: setup +0.065 ns at slow with maximum RC, hold +0.026 ns at fast (sign-off of T24; T24a before the last repair stage -0.024 ns; release T22 +0.043 ns and +0.041 ns) | run T24 |
 | | | top and pipes flat (own script, the flow's Liberty): setup +0.038 ns at slow (T22 -0.076 ns on a reset recovery check), hold +0.086 ns at slow and 0.000 ns at fast | T24 with R14 |
-| Placed WNS before routing | at least -0.43 ns | pipe met (R3 on); top -0.02 ns (T19, T20 and T22, the same placement; -0.066 ns in T13); T23's new placement, which T24 continues, was not read at this point (its global route read -0.83 ns); T25 +0.003 ns after the placement's repair, -1.135 ns at global route | runs R13, T13, T22, T23, T25 |
+| Placed WNS before routing | at least -0.43 ns | pipe met (R3 on); top -0.02 ns (T19, T20 and T22, the same placement; -0.066 ns in T13); T23's new placement, which T24 continues, was not read at this point (its global route read -0.83 ns); T25 +0.003 ns after the placement's repair, -1.135 ns at global route; T26 -0.301 ns after three repair passes, -0.795 ns at global route | runs R13, T13, T22, T23, T25, T26 |
 | Core-domain skew across levels | at most 0.7 ns | 1.030 ns at slow (from `u_pipe1`'s registers at 3.782 ns to `u_walk/coefficient_selected[0][37]` at 4.813 ns, a register whose clock the repair rounds delayed for setup), 0.413 ns at fast (own flat timing; best 0.740 ns in T22, T20 1.282 ns); the flow now holds the rounds' and the last repair stage's clock changes to the limit, not yet seen on a finished layout (T25 stopped) | T24 with R14 |
 | Throughput, benchmark | at least 1.6 samples per clock | 1.232 measured with merged fills (11,628 clocks; 1.184 before); the cycle model gives 12,097 clocks before merged fills, as the testbench does, and bounds the planned levers at 1.568 | `+test=workload` on commit 5719b85, runs/throughput.rst |
 | Partition utilization | 53% (cells and macros over the core at placement) | 53.0% placed; 57.9% routed beside it (own script and sign-off) | runs R13, R12c |
@@ -275,7 +280,13 @@ Open (every measured miss stands in `signoff/pending` with its figure):
 - The current RTL (commits `a040f7e` and `7081e13`) is not laid out and
   signed off at the top. Run T25 (on `a040f7e`) was stopped in its second
   repair round, its reroute congested (`runs/t25_vsc_top.rst`). Run T26
-  (on `7081e13`, `runs/t26_vsc_top.rst`) OPEN_T26. Until a layout of the
+  (on `7081e13`, `runs/t26_vsc_top.rst`) ran to GDS with detailed routing
+  clean after every stage and every trunk joined, but misses setup by
+  0.501 ns at slow (the walker's operand selects, whose cells lie along the
+  whole spine, and the last repair stage's reroutes, whose congested
+  global routes cost up to 0.47 ns against its estimate) and reads a
+  core-domain window of 0.827 ns; sign-off was not run on it. Until a
+  layout of the
   current RTL is signed off, T24 is the top's layout, on the RTL of
   commit `c0f0a6e`, without either mend.
 - The top is not signed off: its sign-off on the RTL of commit `c0f0a6e`
@@ -306,7 +317,12 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   pass took setup from -2.374 to -0.005 ns at the next extraction, but
   the window read 1.502 ns at slow: 140 to 160 top registers whose own
   tree branches are late by up to 0.9 ns, which the stage can only drive
-  harder. FIX_T26 No layout signed off has been made with it, so the
+  harder. On T26, the current RTL's layout, its two passes took the window
+  at slow from 0.962 to 0.827 ns (0.478 ns at fast; stage extraction,
+  flat timing not run): the partitions and every early top register were
+  brought in, and 67 registers of `u_cmd`'s `view_words` banks behind two
+  clock gates stayed up to 0.18 ns late. No layout signed off has been
+  made with it, so the
   figure stands.
   Setup, recovery and hold pass flat on T24 (+0.038 ns at slow).
 - Throughput 1.232 against 1.6 after three attempts; the model's bound of
