@@ -257,9 +257,21 @@ proc clock_balance_pass {port target tolerance step buffer_name reach_um fanout_
             incr changed
         } else {
             # Late: the gate's clock input moved up its branch.
+            # A net is within reach when its driver lies no more than the
+            # reach farther from the gate than the farthest driver on the
+            # way up, and has room when the gate keeps it within the fanout
+            # limit. Where every net between the gate and the candidate
+            # feeds nothing else, the buffers on the way are removed after
+            # the move and the candidate loses one sink as it takes the
+            # gate. Buffers that an earlier pass put in front of the gate
+            # sit beside it: in trial T27's tree, u_cmd/_2133_ (32 registers
+            # 0.207 ns late in the last pass that judged it, "no earlier net
+            # within reach") hangs behind one, 385 um from the end of the
+            # tree builder's delay chain, whose last net has eight sinks.
             set now [clock_balance_arrival $inst CLK]
             lassign [[[$net getFirstOutput] getInst] getLocation] nx ny
-            set limit [expr {abs($nx - $x) + abs($ny - $y) + $reach}]
+            set farthest [expr {abs($nx - $x) + abs($ny - $y)}]
+            set exclusive [expr {[clock_balance_sinks $net] == 1}]
             set best ""
             set best_error [expr {abs($offset)}]
             set driver [$net getFirstOutput]
@@ -274,10 +286,15 @@ proc clock_balance_pass {port target tolerance step buffer_name reach_um fanout_
                 set upper [$above getInst]
                 if {![string match sg13g2_buf_* [[$upper getMaster] getName]]} break
                 lassign [$upper getLocation] ux uy
+                set distance [expr {abs($ux - $x) + abs($uy - $y)}]
+                set limit [expr {$farthest + $reach}]
+                set farthest [expr {max($farthest, $distance)}]
+                set sinks [clock_balance_sinks $candidate]
+                set room [expr {$exclusive ? $sinks <= $fanout_limit : $sinks < $fanout_limit}]
+                set exclusive [expr {$exclusive && $sinks == 1}]
                 set shift [expr {[clock_balance_arrival $upper X] - $now}]
                 set error [expr {abs($offset + $shift)}]
-                if {abs($ux - $x) + abs($uy - $y) <= $limit && [clock_balance_sinks $candidate] < $fanout_limit \
-                        && $error < $best_error - 0.01} {
+                if {$distance <= $limit && $room && $error < $best_error - 0.01} {
                     set best $candidate
                     set best_error $error
                     set best_shift $shift
