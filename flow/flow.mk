@@ -202,7 +202,7 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 ECO_ROUNDS_vsc_pipe = 1 2 3 4
 ECO_ROUNDS_vsc_top  = 1 2
 ECO_SCRIPT_vsc_top  = flow/scripts/eco_top.tcl
-ECO_SOURCES_vsc_top = flow/scripts/eco_route_capacity.tcl
+ECO_SOURCES_vsc_top = flow/scripts/eco_route_capacity.tcl flow/scripts/eco_changes.tcl
 ECO_MOVES_vsc_top   = sizeup,swap,clone,split
 TRUNK_WIDEN_vsc_top = 1
 TRUNK_GUARD_vsc_top = 1
@@ -228,19 +228,21 @@ $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/ec
 
 # The top's last repair stage, eco_fix_top.tcl (its header gives the
 # rules), brings every clk sink of both levels within the core-domain skew
-# limit and repairs the last setup, hold and capacitance misses. The
+# limit and repairs the last setup, hold, slew and capacitance misses. The
 # partition's clock tree comes from its final database (partition_tree.tcl,
-# in the partition's configuration). The stage runs in
-# passes, each on a fresh extraction of the one before, so that the second
-# pass corrects the first from extracted wires. The stage has its own key,
-# so that a change to it reruns it alone, and starts each time from the
-# rounds' database, kept as 5_6_rounds.odb. The trunk guard follows it.
+# in the partition's configuration). The stage runs in passes, each on a
+# fresh extraction of the one before, so that a pass corrects the one
+# before from extracted wires. Run T26's second pass, the last, ended at
+# -0.501 ns of setup and 36 slew pins at the next extraction, so there are
+# three. The stage has its own key, so that a change to it reruns it
+# alone, and starts each time from the rounds' database, kept as
+# 5_6_rounds.odb. The trunk guard follows it.
 ECO_FIX_vsc_top    = flow/scripts/eco_fix_top.tcl
-FIX_PASSES_vsc_top = 1 2
+FIX_PASSES_vsc_top = 1 2 3
 $(FLOW_BUILD)/$(1)/fix.key: FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $$(ECO_FIX_$(1)) flow/scripts/eco_extract.tcl flow/scripts/trunk_guard.tcl \
-	     flow/scripts/partition_tree.tcl flow/scripts/eco_route_capacity.tcl; \
+	     flow/scripts/partition_tree.tcl flow/scripts/eco_route_capacity.tcl flow/scripts/eco_changes.tcl; \
 	   echo "passes $$(FIX_PASSES_$(1))"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 

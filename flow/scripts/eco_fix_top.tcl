@@ -6,7 +6,9 @@
 # database before it. In order:
 #
 # - Clock window: every clk sink of both levels is brought within the
-#   core-domain skew limit at the slow and the fast corner (below).
+#   core-domain skew limit at the slow and the fast corner (below); a
+#   clock gate whose registers stay late has its clock input moved up its
+#   branch.
 # - Setup: a stage slower than 0.40 ns on a path within 0.05 ns of setup is
 #   sized up where a stronger size exists, and otherwise a buffer is put
 #   beside its driver and takes the net's loads. The rounds' repair may not
@@ -18,9 +20,12 @@
 # - Hold: repaired once the clock changes are made, to the rounds' margin.
 # - Capacitance: single-strength cells (all with the Liberty limit of
 #   0.3 pF) are held to 95% of it, and a driver over that is isolated.
+# - Slew: every pin over 95% of the limit is mended at its net's driver.
 #
-# Every change is printed, the nets of changed cells are routed again, and
-# the figures after the change are printed from the new estimate.
+# Every change is printed, timing is read again from the extraction after
+# each repair, only the changed cells are legalized (eco_changes.tcl), the
+# nets of changed cells are routed again, and the figures after the change
+# are printed from the new estimate.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_1_grt.sdc
@@ -28,6 +33,9 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(RESULTS_DIR)/5_4_routed_max.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_4_routed_min.spef
 source /opt/signoff/sdc.tcl
+# Timing read again from the extraction after each repair, and only the
+# changed cells legalized at the end.
+source [file join [file dirname [info script]] eco_changes.tcl]
 
 set setup_margin   0.05
 set slow_stage     0.40
@@ -307,7 +315,27 @@ foreach name [lsort [array names partition]] {
 # their own clock net's driver up their branch, one buffer a net at each
 # attempt and each buffer once a pass. Most are late by a long wire ahead
 # of a buffer beside them, which its driver, not the buffer itself, must
-# drive harder.
+# drive harder. The walk passes clock gates: run T26's 67 late registers
+# of u_cmd's view_words banks had their leaf buffers made sg13g2_buf_16
+# and stayed late, since the delay lay above their gates (in trial T27's
+# tree, such gates hang on one sg13g2_buf_8 that drives seven gates over
+# up to 400 um and costs 0.24 ns). Buffers on a partition's branch stay,
+# since the partitions were placed in the window above.
+set partition_branch [dict create]
+foreach name [array names partition_pin] {
+    set db_net [sta::sta_to_db_net [get_nets -of_objects $partition_pin($name)]]
+    for {set level 0} {$level < 200} {incr level} {
+        set driver [$db_net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} break
+        set inst [$driver getInst]
+        dict set partition_branch [$inst getName] 1
+        set input [$inst findITerm [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL" || $input eq ""} break
+        set db_net [$input getNet]
+        if {$db_net eq "NULL" || $db_net eq ""} break
+    }
+}
+puts "eco_fix_top.tcl: [dict size $partition_branch] cells on the partitions' clock branches"
 set stronger_buffer {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set upsized {}
 set clock_sized [dict create]
@@ -322,11 +350,17 @@ for {set attempt 0} {$attempt < 4} {incr attempt} {
     dict for {net names} $late_nets {
         set db_net [sta::sta_to_db_net $net_object($net)]
         set target ""
-        for {set level 0} {$level < 4} {incr level} {
+        for {set level 0} {$level < 8} {incr level} {
             set driver [$db_net getFirstOutput]
             if {$driver eq "NULL" || $driver eq ""} break
             set inst [$driver getInst]
             set master [[$inst getMaster] getName]
+            if {[dict exists $partition_branch [$inst getName]]} break
+            if {[string match *lgcp* $master]} {
+                set db_net [[$inst findITerm CLK] getNet]
+                if {$db_net eq "NULL"} break
+                continue
+            }
             if {![string match sg13g2_buf_* $master]} break
             if {[dict exists $stronger_buffer $master] && [$inst getName] ni $upsized} {
                 set target $inst
@@ -352,6 +386,210 @@ for {set attempt 0} {$attempt < 4} {incr attempt} {
 }
 foreach item $left_late {
     puts "eco_fix_top.tcl: late registers left as they are: $item"
+}
+
+# Late gated groups: run T26's last repair stage left 67 registers of
+# u_cmd's view_words banks after the window in both of its passes, behind
+# the clock gates u_cmd/_0954_ and _0956_, whose delay lies above the
+# buffers that the step before makes stronger. As clock_balance_top.tcl
+# does after the tree, such a gate's clock input is moved to a net higher
+# up its own branch: the one whose arrival brings every register behind
+# the gate inside the window at both corners with the smallest shift,
+# within reach of the gate and under the fanout limit. A gate above a
+# partition stays. The move is kept only where the window at each corner
+# is no wider after it; buffers left without a load are then removed. The
+# net that takes the gate is routed again.
+set gate_reach_um 150
+set gate_fanout_limit 8
+set moved_gate_nets {}
+
+# The clock gates above a clock net, nearest first, through buffers and
+# delay cells.
+proc gates_above {db_net} {
+    global gates_of_net
+    set key [$db_net getName]
+    if {[info exists gates_of_net($key)]} { return $gates_of_net($key) }
+    set gates {}
+    set net $db_net
+    for {set level 0} {$level < 80} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *lgcp* $master]} {
+            lappend gates [$inst getName]
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+        if {$net eq "NULL" || $net eq ""} break
+    }
+    set gates_of_net($key) $gates
+    return $gates
+}
+
+proc gate_sinks {net} {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr sinks }
+    }
+    return $sinks
+}
+
+# Buffers left with no load, removed up the branch.
+proc gate_prune {net} {
+    set removed 0
+    while {$net ne "NULL" && $net ne "" && [$net get1stBTerm] eq "NULL" && [gate_sinks $net] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} break
+        set above [[$inst findITerm A] getNet]
+        # A buffer that this pass made stronger is no longer to be legalized.
+        dict unset ::clock_sized [$inst getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set net $above
+    }
+    return $removed
+}
+
+proc window_widths {} {
+    global corners
+    set widths {}
+    foreach corner $corners {
+        lassign [window_ends $corner] early early_name late late_name
+        lappend widths [expr {$late - $early}]
+    }
+    return $widths
+}
+
+array unset gates_of_net
+set held_gates {}
+foreach name [array names partition_pin] {
+    lappend held_gates {*}[gates_above [sta::sta_to_db_net [get_nets -of_objects $partition_pin($name)]]]
+}
+array unset gate_members
+foreach name [array names sink] {
+    foreach gate [gates_above [sta::sta_to_db_net $net_object($register_net($name))]] {
+        lappend gate_members($gate) $name
+    }
+}
+set late_gates {}
+foreach name [array names sink] {
+    if {[inside_late $sink($name)]} continue
+    set gates [gates_above [sta::sta_to_db_net $net_object($register_net($name))]]
+    if {$gates ne "" && [lindex $gates 0] ni $held_gates} { lappend late_gates [lindex $gates 0] }
+}
+set late_gates [lsort -unique $late_gates]
+puts "eco_fix_top.tcl: [llength $late_gates] clock gates with registers after the window"
+set reach [expr {$gate_reach_um * $dbu}]
+foreach gate $late_gates {
+    set members $gate_members($gate)
+    # The shift that puts every member inside the window, from low to high
+    # at each corner.
+    set fits 1
+    foreach corner $corners {
+        set first 1e9
+        set last -1e9
+        foreach name $members {
+            set at [dict get $sink($name) $corner]
+            set first [expr {min($first, $at)}]
+            set last [expr {max($last, $at)}]
+        }
+        set low($corner) [expr {$window_early($corner) - $first}]
+        set high($corner) [expr {$window_late($corner) - $last}]
+        if {$low($corner) > $high($corner)} { set fits 0 }
+    }
+    if {!$fits} {
+        puts [format "eco_fix_top.tcl: %s (%d registers) spreads wider than the window, left as it is" $gate [llength $members]]
+        continue
+    }
+    set inst [$block findInst $gate]
+    set clock_iterm [$inst findITerm CLK]
+    set net [$clock_iterm getNet]
+    set now [rise_arrival [get_pins $gate/CLK]]
+    lassign [$inst getLocation] x y
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    # A net is within reach when its driver lies no more than the reach
+    # farther from the gate than the farthest driver on the way up: the
+    # gate's input often comes over a long wire from the end of the tree
+    # builder's delay chain through a buffer beside the gate (trial T27
+    # after the tree: u_cmd/_2133_, 385 um from the chain).
+    lassign [[$driver getInst] getLocation] dx dy
+    set farthest [expr {abs($dx - $x) + abs($dy - $y)}]
+    # Where every net between the gate and the candidate feeds nothing
+    # else, the buffers on the way are removed and the candidate loses one
+    # sink as it takes the gate (clock_balance_top.tcl, same rule).
+    set exclusive [expr {[gate_sinks $net] == 1}]
+    set best ""
+    set best_shift 1e9
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {$driver eq "NULL" || $driver eq ""} break
+        set buffer [$driver getInst]
+        set master [[$buffer getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} break
+        set candidate [[$buffer findITerm A] getNet]
+        if {$candidate eq "NULL" || [$candidate get1stBTerm] ne "NULL"} break
+        set above [$candidate getFirstOutput]
+        if {$above eq "NULL" || $above eq ""} break
+        set upper [$above getInst]
+        set upper_master [[$upper getMaster] getName]
+        if {![string match sg13g2_buf_* $upper_master] && ![string match sg13g2_dlygate* $upper_master]} break
+        lassign [$upper getLocation] ux uy
+        set distance [expr {abs($ux - $x) + abs($uy - $y)}]
+        set limit [expr {$farthest + $reach}]
+        set farthest [expr {max($farthest, $distance)}]
+        set sinks [gate_sinks $candidate]
+        set room [expr {$exclusive ? $sinks <= $gate_fanout_limit : $sinks < $gate_fanout_limit}]
+        set exclusive [expr {$exclusive && $sinks == 1}]
+        set times [rise_arrival [get_pins [$upper getName]/X]]
+        set inside 1
+        foreach corner $corners {
+            set shift($corner) [expr {[dict get $times $corner] - [dict get $now $corner]}]
+            if {$shift($corner) < $low($corner) || $shift($corner) > $high($corner)} { set inside 0 }
+        }
+        if {$inside && $distance <= $limit && $room
+                && abs($shift(slow)) < abs($best_shift)} {
+            set best $candidate
+            set best_shift $shift(slow)
+        }
+        set driver $above
+    }
+    if {$best eq ""} {
+        puts [format "eco_fix_top.tcl: %s (%d registers): no net up its branch brings them inside the window" \
+            $gate [llength $members]]
+        continue
+    }
+    set widths [window_widths]
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    window_measure
+    set worse 0
+    foreach was $widths width [window_widths] {
+        if {$width > $was + 0.001} { set worse 1 }
+    }
+    if {$worse} {
+        $clock_iterm disconnect
+        $clock_iterm connect $net
+        window_measure
+        puts [format "eco_fix_top.tcl: %s (%d registers) not moved to %s, the window would widen" \
+            $gate [llength $members] [$best getName]]
+        continue
+    }
+    set removed [gate_prune $net]
+    lappend moved_gate_nets $best
+    incr clock_moves
+    puts [format "eco_fix_top.tcl: %s (%d registers) clock input moved to %s (%+.3f ns at slow), %d buffers removed" \
+        $gate [llength $members] [$best getName] $best_shift $removed]
+}
+if {[llength $moved_gate_nets]} {
+    window_measure
 }
 
 # Early top registers: a buffer in front of them on their clock net, kept
@@ -608,11 +846,61 @@ foreach line [split $report "\n"] {
 puts "eco_fix_top.tcl: $near single-strength drivers over [expr {$cap_default * $cap_share}] pF"
 
 # ------------------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------------------
+# Run T26's final report found 36 pins over their slew limit after the last
+# pass's reroute, and this stage had repaired capacitance only. Every pin
+# over 95% of the slow Liberty's limit (2.5074 ns) is mended at its
+# net's driver, as the rounds do: a buffer driver is made one size
+# stronger, any other driver is isolated. Clock nets stay as they are.
+set slew_default 2.5074
+set slew_share   0.95
+set_max_transition [expr {$slew_default * $slew_share}] [current_design]
+set listing [file join $::env(REPORTS_DIR) eco_fix_slew.rpt]
+report_check_types -max_slew -violators > $listing
+set stream [open $listing]
+set report [read $stream]
+close $stream
+set slow_nets 0
+set expected [sta::max_slew_violation_count]
+set read_lines 0
+foreach line [split $report "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> name slew]} {
+        error "eco_fix_top.tcl: cannot read the slew line '$line'"
+    }
+    incr read_lines
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [$driver is_top_level_port]} continue
+    set inst [get_cells -of_objects $driver]
+    if {[get_full_name $inst] in $done} continue
+    lappend done [get_full_name $inst]
+    set master [get_property $inst ref_name]
+    if {[string match sg13g2_buf_* $master] && [stronger_master $master] ne ""} {
+        replace_cell $inst [stronger_master $master]
+        puts "eco_fix_top.tcl: [get_full_name $inst] $master made [stronger_master $master] ($slew ns at $name)"
+    } else {
+        isolate $net "$slew ns at $name, over [expr {$slew_default * $slew_share}] ns"
+    }
+    incr slow_nets
+}
+if {$expected > 0 && $read_lines == 0} {
+    error "eco_fix_top.tcl: OpenSTA counts $expected slew violations, and none was read"
+}
+puts "eco_fix_top.tcl: $slow_nets drivers mended for slew over [expr {$slew_default * $slew_share}] ns"
+
+# ------------------------------------------------------------------------------
 # Placement and routing of the changed cells
 # ------------------------------------------------------------------------------
 
 puts "eco_fix_top.tcl: $clock_moves clock changes, [llength $done] data drivers changed, $isolated buffers inserted"
-detailed_placement
+# Only the changed cells are legalized, every other one locked
+# (eco_changes.tcl).
+eco_legalize_changed before
 check_placement -verbose
 
 set touched {}
@@ -625,6 +913,10 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net isSpecial]} continue
         dict set touched [$net getName] $net
     }
+}
+# The nets that took a clock gate's input.
+foreach net $moved_gate_nets {
+    dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
     set wire [$net getWire]

@@ -2,7 +2,7 @@
 # eco_top.tcl : the top's repair round
 # ==============================================================================
 
-# The top's rounds are eco.tcl's, with two differences. Their antenna repair
+# The top's rounds are eco.tcl's, with four differences. Their antenna repair
 # may end its own global route congested where the round's reroute did,
 # and detailed routing then stops on the guides (DRT-0352, run T25's first
 # round after 981 nets were rerouted), so the repair allows congestion as
@@ -22,5 +22,12 @@ proc global_route {args} {
     }
     eco_global_route {*}$args
 }
+
+# Their setup repair runs again from the extraction read again while it
+# gains, and only the cells that the round changes are legalized, every
+# other one locked (eco_changes.tcl). eco.tcl keeps its snapshot of the
+# cells before the repair in "before".
+source [file join [file dirname [info script]] eco_changes.tcl]
+set ::eco_changes_snapshot before
 
 source [file join [file dirname [info script]] eco.tcl]
