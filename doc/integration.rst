@@ -245,10 +245,18 @@ repair extraction's corner scaling (run R14: 1.776 to 2.280 ns at slow,
 0.787 to 0.994 ns at fast). The window is 0.65 ns wide, 0.05 ns inside
 the limit. A partition before it gets buffers ahead of its root gate, an
 early group of top registers a buffer ahead of it, and a late group
-stronger buffers up its branch, kept only where legalization leaves them
-within 10 um. Useful skew for setup follows, only where the register stays
-inside the window at both corners. No finished layout has been made with
-this stage yet.
+stronger buffers up its branch, past its clock gates but not on a
+partition's branch, kept only where legalization leaves them within
+10 um; a clock gate whose registers stay late has its clock input moved
+to a net higher up its branch where every register behind it then lies
+inside the window. Useful skew for setup follows, only where the register
+stays inside the window at both corners. The stage runs three passes,
+each on a fresh extraction. In each, timing is read again from the
+extraction after every repair, since a repair times the loads that it
+touched with no wire, and only the changed cells are legalized, every
+other one locked; the repair rounds before it do the same
+(``flow/scripts/eco_changes.tcl``). No finished layout has been signed
+off with this stage yet.
 
 The partition has six scan chains, which the top passes to its ports
 (section 7).
@@ -610,15 +618,14 @@ last measured. Run T24 (the top, commit c0f0a6e's RTL with the flow of
 commit 1d1f4e0) with run R14 (the partition) meets setup (+0.065 ns at
 slow), hold (+0.026 ns), the clock, electrical, routing, LVS and DRC
 checks at the top, and passes every check in the partition. The current
-RTL (commit a040f7e, the core reset state's synchronizers without reset)
-is not laid out at the top: run T25 stopped in its second repair round
-after the first round's reroute detoured long nets by several
-millimetres.
+RTL (commits a040f7e and 7081e13) has no signed-off top layout: run T26
+reached GDS and missed setup and the core-domain window at its last
+repair stage's extraction.
 
 =============================== ==================================================== ========
 Item                            Last figure                                          Run
 =============================== ==================================================== ========
-Top layout on the current RTL   none; T25 stopped in repair round 2                  T25
+Top layout on the current RTL   none signed off; T26 setup -0.501 ns at slow         T26
 Mutants, top                    25 of 30 caught against 26                           T24
 Throughput                      1.232 samples per clock against 1.6                  bench
 Core-domain skew, flat          1.030 ns at slow against 0.7 ns (0.413 ns at fast)   T24

@@ -44,3 +44,6 @@ T24a,2026-12-26,vsc_top,c0f0a6e,GDS and whole sign-off (T23's detailed routing; 
 T24,2026-12-26,vsc_top,c0f0a6e,GDS and whole sign-off (T24a's rounds and the last repair stage eco_fix_top.tcl; only the mutant bar and throughput open),+0.065 (sign-off),0.000 (sign-off),+0.026 (sign-off),0,0 router,1480951,4769.28 x 2706.48,t24_vsc_top.rst
 T25,2026-12-27,vsc_top,a040f7e,second repair round (stopped: the first round's congested reroute detoured long nets by up to 3.3 mm; no final stage or sign-off),-4.905 (flow extraction after round 1; -1.579 after routing),,+0.046 (flow extraction after round 1),0,0 router,,4769.28 x 2706.48,t25_vsc_top.rst
 T26,2026-12-27,vsc_top,7081e13,final stage (GDS; not signed off: setup -0.501 ns and core-domain window 0.827 ns at slow at the last repair stage's extraction),-0.501 (last repair stage's extraction of the final database; -0.052 in the final report at nominal RC),,+0.046 (same extraction),0,0 router,1478750,4769.28 x 2706.48,t26_vsc_top.rst
+R15,2026-12-27,vsc_pipe,ba21540,GDS and whole sign-off with BIST and idle runs (this machine's rebuild; repeats R14's databases and figures exactly),+0.038 (sign-off),0.000 (sign-off),0.049 (sign-off),0,0 router,950043,1958.40 x 1315.44,t28_vsc_top.rst
+T27,2026-12-27,vsc_top,7081e13,clock tree (trial on the partition's tree-stage views at ten threads; two trees from one placement; not routed),-1.204 (after the tree's repair),,+0.046 (same),,,,4769.28 x 2706.48,t28_vsc_top.rst
+T28,2026-12-28,vsc_top,7081e13,second repair round (detailed route clean; stopped at the end of the session; last repair stage not run),-0.598 (extraction after repair round 1; -1.042 before the rounds),,+0.026 (same),0,0 router,,4769.28 x 2706.48,t28_vsc_top.rst

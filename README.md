@@ -20,138 +20,42 @@ the port end (east), logic between them. Right, the routed top (run T24):
 the four partitions as blocks, the top's logic in the spine between
 them.*
 
-**Status (layout figures from runs made on commit `1d1f4e0`; runs T25
-and T26 from the flow of their records):** the RTL changed twice after
-the last signed-off layout, and the top is not signed off on the current
-RTL. Commit `a040f7e` passes the pclk and tck copies of the
-core reset state through synchronizers without reset (reset by
-`presetn`, the pclk copy read "in reset" until the fourth pclk edge after
-release, so the first APB access after `presetn` ended with PSLVERR while
-the core ran). Commit `7081e13` widens the walker's slice test by one
-slice below slice 0 (`floor(kmax) >= -1`), so a slice that meets a brick
-only at its front corner keeps its sample. The partition's RTL is
-unchanged, and the partition (run R14) stays signed off: `SIGNOFF PASS
-vsc_pipe`. The last top layout signed off is run T24, on the RTL before
-both mends (commit `c0f0a6e`): `SIGNOFF OPEN vsc_top (not signed off): 29
-passed; open: mutants, goals`, setup +0.065 ns at slow, hold +0.026 ns at
-fast, DRC and LVS clean, and its flat core-domain skew 1.030 ns at slow
-against 0.7 (own check). Run T26, the top from synthesis on the current
-RTL (`runs/t26_vsc_top.rst`), ran to GDS: at the last repair stage's
-extraction with sign-off's RC scaling it reads setup -0.501 ns at slow,
-hold +0.046 ns at fast and a core-domain window of 0.827 ns at slow, so
-it was not signed off. So the top is not signed off on
-the current RTL, and the hand-off views are still release 1.0's.
+**Status** (RTL and flow of commit `b107108`; every figure names the run that made it):
 
-**How T24 got there:** T23 routed clean and stopped in its first repair
-round on a resizer error (RSZ-0074); with the buffering move left out the
-same round stopped on the buffer removal move (Signal 11). T24's
-rounds used sizing, pin swaps, cloning and load splitting only, and ran
-through with every partition clock trunk joined after each round. Their
-result missed sign-off by a few picoseconds on a clock-gating check
-(-0.024 ns), one register's load (300.2 fF against 300) and five port
-registers' clock arrival (0.521 ns against 0.5). T24's last repair stage
-(`flow/scripts/eco_fix_top.tcl` at commit `1d1f4e0`) isolated the
-slow single-size gates and the heavy drivers with buffers and strengthened
-the three clock buffers above the late registers. Its sign-off failed
-only on the three pending rows of release 1.0's open trunk, which had
-nothing left under them; made again without them it read SIGNOFF OPEN.
-The flow at commit `1d1f4e0` rebuilds T24 from T23's stages on the RTL of
-commit `c0f0a6e`.
+- RTL: the current RTL holds two mends that the last signed-off top
+  layout lacks. The pclk and tck copies of the core reset state pass
+  through synchronizers without reset (commit `a040f7e`), so the first
+  APB access after `presetn` completes while the core runs. The walker's
+  slice test reaches one slice below slice 0 (commit `7081e13`), so a
+  slice that meets a brick only at its front corner keeps its sample.
+  Their tests (`+test=resets`, the four-state unit bench `tb/unit/`, and
+  `corner_touch` in `+test=faces`) fail on the RTL before each mend and
+  pass on the current RTL.
+- Partition: signed off, `SIGNOFF PASS vsc_pipe` (run R14). Its RTL has
+  not changed since; run R15 built it again on this machine with the
+  same stage hashes and repair readings and signed it off again with the
+  same figures.
+- Top: not signed off on the current RTL. The last signed-off top layout
+  is run T24, on the RTL of commit `c0f0a6e`, before both mends
+  (`SIGNOFF OPEN vsc_top`: the mutant bar and the throughput goal open;
+  its own flat timing fails the core-domain skew limit, 1.030 ns against
+  0.7 at slow). The flow at commit `1d1f4e0` rebuilds T24 from T23's
+  stages. On the current RTL, run T26 reached GDS with setup -0.501 ns and
+  a core-domain window of 0.827 ns at slow at its last repair stage's
+  extraction and was not signed off; run T28, with the flow of commit
+  `b107108`, routed clean and was stopped in its repair rounds (setup
+  -1.042 ns at the extraction before them, -0.598 ns after the first; the
+  walker's test paths cross the spine, a placement cause;
+  `runs/t28_vsc_top.rst`).
+- Hand-off views: those of release 1.0 (commit `174e36c`,
+  `runs/release_1_0.rst`); none has been built from a later layout.
+- Open: the top's layout and sign-off on the current RTL, the
+  core-domain skew, the top's mutant bar, the throughput goal and the
+  stricter antenna deck (section "What is closed and what is open").
 
-Release 1.0 (commit `174e36c`, `runs/release_1_0.rst`) was one `make
-signoff` in a fresh clone: the partition signed off (run R13), the top
-(run T22) failing on one open net, `u_pipe3`'s clock trunk, which a repair
-round had rerouted. Since then the core reset state reaches the APB bridge
-and the TAP through a two-stage synchronizer of their own clocks, the
-register file's read response and the BIST status word keep their value
-through a core reset, the TAP keeps a start that the core has taken on
-record until its outcome shows, and a left-over TAP start writes code 4
-once; each mend has a test that fails on the release's RTL (the four-state
-unit bench `tb/unit/`, run by `scripts/unit_sims.sh`, and `+test=resets`).
-The testbench holds the workload to 12,209 clocks and 281 bursts. The
-top's repair stage follows each partition clock trunk from its root gate
-to the pin after every round (`flow/scripts/trunk_guard.tcl`), and the
-floorplan and scan check runs on both levels' placed and final databases
-in `make signoff`.
-
-Since the first full pass the RTL of both levels has changed for
-throughput and idle power, and the flows for the misses of that pass:
-
-- Merged fills: the partition's fill port carries a slot and a beat index,
-  and the AXI4 master merges requests of several pipes for one brick into
-  one burst. The benchmark measures 1.232 samples per clock (11,628
-  clocks; 1.184 before), against 1.6. The cycle model matches the
-  testbench to the clock and bounds any schedule of the three planned
-  levers at 1.568 (`runs/throughput.rst`).
-- Root clock gates for the top's walker, setup engine, AXI4 master, tile
-  drain and each pipe's link registers, so that the top's tree stops at
-  idle.
-- The partition (run R12c, `runs/r12_vsc_pipe.rst`): six scan chains, a
-  clock pin twice the minimum width with twice the spacing kept clear,
-  diodes in front of the SRAM inputs up to the fanout limit, one definition
-  of utilization, and repair rounds on the routed database whose new
-  buffers are no weaker than `sg13g2_buf_4` and whose later rounds keep
-  the first round's hold margin. Setup +0.038 ns at slow, hold +0.049 ns
-  at fast, at sign-off.
-- The top's flow: wire values fitted to sign-off's extraction, a setup
-  margin for the rest, rebuffer chains removed after the tree, leaf clock
-  buffers moved to their registers, repair rounds on the routed top that
-  touch only failing paths, trunk widening and diodes at every partition
-  pin. Run T17 took all of it from synthesis; its global route read
-  -3.54 ns on the clock-gate enables of `u_cmd`, and its detailed routing
-  held near 255 violations (`runs/t17_vsc_top.rst`).
-- Run T19 (`runs/t19_vsc_top.rst`) fixed T17's causes, found in tree
-  trials from T17's placement: `u_fetch` registers `fetch_idle` at the
-  source (287 of the 300 worst paths after the tree ran from its request
-  flags through `pipes_quiet` into `u_cmd`'s gate enables); the tree puts
-  a buffer every 300 um in place of every 100 um and uses `sg13g2_buf_8`
-  (registers 0.6 ns earlier, half the buffer area); the tree builder's
-  own double-spaced rule is off (T17's last Metal2 violations sat on those
-  nets); the nets behind `test_mode` get one repair with its case analysis
-  lifted; and the top takes the partition's four repair rounds. Global
-  route read -0.362 ns (T17 -3.54), detailed routing was clean in 20
-  minutes (T17 did not finish in 3.5 hours), and sign-off reads setup
-  +0.206 ns at slow and hold +0.011 ns at fast.
-- Run T20 (`runs/t20_vsc_top.rst`) fixed T19's two clock misses after the
-  tree: registers far from their tree driver get a buffer beside them, and
-  each clock gate's input is moved, by a chain of buffers in front or to a
-  net higher up its branch, until the registers behind it reach the mean
-  arrival (`flow/scripts/clock_balance_top.tcl`). Port registers sit
-  within 0.355 ns of the mean at slow (T19 0.602) and the clock slew is
-  121.2 ps at typical (T19 368.9 on 22 pins). Its second repair round
-  stopped in an incremental global route (GRT-0116), so T20 took one round
-  and left one driver over its capacitance limit.
-- The own flat timing read the kit's standard-cell Liberty (revision
-  0.1.4, with input capacitance ranges) where the flow and the sign-off
-  read the platform's (0.1.3). With the platform's, as now, the partition's
-  `u_cache/have_far` reads +0.038 ns as in its sign-off, not -0.374 ns; by
-  the kit's later revision that path misses by 0.374 ns at slow, which
-  stays a listed weakness of the whole flow.
-
-- Release 1.0 (`runs/release_1_0.rst`) built both levels from commit
-  `174e36c` with the flow of commit `9dda009` onward: the partitions'
-  clock pins join their root gates' balancing, late registers are clocked
-  from higher up their branch, and the top takes four repair rounds whose
-  global route may end congested. The partition (run R13) repeats R12c
-  exactly. The top (run T22) mended T20's capacitance miss and holds its
-  clock figures, but one repair round left `u_pipe3`'s clock trunk open.
-- Run T24 (`runs/t24_vsc_top.rst`) built the top on the core reset mend:
-  repair rounds without the resizer's buffering and buffer removal moves,
-  and a last repair stage for the gating check, the heavy driver and the
-  late port registers that the rounds left.
-- Run T25 (`runs/t25_vsc_top.rst`) built the top from synthesis on the
-  synchronizer mend with two repair rounds and the skew-holding last
-  repair stage, and was stopped in its second round: its first round's
-  incremental global route ended congested and detoured long nets by up
-  to 3.3 mm. Trials on its databases found that a session on the routed
-  database derates the tracks left free by the wires a second time by the
-  layer adjustments; the top's reroutes now go without them (commit
-  `639cbd1`).
-- Run T26 (`runs/t26_vsc_top.rst`) built the top from synthesis to GDS on
-  the walker mend, with the placement's setup repair in passes (commit
-  `947db4f`: -1.267, -0.370, -0.301 ns) and that reroute capacity: setup
-  -0.501 ns at slow and a core-domain window of 0.827 ns at the last
-  repair stage's extraction, not signed off.
+`runs/runs.csv` lists every run with its commit, the stage it reached and
+its record in `runs/`; each record gives the run's causes, trials and
+figures.
 
 The figures below come from the partition's run R14, which repeats R12c's
 and R13's databases and sign-off figures exactly, and from the top's run
@@ -166,8 +70,8 @@ another run. Each figure names its run.
 | Core clock, slow corner, OCV | 8.51 ns | pipe: setup +0.038 ns at slow with maximum RC, hold +0.049 ns at fast (sign-off) | runs R13 and R12c |
 | | | top: setup +0.065 ns at slow with maximum RC, hold +0.026 ns at fast (sign-off of T24; T24a before the last repair stage -0.024 ns; release T22 +0.043 ns and +0.041 ns) | run T24 |
 | | | top and pipes flat (own script, the flow's Liberty): setup +0.038 ns at slow (T22 -0.076 ns on a reset recovery check), hold +0.086 ns at slow and 0.000 ns at fast | T24 with R14 |
-| Placed WNS before routing | at least -0.43 ns | pipe met (R3 on); top -0.02 ns (T19, T20 and T22, the same placement; -0.066 ns in T13); T23's new placement, which T24 continues, was not read at this point (its global route read -0.83 ns); T25 +0.003 ns after the placement's repair, -1.135 ns at global route; T26 -0.301 ns after three repair passes, -0.795 ns at global route | runs R13, T13, T22, T23, T25, T26 |
-| Core-domain skew across levels | at most 0.7 ns | 1.030 ns at slow (from `u_pipe1`'s registers at 3.782 ns to `u_walk/coefficient_selected[0][37]` at 4.813 ns, a register whose clock the repair rounds delayed for setup), 0.413 ns at fast (own flat timing; best 0.740 ns in T22, T20 1.282 ns); the flow now holds the rounds' and the last repair stage's clock changes to the limit, not yet seen on a finished layout (T25 stopped) | T24 with R14 |
+| Placed WNS before routing | at least -0.43 ns | pipe met (R3 on); top -0.02 ns on the release's RTL (T19, T20 and T22, the same placement); top on the current RTL -0.301 ns after three repair passes (T26), T28 the same (T26's placement repeated) | runs R13, T22, T26, T28 |
+| Core-domain skew across levels | at most 0.7 ns | 1.030 ns at slow, 0.413 ns at fast (own flat timing of T24, from `u_pipe1`'s registers at 3.782 ns to `u_walk/coefficient_selected[0][37]` at 4.813 ns, whose clock two useful-skew delay cells of the repair rounds delayed); best on a signed-off layout 0.740 ns (T22); on the current RTL, T26's last repair stage read 0.827 ns at slow at its own extraction (flat timing not run) | T24 with R14, T22, T26 |
 | Throughput, benchmark | at least 1.6 samples per clock | 1.232 measured with merged fills (11,628 clocks; 1.184 before); the cycle model gives 12,097 clocks before merged fills, as the testbench does, and bounds the planned levers at 1.568 | `+test=workload` on commit 5719b85, runs/throughput.rst |
 | Partition utilization | 53% (cells and macros over the core at placement) | 53.0% placed; 57.9% routed beside it (own script and sign-off) | runs R13, R12c |
 | Cells, partition | 17,000 planned, 34,000 locked | 42,037 at synthesis (39,029 logic cells, 7,267 registers) | run R13 |
@@ -183,7 +87,7 @@ another run. Each figure names its run.
 | Current density | at most 50% of the DC limit at 1.25 x peak | 27.8% worst (top Metal1, VSS, render), partition 17.2% | own script, T24 with R14 |
 | Clock trunks | double width and spacing, from root gate to pin | all four joined from root gate to pin at double width and at least 2.36 times the minimum spacing (release T22 had `u_pipe3`'s open) | own script and sign-off, T24 |
 | Clock skew at the top's port registers | at most 0.5 ns (3% or 500 ps with macros) | 0.429 ns at slow, none over (T24a before the last repair stage: 0.521 ns on five registers); clock slew at typical 127.9 ps against 150 | run T24 |
-| Sign-off | SIGNOFF PASS | pipe: SIGNOFF PASS, 29 checks (R14); top: SIGNOFF OPEN, 29 checks pass (T24): every check passes but the mutant bar and the throughput goal, both open in `signoff/pending`; release 1.0's T22 failed on its open trunk | sign-off runs |
+| Sign-off | SIGNOFF PASS | pipe: SIGNOFF PASS, 29 checks (R14; R15 the same); top: SIGNOFF OPEN, 29 checks pass (T24): every check passes but the mutant bar and the throughput goal, both open in `signoff/pending`; release 1.0's T22 failed on its open trunk | sign-off runs |
 | DRC, LVS | clean | pipe clean (R14); top clean (T24) | sign-off runs |
 
 ## What is closed and what is open
@@ -200,17 +104,16 @@ Closed:
   `tests/cases/`).
 - The RTL of both levels with merged fills and the top's root clock gates,
   and the self-checking testbench: twelve runs, among them the merged-fill,
-  BIST-refusal, long-tile-list, wake-up and reset-release tests, all pass,
-  with coverage and mutants at both levels (top: 26 of 30 and 19 of 20 on
-  the current RTL, `tb/mutants.rst`).
+  BIST-refusal, long-tile-list, wake-up and reset-release tests, all pass
+  (`signoff run --only lock,design,bench`: 17 of 17 bench items on commit
+  `6f3aae7`), with coverage and mutants at both levels (`tb/mutants.rst`).
 - Constraints for the modes `func`, `shift` and `bist`, the flow from
   synthesis to GDS with stage keys, repair rounds on the routed database
   at sign-off's RC corners, and hand-off views with a read-back check
-  (`make views`, `make views-check`; the check ran on the views of the
-  first full pass, section 5.3 of the integration notes).
+  (`make views`, `make views-check`; section 5.3 of the integration notes).
 - The partition on the current RTL: every check of its whole `signoff
-  run` passes (`SIGNOFF PASS vsc_pipe`, runs R12c and R13), with the BIST
-  and idle-window power runs.
+  run` passes (`SIGNOFF PASS vsc_pipe`, runs R12c, R13 and R14), with the
+  BIST and idle-window power runs.
 - Release 1.0: one `make signoff` of commit `174e36c` from a fresh clone
   with an empty build folder (`runs/release_1_0.rst`), then `make views`
   and `make views-check` on its databases. The netlist simulations (scan
@@ -218,57 +121,39 @@ Closed:
   four-state reset check and the blend loop) pass on its final netlists,
   and the supply maps at both peaks are in `runs/` (`own_t22_*`,
   `own_r12c_*`).
-
-- The core reset mend of commit `c0f0a6e` in RTL: the four-state unit
-  bench (360 reset phases around pclk and tck edges, with a level that
-  changes within 0.3 ns of an edge taken as unknown, and the held-data
-  rule) fails on the release's RTL (74 cases with an unknown request or
-  state, 20 hung reads, 245 held-data changes) and passes on the current
-  RTL in 40 s; `+test=resets` reads MBIST_STATUS code 4 after a core reset
-  at every delay from 0 to 720 ns after Update-DR (31 of 91 read code 0
-  before) and STATUS 0000003D after an APB run beside a left-over TAP start
-  (0000009D before). `signoff run --only lock,design,bench` of the top
-  passes all 17 bench items, and the partition's whole sign-off of run R14
-  is below.
+- The core reset state in pclk and tck, in RTL (commits `c0f0a6e` and
+  `a040f7e`): the state reaches the APB bridge and the TAP through
+  two-stage synchronizers without reset, the register file's read
+  response and the BIST status word keep their value through a core
+  reset, the TAP keeps a start that the core has taken on record until its
+  outcome shows, and a left-over TAP start writes code 4 once. The
+  four-state unit bench (`tb/unit/`, `make unit`: reset phases around pclk
+  and tck edges, `presetn` pulsed at six pclk phases and `trst_n` at four
+  tck phases, the held-data rule) and `+test=resets` (an access in the
+  first pclk cycle after `presetn` with the core running and after a late
+  `presetn` release, each complete within 16 pclk with PSLVERR 0;
+  MBIST_STATUS code 4 after a core reset at every delay from 0 to 720 ns
+  after Update-DR) fail on the RTL before each mend and pass on the
+  current RTL. Specification 9.1 and Interface Specification 6.3 and 8.3
+  state the behaviour. Commit `c0f0a6e`'s part is in T24's layout; commit
+  `a040f7e`'s is in no signed-off layout.
+- The walker's slice test below slice 0, in RTL (commit `7081e13`): a
+  brick is visited, and a reach-mask sub-box marked, when
+  `floor(kmax) >= -1` and `floor(kmin) <= K`. The reference model holds
+  the same rule; the generated cases and the benchmark's walk (272 visits,
+  1,005 mask bits) are unchanged by it. `corner_touch` in `+test=faces`,
+  a view whose slice 0 meets brick (1, 1, 1) only at voxel (8, 8, 8), ends
+  `BENCH FAIL tile 0101 of pipe 2` on the walker before the mend (pixel
+  (9, 9) 00000000 against D2A54B1E) and passes now; the generator checks
+  the pixel from the blend rule apart from the model. Specification 4.1
+  states the test and 5.4 its rounding argument. It is in no signed-off
+  layout.
 - The specification and interface document state the resynchronized core
   reset state, the window in which a core reset after an APB BIST start
   reads code 0 at the TAP (296 ns after the write, `+test=apb_abort_window`),
   the lone tile's 131 clocks (`+test=tile_timing`), the ready and
   `pipe_idle` semantics of the boundary channels, and STATUS[4:3] during a
   run.
-- The core reset mend in layout: run T24 built the top on it to GDS, every
-  net whole and the trunk guard passing after each repair round and after
-  the last repair stage; its whole sign-off passes every check but the
-  mutant bar and the throughput goal (above). Release 1.0's open trunk,
-  with its routing, LVS and parasitics failures, is gone, and so are its
-  pending rows.
-- The first APB access after `presetn` (commit `a040f7e`, RTL only): the
-  synchronizers of the core reset state in pclk and tck have no reset, so
-  `presetn` and `trst_n` leave the bridge's and the TAP's copy of it as
-  the core's. `+test=resets` now reads ID, and writes CONTROL, in the first
-  pclk cycle after a `presetn` pulse with the core running, and after
-  `presetn` released 4 us after the other resets; each must complete
-  within 16 pclk with PSLVERR 0. The four-state unit bench pulses `presetn`
-  at six pclk phases and `trst_n` at four tck phases and holds both copies
-  at 1. Both fail on the RTL before (four BENCH FAIL lines; 16 unit
-  failures in the RTL and the gate view) and pass now, and `signoff run
-  --only lock,design,bench` passes all 17 bench items. Specification 9.1
-  and Interface Specification 6.3 and 8.3 state it.
-- The walker's slice test below slice 0 (commit `7081e13`, RTL only): a
-  brick is visited, and a reach-mask sub-box marked, when
-  `floor(kmax) >= -1` and `floor(kmin) <= K`, one slice beyond the slice
-  range on each side as the screen test allows one pixel, so a brick whose
-  computed kmax rounds to just below 0 is no longer skipped. The reference
-  model holds the same rule; the generated cases and the benchmark's walk
-  (272 visits, 1,005 mask bits) are unchanged by it. The faces run now also
-  renders `corner_touch`, a view whose slice 0 meets brick (1, 1, 1) only at
-  voxel (8, 8, 8), where the floor-shifted kmax is -1 against an exact 0;
-  on the walker before the mend it ends `BENCH FAIL tile 0101 of pipe 2:
-  1 of 128 beats differ` (pixel (9, 9) 00000000 against D2A54B1E), and it
-  passes now, with `signoff run --only lock,design,bench` passing all 17
-  bench items. The generator checks the pixel from the blend rule apart
-  from the model. Specification 4.1 states the test and 5.4 extends its
-  rounding argument to the walker's tests.
 - `make signoff` fails when an own script or netlist simulation fails or
   cannot run (commit `fee0d73`): `signoff-verdicts` runs every own step
   and every simulation with `make -k`, reads the command's verdicts, and
@@ -277,74 +162,50 @@ Closed:
 
 Open (every measured miss stands in `signoff/pending` with its figure):
 
-- The current RTL (commits `a040f7e` and `7081e13`) is not laid out and
-  signed off at the top. Run T25 (on `a040f7e`) was stopped in its second
-  repair round, its reroute congested (`runs/t25_vsc_top.rst`). Run T26
-  (on `7081e13`, `runs/t26_vsc_top.rst`) ran to GDS with detailed routing
-  clean after every stage and every trunk joined, but misses setup by
-  0.501 ns at slow (the walker's operand selects, whose cells lie along the
-  whole spine, and the last repair stage's reroutes, whose congested
-  global routes cost up to 0.47 ns against its estimate) and reads a
-  core-domain window of 0.827 ns; sign-off was not run on it. Until a
-  layout of the
-  current RTL is signed off, T24 is the top's layout, on the RTL of
-  commit `c0f0a6e`, without either mend.
-- The top is not signed off: its sign-off on the RTL of commit `c0f0a6e`
-  (run T24) leaves two checks open, the mutant bar (25 of 30 against 26; survivors
-  4 and 9 change no output within the view limits, 12 and 19 act only on
-  clock gates that the bench cannot see, 21 only inside a window that the
-  interface specification leaves open; `tb/mutants.rst` sections 3.3, 3.4
-  and 4.4) and the throughput goal below. Every other check passes.
-- The hand-off views (`make views`, `make views-check`) were not built from
-  T24, T25 or T26; the views of release 1.0 are the last built.
+- The top is not laid out and signed off on the current RTL (pending row
+  `layout.vsc_top.current_rtl`): run T26 reached GDS and missed setup
+  (-0.501 ns) and the core-domain window (0.827 ns) at its last repair
+  stage's extraction; run T28 routed clean and was stopped in its repair
+  rounds at -0.598 ns, its worst paths in the walker's test unit, whose
+  cells placement spreads over the spine (`runs/t26_vsc_top.rst`,
+  `runs/t28_vsc_top.rst`). The last repair stage's gate move has not run
+  on a routed top. Until a layout of the current
+  RTL is signed off, T24 is the top's signed-off layout, on the RTL of
+  commit `c0f0a6e`, without the mend of commit `a040f7e` or `7081e13`.
+- The top's sign-off on T24 leaves two checks open: the mutant bar (25 of
+  30 against 26 on the current RTL and on T24's; survivors 4 and 9 change
+  no output within the view limits, 12 and 19 act only on clock gates that
+  the bench cannot see, 21 only inside a window that the interface
+  specification leaves open; `tb/mutants.rst` sections 3.3, 3.4 and 4.4;
+  no test at the ports was found for 12, 19 or 21) and the throughput
+  goal below. Every other check passes.
+- The hand-off views (`make views`, `make views-check`) were not built
+  from any layout after release 1.0's.
 - The top's repair rounds do without the resizer's buffering and buffer
   removal moves, which stopped T23's first round (RSZ-0074) and T24's
   first try of it (Signal 11 in `Resizer::stitchTrees`).
-- Flat timing (own script) at slow: core-domain skew 1.030 ns against 0.7
-  (0.413 ns at fast) on T24, from `u_pipe1`'s registers at 3.782 ns to
-  `u_walk/coefficient_selected[0][37]` at 4.813 ns, whose clock passes two
-  delay cells that T24's third and fourth repair rounds added for setup
-  (useful skew); the best figure is T22's 0.740 ns. The flow now takes
-  two rounds at the top, with no useful skew, and its last repair stage
-  (`flow/scripts/eco_fix_top.tcl`, commits `57fd9b7` to `84521a9`) places
-  every clk sink of both levels in a window 0.05 ns inside the limit at
-  both corners, with the partition's tree measured from its final
-  database (`partition_tree.tcl`), before any useful skew. On T24's rounds
-  database its own estimate of the window agreed with the flat timing
-  within 0.031 ns, and its clock moves alone left 19 top registers
-  outside the window (T24's delayed registers among them). On a copy of
-  T25's first-round database (a trial, not a finished layout) its first
-  pass took setup from -2.374 to -0.005 ns at the next extraction, but
-  the window read 1.502 ns at slow: 140 to 160 top registers whose own
-  tree branches are late by up to 0.9 ns, which the stage can only drive
-  harder. On T26, the current RTL's layout, its two passes took the window
-  at slow from 0.962 to 0.827 ns (0.478 ns at fast; stage extraction,
-  flat timing not run): the partitions and every early top register were
-  brought in, and 67 registers of `u_cmd`'s `view_words` banks behind two
-  clock gates stayed up to 0.18 ns late. No layout signed off has been
-  made with it, so the
-  figure stands.
-  Setup, recovery and hold pass flat on T24 (+0.038 ns at slow).
+- Core-domain skew across the levels (own flat timing): 1.030 ns at slow
+  against 0.7 (0.413 ns at fast) on T24, set by a register whose clock
+  the repair rounds delayed for setup; the best figure on a signed-off
+  layout is T22's 0.740 ns. No finished layout of the current RTL has
+  been measured by the flat timing. Setup, recovery and hold pass flat on
+  T24 (+0.038 ns at slow).
 - Throughput 1.232 against 1.6 after three attempts; the model's bound of
   the planned levers is 1.568, set by the fill writes' bank clocks.
-- The stricter antenna deck (own check): 30 markers of rule Ant.b at three places, ten each (T24; T22 50 at five, T20 38, T19 58, T13 100). The release's partition gates gave 30 as well, and T22's two top gates no longer show; that the three places are the partition's gates was not checked.
+- The stricter antenna deck (own check): 30 markers of rule Ant.b at three
+  places, ten each (T24; T22 50 at five, T20 38, T19 58, T13 100); that
+  the three places are the partition's gates was not checked.
 - The partition's per-slot beat assertion of the design review's finding
   R12 is written and tested (branch `wt-rtl3`) but not merged, since it
   changes the partition's synthesis inputs and so its netlist's internal
   names. The antenna repair below the cumulative limit waits on branch
   `wt-antmargin`.
-- CI: `make ci` runs coverage and the mutants of both levels and the
-  unit benches again (commit `6cc2f0d`). CI passed on commit `01a71df` in
-  1,546 s (25.8 minutes; 1,535 s on commit `7230c7a`) on its fifteen CPUs, above the 20 aimed at and
-  well within the 180 allowed; one generated C++ file of the top's bench
-  (8.75 MB) compiles on one thread for about 17.6 minutes of it. The top's
-  mutant draw on the current RTL catches 25 of 30 against 26 (pending).
-  The survivors 12, 19 and 21 were traced by reading the RTL: the first
-  closes a link gate on an edge where no pipe output changes, the second
-  changes power alone, and the third changes the TAP's code only inside
-  the window that the interface specification leaves open
-  (`tb/mutants.rst` section 4.4). No test at the ports was found for
-  them, so CI reads that check as open.
+- CI: `make ci` runs coverage and the mutants of both levels and the unit
+  benches again. CI passed on commit `ba21540` in 1,551 s (25.9 minutes)
+  on its fifteen CPUs, above the 20 aimed at and well within the 180
+  allowed; one generated C++ file of the top's bench (8.75 MB) compiles
+  on one thread for about 17.6 minutes of it. The top's mutant draw
+  misses its bar (above), so CI reads that check as open.
 
 ## Sign-off runs
 
@@ -355,6 +216,9 @@ those of the release) and signed off whole beside the top's new flow:
     SIGNOFF PASS vsc_pipe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 R14 repeats R12c's and R13's databases and figures (`runs/t23_vsc_top.rst`).
+Run R15, the same partition built again on this machine from commit
+`ba21540`, repeats them too and signed off with the same line and figures
+(`runs/t28_vsc_top.rst`, section 7).
 
 The top's run T24 (`runs/t24_vsc_top.rst`), flow of commit `1d1f4e0`, was
 signed off in the project's checkout: `make signoff-top` (whole run with
