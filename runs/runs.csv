@@ -46,4 +46,4 @@ T25,2026-12-27,vsc_top,a040f7e,second repair round (stopped: the first round's c
 T26,2026-12-27,vsc_top,7081e13,final stage (GDS; not signed off: setup -0.501 ns and core-domain window 0.827 ns at slow at the last repair stage's extraction),-0.501 (last repair stage's extraction of the final database; -0.052 in the final report at nominal RC),,+0.046 (same extraction),0,0 router,1478750,4769.28 x 2706.48,t26_vsc_top.rst
 R15,2026-12-27,vsc_pipe,ba21540,GDS and whole sign-off with BIST and idle runs (this machine's rebuild; repeats R14's databases and figures exactly),+0.038 (sign-off),0.000 (sign-off),0.049 (sign-off),0,0 router,950043,1958.40 x 1315.44,t28_vsc_top.rst
 T27,2026-12-27,vsc_top,7081e13,clock tree (trial on the partition's tree-stage views at ten threads; two trees from one placement; not routed),-1.204 (after the tree's repair),,+0.046 (same),,,,4769.28 x 2706.48,t28_vsc_top.rst
-T28,2026-12-28,vsc_top,7081e13,second repair round (detailed route clean; stopped at the end of the session; last repair stage not run),-0.598 (extraction after repair round 1; -1.042 before the rounds),,+0.026 (same),0,0 router,,4769.28 x 2706.48,t28_vsc_top.rst
+T28,2026-12-28,vsc_top,7081e13,last repair stage, first pass (detailed route clean, two repair rounds; stopped at the end of the session),-0.644 (extraction after the rounds; -1.042 before them),,+0.050 (same),0,0 router,,4769.28 x 2706.48,t28_vsc_top.rst

@@ -234,18 +234,25 @@ the routed database does not reach.
 
 The second round read the extraction at -0.598 / +0.026 ns; one repair,
 read again, took setup to -0.461 ns (a second gained nothing); 22 cells
-changed (6 new, 2 sized cells put back) and 47 nets were rerouted. The
-session ended during that round's reroute or after it, before the last
-repair stage had read a fresh extraction, so the figure after round 2 is
-not known; the build folder keeps the stage databases through round 1
-(``5_route.odb`` of round 1 and the stage keys of commit ``b107108``).
+changed (6 new, 2 sized cells put back) and 47 nets were rerouted.
+Trunk widening and every trunk guard passed. The last repair stage
+started at 04:15; its first pass read the rounds' database at setup
+-0.644 ns and hold +0.050 ns, and a core-domain window of 0.797 ns at
+slow (4.414 ns at ``u_pipe1``'s first register to 5.211 ns at
+``u_drain/g_receive[3].u_queue.storage[4][50]``; T26 0.962 ns before this
+stage) and 0.342 ns at fast, with the partitions at 4.414 to 4.957 ns at
+slow. The partition tree measured from R15's final database is R14's
+(1.776 to 2.280 ns at slow, 0.787 to 0.994 ns at fast). The session ended
+in that pass. The build folder keeps the rounds' database
+(``5_6_rounds.odb``) with the stage keys of commit ``b107108``, so the last
+repair stage can start from it.
 
 6 Not run
 =========
 
-Nothing after the stages named above was run on T28: not the last
-repair stage (so the gate move has not run on a routed top), not the
-final stage, sign-off, the own scripts, the netlist simulations or the
+Nothing after the stages named above was run on T28: the last repair
+stage did not finish a pass (so the gate move has not run on a routed
+top), and the final stage, sign-off, the own scripts, the netlist simulations or the
 views. No picture of T28 is committed: its placement is T26's
 (``t26_vsc_top_place.png``), and the route and clock pictures come from
 the final stage. Trial T27 was not routed.

@@ -43,10 +43,11 @@ them.*
   stages. On the current RTL, run T26 reached GDS with setup -0.501 ns and
   a core-domain window of 0.827 ns at slow at its last repair stage's
   extraction and was not signed off; run T28, with the flow of commit
-  `b107108`, routed clean and was stopped in its repair rounds (setup
-  -1.042 ns at the extraction before them, -0.598 ns after the first; the
-  walker's test paths cross the spine, a placement cause;
-  `runs/t28_vsc_top.rst`).
+  `b107108`, routed clean, ran its two repair rounds (setup -1.042 ns at the
+  extraction before them, -0.644 ns after them; core-domain window
+  0.797 ns at slow) and was stopped in the last repair stage's first pass;
+  its worst paths cross the spine in the walker's test unit, a placement
+  cause (`runs/t28_vsc_top.rst`).
 - Hand-off views: those of release 1.0 (commit `174e36c`,
   `runs/release_1_0.rst`); none has been built from a later layout.
 - Open: the top's layout and sign-off on the current RTL, the
@@ -165,9 +166,10 @@ Open (every measured miss stands in `signoff/pending` with its figure):
 - The top is not laid out and signed off on the current RTL (pending row
   `layout.vsc_top.current_rtl`): run T26 reached GDS and missed setup
   (-0.501 ns) and the core-domain window (0.827 ns) at its last repair
-  stage's extraction; run T28 routed clean and was stopped in its repair
-  rounds at -0.598 ns, its worst paths in the walker's test unit, whose
-  cells placement spreads over the spine (`runs/t26_vsc_top.rst`,
+  stage's extraction; run T28 routed clean and was stopped in the last
+  repair stage's first pass, at -0.644 ns after its repair rounds, its
+  worst paths in the walker's test unit, whose cells placement spreads
+  over the spine (`runs/t26_vsc_top.rst`,
   `runs/t28_vsc_top.rst`). The last repair stage's gate move has not run
   on a routed top. Until a layout of the current
   RTL is signed off, T24 is the top's signed-off layout, on the RTL of
