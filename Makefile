@@ -152,7 +152,7 @@ ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) -O PIPE_VIEWS_FROM=placed THREADS=$(CI_THREADS) \
 	    FUNCTION_THREADS=$(CI_FUNCTION_THREADS) FUNCTION_CPUS=$(CI_FUNCTION_CPUS) ci-parts
 
-ci-parts: model-check check-cases unit function function-pipe flow-ci early
+ci-parts: model-check check-cases unit function function-pipe flow-ci flow-test-put-back early
 
 clean:
 	rm -rf $(BUILD)/*

@@ -255,8 +255,17 @@ each on a fresh extraction. In each, timing is read again from the
 extraction after every repair, since a repair times the loads that it
 touched with no wire, and only the changed cells are legalized, every
 other one locked; the repair rounds before it do the same
-(``flow/scripts/eco_changes.tcl``). No finished layout has been signed
-off with this stage yet.
+(``flow/scripts/eco_changes.tcl``). A sized cell or clock buffer that
+legalization carries more than 10 um goes back to its master, place and
+orientation; legalization gives a cell the orientation of the row that it
+lands in, and a cell put back at its own row with that orientation has
+its supply pins on the other rails, which stops the final report's
+power-grid analysis (PSM-0069). ``make flow-test-put-back`` sizes and
+moves 40 cells of the partition's placed database and fails unless those
+put back have their own orientation and both supply nets pass
+``check_power_grid``; the rounds and the last repair stage end with the
+same check on both nets. No finished layout has been signed off with
+this stage yet.
 
 The partition has six scan chains, which the top passes to its ports
 (section 7).

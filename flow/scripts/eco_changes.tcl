@@ -82,7 +82,15 @@ proc repair_timing {args} {
 # Legalizes the cells that differ from the snapshot in the array named by
 # before_name (instance name -> {master x y}), every other placed cell
 # locked. A cell that is sized and moved more than reach_um goes back to
-# its master and place. Returns the number put back.
+# its master, place and orientation. Returns the number put back.
+#
+# The orientation is the cell's own before legalization, which sizing
+# leaves as it was. Legalization gives a cell that it carries to another
+# row that row's orientation; a cell put back at its place with that
+# orientation has its supply pins on the other rail, so its VDD pin
+# touches no VDD shape and the final report's power-grid analysis stops
+# (PSM-0069, check connectivity failed on VDD). The wires of such a cell
+# are not routed again, since its master and place are as before.
 proc eco_legalize_changed {before_name {reach_um 10}} {
     upvar #0 $before_name before
     set block [ord::get_db_block]
@@ -99,6 +107,10 @@ proc eco_legalize_changed {before_name {reach_um 10}} {
         } else {
             lappend changed $inst
         }
+    }
+    set orient [dict create]
+    foreach inst $changed {
+        dict set orient [$inst getName] [$inst getOrient]
     }
     eco_changes_detailed_placement
     set reach [expr {$reach_um * $dbu}]
@@ -117,6 +129,7 @@ proc eco_legalize_changed {before_name {reach_um 10}} {
         if {$distance > $farthest} { set farthest $distance }
         if {$distance <= $reach || [[$inst getMaster] getName] eq $master} continue
         $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setOrient [dict get $orient $name]
         $inst setLocation $x $y
         $inst setPlacementStatus LOCKED
         lappend locked $inst

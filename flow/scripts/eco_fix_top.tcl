@@ -649,6 +649,12 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
+# A buffer put back takes its orientation before legalization too, as
+# eco_changes.tcl's cells do (supply pins on their own rails).
+set clock_orient [dict create]
+foreach name [dict keys $clock_sized] {
+    dict set clock_orient $name [[$block findInst $name] getOrient]
+}
 detailed_placement
 set reach [expr {10 * $dbu}]
 set reverted 0
@@ -658,6 +664,7 @@ dict for {name was} $clock_sized {
     lassign [$inst getLocation] now_x now_y
     if {abs($now_x - $x) + abs($now_y - $y) <= $reach} continue
     $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setOrient [dict get $clock_orient $name]
     $inst setLocation $x $y
     puts [format "eco_fix_top.tcl: %s back to %s, legalization moved it %.1f um" $name $master \
         [expr {(abs($now_x - $x) + abs($now_y - $y)) / double($dbu)}]]
@@ -945,3 +952,8 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_fix_antennas.log
 # wire.
 fix_slack "repaired (rerouted nets without wire)"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Both supply nets checked as the final report's analysis does (eco_top.tcl).
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}

@@ -31,3 +31,11 @@ source [file join [file dirname [info script]] eco_changes.tcl]
 set ::eco_changes_snapshot before
 
 source [file join [file dirname [info script]] eco.tcl]
+
+# The final report's power-grid analysis stops on a cell whose supply pins
+# touch no shape of their net (PSM-0069). The round checks both nets on
+# the database that it wrote, so that such a cell stops the round that
+# made it.
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
