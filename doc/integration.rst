@@ -257,14 +257,16 @@ touched with no wire, and only the changed cells are legalized, every
 other one locked; the repair rounds before it do the same
 (``flow/scripts/eco_changes.tcl``). A sized cell or clock buffer that
 legalization carries more than 10 um goes back to its master, place and
-orientation; legalization gives a cell the orientation of the row that it
-lands in, and a cell put back at its own row with that orientation has
-its supply pins on the other rails, which stops the final report's
+orientation as they were when the round or pass took its snapshot of the
+cells. Legalization gives a cell the orientation of the row that it lands
+in, and a cell put back at its own row with another row's orientation
+has its supply pins on the other rails, which stops the final report's
 power-grid analysis (PSM-0069). ``make flow-test-put-back`` sizes and
-moves 40 cells of the partition's placed database and fails unless those
-put back have their own orientation and both supply nets pass
-``check_power_grid``; the rounds and the last repair stage end with the
-same check on both nets. No finished layout has been signed off with
+moves cells of the partition's placed database, once as a repair round
+legalizes them and once after a first legalization as the last repair
+stage's clock changes have, and fails unless those put back have their
+own orientation and both supply nets pass ``check_power_grid``; the
+rounds and the last repair stage end with the same check on both nets. No finished layout has been signed off with
 this stage yet.
 
 The partition has six scan chains, which the top passes to its ports

@@ -397,9 +397,9 @@ flow-ci: flow-check-vsc_pipe
 # The repairs on the routed database put a sized cell that legalization
 # carried away back at its master, place and orientation (eco_changes.tcl).
 # flow/tests/put_back.tcl sizes and moves cells of the partition's placed
-# database, legalizes them as the repairs do, and fails unless the cells
-# put back have their own orientation and both supply nets pass
-# check_power_grid.
+# database, legalizes them as the repair rounds and the last repair stage
+# do, and fails unless the cells put back have their own orientation and
+# both supply nets pass check_power_grid.
 flow-test-put-back: $(FLOW_BUILD)/vsc_pipe/place.done
 	DATABASE=$(call flow_results,vsc_pipe)/3_place.odb FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
 	    taskset -c $(FLOW_CPUS_vsc_pipe) openroad -no_init -exit flow/tests/put_back.tcl

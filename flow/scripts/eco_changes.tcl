@@ -79,18 +79,39 @@ proc repair_timing {args} {
     }
 }
 
+# The orientation of every cell at the snapshot of the cells before the
+# repair. A cell put back takes the orientation that it had at its place
+# then. Legalization gives a cell that it carries to another row that
+# row's orientation; a cell put back at its own row with another row's
+# orientation has its supply pins on the other rails, so its VDD pin
+# touches no VDD shape and the final report's power-grid analysis stops
+# (PSM-0069, check connectivity failed on VDD). The wires of a cell put
+# back are not routed again, since its master and place are as before, so
+# its orientation must be as before too. The last repair stage takes this
+# snapshot with its own (eco_fix_top.tcl), since it legalizes its clock
+# changes before the repair. In the repair rounds eco.tcl takes the cell
+# snapshot, and no cell moves between it and the round's one legalization,
+# so eco_legalize_changed takes the orientations on entry there.
+proc eco_changes_orient_snapshot {} {
+    set ::eco_changes_orient [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set ::eco_changes_orient [$inst getName] [$inst getOrient]
+    }
+}
+
+# The orientation that a cell had at the snapshot.
+proc eco_changes_orient_of {name} {
+    if {![dict exists $::eco_changes_orient $name]} {
+        error "eco_changes.tcl: $name has no orientation in the snapshot"
+    }
+    return [dict get $::eco_changes_orient $name]
+}
+
 # Legalizes the cells that differ from the snapshot in the array named by
 # before_name (instance name -> {master x y}), every other placed cell
 # locked. A cell that is sized and moved more than reach_um goes back to
-# its master, place and orientation. Returns the number put back.
-#
-# The orientation is the cell's own before legalization, which sizing
-# leaves as it was. Legalization gives a cell that it carries to another
-# row that row's orientation; a cell put back at its place with that
-# orientation has its supply pins on the other rail, so its VDD pin
-# touches no VDD shape and the final report's power-grid analysis stops
-# (PSM-0069, check connectivity failed on VDD). The wires of such a cell
-# are not routed again, since its master and place are as before.
+# its master, place and orientation at the snapshot. Returns the number
+# put back.
 proc eco_legalize_changed {before_name {reach_um 10}} {
     upvar #0 $before_name before
     set block [ord::get_db_block]
@@ -108,9 +129,8 @@ proc eco_legalize_changed {before_name {reach_um 10}} {
             lappend changed $inst
         }
     }
-    set orient [dict create]
-    foreach inst $changed {
-        dict set orient [$inst getName] [$inst getOrient]
+    if {![info exists ::eco_changes_orient]} {
+        eco_changes_orient_snapshot
     }
     eco_changes_detailed_placement
     set reach [expr {$reach_um * $dbu}]
@@ -129,7 +149,7 @@ proc eco_legalize_changed {before_name {reach_um 10}} {
         if {$distance > $farthest} { set farthest $distance }
         if {$distance <= $reach || [[$inst getMaster] getName] eq $master} continue
         $inst swapMaster [[ord::get_db] findMaster $master]
-        $inst setOrient [dict get $orient $name]
+        $inst setOrient [eco_changes_orient_of $name]
         $inst setLocation $x $y
         $inst setPlacementStatus LOCKED
         lappend locked $inst

@@ -55,6 +55,8 @@ set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# Their orientations, for the cells put back (eco_changes.tcl).
+eco_changes_orient_snapshot
 fix_slack "extracted"
 
 # The global router follows the changes from here, as in eco.tcl, and
@@ -649,12 +651,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-# A buffer put back takes its orientation before legalization too, as
-# eco_changes.tcl's cells do (supply pins on their own rails).
-set clock_orient [dict create]
-foreach name [dict keys $clock_sized] {
-    dict set clock_orient $name [[$block findInst $name] getOrient]
-}
 detailed_placement
 set reach [expr {10 * $dbu}]
 set reverted 0
@@ -664,7 +660,7 @@ dict for {name was} $clock_sized {
     lassign [$inst getLocation] now_x now_y
     if {abs($now_x - $x) + abs($now_y - $y) <= $reach} continue
     $inst swapMaster [[ord::get_db] findMaster $master]
-    $inst setOrient [dict get $clock_orient $name]
+    $inst setOrient [eco_changes_orient_of $name]
     $inst setLocation $x $y
     puts [format "eco_fix_top.tcl: %s back to %s, legalization moved it %.1f um" $name $master \
         [expr {(abs($now_x - $x) + abs($now_y - $y)) / double($dbu)}]]

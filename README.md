@@ -354,7 +354,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-test, generated cases up to date, the unit benches, `signoff` design, bench, coverage and mutants at both levels (CPUs 5 to 14), the partition through placement with the floorplan check (CPUs 0 to 4), the put-back test on its placed database, and `signoff --early` on both levels |
-| `make flow-test-put-back` | sizes and moves 40 cells of the partition's placed database, legalizes them as the repairs on the routed top do (`flow/scripts/eco_changes.tcl`), and fails unless the cells put back keep their own orientation and both supply nets pass `check_power_grid` (`flow/tests/put_back.tcl`, about 40 s) |
+| `make flow-test-put-back` | sizes and moves cells of the partition's placed database and legalizes them as the repairs on the routed top do (`flow/scripts/eco_changes.tcl`): 40 as a repair round does, 40 after a first legalization as the last repair stage's clock changes are; fails unless the cells put back keep their own orientation and both supply nets pass `check_power_grid` (`flow/tests/put_back.tcl`, about a minute) |
 | `make unit` | the four-state unit benches of the clock-domain crossings and held data (`scripts/unit_sims.sh`, Icarus on the RTL and on generic gates, about 54 s) |
 | `make bench`, `make bench-pipe` | `signoff run signoff/vsc_top.toml --only lock,design,bench` (the partition's for `bench-pipe`) |
 | `make function`, `make function-pipe` | the same with coverage and mutants, as CI runs them; they also run in each level's whole sign-off |
