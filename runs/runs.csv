@@ -46,4 +46,6 @@ T25,2026-12-27,vsc_top,a040f7e,second repair round (stopped: the first round's c
 T26,2026-12-27,vsc_top,7081e13,final stage (GDS; not signed off: setup -0.501 ns and core-domain window 0.827 ns at slow at the last repair stage's extraction),-0.501 (last repair stage's extraction of the final database; -0.052 in the final report at nominal RC),,+0.046 (same extraction),0,0 router,1478750,4769.28 x 2706.48,t26_vsc_top.rst
 R15,2026-12-27,vsc_pipe,ba21540,GDS and whole sign-off with BIST and idle runs (this machine's rebuild; repeats R14's databases and figures exactly),+0.038 (sign-off),0.000 (sign-off),0.049 (sign-off),0,0 router,950043,1958.40 x 1315.44,t28_vsc_top.rst
 T27,2026-12-27,vsc_top,7081e13,clock tree (trial on the partition's tree-stage views at ten threads; two trees from one placement; not routed),-1.204 (after the tree's repair),,+0.046 (same),,,,4769.28 x 2706.48,t28_vsc_top.rst
-T28,2026-12-28,vsc_top,7081e13,last repair stage, first pass (detailed route clean, two repair rounds; stopped at the end of the session),-0.644 (extraction after the rounds; -1.042 before them),,+0.050 (same),0,0 router,,4769.28 x 2706.48,t28_vsc_top.rst
+T28,2026-12-28,vsc_top,7081e13,"last repair stage, first pass (detailed route clean, two repair rounds; stopped at the end of the session)",-0.644 (extraction after the rounds; -1.042 before them),,+0.050 (same),0,0 router,,4769.28 x 2706.48,t28_vsc_top.rst
+R16,2026-12-29,vsc_pipe,22b6496,GDS and whole sign-off (this machine's rebuild from an empty build folder; repeats R15's databases and figures exactly),+0.038 (sign-off),,0.049 (sign-off),0,0 router,950043,1958.40 x 1315.44,t29_vsc_top.rst
+T29,2026-12-29,vsc_top,7081e13,GDS (check of the mended flow of commit b350584 to its final report on the partition's tree-stage views at ten threads; not for sign-off),+0.061 (last repair pass's extraction; +0.34 in the final report at nominal RC),,+0.050 (same),0,0 router,,4769.28 x 2706.48,t29_vsc_top.rst

@@ -20,7 +20,7 @@ the port end (east), logic between them. Right, the routed top (run T24):
 the four partitions as blocks, the top's logic in the spine between
 them.*
 
-**Status** (RTL and flow of commit `b107108`; every figure names the run that made it):
+**Status** (RTL of commit `7081e13`, flow of commit `b350584`; every figure names the run that made it):
 
 - RTL: the current RTL holds two mends that the last signed-off top
   layout lacks. The pclk and tck copies of the core reset state pass
@@ -34,7 +34,9 @@ them.*
 - Partition: signed off, `SIGNOFF PASS vsc_pipe` (run R14). Its RTL has
   not changed since; run R15 built it again on this machine with the
   same stage hashes and repair readings and signed it off again with the
-  same figures.
+  same figures; run R16 built it again from commit `22b6496` with the
+  same hashes and readings, and its whole sign-off read `SIGNOFF PASS
+  vsc_pipe` (29 passed) with the same figures.
 - Top: not signed off on the current RTL. The last signed-off top layout
   is run T24, on the RTL of commit `c0f0a6e`, before both mends
   (`SIGNOFF OPEN vsc_top`: the mutant bar and the throughput goal open;
@@ -48,6 +50,21 @@ them.*
   0.797 ns at slow) and was stopped in the last repair stage's first pass;
   its worst paths cross the spine in the walker's test unit, a placement
   cause (`runs/t28_vsc_top.rst`).
+- `make signoff`: a whole run of this commit has not been made. The
+  repairs on the routed top put a far-carried sized cell or clock buffer
+  back with its own orientation, and the top's repair rounds and last
+  repair stage end with `check_power_grid` on both supply nets, the
+  check that the final report's power-grid analysis makes
+  (`make flow-test-put-back`). Run T29 took the current RTL with this
+  flow to GDS on the partition's tree-stage views: the final report's
+  power-grid analysis passed on both nets, and the last repair stage's
+  third pass read setup +0.061 ns, hold +0.050 ns and a core-domain
+  window of 0.716 ns at slow (0.388 ns at fast) at its extraction. T29
+  is a check of the flow, not a layout for sign-off, which reads the
+  partition's final views (`runs/t29_vsc_top.rst`).
+- `runs/signoff.csv`: its `vsc_top` rows are the figures of T24 (RTL of
+  commit `c0f0a6e`, flow of commit `1d1f4e0`), not of a layout that this
+  commit builds; its `vsc_pipe` rows are R14's, which R15 and R16 repeat.
 - Hand-off views: those of release 1.0 (commit `174e36c`,
   `runs/release_1_0.rst`); none has been built from a later layout.
 - Open: the top's layout and sign-off on the current RTL, the
@@ -170,10 +187,14 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   repair stage's first pass, at -0.644 ns after its repair rounds, its
   worst paths in the walker's test unit, whose cells placement spreads
   over the spine (`runs/t26_vsc_top.rst`,
-  `runs/t28_vsc_top.rst`). The last repair stage's gate move has not run
-  on a routed top. Until a layout of the current
+  `runs/t28_vsc_top.rst`). The last repair stage's gate move ran once on
+  a routed top, in T29's second pass (`u_drain/_6546_`, 65 registers,
+  0.128 ns earlier at slow). Until a layout of the current
   RTL is signed off, T24 is the top's signed-off layout, on the RTL of
   commit `c0f0a6e`, without the mend of commit `a040f7e` or `7081e13`.
+  Run T29, a check of the mended flow on the partition's tree-stage
+  views, reached GDS, and its last repair pass read setup +0.061 ns and
+  a core-domain window of 0.716 ns at slow (`runs/t29_vsc_top.rst`).
 - The top's sign-off on T24 leaves two checks open: the mutant bar (25 of
   30 against 26 on the current RTL and on T24's; survivors 4 and 9 change
   no output within the view limits, 12 and 19 act only on clock gates that
@@ -181,6 +202,10 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   specification leaves open; `tb/mutants.rst` sections 3.3, 3.4 and 4.4;
   no test at the ports was found for 12, 19 or 21) and the throughput
   goal below. Every other check passes.
+- `make signoff` of this commit, whole, has not been run: the partition
+  (2 h 47 min in R16) and a top on its final views (about five hours to
+  its final stage at T28's pace) take about eight hours together here. Run T29 checked the mended flow on the current RTL to its final
+  stage on the partition's tree-stage views (`runs/t29_vsc_top.rst`).
 - The hand-off views (`make views`, `make views-check`) were not built
   from any layout after release 1.0's.
 - The top's repair rounds do without the resizer's buffering and buffer
@@ -202,9 +227,10 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   changes the partition's synthesis inputs and so its netlist's internal
   names. The antenna repair below the cumulative limit waits on branch
   `wt-antmargin`.
-- CI: `make ci` runs coverage and the mutants of both levels and the unit
-  benches again. CI passed on commit `ba21540` in 1,551 s (25.9 minutes)
-  on its fifteen CPUs, above the 20 aimed at and well within the 180
+- CI: `make ci` runs coverage and the mutants of both levels, the unit
+  benches and the put-back test. It was not run here on commits
+  `c07f0d8` and `b350584`. CI passed on commit `22b6496` in 1,395 s (23.3 minutes;
+  `ba21540` 1,551 s) on its fifteen CPUs, above the 20 aimed at and well within the 180
   allowed; one generated C++ file of the top's bench (8.75 MB) compiles
   on one thread for about 17.6 minutes of it. The top's mutant draw
   misses its bar (above), so CI reads that check as open.
