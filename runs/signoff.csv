@@ -35,16 +35,16 @@ vsc_top,bench_idle_start_ns,106543
 vsc_top,bench_render_end_ns,106543
 vsc_top,bench_render_start_ns,7283
 vsc_top,bench_samples_per_clock,1.232
-vsc_top,cell_area_um2,1.48095e+06
+vsc_top,cell_area_um2,1.47757e+06
 vsc_top,core_area_um2,1.26201e+07
 vsc_top,die_area_um2,1.2908e+07
-vsc_top,excepted_endpoints,5456
+vsc_top,excepted_endpoints,5470
 vsc_top,exceptions,24
-vsc_top,hold_slack_ns,0.025946
+vsc_top,hold_slack_ns,0.028508
 vsc_top,max_delays_ns,48.51
 vsc_top,period_ns,8.51
-vsc_top,power_mw,209.335
-vsc_top,setup_slack_ns,0.064563
-vsc_top,synth_cells,62858
-vsc_top,timed_endpoints,85445
-vsc_top,wire_length_um,7.25346e+06
+vsc_top,power_mw,206.692
+vsc_top,setup_slack_ns,0.060496
+vsc_top,synth_cells,62972
+vsc_top,timed_endpoints,85443
+vsc_top,wire_length_um,7.19425e+06

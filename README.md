@@ -30,46 +30,44 @@ them.*
   slice that meets a brick only at its front corner keeps its sample.
   Their tests (`+test=resets`, the four-state unit bench `tb/unit/`, and
   `corner_touch` in `+test=faces`) fail on the RTL before each mend and
-  pass on the current RTL.
+  pass on the current RTL; the top's sign-off bench of run T30 ran them
+  on this RTL (17 of 17 bench items).
 - Partition: signed off, `SIGNOFF PASS vsc_pipe` (run R14). Its RTL has
-  not changed since; run R15 built it again on this machine with the
-  same stage hashes and repair readings and signed it off again with the
-  same figures; run R16 built it again from commit `22b6496` with the
-  same hashes and readings, and its whole sign-off read `SIGNOFF PASS
-  vsc_pipe` (29 passed) with the same figures.
-- Top: not signed off on the current RTL. The last signed-off top layout
-  is run T24, on the RTL of commit `c0f0a6e`, before both mends
-  (`SIGNOFF OPEN vsc_top`: the mutant bar and the throughput goal open;
-  its own flat timing fails the core-domain skew limit, 1.030 ns against
-  0.7 at slow). The flow at commit `1d1f4e0` rebuilds T24 from T23's
-  stages. On the current RTL, run T26 reached GDS with setup -0.501 ns and
-  a core-domain window of 0.827 ns at slow at its last repair stage's
-  extraction and was not signed off; run T28, with the flow of commit
-  `b107108`, routed clean, ran its two repair rounds (setup -1.042 ns at the
-  extraction before them, -0.644 ns after them; core-domain window
-  0.797 ns at slow) and was stopped in the last repair stage's first pass;
-  its worst paths cross the spine in the walker's test unit, a placement
-  cause (`runs/t28_vsc_top.rst`).
-- `make signoff`: a whole run of this commit has not been made. The
-  repairs on the routed top put a far-carried sized cell or clock buffer
-  back with its own orientation, and the top's repair rounds and last
-  repair stage end with `check_power_grid` on both supply nets, the
-  check that the final report's power-grid analysis makes
-  (`make flow-test-put-back`). Run T29 took the current RTL with this
-  flow to GDS on the partition's tree-stage views: the final report's
-  power-grid analysis passed on both nets, and the last repair stage's
-  third pass read setup +0.061 ns, hold +0.050 ns and a core-domain
-  window of 0.716 ns at slow (0.388 ns at fast) at its extraction. T29
-  is a check of the flow, not a layout for sign-off, which reads the
-  partition's final views (`runs/t29_vsc_top.rst`).
-- `runs/signoff.csv`: its `vsc_top` rows are the figures of T24 (RTL of
-  commit `c0f0a6e`, flow of commit `1d1f4e0`), not of a layout that this
-  commit builds; its `vsc_pipe` rows are R14's, which R15 and R16 repeat.
+  not changed since. Run R16 built it again with the same stage hashes
+  and repair readings, and its whole sign-off in T30's `make signoff`
+  read `SIGNOFF PASS vsc_pipe` (29 passed) with R14's figures.
+- Top on the current RTL: run T30, on the partition's final views, laid
+  out to GDS and signed off by the command at `SIGNOFF OPEN vsc_top`
+  (28 passed; open: the mutant bar and the throughput goal, both
+  pending rows): setup +0.060 ns at slow, hold +0.029 ns at fast. The
+  core-domain skew limit is met in its flat timing, 0.668 ns at slow and
+  0.385 ns at fast. Three own checks fail on it that no pending row
+  gave as a miss: flat setup -0.149 ns at slow (a partition output
+  buffer driving a long top wire), flat hold -0.035 ns at fast on three
+  AXI4 address outputs, and one minimum-width segment of `u_pipe1`'s
+  clock trunk (`runs/t30_vsc_top.rst`). T30 is therefore not taken as
+  the signed-off top. The last signed-off top layout stays run T24, on
+  the RTL of commit `c0f0a6e`, before both mends; the flow at commit
+  `1d1f4e0` rebuilds it from T23's stages.
+- `make signoff`: run whole from a fresh clone of commit `0adfd6c`
+  (T30, 14:13 to 19:31 UTC on 29 December), through the top's
+  final stage, both levels' sign-off, the own scripts and the netlist
+  simulations. The build folder was this machine's cache, which held the
+  partition's stages of R16 and the top's synthesis and floorplan with
+  the same stage keys, so those were not run again. It ends `make
+  signoff: FAIL`: besides the listed misses, the three own checks above,
+  and the stricter antenna deck reads 40 markers where its row gave 30.
+  The final report's power-grid analysis passed on both nets, so the
+  stop of commit `22b6496` (PSM-0069) did not recur.
+- `runs/signoff.csv`: its `vsc_top` rows are T30's (`--record`), its
+  `vsc_pipe` rows R14's, which R15, R16 and T30's partition run repeat.
 - Hand-off views: those of release 1.0 (commit `174e36c`,
   `runs/release_1_0.rst`); none has been built from a later layout.
-- Open: the top's layout and sign-off on the current RTL, the
-  core-domain skew, the top's mutant bar, the throughput goal and the
-  stricter antenna deck (section "What is closed and what is open").
+- Open: a top layout on the current RTL that passes every own check
+  (flat setup and hold, `u_pipe1`'s trunk, the stricter antenna deck's
+  new place), the top's mutant bar, the
+  throughput goal and the stricter antenna deck (section "What is closed
+  and what is open").
 
 `runs/runs.csv` lists every run with its commit, the stage it reached and
 its record in `runs/`; each record gives the run's causes, trials and
@@ -78,8 +76,10 @@ figures.
 The figures below come from the partition's run R14, which repeats R12c's
 and R13's databases and sign-off figures exactly, and from the top's run
 T24 (its sign-off after the last repair stage, on the RTL of commit
-`c0f0a6e`, two RTL changes before the current RTL), where not marked as
-another run. Each figure names its run.
+`c0f0a6e`, two RTL changes before the current RTL), the last signed-off
+top, where not marked as another run; the figures of run T30, the top on
+the current RTL that three own checks fail (Status), stand beside them.
+Each figure names its run.
 
 ## Targets and results
 
@@ -87,26 +87,27 @@ another run. Each figure names its run.
 |---|---|---|---|
 | Core clock, slow corner, OCV | 8.51 ns | pipe: setup +0.038 ns at slow with maximum RC, hold +0.049 ns at fast (sign-off) | runs R13 and R12c |
 | | | top: setup +0.065 ns at slow with maximum RC, hold +0.026 ns at fast (sign-off of T24; T24a before the last repair stage -0.024 ns; release T22 +0.043 ns and +0.041 ns) | run T24 |
-| | | top and pipes flat (own script, the flow's Liberty): setup +0.038 ns at slow (T22 -0.076 ns on a reset recovery check), hold +0.086 ns at slow and 0.000 ns at fast | T24 with R14 |
+| | | top on the current RTL: setup +0.060 ns at slow, hold +0.029 ns at fast (sign-off of T30) | run T30 |
+| | | top and pipes flat (own script, the flow's Liberty): setup +0.038 ns at slow (T22 -0.076 ns on a reset recovery check), hold +0.086 ns at slow and 0.000 ns at fast; T30 with R16 fails: setup -0.149 ns at slow, hold -0.035 ns at fast | T24 with R14, T30 with R16 |
 | Placed WNS before routing | at least -0.43 ns | pipe met (R3 on); top -0.02 ns on the release's RTL (T19, T20 and T22, the same placement); top on the current RTL -0.301 ns after three repair passes (T26), T28 the same (T26's placement repeated) | runs R13, T22, T26, T28 |
-| Core-domain skew across levels | at most 0.7 ns | 1.030 ns at slow, 0.413 ns at fast (own flat timing of T24, from `u_pipe1`'s registers at 3.782 ns to `u_walk/coefficient_selected[0][37]` at 4.813 ns, whose clock two useful-skew delay cells of the repair rounds delayed); best on a signed-off layout 0.740 ns (T22); on the current RTL, T26's last repair stage read 0.827 ns at slow at its own extraction (flat timing not run) | T24 with R14, T22, T26 |
+| Core-domain skew across levels | at most 0.7 ns | T30 with R16, the current RTL: 0.668 ns at slow (`u_walk/brick[13]` at 4.471 ns to `u_pipe1/u_raster/step_y[0][40]` at 5.139 ns), 0.385 ns at fast, met; T24: 1.030 ns at slow, 0.413 ns at fast (own flat timing of T24, from `u_pipe1`'s registers at 3.782 ns to `u_walk/coefficient_selected[0][37]` at 4.813 ns, whose clock two useful-skew delay cells of the repair rounds delayed); best on a signed-off layout 0.740 ns (T22); T26's last repair stage read 0.827 ns at slow at its own extraction (flat timing not run) | T30 with R16, T24 with R14, T22, T26 |
 | Throughput, benchmark | at least 1.6 samples per clock | 1.232 measured with merged fills (11,628 clocks; 1.184 before); the cycle model gives 12,097 clocks before merged fills, as the testbench does, and bounds the planned levers at 1.568 | `+test=workload` on commit 5719b85, runs/throughput.rst |
 | Partition utilization | 53% (cells and macros over the core at placement) | 53.0% placed; 57.9% routed beside it (own script and sign-off) | runs R13, R12c |
 | Cells, partition | 17,000 planned, 34,000 locked | 42,037 at synthesis (39,029 logic cells, 7,267 registers) | run R13 |
-| Cells, top | 50,000 corrected estimate, 100,000 locked | 52,696 logic cells, 12,205 registers (sign-off's count of the final netlist; 62,858 synthesis cells) | run T24 |
+| Cells, top | 50,000 corrected estimate, 100,000 locked | 52,696 logic cells, 12,205 registers (sign-off's count of the final netlist; 62,858 synthesis cells); T30 52,756 and 12,205 (62,972 synthesis cells) | runs T24, T30 |
 | Scan chains | no pipe chain longer than the top's longest | pipe: six chains of 1,167 or 1,168; top: nine core chains of 1,335 or 1,336, 62 (pclk) and 94 (tck), within the floorplan check's 1,400; all 35 flushed on the final netlists | own scan simulation and floorplan check, T24 with R14 |
 | Coverage | 90% of lines and branches | pipe 99.27% / 98.76%; top 99.39% / 99.21% (also on commits `a040f7e` and `6f3aae7`) | sign-off runs R14, T24; `make function` on commits `a040f7e` and `6f3aae7` |
 | Mutants | 26 of 30, 14 of 20 | pipe 28 / 19 (R14); top 25 of 30 and 19 of 20 on the current RTL, which misses the first bar (open; survivors traced in `tb/mutants.rst` section 4.4); 26 / 19 on the release's RTL (T22); the same 25 and 19 with the same survivors on commits `a040f7e` and `6f3aae7` (the walker mend with its test) | sign-off runs R14, T24, T22; `make function` on commits `a040f7e` and `6f3aae7` |
 | Channels between partitions | at most 40 um | 37.8 um | own script, T24 |
 | Blend loop | at most 5 clocks | 3 clocks on the final netlists, 4 pipes; RTL assertion in every bench run | own netlist monitor, T24 with R14 |
-| Power, peak | larger of render and BIST | pipe: render 40.1 mW, BIST 49.3 mW, idle 0.015 mW; top: render 209.3 mW, BIST 170.3 mW and idle 166.5 mW, each with the four pipes counted at their render figure | sign-off runs R14, T24 |
-| IR drop | at most 1.0% pipe, 0.6% top | pipe 0.131% render, 0.124% BIST; top 0.380% render, 0.276% BIST | sign-off runs R14, T24 |
-| Idle power | at most 15% of the benchmark's standard-cell power | 3.5% (6.23 mW idle of 175.79 mW; T22 3.0%; 20.4% in T13, before the root gates) | own script, T24 with R14 |
-| Current density | at most 50% of the DC limit at 1.25 x peak | 27.8% worst (top Metal1, VSS, render), partition 17.2% | own script, T24 with R14 |
-| Clock trunks | double width and spacing, from root gate to pin | all four joined from root gate to pin at double width and at least 2.36 times the minimum spacing (release T22 had `u_pipe3`'s open) | own script and sign-off, T24 |
-| Clock skew at the top's port registers | at most 0.5 ns (3% or 500 ps with macros) | 0.429 ns at slow, none over (T24a before the last repair stage: 0.521 ns on five registers); clock slew at typical 127.9 ps against 150 | run T24 |
-| Sign-off | SIGNOFF PASS | pipe: SIGNOFF PASS, 29 checks (R14; R15 the same); top: SIGNOFF OPEN, 29 checks pass (T24): every check passes but the mutant bar and the throughput goal, both open in `signoff/pending`; release 1.0's T22 failed on its open trunk | sign-off runs |
-| DRC, LVS | clean | pipe clean (R14); top clean (T24) | sign-off runs |
+| Power, peak | larger of render and BIST | pipe: render 40.1 mW, BIST 49.3 mW, idle 0.015 mW; top: render 209.3 mW, BIST 170.3 mW and idle 166.5 mW, each with the four pipes counted at their render figure (T30: 206.7, 170.5 and 166.6 mW) | sign-off runs R14, T24, T30 |
+| IR drop | at most 1.0% pipe, 0.6% top | pipe 0.131% render, 0.124% BIST; top 0.380% render, 0.276% BIST (T30: 0.358% and 0.304%) | sign-off runs R14, T24, T30 |
+| Idle power | at most 15% of the benchmark's standard-cell power | 3.5% (6.23 mW idle of 175.79 mW; T30 3.7%, 6.32 of 173.15 mW; T22 3.0%; 20.4% in T13, before the root gates) | own script, T24 and T30 with R14's partition |
+| Current density | at most 50% of the DC limit at 1.25 x peak | 27.8% worst (top Metal1, VSS, render; T30 17.9%, top Metal1, VSS, BIST), partition 17.2% | own script, T24 with R14, T30 with R16 |
+| Clock trunks | double width and spacing, from root gate to pin | all four joined from root gate to pin at double width and at least 2.36 times the minimum spacing (release T22 had `u_pipe3`'s open); T30 fails: `u_pipe1`'s trunk has one Metal3 segment at minimum width at the partition's pin | own script and sign-off, T24, T30 |
+| Clock skew at the top's port registers | at most 0.5 ns (3% or 500 ps with macros) | 0.429 ns at slow, none over (T24a before the last repair stage: 0.521 ns on five registers); clock slew at typical 127.9 ps against 150; T30 0.331 ns and 129.6 ps | runs T24, T30 |
+| Sign-off | SIGNOFF PASS | pipe: SIGNOFF PASS, 29 checks (R14; R15, R16 and T30's partition run the same); top: SIGNOFF OPEN, 29 checks pass (T24): every check passes but the mutant bar and the throughput goal, both open in `signoff/pending`; T30 the same two open, 28 pass (`record` not compared as it wrote); release 1.0's T22 failed on its open trunk | sign-off runs |
+| DRC, LVS | clean | pipe clean (R14); top clean (T24, T30) | sign-off runs |
 
 ## What is closed and what is open
 
@@ -180,62 +181,87 @@ Closed:
 
 Open (every measured miss stands in `signoff/pending` with its figure):
 
-- The top is not laid out and signed off on the current RTL (pending row
-  `layout.vsc_top.current_rtl`): run T26 reached GDS and missed setup
-  (-0.501 ns) and the core-domain window (0.827 ns) at its last repair
-  stage's extraction; run T28 routed clean and was stopped in the last
-  repair stage's first pass, at -0.644 ns after its repair rounds, its
-  worst paths in the walker's test unit, whose cells placement spreads
-  over the spine (`runs/t26_vsc_top.rst`,
-  `runs/t28_vsc_top.rst`). The last repair stage's gate move ran once on
-  a routed top, in T29's second pass (`u_drain/_6546_`, 65 registers,
-  0.128 ns earlier at slow). Until a layout of the current
-  RTL is signed off, T24 is the top's signed-off layout, on the RTL of
-  commit `c0f0a6e`, without the mend of commit `a040f7e` or `7081e13`.
-  Run T29, a check of the mended flow on the partition's tree-stage
-  views, reached GDS, and its last repair pass read setup +0.061 ns and
-  a core-domain window of 0.716 ns at slow (`runs/t29_vsc_top.rst`).
-- The top's sign-off on T24 leaves two checks open: the mutant bar (25 of
+- The top on the current RTL is not signed off (pending row
+  `layout.vsc_top.current_rtl`). Run T30 passes every check of the
+  command but the two listed below, and fails three own checks: flat
+  setup -0.149 ns at slow at `u_clkrst.fetch_linger[0]`, on a path from
+  `u_pipe3/drain_valid` whose partition output buffer (`sg13g2_buf_1`)
+  drives 0.328 pF of top wire, where the top's sign-off through the
+  partition's Liberty reads +0.060 ns; flat hold -0.035 ns at fast on
+  `m_axi_araddr[17..19]`, whose minimum output delay counts from the
+  flat mean arrival, which the last repair stage's window buffers before
+  the partitions put later; and a minimum-width Metal3 segment of
+  `u_pipe1`'s clock trunk at the partition's pin, which trunk widening
+  (after the repair rounds only) does not see after the last repair
+  stage (pending rows `signoff_own.vsc_top.flat_timing` and
+  `signoff_own.vsc_top.clock_trunks`; `runs/t30_vsc_top.rst` section
+  4). No repair of them was run. Until a layout of the current RTL
+  passes, T24 is the top's signed-off layout, on the RTL of commit
+  `c0f0a6e`, without the mend of commit `a040f7e` or `7081e13`.
+- The top's sign-off on T24 and on T30 leaves two checks open: the mutant bar (25 of
   30 against 26 on the current RTL and on T24's; survivors 4 and 9 change
   no output within the view limits, 12 and 19 act only on clock gates that
   the bench cannot see, 21 only inside a window that the interface
   specification leaves open; `tb/mutants.rst` sections 3.3, 3.4 and 4.4;
   no test at the ports was found for 12, 19 or 21) and the throughput
   goal below. Every other check passes.
-- `make signoff` of this commit, whole, has not been run: the partition
-  (2 h 47 min in R16) and a top on its final views (about five hours to
-  its final stage at T28's pace) take about eight hours together here. Run T29 checked the mended flow on the current RTL to its final
-  stage on the partition's tree-stage views (`runs/t29_vsc_top.rst`).
+- `make signoff` of commit `0adfd6c` from a fresh clone (run T30) ends
+  `make signoff: FAIL` on the three own checks above besides the listed
+  misses. Its build folder held the partition's stages and the top's
+  synthesis and floorplan with the same stage keys (R16 and T30's first
+  start); a run from an empty build folder takes the partition's 2 h
+  47 min more.
 - The hand-off views (`make views`, `make views-check`) were not built
-  from any layout after release 1.0's.
+  from any layout after release 1.0's; T30's fails the own checks above.
 - The top's repair rounds do without the resizer's buffering and buffer
   removal moves, which stopped T23's first round (RSZ-0074) and T24's
   first try of it (Signal 11 in `Resizer::stitchTrees`).
-- Core-domain skew across the levels (own flat timing): 1.030 ns at slow
-  against 0.7 (0.413 ns at fast) on T24, set by a register whose clock
-  the repair rounds delayed for setup; the best figure on a signed-off
-  layout is T22's 0.740 ns. No finished layout of the current RTL has
-  been measured by the flat timing. Setup, recovery and hold pass flat on
-  T24 (+0.038 ns at slow).
+- Core-domain skew across the levels (own flat timing): met on T30 with
+  R16, 0.668 ns at slow and 0.385 ns at fast against 0.7. T24, the
+  signed-off top, reads 1.030 ns at slow (0.413 ns at fast), set by a
+  register whose clock its repair rounds delayed for setup; the top's
+  repair rounds no longer take useful skew, and the last repair stage
+  holds every clock change to the limit at both corners.
 - Throughput 1.232 against 1.6 after three attempts; the model's bound of
   the planned levers is 1.568, set by the fill writes' bank clocks.
-- The stricter antenna deck (own check): 30 markers of rule Ant.b at three
-  places, ten each (T24; T22 50 at five, T20 38, T19 58, T13 100); that
-  the three places are the partition's gates was not checked.
+- The stricter antenna deck (own check): 40 markers of rule Ant.b at four
+  places, ten each, on T30: T24's three, near (600, 400), (1600, 650)
+  and (1600, 1150) um, and one new near (1987, 2114) um at the partition
+  edge beside the spine, not traced (T24 30; T22 50 at five, T20 38, T19
+  58, T13 100); that the three older places are the partition's gates
+  was not checked.
 - The partition's per-slot beat assertion of the design review's finding
   R12 is written and tested (branch `wt-rtl3`) but not merged, since it
   changes the partition's synthesis inputs and so its netlist's internal
   names. The antenna repair below the cumulative limit waits on branch
   `wt-antmargin`.
 - CI: `make ci` runs coverage and the mutants of both levels, the unit
-  benches and the put-back test. It was not run here on commits
-  `c07f0d8` and `b350584`. CI passed on commit `22b6496` in 1,395 s (23.3 minutes;
-  `ba21540` 1,551 s) on its fifteen CPUs, above the 20 aimed at and well within the 180
-  allowed; one generated C++ file of the top's bench (8.75 MB) compiles
-  on one thread for about 17.6 minutes of it. The top's mutant draw
-  misses its bar (above), so CI reads that check as open.
+  benches and the put-back test. CI passed on commit `0adfd6c` in
+  1,114 s (18.6 minutes; `22b6496` 1,395 s) on its fifteen CPUs, within
+  the 20 aimed at and the 180 allowed; one generated C++ file of the
+  top's bench (8.75 MB) compiles on one thread for about 17.6 minutes of
+  a run. The top's mutant draw misses its bar (above), so CI reads that
+  check as open.
 
 ## Sign-off runs
+
+Run T30, the top on the current RTL (`runs/t30_vsc_top.rst`): `make
+signoff` of commit `0adfd6c` in a fresh clone, 14:13 to 19:31 UTC on 29
+December. The partition's whole run (CPUs 12 to 14) and the top's (CPUs
+0 to 9, BIST and idle-window runs beside it) ended:
+
+    SIGNOFF PASS vsc_pipe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN vsc_top (not signed off): 28 passed; open: mutants, goals; not applicable: frozen, rebuilt, faults, record
+
+and the own scripts and netlist simulations:
+
+| Own check | T30 with R16 |
+|---|---|
+| netlist simulations | pass: 35 chains flushed; BIST from APB and TAP with a stuck bit reported; no X after minimum resets; blend loop at most 3 clocks |
+| floorplan and scan, utilization and channels, idle power, current density, supply maps | pass: chains at most 1,336; channel 37.8 um; idle 6.32 mW, 3.7% of 173.15 mW; 17.9% of the DC limit at worst; worst IR at 1.25 x peak 5.53 mV |
+| flat timing | fail: setup -0.149 ns at slow, hold -0.035 ns at fast; core-domain skew 0.668 ns at slow and 0.385 ns at fast, met |
+| clock trunks | fail: `u_pipe1`'s trunk, one Metal3 segment at minimum width at the partition's pin |
+| stricter antenna deck | fail: 40 markers of rule Ant.b at four places (T24 30 at three) |
 
 After the release, the partition was built again as run R14 from commit
 `c0f0a6e` in the project's checkout (the partition's sources and flow are
@@ -389,7 +415,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make flow-place-LEVEL`, `flow-cts-LEVEL`, `flow-grt-LEVEL`, `flow-route-LEVEL`, `flow-eco-LEVEL`, `flow-fix-LEVEL`, `flow-final-LEVEL` | a level (`vsc_pipe` or `vsc_top`) through that stage into `build/flow/`; a stage reruns only when the content of its inputs changes. `flow-fix-LEVEL` is the top's last repair stage (`flow/scripts/eco_fix_top.tcl`), which the partition does not take. The top reads the partition's final views, or with `PIPE_VIEWS_FROM=cts` those after its clock tree (run T8), or with `placed` those of its placement (CI) |
 | `make views` | GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist and SDC of each mode for both levels, in `build/flow/views/`; the SPEF comes from the sign-off runs in `build/signoff/` |
 | `make views-check` | reads the views back (LEF and Liberty in OpenROAD, netlist, SPEF and SDC in OpenSTA, one corner and mode a session) and prints the top's slack through the partition's Liberty beside flat timing; `make views-check-test` shows it failing on bad views |
-| `make signoff` | both levels from their sources: `signoff run --record` of each level whole, the power and IR runs at the BIST workload and over the idle window (the partition's three on CPUs 12 to 14 while the top is built on 0 to 11, the top's three side by side), then the own scripts (CPUs 0 to 7, the stricter antenna deck beside the others; among them the floorplan and scan check on both levels' placed and final databases) and the netlist simulations (CPU 12) side by side, and each run's verdict. Release 1.0 took 5 h 28 min for it here, and the views and their read-back 15 min more Each level's flow is pinned to its own thread count (`flow/flow.mk`: five for the partition, twelve for the top), at which its results repeat |
+| `make signoff` | both levels from their sources: `signoff run --record` of each level whole, the power and IR runs at the BIST workload and over the idle window (the partition's three on CPUs 12 to 14 while the top is built on 0 to 11, the top's three side by side), then the own scripts (CPUs 0 to 7, the stricter antenna deck beside the others; among them the floorplan and scan check on both levels' placed and final databases) and the netlist simulations (CPU 12) side by side, and each run's verdict. Release 1.0 took 5 h 28 min for it here from an empty build folder, and the views and their read-back 15 min more; run T30 5 h 18 min with the partition's stages and the top's synthesis and floorplan in the build folder. Each level's flow is pinned to its own thread count (`flow/flow.mk`: five for the partition, twelve for the top), at which its results repeat |
 
 `build/` is the output folder; it may be a link to a cache folder.
 
