@@ -256,3 +256,29 @@ The hand-off views (``make views``, ``make views-check``) were not built
 from T30, since its layout fails the three own checks above. No repair
 of the three causes was run on T30's database. The partition's flow was
 not run in this make; its stages were R16's, with the same keys.
+
+6 Read after the run
+====================
+
+A flat session with the same inputs as the own flat timing (mode func,
+slow, CPUs 8 to 14, after the make; the script is a copy of
+``scripts/signoff/flat_timing.tcl`` up to its constraints with two
+reports added, kept outside the repository) listed every partition output
+buffer whose output slew exceeds 0.5 ns: 149 of them, all
+``sg13g2_buf_1``, and 69 over 1.0 ns (44 ``fetch_data`` bits, 13
+``scan_out``, and ``drain_valid``, ``pipe_idle`` and ``poly_ready`` of
+each partition), up to 1.73 ns. The top's layout puts long wires on
+these pins, and the top's repairs do not see the partition's output
+buffer: its capacitance and slew repairs skip a pin whose driver is the
+partition. Only the path through ``u_pipe3/drain_valid`` fails setup
+(three ``u_clkrst`` endpoints); the next endpoints read +0.04 ns. A
+buffer at each such pin on the top side, from the flat reading or from a
+load limit on the partition's output pins, is the repair that this
+reading points to; it was not written or run.
+
+For flat hold, the fix stage measures port budgets from the top's mean
+arrival, as the top's sign-off does; a hold target on the outputs from
+the flat mean (the partition sinks at their pin arrival plus the
+partition's tree, as the stage's clock window already counts them) would
+cover the flat check. For the trunk, trunk widening and its guard after
+the last repair stage would redraw the segment. None of these was run.
