@@ -178,6 +178,14 @@ Closed:
   and every simulation with `make -k`, reads the command's verdicts, and
   exits non-zero naming what failed. Seen failing on a missing database
   and on a missing netlist, and passing on T24's.
+- The final stage's power-grid stop (PSM-0069 on VDD) of commit
+  `22b6496`: cells and clock buffers that the repairs on the routed top
+  put back keep their own orientation (commits `c07f0d8` and `b350584`),
+  the repair rounds and last repair stage end with `check_power_grid` on
+  both nets, and `make flow-test-put-back` fails on the earlier flow. Run
+  T30's `make signoff` from a fresh clone ran through the top's final
+  stage (both nets connected), both levels' sign-off, the own scripts
+  and the netlist simulations.
 
 Open (every measured miss stands in `signoff/pending` with its figure):
 
