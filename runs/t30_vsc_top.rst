@@ -276,6 +276,19 @@ buffer at each such pin on the top side, from the flat reading or from a
 load limit on the partition's output pins, is the repair that this
 reading points to; it was not written or run.
 
+The same endpoint timed through the partition's slow Liberty (a session
+with the top's final netlist and SPEF, the Liberty of R16's final views
+and the top's SDC, outside the repository) reads +0.089 ns: the clock
+reaches ``u_pipe3/clk`` at 2.907 ns and the Liberty's arc to
+``drain_valid`` gives 4.206 ns at 0.321 pF (output slew 1.638 ns), so the
+pin switches at 7.114 ns, where flat timing has the register's clock at
+5.085 ns, 0.760 ns to its output and 1.410 ns through the output buffer,
+7.255 ns at the buffer's output and 0.079 ns more of partition wire to
+the repeater. The Liberty's pin is 0.14 ns earlier than the flat
+buffer output at this load, and the flat path 0.24 ns longer in all.
+A buffer at the pin keeps the partition's buffer at a small load; whether
+the Liberty and flat timing then agree on these arcs was not measured.
+
 For flat hold, the fix stage measures port budgets from the top's mean
 arrival, as the top's sign-off does; a hold target on the outputs from
 the flat mean (the partition sinks at their pin arrival plus the
