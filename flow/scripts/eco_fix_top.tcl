@@ -893,10 +893,14 @@ set output_inputs {}
 foreach path $output_paths {
     set port [get_property $path endpoint]
     if {[get_full_name [get_property $path endpoint_clock]] ne "clk"} continue
-    set net [get_nets -of_objects $port]
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} {
-        error "eco_fix_top.tcl: output [get_full_name $port] has [llength $driver] drivers"
+    # The driver of the port is the path's point before the port.
+    set points [get_property $path points]
+    if {[llength $points] < 2} {
+        error "eco_fix_top.tcl: the hold path to [get_full_name $port] has [llength $points] points"
+    }
+    set driver [get_property [lindex $points end-1] pin]
+    if {[$driver is_top_level_port] || [get_property $driver direction] ne "output"} {
+        error "eco_fix_top.tcl: the point before [get_full_name $port] is [get_full_name $driver], not a cell output"
     }
     set buffer_inst [get_cells -of_objects $driver]
     set input [get_pins -of_objects $buffer_inst -filter "direction == input"]
