@@ -236,14 +236,12 @@ $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/route.done $(FLOW_BUILD)/$(1)/ec
 # -0.501 ns of setup and 36 slew pins at the next extraction, so there are
 # three. The stage has its own key, so that a change to it reruns it
 # alone, and starts each time from the rounds' database, kept as
-# 5_6_rounds.odb. Trunk widening and the trunk guard follow it: run T30's
-# last repair stage left one segment of u_pipe1's trunk at minimum width
-# at the partition's pin, which widening after the rounds alone missed.
+# 5_6_rounds.odb. The trunk guard follows it.
 ECO_FIX_vsc_top    = flow/scripts/eco_fix_top.tcl
 FIX_PASSES_vsc_top = 1 2 3
 $(FLOW_BUILD)/$(1)/fix.key: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $$(ECO_FIX_$(1)) flow/scripts/eco_extract.tcl flow/scripts/trunk_guard.tcl flow/scripts/trunk_widen.tcl \
+	@{ sha256sum $$(ECO_FIX_$(1)) flow/scripts/eco_extract.tcl flow/scripts/trunk_guard.tcl \
 	     flow/scripts/partition_tree.tcl flow/scripts/eco_route_capacity.tcl flow/scripts/eco_changes.tcl; \
 	   echo "passes $$(FIX_PASSES_$(1))"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -261,7 +259,6 @@ $(FLOW_BUILD)/$(1)/fix.done: $(FLOW_BUILD)/$(1)/eco.done $(FLOW_BUILD)/$(1)/fix.
 	        $$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$$(ECO_FIX_$(1)) \
 	        RUN_LOG_NAME_STEM=5_6_fix_$$$$pass || exit 1; \
 	done
-	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/trunk_widen.tcl RUN_LOG_NAME_STEM=5_6_trunk_widen
 	GUARD_STEP=fix $$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/trunk_guard.tcl \
 	    RUN_LOG_NAME_STEM=5_6_guard
 	touch $$@

@@ -50,3 +50,4 @@ T28,2026-12-28,vsc_top,7081e13,"last repair stage, first pass (detailed route cl
 R16,2026-12-29,vsc_pipe,22b6496,GDS and whole sign-off (this machine's rebuild from an empty build folder; repeats R15's databases and figures exactly),+0.038 (sign-off),,0.049 (sign-off),0,0 router,950043,1958.40 x 1315.44,t29_vsc_top.rst
 T29,2026-12-29,vsc_top,7081e13,GDS (check of the mended flow of commit b350584 to its final report on the partition's tree-stage views at ten threads; not for sign-off),+0.061 (last repair pass's extraction; +0.34 in the final report at nominal RC),,+0.050 (same),0,0 router,,4769.28 x 2706.48,t29_vsc_top.rst
 T30,2026-12-29,vsc_top,7081e13,"whole make signoff of commit 0adfd6c from a fresh clone on the partition's final views (R16): GDS, SIGNOFF OPEN vsc_top (mutants, goals); own checks fail flat setup -0.149 / hold -0.035, u_pipe1's trunk, antenna deck 40",+0.060 (sign-off),,+0.029 (sign-off),0,0 router,1477566,4769.28 x 2706.48,t30_vsc_top.rst
+T31,2026-12-29,vsc_top,7081e13,"trial of commits 2678e4a and 22a33ac (last repair stage: partition output buffers, output hold against the flat mean, trunk widening after the stage) on T30's rounds database: final stage; own flat timing on the stage's extraction only (estimate): setup +0.031, hold -0.096 at fast; reverted",+0.059 (last repair pass's extraction),,+0.043 (same),0,,,4769.28 x 2706.48,t30_vsc_top.rst

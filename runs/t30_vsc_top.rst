@@ -295,3 +295,61 @@ the flat mean (the partition sinks at their pin arrival plus the
 partition's tree, as the stage's clock window already counts them) would
 cover the flat check. For the trunk, trunk widening and its guard after
 the last repair stage would redraw the segment. None of these was run.
+
+7 Trial T31: the three repairs in the last repair stage
+========================================================
+
+Commits ``2678e4a`` and ``22a33ac`` added to the last repair stage a
+buffer (``sg13g2_buf_4``) at each partition output whose transition at
+the pin exceeded 1.0 ns at slow, a delay cell in front of the output
+buffer of each output of clk whose hold slack was within the hold margin
+plus the distance from the top's mean arrival to the latest partition
+sink at fast, and trunk widening and its guard after the stage.
+``make flow-final-vsc_top`` in the project's checkout ran the stage and
+the final stage on T30's rounds database (twelve threads on CPUs 0 to
+11, 19:52 to 20:36; a first start stopped in pass 1 on the port's
+driver, which ``22a33ac`` mends). T30's final databases are kept apart
+from the build folder, outside the repository.
+
+==========================================  ==================  ==================  ==================
+Reading                                     Pass 1              Pass 2              Pass 3
+==========================================  ==================  ==================  ==================
+Extraction (setup / hold)                   -0.674 / +0.050 ns  +0.061 / +0.013 ns  +0.059 / +0.043 ns
+Partition outputs buffered at the pin       58                  48                  48
+Outputs given a delay cell (target)         31 (0.274 ns)       24 (0.314 ns)       12 (0.314 ns)
+Window after the clock moves, slow / fast   0.659 / 0.356 ns    0.649 / 0.397 ns    0.650 / 0.397 ns
+==========================================  ==================  ==================  ==================
+
+The same pins were buffered again in passes 2 and 3 (``u_pipe0/fetch_data[11]``
+three times), each new buffer taking the one before as its only load:
+the transition at the pin stayed over 1.0 ns with one load, so the
+buffer was not near the pin or the Liberty's transition at the pin does
+not fall with the load as the rule assumed; which was not traced. Trunk
+widening found three paths of the trunks narrower than their rule and
+widened none, since the rule's spacing did not hold.
+
+Checked on the result with the own scripts where they accept other
+inputs (a fresh extraction of the stage's database with the stage's RC
+scaling, the flow's netlist, R16's sign-off SPEF and netlist; estimates,
+not the sign-off extraction; 20:37 to 20:48):
+
+=============================  ====================  ====================
+Reading                        T30 (sign-off SPEF)   T31 (stage SPEF)
+=============================  ====================  ====================
+Flat setup at slow             -0.149 ns             +0.031 ns
+Flat hold at fast              -0.035 ns             -0.096 ns
+Core-domain skew, slow / fast  0.668 / 0.385 ns      0.679 / 0.423 ns
+``u_pipe1``'s trunk            1 narrow segment      3 narrow segments
+=============================  ====================  ====================
+
+The setup miss and the outputs' hold miss are gone, but three partition
+inputs now miss hold flat at fast (``u_pipe1/fill_data_q[49]`` -0.096 ns,
+``u_pipe3/fill_data_q[50]`` and ``[54]``), where the partitions' clocks
+came later by the stage's window moves, and ``u_pipe1``'s trunk is
+narrower than before. The stricter antenna deck, the sign-off and the
+netlist simulations were not run on T31. The two commits were reverted
+(the flow is again that of commit ``b350584``); they stay in the history
+and run at commit ``22a33ac``. The build folder holds T31's last repair
+stage and final stage, whose keys differ from the flow's, so the next
+make runs both again.
+

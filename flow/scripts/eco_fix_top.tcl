@@ -717,54 +717,6 @@ proc isolate {net reason} {
 }
 
 # ------------------------------------------------------------------------------
-# Partition outputs
-# ------------------------------------------------------------------------------
-# Each partition drives its output pins through a single-strength buffer
-# (sg13g2_buf_1), which the partition's Liberty models as a table of load.
-# On run T30 that table was 0.14 ns early at 0.32 pF on u_pipe3/drain_valid
-# against flat timing, and the flat path missed setup by 0.149 ns where this
-# stage read +0.089 ns. The top's capacitance and slew repairs below skip a
-# pin that the partition drives. A partition output whose transition at
-# the pin exceeds pin_slew_limit therefore gets a buffer at the pin that
-# takes the net's loads, so that the partition's buffer drives a short
-# wire. A net that also reaches a top-level port is listed and left.
-
-set pin_slew_limit 1.0
-set pin_buffers 0
-foreach name [lsort [array names partition_pin]] {
-    set inst [$block findInst $name]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set db_net [$iterm getNet]
-        if {$db_net eq "NULL" || [$db_net isSpecial] || [$db_net getSigType] eq "CLOCK"} continue
-        set pin [get_pins $name/[[$iterm getMTerm] getName]]
-        set slew 0.0
-        foreach property {slew_max_rise slew_max_fall} {
-            set value [get_property $pin $property]
-            if {![string is double -strict $value]} {
-                error "eco_fix_top.tcl: no $property at [get_full_name $pin] ('$value')"
-            }
-            set slew [expr {max($slew, $value)}]
-        }
-        if {$slew <= $pin_slew_limit} continue
-        set net [get_nets -of_objects $pin]
-        if {[llength [get_ports -quiet -of_objects $net]]} {
-            puts [format "eco_fix_top.tcl: %s %.3f ns, its net reaches a port, left" [get_full_name $pin] $slew]
-            continue
-        }
-        set loads [get_pins -of_objects $net -filter "direction == input"]
-        set box [$iterm getBBox]
-        set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
-        set buffer [buffer_insert sg13g2_buf_4 $net $loads $location eco_pin_$pin_buffers]
-        puts [format "eco_fix_top.tcl: %s %.3f ns at slow, %d loads taken by %s" \
-            [get_full_name $pin] $slew [llength $loads] [$buffer getName]]
-        incr pin_buffers
-    }
-}
-puts "eco_fix_top.tcl: $pin_buffers partition outputs over $pin_slew_limit ns buffered at the pin"
-if {$pin_buffers} { fix_slack "after the partition output buffers" }
-
-# ------------------------------------------------------------------------------
 # Setup
 # ------------------------------------------------------------------------------
 
@@ -863,60 +815,6 @@ if {$hold < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -verbose
     fix_slack "after hold repair"
 }
-
-# The outputs' minimum delay counts from the register nearest the mean clock
-# arrival (at_mean_arrival in the SDC). This session takes the mean over the
-# top's registers, as the top's sign-off does; the own flat timing takes it
-# over both levels' sinks, which the partitions' 28,068 make later. Run T30
-# read +0.029 ns here and -0.035 ns flat on m_axi_araddr[17..19] at fast. The
-# flat mean is no later than the latest partition sink, so an output of clk
-# within that distance of the top's mean plus the hold margin gets a delay
-# cell in front of its output buffer.
-set top_sum 0.0
-set top_count 0
-foreach name [array names sink] {
-    set top_sum [expr {$top_sum + [dict get $sink($name) fast]}]
-    incr top_count
-}
-set latest_partition -1e9
-foreach name [array names partition] {
-    set latest_partition [expr {max($latest_partition, [lindex [dict get $partition($name) fast] 1])}]
-}
-set flat_shift [expr {max(0.0, $latest_partition - $top_sum / $top_count)}]
-set output_target [expr {$hold_margin + $flat_shift}]
-puts [format "eco_fix_top.tcl: top mean %.3f ns, latest partition sink %.3f ns at fast: outputs held to %.3f ns" \
-    [expr {$top_sum / $top_count}] $latest_partition $output_target]
-set output_delays 0
-set output_paths [find_timing_paths -path_delay min -to [all_outputs] -slack_max $output_target \
-    -group_path_count 1000 -endpoint_path_count 1]
-set output_inputs {}
-foreach path $output_paths {
-    set port [get_property $path endpoint]
-    if {[get_full_name [get_property $path endpoint_clock]] ne "clk"} continue
-    # The driver of the port is the path's point before the port.
-    set points [get_property $path points]
-    if {[llength $points] < 2} {
-        error "eco_fix_top.tcl: the hold path to [get_full_name $port] has [llength $points] points"
-    }
-    set driver [get_property [lindex $points end-1] pin]
-    if {[$driver is_top_level_port] || [get_property $driver direction] ne "output"} {
-        error "eco_fix_top.tcl: the point before [get_full_name $port] is [get_full_name $driver], not a cell output"
-    }
-    set buffer_inst [get_cells -of_objects $driver]
-    set input [get_pins -of_objects $buffer_inst -filter "direction == input"]
-    if {[llength $input] != 1} continue
-    lappend output_inputs [list [get_full_name $port] $input [get_property $path slack]]
-}
-foreach entry $output_inputs {
-    lassign $entry port input slack
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $input]] getLocation] x y
-    set cell [buffer_insert sg13g2_dlygate4sd1_1 [get_nets -of_objects $input] [list $input] \
-        [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] eco_port_hold_$output_delays]
-    puts [format "eco_fix_top.tcl: %s hold %.3f ns, %s in front of its output buffer" $port $slack [$cell getName]]
-    incr output_delays
-}
-puts "eco_fix_top.tcl: $output_delays outputs delayed for the flat mean arrival"
-if {$output_delays} { fix_slack "after the output delays" }
 
 # ------------------------------------------------------------------------------
 # Capacitance

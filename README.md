@@ -203,7 +203,11 @@ Open (every measured miss stands in `signoff/pending` with its figure):
   (after the repair rounds only) does not see after the last repair
   stage (pending rows `signoff_own.vsc_top.flat_timing` and
   `signoff_own.vsc_top.clock_trunks`; `runs/t30_vsc_top.rst` section
-  4). No repair of them was run. Until a layout of the current RTL
+  4). Trial T31 put the three repairs into the last repair stage
+  (commit `22a33ac`, reverted): flat setup +0.031 ns by the stage's own
+  extraction (an estimate), but three partition inputs then missed hold
+  flat at fast (-0.096 ns), the trunk stayed narrow, and the pin buffers
+  chained from pass to pass (`runs/t30_vsc_top.rst` section 7). Until a layout of the current RTL
   passes, T24 is the top's signed-off layout, on the RTL of commit
   `c0f0a6e`, without the mend of commit `a040f7e` or `7081e13`.
 - The top's sign-off on T24 and on T30 leaves two checks open: the mutant bar (25 of
